@@ -1,0 +1,130 @@
+.. ===========================================================================
+.. design_review.rst : review findings on the plan and their cover
+.. ===========================================================================
+
+=========================
+Ulexite-BFD design review
+=========================
+
+1 Findings
+==========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below was shown with a failing case and recomputed from the plan's
+own figures, and the specification carries its fix. Rows R1 to R9 come from
+the first review. Rows S1 to S3 come from a second review of the revised
+plan.
+
+A finding is High where it gives wrong data with a good status, a hang, a
+lost transfer or a missed target, and Medium where it breaks a rule of the
+interface or a floorplan figure without corrupting data. The findings are
+listed below with the run that covers each.
+
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| Row | Severity | Failing case                             | Fix, or reason for none                  | Covered by               |
++=====+==========+==========================================+==========================================+==========================+
+| R1  | High     | The last column of iteration k enters S0 | Each core starts no step at a boundary   | Bench run ``early``,     |
+|     |          | in cycle T and its weight is final only  | until its own weight is final (at most 8 | data and status against  |
+|     |          | near T + 7. Columns of iteration k + 1   | cycles) and decides locally. The hub     | the model                |
+|     |          | that enter S0 in T + 1 and T + 2 reach   | only ends the other cores. The update    |                          |
+|     |          | S4 and write decision and syndrome       | timing is stated in steps, so step i     |                          |
+|     |          | before any cancel. With a next threshold | sees the updates of steps i - 4 and      |                          |
+|     |          | at or below ``w_weak`` a corrected bit   | earlier.                                 |                          |
+|     |          | flips back, so the status reports weight |                                          |                          |
+|     |          | 0 while the unloaded word has errors.    |                                          |                          |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| R2  | High     | The weight is kept only as a running     | Each core recounts its weight as the     | Bench run ``bcast``,     |
+|     |          | sum. After a copy from core 0 (weight    | popcount of the 16 syndrome beats that   | every core's boundary    |
+|     |          | 12) into core 3 (weight 40), core 3      | it receives, after the load and after    | weight against the model |
+|     |          | still reads 40 and reads 28 once all 12  | every broadcast.                         |                          |
+|     |          | errors are cleared, so the decode never  |                                          |                          |
+|     |          | ends. After a load the sum has no        |                                          |                          |
+|     |          | starting value.                          |                                          |                          |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| R3  | High     | A spine of 20 um offers 416 M4 and 312   | Spine of 36 um with about 980 usable     | Top-level global route   |
+|     |          | M6 tracks. The cut west of the hub needs | tracks, die about 512 x 256 um. Station  | with zero spine overflow |
+|     |          | 700 to 816 wires, counting the loader    | 2 split into three groups where the      | and its congestion map,  |
+|     |          | bus, ``bc_``, ``st_``, partition scan,   | inner channels cross the spine.          | floorplan check of spine |
+|     |          | status and the detour of the             | Partition chains leave on the north and  | height and pin sides     |
+|     |          | pass-through to a central station 2.     | south edges. The specification's recount |                          |
+|     |          |                                          | of the busiest cut, with the per-core    |                          |
+|     |          |                                          | MBIST wires and the register status, is  |                          |
+|     |          |                                          | about 840 wires.                         |                          |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| R4  | High     | 17 Gb/s allows at most 1,518 cycles per  | The unload of a codeword overlaps the    | Bench run ``workload``   |
+|     |          | codeword. A serial decode of about 1,450 | load of the next, since iteration 0      | with ``FIGURE            |
+|     |          | cycles with one 160-beat broadcast and   | reads its decisions from the hard word.  | codeword_cycles``, held  |
+|     |          | its selection takes about 1,620 cycles   | The workload uses a broadcast interval   | by the throughput goal   |
+|     |          | (15.9 Gb/s), and with two broadcasts     | of 2, and the budget comes to about      | of the limits            |
+|     |          | about 1,796 (14.4 Gb/s).                 | 1,400 cycles.                            |                          |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| R5  | Medium   | The west edge needs ``rd_`` (131),       | End zones of 18 um give the west pins    | Pin placement script and |
+|     |          | ``ahb_`` (86), clocks, resets, test pins | the full die height. Partition chains    | the floorplan check of   |
+|     |          | and 2K scan pins with K of at least 65,  | take north and south pins, which leaves  | pin sides and counts     |
+|     |          | so at least 353 pins, against about 208  | 255 pins on the west edge.               |                          |
+|     |          | slots in a band of 20 um.                |                                          |                          |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| R6  | Medium   | An MBIST run started in iteration 2      | An MBIST start while the decoder is not  | Bench run ``exclusion``, |
+|     |          | takes over all 72 macros, and the decode | idle gets an ERROR response.             | the decode still correct |
+|     |          | unloads garbage with a normal status. A  | ``rd_ready`` stays low from the accepted | and the frame decoded    |
+|     |          | frame offered during MBIST sees          | start until MBIST is done. A start in    | after MBIST              |
+|     |          | ``rd_ready`` high and its writes are     | the cycle of a frame's first beat loses  |                          |
+|     |          | lost.                                    | to the frame.                            |                          |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| R7  | Medium   | A core reset while an MBIST start toggle | Both halves of every handshake are reset | Bench runs               |
+|     |          | is in a synchronizer leaves the two      | by either reset, synchronized into the   | ``reset_core``,          |
+|     |          | halves unequal, and MBIST starts after   | other domain. The configuration is       | ``reset_fabric``,        |
+|     |          | the release. A fabric reset alone after  | copied into a shadow in one ``hclk``     | ``reset_both`` (each     |
+|     |          | MBIST reports a stale done. A            | cycle at decode start.                   | reset in every cycle of  |
+|     |          | configuration write during decode start  |                                          | a crossing transfer) and |
+|     |          | reaches only some cores.                 |                                          | ``config_race``          |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| R8  | Medium   | A frame of 287 beats ends with           | ``rd_last`` always ends a frame and      | Bench run ``framing``,   |
+|     |          | ``rd_last`` on beat 286, and every later | clears the count. A frame of any other   | each bad frame followed  |
+|     |          | frame is shifted by one beat until       | length is not decoded and gives a        | by a good one            |
+|     |          | reset.                                   | status-only result with a framing error. |                          |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| R9  | High     | The macros alone draw 216 mW, about 2.4  | Pad-sized source regions on the M9       | Early static drop run at |
+|     |          | W/mm2 over a partition before logic      | straps. The bump pitch and the M8 and M9 | the top before the grid  |
+|     |          | power. The kit's measured point (1.6     | strap widths are sized by an early drop  | is frozen, and the ir    |
+|     |          | W/mm2, one source point per bump, bumps  | run at the top. The limit is split as    | check of sign-off at     |
+|     |          | 50 um apart per rail) read 2.7% at the   | 0.75% for a partition and 2.25% for the  | both levels              |
+|     |          | top, above the top's share and close to  | top, because a partition fed over its    |                          |
+|     |          | the whole limit of 3%.                   | own pins drops far less.                 |                          |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| S1  | High     | A core cut off in mid-iteration could be | The hub latches each core's weight per   | Bench run ``early``,     |
+|     |          | unloaded instead of the core that        | boundary and decides on a boundary only  | with a winner at a       |
+|     |          | converged. Where the hub compares the    | once all eight cores have reported it.   | higher index than a core |
+|     |          | weight that one core reported at         |                                          | that went on             |
+|     |          | boundary k with a weight that another    |                                          |                          |
+|     |          | reported at k + 1, or with a running     |                                          |                          |
+|     |          | weight, a core stopped on weight 0 can   |                                          |                          |
+|     |          | lose.                                    |                                          |                          |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| S2  | High     | A fabric reset alone during the shadow   | The core side repeats the request after  | Bench run                |
+|     |          | handshake of decode start loses the      | the fabric domain leaves reset, and that | ``reset_fabric``, reset  |
+|     |          | request, and the decoder waits for the   | decode uses the reset values.            | during the shadow        |
+|     |          | copy for ever.                           |                                          | request                  |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| S3  | High     | A decoder reset could drop flash write   | The stations have no functional reset    | Bench run                |
+|     |          | data in the pass-through, which belongs  | and keep forwarding through every        | ``passthrough``, also    |
+|     |          | to another path of the controller.       | decoder reset.                           | across ``core_rst_n``    |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+
+The bench runs are those of the specification, section Verification, and
+each ends with ``BENCH PASS``. The flow runs are the top-level global route,
+the floorplan check, the early drop run and the ir check of sign-off. The
+result of each run is recorded under ``runs/`` as the run is made. This
+table claims no result.
+
+2 Items found sound
+===================
+
+The reviewers also recomputed these items and found them sound: the MBIST
+length (10 x 128 x 2 = 2,560 cycles), the scan chain lengths (about 450
+flops per partition chain), the macro columns (100.8 um and 86.4 um within
+104 um) and their orientations, the 160-beat broadcast with two banks per
+beat, the column coverage of an odd stride that is no multiple of 3, the
+macro read path (218 ps x 1.1 within 714 ps), the hops of the pass-through
+and the partition area at 64%.

@@ -1,0 +1,629 @@
+.. ===========================================================================
+.. interface.rst : ports, protocols and registers of Ulexite-BFD
+.. ===========================================================================
+
+=====================
+Ulexite-BFD interface
+=====================
+
+1 Top-level ports
+=================
+
+The top level ``bfd_top`` has the ports listed below. The budget is the
+input or output delay that the constraints apply in ``func`` and ``mbist``
+modes. In ``shift`` mode every port has a budget of 3 ns.
+
+=========================  ===  =====  ==========  =====  =======  ====================================
+Port                       Dir  Width  Clock       Edge   Budget   Use
+=========================  ===  =====  ==========  =====  =======  ====================================
+``core_clk``               in   1                  West            Core clock, 714 ps
+``hclk``                   in   1                  West            Fabric clock, 1,428 ps
+``core_rst_n``             in   1      async       West   360 ps   Core domain reset, active low
+``hresetn``                in   1      async       West   360 ps   Fabric domain reset, active low
+``rd_valid``               in   1      core_clk    West   285 ps   Read beat valid
+``rd_ready``               out  1      core_clk    West   285 ps   Read beat accepted
+``rd_data``                in   128    core_clk    West   285 ps   [63:0] lower read, [127:64] upper
+``rd_last``                in   1      core_clk    West   285 ps   Last beat of a frame
+``host_valid``             out  1      core_clk    East   320 ps   Result beat valid
+``host_ready``             in   1      core_clk    East   320 ps   Result beat accepted
+``host_data``              out  64     core_clk    East   320 ps   Decision word
+``host_last``              out  1      core_clk    East   320 ps   Last beat of a result
+``host_status``            out  16     core_clk    East   320 ps   Result status (section 3.2)
+``fw_in_valid``            in   1      core_clk    South  360 ps   Flash write valid
+``fw_in_tag``              in   15     core_clk    South  360 ps   Flash write tag
+``fw_in_data``             in   256    core_clk    South  360 ps   Flash write data
+``fw_out_valid``           out  1      core_clk    North  360 ps   ``fw_in_valid`` three cycles later
+``fw_out_tag``             out  15     core_clk    North  360 ps   ``fw_in_tag`` three cycles later
+``fw_out_data``            out  256    core_clk    North  360 ps   ``fw_in_data`` three cycles later
+``ahb_hsel``               in   1      hclk        West   640 ps   Slave select
+``ahb_haddr``              in   12     hclk        West   640 ps   Byte address
+``ahb_htrans``             in   2      hclk        West   640 ps   Transfer type
+``ahb_hwrite``             in   1      hclk        West   640 ps   Write when high
+``ahb_hsize``              in   3      hclk        West   640 ps   Transfer size
+``ahb_hwdata``             in   32     hclk        West   640 ps   Write data
+``ahb_hready``             in   1      hclk        West   640 ps   Bus ready
+``ahb_hreadyout``          out  1      hclk        West   640 ps   Slave ready
+``ahb_hresp``              out  1      hclk        West   640 ps   ERROR when high
+``ahb_hrdata``             out  32     hclk        West   640 ps   Read data
+``test_mode``              in   1      static      West   360 ps   Test mode
+``scan_en``                in   1      static      West   360 ps   Scan shift enable
+``scan_in``                in   80     both        N/S/W  3 ns     Scan chain inputs (section 6)
+``scan_out``               out  80     both        N/S/W  3 ns     Scan chain outputs (section 6)
+=========================  ===  =====  ==========  =====  =======  ====================================
+
+Every ``core_clk`` port is sampled or driven by a register in the top's
+``core_clk`` domain, and every ``ahb_`` port by one in the ``hclk`` domain.
+In functional use ``test_mode`` and ``scan_en`` are held low.
+
+2 Flash read stream
+===================
+
+2.1 Transfer
+------------
+
+The ``rd_`` port is a valid/ready stream. A beat transfers at a rising edge
+of ``core_clk`` where ``rd_valid`` and ``rd_ready`` are both high.
+``rd_valid`` may be low between beats, and the source need not hold a beat
+that has not transferred. ``rd_data`` and ``rd_last`` are read only in a
+transfer.
+
+Each beat carries one block column, in order from column 0. The hard word
+is ``rd_data[63:0]``, the read at the lower shifted level. The weak flags
+are ``rd_data[63:0] ^ rd_data[127:64]``, set where the two reads differ.
+Bit ``j`` of beat ``c`` is codeword bit ``64c + j``.
+
+2.2 Frames
+----------
+
+A frame is the sequence of beats up to and including the one with
+``rd_last`` high. A frame of 288 beats is decoded. A frame of any other
+length is not decoded and returns a framing-error result (section 3.3).
+Beats past the 288th are dropped. A frame whose 288th beat lacks
+``rd_last`` simply goes on into the next beats, which then belong to the
+same long frame, until a beat with ``rd_last`` ends it. The beat count is
+cleared by every ``rd_last`` and by ``core_rst_n``.
+
+2.3 Ready
+---------
+
+``rd_ready`` is low in each of these cases:
+
+* while ``core_rst_n`` is low and until the core domain and every core are
+  out of reset,
+* while a decode runs, from the transfer of a good frame's last beat until
+  the decode has ended,
+* from the accepted MBIST start until MBIST is done,
+* while the loaded frame waits for its decode to start, because the unload
+  of the previous result has not finished or the shadow copy is pending.
+
+The load of one frame overlaps the unload of the previous result. After a
+framing error the loader is ready for the next frame as soon as the
+framing-error result has been queued.
+
+3 Host output stream
+====================
+
+3.1 Transfer
+------------
+
+The ``host_`` port is a valid/ready stream. A beat transfers at a rising
+edge of ``core_clk`` where ``host_valid`` and ``host_ready`` are both high.
+Once ``host_valid`` is high it stays high, with ``host_data``,
+``host_last`` and ``host_status`` unchanged, until the beat transfers. Only
+``core_rst_n`` can withdraw a beat that has not transferred.
+
+A decoded result is 256 beats. Beat ``w`` (0 to 255) carries the winner's
+decision word of block column ``w``, so bit ``j`` of ``host_data`` is
+codeword bit ``64w + j``, and ``host_last`` is high on beat 255.
+``host_status`` is the same on every beat of a result. Results leave in the
+order of their frames, framing errors included. ``host_ready`` may be held
+low for any time, and the decoder then stalls without losing data.
+
+3.2 Result status
+-----------------
+
+The status word has the fields listed below.
+
+=======  ============  =====================================================
+Bits     Field         Value
+=======  ============  =====================================================
+[15]     frame_error   1 for a framing-error result
+[14]     success       1 where the winner's weight is 0
+[13:11]  winner        Index of the unloaded core
+[10:7]   iterations    Boundary k at which the decode ended (1 to 15)
+[6:0]    weight        Winner's weight at k, saturated at 127
+=======  ============  =====================================================
+
+3.3 Framing-error result
+------------------------
+
+A framing-error result is one beat with ``host_data`` 0, ``host_last`` 1
+and ``host_status`` ``16'h8000``. It carries no data, changes no
+CORE_WEIGHT register, and takes its place in frame order.
+
+4 Flash write pass-through
+==========================
+
+The ``fw_`` bus has no handshake and no reset. In every cycle the value of
+``fw_in_valid``, ``fw_in_tag`` and ``fw_in_data`` is driven on
+``fw_out_valid``, ``fw_out_tag`` and ``fw_out_data`` three ``core_clk``
+cycles later, whatever the value of ``fw_in_valid``. The three stations
+forward in ``func`` and ``mbist`` modes and through ``core_rst_n``,
+``hresetn`` or both. After power-up the outputs are known three cycles
+after the inputs are known. In ``shift`` mode the stations are on scan
+chains and the bus does not forward.
+
+5 AHB-Lite slave
+================
+
+5.1 Transfers
+-------------
+
+The register block is an AHB-Lite slave on ``hclk`` with a 32-bit data bus
+and a 12-bit address. An address phase is taken at a rising edge of
+``hclk`` where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high
+(NONSEQ or SEQ). IDLE and BUSY transfers get OKAY with no wait and no
+effect. The write data is taken in the data phase. The testbench, as the
+only master, ties ``ahb_hready`` to ``ahb_hreadyout``.
+
+Only word transfers are accepted (``ahb_hsize`` = 2 with ``ahb_haddr[1:0]``
+= 0). Any other size or alignment, an unmapped address, and a write to a
+read-only register get an ERROR response and have no effect. An ERROR
+response takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high,
+then both high. ``ahb_hrdata`` is defined only in the last cycle of an OKAY
+read.
+
+5.2 Fabric and core registers
+-----------------------------
+
+ID, DECODE, CORE_SCHED and CORE_THRESH are fabric registers in the ``hclk``
+domain. They answer with no wait state and are reset by ``hresetn``.
+
+The other registers are core registers, held in the ``core_clk`` domain and
+reset by ``core_rst_n``. A core access holds ``ahb_hreadyout`` low while a
+handshake passes through the crossing and back, and completes within 16
+``hclk`` cycles. It gets ERROR where the core domain is in reset when the
+access is made, or enters reset before the access completes. A read returns
+a value that the register held in one ``core_clk`` cycle during the
+access.
+
+``ahb_hreadyout`` is low while the register block is in reset and until its
+reset has been released, so a transfer offered in that time waits and then
+completes.
+
+6 Test ports
+============
+
+``test_mode`` and ``scan_en`` are high in ``shift`` mode, where both clocks
+run at 10 ns. ``test_mode`` forces the clock gates open, takes both resets
+straight from their ports and holds MBIST idle. The 80 scan chains map to
+the pins as listed below. The RTL ties ``scan_out`` to 0, and the flow
+stitches the chains, each of at most 800 flops.
+
+================================  ================================  ==========
+Pins                              Chain                             Die edge
+================================  ================================  ==========
+``scan_in[8i+j]``, i = 0..3       ``u_core{i}.scan_in[j]``          North
+``scan_in[8i+j]``, i = 4..7       ``u_core{i}.scan_in[j]``          South
+``scan_in[79:64]``                Top chains                        West
+``scan_out``                      Same mapping as ``scan_in``       Same
+================================  ================================  ==========
+
+7 Register map
+==============
+
+7.1 Map
+-------
+
+The registers are listed below with their reset values. An address not
+listed is unmapped. The reset value of a core register is the value after
+``core_rst_n``, and that of a fabric register the value after ``hresetn``.
+
+==============  ==============  ======  ======  ===============
+Address         Register        Access  Domain  Reset value
+==============  ==============  ======  ======  ===============
+``0x000``       ID              RO      fabric  ``0x4246_4401``
+``0x004``       DECODE          RW      fabric  ``0x0000_0023``
+``0x008``       STATUS          RO      core    ``0x0000_0001``
+``0x00C``       RESULT          RO      core    ``0x0000_0000``
+``0x010``       MBIST_CTRL      WO      core    reads 0
+``0x014``       MBIST_STATUS    RO      core    ``0x0000_0000``
+``0x018``       MBIST_FAIL0     RO      core    ``0x0000_0000``
+``0x01C``       MBIST_FAIL1     RO      core    ``0x0000_0000``
+``0x020``       MBIST_FAIL2     RO      core    ``0x0000_0000``
+``0x040+16i``   CORE_SCHED(i)   RW      fabric  see 7.5
+``0x044+16i``   CORE_THRESH(i)  RW      fabric  ``0x0012_3344``
+``0x048+16i``   CORE_WEIGHT(i)  RO      core    ``0x0000_0000``
+==============  ==============  ======  ======  ===============
+
+The index ``i`` runs from 0 to 7, so the per-core groups span ``0x040`` to
+``0x0BC``, and ``0x04C+16i`` is unmapped. Bits not listed in a register
+read 0 and ignore writes.
+
+7.2 ID and DECODE
+-----------------
+
+ID reads the fixed value ``0x4246_4401``. DECODE holds the values common to
+all cores, listed below.
+
+======  ==============  =====  ==============================================
+Bits    Field           Reset  Use
+======  ==============  =====  ==============================================
+[3:0]   max_iter        3      Iteration limit, 0 is taken as 1
+[7:4]   bcast_interval  2      Boundaries between state broadcasts, 0 = none
+======  ==============  =====  ==============================================
+
+7.3 STATUS and RESULT
+---------------------
+
+STATUS has the fields listed below.
+
+=======  ==================  ====================================================
+Bits     Field               Value
+=======  ==================  ====================================================
+[0]      idle                No MBIST runs and every accepted beat has its result
+                             delivered (loader, decode, unload and output empty)
+[1]      mbist_running       MBIST runs
+[2]      mbist_done          Same as MBIST_STATUS [0]
+[3]      frame_error_seen    A framing error has occurred since ``core_rst_n``
+[15:8]   results             Results delivered since ``core_rst_n``, mod 256
+=======  ==================  ====================================================
+
+A result is delivered when its last beat transfers on ``host_``, and every
+result counts, framing errors included. RESULT has the fields listed below.
+Both registers change when a result is delivered.
+
+=======  ==============  ========================================================
+Bits     Field           Value
+=======  ==============  ========================================================
+[15:0]   status          ``host_status`` of the last result delivered
+[27:16]  weight          Winner's weight of that result, unsaturated, 0 for a
+                         framing error
+=======  ==============  ========================================================
+
+7.4 MBIST registers
+-------------------
+
+A write of MBIST_CTRL with bit 0 set starts MBIST (section 8.2). A write
+with bit 0 clear has no effect. A read returns 0. Both are core accesses.
+MBIST_STATUS has the fields listed below.
+
+=======  ==========  ============================================================
+Bits     Field       Value
+=======  ==========  ============================================================
+[0]      done        A run has finished, cleared by the next start
+[1]      running     A run is in progress
+[2]      any_fail    OR of the 72 fail bits, valid with done
+[31:16]  cycles      ``core_clk`` cycles of the last run from its accepted start
+                     to done, saturating at 65,535
+=======  ==========  ============================================================
+
+MBIST_FAIL0 holds fail bits 31 to 0, MBIST_FAIL1 bits 63 to 32 and
+MBIST_FAIL2 bits 71 to 64 in its bits [7:0]. Fail bit ``9 x core + m`` is
+set where macro ``m`` of that core miscompared, with ``m`` 0 to 2 for
+``u_dec0..2``, 3 to 5 for ``u_hard0..2`` and 6 to 8 for ``u_weak0..2``. The
+fail bits are cleared by a start and are valid once done is set.
+
+7.5 Per-core registers
+----------------------
+
+CORE_SCHED(i) and CORE_THRESH(i) hold the configuration of core ``i``. The
+decoding rule that uses them is given in the specification, section
+Decoding rule. Their fields are listed below.
+
+==============  =======  ==========  ======================================
+Register        Bits     Field       Reset
+==============  =======  ==========  ======================================
+CORE_SCHED(i)   [8:0]    start       36 x i
+CORE_SCHED(i)   [24:16]  stride      1, 5, 7, 11, 13, 17, 19, 23 for i = 0..7
+CORE_THRESH(i)  [3:0]    thr0        4
+CORE_THRESH(i)  [7:4]    thr1        4
+CORE_THRESH(i)  [11:8]   thr2        3
+CORE_THRESH(i)  [15:12]  thr3        3
+CORE_THRESH(i)  [18:16]  w_strong    2
+CORE_THRESH(i)  [22:20]  w_weak      1
+==============  =======  ==========  ======================================
+
+The reset values of CORE_SCHED are listed below.
+
+====  =======  ===============
+Core  Address  Reset value
+====  =======  ===============
+0     0x040    ``0x0001_0000``
+1     0x050    ``0x0005_0024``
+2     0x060    ``0x0007_0048``
+3     0x070    ``0x000B_006C``
+4     0x080    ``0x000D_0090``
+5     0x090    ``0x0011_00B4``
+6     0x0A0    ``0x0013_00D8``
+7     0x0B0    ``0x0017_00FC``
+====  =======  ===============
+
+CORE_WEIGHT(i) holds the boundary report that core ``i`` made last, listed
+below. A recount after a state broadcast and a framing error leave it
+unchanged.
+
+=======  ======  ==================================================
+Bits     Field   Value
+=======  ======  ==================================================
+[11:0]   weight  Weight ``w_k`` at the core's last boundary (0 to 2,048)
+[19:16]  k       That boundary
+=======  ======  ==================================================
+
+8 Concurrent requests
+=====================
+
+8.1 Configuration
+-----------------
+
+A write of DECODE, CORE_SCHED or CORE_THRESH changes the register at once,
+and a read returns the new value. The decode that runs is not affected,
+because the hub reads only the shadow.
+
+The shadow is copied in one ``hclk`` cycle after the last beat of a good
+frame is accepted and within 16 ``hclk`` cycles of it. Every write that
+completed before the copy is used by that frame's decode, and every later
+write by a later decode. The outcome of a write near decode start is listed
+below, and is the same for all cores.
+
+===================================================  =====================
+Write completes                                      Used by
+===================================================  =====================
+Before the last beat of the frame is accepted        This decode
+16 or more ``hclk`` cycles after that beat           Next decode
+In between                                           This decode or the
+                                                     next, order free
+===================================================  =====================
+
+No decode ever uses old values for some cores and new ones for others, or a
+mix of fields from before and after one write. A framing error makes no
+copy.
+
+8.2 MBIST and decoding
+----------------------
+
+MBIST and decoding exclude each other. The core domain takes an MBIST start
+atomically against the loader, and the outcomes are listed below.
+
+===========================================================  ========================
+Request                                                      Outcome
+===========================================================  ========================
+MBIST start while idle                                       OKAY, MBIST runs
+MBIST start while not idle (frame, decode, unload, output    ERROR, no effect on the
+or MBIST in progress)                                        decoder
+MBIST start in the cycle that the first beat of a frame is   ERROR, the frame is
+accepted                                                     accepted and decodes
+MBIST start while ``core_rst_n`` is low                      ERROR
+Frame offered from the accepted start until done             Waits with ``rd_ready``
+                                                             low, then decodes
+===========================================================  ========================
+
+The OKAY response of an accepted start comes after the core domain has
+taken it, so a frame offered after that response always waits for MBIST.
+After MBIST the macros hold test patterns, which the next load and its
+iteration 0 overwrite.
+
+8.3 Frames and output
+---------------------
+
+The outcome of each irregular frame is listed below. In every case the
+next frame starts at the beat after the one with ``rd_last``, and a good
+frame that follows decodes correctly.
+
+===========================================  ===================================
+Frame                                        Outcome
+===========================================  ===================================
+288 beats, ``rd_last`` on the last           Decoded result of 256 beats
+Fewer than 288 beats                         Framing-error result
+More than 288 beats                          Beats past the 288th dropped,
+                                             framing-error result
+No ``rd_last`` on beat 288                   The beats run on into one long
+                                             frame, one framing-error result
+===========================================  ===================================
+
+When ``host_ready`` is low, the unloader's FIFO fills, the winner's unload
+stops for lack of credits, the next decode waits to start, and the loader
+lowers ``rd_ready`` once its frame is loaded. No beat is lost or reordered.
+
+8.4 Register reads
+------------------
+
+A read of a core register while the decoder changes it returns either the
+old or the new value, order free, and never a mix of the two within one
+register. Reads of different registers are not taken at one instant.
+
+9 Resets
+========
+
+9.1 Minimum length
+------------------
+
+Each reset must be held low for at least 8 ``hclk`` cycles (11.43 ns) with
+both clocks running, alone or together. The specification derives this
+figure in its section on resets. A shorter pulse is outside this
+specification.
+
+9.2 Core reset alone
+--------------------
+
+While ``core_rst_n`` is low, the whole core domain returns to its reset
+state: loader, hub, cores, unloader, MBIST sequencer and results, and the
+core halves of the crossings. The outcome at each port is listed below.
+
+=============  =================================================================
+Port           During ``core_rst_n`` and after it
+=============  =================================================================
+``rd_``        ``rd_ready`` low; a frame in progress is dropped with no result,
+               and the next beat accepted after the reset is beat 0 of a frame
+``host_``      ``host_valid`` low; a result in progress is cut off and the rest
+               of it is never sent
+``ahb_``       Fabric registers keep their values and answer normally; a core
+               access gets ERROR, also one that was waiting when the reset began
+``fw_``        Keeps forwarding with a latency of three cycles
+MBIST          A run stops, and done, running and the fail bits read 0
+=============  =================================================================
+
+After the reset the decoder is idle, STATUS reads ``0x0000_0001``, and the
+next good frame decodes with the configuration held in the fabric
+registers. A ``rd_`` beat offered in the first cycle after ``core_rst_n``
+rises waits with ``rd_ready`` low and is accepted within 16 ``core_clk``
+cycles. A core access whose address phase is taken in the first ``hclk``
+cycle after ``core_rst_n`` rises gets ERROR, because the core domain is
+still in reset. One taken six or more ``hclk`` cycles after the rise
+completes normally. One in between gets ERROR or completes, order free, and
+never hangs.
+
+9.3 Fabric reset alone
+----------------------
+
+While ``hresetn`` is low, the register block and the fabric halves of the
+crossings return to their reset state, and the configuration registers take
+their reset values. A transfer in progress is abandoned, and
+``ahb_hreadyout`` stays low. The core domain goes on as listed below.
+
+=====================  ===========================================================
+Activity               During ``hresetn`` and after it
+=====================  ===========================================================
+Decode and unload      Go on undisturbed with the configuration already copied
+Frame loading          Goes on; a shadow copy that was requested, pending or in
+                       flight is repeated after the reset, and that decode then
+                       uses the reset values
+MBIST                  A run goes on, and its results are kept
+MBIST start in flight  Took effect before the reset or not at all, and never
+                       starts after the reset ends
+Core registers         Keep their values (STATUS, RESULT, MBIST, CORE_WEIGHT)
+``fw_``                Keeps forwarding
+=====================  ===========================================================
+
+A transfer offered in the first cycle after ``hresetn`` rises waits with
+``ahb_hreadyout`` low until the register block is out of reset, within 4
+``hclk`` cycles, and then completes normally.
+
+9.4 Both resets
+---------------
+
+When both resets are low together, everything but the pass-through stations
+returns to its reset state, whatever the state before. The stations keep
+forwarding. After both rise, a transfer waits as in section 9.3. A fabric
+register access then completes normally, and a core register access follows
+the rule of section 9.2, counted from the rise of ``core_rst_n``. A ``rd_``
+beat waits as in section 9.2.
+
+9.5 Crossing transfers
+----------------------
+
+A reset in any cycle of a transfer between the clocks ends that transfer on
+both sides. A core access gets ERROR under ``core_rst_n`` or is abandoned
+under ``hresetn``. An MBIST start takes effect once or not at all. A shadow
+request is repeated. No toggle left over from before a reset is taken as a
+new request after it.
+
+10 Partition ports
+==================
+
+10.1 Ports
+----------
+
+The partition ``bfd_core`` has the ports listed below. Every port is on
+``core_clk`` and on the spine edge except the scan ports, which lie on the
+outer edge. Every input and output is registered inside the partition at
+its edge.
+
+================  ===  =====  ============================================================
+Port              Dir  Width  Use
+================  ===  =====  ============================================================
+``core_clk``      in   1      Clock
+``rst_n``         in   1      Synchronous reset, active low, from one spine register
+``core_id``       in   3      Core index, tied at the top
+``test_mode``     in   1      Clock gates open, MBIST held idle
+``scan_en``       in   1      Scan shift enable, read only by scan flops after insertion
+``scan_in``       in   8      Chain inputs, outer edge
+``scan_out``      out  8      Chain outputs, outer edge, tied 0 in RTL
+``bc_valid``      in   1      Broadcast beat valid
+``bc_kind``       in   3      Beat kind (section 10.2)
+``bc_addr``       in   9      Beat address (section 10.2)
+``bc_data``       in   128    Beat data (section 10.2)
+``ctl_start``     in   1      Pulse, start a decode
+``ctl_stop``      in   1      Pulse, end the decode now
+``ctl_resume``    in   1      Pulse, go on after a broadcast boundary
+``ctl_send``      in   1      Pulse, send the state as 160 ``st_`` beats
+``ctl_unload``    in   1      Pulse, unload decision words 0 to 255 under credits
+``ctl_credit``    in   1      Pulse, one more unload credit
+``mbist_start``   in   1      Pulse, run MBIST
+``st_valid``      out  1      State or unload beat valid
+``st_addr``       out  9      Beat address (section 10.3)
+``st_data``       out  128    Beat data (section 10.3)
+``sts_boundary``  out  1      Pulse, boundary reached, ``sts_iter`` and ``sts_weight`` valid
+``sts_iter``      out  4      Boundary k
+``sts_weight``    out  12     Weight ``w_k`` (0 to 2,048)
+``sts_done``      out  1      Level, core idle (not iterating, sending, unloading or testing)
+``mbist_done``    out  1      Level, MBIST finished, cleared by ``mbist_start`` and reset
+``mbist_fail``    out  9      Level, fail bit per macro, valid with ``mbist_done``
+================  ===  =====  ============================================================
+
+All ``st_`` outputs are 0 while the core is not sending. The hub drives
+``ctl_send``, ``ctl_unload`` and ``ctl_credit`` to one core and the other
+pulses to all cores, and ``bc_`` and ``ctl_`` reach every core through the
+same number of registers.
+
+10.2 Broadcast beats
+--------------------
+
+The broadcast beat kinds are listed below. A core ignores DEC and SYND
+beats while it is the sender.
+
+====  ======  ==============  ==================================================
+Kind  Name    ``bc_addr``     ``bc_data``
+====  ======  ==============  ==================================================
+0     LOAD    Column 0..287   [63:0] hard word, [127:64] weak flags
+1     SYND    Beat b 0..15    [63:0] ``S_g[2q]``, [127:64] ``S_g[2q+1]``, b = 4g + q
+2     CONFIG  Core index      Configuration of that core, layout below
+3     DEC     Beat j 0..143   [63:0] decision word of column j, [127:64] of j + 144
+====  ======  ==============  ==================================================
+
+A load sends 288 LOAD beats for columns 0 to 287, 16 SYND beats and 8
+CONFIG beats, then ``ctl_start``. A core takes the CONFIG beat whose
+``bc_addr`` equals ``core_id``. Its data has the layout listed below, with
+every other bit 0.
+
+=========  ==============
+Bits       Field
+=========  ==============
+[8:0]      start
+[24:16]    stride
+[35:32]    thr0
+[39:36]    thr1
+[43:40]    thr2
+[47:44]    thr3
+[50:48]    w_strong
+[54:52]    w_weak
+[59:56]    max_iter
+[63:60]    bcast_interval
+=========  ==============
+
+10.3 State and unload beats
+---------------------------
+
+The ``st_addr`` ranges are listed below.
+
+==========  ==================================================================
+st_addr     Beat
+==========  ==================================================================
+0..143      DEC beat, same layout as on ``bc_``
+144..159    SYND beat b = st_addr - 144, same layout as on ``bc_``
+256..511    Unload word w = st_addr - 256 in [63:0], [127:64] = 0
+==========  ==================================================================
+
+On ``ctl_unload`` the core sets its credit count to ``UNLOAD_CREDITS`` (the
+unloader's FIFO depth, in ``bfd_pkg``) and sends words 0 to 255 of its
+decision memory, at most one per cycle, each costing one credit. Every
+``ctl_credit`` pulse returns one credit. The hub sends a new ``ctl_start``
+only after the unloader has received the previous winner's last word.
+
+10.4 Boundary reports
+---------------------
+
+A core pulses ``sts_boundary`` once per boundary, with ``sts_iter`` = k and
+``sts_weight`` = ``w_k``. The hub latches the report of each core and
+decides only once all eight have reported the same k, as the specification
+states in its section on hub decisions.

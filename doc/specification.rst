@@ -1,0 +1,888 @@
+.. ===========================================================================
+.. specification.rst : block specification of Ulexite-BFD
+.. ===========================================================================
+
+=================================
+Ulexite-BFD decoder specification
+=================================
+
+1 Design
+========
+
+Ulexite-BFD is the retry decoder of a 3D NAND SSD controller. It decodes a
+page that failed first-pass decode from two reads at shifted read levels,
+with an ensemble of eight bit-flipping LDPC decoders working on the same
+codeword. The controller holds two instances, shared by its 16 flash channels.
+The design is built in ASAP7 with a core clock of 1.4 GHz.
+
+Both reads enter as one 128-bit valid/ready stream (``rd_``). The loader
+forms a hard bit and a weak flag for every codeword bit, computes the initial
+syndrome and broadcasts codeword and syndrome to eight identical flipping
+cores. Each core decodes with its own thresholds and column schedule. At a
+programmed interval of iterations the core with the lowest syndrome weight
+is copied into the other seven, which then go on from its state. When a core
+reaches weight 0, or the iteration limit is reached, the best core's 256
+user words leave on a 64-bit valid/ready stream (``host_``) with a status
+word. An AHB-Lite slave on the fabric clock holds configuration, MBIST
+control and results. A 272-bit flash write bus (``fw_``) crosses the block
+through three pipeline stations and is not otherwise used.
+
+The design has two levels. The top level ``bfd_top`` contains the loader,
+the broadcast hub, the comparator tree, the unloader, the register block,
+the clock-domain crossing, the MBIST sequencer and the pass-through
+stations. The partition ``bfd_core`` contains one flipping core with its
+nine SRAM macros and its MBIST collar controller. It is hardened once and
+placed eight times as ``u_core0`` to ``u_core7``, with no parameter
+override. The ports and registers are given in the document *Ulexite-BFD
+interface*.
+
+The sizing parameter ``NODES_PER_CYCLE`` (bit nodes per core per cycle) is
+set to 64 in the package ``bfd_pkg``. The accepted range is 32 to 64, but
+every figure in this document is for 64, which processes one block column
+per cycle.
+
+2 Code
+======
+
+2.1 Base matrix
+---------------
+
+The code is a quasi-cyclic LDPC code of the project's own, with 64-bit
+circulants and column weight 4. Its sizes are listed below.
+
+====================================  ==================================
+Item                                  Value
+====================================  ==================================
+Codeword                              18,432 bits (288 block columns)
+User bits                             16,384 (block columns 0 to 255)
+Parity bits                           2,048 (block columns 256 to 287)
+Rate                                  0.889
+Checks                                2,048 (32 block rows)
+Row groups                            4 of 8 block rows
+Circulants per block column           4, one in each row group
+Block columns per block row           36
+Rank of H                             2,045
+Generator seed                        21
+====================================  ==================================
+
+Block column ``c`` has one circulant in each row group ``g`` (0 to 3), in
+block row ``8g + r_g(c)`` with shift ``s_g(c)`` (0 to 63). Bit ``j`` of
+column ``c`` is codeword bit ``64c + j``, and in every 64-bit word bit ``j``
+is bit ``j`` counted from the least significant end. Bit ``j`` of column
+``c`` joins check ``(j + s_g(c)) mod 64`` of block row ``8g + r_g(c)``.
+
+Two rotations are used throughout.
+
+=============  ======================================  ====================
+Name           Definition                              Effect
+=============  ======================================  ====================
+rotl(v, s)     rotl(v, s)[k] = v[(k - s) mod 64]       bit j moves to j + s
+rotr(v, s)     rotr(v, s)[j] = v[(j + s) mod 64]       bit j + s moves to j
+=============  ======================================  ====================
+
+Row ``r`` of syndrome bank ``g`` is the 64-bit word ``S_g[r]``. For a word
+vector ``x`` the syndrome is ``S_g[r]`` = XOR over every column ``c`` with
+``r_g(c) = r`` of ``rotl(x_c, s_g(c))``.
+
+Because each row group covers every column once, the 512 checks of any
+group add up to the all-ones vector. The four groups therefore give three
+dependent rows, and the rank of H cannot exceed 2,045. The generated code
+reaches that bound.
+
+2.2 Generator and encoder
+-------------------------
+
+The matrix comes from the code generator ``model/gen_code.py``. It places
+the block rows of each group by a balanced random permutation, so that every
+block row holds 36 columns, and then draws the shifts column by column,
+rejecting any shift that would close a 4-cycle. It tries seeds from 1 upward
+and keeps the first whose parity part (block columns 256 to 287) has the
+full rank of 2,045, so a systematic encoder exists. The run gives seed 21.
+The generator writes the package ``rtl/bfd_matrix_pkg.sv``, whose function
+``column_entry(c)`` returns a 36-bit entry for each column as listed below.
+Columns 288 to 511 return 0. The generator run with ``--check`` fails when
+the committed package differs from a fresh generation.
+
+=========  ==========
+Bits       Field
+=========  ==========
+[5:0]      s_0(c)
+[8:6]      r_0(c)
+[14:9]     s_1(c)
+[17:15]    r_1(c)
+[23:18]    s_2(c)
+[26:24]    r_2(c)
+[32:27]    s_3(c)
+[35:33]    r_3(c)
+=========  ==========
+
+The encoder of the reference model places the user bits in block columns 0
+to 255 and solves the parity part for columns 256 to 287. Because the
+parity part has rank 2,045 on 2,048 bits, three parity bits are free, and
+the model fixes them as its encoder states. The testbench takes its
+codewords from the model, so the hardware never needs the encoder.
+
+3 Decoding rule
+===============
+
+3.1 Configuration
+-----------------
+
+Every core ``i`` has its own schedule and thresholds, and two values are
+common to all cores. The decode takes them from the configuration shadow
+copied at its start (section 8.3).
+
+===============  =====  =====================================================
+Value            Bits   Use
+===============  =====  =====================================================
+start            9      First column, taken mod 288 (288 is subtracted once)
+stride           9      Column step, taken mod 288 like start
+thr[0..3]        4      Thresholds of iterations 0, 1, 2 and 3 or later
+w_strong         3      Channel weight where a strong hard bit disagrees
+w_weak           3      Channel weight where a weak hard bit disagrees
+max_iter         4      Iteration limit, common, 0 is taken as 1
+bcast_interval   4      Boundaries between state broadcasts, common, 0 = none
+===============  =====  =====================================================
+
+3.2 Flip rule
+-------------
+
+In every iteration a core takes 288 steps, one block column per cycle. Step
+``i`` (0 to 287) visits column ``c_i``, with ``c_0 = start`` and ``c_(i+1)
+= c_i + stride``, less 288 where the sum reaches 288. A stride that is odd
+and not a multiple of 3 visits every column once. Any other stride revisits
+columns, and hardware and model both follow the same formula.
+
+The iteration index ``it`` counts iterations since the start of the decode
+and is not reset by a broadcast. The threshold of iteration ``it`` is ``T =
+thr[min(it, 3)]``.
+
+For step ``i`` on column ``c`` the core computes, for each group ``g``,
+``u_g = rotr(S_g[r_g(c)], s_g(c))``. The decision word ``dec`` is the hard
+word of ``c`` in iteration 0 and the word of the decision memory in later
+iterations. For every bit ``j``:
+
+* ``unsat = u_0[j] + u_1[j] + u_2[j] + u_3[j]`` (0 to 4),
+* ``chan = 0`` where ``dec[j]`` equals ``hard[j]``, else ``w_weak`` where
+  ``weak[j]`` is set and ``w_strong`` where it is clear,
+* ``flip[j] = 1`` where ``unsat + chan >= T``.
+
+The core writes ``dec ^ flip`` to the decision memory in every step,
+iteration 0 included, and each bank ``g`` applies ``S_g[r_g(c)] ^=
+rotl(flip, s_g(c))``.
+
+3.3 Update timing
+-----------------
+
+The flip loop is four cycles long, and the rule is stated in steps. Within
+an iteration one step enters S0 per cycle with no stall. Step ``i`` sees the
+syndrome updates of steps 0 to ``i - 4`` and none of steps ``i - 3``, ``i -
+2`` and ``i - 1``. No update is ever lost, because each bank applies its
+update as a read-modify-write of the current row at S4.
+
+The decision memory is read at S0 and written at S4, and a read in the
+cycle of a write to the same word returns the old word. Step ``i`` therefore
+reads the decision word as written by steps up to ``i - 5``. This matters
+only for a stride whose greatest common divisor with 288 is 72 or more
+(0, 72, 96, 144, 192 and 216 after the reduction), which revisits a column
+within four steps.
+
+A core pauses at every iteration boundary, so every update of an iteration,
+syndrome and decision alike, is seen by the next iteration.
+
+3.4 Boundaries
+--------------
+
+Boundary ``k`` follows the last step of iteration ``k - 1``, so ``k`` counts
+the iterations completed (1 to 15). At each boundary the core starts no step
+until its own weight ``w_k``, the popcount of all 2,048 syndrome bits, is
+final. It reports ``k`` and ``w_k`` to the hub and then applies the first
+rule that holds:
+
+1. If ``w_k = 0`` or ``k = max_iter``, the core stops and waits.
+2. If ``bcast_interval`` is not 0 and ``k`` is a multiple of it, the core
+   waits for the hub to resume it.
+3. Otherwise the core starts iteration ``k`` by itself.
+
+The top's round trip is therefore only in the loop at a broadcast or at the
+end.
+
+The syndrome weight is never carried over from an earlier codeword or core.
+Each core counts it afresh as the popcount of the 16 syndrome beats that it
+receives, after the load and after every state broadcast that it takes, and
+then keeps it as a running sum of the weight changes of S4.
+
+3.5 Hub decisions
+-----------------
+
+The hub latches the pair ``(k, w_k)`` of each core per boundary, and decides
+on boundary ``k`` only once all eight cores have reported it. It never
+compares weights of different boundaries. The winner of a boundary is the
+core with the lowest ``w_k``, the lowest index on a tie. The hub applies the
+first rule that holds:
+
+1. If some ``w_k`` is 0 or ``k = max_iter``, the decode ends at ``k``. The
+   hub stops every core and unloads the winner.
+2. If a broadcast is due at ``k``, the winner sends its state, every other
+   core takes it and recounts its weight, and the hub then resumes all
+   cores.
+3. Otherwise the hub does nothing, since the cores have gone on by
+   themselves.
+
+A core that went on past boundary ``k`` while another stopped there on
+weight 0 is stopped by the hub a few cycles into its next iteration. Its
+state is never unloaded, because it lost on the latched weight of ``k``.
+
+3.6 State broadcast
+-------------------
+
+A state broadcast carries 160 beats of 128 bits from the sender through the
+hub to all cores. The beats are listed below. Each decision beat holds two
+words from two different macro banks, so the sender reads and the receivers
+write two banks in the same cycle.
+
+==============  ===========  =============================================
+Beat            Bits         Contents
+==============  ===========  =============================================
+DEC j, 0..143   [63:0]       Decision word of column j
+DEC j, 0..143   [127:64]     Decision word of column j + 144
+SYND b, 0..15   [63:0]       ``S_g[2q]``, with b = 4g + q
+SYND b, 0..15   [127:64]     ``S_g[2q + 1]``
+==============  ===========  =============================================
+
+The receivers write both decision words of every DEC beat and every
+syndrome row, and set their weight to the popcount of the 16 SYND beats.
+The sender ignores the beats that return to it. A broadcast moves 18,432
+decision bits and 2,048 syndrome bits, which at 256 bits per beat for the
+decisions and 128 for the syndrome is 72 + 72 + 16 = 160 beats.
+
+4 Decode sequence
+=================
+
+4.1 Load and start
+------------------
+
+The loader accepts a frame of 288 ``rd_`` beats, one block column per beat
+in order, and forwards each as a LOAD beat (hard word and weak flags) that
+every core writes into its hard and weak macros. It also accumulates the
+initial syndrome of the hard word in its own 2,048-bit accumulator. After
+the last beat the hub sends 16 SYND beats from the accumulator and 8 CONFIG
+beats, one per core, from the configuration shadow, and then pulses
+``ctl_start`` to all cores. The cores decode in lockstep, because ``bc_``
+and ``ctl_`` reach every core through the same number of registers, but
+the hub decides per boundary as section 3.5 states.
+
+4.2 End and unload
+------------------
+
+At the end of a decode the hub stops all cores and unloads the winner. The
+winner sends its decision words 0 to 255 (block columns 0 to 255) under
+credit flow control to the unloader, whose FIFO feeds ``host_``. The FIFO
+depth ``UNLOAD_CREDITS`` in ``bfd_pkg`` must cover the credit round trip
+from the core to the unloader and back (about 16 cycles, not yet measured),
+so that an unload with ``host_ready`` high runs at one word per cycle.
+
+4.3 Overlap of unload and load
+------------------------------
+
+The unload of one codeword overlaps the load of the next. The load writes
+only the hard and weak macros and the syndrome banks, while the unload reads
+only the winner's decision macros through their read port. Iteration 0
+takes its decisions from the hard word and needs no decision memory content.
+
+The first decision write of the next decode must wait for the unload,
+because iteration 0 writes the decision memory in every step and would
+overwrite words that the unload has not yet read. The hub therefore sends
+``ctl_start`` only after the unloader has received the previous winner's
+last word. When ``host_`` keeps up, the load (288 beats and 24 more) takes
+longer than the unload (256 words), and the wait costs nothing.
+
+5 Core pipeline
+===============
+
+The core pipeline has the stages below, one step entering S0 per cycle. The
+stage names serve the designers, and a stage may be split where timing needs
+it, provided the flip loop from the syndrome read in S1 to the write in S4
+stays at four cycles and the rule of section 3.3 holds.
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+S0     Schedule counter gives column c, the matrix ROM gives four row
+       indices and shifts, and the macro read addresses are presented
+S1     Macros return decision, hard and weak words, each bank reads its
+       row, and the row is rotated by the column's shift
+S2     Unsatisfied count, channel term, threshold compare and flip vector
+S3     Flip vector rotated back for each bank, new decision word
+       registered for the write port
+S4     Each bank XORs the rotated flips into its current row, the
+       decision macro writes, and the weight change is formed
+S5     Weight changes of the four banks are added
+S6     The sum is added into the core's syndrome weight
+=====  ==================================================================
+
+The latencies that the RTL reaches are listed below. They are filled from
+the synthesized core and are not yet measured.
+
+==========================================  ===================
+Latency                                     Cycles
+==========================================  ===================
+Flip loop, syndrome read to write           4 (fixed)
+Boundary pause, last step to next step      at most 8 (not yet measured)
+``bc_`` input to macro write                not yet measured
+``ctl_send`` to first ``st_`` beat          not yet measured
+==========================================  ===================
+
+6 Memories
+==========
+
+Each core holds its codeword state in nine macros and four flop banks.
+Macro bank ``b`` (0 to 2) holds block columns ``96b`` to ``96b + 95`` at
+word address ``c - 96b``. Words 96 to 127 are unused in function and are
+tested by MBIST. The memories of one core are listed below.
+
+===============  =====================  =====  ==================================
+Instance         Macro (wrapper)        Count  Contents and use
+===============  =====================  =====  ==================================
+``u_dec0..2``    fakeregfile_128x64     3      Decision words, read at S0 in
+                 (``ram_2p_128x64``)           iterations 1 and later, in a
+                                               state send and in an unload,
+                                               written at S4 and by DEC beats
+``u_hard0..2``   fakeram7_128x64        3      Hard words, written by LOAD
+                 (``ram_1p_128x64``)           beats, read in every step
+``u_weak0..2``   fakeram7_128x64        3      Weak flags, written by LOAD
+                 (``ram_1p_128x64``)           beats, read in every step
+Syndrome banks   flops                  4      8 rows of 64 bits each, one
+                                               row read at S1 and one row
+                                               read-modify-written at S4
+===============  =====================  =====  ==================================
+
+The syndrome needs four reads and four writes per cycle, so it lives in
+flops rather than macros. The wrappers contain the MBIST collar. The collar
+multiplexes the macro inputs in test and compares the registered read data
+(``rdata_q``) that the function also uses, so it adds no pipeline stage. A
+read presented in cycle t is in ``rdata_q`` in cycle t + 2. Both register
+file clocks run on ``core_clk``.
+
+The kit ships no usable models for either macro, so the project has its own
+behavioral models. The 1RW macro writes when ``ce_in`` and ``we_in`` are
+set, reads when ``ce_in`` is set and ``we_in`` clear, and holds its read
+data otherwise. The register file writes where ``wmask_in`` is set when
+``wen_in`` is set, and reads when ``ren_in`` is set, with the old word
+returned when a read and a write meet on one address. Both macros have
+typical Liberty only (read data 218 ps after the clock), so their paths
+carry a 10% derate and every figure that rests on them is an estimate.
+
+7 Top-level units
+=================
+
+The top level contains the units below, each in its own file.
+
+===================  ==============================================================
+Unit                 Function
+===================  ==============================================================
+Loader               Forms hard and weak words, counts beats, detects framing
+                     errors and computes the initial syndrome
+Broadcast hub        Sends LOAD, SYND, CONFIG and DEC beats to all cores, merges
+                     the state outputs, runs the decode per boundary
+Comparator tree      Picks the core with the lowest weight of one boundary
+Unloader             FIFO with credit return from the winner to ``host_``,
+                     status-only results of framing errors, in frame order
+Register block       AHB-Lite slave on ``hclk`` with configuration, shadow,
+                     MBIST control and results
+Crossing             Handshakes between ``hclk`` and ``core_clk`` behind
+                     ``sync_2ff``, reset synchronizers behind ``bfd_reset_sync``
+MBIST sequencer      Starts the eight collar controllers, collects done and the
+                     72 pass/fail bits, counts the cycles of a run
+Pass-through         Nine stations ``u_fw_s{1,2,3}_g{0,1,2}`` of
+                     ``bfd_fw_station``, three cycles from ``fw_in_`` to
+                     ``fw_out_``
+===================  ==============================================================
+
+Each core drives its ``st_`` outputs to zero unless it is sending, so the
+hub merges the eight outputs with two pipelined OR chains, one from each
+end of the spine, rather than a central 8:1 multiplexer. Every partition
+input and output is registered inside the partition at its edge. Each core
+learns its index from a 3-bit tie (``core_id``) at the top and takes the
+CONFIG beat addressed to it. The hub drives ``ctl_send``, ``ctl_unload``
+and ``ctl_credit`` to one core at a time and the other control pulses to
+all.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks
+----------
+
+The design has two asynchronous clocks, listed below. The constraints name
+each clock after its port.
+
+============  ====================  ==========  ====================================
+Clock         Functional            Scan shift  Domain
+============  ====================  ==========  ====================================
+``core_clk``  1.4 GHz (714 ps)      100 MHz     Cores, loader, hub, unloader,
+                                                MBIST, stations
+``hclk``      700 MHz (1,428 ps)    100 MHz     Register block
+============  ====================  ==========  ====================================
+
+The partition has ``core_clk`` only. Setup uncertainty is 20 ps, hold
+uncertainty 8 ps and the OCV derate 5%. Every crossing is a listed
+synchronizer or data qualified by one, and is bounded by ``set_max_delay``
+of one ``core_clk`` period with ``-ignore_clock_latency``. The configuration
+shadow and the status words cross as qualified data, held stable while
+their handshake is open.
+
+8.2 Modes
+---------
+
+The design has three modes, listed below.
+
+=========  =========  ==========  =============================================
+Mode       test_mode  scan_en     Operation
+=========  =========  ==========  =============================================
+``func``   0          0           Decoding, both clocks at full rate
+``mbist``  0          0           Functional clocks, collars testing the macros
+``shift``  1          1           Scan shift, both clocks at 10 ns
+=========  =========  ==========  =============================================
+
+``test_mode`` forces every clock gate open, takes the resets from their
+ports with the synchronizers bypassed, and holds MBIST idle. Clock gates are
+the kit's ICG behind the wrapper ``clock_gate``. MBIST and decoding exclude
+each other, as the interface document states in its section on concurrent
+requests.
+
+8.3 Configuration shadow
+------------------------
+
+When a frame has been fully accepted, the core domain asks the ``hclk``
+domain to copy DECODE and every CORE_SCHED and CORE_THRESH register into a
+shadow in one ``hclk`` cycle. The hub reads only the shadow for the CONFIG
+beats, so a write during a decode takes effect at the next decode and never
+reaches only some of the cores. A fabric reset alone while the request is
+pending or in flight makes the core side repeat it after the fabric domain
+leaves reset, so the decoder never hangs.
+
+8.4 Resets
+----------
+
+``core_rst_n`` and ``hresetn`` are active low. Each is asserted
+asynchronously and released synchronously by a reset synchronizer in its
+domain. The core reset reaches each partition as the synchronous input
+``rst_n`` through one spine register and the partition's edge register.
+Both halves of every crossing handshake are reset by either reset, each
+synchronized into the other domain, so a reset of one side never leaves a
+toggle that the other side takes as a request.
+
+Each reset must be held low for at least 8 ``hclk`` cycles (11.43 ns, 16
+``core_clk`` cycles) with both clocks running. The same figure holds for
+both resets, alone or together. The table below shows what each reset must
+clear and the time that takes. The longest item is the crossing, where the
+reset must reach the other domain through a two-flop synchronizer and still
+be asserted there while a toggle already in flight drains, which takes up to
+six ``hclk`` cycles. The figure of 8 leaves two cycles of margin. Release is
+synchronous, so both clocks must run.
+
+================  ===============================================  ===============
+Reset             Item to clear                                    Time
+================  ===============================================  ===============
+``core_rst_n``    Core reset synchronizer                          2 ``core_clk``
+``core_rst_n``    Spine register and partition edge register       2 ``core_clk``
+``core_rst_n``    Core reset seen by the fabric halves             3 ``hclk``
+``core_rst_n``    Toggle in flight toward ``hclk`` drained         3 ``hclk``
+``hresetn``       Fabric reset synchronizer                        2 ``hclk``
+``hresetn``       Fabric reset seen by the core halves             3 ``core_clk``
+``hresetn``       Toggle in flight toward ``core_clk`` drained     3 ``core_clk``
+================  ===============================================  ===============
+
+What each reset does at the ports, and what goes on through it, is given in
+the interface document, section Resets.
+
+9 Floorplan
+===========
+
+9.1 Die
+-------
+
+The die is a rectangle of about 512 x 256 um, long side east-west. Its size
+is fixed at RTL freeze from a partition utilization of 64%. The north row
+holds ``u_core0`` to ``u_core3`` from west to east in orientation R0, and
+the south row ``u_core4`` to ``u_core7`` in MX, so the pin edge of every
+partition faces the horizontal spine between the rows. The regions of the
+first estimate are listed below, in um from the south-west corner.
+
+===========================  ==============  ==============
+Region                       x               y
+===========================  ==============  ==============
+West end zone                0 to 18         0 to 256
+Partition column 0           18 to 128       rows
+Channel A (pass-through g0)  128 to 140      0 to 256
+Partition column 1           140 to 250      rows
+Channel B (pass-through g1)  250 to 262      0 to 256
+Partition column 2           262 to 372      rows
+Channel C (pass-through g2)  372 to 384      0 to 256
+Partition column 3           384 to 494      rows
+East end zone                494 to 512      0 to 256
+South edge strip             18 to 494       0 to 6
+South row                    columns         6 to 110
+Spine                        18 to 494       110 to 146
+North row                    columns         146 to 250
+North edge strip             18 to 494       250 to 256
+===========================  ==============  ==============
+
+The width is 4 x 110 + 3 x 12 + 2 x 18 = 512 um and the height is 2 x 104
++ 36 + 2 x 6 = 256 um. The channels between partitions carry no logic of
+their own and are at most 12 um wide.
+
+9.2 Placement of the top units
+------------------------------
+
+The loader, the register block and the crossing sit in the west end zone
+beside the ``rd_`` and ``ahb_`` pins. The hub, the comparator tree and the
+MBIST sequencer sit at the middle of the spine, where channel B crosses it.
+The unloader sits in the east end zone beside the ``host_`` pins. The
+CONFIG beats are formed from the shadow in the west end zone and travel to
+the hub on the loader's beat bus, so the 328 shadow bits never run along
+the spine.
+
+The top routes horizontally only in the spine, since its M7 over the
+partitions is vertical. The spine carries ``bc_`` along both halves, the
+two state chains toward the hub, the loader's beat bus, the per-core
+``sts_``, ``ctl_`` and ``mbist_`` wires and the status toward the register
+block. Section 12.7 checks its tracks.
+
+9.3 Pass-through
+----------------
+
+The 272 pass-through bits are split into three groups, one for each inner
+channel, so no pass-through bit runs along the spine. The groups are listed
+below.
+
+=====  =======  ==================================================  ====
+Group  Channel  Bits                                                Size
+=====  =======  ==================================================  ====
+g0     A        ``fw_in_data[90:0]``                                91
+g1     B        ``fw_in_data[181:91]``                              91
+g2     C        ``fw_in_valid``, ``fw_in_tag[14:0]``,               90
+                ``fw_in_data[255:182]``
+=====  =======  ==================================================  ====
+
+Each group has its station 1 in the south strip at the foot of its channel,
+its station 2 in the spine where the channel crosses it, and its station 3
+in the north strip at the head of the channel. The ``fw_in_`` pins lie on
+the south edge below the channels and the ``fw_out_`` pins on the north
+edge above them. The bus runs north on M5 and M7 in the channels and on M7
+over the partitions, and crosses the spine's horizontal buses. The
+stations have no functional reset, so they keep forwarding through any
+decoder reset.
+
+9.4 Pins
+--------
+
+The pins are placed by edge as listed below.
+
+===========  ===================================================  =====
+Edge         Pins                                                 Count
+===========  ===================================================  =====
+West         ``rd_`` (131), ``ahb_`` (86), clocks, resets,        255
+             ``test_mode``, ``scan_en``, top chains (32)
+East         ``host_``                                            83
+South        ``fw_in_`` (272), chains of ``u_core4..7`` (64)      336
+North        ``fw_out_`` (272), chains of ``u_core0..3`` (64)     336
+===========  ===================================================  =====
+
+The end zones of 18 um let the west pins use the full die height, which
+gives well over 2,000 slots at two M4 tracks a pin. The clock pins lie on
+the west edge at the spine. The top's clock trunk runs along the spine to
+each partition's clock pin at the middle of its spine edge, with branches
+up and down the channels to the stations in the strips.
+
+9.5 Partition
+-------------
+
+A partition is about 110 x 104 um. All its ports lie on the spine edge
+(south in its own R0 frame) except ``scan_in[7:0]`` and ``scan_out[7:0]``,
+which lie on the outer edge and reach top-level scan pins on the nearest
+north or south die edge. The 64 partition chains therefore never run along
+the spine.
+
+The macros line the three outer edges with their pins facing inward. The
+three decision macros (8.36 x 33.6 um) stand in a column on the west edge
+in MY. Four channel macros (16.72 x 21.6 um) stand in a column on the east
+edge in R0, and the other two sit on the north edge in R0 with a pin
+channel to the west of each. The syndrome banks and the datapath fill the
+middle, with the S1 rotators facing the macro pins.
+
+9.6 Routing layers
+------------------
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9
+carry power only.
+
+10 Power
+========
+
+Each partition has M1 and M2 followpins, M5 and M6 straps, M5 straps over
+the macros' M4 supply rails, and its supply pins on M6. The top has an M8
+and M9 mesh fed from bump pads, which sign-off takes as pad-sized source
+regions on the M9 straps. The mesh reaches the partitions' M6 pins and the
+grid of the top's own cell areas through M7.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. A partition, fed over its own M6 pins right under the mesh,
+takes 0.75%, and the top takes 2.25%. Each macro is counted at 3 mW, so the
+macros alone draw 216 mW. That is 1.65 W/mm2 over the die and 2.36 W/mm2
+over a partition (27 mW in 0.0114 mm2) before any logic power. The bump
+pitch (first estimate 40 um per rail) and the M8 and M9 strap widths are
+sized by an early drop run at the top, not taken from the stock grid.
+
+11 Test
+=======
+
+11.1 Scan
+---------
+
+Every flop, the stations included, is a mux-D scan flop on a chain of at
+most 800 flops. Chains never cross a clock domain, so they need no lockup
+latches. Each partition has eight chains stitched by location, about 450
+flops each. The top has 16 chains of its own, with the ``hclk`` flops on
+chains of their own. The 80 chains map to the top scan pins as listed
+below.
+
+=====================  =============================  ============
+Scan pins              Chain                          Die edge
+=====================  =============================  ============
+[8i + j], i = 0..3     ``u_core{i}`` chain j          North
+[8i + j], i = 4..7     ``u_core{i}`` chain j          South
+[79:64]                Top chains                     West
+=====================  =============================  ============
+
+The RTL ties every ``scan_out`` to 0, and the flow stitches the chains.
+Flops with an asynchronous reset take their reset from the port in
+``shift``, as ``test_mode`` bypasses the synchronizers.
+
+11.2 MBIST
+----------
+
+The MBIST sequencer starts all eight collar controllers at once. Each
+controller (``bfd_collar_ctrl``) runs March C- with a solid background (all
+0) and a checkerboard background (``0x5555...``) on its nine macros in
+parallel at 1.4 GHz, through the write and read ports of the register
+files, one operation per cycle. Each macro has its own pass/fail bit. The
+fail bit index is ``9 x core + m``, with ``m`` 0 to 2 for ``u_dec0..2``, 3
+to 5 for ``u_hard0..2`` and 6 to 8 for ``u_weak0..2``.
+
+March C- takes 10 operations per address (one in the first and last
+elements, two in each of the four others). A run therefore takes 10 x 128 x
+2 = 2,560 cycles, plus a drain of a few cycles for the last compares and
+the round trip through the spine, or about 2,600 cycles. That is well
+within the limit of 20,000 ``core_clk`` cycles on the routed netlist.
+
+12 Budgets
+==========
+
+12.1 Summary
+------------
+
+The budgets for sign-off are listed below. The sections that follow derive
+them.
+
+=====================  ===============================================
+Item                   Budget
+=====================  ===============================================
+Cells, one core        32,000 planned, ceiling 64,000
+Cells, top level       25,000 planned, ceiling 50,000
+Flops, one core        about 3,600
+Core period            714 ps at SS, 0.63 V, 100 C
+Macro paths            40 ps of setup slack in ``func``
+SLVT                   at most 28% of cells, each level and in all
+Scan chain             at most 800 flops
+MBIST run              at most 20,000 ``core_clk`` cycles
+Throughput             at least 17 Gb/s (at most 1,518 cycles a codeword)
+Static drop            0.75% partition, 2.25% top
+=====================  ===============================================
+
+12.2 Cells and flops
+--------------------
+
+The flop count of one core follows from its state and pipeline registers,
+as listed below.
+
+==========================================  ======
+Group                                       Flops
+==========================================  ======
+Syndrome banks (4 x 8 x 64)                 2,048
+Registered read data (3 x 64 in wrappers)   192
+Rotated syndrome rows, S1 to S2 (4 x 64)    256
+Decision word and flips, S2 and S3          192
+Rotated flips, S3 to S4 (4 x 64)            256
+Edge registers of the ports                 330
+Configuration, schedule, weight, control    about 250
+Collar controller                           about 30
+Total                                       about 3,550
+==========================================  ======
+
+The logic of one core is dominated by eight 64-bit rotators (S1 and S3,
+six mux levels each, about 3,100 cells), the read and write multiplexers of
+the syndrome banks (about 4,000), the flip logic of S2 (about 1,300), the
+weight arithmetic (about 1,300) and the nine collars (about 1,400). With
+the flops this is about 18,000 cells before buffering and hold repair, so
+the plan of 32,000 holds room for both. The top holds the loader's 2,048-bit
+accumulator and its four rotators, 816 station flops, the spine pipeline of
+``bc_`` and the state chains, the unloader FIFO and the registers, about
+15,000 cells against the 25,000 planned. These are estimates until
+synthesis measures them.
+
+12.3 Period and macro paths
+---------------------------
+
+The macro read path is the tightest fixed path. Its budget, estimated from
+the typical-only macro model, is listed below.
+
+===============================================  ======
+Item                                             ps
+===============================================  ======
+Period                                           714
+Setup uncertainty                                -20
+Macro clock to read data (218 ps, 10% derate)    -240
+Wire to ``rdata_q`` and its setup, with OCV      -60
+Clock skew between macro and ``rdata_q``         -20
+Slack (at least 40 required)                     374
+===============================================  ======
+
+The write and address paths into the macros pass one collar multiplexer
+after an S0 or S3 register and have still more slack. The flip loop spends
+its four cycles on the stages of section 5, with one syndrome read
+multiplexer and one rotation in S1, the energy compare in S2 and one
+rotation in S3, each well inside 714 ps.
+
+12.4 SLVT share
+---------------
+
+Synthesis uses the RVT cells by default and the SLVT cells where a path
+needs them. The paths that can need them are the flip loop and the macro
+paths of each core, about 6,000 cells (rotators, bank multiplexers and S2)
+or 19% of a core of 32,000 cells. The share stays below 28% even if all of
+them take SLVT. The project's script measures the share on the synthesized
+netlist of each level.
+
+12.5 Throughput
+---------------
+
+The ceiling that 17 Gb/s gives is 18,432 / (17 Gb/s x 714 ps) = 1,518
+cycles a codeword. The budget of a three-iteration decode with a broadcast
+interval of 2, in a sustained stream with ``host_ready`` high, is listed
+below.
+
+==============================================  ========
+Step                                            Cycles
+==============================================  ========
+Load, 288 ``rd_`` beats                         288
+Syndrome finish, 16 SYND and 8 CONFIG beats     about 28
+Iterations, 3 x 288                             864
+Boundary 1 pause                                about 8
+Boundary 2 with selection and 160-beat copy     about 190
+Boundary 3 and end decision                     about 14
+Restart of ``rd_ready`` after the end           about 4
+Total                                           about 1,396
+==============================================  ========
+
+The unload of 256 words overlaps the next load and costs nothing while
+``host_`` keeps up. The estimate of about 1,400 cycles is 18.4 Gb/s, about
+8% under the ceiling. The workload run measures the real figure, which is
+not yet measured.
+
+12.6 Partition size
+-------------------
+
+The partition height follows from its decision macro column: three macros
+of 33.6 um make 100.8 um, and a halo of 1.6 um at each end gives 104 um.
+The four channel macros of the east column make 86.4 um, which leaves room
+at its north end for the corner. The width follows from the utilization,
+as listed below.
+
+==============================================  ==========
+Item                                            um2
+==============================================  ==========
+Decision macros, 3 x 8.36 x 33.6                843
+Channel macros, 6 x 16.72 x 21.6                2,167
+Cells, 32,000 at about 0.135 um2 each           4,320
+Occupied                                        7,330
+Partition at 64%, 110 x 104                     11,440
+==============================================  ==========
+
+The average of 0.135 um2 a cell takes scan flops at 0.36 um2 for about a
+tenth of the cells and small logic cells for the rest. A width of 110 um
+leaves 85 um between the two macro columns for the datapath, the syndrome
+banks and the two north macros.
+
+12.7 Spine tracks
+-----------------
+
+The spine is 36 um high. It offers 750 M4 tracks (48 nm pitch) and 562 M6
+tracks (64 nm pitch), 1,312 in all, of which about 980 are usable once the
+power straps, the stations and the hub's own cells are taken out. The
+busiest cut lies just west of the hub, and its wires are listed below.
+
+==============================================  =====
+Bus                                             Wires
+==============================================  =====
+Loader beat bus to the hub                      141
+``bc_`` toward the west cores                   141
+West state chain toward the hub                 138
+``ctl_``, ``mbist_start`` and ``rst_n``         17
+``sts_`` of four cores (4 x 18)                 72
+``mbist_done`` and ``mbist_fail`` (4 x 10)      40
+Status toward the register block                256
+Shadow handshake                                2
+Top scan chains                                 about 32
+Total                                           about 840
+==============================================  =====
+
+The cut uses about 86% of the usable tracks. The top-level global route
+must show zero overflow in the spine. The cut east of the hub carries no
+loader bus, register status or shadow and is far lighter.
+
+13 Verification
+===============
+
+The testbench ``tb/bfd_tb.sv`` (top module ``bfd_tb``, design instance
+``dut``) is written from this document and the interface document, and
+checks the results against the reference model. It tests the partition
+where it stands, as ``dut.u_core0``. Its test cases are generated by
+``model/make_cases.py`` into ``tests/cases/``. Its runs are listed below.
+Each ends with ``BENCH PASS``, and all of them together take less than 40 s
+in Verilator.
+
+=================  =============================================================
+Run                Check
+=================  =============================================================
+``workload``       At least 8 back-to-back three-iteration decodes, interval 2,
+                   prints ``FIGURE codeword_cycles N`` and gives the activity
+``mbist``          Full MBIST run with pass/fail per macro read back, prints
+                   ``FIGURE mbist_cycles N``
+``early``          Early end with a next threshold at or below ``w_weak``, and
+                   a winner chosen from the latched weights of one boundary
+``bcast``          Every core's boundary weight after broadcasts
+``exclusion``      MBIST start in mid-decode, frame offered during MBIST
+``reset_core``     ``core_rst_n`` alone in mid-traffic at minimum length
+``reset_fabric``   ``hresetn`` alone in mid-traffic, during the shadow request
+                   and in each cycle of a crossing transfer
+``reset_both``     Both resets at minimum length from a random start state
+``framing``        Frames of 287 and 289 beats and one without ``rd_last``,
+                   each followed by a good frame
+``backpressure``   Random ``host_ready``, results intact and in order
+``config_race``    A configuration write in each cycle around decode start
+``passthrough``    ``fw_`` latency of three cycles, also across ``core_rst_n``
+=================  =============================================================
+
+``codeword_cycles`` is the number of cycles per codeword in steady state
+over the sustained run. The throughput limit is 18,432 / (codeword_cycles x
+0.714 ns) of at least 17 Gb/s. The results of the runs are recorded under
+``runs/`` as they are made.
+
+14 RTL freeze
+=============
+
+RTL freeze is not declared yet. At freeze the die outline is fixed from the
+routed partition's utilization and joins the limits, and after it a change
+of the RTL or the scripts is made as an ECO on the frozen database.
