@@ -1,0 +1,285 @@
+# ============================================================================
+# test_model.py : tests of the code, the model and the cases
+# ============================================================================
+
+import pathlib
+
+import numpy as np
+import pytest
+
+import bfd_model as model
+import gen_code
+from bfd_model import BLOCK_COLUMNS, CIRCULANT, NUM_CORES, USER_COLUMNS, U64
+
+CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+@pytest.fixture(scope="module")
+def code():
+    return model.Code()
+
+
+def random_words(rng, count):
+    return rng.integers(0, 1 << 64, size=count, dtype=U64)
+
+
+def uniform_config(max_iter, start, stride, thresholds, w_strong=2, w_weak=1):
+    config = model.Config(max_iter=max_iter, bcast_interval=0)
+    config.cores = [model.CoreConfig(start, stride, thresholds, w_strong, w_weak) for _ in range(NUM_CORES)]
+    return config
+
+
+def good_frame(hard, weak=None):
+    weak = np.zeros(BLOCK_COLUMNS, dtype=U64) if weak is None else weak
+    return [model.beat_data(hard[column], weak[column]) for column in range(BLOCK_COLUMNS)]
+
+
+# ============================================================================
+# Code and package
+# ============================================================================
+
+
+def test_package_matches_fresh_generation():
+    fresh = gen_code.generate()
+    assert gen_code.PACKAGE_PATH.read_text() == gen_code.package_text(fresh)
+    assert fresh["rank"] == 2045
+
+
+def test_committed_tables_are_sound(code):
+    assert gen_code.check_tables(code.rows, code.shifts) == []
+
+
+def test_rotations_follow_bit_numbering():
+    value = np.array([1 << 63 | 1], dtype=U64)
+    assert int(model.rotl(value, 1)[0]) == 0b11
+    assert int(model.rotr(value, 1)[0]) == (1 << 63) | (1 << 62)
+    assert int(model.rotl(value, 0)[0]) == int(value[0])
+
+
+def test_syndrome_matches_expanded_matrix(code):
+    words = random_words(np.random.default_rng(3), BLOCK_COLUMNS)
+    matrix = gen_code.full_matrix(code.rows, code.shifts)
+    product = np.bitwise_count(matrix & words[None, :]).sum(axis=1) & 1
+    expected = np.packbits(product.astype(np.uint8), bitorder="little").view("<u8")
+    assert np.array_equal(code.syndrome(words).reshape(-1), expected)
+
+
+def test_encoded_codewords_have_zero_syndrome(code):
+    rng = np.random.default_rng(5)
+    users = [np.zeros(USER_COLUMNS, dtype=U64)] + [random_words(rng, USER_COLUMNS) for _ in range(12)]
+    for user in users:
+        codeword = code.encode(user)
+        assert np.array_equal(codeword[:USER_COLUMNS], user)
+        assert not code.syndrome(codeword).any()
+
+
+# ============================================================================
+# Decoding rule
+# ============================================================================
+
+
+def test_error_free_frame_decodes_at_first_boundary(code):
+    codeword = code.encode(random_words(np.random.default_rng(7), USER_COLUMNS))
+    decoder = model.Decoder(code)
+    result = decoder.frame(good_frame(codeword))
+    decoded = result["decode"]
+    assert decoded.success and decoded.weight == 0 and decoded.iterations == 1
+    assert result["status"] == 0x4080
+    assert [data for _, _, data in result["host"]] == [int(word) for word in codeword[:USER_COLUMNS]]
+    assert decoder.core_weight == [(1, 0)] * NUM_CORES
+
+
+def window_case(code):
+    """Errors around one correct bit b, where a stale view of one check flips b.
+
+    Error e0 sits in the first scheduled column with four unsatisfied checks
+    and is corrected at step 0. Bit b in the second column shares one check
+    with e0, and errors x, y, z in late columns make its other three checks
+    unsatisfied. Seen through the four-step window, b still counts four and
+    flips; seeing every earlier step, b counts three and stays.
+    """
+    rows, shifts = code.rows, code.shifts
+    for start in range(BLOCK_COLUMNS):
+        for stride in (1, 5, 7, 11, 13):
+            second = (start + stride) % BLOCK_COLUMNS
+            shared = [g for g in range(4) if rows[g, start] == rows[g, second]]
+            if len(shared) == 1:
+                break
+        else:
+            continue
+        break
+    order = model.schedule(model.CoreConfig(start, stride))
+    late = [int(column) for column in order[8:]]
+    bit_b = 5
+    errors = []
+    group = shared[0]
+    check = (bit_b + shifts[group, second]) % CIRCULANT
+    errors.append((start, int((check - shifts[group, start]) % CIRCULANT)))
+    used = {start, second}
+    for other in range(4):
+        if other == group:
+            continue
+        check = (bit_b + shifts[other, second]) % CIRCULANT
+        column = next(c for c in late if rows[other, c] == rows[other, second] and c not in used)
+        used.add(column)
+        errors.append((column, int((check - shifts[other, column]) % CIRCULANT)))
+    hard = np.zeros(BLOCK_COLUMNS, dtype=U64)
+    for column, bit in errors:
+        hard[column] ^= U64(1 << bit)
+    return uniform_config(1, start, stride, (4, 4, 4, 4)), hard, second, bit_b
+
+
+def test_four_step_window_changes_the_outcome(code):
+    config, hard, second, bit_b = window_case(code)
+    weak = np.zeros(BLOCK_COLUMNS, dtype=U64)
+    assert model.Code.syndrome(code, hard).any()
+    windowed = model.decode(code, hard, weak, config)
+    immediate = model.decode(code, hard, weak, config, window=1)
+    assert immediate.success and immediate.weight == 0
+    assert not np.any(immediate.words)
+    assert not windowed.success
+    assert int(windowed.words[second]) >> bit_b & 1
+    assert windowed.status != immediate.status
+
+
+def test_threshold_at_or_below_w_weak_flips_a_corrected_bit_back(code):
+    hard = np.zeros(BLOCK_COLUMNS, dtype=U64)
+    weak = np.zeros(BLOCK_COLUMNS, dtype=U64)
+    hard[10] = U64(1 << 3)
+    weak[10] = U64(1 << 3)
+    config = uniform_config(2, 10, 1, (4, 1, 1, 1), w_strong=3, w_weak=1)
+    first = model.decode(code, hard, weak, uniform_config(1, 10, 1, (4, 1, 1, 1), 3, 1))
+    assert first.success and first.iterations == 1
+    ensemble = model.Ensemble(code, hard, weak, config)
+    ensemble.iterate(0)
+    assert ensemble.weights.tolist() == [0] * NUM_CORES
+    ensemble.iterate(1)
+    assert (ensemble.weights > 0).all()
+    result = model.decode(code, hard, weak, config)
+    assert result.iterations == 1 and result.success
+
+
+def test_winner_is_lowest_weight_then_lowest_index(code):
+    rng = np.random.default_rng(11)
+    codeword = code.encode(random_words(rng, USER_COLUMNS))
+    flips = rng.choice(BLOCK_COLUMNS * CIRCULANT, size=60, replace=False)
+    hard = codeword.copy()
+    for bit in flips:
+        hard[bit // 64] ^= U64(1 << int(bit % 64))
+    config = model.Config(max_iter=2, bcast_interval=0)
+    config.cores[3].thresholds = (5, 5, 5, 5)
+    result = model.decode(code, hard, np.zeros(BLOCK_COLUMNS, dtype=U64), config)
+    final = result.boundary_weights[-1]
+    assert result.winner == final.index(min(final))
+    assert final[3] == result.initial_weight
+    assert result.core_weights == [(result.iterations, weight) for weight in final]
+
+
+def test_broadcast_copies_state_and_recounts(code):
+    rng = np.random.default_rng(13)
+    codeword = code.encode(random_words(rng, USER_COLUMNS))
+    hard = codeword.copy()
+    for bit in rng.choice(BLOCK_COLUMNS * CIRCULANT, size=80, replace=False):
+        hard[bit // 64] ^= U64(1 << int(bit % 64))
+    config = model.Config(max_iter=3, bcast_interval=1)
+    config.cores[0].thresholds = (5, 5, 5, 5)
+    ensemble = model.Ensemble(code, hard, np.zeros(BLOCK_COLUMNS, dtype=U64), config)
+    weights = ensemble.iterate(0)
+    sender = int(np.argmin(weights))
+    ensemble.broadcast(sender)
+    assert weights[0] != weights[sender]
+    assert (ensemble.weights == weights[sender]).all()
+    assert (ensemble.syndrome == ensemble.syndrome[sender]).all()
+    result = model.decode(code, hard, np.zeros(BLOCK_COLUMNS, dtype=U64), config)
+    assert result.broadcasts[0] == {"boundary": 1, "sender": sender, "weight": int(weights[sender])}
+
+
+def test_schedule_wraps_and_reduces_fields():
+    columns = model.schedule(model.CoreConfig(start=300, stride=5))
+    assert columns[0] == 12 and columns[1] == 17
+    assert sorted(columns.tolist()) == list(range(BLOCK_COLUMNS))
+    assert model.schedule(model.CoreConfig(start=0, stride=2)).tolist().count(0) == 2
+
+
+def test_status_word_fields():
+    assert model.status_word(False, 5, 3, 0) == (1 << 14) | (5 << 11) | (3 << 7)
+    assert model.status_word(False, 7, 15, 300) == (7 << 11) | (15 << 7) | 127
+    assert model.status_word(True, 0, 0, 0) == 0x8000
+
+
+def test_max_iter_zero_runs_one_iteration(code):
+    codeword = code.encode(random_words(np.random.default_rng(17), USER_COLUMNS))
+    hard = codeword.copy()
+    hard[0] ^= U64(0xF)
+    config = model.Config(max_iter=0, bcast_interval=0)
+    assert model.decode(code, hard, np.zeros(BLOCK_COLUMNS, dtype=U64), config).iterations == 1
+
+
+# ============================================================================
+# Ports
+# ============================================================================
+
+
+def test_framing_errors_and_recovery(code):
+    rng = np.random.default_rng(19)
+    codewords = [code.encode(random_words(rng, USER_COLUMNS)) for _ in range(2)]
+    good = good_frame(codewords[0])
+    other = good_frame(codewords[1])
+    stream = []
+    for frame in (good[:287], good, good + good[:1], other, good + other, other):
+        stream += [(data, 1 if index == len(frame) - 1 else 0) for index, data in enumerate(frame)]
+    decoder = model.Decoder(code)
+    results = decoder.stream(stream)
+    assert [result["frame_error"] for result in results] == [True, False, True, False, True, False]
+    for result in results[0::2]:
+        assert result["host"] == [(1, 0x8000, 0)]
+    for result, codeword in zip(results[1::2], (codewords[0], codewords[1], codewords[1])):
+        assert [data for _, _, data in result["host"]] == [int(word) for word in codeword[:USER_COLUMNS]]
+        assert [last for last, _, _ in result["host"]] == [0] * 255 + [1]
+    assert decoder.frame_error_seen
+
+
+def test_loader_forms_hard_and_weak():
+    lower, upper = 0x00FF_0000_1234_5678, 0x00F0_0000_1234_0000
+    hard, weak = model.split_beat(lower | (upper << 64))
+    assert hard == lower and weak == lower ^ upper
+
+
+def test_register_writes_round_trip():
+    config = model.Config(max_iter=5, bcast_interval=3)
+    config.cores[6] = model.CoreConfig(start=100, stride=29, thresholds=(6, 5, 4, 3), w_strong=7, w_weak=2)
+    rebuilt = model.Config()
+    for address, data in config.register_writes():
+        rebuilt = model.apply_register_write(rebuilt, address, data)
+    assert rebuilt == config
+    assert (model.REG_CORE_BASE + 16 * 6 + 4, 0x0027_3456) in config.register_writes()
+
+
+# ============================================================================
+# Committed cases
+# ============================================================================
+
+
+@pytest.mark.parametrize("name", ["workload", "early", "bcast", "framing", "basic", "config_race"])
+def test_case_files_agree_with_model(code, name):
+    folder = CASES_DIR / name
+    for path in folder.iterdir():
+        assert path.read_text().startswith("// generated by model/make_cases.py\n"), path.name
+    beats = model.read_case_frames(folder / "frames.hex")
+    assert len(beats) == model.read_hex(folder / "frames_count.hex")[0]
+    variants = [("config.hex", "")]
+    if (folder / "config_b.hex").exists():
+        variants.append(("config_b.hex", "_b"))
+    config = model.Config()
+    for config_file, suffix in variants:
+        config = model.read_case_config(folder / config_file, config)
+        decoder = model.Decoder(code, config)
+        host = []
+        weights = []
+        for result in decoder.stream(beats):
+            host += [(last << 80) | (status << 64) | data for last, status, data in result["host"]]
+            if not result["frame_error"]:
+                weights += [(k << 16) | weight for k, weight in result["core_weight"]]
+        assert host == model.read_hex(folder / f"expect_host{suffix}.hex")
+        assert weights == model.read_hex(folder / f"expect_weights{suffix}.hex")
+    assert len(host) == model.read_hex(folder / "expect_count.hex")[0]
