@@ -1,0 +1,185 @@
+# ============================================================================
+# Makefile : flow stages of the partition and the top level
+# ============================================================================
+#
+# Every stage writes into build/LEVEL/ and restarts only when the content of
+# its inputs changes: each stage has a key file that holds a hash of its
+# inputs and settings, and the key is rewritten only when that hash moves.
+
+include tools/tools.mk
+
+THREADS      = 8
+BUILD        = build
+FLOW_HOME   ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+STAMP        = flow/stamp.sh
+
+.PHONY: all bfd_core bfd_top clean FORCE
+.PHONY: core-synth core-floorplan core-place core-views core-timing top-synth
+
+all: bfd_core bfd_top
+
+# ============================================================================
+# Kit views
+# ============================================================================
+
+VT_LIBS = RVT LVT SLVT
+VT_LEFS = R L SL
+
+corner_libs = $(sort $(filter-out %_FAKE.lib %_250407.lib.gz, \
+    $(foreach vt,$(VT_LIBS),$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*))))
+
+MACRO_CELLS = fakeram7_128x64 fakeregfile_128x64
+MACRO_LIBS  = $(foreach cell,$(MACRO_CELLS),$(LIB_DIR)/$(cell).lib)
+MACRO_LEFS  = $(foreach cell,$(MACRO_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef)
+TECH_LEF    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS   = $(foreach vt,$(VT_LEFS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Typical-only macro views close every corner's list
+export LIBS_SS = $(call corner_libs,SS) $(MACRO_LIBS)
+export LIBS_TT = $(call corner_libs,TT) $(MACRO_LIBS)
+export LIBS_FF = $(call corner_libs,FF) $(MACRO_LIBS)
+export TECH_LEF CELL_LEFS MACRO_LEFS PLATFORM_DIR THREADS
+
+# Cells without a scan twin, latches, negative-edge flops and the kit's
+# congestion-prone thin cells stay out of both synthesis and repair.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*
+SYNTH_DONT_USE  = $(LAYOUT_DONT_USE) SDF* ICG*
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+TOP_ONLY_RTL = $(wildcard rtl/bfd_top*.sv rtl/bfd_regs*.sv rtl/bfd_loader*.sv \
+                          rtl/bfd_hub*.sv rtl/bfd_compare*.sv rtl/bfd_unload*.sv \
+                          rtl/bfd_mbist_seq*.sv rtl/bfd_fw_*.sv)
+PACKAGES     = $(wildcard rtl/bfd_pkg.sv rtl/bfd_*_pkg.sv)
+CORE_RTL    ?= $(PACKAGES) $(filter-out $(PACKAGES) $(TOP_ONLY_RTL),$(wildcard rtl/*.sv))
+TOP_RTL     ?= $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard rtl/*.sv))
+
+# ============================================================================
+# bfd_core: synthesis
+# ============================================================================
+
+CORE = $(BUILD)/bfd_core
+
+core-synth: $(CORE)/1_synth.v
+
+$(CORE)/keys/synth.key: FORCE
+	@STAMP_SETTINGS="$(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(LIBS_SS)" \
+	  $(STAMP) $@ $(CORE_RTL) constraints/bfd_core.sdc constraints/bfd_core.func.sdc tools/synth.tcl
+
+$(CORE)/1_synth.v: $(CORE)/keys/synth.key
+	@mkdir -p $(CORE)/logs $(CORE)/synth_stages
+	SYNTH_TOP=bfd_core SYNTH_FILES="$(CORE_RTL)" SYNTH_BLACKBOXES="" \
+	  SYNTH_SDC=constraints/bfd_core.func.sdc SYNTH_LIBS="$(LIBS_SS)" \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_STAGES=$(CORE)/synth_stages SYNTH_NETLIST=$@ \
+	  $(SYNTH_RUN) > $(CORE)/logs/1_synth.log 2>&1 || { tail -30 $(CORE)/logs/1_synth.log; exit 1; }
+	@grep -E "FLOW-040|Chip area|cells" $(CORE)/logs/1_synth.log | tail -5
+
+# ============================================================================
+# bfd_core: floorplan, macros, pins, taps, power grid and scan flop swap
+# ============================================================================
+
+core-floorplan: $(CORE)/2_floorplan.odb
+
+FLOORPLAN_SCRIPTS = flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+                    flow/pdn.tcl flow/scan_swap.tcl flow/settings/bfd_core.floorplan.tcl
+
+$(CORE)/keys/floorplan.key: $(CORE)/1_synth.v FORCE
+	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
+	  $(STAMP) $@ $< $(FLOORPLAN_SCRIPTS) constraints/bfd_core.sdc constraints/bfd_core.func.sdc $(PNR_HOOKS)
+
+$(CORE)/2_floorplan.odb: $(CORE)/keys/floorplan.key
+	@mkdir -p $(CORE)/logs $(CORE)/reports
+	LEVEL=bfd_core BUILD_DIR=$(CORE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) -log $(CORE)/logs/2_floorplan.log flow/floorplan.tcl > /dev/null
+
+# ============================================================================
+# bfd_core: global placement, scan stitching and detailed placement
+# ============================================================================
+
+core-place: $(CORE)/3_place.odb
+
+PLACE_SCRIPTS = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/settings/bfd_core.place.tcl
+
+$(CORE)/keys/place.key: $(CORE)/2_floorplan.odb FORCE
+	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
+	  $(STAMP) $@ $< $(PLACE_SCRIPTS) constraints/bfd_core.sdc constraints/bfd_core.func.sdc $(PNR_HOOKS)
+
+$(CORE)/3_place.odb: $(CORE)/keys/place.key
+	LEVEL=bfd_core BUILD_DIR=$(CORE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) -log $(CORE)/logs/3_place.log flow/place.tcl > /dev/null
+
+# ============================================================================
+# bfd_core: timing at placement, slow corner, every mode
+# ============================================================================
+
+MODES = func mbist shift
+
+core-timing: $(foreach mode,$(MODES),$(CORE)/reports/3_place_$(mode).rpt)
+
+$(CORE)/keys/timing.key: $(CORE)/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/common.tcl flow/report.tcl constraints/bfd_core.sdc \
+	  $(foreach mode,$(MODES),constraints/bfd_core.$(mode).sdc)
+
+$(CORE)/reports/3_place_%.rpt: $(CORE)/keys/timing.key
+	LEVEL=bfd_core BUILD_DIR=$(CORE) STAGE=3_place MODE=$* CORNER=SS PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) -log $(CORE)/logs/3_place_$*_timing.log flow/report.tcl > /dev/null
+
+# ============================================================================
+# bfd_core: abstract and timing views for the top level
+# ============================================================================
+
+CORNERS = SS TT FF
+
+core-views: $(CORE)/views/bfd_core.lef $(foreach corner,$(CORNERS),$(CORE)/views/bfd_core_$(corner).lib)
+
+$(CORE)/keys/views.key: $(CORE)/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/common.tcl flow/views.tcl constraints/bfd_core.sdc constraints/bfd_core.func.sdc
+
+# One session a corner, because a session with several corners gives every
+# view the slow corner's clock-to-output.
+$(CORE)/views/bfd_core_%.lib: $(CORE)/keys/views.key
+	@mkdir -p $(CORE)/views
+	LEVEL=bfd_core BUILD_DIR=$(CORE) STAGE=3_place CORNER=$* PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) -log $(CORE)/logs/views_$*.log flow/views.tcl > /dev/null
+
+$(CORE)/views/bfd_core.lef: $(CORE)/views/bfd_core_SS.lib
+	@test -f $@
+
+bfd_core: core-views core-timing
+
+# ============================================================================
+# bfd_top: synthesis with the partition as a black box
+# ============================================================================
+
+TOP = $(BUILD)/bfd_top
+
+top-synth: $(TOP)/1_synth.v
+
+$(TOP)/keys/synth.key: FORCE
+	@STAMP_SETTINGS="$(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(LIBS_SS)" \
+	  $(STAMP) $@ $(TOP_RTL) constraints/bfd_top.sdc constraints/bfd_top.func.sdc tools/synth.tcl
+
+$(TOP)/1_synth.v: $(TOP)/keys/synth.key
+	@mkdir -p $(TOP)/logs $(TOP)/synth_stages
+	SYNTH_TOP=bfd_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES="bfd_core" \
+	  SYNTH_SDC=constraints/bfd_top.func.sdc SYNTH_LIBS="$(LIBS_SS)" \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_STAGES=$(TOP)/synth_stages SYNTH_NETLIST=$@ \
+	  $(SYNTH_RUN) > $(TOP)/logs/1_synth.log 2>&1 || { tail -30 $(TOP)/logs/1_synth.log; exit 1; }
+	@grep -E "FLOW-040|Chip area|cells" $(TOP)/logs/1_synth.log | tail -5
+
+bfd_top: top-synth
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+clean:
+	rm -rf $(CORE) $(TOP)
+
+FORCE:

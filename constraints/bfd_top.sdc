@@ -1,0 +1,167 @@
+# ============================================================================
+# bfd_top.sdc : decoder top-level constraints, all modes
+# ============================================================================
+
+if {![info exists sdc_mode]} {
+    set sdc_mode func
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+if {$sdc_mode eq "shift"} {
+    set core_period   10000
+    set fabric_period 10000
+} else {
+    set core_period   714
+    set fabric_period 1428
+}
+
+create_clock -name core_clk -period $core_period   [get_ports core_clk]
+create_clock -name hclk     -period $fabric_period [get_ports hclk]
+set_clock_uncertainty -setup 20 [get_clocks {core_clk hclk}]
+set_clock_uncertainty -hold  8  [get_clocks {core_clk hclk}]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift holds both test pins high, so only the chains are timed at 10 ns.
+# The functional and MBIST modes hold them low. MBIST differs from func only
+# in the collar select, which is a register and not a port, so both modes
+# time the same paths.
+if {$sdc_mode eq "shift"} {
+    set test_level 1
+} else {
+    set test_level 0
+}
+set_case_analysis $test_level [get_ports test_mode] ;# clock gates and reset bypass
+set_case_analysis $test_level [get_ports scan_en]   ;# scan inputs of every flop
+
+# ============================================================================
+# Derates
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The kit macros sit inside the partitions and ship a typical Liberty only.
+# They are loaded only where the top is timed flat, so the 10% derate is set
+# only where their library is present.
+foreach macro {fakeram7_128x64 fakeregfile_128x64} {
+    set typical_only [get_lib_cells -quiet */$macro]
+    if {[llength $typical_only]} {
+        set_timing_derate -early 0.90 -cell_delay $typical_only
+        set_timing_derate -late  1.10 -cell_delay $typical_only
+    }
+}
+
+# ============================================================================
+# Loads and drivers
+# ============================================================================
+
+set_load 5 [all_outputs]
+
+# The view writer folds the port driver into every arc, so a flow that writes
+# timing views sets sdc_no_driver first.
+if {![info exists sdc_no_driver]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set outside_core   [at_mean_arrival core_clk]
+set outside_fabric [at_mean_arrival hclk]
+
+if {$sdc_mode eq "shift"} {
+    set read_budget    3000
+    set host_budget    3000
+    set through_budget 3000
+    set ahb_budget     3000
+    set other_budget   3000
+} else {
+    set read_budget    285
+    set host_budget    320
+    set through_budget 360
+    set ahb_budget     640
+    set other_budget   360
+}
+
+# ----------------------------------------------------------------------------
+# core_clk: flash read input (west)
+# ----------------------------------------------------------------------------
+
+set read_in [get_ports {rd_valid rd_data[*] rd_last}]
+set_input_delay {*}$outside_core -max $read_budget $read_in
+set_input_delay {*}$outside_core -min 0            $read_in
+set_output_delay {*}$outside_core -max $read_budget [get_ports rd_ready]
+set_output_delay {*}$outside_core -min 0            [get_ports rd_ready]
+
+# ----------------------------------------------------------------------------
+# core_clk: host output (east)
+# ----------------------------------------------------------------------------
+
+set host_out [get_ports {host_valid host_data[*] host_last host_status[*]}]
+set_output_delay {*}$outside_core -max $host_budget $host_out
+set_output_delay {*}$outside_core -min 0            $host_out
+set_input_delay {*}$outside_core -max $host_budget [get_ports host_ready]
+set_input_delay {*}$outside_core -min 0            [get_ports host_ready]
+
+# ----------------------------------------------------------------------------
+# core_clk: flash write pass-through (south in, north out)
+# ----------------------------------------------------------------------------
+
+set through_in [get_ports {fw_in_valid fw_in_tag[*] fw_in_data[*]}]
+set_input_delay {*}$outside_core -max $through_budget $through_in
+set_input_delay {*}$outside_core -min 0               $through_in
+set through_out [get_ports {fw_out_valid fw_out_tag[*] fw_out_data[*]}]
+set_output_delay {*}$outside_core -max $through_budget $through_out
+set_output_delay {*}$outside_core -min 0               $through_out
+
+# ----------------------------------------------------------------------------
+# core_clk: reset, test and partition chains
+# ----------------------------------------------------------------------------
+
+set core_static [get_ports {core_rst_n test_mode scan_en scan_in[*]}]
+set_input_delay {*}$outside_core -max $other_budget $core_static
+set_input_delay {*}$outside_core -min 0             $core_static
+set_output_delay {*}$outside_core -max $other_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside_core -min 0             [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# hclk: AHB-Lite slave (west)
+# ----------------------------------------------------------------------------
+
+set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay {*}$outside_fabric -max $ahb_budget $ahb_in
+set_input_delay {*}$outside_fabric -min 0           $ahb_in
+set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_output_delay {*}$outside_fabric -max $ahb_budget $ahb_out
+set_output_delay {*}$outside_fabric -min 0           $ahb_out
+
+# ----------------------------------------------------------------------------
+# hclk: fabric reset
+# ----------------------------------------------------------------------------
+
+set_input_delay {*}$outside_fabric -max $other_budget [get_ports hresetn]
+set_input_delay {*}$outside_fabric -min 0             [get_ports hresetn]
+
+# ============================================================================
+# Crossings between hclk and core_clk
+# ============================================================================
+
+# The two clocks are asynchronous and meet only in the handshake synchronizers
+# of the register block. Each direction is bounded to one core_clk period
+# without clock latency, so a request and its qualified data arrive within one
+# sampling edge of each other, and the hold check is dropped because no phase
+# relation exists.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks hclk]     -to [get_clocks core_clk] ;# fabric to core handshake
+set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]     ;# core to fabric handshake
+set_false_path -hold -from [get_clocks hclk]     -to [get_clocks core_clk] ;# asynchronous, no phase relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]     ;# asynchronous, no phase relation
