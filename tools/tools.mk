@@ -1,0 +1,19 @@
+# ============================================================================
+# tools.mk : tool command lines for every flow stage
+# ============================================================================
+
+# Synthesis
+SYNTH_CMD     = gatesyn
+SYNTH_RUN     = $(SYNTH_CMD) tools/synth.tcl
+SYNTH_EFFORT ?= medium
+
+# Layout, one session a stage, threads pinned
+PNR_CMD  = laypnr
+PNR_RUN  = $(PNR_CMD) -no_init -no_splash -threads $(THREADS) -exit
+
+# Layout hooks sourced by the stage scripts
+PNR_HOOKS = tools/pnr_hooks.tcl
+
+# Simulation and equivalence
+SIM_CMD   = poppy
+EQUIV_CMD = eqcheck
