@@ -90,15 +90,14 @@ cleared by every ``rd_last`` and by ``core_rst_n``.
 
 * while ``core_rst_n`` is low and until the core domain and every core are
   out of reset,
-* while a decode runs, from the transfer of a good frame's last beat until
-  the decode has ended,
-* from the accepted MBIST start until MBIST is done,
-* while the loaded frame waits for its decode to start, because the unload
-  of the previous result has not finished or the shadow copy is pending.
+* from the transfer of a good frame's last beat until its decode has ended,
+  which includes the wait for the shadow copy and for the unload of the
+  previous result,
+* after a frame with a framing error, until every earlier result has been
+  delivered,
+* from the accepted MBIST start until MBIST is done.
 
-The load of one frame overlaps the unload of the previous result. After a
-framing error the loader is ready for the next frame as soon as the
-framing-error result has been queued.
+The load of one frame overlaps the unload of the previous result.
 
 3 Host output stream
 ====================
@@ -167,8 +166,9 @@ effect. The write data is taken in the data phase. The testbench, as the
 only master, ties ``ahb_hready`` to ``ahb_hreadyout``.
 
 Only word transfers are accepted (``ahb_hsize`` = 2 with ``ahb_haddr[1:0]``
-= 0). Any other size or alignment, an unmapped address, and a write to a
-read-only register get an ERROR response and have no effect. An ERROR
+= 0). Any other size or alignment and an unmapped address get an ERROR
+response and have no effect. A write to a read-only register is ignored and
+gets OKAY with no wait. An ERROR
 response takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high,
 then both high. ``ahb_hrdata`` is defined only in the last cycle of an OKAY
 read.
@@ -180,9 +180,10 @@ ID, DECODE, CORE_SCHED and CORE_THRESH are fabric registers in the ``hclk``
 domain. They answer with no wait state and are reset by ``hresetn``.
 
 The other registers are core registers, held in the ``core_clk`` domain and
-reset by ``core_rst_n``. A core access holds ``ahb_hreadyout`` low while a
-handshake passes through the crossing and back, and completes within 16
-``hclk`` cycles. It gets ERROR where the core domain is in reset when the
+reset by ``core_rst_n``. A core access is a read of a core register or an
+MBIST start (a write of MBIST_CTRL with bit 0 set). It holds
+``ahb_hreadyout`` low while a handshake passes through the crossing and
+back, and completes within 16 ``hclk`` cycles. It gets ERROR where the core domain is in reset when the
 access is made, or enters reset before the access completes. A read returns
 a value that the register held in one ``core_clk`` cycle during the
 access.
@@ -265,7 +266,7 @@ Bits     Field               Value
                              delivered (loader, decode, unload and output empty)
 [1]      mbist_running       MBIST runs
 [2]      mbist_done          Same as MBIST_STATUS [0]
-[3]      frame_error_seen    A framing error has occurred since ``core_rst_n``
+[3]      frame_error_seen    A framing-error result was delivered since ``core_rst_n``
 [15:8]   results             Results delivered since ``core_rst_n``, mod 256
 =======  ==================  ====================================================
 
@@ -285,7 +286,8 @@ Bits     Field           Value
 -------------------
 
 A write of MBIST_CTRL with bit 0 set starts MBIST (section 8.2). A write
-with bit 0 clear has no effect. A read returns 0. Both are core accesses.
+with bit 0 clear gets OKAY after one wait state and has no effect. A read
+returns 0 with no wait. Neither of these needs the core domain.
 MBIST_STATUS has the fields listed below.
 
 =======  ==========  ============================================================

@@ -117,10 +117,11 @@ Bits       Field
 =========  ==========
 
 The encoder of the reference model places the user bits in block columns 0
-to 255 and solves the parity part for columns 256 to 287. Because the
-parity part has rank 2,045 on 2,048 bits, three parity bits are free, and
-the model fixes them as its encoder states. The testbench takes its
-codewords from the model, so the hardware never needs the encoder.
+to 255 and solves the parity part for columns 256 to 287 by back
+substitution on an echelon basis. Because the parity part has rank 2,045 on
+2,048 bits, three parity bits are not pivots, and the encoder sets them to
+0. The testbench takes its codewords from the model, so the hardware needs
+no encoder.
 
 3 Decoding rule
 ===============
@@ -180,12 +181,12 @@ syndrome updates of steps 0 to ``i - 4`` and none of steps ``i - 3``, ``i -
 2`` and ``i - 1``. No update is ever lost, because each bank applies its
 update as a read-modify-write of the current row at S4.
 
-The decision memory is read at S0 and written at S4, and a read in the
-cycle of a write to the same word returns the old word. Step ``i`` therefore
-reads the decision word as written by steps up to ``i - 5``. This matters
-only for a stride whose greatest common divisor with 288 is 72 or more
-(0, 72, 96, 144, 192 and 216 after the reduction), which revisits a column
-within four steps.
+The same rule holds for the decision memory. It is read in S0 and takes
+the new word at the end of S3, and a read in the cycle of a write to the
+same word returns the old word, so step ``i`` reads the decision words
+written by steps up to ``i - 4``. The rule matters only for a stride whose
+greatest common divisor with 288 is 72 or more (0, 72, 96, 144, 192 and 216
+after the reduction), which revisits a column within four steps.
 
 A core pauses at every iteration boundary, so every update of an iteration,
 syndrome and decision alike, is seen by the next iteration.
@@ -278,9 +279,9 @@ the hub decides per boundary as section 3.5 states.
 At the end of a decode the hub stops all cores and unloads the winner. The
 winner sends its decision words 0 to 255 (block columns 0 to 255) under
 credit flow control to the unloader, whose FIFO feeds ``host_``. The FIFO
-depth ``UNLOAD_CREDITS`` in ``bfd_pkg`` must cover the credit round trip
-from the core to the unloader and back (about 16 cycles, not yet measured),
-so that an unload with ``host_ready`` high runs at one word per cycle.
+depth ``UNLOAD_CREDITS`` is 16 words. It must cover the credit round trip
+from the core to the unloader and back (not yet measured), so that an
+unload with ``host_ready`` high runs at one word per cycle.
 
 4.3 Overlap of unload and load
 ------------------------------
@@ -313,25 +314,28 @@ S0     Schedule counter gives column c, the matrix ROM gives four row
 S1     Macros return decision, hard and weak words, each bank reads its
        row, and the row is rotated by the column's shift
 S2     Unsatisfied count, channel term, threshold compare and flip vector
-S3     Flip vector rotated back for each bank, new decision word
-       registered for the write port
-S4     Each bank XORs the rotated flips into its current row, the
-       decision macro writes, and the weight change is formed
+S3     Flip vector rotated back for each bank, new decision word at
+       the write port, taken by the macro at the end of S3
+S4     Each bank XORs the rotated flips into its current row, and the
+       weight change is formed
 S5     Weight changes of the four banks are added
 S6     The sum is added into the core's syndrome weight
 =====  ==================================================================
 
-The latencies that the RTL reaches are listed below. They are filled from
-the synthesized core and are not yet measured.
+The latencies of the RTL are listed below. Those read from the RTL are
+fixed by its design. The others are taken from simulation and are not yet
+measured.
 
-==========================================  ===================
+==========================================  ============================
 Latency                                     Cycles
-==========================================  ===================
-Flip loop, syndrome read to write           4 (fixed)
-Boundary pause, last step to next step      at most 8 (not yet measured)
-``bc_`` input to macro write                not yet measured
+==========================================  ============================
+Flip loop, syndrome read to write           4, from the RTL
+Macro read, address to ``rdata_q``          2, from the RTL
+Boundary pause, last step to next step      8, from the RTL
+Partition ports, in and out                 1 each, from the RTL
 ``ctl_send`` to first ``st_`` beat          not yet measured
-==========================================  ===================
+Boundary report to ``ctl_resume``           not yet measured
+==========================================  ============================
 
 6 Memories
 ==========
@@ -779,7 +783,7 @@ Step                                            Cycles
 Load, 288 ``rd_`` beats                         288
 Syndrome finish, 16 SYND and 8 CONFIG beats     about 28
 Iterations, 3 x 288                             864
-Boundary 1 pause                                about 8
+Boundary 1 pause                                8
 Boundary 2 with selection and 160-beat copy     about 190
 Boundary 3 and end decision                     about 14
 Restart of ``rd_ready`` after the end           about 4
