@@ -7,6 +7,7 @@ import argparse
 import dataclasses
 import pathlib
 import sys
+import tempfile
 import time
 
 import numpy as np
@@ -287,14 +288,17 @@ def expectation_lines(results):
     host = []
     weights = []
     boundaries = []
+    registers = []
     for result in results:
         host += [f"{(last << 80) | (status << 64) | data:021x}" for last, status, data in result["host"]]
+        weight = 0 if result["frame_error"] else result["decode"].weight
+        registers.append(f"{(weight << 16) | result['status']:08x}")
         if result["frame_error"]:
             continue
         weights += [f"{(k << 16) | weight:08x}" for k, weight in result["core_weight"]]
         for boundary, values in enumerate(result["decode"].boundary_weights, start=1):
             boundaries += [f"{(boundary << 16) | weight:08x}" for weight in values]
-    return host, weights, boundaries
+    return host, weights, boundaries, registers
 
 
 def summary_lines(config, results, label):
@@ -332,8 +336,9 @@ def write_case(name, built, folder):
     write_lines(folder / "config.hex", config_lines(writes))
     write_lines(folder / "frames.hex", [f"{(last << 128) | data:033x}" for data, last in beats])
     write_lines(folder / "frames_count.hex", [f"{len(beats):08x}"])
-    host, weights, boundaries = expectation_lines(results)
+    host, weights, boundaries, registers = expectation_lines(results)
     write_lines(folder / "expect_host.hex", host)
+    write_lines(folder / "expect_result.hex", registers)
     write_lines(folder / "expect_count.hex", [f"{len(host):08x}"])
     write_lines(folder / "expect_weights.hex", weights)
     write_lines(folder / "expect_boundaries.hex", boundaries)
@@ -343,8 +348,9 @@ def write_case(name, built, folder):
         second = built["second"]
         second_results = run_decoder(second, beats)
         write_lines(folder / "config_b.hex", config_lines(built["second_writes"]))
-        host_b, weights_b, boundaries_b = expectation_lines(second_results)
+        host_b, weights_b, boundaries_b, registers_b = expectation_lines(second_results)
         write_lines(folder / "expect_host_b.hex", host_b)
+        write_lines(folder / "expect_result_b.hex", registers_b)
         write_lines(folder / "expect_weights_b.hex", weights_b)
         write_lines(folder / "expect_boundaries_b.hex", boundaries_b)
         write_lines(folder / "expect_boundaries_count_b.hex", [f"{len(boundaries_b):08x}"])
@@ -356,17 +362,35 @@ def write_case(name, built, folder):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the case folders under tests/cases")
     parser.add_argument("--output", type=pathlib.Path, default=CASES_DIR)
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate in a scratch folder and fail if a committed file differs")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     args = parser.parse_args(argv)
     code = model.Code()
+    scratch = tempfile.TemporaryDirectory() if args.check else None
+    output = pathlib.Path(scratch.name) if scratch else args.output
     for name in args.cases:
         started = time.perf_counter()
         rng = np.random.default_rng([CASE_SEED, list(CASES).index(name)])
-        summary = write_case(name, CASES[name](code, rng), args.output / name)
+        summary = write_case(name, CASES[name](code, rng), output / name)
         print(f"== {name} ({time.perf_counter() - started:.1f} s)")
         for line in summary:
             print(line[3:])
-    return 0
+    if not scratch:
+        return 0
+
+    # Compare with the committed folders
+    failures = 0
+    for name in args.cases:
+        fresh = {path.name: path.read_text() for path in (output / name).iterdir()}
+        committed = {path.name: path.read_text() for path in (args.output / name).iterdir()}
+        for file_name in sorted(set(fresh) | set(committed)):
+            if fresh.get(file_name) != committed.get(file_name):
+                print(f"FAIL {name}/{file_name} differs from a fresh generation")
+                failures += 1
+    scratch.cleanup()
+    print("PASS every case folder matches a fresh generation" if not failures else f"FAIL {failures} files")
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

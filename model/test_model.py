@@ -276,10 +276,20 @@ def test_case_files_agree_with_model(code, name):
         decoder = model.Decoder(code, config)
         host = []
         weights = []
+        boundaries = []
+        registers = []
         for result in decoder.stream(beats):
             host += [(last << 80) | (status << 64) | data for last, status, data in result["host"]]
-            if not result["frame_error"]:
-                weights += [(k << 16) | weight for k, weight in result["core_weight"]]
+            if result["frame_error"]:
+                registers.append(result["status"])
+                continue
+            decoded = result["decode"]
+            registers.append((decoded.weight << 16) | decoded.status)
+            weights += [(k << 16) | weight for k, weight in result["core_weight"]]
+            for boundary, values in enumerate(decoded.boundary_weights, start=1):
+                boundaries += [(boundary << 16) | value for value in values]
         assert host == model.read_hex(folder / f"expect_host{suffix}.hex")
         assert weights == model.read_hex(folder / f"expect_weights{suffix}.hex")
+        assert boundaries == model.read_hex(folder / f"expect_boundaries{suffix}.hex")
+        assert registers == model.read_hex(folder / f"expect_result{suffix}.hex")
     assert len(host) == model.read_hex(folder / "expect_count.hex")[0]
