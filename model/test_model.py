@@ -129,6 +129,69 @@ def window_case(code):
     return uniform_config(1, start, stride, (4, 4, 4, 4)), hard, second, bit_b
 
 
+def scalar_core(code, hard, weak, core, iterations):
+    """One core written bit by bit from the decoding rule, for comparison."""
+    mask = (1 << 64) - 1
+    rotl = lambda value, shift: ((value << shift) | (value >> (64 - shift))) & mask if shift else value
+    rotr = lambda value, shift: ((value >> shift) | (value << (64 - shift))) & mask if shift else value
+    hard = [int(word) for word in hard]
+    weak = [int(word) for word in weak]
+    syndrome = [[int(word) for word in row] for row in code.syndrome(hard)]
+    decision = list(hard)
+    order = model.schedule(core)
+    for iteration in range(iterations):
+        threshold = core.thresholds[min(iteration, 3)]
+        pending = []
+        for step in range(BLOCK_COLUMNS):
+            if len(pending) == 4:
+                column, word, updates = pending.pop(0)
+                decision[column] = word
+                for group, row, value in updates:
+                    syndrome[group][row] ^= value
+            column = int(order[step])
+            seen = [rotr(syndrome[g][code.rows[g, column]], int(code.shifts[g, column])) for g in range(4)]
+            current = hard[column] if iteration == 0 else decision[column]
+            flips = 0
+            for bit in range(64):
+                unsat = sum((word >> bit) & 1 for word in seen)
+                if (current >> bit) & 1 == (hard[column] >> bit) & 1:
+                    channel = 0
+                elif (weak[column] >> bit) & 1:
+                    channel = core.w_weak
+                else:
+                    channel = core.w_strong
+                if unsat + channel >= threshold:
+                    flips |= 1 << bit
+            updates = [(g, int(code.rows[g, column]), rotl(flips, int(code.shifts[g, column]))) for g in range(4)]
+            pending.append((column, current ^ flips, updates))
+        for column, word, updates in pending:
+            decision[column] = word
+            for group, row, value in updates:
+                syndrome[group][row] ^= value
+    return decision, syndrome
+
+
+def test_ensemble_matches_bitwise_rule(code):
+    rng = np.random.default_rng(23)
+    codeword = code.encode(random_words(rng, USER_COLUMNS))
+    hard, weak = codeword.copy(), np.zeros(BLOCK_COLUMNS, dtype=U64)
+    for bit in rng.choice(BLOCK_COLUMNS * CIRCULANT, size=300, replace=False)[:200]:
+        weak[bit // 64] ^= U64(1 << int(bit % 64))
+    for bit in rng.choice(BLOCK_COLUMNS * CIRCULANT, size=70, replace=False):
+        hard[bit // 64] ^= U64(1 << int(bit % 64))
+    config = model.Config(max_iter=3, bcast_interval=0)
+    for index, core in enumerate(config.cores):
+        core.thresholds = ((4, 3, 3, 2), (3, 3, 2, 2), (4, 2, 2, 1), (4, 4, 3, 3))[index % 4]
+        core.w_strong, core.w_weak = 2 + index % 3, 1 + index % 2
+    ensemble = model.Ensemble(code, hard, weak, config)
+    for iteration in range(3):
+        ensemble.iterate(iteration)
+    for index in (0, 2, 5, 7):
+        decision, syndrome = scalar_core(code, hard, weak, config.cores[index], 3)
+        assert ensemble.decision[index].tolist() == decision
+        assert ensemble.syndrome[index].tolist() == syndrome
+
+
 def test_four_step_window_changes_the_outcome(code):
     config, hard, second, bit_b = window_case(code)
     weak = np.zeros(BLOCK_COLUMNS, dtype=U64)
