@@ -15,7 +15,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 STAMP        = flow/stamp.sh
 
-.PHONY: all bfd_core bfd_top clean FORCE
+.PHONY: all bfd_core bfd_top clean env FORCE
 .PHONY: core-synth core-floorplan core-place core-views core-timing top-synth
 
 all: bfd_core bfd_top
@@ -53,7 +53,7 @@ SYNTH_DONT_USE  = $(LAYOUT_DONT_USE) SDF* ICG*
 
 TOP_ONLY_RTL = $(wildcard rtl/bfd_top*.sv rtl/bfd_regs*.sv rtl/bfd_loader*.sv \
                           rtl/bfd_hub*.sv rtl/bfd_compare*.sv rtl/bfd_unload*.sv \
-                          rtl/bfd_mbist_seq*.sv rtl/bfd_fw_*.sv)
+                          rtl/bfd_mbist_seq*.sv rtl/bfd_fw_*.sv rtl/bfd_spine*.sv)
 PACKAGES     = $(wildcard rtl/bfd_pkg.sv rtl/bfd_*_pkg.sv)
 CORE_RTL    ?= $(PACKAGES) $(filter-out $(PACKAGES) $(TOP_ONLY_RTL),$(wildcard rtl/*.sv))
 TOP_RTL     ?= $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard rtl/*.sv))
@@ -181,5 +181,11 @@ bfd_top: top-synth
 
 clean:
 	rm -rf $(CORE) $(TOP)
+
+# Settings for running a stage script by hand: eval "$$(make -s env)"
+env:
+	@echo 'export LIBS_SS="$(LIBS_SS)" LIBS_TT="$(LIBS_TT)" LIBS_FF="$(LIBS_FF)"'
+	@echo 'export TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)"'
+	@echo 'export PLATFORM_DIR="$(PLATFORM_DIR)" THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)'
 
 FORCE:

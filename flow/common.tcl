@@ -1,0 +1,66 @@
+# ============================================================================
+# common.tcl : kit views and stage helpers for every layout stage
+# ============================================================================
+
+set level     $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set platform  $::env(PLATFORM_DIR)
+
+set_thread_count $::env(THREADS)
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+
+# ============================================================================
+# Kit views
+# ============================================================================
+
+proc read_physical_views {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+}
+
+proc read_timing_views {corner} {
+    foreach lib $::env(LIBS_$corner) {
+        read_liberty $lib
+    }
+}
+
+# Constraints of one mode. The flow times the functional mode unless told
+# otherwise.
+proc read_mode_constraints {mode} {
+    global level
+    read_sdc constraints/$level.$mode.sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# ============================================================================
+# Netlist edits
+# ============================================================================
+
+# The net of a port, made when the netlist left the port unconnected
+proc port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# ============================================================================
+# Stage results
+# ============================================================================
+
+proc save_stage {name} {
+    global build_dir
+    write_db  $build_dir/$name.odb
+    write_def $build_dir/$name.def
+}

@@ -1,0 +1,64 @@
+# ============================================================================
+# report.tcl : timing of one stage in one mode at one corner
+# ============================================================================
+
+source flow/common.tcl
+
+set stage  $::env(STAGE)
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+
+read_physical_views
+read_timing_views $corner
+read_db $build_dir/$stage.odb
+read_mode_constraints $mode
+estimate_parasitics -placement
+
+set report_file $build_dir/reports/${stage}_$mode.rpt
+file delete $report_file
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+set setup_slack [worst_slack -max]
+set hold_slack  [worst_slack -min]
+set setup_tns   [total_negative_slack -max]
+set summary [format "%s %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    $stage $mode $corner $setup_slack $setup_tns $hold_slack]
+puts $summary
+
+set report [open $report_file w]
+puts $report $summary
+close $report
+
+# ============================================================================
+# Macro paths
+# ============================================================================
+
+# Paths into and out of every macro, which keep 40 ps in func because the
+# macro views are abstract.
+set report [open $report_file a]
+puts $report "\nMacro paths (worst setup slack, ps)"
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+    set inputs  [get_pins -of_objects $cell -filter "direction == input"]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set into_path [lindex [find_timing_paths -to $inputs -path_delay max] 0]
+    set out_path  [lindex [find_timing_paths -from $outputs -path_delay max] 0]
+    set into [expr {$into_path eq "" ? "none" : [format "%.1f" [sta::time_sta_ui [$into_path slack]]]}]
+    set out  [expr {$out_path  eq "" ? "none" : [format "%.1f" [sta::time_sta_ui [$out_path slack]]]}]
+    puts $report [format "  %-40s into %8s  out of %8s" $name $into $out]
+}
+close $report
+
+# ============================================================================
+# Worst paths
+# ============================================================================
+
+report_checks -path_delay max -group_path_count 40 -format end >> $report_file
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} >> $report_file
+report_checks -path_delay min -group_path_count 10 -format end >> $report_file
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_file
