@@ -406,7 +406,7 @@ class Decoder:
         host = [(1 if index == USER_COLUMNS - 1 else 0, result.status, int(word))
                 for index, word in enumerate(result.words)]
         return {"frame_error": False, "status": result.status, "host": host,
-                "decode": result, "core_weight": list(self.core_weight)}
+                "decode": result, "core_weight": list(self.core_weight), "hard": hard, "weak": weak}
 
     def stream(self, beats):
         return [self.frame(frame) for frame in frames_of(beats)]

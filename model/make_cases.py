@@ -316,6 +316,12 @@ def summary_lines(config, results, label):
                      f"status {decoded.status:04x}, initial weight {decoded.initial_weight}")
         for boundary, values in enumerate(decoded.boundary_weights, start=1):
             lines.append(f"//   boundary {boundary} weights {' '.join(f'{value:4d}' for value in values)}")
+        if decoded.success and decoded.iterations < (config.max_iter or 1):
+            core = config.cores[decoded.winner]
+            draw = Draw(None, result["hard"], result["weak"], decoded)
+            lines.append(f"//   next threshold of the winner {core.thresholds[min(decoded.iterations, 3)]}, "
+                         f"w_weak {core.w_weak}, corrected weak bits at the head of its schedule in "
+                         f"columns {flip_back_columns(draw, config) or 'none'}")
         for event in decoded.broadcasts:
             boundary = event["boundary"]
             if boundary < len(decoded.boundary_weights):
