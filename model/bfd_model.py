@@ -97,9 +97,9 @@ class Encoder:
         augmented = [row | (1 << (size + index)) for index, row in enumerate(rows)]
         basis = gen_code.gf2_basis(augmented, pivot_mask=mask)
         self.steps = []
-        for lead in sorted(basis):
-            vector = basis[lead]
-            self.steps.append((lead, (vector & mask) ^ (1 << lead), vector >> size))
+        for pivot in sorted(basis):
+            vector = basis[pivot]
+            self.steps.append((pivot, (vector & mask) ^ (1 << pivot), vector >> size))
         self.rank = len(self.steps)
 
     def encode(self, user_words):
@@ -110,9 +110,9 @@ class Encoder:
         codeword[:USER_COLUMNS] = user_words
         target = words_to_int(self.code.syndrome(codeword).reshape(-1))
         parity = 0
-        for lead, rest, combination in self.steps:
+        for pivot, rest, combination in self.steps:
             bit = ((combination & target).bit_count() + (rest & parity).bit_count()) & 1
-            parity |= bit << lead
+            parity |= bit << pivot
         codeword[USER_COLUMNS:] = int_to_words(parity, BLOCK_COLUMNS - USER_COLUMNS)
         if self.code.syndrome(codeword).any():
             raise RuntimeError("encoded word has a nonzero syndrome")

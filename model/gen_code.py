@@ -36,7 +36,7 @@ def packed_to_ints(matrix):
 
 
 def gf2_basis(vectors, pivot_mask=None):
-    """Echelon basis keyed by leading bit, found by reducing every vector in turn.
+    """Echelon basis keyed by its top bit, found by reducing every vector in turn.
 
     Only the bits in pivot_mask choose pivots, so extra high bits can carry the
     combination of input rows that each basis vector is.
@@ -47,10 +47,10 @@ def gf2_basis(vectors, pivot_mask=None):
             key = vector if pivot_mask is None else vector & pivot_mask
             if not key:
                 break
-            lead = key.bit_length() - 1
-            other = basis.get(lead)
+            top_bit = key.bit_length() - 1
+            other = basis.get(top_bit)
             if other is None:
-                basis[lead] = vector
+                basis[top_bit] = vector
                 break
             vector ^= other
     return basis
