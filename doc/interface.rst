@@ -168,10 +168,9 @@ only master, ties ``ahb_hready`` to ``ahb_hreadyout``.
 Only word transfers are accepted (``ahb_hsize`` = 2 with ``ahb_haddr[1:0]``
 = 0). Any other size or alignment and an unmapped address get an ERROR
 response and have no effect. A write to a read-only register is ignored and
-gets OKAY with no wait. An ERROR
-response takes two cycles: ``ahb_hreadyout`` low with ``ahb_hresp`` high,
-then both high. ``ahb_hrdata`` is defined only in the last cycle of an OKAY
-read.
+gets OKAY with no wait. An ERROR response takes two cycles:
+``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high.
+``ahb_hrdata`` is defined only in the last cycle of an OKAY read.
 
 5.2 Fabric and core registers
 -----------------------------
@@ -183,8 +182,9 @@ The other registers are core registers, held in the ``core_clk`` domain and
 reset by ``core_rst_n``. A core access is a read of a core register or an
 MBIST start (a write of MBIST_CTRL with bit 0 set). It holds
 ``ahb_hreadyout`` low while a handshake passes through the crossing and
-back, and completes within 16 ``hclk`` cycles. It gets ERROR where the core domain is in reset when the
-access is made, or enters reset before the access completes. A read returns
+back, and completes within 16 ``hclk`` cycles. It gets ERROR where the
+core domain is in reset when the access is made, or enters reset before the
+access completes. A read returns
 a value that the register held in one ``core_clk`` cycle during the
 access.
 
@@ -360,7 +360,7 @@ Bits     Field   Value
 
 A write of DECODE, CORE_SCHED or CORE_THRESH changes the register at once,
 and a read returns the new value. The decode that runs is not affected,
-because the hub reads only the shadow.
+because its CONFIG beats are formed only from the shadow.
 
 The shadow is copied in one ``hclk`` cycle after the last beat of a good
 frame is accepted and within 16 ``hclk`` cycles of it. Every write that
@@ -455,14 +455,14 @@ core halves of the crossings. The outcome at each port is listed below.
 =============  =================================================================
 Port           During ``core_rst_n`` and after it
 =============  =================================================================
-``rd_``        ``rd_ready`` low; a frame in progress is dropped with no result,
-               and the next beat accepted after the reset is beat 0 of a frame
-``host_``      ``host_valid`` low; a result in progress is cut off and the rest
-               of it is never sent
-``ahb_``       Fabric registers keep their values and answer normally; a core
-               access gets ERROR, also one that was waiting when the reset began
-``fw_``        Keeps forwarding with a latency of three cycles
-MBIST          A run stops, and done, running and the fail bits read 0
+``rd_``        ``rd_ready`` is low. A frame in progress is dropped with no
+               result, and the next beat accepted is beat 0 of a frame.
+``host_``      ``host_valid`` is low. A result in progress is cut off, and the
+               rest of it is never sent.
+``ahb_``       Fabric registers keep their values and answer normally. A core
+               access gets ERROR, also one that was waiting when the reset began.
+``fw_``        Keeps forwarding with a latency of three cycles.
+MBIST          A run stops. Afterwards MBIST_STATUS and the fail bits read 0.
 =============  =================================================================
 
 After the reset the decoder is idle, STATUS reads ``0x0000_0001``, and the
@@ -486,15 +486,15 @@ their reset values. A transfer in progress is abandoned, and
 =====================  ===========================================================
 Activity               During ``hresetn`` and after it
 =====================  ===========================================================
-Decode and unload      Go on undisturbed with the configuration already copied
-Frame loading          Goes on; a shadow copy that was requested, pending or in
-                       flight is repeated after the reset, and that decode then
-                       uses the reset values
-MBIST                  A run goes on, and its results are kept
-MBIST start in flight  Took effect before the reset or not at all, and never
-                       starts after the reset ends
-Core registers         Keep their values (STATUS, RESULT, MBIST, CORE_WEIGHT)
-``fw_``                Keeps forwarding
+Decode and unload      Go on undisturbed with the configuration already copied.
+Frame loading          Goes on. A shadow copy that was pending or in flight is
+                       repeated after the reset, and that decode then uses the
+                       reset values.
+MBIST                  A run goes on, and its results are kept.
+MBIST start in flight  Takes effect before the reset or not at all, and never
+                       starts after the reset ends.
+Core registers         Keep their values (STATUS, RESULT, MBIST, CORE_WEIGHT).
+``fw_``                Keeps forwarding.
 =====================  ===========================================================
 
 A transfer offered in the first cycle after ``hresetn`` rises waits with

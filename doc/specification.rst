@@ -47,7 +47,7 @@ per cycle.
 2.1 Base matrix
 ---------------
 
-The code is a quasi-cyclic LDPC code of the project's own, with 64-bit
+The code is the project's own quasi-cyclic LDPC code, with 64-bit
 circulants and column weight 4. Its sizes are listed below.
 
 ====================================  ==================================
@@ -254,8 +254,8 @@ SYND b, 0..15   [127:64]     ``S_g[2q + 1]``
 The receivers write both decision words of every DEC beat and every
 syndrome row, and set their weight to the popcount of the 16 SYND beats.
 The sender ignores the beats that return to it. A broadcast moves 18,432
-decision bits and 2,048 syndrome bits, which at 256 bits per beat for the
-decisions and 128 for the syndrome is 72 + 72 + 16 = 160 beats.
+decision bits in 144 beats and 2,048 syndrome bits in 16, so 160 beats of
+128 bits.
 
 4 Decode sequence
 =================
@@ -267,9 +267,10 @@ The loader accepts a frame of 288 ``rd_`` beats, one block column per beat
 in order, and forwards each as a LOAD beat (hard word and weak flags) that
 every core writes into its hard and weak macros. It also accumulates the
 initial syndrome of the hard word in its own 2,048-bit accumulator. After
-the last beat the hub sends 16 SYND beats from the accumulator and 8 CONFIG
-beats, one per core, from the configuration shadow, and then pulses
-``ctl_start`` to all cores. The cores decode in lockstep, because ``bc_``
+the last beat the loader sends 16 SYND beats from the accumulator and 8
+CONFIG beats, one per core, from the configuration shadow. The hub forwards
+them on ``bc_`` like the LOAD beats and then pulses ``ctl_start`` to all
+cores. The cores decode in lockstep, because ``bc_``
 and ``ctl_`` reach every core through the same number of registers, but
 the hub decides per boundary as section 3.5 states.
 
@@ -351,7 +352,8 @@ Instance         Macro (wrapper)        Count  Contents and use
 ``u_dec0..2``    fakeregfile_128x64     3      Decision words, read at S0 in
                  (``ram_2p_128x64``)           iterations 1 and later, in a
                                                state send and in an unload,
-                                               written at S4 and by DEC beats
+                                               written at the end of S3 and
+                                               by DEC beats
 ``u_hard0..2``   fakeram7_128x64        3      Hard words, written by LOAD
                  (``ram_1p_128x64``)           beats, read in every step
 ``u_weak0..2``   fakeram7_128x64        3      Weak flags, written by LOAD
@@ -460,8 +462,8 @@ requests.
 
 When a frame has been fully accepted, the core domain asks the ``hclk``
 domain to copy DECODE and every CORE_SCHED and CORE_THRESH register into a
-shadow in one ``hclk`` cycle. The hub reads only the shadow for the CONFIG
-beats, so a write during a decode takes effect at the next decode and never
+shadow in one ``hclk`` cycle. The CONFIG beats are formed only from the
+shadow, so a write during a decode takes effect at the next decode and never
 reaches only some of the cores. A fabric reset alone while the request is
 pending or in flight makes the core side repeat it after the fabric domain
 leaves reset, so the decoder never hangs.
@@ -479,24 +481,27 @@ toggle that the other side takes as a request.
 
 Each reset must be held low for at least 8 ``hclk`` cycles (11.43 ns, 16
 ``core_clk`` cycles) with both clocks running. The same figure holds for
-both resets, alone or together. The table below shows what each reset must
-clear and the time that takes. The longest item is the crossing, where the
-reset must reach the other domain through a two-flop synchronizer and still
-be asserted there while a toggle already in flight drains, which takes up to
-six ``hclk`` cycles. The figure of 8 leaves two cycles of margin. Release is
+both resets, alone or together. A reset must be seen by every synchronizer
+that carries it into the other domain, and must clear every pipeline and
+handshake behind it. The table below lists these items and the time each
+takes. The longest is an AHB access that waits on the core domain when
+``core_rst_n`` falls. The register block sees the core reset through a reset
+synchronizer and a two-flop synchronizer on ``hclk`` (up to four edges) and
+then ends the access with its two-cycle ERROR response, six ``hclk`` cycles
+in all. The figure of 8 leaves two cycles of margin. Release is
 synchronous, so both clocks must run.
 
-================  ===============================================  ===============
-Reset             Item to clear                                    Time
-================  ===============================================  ===============
-``core_rst_n``    Core reset synchronizer                          2 ``core_clk``
-``core_rst_n``    Spine register and partition edge register       2 ``core_clk``
-``core_rst_n``    Core reset seen by the fabric halves             3 ``hclk``
-``core_rst_n``    Toggle in flight toward ``hclk`` drained         3 ``hclk``
-``hresetn``       Fabric reset synchronizer                        2 ``hclk``
-``hresetn``       Fabric reset seen by the core halves             3 ``core_clk``
-``hresetn``       Toggle in flight toward ``core_clk`` drained     3 ``core_clk``
-================  ===============================================  ===============
+================  ===================================================  ===============
+Reset             Item to clear                                        Time
+================  ===================================================  ===============
+``core_rst_n``    Core reset synchronizer                              2 ``core_clk``
+``core_rst_n``    Spine register and partition edge register           2 ``core_clk``
+``core_rst_n``    Register block's view of the core domain             4 ``hclk``
+``core_rst_n``    ERROR response of a waiting core access              2 ``hclk``
+``hresetn``       Fabric reset synchronizer                            2 ``hclk``
+``hresetn``       Handshake reset of the core halves                   2 ``core_clk``
+Either            Handshake flags and their synchronizers, both sides  2 of each clock
+================  ===================================================  ===============
 
 What each reset does at the ports, and what goes on through it, is given in
 the interface document, section Resets.
@@ -519,11 +524,11 @@ Region                       x               y
 ===========================  ==============  ==============
 West end zone                0 to 18         0 to 256
 Partition column 0           18 to 128       rows
-Channel A (pass-through g0)  128 to 140      0 to 256
+Channel A (pass-through g0)  128 to 140      6 to 250
 Partition column 1           140 to 250      rows
-Channel B (pass-through g1)  250 to 262      0 to 256
+Channel B (pass-through g1)  250 to 262      6 to 250
 Partition column 2           262 to 372      rows
-Channel C (pass-through g2)  372 to 384      0 to 256
+Channel C (pass-through g2)  372 to 384      6 to 250
 Partition column 3           384 to 494      rows
 East end zone                494 to 512      0 to 256
 South edge strip             18 to 494       0 to 6
@@ -534,8 +539,8 @@ North edge strip             18 to 494       250 to 256
 ===========================  ==============  ==============
 
 The width is 4 x 110 + 3 x 12 + 2 x 18 = 512 um and the height is 2 x 104
-+ 36 + 2 x 6 = 256 um. The channels between partitions carry no logic of
-their own and are at most 12 um wide.
++ 36 + 2 x 6 = 256 um. The channels between partitions are at most 12 um
+wide and carry the pass-through and the clock branches to the strips.
 
 9.2 Placement of the top units
 ------------------------------
@@ -719,7 +724,7 @@ Registered read data (3 x 64 in wrappers)   192
 Rotated syndrome rows, S1 to S2 (4 x 64)    256
 Decision word and flips, S2 and S3          192
 Rotated flips, S3 to S4 (4 x 64)            256
-Edge registers of the ports                 330
+Edge registers of the ports                 318
 Configuration, schedule, weight, control    about 250
 Collar controller                           about 30
 Total                                       about 3,550
@@ -798,7 +803,7 @@ not yet measured.
 12.6 Partition size
 -------------------
 
-The partition height follows from its decision macro column: three macros
+The partition height follows from its decision macro column. Three macros
 of 33.6 um make 100.8 um, and a halo of 1.6 um at each end gives 104 um.
 The four channel macros of the east column make 86.4 um, which leaves room
 at its north end for the corner. The width follows from the utilization,
