@@ -16,10 +16,11 @@ own figures, and the specification carries its fix. Rows R1 to R9 come from
 the first review. Rows S1 to S3 come from a second review of the revised
 plan.
 
-A finding is High where it gives wrong data with a good status, a hang, a
-lost transfer or a missed target, and Medium where it breaks a rule of the
-interface or a floorplan figure without corrupting data. The findings are
-listed below with the run that covers each.
+A finding is rated High where it breaks ordinary decoding, a sign-off
+target or data that only passes through, or where it hangs the decoder. It
+is rated Medium where an error case, a misuse, a reset or the pin plan fails
+in a way that ordinary traffic does not meet. The findings are listed below
+with the run that covers each.
 
 +-----+----------+------------------------------------------+------------------------------------------+--------------------------+
 | Row | Severity | Failing case                             | Fix, or reason for none                  | Covered by               |
@@ -95,12 +96,15 @@ listed below with the run that covers each.
 +-----+----------+------------------------------------------+------------------------------------------+--------------------------+
 | S1  | High     | A core cut off in mid-iteration could be | The hub latches each core's weight per   | Bench run ``early``,     |
 |     |          | unloaded instead of the core that        | boundary and decides on a boundary only  | with a winner at a       |
-|     |          | converged. Where the hub compares the    | once all eight cores have reported it.   | higher index than a core |
-|     |          | weight that one core reported at         |                                          | that went on             |
-|     |          | boundary k with a weight that another    |                                          |                          |
-|     |          | reported at k + 1, or with a running     |                                          |                          |
-|     |          | weight, a core stopped on weight 0 can   |                                          |                          |
-|     |          | lose.                                    |                                          |                          |
+|     |          | converged. Core 5 stops on weight 0 at   | once all eight cores have reported it.   | higher index than a core |
+|     |          | boundary 1, while core 1 goes on into    |                                          | that went on             |
+|     |          | the next iteration and its running       |                                          |                          |
+|     |          | weight also reaches 0 a few steps later. |                                          |                          |
+|     |          | A hub that compares the current weights, |                                          |                          |
+|     |          | or weights of different boundaries,      |                                          |                          |
+|     |          | picks core 1 on the lower index and      |                                          |                          |
+|     |          | unloads a state cut off in               |                                          |                          |
+|     |          | mid-iteration.                           |                                          |                          |
 +-----+----------+------------------------------------------+------------------------------------------+--------------------------+
 | S2  | High     | A fabric reset alone during the shadow   | The core side repeats the request after  | Bench run                |
 |     |          | handshake of decode start loses the      | the fabric domain leaves reset, and that | ``reset_fabric``, reset  |
