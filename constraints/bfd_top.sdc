@@ -153,6 +153,17 @@ set_input_delay {*}$outside_fabric -max $other_budget [get_ports hresetn]
 set_input_delay {*}$outside_fabric -min 0             [get_ports hresetn]
 
 # ============================================================================
+# Reset ports
+# ============================================================================
+
+# Both resets assert asynchronously and are released through a synchronizer
+# in each domain, and they are held for at least eight hclk cycles. Their
+# assertion is therefore bounded to one hclk period, through the reset
+# synchronizers and the logic behind them, and has no hold check.
+set_max_delay 1428 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] ;# asynchronous assertion
+set_false_path -hold -from [get_ports {core_rst_n hresetn}]                     ;# no phase relation
+
+# ============================================================================
 # Crossings between hclk and core_clk
 # ============================================================================
 
