@@ -160,14 +160,17 @@ TOP = $(BUILD)/bfd_top
 
 top-synth: $(TOP)/1_synth.v
 
-$(TOP)/keys/synth.key: FORCE
-	@STAMP_SETTINGS="$(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(LIBS_SS)" \
-	  $(STAMP) $@ $(TOP_RTL) constraints/bfd_top.sdc constraints/bfd_top.func.sdc tools/synth.tcl
+# The partition stays a black box, timed by its slow-corner view.
+TOP_SYNTH_LIBS = $(LIBS_SS) $(CORE)/views/bfd_core_SS.lib
+
+$(TOP)/keys/synth.key: $(CORE)/views/bfd_core_SS.lib FORCE
+	@STAMP_SETTINGS="$(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(TOP_SYNTH_LIBS)" \
+	  $(STAMP) $@ $(TOP_RTL) $< constraints/bfd_top.sdc constraints/bfd_top.func.sdc tools/synth.tcl
 
 $(TOP)/1_synth.v: $(TOP)/keys/synth.key
 	@mkdir -p $(TOP)/logs $(TOP)/synth_stages
 	SYNTH_TOP=bfd_top SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES="bfd_core" \
-	  SYNTH_SDC=constraints/bfd_top.func.sdc SYNTH_LIBS="$(LIBS_SS)" \
+	  SYNTH_SDC=constraints/bfd_top.func.sdc SYNTH_LIBS="$(TOP_SYNTH_LIBS)" \
 	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  SYNTH_STAGES=$(TOP)/synth_stages SYNTH_NETLIST=$@ \
 	  $(SYNTH_RUN) > $(TOP)/logs/1_synth.log 2>&1 || { tail -30 $(TOP)/logs/1_synth.log; exit 1; }
