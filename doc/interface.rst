@@ -304,7 +304,9 @@ MBIST_FAIL0 holds fail bits 31 to 0, MBIST_FAIL1 bits 63 to 32 and
 MBIST_FAIL2 bits 71 to 64 in its bits [7:0]. Fail bit ``9 x core + m`` is
 set where macro ``m`` of that core miscompared, with ``m`` 0 to 2 for
 ``u_dec0..2``, 3 to 5 for ``u_hard0..2`` and 6 to 8 for ``u_weak0..2``. The
-fail bits are cleared by a start and are valid once done is set.
+fail bits are cleared by a start and are valid once done is set. A run ends
+after 65,535 cycles at the latest, and every macro of a core that has not
+reported done by then is marked failed.
 
 7.5 Per-core registers
 ----------------------
