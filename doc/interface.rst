@@ -51,8 +51,9 @@ Port                       Dir  Width  Clock       Edge   Budget   Use
 ``scan_out``               out  80     both        N/S/W  3 ns     Scan chain outputs (section 6)
 =========================  ===  =====  ==========  =====  =======  ====================================
 
-Every ``core_clk`` port is sampled or driven by a register in the top's
-``core_clk`` domain, and every ``ahb_`` port by one in the ``hclk`` domain.
+The ``core_clk`` ports are sampled or driven by registers in the top's
+``core_clk`` domain, and the ``ahb_`` ports by registers in the ``hclk``
+domain.
 In functional use ``test_mode`` and ``scan_en`` are held low.
 
 2 Flash read stream
@@ -81,19 +82,19 @@ length is not decoded and returns a framing-error result (section 3.3).
 Beats past the 288th are dropped. A frame whose 288th beat lacks
 ``rd_last`` simply goes on into the next beats, which then belong to the
 same long frame, until a beat with ``rd_last`` ends it. The beat count is
-cleared by every ``rd_last`` and by ``core_rst_n``.
+cleared by each ``rd_last`` and by ``core_rst_n``.
 
 2.3 Ready
 ---------
 
 ``rd_ready`` is low in each of these cases:
 
-* while ``core_rst_n`` is low and until the core domain and every core are
+* while ``core_rst_n`` is low and until the core domain and all cores are
   out of reset,
 * from the transfer of a good frame's last beat until its decode has ended,
   which includes the wait for the shadow copy and for the unload of the
   previous result,
-* after a frame with a framing error, until every earlier result has been
+* after a frame with a framing error, until all earlier results have been
   delivered,
 * from the accepted MBIST start until MBIST is done.
 
@@ -114,7 +115,7 @@ Once ``host_valid`` is high it stays high, with ``host_data``,
 A decoded result is 256 beats. Beat ``w`` (0 to 255) carries the winner's
 decision word of block column ``w``, so bit ``j`` of ``host_data`` is
 codeword bit ``64w + j``, and ``host_last`` is high on beat 255.
-``host_status`` is the same on every beat of a result. Results leave in the
+``host_status`` is the same on all beats of a result. Results leave in the
 order of their frames, framing errors included. ``host_ready`` may be held
 low for any time, and the decoder then stalls without losing data.
 
@@ -143,7 +144,7 @@ CORE_WEIGHT register, and takes its place in frame order.
 4 Flash write pass-through
 ==========================
 
-The ``fw_`` bus has no handshake and no reset. In every cycle the value of
+The ``fw_`` bus has no handshake and no reset. In each cycle the value of
 ``fw_in_valid``, ``fw_in_tag`` and ``fw_in_data`` is driven on
 ``fw_out_valid``, ``fw_out_tag`` and ``fw_out_data`` three ``core_clk``
 cycles later, whatever the value of ``fw_in_valid``. The three stations
@@ -262,7 +263,7 @@ STATUS has the fields listed below.
 =======  ==================  ====================================================
 Bits     Field               Value
 =======  ==================  ====================================================
-[0]      idle                No MBIST runs and every accepted beat has its result
+[0]      idle                No MBIST runs and each accepted beat has its result
                              delivered (loader, decode, unload and output empty)
 [1]      mbist_running       MBIST runs
 [2]      mbist_done          Same as MBIST_STATUS [0]
@@ -270,8 +271,8 @@ Bits     Field               Value
 [15:8]   results             Results delivered since ``core_rst_n``, mod 256
 =======  ==================  ====================================================
 
-A result is delivered when its last beat transfers on ``host_``, and every
-result counts, framing errors included. RESULT has the fields listed below.
+A result is delivered when its last beat transfers on ``host_``, and all
+results count, framing errors included. RESULT has the fields listed below.
 Both registers change when a result is delivered.
 
 =======  ==============  ========================================================
@@ -305,8 +306,8 @@ MBIST_FAIL2 bits 71 to 64 in its bits [7:0]. Fail bit ``9 x core + m`` is
 set where macro ``m`` of that core miscompared, with ``m`` 0 to 2 for
 ``u_dec0..2``, 3 to 5 for ``u_hard0..2`` and 6 to 8 for ``u_weak0..2``. The
 fail bits are cleared by a start and are valid once done is set. A run ends
-after 65,535 cycles at the latest, and every macro of a core that has not
-reported done by then is marked failed.
+after 65,535 cycles at the latest, and all nine macros of a core that has not
+reported done by then are marked failed.
 
 7.5 Per-core registers
 ----------------------
@@ -410,7 +411,7 @@ iteration 0 overwrite.
 8.3 Frames and output
 ---------------------
 
-The outcome of each irregular frame is listed below. In every case the
+The outcome of each irregular frame is listed below. In each case the
 next frame starts at the beat after the one with ``rd_last``, and a good
 frame that follows decodes correctly.
 
@@ -460,7 +461,7 @@ Port           During ``core_rst_n`` and after it
 ``rd_``        ``rd_ready`` is low. A frame in progress is dropped with no
                result, and the next beat accepted is beat 0 of a frame.
 ``host_``      ``host_valid`` is low. A result in progress is cut off, and the
-               rest of it is never sent.
+               rest of it is not sent.
 ``ahb_``       Fabric registers keep their values and answer normally. A core
                access gets ERROR, also one that was waiting when the reset began.
 ``fw_``        Keeps forwarding with a latency of three cycles.
@@ -530,7 +531,7 @@ new request after it.
 
 The partition ``bfd_core`` has the ports listed below. Every port is on
 ``core_clk`` and on the spine edge except the scan ports, which lie on the
-outer edge. Every input and output is registered inside the partition at
+outer edge. Each input and output is registered inside the partition at
 its edge.
 
 ================  ===  =====  ============================================================
@@ -567,7 +568,7 @@ Port              Dir  Width  Use
 
 All ``st_`` outputs are 0 while the core is not sending. The hub drives
 ``ctl_send``, ``ctl_unload`` and ``ctl_credit`` to one core and the other
-pulses to all cores, and ``bc_`` and ``ctl_`` reach every core through the
+pulses to all cores, and ``bc_`` and ``ctl_`` reach all cores through the
 same number of registers.
 
 10.2 Broadcast beats
@@ -620,7 +621,7 @@ st_addr     Beat
 
 On ``ctl_unload`` the core sets its credit count to ``UNLOAD_CREDITS`` (the
 unloader's FIFO depth, in ``bfd_pkg``) and sends words 0 to 255 of its
-decision memory, at most one per cycle, each costing one credit. Every
+decision memory, at most one per cycle, each costing one credit. Each
 ``ctl_credit`` pulse returns one credit. The hub sends a new ``ctl_start``
 only after the unloader has received the previous winner's last word.
 

@@ -16,7 +16,7 @@ codeword. The controller holds two instances, shared by its 16 flash channels.
 The design is built in ASAP7 with a core clock of 1.4 GHz.
 
 Both reads enter as one 128-bit valid/ready stream (``rd_``). The loader
-forms a hard bit and a weak flag for every codeword bit, computes the initial
+forms a hard bit and a weak flag for each codeword bit, computes the initial
 syndrome and broadcasts codeword and syndrome to eight identical flipping
 cores. Each core decodes with its own thresholds and column schedule. At a
 programmed interval of iterations the core with the lowest syndrome weight
@@ -38,7 +38,7 @@ interface*.
 
 The sizing parameter ``NODES_PER_CYCLE`` (bit nodes per core per cycle) is
 set to 64 in the package ``bfd_pkg``. The accepted range is 32 to 64, but
-every figure in this document is for 64, which processes one block column
+all figures in this document are for 64, which processes one block column
 per cycle.
 
 2 Code
@@ -67,8 +67,8 @@ Generator seed                        21
 
 Block column ``c`` has one circulant in each row group ``g`` (0 to 3), in
 block row ``8g + r_g(c)`` with shift ``s_g(c)`` (0 to 63). Bit ``j`` of
-column ``c`` is codeword bit ``64c + j``, and in every 64-bit word bit ``j``
-is bit ``j`` counted from the least significant end. Bit ``j`` of column
+column ``c`` is codeword bit ``64c + j``, and within a 64-bit word bit ``j``
+is counted from the least significant end. Bit ``j`` of column
 ``c`` joins check ``(j + s_g(c)) mod 64`` of block row ``8g + r_g(c)``.
 
 Two rotations are used throughout.
@@ -81,7 +81,7 @@ rotr(v, s)     rotr(v, s)[j] = v[(j + s) mod 64]       bit j + s moves to j
 =============  ======================================  ====================
 
 Row ``r`` of syndrome bank ``g`` is the 64-bit word ``S_g[r]``. For a word
-vector ``x`` the syndrome is ``S_g[r]`` = XOR over every column ``c`` with
+vector ``x`` the syndrome is ``S_g[r]`` = XOR over all columns ``c`` with
 ``r_g(c) = r`` of ``rotl(x_c, s_g(c))``.
 
 Because each row group covers every column once, the 512 checks of any
@@ -93,11 +93,11 @@ reaches that bound.
 -------------------------
 
 The matrix comes from the code generator ``model/gen_code.py``. It places
-the block rows of each group by a balanced random permutation, so that every
-block row holds 36 columns, and then draws the shifts column by column,
+the block rows of each group by a balanced random permutation, which gives
+each block row 36 columns, and then draws the shifts column by column,
 rejecting any shift that would close a 4-cycle. It tries seeds from 1 upward
 and keeps the first whose parity part (block columns 256 to 287) has the
-full rank of 2,045, so a systematic encoder exists. The run gives seed 21.
+full rank of 2,045, which a systematic encoder needs. The run gives seed 21.
 The generator writes the package ``rtl/bfd_matrix_pkg.sv``, whose function
 ``column_entry(c)`` returns a 36-bit entry for each column as listed below.
 Columns 288 to 511 return 0. The generator run with ``--check`` fails when
@@ -120,7 +120,7 @@ The encoder of the reference model places the user bits in block columns 0
 to 255 and solves the parity part for columns 256 to 287 by back
 substitution on an echelon basis. Because the parity part has rank 2,045 on
 2,048 bits, three parity bits are not pivots, and the encoder sets them to
-0. The testbench takes its codewords from the model, so the hardware needs
+0. The testbench takes its codewords from the model, and the hardware needs
 no encoder.
 
 3 Decoding rule
@@ -129,8 +129,8 @@ no encoder.
 3.1 Configuration
 -----------------
 
-Every core ``i`` has its own schedule and thresholds, and two values are
-common to all cores. The decode takes them from the configuration shadow
+The schedule and thresholds are set per core, and two values are common
+to all cores. The decode takes them from the configuration shadow
 copied at its start (section 8.3).
 
 ===============  =====  =====================================================
@@ -148,10 +148,10 @@ bcast_interval   4      Boundaries between state broadcasts, common, 0 = none
 3.2 Flip rule
 -------------
 
-In every iteration a core takes 288 steps, one block column per cycle. Step
+In each iteration a core takes 288 steps, one block column per cycle. Step
 ``i`` (0 to 287) visits column ``c_i``, with ``c_0 = start`` and ``c_(i+1)
 = c_i + stride``, less 288 where the sum reaches 288. A stride that is odd
-and not a multiple of 3 visits every column once. Any other stride revisits
+and not a multiple of 3 visits each column once. Any other stride revisits
 columns, and hardware and model both follow the same formula.
 
 The iteration index ``it`` counts iterations since the start of the decode
@@ -161,14 +161,14 @@ thr[min(it, 3)]``.
 For step ``i`` on column ``c`` the core computes, for each group ``g``,
 ``u_g = rotr(S_g[r_g(c)], s_g(c))``. The decision word ``dec`` is the hard
 word of ``c`` in iteration 0 and the word of the decision memory in later
-iterations. For every bit ``j``:
+iterations. For each bit ``j``:
 
 * ``unsat = u_0[j] + u_1[j] + u_2[j] + u_3[j]`` (0 to 4),
 * ``chan = 0`` where ``dec[j]`` equals ``hard[j]``, else ``w_weak`` where
   ``weak[j]`` is set and ``w_strong`` where it is clear,
 * ``flip[j] = 1`` where ``unsat + chan >= T``.
 
-The core writes ``dec ^ flip`` to the decision memory in every step,
+The core writes ``dec ^ flip`` to the decision memory in each step,
 iteration 0 included, and each bank ``g`` applies ``S_g[r_g(c)] ^=
 rotl(flip, s_g(c))``.
 
@@ -183,18 +183,18 @@ update as a read-modify-write of the current row at S4.
 
 The same rule holds for the decision memory. It is read in S0 and takes
 the new word at the end of S3, and a read in the cycle of a write to the
-same word returns the old word, so step ``i`` reads the decision words
+same word returns the old word. Step ``i`` therefore reads the decision words
 written by steps up to ``i - 4``. The rule matters only for a stride whose
 greatest common divisor with 288 is 72 or more (0, 72, 96, 144, 192 and 216
 after the reduction), which revisits a column within four steps.
 
-A core pauses at every iteration boundary, so every update of an iteration,
-syndrome and decision alike, is seen by the next iteration.
+A core pauses at each iteration boundary, and all updates of an iteration,
+syndrome and decision alike, are seen by the next iteration.
 
 3.4 Boundaries
 --------------
 
-Boundary ``k`` follows the last step of iteration ``k - 1``, so ``k`` counts
+Boundary ``k`` follows the last step of iteration ``k - 1``, and ``k`` counts
 the iterations completed (1 to 15). At each boundary the core starts no step
 until its own weight ``w_k``, the popcount of all 2,048 syndrome bits, is
 final. It reports ``k`` and ``w_k`` to the hub and then applies the first
@@ -210,37 +210,37 @@ end.
 
 The syndrome weight is never carried over from an earlier codeword or core.
 Each core counts it afresh as the popcount of the 16 syndrome beats that it
-receives, after the load and after every state broadcast that it takes, and
+receives, after the load and after each state broadcast that it takes, and
 then keeps it as a running sum of the weight changes of S4.
 
 3.5 Hub decisions
 -----------------
 
 The hub latches the pair ``(k, w_k)`` of each core per boundary, and decides
-on boundary ``k`` only once all eight cores have reported it. It never
-compares weights of different boundaries. The winner of a boundary is the
+on boundary ``k`` only once all eight cores have reported it. Weights of
+different boundaries are not compared. The winner of a boundary is the
 core with the lowest ``w_k``, the lowest index on a tie. The hub applies the
 first rule that holds:
 
 1. If some ``w_k`` is 0 or ``k = max_iter``, the decode ends at ``k``. The
-   hub stops every core and unloads the winner.
-2. If a broadcast is due at ``k``, the winner sends its state, every other
-   core takes it and recounts its weight, and the hub then resumes all
+   hub stops all cores and unloads the winner.
+2. If a broadcast is due at ``k``, the winner sends its state, the other
+   seven take it and recount their weights, and the hub then resumes all
    cores.
 3. Otherwise the hub does nothing, since the cores have gone on by
    themselves.
 
 A core that went on past boundary ``k`` while another stopped there on
 weight 0 is stopped by the hub a few cycles into its next iteration. Its
-state is never unloaded, because it lost on the latched weight of ``k``.
+state is not unloaded, because it lost on the latched weight of ``k``.
 
 3.6 State broadcast
 -------------------
 
 A state broadcast carries 160 beats of 128 bits from the sender through the
 hub to all cores. The beats are listed below. Each decision beat holds two
-words from two different macro banks, so the sender reads and the receivers
-write two banks in the same cycle.
+words from two different macro banks, which lets the sender read, and the
+receivers write, both words in one cycle.
 
 ==============  ===========  =============================================
 Beat            Bits         Contents
@@ -251,11 +251,11 @@ SYND b, 0..15   [63:0]       ``S_g[2q]``, with b = 4g + q
 SYND b, 0..15   [127:64]     ``S_g[2q + 1]``
 ==============  ===========  =============================================
 
-The receivers write both decision words of every DEC beat and every
-syndrome row, and set their weight to the popcount of the 16 SYND beats.
+The receivers write both decision words of each DEC beat and all
+syndrome rows, and set their weight to the popcount of the 16 SYND beats.
 The sender ignores the beats that return to it. A broadcast moves 18,432
-decision bits in 144 beats and 2,048 syndrome bits in 16, so 160 beats of
-128 bits.
+decision bits in 144 beats and 2,048 syndrome bits in 16, 160 beats of
+128 bits in all.
 
 4 Decode sequence
 =================
@@ -265,13 +265,13 @@ decision bits in 144 beats and 2,048 syndrome bits in 16, so 160 beats of
 
 The loader accepts a frame of 288 ``rd_`` beats, one block column per beat
 in order, and forwards each as a LOAD beat (hard word and weak flags) that
-every core writes into its hard and weak macros. It also accumulates the
+all cores write into their hard and weak macros. It also accumulates the
 initial syndrome of the hard word in its own 2,048-bit accumulator. After
 the last beat the loader sends 16 SYND beats from the accumulator and 8
 CONFIG beats, one per core, from the configuration shadow. The hub forwards
 them on ``bc_`` like the LOAD beats and then pulses ``ctl_start`` to all
 cores. The cores decode in lockstep, because ``bc_``
-and ``ctl_`` reach every core through the same number of registers, but
+and ``ctl_`` reach all cores through the same number of registers, but
 the hub decides per boundary as section 3.5 states.
 
 4.2 End and unload
@@ -293,7 +293,7 @@ only the winner's decision macros through their read port. Iteration 0
 takes its decisions from the hard word and needs no decision memory content.
 
 The first decision write of the next decode must wait for the unload,
-because iteration 0 writes the decision memory in every step and would
+because iteration 0 writes the decision memory in each step and would
 overwrite words that the unload has not yet read. The hub therefore sends
 ``ctl_start`` only after the unloader has received the previous winner's
 last word. When ``host_`` keeps up, the load (288 beats and 24 more) takes
@@ -355,29 +355,29 @@ Instance         Macro (wrapper)        Count  Contents and use
                                                written at the end of S3 and
                                                by DEC beats
 ``u_hard0..2``   fakeram7_128x64        3      Hard words, written by LOAD
-                 (``ram_1p_128x64``)           beats, read in every step
+                 (``ram_1p_128x64``)           beats, read in each step
 ``u_weak0..2``   fakeram7_128x64        3      Weak flags, written by LOAD
-                 (``ram_1p_128x64``)           beats, read in every step
+                 (``ram_1p_128x64``)           beats, read in each step
 Syndrome banks   flops                  4      8 rows of 64 bits each, one
                                                row read at S1 and one row
                                                read-modify-written at S4
 ===============  =====================  =====  ==================================
 
-The syndrome needs four reads and four writes per cycle, so it lives in
-flops rather than macros. The wrappers contain the MBIST collar. The collar
+The syndrome lives in flops rather than macros because it needs four
+reads and four writes per cycle. The wrappers contain the MBIST collar. The collar
 multiplexes the macro inputs in test and compares the registered read data
-(``rdata_q``) that the function also uses, so it adds no pipeline stage. A
+(``rdata_q``) that the function also uses, and it therefore adds no pipeline stage. A
 read presented in cycle t is in ``rdata_q`` in cycle t + 2. Both register
 file clocks run on ``core_clk``.
 
-The kit ships no usable models for either macro, so the project has its own
+The kit ships no usable models for either macro, and the project writes its own
 behavioral models. The 1RW macro writes when ``ce_in`` and ``we_in`` are
 set, reads when ``ce_in`` is set and ``we_in`` clear, and holds its read
 data otherwise. The register file writes where ``wmask_in`` is set when
 ``wen_in`` is set, and reads when ``ren_in`` is set, with the old word
 returned when a read and a write meet on one address. Both macros have
-typical Liberty only (read data 218 ps after the clock), so their paths
-carry a 10% derate and every figure that rests on them is an estimate.
+typical Liberty only (read data 218 ps after the clock). Their paths carry
+a 10% derate, and the figures that rest on them are estimates.
 
 7 Top-level units
 =================
@@ -405,9 +405,9 @@ Pass-through         Nine stations ``u_fw_s{1,2,3}_g{0,1,2}`` of
                      ``fw_out_``
 ===================  ==============================================================
 
-Each core drives its ``st_`` outputs to zero unless it is sending, so the
-hub merges the eight outputs with two pipelined OR chains, one from each
-end of the spine, rather than a central 8:1 multiplexer. Every partition
+Each core drives its ``st_`` outputs to zero unless it is sending. The
+hub therefore merges the eight outputs with two pipelined OR chains, one from each
+end of the spine, rather than a central 8:1 multiplexer. Each partition
 input and output is registered inside the partition at its edge. Each core
 learns its index from a 3-bit tie (``core_id``) at the top and takes the
 CONFIG beat addressed to it. The hub drives ``ctl_send``, ``ctl_unload``
@@ -432,7 +432,7 @@ Clock         Functional            Scan shift  Domain
 ============  ====================  ==========  ====================================
 
 The partition has ``core_clk`` only. Setup uncertainty is 20 ps, hold
-uncertainty 8 ps and the OCV derate 5%. Every crossing is a listed
+uncertainty 8 ps and the OCV derate 5%. Each crossing is a listed
 synchronizer or data qualified by one, and is bounded by ``set_max_delay``
 of one ``core_clk`` period with ``-ignore_clock_latency``. The configuration
 shadow and the status words cross as qualified data, held stable while
@@ -451,7 +451,7 @@ Mode       test_mode  scan_en     Operation
 ``shift``  1          1           Scan shift, both clocks at 10 ns
 =========  =========  ==========  =============================================
 
-``test_mode`` forces every clock gate open, takes the resets from their
+``test_mode`` forces the clock gates open, takes the resets from their
 ports with the synchronizers bypassed, and holds MBIST idle. Clock gates are
 the kit's ICG behind the wrapper ``clock_gate``. MBIST and decoding exclude
 each other, as the interface document states in its section on concurrent
@@ -461,12 +461,12 @@ requests.
 ------------------------
 
 When a frame has been fully accepted, the core domain asks the ``hclk``
-domain to copy DECODE and every CORE_SCHED and CORE_THRESH register into a
+domain to copy DECODE and all CORE_SCHED and CORE_THRESH registers into a
 shadow in one ``hclk`` cycle. The CONFIG beats are formed only from the
-shadow, so a write during a decode takes effect at the next decode and never
-reaches only some of the cores. A fabric reset alone while the request is
+shadow. A write during a decode therefore takes effect at the next decode,
+for all cores at once. A fabric reset alone while the request is
 pending or in flight makes the core side repeat it after the fabric domain
-leaves reset, so the decoder never hangs.
+leaves reset, and the decoder cannot hang on it.
 
 8.4 Resets
 ----------
@@ -475,21 +475,21 @@ leaves reset, so the decoder never hangs.
 asynchronously and released synchronously by a reset synchronizer in its
 domain. The core reset reaches each partition as the synchronous input
 ``rst_n`` through one spine register and the partition's edge register.
-Both halves of every crossing handshake are reset by either reset, each
+Both halves of each crossing handshake are reset by either reset, each
 synchronized into the other domain, so a reset of one side never leaves a
 toggle that the other side takes as a request.
 
 Each reset must be held low for at least 8 ``hclk`` cycles (11.43 ns, 16
 ``core_clk`` cycles) with both clocks running. The same figure holds for
-both resets, alone or together. A reset must be seen by every synchronizer
-that carries it into the other domain, and must clear every pipeline and
-handshake behind it. The table below lists these items and the time each
+both resets, alone or together. A reset must be seen by each synchronizer
+that carries it into the other domain, and must clear the pipelines and
+handshakes behind it. The table below lists these items and the time each
 takes. The longest is an AHB access that waits on the core domain when
 ``core_rst_n`` falls. The register block sees the core reset through a reset
 synchronizer and a two-flop synchronizer on ``hclk`` (up to four edges) and
 then ends the access with its two-cycle ERROR response, six ``hclk`` cycles
-in all. The figure of 8 leaves two cycles of margin. Release is
-synchronous, so both clocks must run.
+in all. The figure of 8 leaves two cycles of margin. Both clocks must
+run, because release is synchronous.
 
 ================  ===================================================  ===============
 Reset             Item to clear                                        Time
@@ -515,7 +515,7 @@ the interface document, section Resets.
 The die is a rectangle of about 512 x 256 um, long side east-west. Its size
 is fixed at RTL freeze from a partition utilization of 64%. The north row
 holds ``u_core0`` to ``u_core3`` from west to east in orientation R0, and
-the south row ``u_core4`` to ``u_core7`` in MX, so the pin edge of every
+the south row ``u_core4`` to ``u_core7`` in MX, so the pin edge of each
 partition faces the horizontal spine between the rows. The regions of the
 first estimate are listed below, in um from the south-west corner.
 
@@ -550,8 +550,8 @@ beside the ``rd_`` and ``ahb_`` pins. The hub, the comparator tree and the
 MBIST sequencer sit at the middle of the spine, where channel B crosses it.
 The unloader sits in the east end zone beside the ``host_`` pins. The
 CONFIG beats are formed from the shadow in the west end zone and travel to
-the hub on the loader's beat bus, so the 328 shadow bits never run along
-the spine.
+the hub on the loader's beat bus, and the 328 shadow bits stay out of the
+spine.
 
 The top routes horizontally only in the spine, since its M7 over the
 partitions is vertical. The spine carries ``bc_`` along both halves, the
@@ -563,7 +563,7 @@ block. Section 12.7 checks its tracks.
 ----------------
 
 The 272 pass-through bits are split into three groups, one for each inner
-channel, so no pass-through bit runs along the spine. The groups are listed
+channel, and no pass-through bit runs along the spine. The groups are listed
 below.
 
 =====  =======  ==================================================  ====
@@ -581,8 +581,8 @@ in the north strip at the head of the channel. The ``fw_in_`` pins lie on
 the south edge below the channels and the ``fw_out_`` pins on the north
 edge above them. The bus runs north on M5 and M7 in the channels and on M7
 over the partitions, and crosses the spine's horizontal buses. The
-stations have no functional reset, so they keep forwarding through any
-decoder reset.
+stations have no functional reset and keep forwarding through any decoder
+reset.
 
 9.4 Pins
 --------
@@ -611,8 +611,8 @@ up and down the channels to the stations in the strips.
 A partition is about 110 x 104 um. All its ports lie on the spine edge
 (south in its own R0 frame) except ``scan_in[7:0]`` and ``scan_out[7:0]``,
 which lie on the outer edge and reach top-level scan pins on the nearest
-north or south die edge. The 64 partition chains therefore never run along
-the spine.
+north or south die edge. The 64 partition chains therefore stay out of the
+spine.
 
 The macros line the three outer edges with their pins facing inward. The
 three decision macros (8.36 x 33.6 um) stand in a column on the west edge
@@ -638,8 +638,8 @@ grid of the top's own cell areas through M7.
 
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. A partition, fed over its own M6 pins right under the mesh,
-takes 0.75%, and the top takes 2.25%. Each macro is counted at 3 mW, so the
-macros alone draw 216 mW. That is 1.65 W/mm2 over the die and 2.36 W/mm2
+takes 0.75%, and the top takes 2.25%. Each macro is counted at 3 mW, and the
+72 macros alone draw 216 mW. That is 1.65 W/mm2 over the die and 2.36 W/mm2
 over a partition (27 mW in 0.0114 mm2) before any logic power. The bump
 pitch (first estimate 40 um per rail) and the M8 and M9 strap widths are
 sized by an early drop run at the top, not taken from the stock grid.
@@ -653,8 +653,8 @@ sized by an early drop run at the top, not taken from the stock grid.
 Every flop, the stations included, is a mux-D scan flop on a chain of at
 most 800 flops. Chains never cross a clock domain, so they need no lockup
 latches. Each partition has eight chains stitched by location, about 450
-flops each. The top has 16 chains of its own, with the ``hclk`` flops on
-chains of their own. The 80 chains map to the top scan pins as listed
+flops each. The top has 16 chains, and the ``hclk`` flops sit on
+separate chains. The 80 chains map to the top scan pins as listed
 below.
 
 =====================  =============================  ============
@@ -665,7 +665,7 @@ Scan pins              Chain                          Die edge
 [79:64]                Top chains                     West
 =====================  =============================  ============
 
-The RTL ties every ``scan_out`` to 0, and the flow stitches the chains.
+The RTL ties all ``scan_out`` pins to 0, and the flow stitches the chains.
 Flops with an asynchronous reset take their reset from the port in
 ``shift``, as ``test_mode`` bypasses the synchronizers.
 
@@ -676,7 +676,7 @@ The MBIST sequencer starts all eight collar controllers at once. Each
 controller (``bfd_collar_ctrl``) runs March C- with a solid background (all
 0) and a checkerboard background (``0x5555...``) on its nine macros in
 parallel at 1.4 GHz, through the write and read ports of the register
-files, one operation per cycle. Each macro has its own pass/fail bit. The
+files, one operation per cycle. Each macro has a pass/fail bit. The
 fail bit index is ``9 x core + m``, with ``m`` 0 to 2 for ``u_dec0..2``, 3
 to 5 for ``u_hard0..2`` and 6 to 8 for ``u_weak0..2``.
 
@@ -829,7 +829,7 @@ banks and the two north macros.
 
 The spine is 36 um high. It offers 750 M4 tracks (48 nm pitch) and 562 M6
 tracks (64 nm pitch), 1,312 in all, of which about 980 are usable once the
-power straps, the stations and the hub's own cells are taken out. The
+power straps, the stations and the hub's cells are taken out. The
 busiest cut lies just west of the hub, and its wires are listed below.
 
 ==============================================  =====
