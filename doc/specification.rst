@@ -363,21 +363,21 @@ Syndrome banks   flops                  4      8 rows of 64 bits each, one
                                                read-modify-written at S4
 ===============  =====================  =====  ==================================
 
-The syndrome lives in flops rather than macros because it needs four
-reads and four writes per cycle. The wrappers contain the MBIST collar. The collar
+The syndrome lives in flops rather than macros because it needs four reads
+and four writes per cycle. The wrappers contain the MBIST collar. The collar
 multiplexes the macro inputs in test and compares the registered read data
-(``rdata_q``) that the function also uses, and it therefore adds no pipeline stage. A
-read presented in cycle t is in ``rdata_q`` in cycle t + 2. Both register
-file clocks run on ``core_clk``.
+(``rdata_q``) that the function also uses, and it therefore adds no pipeline
+stage. A read presented in cycle t is in ``rdata_q`` in cycle t + 2. Both
+register file clocks run on ``core_clk``.
 
-The kit ships no usable models for either macro, and the project writes its own
-behavioral models. The 1RW macro writes when ``ce_in`` and ``we_in`` are
+The kit ships no usable models for either macro, and the project writes its
+own behavioral models. The 1RW macro writes when ``ce_in`` and ``we_in`` are
 set, reads when ``ce_in`` is set and ``we_in`` clear, and holds its read
 data otherwise. The register file writes where ``wmask_in`` is set when
 ``wen_in`` is set, and reads when ``ren_in`` is set, with the old word
 returned when a read and a write meet on one address. Both macros have
-typical Liberty only (read data 218 ps after the clock). Their paths carry
-a 10% derate, and the figures that rest on them are estimates.
+typical Liberty only (read data 218 ps after the clock). Their paths carry a
+10% derate, and the figures that rest on them are estimates.
 
 7 Top-level units
 =================
@@ -405,14 +405,13 @@ Pass-through         Nine stations ``u_fw_s{1,2,3}_g{0,1,2}`` of
                      ``fw_out_``
 ===================  ==============================================================
 
-Each core drives its ``st_`` outputs to zero unless it is sending. The
-hub therefore merges the eight outputs with two pipelined OR chains, one from each
-end of the spine, rather than a central 8:1 multiplexer. Each partition
+Each core drives its ``st_`` outputs to zero unless it is sending. The hub
+therefore merges the eight outputs with two pipelined OR chains, one from
+each end of the spine, rather than a central 8:1 multiplexer. Each partition
 input and output is registered inside the partition at its edge. Each core
 learns its index from a 3-bit tie (``core_id``) at the top and takes the
-CONFIG beat addressed to it. The hub drives ``ctl_send``, ``ctl_unload``
-and ``ctl_credit`` to one core at a time and the other control pulses to
-all.
+CONFIG beat addressed to it. The hub drives ``ctl_send``, ``ctl_unload`` and
+``ctl_credit`` to one core at a time and the other control pulses to all.
 
 8 Clocks, resets and modes
 ==========================
