@@ -30,7 +30,7 @@ source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # ============================================================================
-# Electrical repair
+# Electrical and setup repair
 # ============================================================================
 
 # The scan enable is held by case analysis in the functional constraints, and
@@ -40,6 +40,10 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# A light setup repair before legalization, with margin for the wires that
+# global routing will add; the clock tree stage repairs again.
+repair_timing -setup -setup_margin $place_setup_margin
 
 # ============================================================================
 # Detailed placement
