@@ -27,8 +27,6 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 # Shift holds both test pins high, so only the chains are timed at 10 ns.
 # The functional and MBIST modes hold them low, which takes the scan inputs
 # of every flop and the forced-open clock gates out of the at-speed paths.
-# MBIST differs from func only in the collar select, which is a register and
-# not a port, so both modes time the same paths.
 if {$sdc_mode eq "shift"} {
     set test_level 1
 } else {
@@ -36,6 +34,18 @@ if {$sdc_mode eq "shift"} {
 }
 set_case_analysis $test_level [get_ports test_mode] ;# clock gates and reset bypass
 set_case_analysis $test_level [get_ports scan_en]   ;# scan inputs of every flop
+
+# The collar select is a register in each memory wrapper, so MBIST differs
+# from func there and not at a port. Holding it gives each mode only its own
+# paths into the macros: functional ones in func, collar ones in mbist, and
+# neither collar path in shift, where test_mode holds MBIST idle. The flops
+# have QN alone, so the held pin carries the inverted select.
+if {$sdc_mode eq "mbist"} {
+    set collar_select_n 0
+} else {
+    set collar_select_n 1
+}
+set_case_analysis $collar_select_n [get_pins u_*.collar_active*/QN] ;# collar select of each macro
 
 # ============================================================================
 # Derates
