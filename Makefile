@@ -16,7 +16,7 @@ LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 STAMP        = flow/stamp.sh
 
 .PHONY: all bfd_core bfd_top clean env FORCE
-.PHONY: core-synth core-floorplan core-place core-views core-timing top-synth
+.PHONY: core-synth core-floorplan core-place core-check core-views core-timing top-synth
 
 all: bfd_core bfd_top
 
@@ -103,7 +103,8 @@ $(CORE)/2_floorplan.odb: $(CORE)/keys/floorplan.key
 
 core-place: $(CORE)/3_place.odb
 
-PLACE_SCRIPTS = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/settings/bfd_core.place.tcl
+PLACE_SCRIPTS = flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/settings/bfd_core.floorplan.tcl \
+                flow/settings/bfd_core.place.tcl
 
 $(CORE)/keys/place.key: $(CORE)/2_floorplan.odb FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
@@ -130,6 +131,22 @@ $(CORE)/reports/3_place_%.rpt: $(CORE)/keys/timing.key
 	  $(PNR_RUN) -log $(CORE)/logs/3_place_$*_timing.log flow/report.tcl > /dev/null
 
 # ============================================================================
+# bfd_core: placed design against the floorplan and scan targets
+# ============================================================================
+
+core-check: $(CORE)/reports/3_place_check.rpt
+
+$(CORE)/keys/check.key: $(CORE)/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/common.tcl flow/check.tcl flow/settings/bfd_core.floorplan.tcl flow/settings/bfd_core.place.tcl
+
+$(CORE)/reports/3_place_check.rpt: $(CORE)/keys/check.key
+	LEVEL=bfd_core BUILD_DIR=$(CORE) STAGE=3_place PNR_HOOKS=$(PNR_HOOKS) \
+	  $(PNR_RUN) -log $(CORE)/logs/3_place_check.log flow/check.tcl > $@.tmp \
+	  || { grep -E "^(PASS|FAIL|CHECK)" $@.tmp; exit 1; }
+	@grep -E "^(PASS|FAIL|CHECK)" $@.tmp | tee $@
+	@rm -f $@.tmp
+
+# ============================================================================
 # bfd_core: abstract and timing views for the top level
 # ============================================================================
 
@@ -150,7 +167,7 @@ $(CORE)/views/bfd_core_%.lib: $(CORE)/keys/views.key
 $(CORE)/views/bfd_core.lef: $(CORE)/views/bfd_core_SS.lib
 	@test -f $@
 
-bfd_core: core-views core-timing
+bfd_core: core-views core-timing core-check
 
 # ============================================================================
 # bfd_top: synthesis with the partition as a black box

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common.tcl
+source flow/settings/$level.floorplan.tcl
 source flow/settings/$level.place.tcl
 
 read_physical_views
@@ -10,6 +11,7 @@ read_timing_views SS
 read_db $build_dir/2_floorplan.odb
 read_mode_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
