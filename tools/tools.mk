@@ -14,6 +14,8 @@ PNR_RUN  = $(PNR_CMD) -no_init -no_splash -threads $(THREADS) -exit
 # Layout hooks sourced by the stage scripts
 PNR_HOOKS = tools/pnr_hooks.tcl
 
-# Simulation and equivalence
+# Simulation
 SIM_CMD   = poppy
-EQUIV_CMD = eqcheck
+
+# Equivalence of a level's netlist with its RTL
+EQUIV_RUN = sh tools/equiv.sh
