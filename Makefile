@@ -16,7 +16,7 @@ LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 STAMP        = flow/stamp.sh
 
 .PHONY: all bfd_core bfd_top clean env FORCE
-.PHONY: core-synth core-floorplan core-place core-check core-views core-timing top-synth
+.PHONY: core-synth core-floorplan core-place core-check core-equiv core-views core-timing top-synth
 
 all: bfd_core bfd_top
 
@@ -145,6 +145,27 @@ $(CORE)/reports/3_place_check.rpt: $(CORE)/keys/check.key
 	  || { grep -E "^(PASS|FAIL|CHECK)" $@.tmp; exit 1; }
 	@grep -E "^(PASS|FAIL|CHECK)" $@.tmp | tee $@
 	@rm -f $@.tmp
+
+# ============================================================================
+# bfd_core: equivalence of the synthesized and placed netlists with the RTL
+# ============================================================================
+
+core-equiv: $(CORE)/equiv/synth.pass $(CORE)/equiv/place.pass
+
+$(CORE)/keys/equiv_synth.key: $(CORE)/1_synth.v FORCE
+	@$(STAMP) $@ $< tools/equiv.sh $(CORE_RTL)
+
+$(CORE)/equiv/synth.pass: $(CORE)/keys/equiv_synth.key
+	EQUIV_FILES="$(CORE_RTL)" EQUIV_CLOCKS=core_clk $(EQUIV_RUN) bfd_core $(CORE)/1_synth.v synth
+	@touch $@
+
+# The placed netlist holds the stitched chains, compared with scan_en low.
+$(CORE)/keys/equiv_place.key: $(CORE)/3_place.odb FORCE
+	@$(STAMP) $@ $(CORE)/3_place.v tools/equiv.sh $(CORE_RTL)
+
+$(CORE)/equiv/place.pass: $(CORE)/keys/equiv_place.key
+	EQUIV_FILES="$(CORE_RTL)" EQUIV_CLOCKS=core_clk $(EQUIV_RUN) bfd_core $(CORE)/3_place.v place scan
+	@touch $@
 
 # ============================================================================
 # bfd_core: abstract and timing views for the top level

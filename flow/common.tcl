@@ -61,6 +61,7 @@ proc port_net {name} {
 
 proc save_stage {name} {
     global build_dir
-    write_db  $build_dir/$name.odb
-    write_def $build_dir/$name.def
+    write_db      $build_dir/$name.odb
+    write_def     $build_dir/$name.def
+    write_verilog $build_dir/$name.v
 }
