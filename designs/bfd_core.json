@@ -1,0 +1,107 @@
+{
+  "top": "bfd_core",
+  "files": [
+    "rtl/bfd_pkg.sv",
+    "rtl/bfd_bist_pkg.sv",
+    "rtl/bfd_matrix_pkg.sv",
+    "rtl/bfd_regs_pkg.sv",
+    "rtl/bfd_collar_ctrl.sv",
+    "rtl/bfd_core_ctrl.sv",
+    "rtl/bfd_core_decide.sv",
+    "rtl/bfd_core_column_split.sv",
+    "rtl/bfd_core_sched.sv",
+    "rtl/bfd_core_rotator.sv",
+    "rtl/clock_gate.sv",
+    "rtl/bfd_core_synd_bank.sv",
+    "rtl/bfd_core_beat_split.sv",
+    "rtl/bfd_core_transfer.sv",
+    "rtl/bfd_core_weight.sv",
+    "rtl/ram_1p_128x64.sv",
+    "rtl/ram_2p_128x64.sv",
+    "rtl/bfd_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "bfd_tb",
+    "files": [
+      "rtl/bfd_compare.sv",
+      "rtl/bfd_fw_station.sv",
+      "rtl/bfd_hub.sv",
+      "rtl/bfd_loader.sv",
+      "rtl/bfd_mbist_seq.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/bfd_regs_agent.sv",
+      "rtl/bfd_regs_config.sv",
+      "rtl/bfd_regs_slave.sv",
+      "rtl/bfd_reset_sync.sv",
+      "rtl/bfd_regs.sv",
+      "rtl/bfd_spine_reg.sv",
+      "rtl/bfd_spine_reset.sv",
+      "rtl/bfd_top_status.sv",
+      "rtl/bfd_unloader.sv",
+      "rtl/bfd_top.sv",
+      "tb/bfd_tb_pkg.sv",
+      "tb/bfd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_core0",
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=early",
+      "+test=bcast",
+      "+test=exclusion",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=framing",
+      "+test=backpressure",
+      "+test=config_race",
+      "+test=passthrough"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bfd_model.py",
+  "macros": [
+    {
+      "name": "fakeram7_128x64",
+      "model": "models/fakeram7_128x64.sv"
+    },
+    {
+      "name": "fakeregfile_128x64",
+      "model": "models/fakeregfile_128x64.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/bfd_core.sdc",
+      "constraints/bfd_core.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
