@@ -167,12 +167,19 @@ set_false_path -hold -from [get_ports {core_rst_n hresetn}]                     
 # Crossings between hclk and core_clk
 # ============================================================================
 
-# The two clocks are asynchronous and meet only in the handshake synchronizers
-# of the register block. Each direction is bounded to one core_clk period
-# without clock latency, so a request and its qualified data arrive within one
-# sampling edge of each other, and the hold check is dropped because no phase
-# relation exists.
-set_max_delay 714 -ignore_clock_latency -from [get_clocks hclk]     -to [get_clocks core_clk] ;# fabric to core handshake
-set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]     ;# core to fabric handshake
-set_false_path -hold -from [get_clocks hclk]     -to [get_clocks core_clk] ;# asynchronous, no phase relation
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]     ;# asynchronous, no phase relation
+# The two clocks are asynchronous and meet only in the register block's
+# handshakes: a request or acknowledge level into a two-flop synchronizer,
+# and data held stable behind it. Each crossing register is bounded to one
+# core_clk period without clock latency, so the data settles before the
+# synchronized level that qualifies it, and has no hold check because no
+# phase relation exists. Any other path between the clocks stays timed as
+# synchronous, so an unlisted crossing shows as a failing path.
+set fabric_to_core [get_cells {u_regs.u_slave.access_req_q* u_regs.u_slave.access_index_q*
+                               u_regs.u_config.shadow_ack_q* u_regs.u_config.shadow_q*}]
+set core_to_fabric [get_cells {u_regs.u_agent.access_ack_q* u_regs.u_agent.access_error_q*
+                               u_regs.u_agent.access_data_q* u_regs.u_agent.shadow_req_q*}]
+
+set_max_delay 714 -ignore_clock_latency -from $fabric_to_core -to [get_clocks core_clk] ;# request, index and shadow
+set_false_path -hold -from $fabric_to_core -to [get_clocks core_clk]                     ;# asynchronous, no phase relation
+set_max_delay 714 -ignore_clock_latency -from $core_to_fabric -to [get_clocks hclk]     ;# acknowledge, error and read data
+set_false_path -hold -from $core_to_fabric -to [get_clocks hclk]                         ;# asynchronous, no phase relation
