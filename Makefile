@@ -188,7 +188,7 @@ $(CORE)/views/bfd_core_%.lib: $(CORE)/keys/views.key
 $(CORE)/views/bfd_core.lef: $(CORE)/views/bfd_core_SS.lib
 	@test -f $@
 
-bfd_core: core-views core-timing core-check
+bfd_core: core-views core-timing core-check core-equiv
 
 # ============================================================================
 # bfd_top: synthesis with the partition as a black box

@@ -56,6 +56,10 @@ set core_width [expr {$placed_area / $target_utilization / $core_height}]
 set taps_per_row [expr {ceil($core_width / $tap_distance) + 2}]
 set placed_area [expr {$placed_area + $row_count * $taps_per_row * $tap_area}]
 set core_width [expr {ceil($placed_area / $target_utilization / $core_height / $site_width) * $site_width}]
+if {$fixed_core_width ne ""} {
+    puts [format "Outline: counted cells ask for %.3f um, fixed at %.3f um" $core_width $fixed_core_width]
+    set core_width $fixed_core_width
+}
 
 puts [format "Outline: %d flops, cells %.1f um2, scan %.1f um2, macros %.1f um2" \
     $flop_count $cell_area $scan_growth $macro_area]

@@ -18,6 +18,10 @@ set core_margin        0.54
 set site_name          asap7sc7p5t
 set site_width         0.054
 
+# Left empty, the width follows from the counted cells at every run. At RTL
+# freeze it is set here, so that the top's floorplan keeps one outline.
+set fixed_core_width   {}
+
 # Signals route on M2 to M6 and the clock on M4 to M6, below the top's M7.
 set signal_layers      M2-M6
 set clock_layers       M4-M6
