@@ -1,0 +1,178 @@
+# ============================================================================
+# settings.tcl : top-level floorplan, grid, placement and scan settings
+# ============================================================================
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Partition rows from west to east, north row first
+set partition_master    bfd_core
+set north_row           {u_core0 u_core1 u_core2 u_core3}
+set south_row           {u_core4 u_core5 u_core6 u_core7}
+set north_orientation   R0
+set south_orientation   MX
+
+set aspect_ratio        2.0
+set spine_height        36.0
+set edge_strip_height   6.0
+set end_zone_width      18.0
+set channel_limit       12.0
+
+set site_name           asap7sc7p5t
+set site_width          0.054
+set row_height          0.27
+
+# Partition origins stay on the M5 and M7 track grids, so the partitions'
+# edge pins line up with the top's tracks in every copy.
+set partition_x_grid    0.192
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+
+# Rows stop this far from a partition, which keeps its edge pins reachable.
+set partition_halo_x    1.08
+set partition_halo_y    0.54
+
+# Channel rows would be shorter than the kit's tap span, so channels carry
+# wires only.
+set row_min_width       14.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set side_pin_layer      M4
+set edge_pin_layer      M5
+set side_pin_pitch      0.048
+set side_pin_offset     0.012
+set edge_pin_pitch      0.048
+set edge_pin_offset     0.012
+
+# Pass-through pins take every other M5 track over their channel.
+set through_pin_step    2
+
+# West edge from south to north: flash read beside the loader, clocks,
+# resets and test controls at the spine, then AHB-Lite beside the register
+# block and the top's own chains.
+set west_south_ports    {rd_valid rd_ready rd_last rd_data*}
+set west_spine_ports    {core_rst_n hresetn test_mode scan_en}
+set west_clock_ports    {core_clk hclk}
+set west_north_ports    {ahb_*}
+set east_ports          {host_*}
+
+# Pass-through groups by inner channel, as the stations split the bus
+set through_groups {
+    {fw_in_data[0:90]    fw_out_data[0:90]}
+    {fw_in_data[91:181]  fw_out_data[91:181]}
+    {fw_in_data[182:255] fw_out_data[182:255] fw_in_tag[0:14] fw_out_tag[0:14] fw_in_valid fw_out_valid}
+}
+
+set partition_chains    8
+set top_chain_first     64
+set top_chain_count     16
+
+# ============================================================================
+# Placement regions
+# ============================================================================
+
+# Station instances by group and stage
+set station_pattern     {u_fw_s%d_g%d.*}
+
+# Station boxes reach this far on each side of the channel centre in the
+# edge strips; in the spine they stay within the channel's own width.
+set station_strip_half  12.0
+
+# Units by region. The west and east hops stand where the outer channels
+# cross the spine, midway between end zone and hub. The broadcast hops and
+# the state chains join the inner positions, so neither bus crosses the
+# spine between hub and partition twice.
+set west_units          {u_loader.* u_regs.* u_status.* u_core_rst_sync.*}
+set east_units          {u_unloader.*}
+set hub_units           {u_hub.* u_mbist_seq.* u_result_mid.*}
+set west_hop_units      {u_load_hop.* u_west_hop.*}
+set east_hop_units      {u_east_down.* u_east_up.*}
+set position_units      {u_feed%1$d.* u_capture%1$d.* u_core_rst%1$d.* u_core_rst%2$d.*}
+set position_extra      {1 {u_bc_hop_w.* u_chain_w.*} 2 {u_bc_hop_e.* u_chain_e.*}}
+
+# Gaps between spine regions hold repeaters, which join no region.
+set hub_half_width      30.0
+set hop_half_width      24.0
+set position_half_width 24.0
+set region_gap          10.0
+set station_spine_half  6.0
+
+# Nets wider than this lead no cell into a region
+set join_fanout_limit   24
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+set tap_cell            TAPCELL_ASAP7_75t_R
+set tap_distance        25
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width          0.018
+set rail_pitch          0.54
+
+set strap_m5_width      0.12
+set strap_m5_spacing    0.072
+set strap_m5_pitch      5.4
+set strap_m5_offset     0.30
+
+set strap_m6_width      0.288
+set strap_m6_spacing    0.096
+set strap_m6_pitch      5.4
+set strap_m6_offset     0.513
+
+set strap_m7_width      0.544
+set strap_m7_spacing    0.256
+set strap_m7_pitch      10.8
+set strap_m7_offset     2.0
+
+# M8 and M9 from the early drop run. M9 straps stand under the bump
+# columns, one rail each, so the M9 pitch is the bump pitch.
+set bump_pitch          40.0
+set bump_size           16.0
+set bump_offset         20.0
+set strap_m8_width      1.6
+set strap_m8_pitch      20.0
+set strap_m8_offset     5.0
+set strap_m9_width      1.6
+
+# Cut pitches that keep the stacked vias within the deck's spacing
+set cut_pitch_m6_m7     0.078
+set cut_pitch_m8_m9     0.114
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set scan_port_enable    scan_en
+set scan_mux_cell       AO22x1_ASAP7_75t_R
+set scan_inverter_cell  INVx2_ASAP7_75t_R
+set scan_chain_limit    800
+set scan_out_buffer     BUFx2_ASAP7_75t_R
+set chain_end_avoid     {*first_stage*}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place_density       0.55
+set place_seed          1
+set detail_max_displacement 40
+set setup_margin        0
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set signal_layers       M2-M7
+set clock_layers        M2-M7
+set layer_adjustments   {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
