@@ -58,6 +58,15 @@ close $report
 # Worst paths
 # ============================================================================
 
+# One line a path, start to end, for the RTL owners
+set report [open $report_file a]
+puts $report "\nWorst setup paths (slack ps, start, end)"
+foreach path [find_timing_paths -path_delay max -group_path_count 25 -unique_paths_to_endpoint] {
+    puts $report [format "  %8.1f  %-50s %s" [sta::time_sta_ui [$path slack]] \
+        [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+}
+close $report
+
 report_checks -path_delay max -group_path_count 40 -format end >> $report_file
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} >> $report_file
 report_checks -path_delay min -group_path_count 10 -format end >> $report_file
