@@ -91,7 +91,7 @@ if {![info exists sdc_no_driver]} {
 # An input therefore arrives 250 ps after the mean clock edge, which leaves
 # the partition 444 ps to its edge register after uncertainty. An output is
 # given the same 250 ps for the wire and the setup of the top's receiver.
-# In shift every port takes the top's 3 ns.
+# In shift every port takes the top's 3 ns. The scan ports differ, below.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
@@ -135,10 +135,17 @@ set static_in [get_ports {rst_n core_id[*] test_mode scan_en}]
 set_input_delay {*}$outside -max $port_budget $static_in
 set_input_delay {*}$outside -min 0            $static_in
 
-# Scan chains on the outer edge
+# Scan chains on the outer edge. They run straight to the top's scan ports
+# through the 6 um edge strip, so they carry the top's 360 ps port budget
+# and some 40 ps of wire in place of the spine figure.
+if {$sdc_mode eq "shift"} {
+    set scan_budget $port_budget
+} else {
+    set scan_budget 400
+}
 set scan_in [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -max $port_budget $scan_in
+set_input_delay {*}$outside -max $scan_budget $scan_in
 set_input_delay {*}$outside -min 0            $scan_in
 set scan_out [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -max $port_budget $scan_out
+set_output_delay {*}$outside -max $scan_budget $scan_out
 set_output_delay {*}$outside -min 0            $scan_out
