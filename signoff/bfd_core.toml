@@ -52,6 +52,16 @@ output_ns = [0.0, 0.250]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
+# The chains run from the outer edge straight to the top's scan ports through
+# the 6 um edge strip: the top's 360 ps port budget and about 40 ps of wire.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
 # Shift takes the top's 3 ns on every port.
 [[timing.port]]
 name      = "*"
