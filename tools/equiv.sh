@@ -10,7 +10,7 @@
 #   scan     the netlist holds stitched chains: scan_en is held low, and
 #            scan_out is taken off both designs, since the RTL ties it low
 # Needs LIBS_SS, EQUIV_FILES (the level's RTL) and EQUIV_CLOCKS in the
-# environment.
+# environment, and EQUIV_BLACKBOXES for modules kept as boxes.
 
 set -e
 level=$1
@@ -31,11 +31,15 @@ for lib in $LIBS_SS; do
 done
 
 # Reference
+boxes=""
+for module in $EQUIV_BLACKBOXES; do
+    boxes="$boxes --blackbox $module"
+done
 remove=""
 if [ "$scan" = "scan" ]; then
     remove="--remove-port scan_out"
 fi
-gatesyn ref --top "$level" $lib_flags $remove -I rtl \
+gatesyn ref --top "$level" $lib_flags $boxes $remove -I rtl \
     -o "$work/equiv/$name.ref.v" --findings "$work/equiv/$name.findings" $EQUIV_FILES \
     > "$work/equiv/$name.ref.log" 2>&1
 
