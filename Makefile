@@ -16,7 +16,7 @@ LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 STAMP        = flow/stamp.sh
 
 .PHONY: all bfd_core bfd_top clean env FORCE
-.PHONY: core-synth core-floorplan core-place core-check core-equiv core-views core-timing top-synth
+.PHONY: core-synth core-floorplan core-place core-check core-equiv core-views core-timing top-synth top-equiv
 
 all: bfd_core bfd_top
 
@@ -214,7 +214,23 @@ $(TOP)/1_synth.v: $(TOP)/keys/synth.key
 	  $(SYNTH_RUN) > $(TOP)/logs/1_synth.log 2>&1 || { tail -30 $(TOP)/logs/1_synth.log; exit 1; }
 	@grep -E "FLOW-040|Chip area|cells" $(TOP)/logs/1_synth.log | tail -5
 
-bfd_top: top-synth
+# ============================================================================
+# bfd_top: equivalence of the synthesized netlist with the RTL
+# ============================================================================
+
+top-equiv: $(TOP)/equiv/synth.pass
+
+$(TOP)/keys/equiv_synth.key: $(TOP)/1_synth.v FORCE
+	@$(STAMP) $@ $< tools/equiv.sh $(TOP_RTL)
+
+# Two clocks turn the checker's pulse guard off, so crossings and glitches
+# rest on the crossing check of sign-off.
+$(TOP)/equiv/synth.pass: $(TOP)/keys/equiv_synth.key
+	EQUIV_FILES="$(TOP_RTL)" EQUIV_CLOCKS="core_clk hclk" EQUIV_BLACKBOXES=bfd_core \
+	  $(EQUIV_RUN) bfd_top $(TOP)/1_synth.v synth
+	@touch $@
+
+bfd_top: top-synth top-equiv
 
 # ============================================================================
 # Housekeeping
