@@ -11,6 +11,9 @@ SYNTH_EFFORT ?= medium
 PNR_CMD  = laypnr
 PNR_RUN  = $(PNR_CMD) -no_init -no_splash -threads $(THREADS) -exit
 
+# Pictures from a stage's DEF, since the layout tool draws none
+VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
 # Layout hooks sourced by the stage scripts
 PNR_HOOKS = tools/pnr_hooks.tcl
 
