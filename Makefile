@@ -232,6 +232,9 @@ $(TOP)/equiv/synth.pass: $(TOP)/keys/equiv_synth.key
 
 bfd_top: top-synth top-equiv
 
+# Top-level layout stages
+include flow/top/top.mk
+
 # ============================================================================
 # Housekeeping
 # ============================================================================
