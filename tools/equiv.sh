@@ -2,17 +2,12 @@
 # ============================================================================
 # equiv.sh : prove one level's netlist equal to its RTL
 # ============================================================================
-#
-# Usage: equiv.sh LEVEL NETLIST NAME [scan]
-#   LEVEL    top module, whose build folder is build/LEVEL
-#   NETLIST  netlist to prove, from the repository root
-#   NAME     name of the job and its files under build/LEVEL/equiv
-#   scan     the netlist holds stitched chains: scan_en is held low, and
-#            scan_out is taken off both designs, since the RTL ties it low
-# Needs LIBS_SS, EQUIV_FILES (the level's RTL) and EQUIV_CLOCKS in the
-# environment, and EQUIV_BLACKBOXES for modules kept as boxes.
 
 set -e
+
+# Level, netlist, job name, and "scan" for a netlist with stitched chains.
+# The environment gives LIBS_SS, EQUIV_FILES, EQUIV_CLOCKS and
+# EQUIV_BLACKBOXES.
 level=$1
 netlist=$2
 name=$3
@@ -43,7 +38,9 @@ gatesyn ref --top "$level" $lib_flags $boxes $remove -I rtl \
     -o "$work/equiv/$name.ref.v" --findings "$work/equiv/$name.findings" $EQUIV_FILES \
     > "$work/equiv/$name.ref.log" 2>&1
 
-# Candidate, with the scan outputs turned into plain wires
+# Candidate. The RTL ties the scan outputs low, so with chains stitched they
+# become plain wires in the candidate and leave the reference, and scan_en
+# is held low.
 if [ "$scan" = "scan" ]; then
     python3 - "$netlist" "$work/equiv/$name.net.v" "$level" <<'EOF'
 import re, sys
