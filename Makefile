@@ -1,10 +1,6 @@
 # ============================================================================
 # Makefile : flow stages of the partition and the top level
 # ============================================================================
-#
-# Every stage writes into build/LEVEL/ and restarts only when the content of
-# its inputs changes: each stage has a key file that holds a hash of its
-# inputs and settings, and the key is rewritten only when that hash moves.
 
 include tools/tools.mk
 
@@ -13,6 +9,10 @@ BUILD        = build
 FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+
+# Each stage depends on a key file that holds a hash of its inputs and
+# settings. The key is rewritten only when that hash moves, so a stage
+# restarts when the content of its inputs changes, not their dates.
 STAMP        = flow/stamp.sh
 
 .PHONY: all bfd_core bfd_top clean env FORCE

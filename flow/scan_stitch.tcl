@@ -2,11 +2,6 @@
 # scan_stitch.tcl : scan chains stitched by location after global placement
 # ============================================================================
 
-# Each chain takes one vertical stripe of the partition, so that no chain
-# runs along the spine. It walks south down the west half of its stripe and
-# back north up the east half, and starts and ends at its pins on the outer
-# edge.
-
 proc inst_center {inst} {
     global dbu
     set box [$inst getBBox]
@@ -41,6 +36,11 @@ if {$chain_length > $scan_chain_limit} {
 # ============================================================================
 # Chain order
 # ============================================================================
+
+# Each chain takes one vertical stripe of the partition, so that no chain
+# runs along the spine. It walks south down the west half of its stripe and
+# back north up the east half, so it starts and ends near its pins on the
+# outer edge.
 
 set by_x [lsort -real -index 0 $scan_cells]
 set chains {}

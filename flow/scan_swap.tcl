@@ -2,16 +2,15 @@
 # scan_swap.tcl : mux-D scan flops in place of plain flops
 # ============================================================================
 
-# The kit's SDFH has the pins of DFFHQN plus SE and SI, and the same QN
-# function, so each plain flop is rebuilt under its own name. A flop with an
-# asynchronous set or reset has no scan twin and gets a scan mux on its D pin.
-# SI stays open until the chains are stitched after global placement.
-
 set scan_enable   [port_net $scan_port_enable]
 set swapped       0
 set muxed         0
 set enable_low    "NULL"
 
+# The kit's SDFH has the pins of DFFHQN plus SE and SI, and the same QN
+# function, so each plain flop is rebuilt under its own name. A flop with an
+# asynchronous set or reset has no scan twin and gets a scan mux on its D pin.
+# SI stays open until the chains are stitched after global placement.
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     set name [$inst getName]

@@ -2,9 +2,8 @@
 # ============================================================================
 # stamp.sh : rewrite a stage key when its inputs' content changes
 # ============================================================================
-#
-# Usage: stamp.sh KEY FILE...   (STAMP_SETTINGS may hold the stage's settings)
 
+# Key file, then the stage's inputs; STAMP_SETTINGS adds its settings
 key=$1
 shift
 
