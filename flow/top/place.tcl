@@ -58,10 +58,10 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # Scan chains by location
 # ============================================================================
 
+# Stitching touches no functional net, so the timing-driven placement
+# stands and only the new scan-out buffers are left for the legalizer.
 source flow/top/scan_stitch.tcl
 join_regions_by_location
-
-global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # ============================================================================
 # Electrical repair

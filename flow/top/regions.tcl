@@ -87,7 +87,9 @@ foreach span $channels {
 # End zones
 # ============================================================================
 
-# Each zone also takes the end of the spine up to the first position.
+# Each zone also takes the end of the spine up to the first position. The
+# edge strips stay out of the zones, since their few rows hold too few
+# horizontal tracks for a unit's logic.
 set west_end [expr {$west_x + $partition_width / 2 - $position_half_width - $region_gap}]
 set east_end [expr {$east_x - $partition_width / 2 + $position_half_width + $region_gap}]
 make_region west_zone [concat [list [list 0 0 [expr {$west_x - $partition_halo_x}] $die_height]] \

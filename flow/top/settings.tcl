@@ -88,18 +88,20 @@ set station_strip_half  12.0
 # cross the spine, midway between end zone and hub. The broadcast hops and
 # the state chains join the inner positions, so neither bus crosses the
 # spine between hub and partition twice.
-set west_units          {u_loader.* u_regs.* u_status.* u_core_rst_sync.*}
+# The core reset synchronizer stands with the hub, so its release reaches
+# both end zones within one cycle.
+set west_units          {u_loader.* u_regs.* u_status.*}
 set east_units          {u_unloader.*}
-set hub_units           {u_hub.* u_mbist_seq.* u_result_mid.*}
+set hub_units           {u_hub.* u_mbist_seq.* u_result_mid.* u_core_rst_sync.*}
 set west_hop_units      {u_load_hop.* u_west_hop.*}
 set east_hop_units      {u_east_down.* u_east_up.*}
 set position_units      {u_feed%1$d.* u_capture%1$d.* u_core_rst%1$d.* u_core_rst%2$d.*}
 set position_extra      {1 {u_bc_hop_w.* u_chain_w.*} 2 {u_bc_hop_e.* u_chain_e.*}}
 
 # Gaps between spine regions hold repeaters, which join no region.
-set hub_half_width      30.0
+set hub_half_width      36.0
 set hop_half_width      24.0
-set position_half_width 24.0
+set position_half_width 22.0
 set region_gap          10.0
 set station_spine_half  6.0
 
@@ -175,4 +177,4 @@ set setup_margin        0
 
 set signal_layers       M2-M7
 set clock_layers        M2-M7
-set layer_adjustments   {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set layer_adjustments   {M2 0.4 M3 0.3 M4 0.1 M5 0.2 M6 0.1 M7 0.2}
