@@ -136,12 +136,13 @@ set_input_delay {*}$outside -max $port_budget $static_in
 set_input_delay {*}$outside -min 0            $static_in
 
 # Scan chains on the outer edge. They run straight to the top's scan ports
-# through the 6 um edge strip, so they carry the top's 360 ps port budget
-# and some 40 ps of wire in place of the spine figure.
+# through the 6 um edge strip, so in place of the spine figure they carry the
+# top's 360 ps port budget, some 40 ps of strip wire and buffer, and the
+# top's 20 ps of uncertainty.
 if {$sdc_mode eq "shift"} {
     set scan_budget $port_budget
 } else {
-    set scan_budget 400
+    set scan_budget 420
 }
 set scan_in [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max $scan_budget $scan_in
