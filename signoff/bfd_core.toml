@@ -53,12 +53,13 @@ driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
 # The chains run from the outer edge straight to the top's scan ports through
-# the 6 um edge strip: the top's 360 ps port budget and about 40 ps of wire.
+# the 6 um edge strip: the top's 360 ps port budget, about 40 ps of strip wire
+# and buffer, and the top's 20 ps of uncertainty.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
