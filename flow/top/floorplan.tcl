@@ -48,9 +48,9 @@ set north_top [expr {$north_y + $partition_height}]
 set die_height [snap_up [expr {$north_top + $edge_strip_height}] $row_height]
 set die_width  [snap_down [expr {$aspect_ratio * $die_height}] $site_width]
 
-# The widest channel within the limit that keeps every partition on grid.
-# The end zones take what the 2:1 outline leaves.
-set partition_pitch [snap_down [expr {$partition_width + $channel_limit}] $partition_x_grid]
+# The channel nearest the target that keeps every partition on grid. The
+# end zones take what the 2:1 outline leaves.
+set partition_pitch [snap_down [expr {$partition_width + min($channel_target, $channel_limit)}] $partition_x_grid]
 set channel_width   [expr {$partition_pitch - $partition_width}]
 set row_width       [expr {4 * $partition_width + 3 * $channel_width}]
 set west_x          [snap_down [expr {($die_width - $row_width) / 2}] $partition_x_grid]

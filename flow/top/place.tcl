@@ -22,30 +22,48 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Cells that the steps below add join no group, and those that land inside
-# a unit's region join it, so legalization keeps them where timing put them.
-proc join_regions_by_location {} {
-    global block
-    set boxes {}
-    foreach group [$block getGroups] {
-        foreach box [[$group getRegion] getBoundaries] {
-            lappend boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
+# Cells that the steps below add join no group, and the placer keeps them
+# out of every region, so they crowd the region edges. Each one that stands
+# within reach of the region of a cell it drives, or else of the cell that
+# drives it, joins that region, and legalization moves it in. Repeaters far
+# out on the wires between regions stay where they are.
+proc join_regions {} {
+    global block dbu join_distance
+    set reach [expr {int($join_distance * $dbu)}]
     set joined 0
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-        lassign [$inst getLocation] x y
-        foreach box $boxes {
-            lassign $box group x1 y1 x2 y2
-            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-                $group addInst $inst
-                incr joined
-                break
+        set loads {}
+        set drivers {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set output [$iterm isOutputSignal]
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                set group [[$other getInst] getGroup]
+                if {$group eq "NULL"} continue
+                if {$output && [$other isInputSignal]} {
+                    lappend loads $group
+                } elseif {!$output && [$other isOutputSignal]} {
+                    lappend drivers $group
+                }
             }
         }
+        lassign [$inst getLocation] x y
+        foreach group [concat $loads $drivers] {
+            foreach box [[$group getRegion] getBoundaries] {
+                if {$x >= [$box xMin] - $reach && $x < [$box xMax] + $reach &&
+                    $y >= [$box yMin] - $reach && $y < [$box yMax] + $reach} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+            if {[$inst getGroup] ne "NULL"} break
+        }
     }
-    puts "Region: $joined new cells joined by location"
+    puts "Region: $joined added cells joined a region"
 }
 
 # ============================================================================
@@ -61,7 +79,7 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 # Stitching touches no functional net, so the timing-driven placement
 # stands and only the new scan-out buffers are left for the legalizer.
 source flow/top/scan_stitch.tcl
-join_regions_by_location
+join_regions
 
 # ============================================================================
 # Electrical repair
@@ -74,7 +92,7 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-join_regions_by_location
+join_regions
 
 # ============================================================================
 # Detailed placement
@@ -88,7 +106,7 @@ detailed_placement -max_displacement $detail_max_displacement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-join_regions_by_location
+join_regions
 detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose
 

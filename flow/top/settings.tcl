@@ -19,6 +19,11 @@ set edge_strip_height   6.0
 set end_zone_width      18.0
 set channel_limit       12.0
 
+# Channels carry the pass-through and the straps only, so they stay under
+# the limit, and the end zones get the width for the vertical traffic of
+# the loader and the register block.
+set channel_target      9.0
+
 set site_name           asap7sc7p5t
 set site_width          0.054
 set row_height          0.27
@@ -99,9 +104,9 @@ set position_units      {u_feed%1$d.* u_capture%1$d.* u_core_rst%1$d.* u_core_rs
 set position_extra      {1 {u_bc_hop_w.* u_chain_w.*} 2 {u_bc_hop_e.* u_chain_e.*}}
 
 # Gaps between spine regions hold repeaters, which join no region.
-set hub_half_width      36.0
-set hop_half_width      24.0
-set position_half_width 22.0
+set hub_half_width      30.0
+set hop_half_width      22.0
+set position_half_width 20.0
 set region_gap          10.0
 set station_spine_half  6.0
 
@@ -129,7 +134,7 @@ set strap_m5_offset     0.30
 
 set strap_m6_width      0.288
 set strap_m6_spacing    0.096
-set strap_m6_pitch      5.4
+set strap_m6_pitch      10.8
 set strap_m6_offset     0.513
 
 set strap_m7_width      0.544
@@ -166,10 +171,13 @@ set chain_end_avoid     {*first_stage*}
 # Placement
 # ============================================================================
 
-set place_density       0.55
+set place_density       0.45
 set place_seed          1
 set detail_max_displacement 40
 set setup_margin        0
+
+# Added cells this close to a region of their own logic join it
+set join_distance       8.0
 
 # ============================================================================
 # Routing
@@ -177,4 +185,4 @@ set setup_margin        0
 
 set signal_layers       M2-M7
 set clock_layers        M2-M7
-set layer_adjustments   {M2 0.4 M3 0.3 M4 0.1 M5 0.2 M6 0.1 M7 0.2}
+set layer_adjustments   {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
