@@ -84,38 +84,44 @@ foreach span $channels {
 }
 
 # ============================================================================
-# End zones
+# End zones and spine
 # ============================================================================
 
-# Each zone also takes the end of the spine up to the first position. The
-# edge strips stay out of the zones, since their few rows hold too few
-# horizontal tracks for a unit's logic.
-set west_end [expr {$west_x + $partition_width / 2 - $position_half_width - $region_gap}]
-set east_end [expr {$east_x - $partition_width / 2 + $position_half_width + $region_gap}]
+set west_crossing [expr {([lindex $channels 0 0] + [lindex $channels 0 1]) / 2}]
+set east_crossing [expr {([lindex $channels end 0] + [lindex $channels end 1]) / 2}]
+
+# Spine tiles from west to east, each with its own gap
+set west_end   [expr {$west_x + $end_zone_reach}]
+set east_end   [expr {$east_x - $end_zone_reach}]
+set hub_left   [expr {$die_middle - $hub_half_width}]
+set hub_right  [expr {$die_middle + $hub_half_width}]
+set west_hop_left  [expr {$west_crossing - $hop_half_width}]
+set west_hop_right [expr {$west_crossing + $hop_half_width}]
+set east_hop_left  [expr {$east_crossing - $hop_half_width}]
+set east_hop_right [expr {$east_crossing + $hop_half_width}]
+set position_spans [list \
+    [list [expr {$west_end + $region_gap}] [expr {$west_hop_left - $region_gap}]] \
+    [list [expr {$west_hop_right + $region_gap}] [expr {$hub_left - $region_gap}]] \
+    [list [expr {$hub_right + $region_gap}] [expr {$east_hop_left - $region_gap}]] \
+    [list [expr {$east_hop_right + $region_gap}] [expr {$east_end - $region_gap}]]]
+
+# The end zones run the full die height and reach into the spine.
 make_region west_zone [concat [list [list 0 0 [expr {$west_x - $partition_halo_x}] $die_height]] \
     [spine_boxes $west_x $west_end]] $west_units
 make_region east_zone [concat [list [list [expr {$east_x + $partition_halo_x}] 0 $die_width $die_height]] \
     [spine_boxes $east_end $east_x]] $east_units
 
-# ============================================================================
-# Spine
-# ============================================================================
-
-make_region hub [spine_boxes [expr {$die_middle - $hub_half_width}] [expr {$die_middle + $hub_half_width}]] $hub_units
-
-set west_crossing [expr {([lindex $channels 0 0] + [lindex $channels 0 1]) / 2}]
-set east_crossing [expr {([lindex $channels end 0] + [lindex $channels end 1]) / 2}]
-make_region west_hops [spine_boxes [expr {$west_crossing - $hop_half_width}] [expr {$west_crossing + $hop_half_width}]] $west_hop_units
-make_region east_hops [spine_boxes [expr {$east_crossing - $hop_half_width}] [expr {$east_crossing + $hop_half_width}]] $east_hop_units
+make_region hub [spine_boxes $hub_left $hub_right] $hub_units
+make_region west_hops [spine_boxes $west_hop_left $west_hop_right] $west_hop_units
+make_region east_hops [spine_boxes $east_hop_left $east_hop_right] $east_hop_units
 
 # Position p serves the partitions above and below it, cores p and p+4.
 for {set position 0} {$position < 4} {incr position} {
-    set centre [expr {$west_x + $partition_width / 2 + $position * $partition_pitch}]
     set patterns [lmap pattern $position_units {format $pattern $position [expr {$position + 4}]}]
     if {[dict exists $position_extra $position]} {
         lappend patterns {*}[dict get $position_extra $position]
     }
-    make_region position$position [spine_boxes [expr {$centre - $position_half_width}] [expr {$centre + $position_half_width}]] $patterns
+    make_region position$position [spine_boxes {*}[lindex $position_spans $position]] $patterns
 }
 
 # ============================================================================

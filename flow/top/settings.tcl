@@ -103,11 +103,15 @@ set east_hop_units      {u_east_down.* u_east_up.*}
 set position_units      {u_feed%1$d.* u_capture%1$d.* u_core_rst%1$d.* u_core_rst%2$d.*}
 set position_extra      {1 {u_bc_hop_w.* u_chain_w.*} 2 {u_bc_hop_e.* u_chain_e.*}}
 
-# Gaps between spine regions hold repeaters, which join no region.
+# The spine is tiled from west to east: end zone, position 0, west hops,
+# position 1, hub, position 2, east hops, position 3, end zone. Hub and hops
+# have fixed widths, the end zones reach a fixed way into the spine, and
+# the positions take what is left. The gaps hold repeaters, which join no
+# region.
 set hub_half_width      30.0
-set hop_half_width      22.0
-set position_half_width 20.0
-set region_gap          10.0
+set hop_half_width      16.0
+set end_zone_reach      25.0
+set region_gap          8.0
 set station_spine_half  6.0
 
 # Nets wider than this lead no cell into a region
@@ -129,7 +133,7 @@ set rail_pitch          0.54
 
 set strap_m5_width      0.12
 set strap_m5_spacing    0.072
-set strap_m5_pitch      5.4
+set strap_m5_pitch      21.6
 set strap_m5_offset     0.30
 
 set strap_m6_width      0.288
@@ -151,6 +155,13 @@ set strap_m8_width      1.6
 set strap_m8_pitch      20.0
 set strap_m8_offset     5.0
 set strap_m9_width      1.6
+
+# Early drop run: expected density over the die, the macros' own power
+# and the top's share of the static drop limit
+set power_density       2.5
+set macros_per_partition 9
+set macro_power_each    0.003
+set drop_limit_pct      2.25
 
 # Cut pitches that keep the stacked vias within the deck's spacing
 set cut_pitch_m6_m7     0.078
