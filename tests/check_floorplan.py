@@ -191,15 +191,19 @@ def trace_chains(layout, macros, ports):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--top-def", required=True)
-    parser.add_argument("--partition-def", required=True)
-    parser.add_argument("--partition-lef", required=True)
+    parser.add_argument("--top-def", default="build/bfd_top/3_place.def")
+    parser.add_argument("--partition-def", default="build/bfd_core/3_place.def")
+    parser.add_argument("--partition-lef", default="build/bfd_core/views/bfd_core.lef")
     parser.add_argument("--top-settings", default="flow/top/settings.tcl")
     parser.add_argument("--partition-settings", default="flow/settings/bfd_core.floorplan.tcl")
     parser.add_argument("--cell-lefs", nargs="*")
     args = parser.parse_args()
 
     checks = Checks()
+    for path in (args.top_def, args.partition_def, args.partition_lef, args.top_settings, args.partition_settings):
+        if not os.path.exists(path):
+            checks.report("inputs", False, "%s is missing" % path)
+            return finish(checks)
     platform = os.path.expandvars("$FLOW_HOME/platforms/asap7/lef") if os.environ.get("FLOW_HOME") \
         else "/opt/orfs/flow/platforms/asap7/lef"
     cell_lefs = args.cell_lefs or sorted(glob.glob(platform + "/asap7sc7p5t_28_*_1x_220121a.lef")) + \

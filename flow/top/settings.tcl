@@ -133,7 +133,7 @@ set rail_pitch          0.54
 
 set strap_m5_width      0.12
 set strap_m5_spacing    0.072
-set strap_m5_pitch      21.6
+set strap_m5_pitch      10.8
 set strap_m5_offset     0.30
 
 set strap_m6_width      0.288
@@ -151,10 +151,10 @@ set strap_m7_offset     2.0
 set bump_pitch          40.0
 set bump_size           16.0
 set bump_offset         20.0
-set strap_m8_width      1.6
+set strap_m8_width      1.0
 set strap_m8_pitch      20.0
 set strap_m8_offset     5.0
-set strap_m9_width      1.6
+set strap_m9_width      1.0
 
 # Early drop run: expected density over the die, the macros' own power
 # and the top's share of the static drop limit
@@ -162,6 +162,7 @@ set power_density       2.5
 set macros_per_partition 9
 set macro_power_each    0.003
 set drop_limit_pct      2.25
+set supply_voltage      0.70
 
 # Cut pitches that keep the stacked vias within the deck's spacing
 set cut_pitch_m6_m7     0.078

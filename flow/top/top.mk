@@ -12,7 +12,8 @@ TOP_VIEWS       = $(CORE)/views/bfd_core.lef $(CORE)/views/bfd_core_SS.lib
 TOP_CONSTRAINTS = constraints/bfd_top.sdc constraints/bfd_top.func.sdc
 
 TOP_ENV = LEVEL=bfd_top BUILD_DIR=$(TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" PNR_HOOKS=$(PNR_HOOKS) \
-          PARTITION_LEF=$(CORE)/views/bfd_core.lef PARTITION_LIB_SS=$(CORE)/views/bfd_core_SS.lib
+          PARTITION_LEF=$(CORE)/views/bfd_core.lef PARTITION_LIB_SS=$(CORE)/views/bfd_core_SS.lib \
+          PARTITION_LIB_TT=$(CORE)/views/bfd_core_TT.lib
 
 # ============================================================================
 # Floorplan, pins, regions, taps, grid and scan flops
@@ -61,7 +62,8 @@ $(TOP)/4_groute.odb: $(TOP)/keys/route.key
 
 $(TOP)/reports/4_groute_spine.txt: $(TOP)/4_groute.odb
 	python3 flow/top/congestion.py --def $(TOP)/3_place.def --segments $(TOP)/reports/4_groute_segments.txt \
-	  --log $(TOP)/logs/4_groute.log --picture $(TOP)/reports/4_groute_spine.png > $@
+	  --log $(TOP)/logs/4_groute.log --partition-lef $(CORE)/views/bfd_core.lef \
+	  --picture $(TOP)/reports/4_groute_spine.png > $@
 	@cat $@
 
 # ============================================================================
@@ -71,7 +73,7 @@ $(TOP)/reports/4_groute_spine.txt: $(TOP)/4_groute.odb
 top-drop: $(TOP)/reports/drop_early.txt
 
 $(TOP)/keys/drop.key: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(TOP_FLOW) flow/top/drop_early.tcl
+	@$(STAMP) $@ $< $(CORE)/views/bfd_core_TT.lib $(TOP_FLOW) flow/top/drop_early.tcl
 
 $(TOP)/reports/drop_early.txt: $(TOP)/keys/drop.key
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/logs/drop_early.log flow/top/drop_early.tcl > /dev/null
@@ -93,7 +95,6 @@ $(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/top/picture.tcl
 
 top-check: $(TOP)/3_place.odb $(CORE)/3_place.odb
 	python3 tests/check_floorplan.py --top-def $(TOP)/3_place.def --partition-def $(CORE)/3_place.def \
-	  --partition-lef $(CORE)/views/bfd_core.lef --top-settings flow/top/settings.tcl \
-	  --top-chains $(TOP)/reports/scan_chains.txt --partition-chains $(CORE)/reports/scan_chains.txt
+	  --partition-lef $(CORE)/views/bfd_core.lef
 
 top-layout: top-route top-drop top-check
