@@ -1,0 +1,53 @@
+# ============================================================================
+# tests.mk : project checks outside the sign-off command
+# ============================================================================
+
+# Included by the root Makefile after tools/tools.mk. SIM_RUN and PNR_CMD
+# come from there. SIM_RUN is a command template in which each check fills
+# {files} (a file list), {top} and {threads}.
+
+CHECKS_BUILD   = build/checks
+CHECKS_THREADS = 4
+CHECKS_PYTHON  = python3
+
+.PHONY: checks check-scan check-scan-core check-scan-top check-xcheck check-xcheck-top check-xcheck-core
+.PHONY: check-slvt check-macro-slack check-mbist-gate check-mbist-gate-core check-mbist-gate-top
+
+checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate
+
+# ============================================================================
+# Scan shift through every chain
+# ============================================================================
+
+# Netlists default to each level's latest stitched stage
+SCAN_CORE_NETLIST ?=
+SCAN_TOP_NETLIST  ?=
+
+check-scan: check-scan-core check-scan-top
+
+check-scan-core:
+	$(CHECKS_PYTHON) tests/scan/scan_shift.py --level bfd_core --build $(CHECKS_BUILD)/scan \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' \
+	  $(if $(SCAN_CORE_NETLIST),--netlist $(SCAN_CORE_NETLIST))
+
+check-scan-top:
+	$(CHECKS_PYTHON) tests/scan/scan_shift.py --level bfd_top --build $(CHECKS_BUILD)/scan \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' \
+	  $(if $(SCAN_TOP_NETLIST),--netlist $(SCAN_TOP_NETLIST)) \
+	  $(if $(SCAN_CORE_NETLIST),--core-netlist $(SCAN_CORE_NETLIST))
+
+# ============================================================================
+# Four-state reset check
+# ============================================================================
+
+XCHECK_CORE_NETLIST ?= build/bfd_core/1_synth.v
+
+check-xcheck: check-xcheck-top check-xcheck-core
+
+check-xcheck-top:
+	$(CHECKS_PYTHON) tests/xcheck/xcheck.py --level bfd_top --build $(CHECKS_BUILD)/xcheck \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)'
+
+check-xcheck-core:
+	$(CHECKS_PYTHON) tests/xcheck/xcheck.py --level bfd_core --build $(CHECKS_BUILD)/xcheck \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' --netlist $(XCHECK_CORE_NETLIST)
