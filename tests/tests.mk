@@ -51,3 +51,16 @@ check-xcheck-top:
 check-xcheck-core:
 	$(CHECKS_PYTHON) tests/xcheck/xcheck.py --level bfd_core --build $(CHECKS_BUILD)/xcheck \
 	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' --netlist $(XCHECK_CORE_NETLIST)
+
+# ============================================================================
+# SLVT share, each level and in all
+# ============================================================================
+
+# Netlists default to each level's latest stage
+SLVT_CORE_NETLIST ?=
+SLVT_TOP_NETLIST  ?=
+
+check-slvt:
+	$(CHECKS_PYTHON) tests/slvt_share.py \
+	  $(if $(SLVT_CORE_NETLIST),--core-netlist $(SLVT_CORE_NETLIST)) \
+	  $(if $(SLVT_TOP_NETLIST),--top-netlist $(SLVT_TOP_NETLIST))
