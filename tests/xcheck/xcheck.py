@@ -34,7 +34,7 @@ def arguments():
 
 def sources(args, directory):
     if args.level == "bfd_top":
-        with open("design.json") as handle:
+        with open("designs/bfd_top.json") as handle:
             design = json.load(handle)
         files = SEQUENTIAL_MODEL + MACRO_MODELS + design["files"]
         return files + [os.path.join(HERE, "xcheck_top_tb.sv")], "xcheck_top_tb", "RTL of bfd_top"
