@@ -57,6 +57,7 @@ layout_lane() {
   step top_early signoff_step build/ci/signoff_top_early \
     signoff/bfd_top.toml --early build/bfd_top/3_place.def
   step floorplan_check python3 tests/check_floorplan.py
+  step flow_gate python3 tests/flow_gate.py
 }
 
 function_lane &
