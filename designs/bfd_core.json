@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 25,
     "instance": "dut.u_core0",
     "plusargs": [
       "+test=workload",
