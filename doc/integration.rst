@@ -52,9 +52,10 @@ SDC, partition, by mode      ``constraints/bfd_core.{func,mbist,shift}.sdc``    
 ``make bfd_core`` builds every partition view and its checks, and
 ``make bfd_top top-layout`` builds the top through global route, its early
 drop run and the floorplan check. The SDC files are the source and are read
-as they stand, once per mode. Each one sources the sign-off command's SDC
-helper for ``at_mean_arrival`` (section 4), so the chip's timer must find that
-helper too. A ``make signoff`` target does not exist yet.
+as they stand, once per mode. Each one sources the SDC procedures of the
+installed sign-off command for ``at_mean_arrival`` (section 4), so the chip's
+timer must be able to read them too. A ``make signoff`` target does not
+exist yet.
 
 The block is not signed off. Each sign-off check that has not yet passed is
 listed with its cause in ``signoff/pending``.
