@@ -133,7 +133,7 @@ set rail_pitch          0.54
 
 set strap_m5_width      0.12
 set strap_m5_spacing    0.072
-set strap_m5_pitch      10.8
+set strap_m5_pitch      5.4
 set strap_m5_offset     0.30
 
 set strap_m6_width      0.288
