@@ -4,3 +4,13 @@
 
 # Effort of sizing, buffering and placement steps
 set_effort normal
+
+# Tree builder options: skew bound and buffers only
+proc clock_tree_options {} {
+    list -max_skew $::cts_max_skew -no_inverters
+}
+
+# Opens, shorts and dangling wires after detailed route
+proc wiring_faults {} {
+    check_wiring
+}
