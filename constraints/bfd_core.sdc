@@ -32,8 +32,13 @@ if {$sdc_mode eq "shift"} {
 } else {
     set test_level 0
 }
-set_case_analysis $test_level [get_ports test_mode] ;# clock gates and reset bypass
-set_case_analysis $test_level [get_ports scan_en]   ;# scan inputs of every flop
+# The layout flow repairs all three modes in one pass, so it sets
+# sdc_test_free and leaves both test pins and the collar select below free.
+# Every path of every mode is then timed at the functional period.
+if {![info exists sdc_test_free]} {
+    set_case_analysis $test_level [get_ports test_mode] ;# clock gates and reset bypass
+    set_case_analysis $test_level [get_ports scan_en]   ;# scan inputs of every flop
+}
 
 # The collar select is a register in each memory wrapper, so MBIST differs
 # from func there and not at a port. Holding it gives each mode only its own
@@ -45,7 +50,9 @@ if {$sdc_mode eq "mbist"} {
 } else {
     set collar_select_n 1
 }
-set_case_analysis $collar_select_n [get_pins u_*.collar_active*/QN] ;# collar select of each macro
+if {![info exists sdc_test_free]} {
+    set_case_analysis $collar_select_n [get_pins u_*.collar_active*/QN] ;# collar select of each macro
+}
 
 # ============================================================================
 # Derates

@@ -28,6 +28,16 @@ proc read_timing_views {corner} {
     }
 }
 
+# Slow and fast corners in one session, for the repairs after the tree
+proc read_corner_views {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $::env(LIBS_$corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
 # Constraints of one mode. The flow times the functional mode unless told
 # otherwise.
 proc read_mode_constraints {mode} {
@@ -64,4 +74,20 @@ proc save_stage {name} {
     write_db      $build_dir/$name.odb
     write_def     $build_dir/$name.def
     write_verilog $build_dir/$name.v
+}
+
+# Setup and hold of every loaded corner, printed and kept beside the stage
+proc report_stage_summary {name} {
+    global build_dir
+    file mkdir $build_dir/reports
+    set report [open $build_dir/reports/${name}_summary.rpt w]
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set line [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $name $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+        puts $line
+        puts $report $line
+    }
+    close $report
 }

@@ -72,10 +72,11 @@ set north_row   [lrange $channel_macros 4 end]
 set macro_width  [expr {double([[[lindex $channel_macros 0] getMaster] getWidth]) / $dbu}]
 set macro_height [expr {double([[[lindex $channel_macros 0] getMaster] getHeight]) / $dbu}]
 set east_x [on_track [expr {$core_right - $macro_width}] down]
-set y [on_track [expr {$core_top - [llength $east_column] * $macro_height}] down]
+set column_height [expr {[llength $east_column] * $macro_height + ([llength $east_column] - 1) * $macro_stack_gap}]
+set y [on_track [expr {$core_top - $column_height}] down]
 foreach inst $east_column {
     place_macro -macro_name [$inst getName] -location [list $east_x $y] -orientation R0 -exact
-    set y [expr {$y + $macro_height}]
+    set y [expr {$y + $macro_height + $macro_stack_gap}]
 }
 
 # North-edge macros keep their pins on the west side, so each has a pin

@@ -36,6 +36,11 @@ set macro_halo_x       2.0
 set macro_halo_y       1.08
 set pin_channel        6.0
 
+# The channel macro's lowest read pin lies 48 nm above its bottom edge, so in
+# an abutted column the router can't reach it without touching the macro
+# below. A gap of 20 M4 tracks between the east column's macros leaves room.
+set macro_stack_gap    0.96
+
 # Row pieces shorter than this beside a macro would get no tap, so they go.
 set row_min_width      14.0
 

@@ -1,0 +1,155 @@
+# ============================================================================
+# cts.tcl : register clock tree, macro clock pins and repair
+# ============================================================================
+
+source flow/common.tcl
+source flow/settings/$level.floorplan.tcl
+source flow/settings/$level.place.tcl
+source flow/settings/$level.cts.tcl
+
+read_physical_views
+read_corner_views {SS FF}
+read_db $build_dir/3_place.odb
+set sdc_test_free 1
+read_mode_constraints func
+set_wire_rc -clock -layer $cts_wire_layer
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Macro clock pins off the root
+# ============================================================================
+
+# The tree builder would put the nine macros on a tree of their own, clocked
+# well apart from the registers around them. Their pins leave the clock net
+# here and are hung on the nearest register leaf once the tree stands.
+set macro_clock_iterms {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins} {
+            lappend macro_clock_iterms $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "Clock: [llength $macro_clock_iterms] macro clock pins taken off the root"
+
+# ============================================================================
+# Register tree
+# ============================================================================
+
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}[clock_tree_options]
+
+# ============================================================================
+# Macro clock pins on the register tree
+# ============================================================================
+
+proc box_center {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Leaf buffers are found from the port through tree buffers only, so no
+# macro lands behind a clock gate.
+set leaf_buffers {}
+set pending [list [[$block findBTerm core_clk] getNet]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        lappend pending $out
+        foreach sink [$out getITerms] {
+            if {[regexp {^(SDFH|DFF)} [[[$sink getInst] getMaster] getName]]} {
+                lappend leaf_buffers [list $inst {*}[box_center [$inst getBBox]]]
+                break
+            }
+        }
+    }
+}
+puts "Clock: [llength $leaf_buffers] ungated register leaves"
+
+# A macro clock pin loads as much as 50 register pins, so each macro gets a
+# buffer of its own beside its pins. That buffer is a sibling of the nearest
+# register leaf, driven by the leaf's own input net, so the macro is clocked
+# at the depth of the registers around it.
+set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
+set macro_insts [lsort -unique [lmap iterm $macro_clock_iterms {[$iterm getInst] getName}]]
+foreach name $macro_insts {
+    set inst  [$block findInst $name]
+    set pins  [lmap iterm $macro_clock_iterms {expr {[[$iterm getInst] getName] eq $name ? $iterm : [continue]}}]
+    lassign [box_center [[lindex $pins 0] getBBox]] x y
+
+    set best ""
+    set best_distance 0
+    foreach leaf $leaf_buffers {
+        lassign $leaf leaf_inst leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf_inst
+            set best_distance $distance
+        }
+    }
+    set parent [[$best findITerm A] getNet]
+
+    set buffer_name "clkbuf_macro_[string map {. _} $name]"
+    set buffer [odb::dbInst_create $block $macro_clock_master $buffer_name]
+    set net [odb::dbNet_create $block "clknet_macro_[string map {. _} $name]"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+
+    # Placed just off the macro's pin edge; legalization clears the halo.
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set buffer_x [expr {[$box xMax] + int($macro_halo_x * $dbu)}]
+    } else {
+        set buffer_x [expr {[$box xMin] - int($macro_halo_x * $dbu) - [[$buffer getMaster] getWidth]}]
+    }
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock: %s on %s beside %s, leaf %.1f um away" $name $buffer_name [$best getName] \
+        [expr {double($best_distance) / $dbu}]]
+}
+detailed_placement -max_displacement $cts_max_displacement
+
+# ============================================================================
+# Constraints again, against the built tree
+# ============================================================================
+
+# The port budgets count from the registers' mean arrival, which exists only
+# now, so the constraints are read once more.
+set ::clock_tree_built 1
+read_mode_constraints func
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+report_clock_skew
+report_clock_skew -hold
+
+# ============================================================================
+# Setup and hold repair at both corners
+# ============================================================================
+
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+
+detailed_placement -max_displacement $cts_max_displacement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage_summary 4_cts
+save_stage 4_cts

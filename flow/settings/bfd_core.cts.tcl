@@ -1,0 +1,38 @@
+# ============================================================================
+# bfd_core.cts.tcl : partition clock tree and repair settings
+# ============================================================================
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# Buffers only, so that every leaf keeps the root's polarity and a macro
+# clock pin can be hung on any leaf of the register tree.
+set cts_buffers        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer    BUFx12f_ASAP7_75t_R
+
+# Port registers must sit within 30 ps of the mean arrival at sign-off, so
+# the tree is held to less than that.
+set cts_max_skew       25
+
+# The clock is estimated as M5 wire, where the platform's default would take
+# about 2.7 times its resistance.
+set cts_wire_layer     M5
+
+# Clock pins of the macros, moved from the clock root to the register tree,
+# and the buffer that each macro gets there
+set macro_clock_pins   {clk rclk wclk}
+set macro_clock_buffer BUFx16f_ASAP7_75t_R
+
+# ============================================================================
+# Repair after the tree
+# ============================================================================
+
+set cts_setup_margin   10
+
+# Sign-off adds the SDC's 8 ps of hold uncertainty, and the flat run at the
+# top reads hold inside a partition 4 to 6 ps worse, so hold is padded by
+# 10 ps beyond the uncertainty here.
+set cts_hold_margin    10
+
+set cts_max_displacement 20

@@ -1,0 +1,31 @@
+# ============================================================================
+# bfd_core.route.tcl : partition routing and finishing settings
+# ============================================================================
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Capacity kept back on every signal layer for the detailed router. At 0.25
+# two gcell edges stayed a track short after every round, at 0.20 none.
+set groute_adjustment  0.20
+
+# Repair on global routes, with the same margins as after the tree
+set groute_setup_margin 10
+set groute_hold_margin  10
+set groute_max_displacement 20
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+# M1 is reached only inside the cells' pins.
+set droute_bottom_layer M2
+set droute_top_layer    M6
+set droute_seed         1
+
+# ============================================================================
+# Finishing
+# ============================================================================
+
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
