@@ -16,6 +16,7 @@ import sys
 from collections import defaultdict
 
 CHANNEL_LIMIT_UM = 12.0
+REGISTER_MASTERS = ("DFF", "SDF", "ICG")
 SPINE_MIN_UM = 36.0
 END_ZONE_MIN_UM = 18.0
 EDGE_STRIP_MIN_UM = 6.0
@@ -383,10 +384,11 @@ def main():
                   ("u_hub.", lambda x, y: abs(x - middle) <= float(settings["hub_half_width"]) + 1 and spine_low < y < spine_high, "spine middle"),
                   ("u_mbist_seq.", lambda x, y: abs(x - middle) <= float(settings["hub_half_width"]) + 1 and spine_low < y < spine_high, "spine middle")]
     for prefix, rule, place in unit_rules:
-        cells = [(name, comp) for name, comp in top.components.items() if name.startswith(prefix)]
+        cells = [(name, comp) for name, comp in top.components.items()
+                 if name.startswith(prefix) and comp[0].startswith(REGISTER_MASTERS)]
         off = [name for name, comp in cells if not rule(comp[1], comp[2])]
         checks.report("unit %s" % prefix.rstrip("."), cells and not off,
-                      "%d registers in the %s%s" % (len(cells), place, ", %d outside" % len(off) if off else ""))
+                      "%d registers in the %s%s" % (len(cells), place, ", %d outside (%s)" % (len(off), ", ".join(off[:3])) if off else ""))
 
     # ------------------------------------------------------------------------
     # Routing layers
