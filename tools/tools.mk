@@ -22,3 +22,7 @@ SIM_CMD   = poppy
 
 # Equivalence of a level's netlist with its RTL
 EQUIV_RUN = sh tools/equiv.sh
+
+# Simulation template for the project's own checks: each check fills in
+# {files} (a file list), {top} and {threads}
+SIM_RUN = $(SIM_CMD) sim -f {files} --top {top} --threads {threads}
