@@ -1,0 +1,11 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,router_drc,area_um2,notes
+core-synth-1,f857a6a,bfd_core,synthesis,,,,,,,"24,096 cells, 4,360 registers; NODES_PER_CYCLE stays at 64"
+core-place-1,f857a6a,bfd_core,placement,-17.6,,,,,,"func at SS, ideal clocks, before the light setup repair"
+core-place-2,a76730e,bfd_core,placement,19.4,0,-10.1,,,6776,"func at SS; macro paths >= 57.3 ps"
+core-route-trial,working tree,bfd_core,detailed route,20.6,0,10.4,5,9,,"stages run by hand; WNS and overflow at global route, hold at FF; 9 router violations left"
+top-groute-1,8d99fd4,bfd_top,global route,,,,12105,,,"first spine and end-zone arrangement"
+top-groute-2,832524d,bfd_top,global route,-56,,,205,,,"channels 8.9 um, tiled spine regions; placed WNS -28.4 ps"
+top-drop-1,832524d,bfd_top,early drop,,,,,,,"VDD 1.82%, VSS 1.83% with M5 straps every 10.8 um"
+top-drop-2,ac40624,bfd_top,early drop,,,,,,,"VDD 2.52% with the current netlist: over the 2.25% share"
+ci-2,646f977,bfd_core,placement,28.5,0,-9.0,,,6776,"func at SS; mbist 14.3 ps; macro paths >= 127 ps"
+ci-2,646f977,bfd_top,global route,18.2,,-7.3,229,,,"placed WNS +30.0 ps; early drop VDD 1.88%, VSS 1.58% with M5 every 5.4 um"
