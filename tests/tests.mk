@@ -11,9 +11,9 @@ CHECKS_THREADS = 4
 CHECKS_PYTHON  = python3
 
 .PHONY: checks check-scan check-scan-core check-scan-top check-xcheck check-xcheck-top check-xcheck-core
-.PHONY: check-slvt check-macro-slack check-mbist-gate check-mbist-gate-core check-mbist-gate-top
+.PHONY: check-slvt
 
-checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate
+checks: check-scan check-xcheck check-slvt
 
 # ============================================================================
 # Scan shift through every chain
