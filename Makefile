@@ -17,6 +17,7 @@ STAMP        = flow/stamp.sh
 
 .PHONY: all bfd_core bfd_top clean env FORCE
 .PHONY: core-synth core-floorplan core-place core-check core-equiv core-views core-timing top-synth top-equiv
+.PHONY: core-cts core-groute core-route core-gds
 
 all: bfd_core bfd_top
 
@@ -166,6 +167,72 @@ $(CORE)/keys/equiv_place.key: $(CORE)/3_place.odb FORCE
 $(CORE)/equiv/place.pass: $(CORE)/keys/equiv_place.key
 	EQUIV_FILES="$(CORE_RTL)" EQUIV_CLOCKS=core_clk $(EQUIV_RUN) bfd_core $(CORE)/3_place.v place scan
 	@touch $@
+
+# ============================================================================
+# bfd_core: clock tree, global route and detailed route
+# ============================================================================
+
+# These stages stand outside the bfd_core target for now. Each prints one
+# line with setup and hold at both corners, overflow and router violations.
+core-cts: $(CORE)/reports/4_cts_func_SS.rpt $(CORE)/reports/4_cts_func_FF.rpt
+	@sh flow/stage_summary.sh $(CORE) 4_cts
+
+core-groute: $(CORE)/5_1_groute.odb
+	@sh flow/stage_summary.sh $(CORE) 5_1_groute
+
+core-route: $(CORE)/reports/5_2_route_func_SS.rpt $(CORE)/reports/5_2_route_func_FF.rpt
+	@sh flow/stage_summary.sh $(CORE) 5_2_route
+
+LAYOUT_ENV     = LEVEL=bfd_core BUILD_DIR=$(CORE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" PNR_HOOKS=$(PNR_HOOKS)
+CORE_SDC       = constraints/bfd_core.sdc constraints/bfd_core.func.sdc
+CTS_SCRIPTS    = flow/common.tcl flow/cts.tcl flow/settings/bfd_core.floorplan.tcl \
+                 flow/settings/bfd_core.place.tcl flow/settings/bfd_core.cts.tcl
+ROUTE_SETTINGS = flow/common.tcl flow/settings/bfd_core.floorplan.tcl flow/settings/bfd_core.cts.tcl \
+                 flow/settings/bfd_core.route.tcl
+
+$(CORE)/keys/cts.key: $(CORE)/3_place.odb FORCE
+	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" $(STAMP) $@ $< $(CTS_SCRIPTS) $(CORE_SDC) $(PNR_HOOKS)
+
+$(CORE)/4_cts.odb: $(CORE)/keys/cts.key
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(CORE)/logs/4_cts.log flow/cts.tcl > /dev/null
+
+$(CORE)/keys/groute.key: $(CORE)/4_cts.odb FORCE
+	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" $(STAMP) $@ $< flow/groute.tcl $(ROUTE_SETTINGS) $(CORE_SDC) $(PNR_HOOKS)
+
+$(CORE)/5_1_groute.odb: $(CORE)/keys/groute.key
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(CORE)/logs/5_1_groute.log flow/groute.tcl > /dev/null
+
+$(CORE)/keys/route.key: $(CORE)/5_1_groute.odb FORCE
+	@$(STAMP) $@ $< $(CORE)/5_1_groute.guide flow/route.tcl $(ROUTE_SETTINGS) $(CORE_SDC) $(PNR_HOOKS)
+
+$(CORE)/5_2_route.odb: $(CORE)/keys/route.key
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(CORE)/logs/5_2_route.log flow/route.tcl > /dev/null
+
+# Func timing after the tree and after routing, one session a corner
+$(CORE)/keys/stage_timing_%.key: $(CORE)/%.odb FORCE
+	@$(STAMP) $@ $< flow/common.tcl flow/stage_timing.tcl flow/settings/bfd_core.cts.tcl $(CORE_SDC)
+
+$(CORE)/reports/4_cts_func_%.rpt: $(CORE)/keys/stage_timing_4_cts.key
+	$(LAYOUT_ENV) STAGE=4_cts CORNER=$* \
+	  $(PNR_RUN) -log $(CORE)/logs/4_cts_func_$*_timing.log flow/stage_timing.tcl > /dev/null
+
+$(CORE)/reports/5_2_route_func_%.rpt: $(CORE)/keys/stage_timing_5_2_route.key
+	$(LAYOUT_ENV) STAGE=5_2_route CORNER=$* \
+	  $(PNR_RUN) -log $(CORE)/logs/5_2_route_func_$*_timing.log flow/stage_timing.tcl > /dev/null
+
+# ============================================================================
+# bfd_core: GDS of the routed partition
+# ============================================================================
+
+core-gds: $(CORE)/5_2_route.gds
+
+$(CORE)/keys/gds.key: $(CORE)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(CORE)/5_2_route.def flow/gds.py
+
+$(CORE)/5_2_route.gds: $(CORE)/keys/gds.key
+	klayout -zz -r flow/gds.py -rd def=$(CORE)/5_2_route.def -rd gds=$@ -rd top=bfd_core \
+	  > $(CORE)/logs/5_2_route_gds.log 2>&1 || { tail -20 $(CORE)/logs/5_2_route_gds.log; exit 1; }
+	@tail -1 $(CORE)/logs/5_2_route_gds.log
 
 # ============================================================================
 # bfd_core: abstract and timing views for the top level

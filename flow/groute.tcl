@@ -39,7 +39,10 @@ detailed_placement -max_displacement $groute_max_displacement
 # ============================================================================
 
 # Routed afresh rather than incrementally, so that the congestion table at
-# the end of the log describes the guides that the detailed router gets.
+# the end of the log describes the guides that the detailed router gets. The
+# router writes no congestion report when nothing overflows, so an older one
+# is removed first.
+file delete $build_dir/reports/5_1_groute_congestion.rpt
 global_route -congestion_report_file $build_dir/reports/5_1_groute_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
