@@ -30,32 +30,38 @@ installed tools. The targets that exist today are listed below, with the
 file each leaves under ``build/``. A view with no target is marked as not
 yet available.
 
-===========================  ==================================================  ==================  ==============================
-View                         File                                                Target              State
-===========================  ==================================================  ==================  ==============================
-Partition netlist            ``bfd_core/1_synth.v``                              ``core-synth``      Synthesized, no scan
-Partition netlist, placed    ``bfd_core/3_place.v``, ``3_place.def``             ``core-place``      Scan stitched, ideal clocks
-Partition LEF                ``bfd_core/views/bfd_core.lef``                     ``core-views``      From the placed partition
-Partition Liberty            ``bfd_core/views/bfd_core_{SS,TT,FF}.lib``          ``core-views``      One a corner, placed estimate
-Top netlist                  ``bfd_top/1_synth.v``                               ``top-synth``       Partitions as black boxes
-Top netlist, placed          ``bfd_top/3_place.v``, ``3_place.def``              ``top-place``       Scan stitched, ideal clocks
-Top global route             ``bfd_top/4_groute.odb``                            ``top-route``       Spine congestion report
-Top LEF                      none                                                none                Not yet available
-Top Liberty by corner        none                                                none                Not yet available
-GDS, partition and top       none                                                none                Not yet available
-SPEF, partition and top      none                                                none                Not yet available
-Routed netlists              none                                                none                Not yet available
-SDC, top, by mode            ``constraints/bfd_top.{func,mbist,shift}.sdc``      source files        Committed
-SDC, partition, by mode      ``constraints/bfd_core.{func,mbist,shift}.sdc``     source files        Committed
-===========================  ==================================================  ==================  ==============================
+=============================  ===============================================  ===============  ====================================
+View                           File                                             Target           State
+=============================  ===============================================  ===============  ====================================
+Partition netlist              ``bfd_core/1_synth.v``                           ``core-synth``   Synthesized, no scan
+Partition netlist, placed      ``bfd_core/3_place.v``, ``3_place.def``          ``core-place``   Scan stitched, ideal clocks
+Partition netlist, routed      ``bfd_core/5_2_route.v``, ``5_2_route.def``      ``core-route``   Clock tree built, no fillers
+Partition GDS                  ``bfd_core/5_2_route.gds``                       ``core-gds``     From the routed DEF, no DRC or LVS
+Partition LEF                  ``bfd_core/views/bfd_core.lef``                  ``core-views``   From the placed partition
+Partition Liberty              ``bfd_core/views/bfd_core_{SS,TT,FF}.lib``       ``core-views``   One a corner, from the placed
+                                                                                                 partition
+Top netlist                    ``bfd_top/1_synth.v``                            ``top-synth``    Partitions as black boxes
+Top netlist, placed            ``bfd_top/3_place.v``, ``3_place.def``           ``top-place``    Scan stitched, ideal clocks
+Top global route               ``bfd_top/4_groute.odb``                         ``top-route``    Spine congestion report
+Top netlist, routed            none                                             none             Not yet available
+Top GDS                        none                                             none             Not yet available
+Top LEF                        none                                             none             Not yet available
+Top Liberty by corner          none                                             none             Not yet available
+SPEF, partition and top        none                                             none             Not yet available
+SDC, top, by mode              ``constraints/bfd_top.{func,mbist,shift}.sdc``   source files     Committed
+SDC, partition, by mode        ``constraints/bfd_core.{func,mbist,shift}.sdc``   source files     Committed
+=============================  ===============================================  ===============  ====================================
 
-``make bfd_core`` builds every partition view and its checks, and
+``make bfd_core`` builds the partition's placed views and their checks, and
 ``make bfd_top top-layout`` builds the top through global route, its early
-drop run and the floorplan check. The SDC files are the source and are read
-as they stand, once per mode. Each one sources the SDC procedures of the
-installed sign-off command for ``at_mean_arrival`` (section 4), so the chip's
-timer must be able to read them too. A ``make signoff`` target does not
-exist yet.
+drop run and the floorplan check. The partition's clock tree, routing and
+GDS (``core-cts``, ``core-groute``, ``core-route`` and ``core-gds``) stand
+outside the ``bfd_core`` target for now, and the partition's parasitics are
+extracted only inside the flow's timing sessions. The SDC files are the
+source and are read as they stand, once per mode. Each one sources the SDC
+procedures of the installed sign-off command for ``at_mean_arrival``
+(section 4), so the chip's timer must be able to read them too. A
+``make signoff`` target does not exist yet.
 
 The block is not signed off. Each sign-off check that has not yet passed is
 listed with its cause in ``signoff/pending``.
@@ -199,9 +205,20 @@ bumps. It is shared as 0.75% inside a partition and 2.25% in the top's
 grid, because the drops of the two levels add. The drop of the package and
 the bumps themselves is the chip's. Each macro is counted at 3 mW, so the
 72 macros alone draw 216 mW, and the plan expects about 2.5 W/mm2 over the
-block. The bump pitch and the M8 and M9 widths were set by an early static
-drop run of the placed top. The ir check of sign-off has not run at either
-level yet, and the block's power is not measured yet.
+block (333 mW). The bump pitch and the M8 and M9 widths were set by an
+early static drop run of the placed top at the typical corner, which gave
+the drops listed below for run ci-2 of the run table. The load is an
+estimate with no clock tree and default activity.
+
+====  =====  =========  ===========
+Rail  Bumps  Worst      Top's share
+====  =====  =========  ===========
+VDD   78     1.88%      2.25%
+VSS   72     1.58%      2.25%
+====  =====  =========  ===========
+
+The ir check of sign-off has not run at either level yet, and the block's
+power is not measured yet.
 
 6 Test access
 =============
