@@ -99,14 +99,17 @@ tool must follow.
 2.4 Chain lengths
 -----------------
 
-The partition's first synthesis counted 4,432 registers, which gives 554
-flops in each of its eight chains. The top's first synthesis, with the
-partitions as black boxes, counted 8,962 registers in both domains, or 561
-a chain on average over 16 chains. Both stay well within the limit of 800.
-The flow writes the placed length and domain of every chain to the
-placement report of each level (``reports/scan_chains.txt``), and the
-floorplan check holds every chain to 800 flops and finds every scan flop on a
-chain.
+The chain lengths of the placed levels (run ci-2 of the run table) are
+listed below. Every chain stays well within the limit of 800 flops, and the
+floorplan check holds each chain to that limit and finds every scan flop on
+a chain.
+
+==========================  ======  ===================
+Level                       Chains  Longest chain
+==========================  ======  ===================
+``bfd_core``                8       555 flops
+``bfd_top``, own chains     16      604 flops
+==========================  ======  ===================
 
 3 MBIST
 =======
@@ -215,31 +218,36 @@ limit of 20,000 cycles.
 
 The testbench run ``mbist`` measures the run as the time that ``rd_ready``
 stays low and prints it as ``FIGURE mbist_cycles``. It also checks that
-MBIST_STATUS counts the same run within 8 cycles.
+MBIST_STATUS counts the same run within 8 cycles. On the RTL of run ci-2
+(commit 646f977) it measured 2,577 cycles, as derived.
 
 4 Results
 =========
 
-The MBIST and scan runs are listed below with their state. Only figures
-recorded under ``runs/`` count as measured.
+The MBIST and scan runs are listed below with their state, as recorded in
+the run table and the project's targets table.
 
 ===============================================  ========================================
 Run                                              State
 ===============================================  ========================================
-Testbench run ``mbist`` on the RTL               In the bench of sign-off and of the
-                                                 landing checks. Its figure is not yet
-                                                 recorded under ``runs/``.
-Testbench runs ``exclusion`` and                 Start MBIST beside traffic and resets,
-``reset_fabric`` on the RTL                      in the same bench. Not yet recorded.
-MBIST on the synthesized netlists                Not run
-MBIST on the routed netlist                      Not run, because neither level has a
-                                                 routed netlist in the flow yet
-Scan shift through every chain                   Script in place (``tests/scan``), result
-                                                 not yet recorded
-Chain lengths of the placed levels               Written by the flow, not yet recorded
+Testbench run ``mbist`` on the RTL               Passed in run ci-2, 2,577 cycles, all
+                                                 72 fail bits 0, and a decode after
+                                                 MBIST correct
+Testbench runs ``exclusion`` and                 Passed, as all twelve bench runs do,
+``reset_fabric`` on the RTL                      with MBIST started beside traffic and
+                                                 resets
+MBIST on the synthesized netlists                Not run, because its script is not
+                                                 written yet
+MBIST on the routed netlist                      Not run, because the top is not routed
+                                                 yet
+Scan shift through every chain, placed           Passed in four states on all 80 chains
+netlists of both levels                          (partition 1,238 cycles, top 1,336
+                                                 cycles)
+Scan shift on the routed netlists                Not run
 ===============================================  ========================================
 
 No run injects a fault into a macro model, so the fail path and the bit order
-of section 3.4 have been seen only with every bit at 0. The requirement that
-the full run passes on the routed netlist within 20,000 cycles is not yet
-met.
+of section 3.4 have been seen only with every bit at 0. Mutation testing
+shows this too, because mutants of a collar's fail clear and of the
+sequencer's fail reset survive the bench. The requirement that the full run
+passes on the routed netlist within 20,000 cycles is not yet met.
