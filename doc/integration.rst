@@ -255,8 +255,8 @@ flop counts and writes the domain of each chain to its placement report
 of one domain. A chip that joins chains of different domains must add its
 own lockup latch.
 
-MBIST runs over AHB-Lite, and takes about 2,600 ``core_clk`` cycles. The
-steps are:
+MBIST runs over AHB-Lite, and a run takes 2,577 ``core_clk`` cycles in the
+RTL testbench. The steps are:
 
 1. Check that STATUS reads idle (bit 0).
 2. Write MBIST_CTRL with bit 0 set. The write gets OKAY once the core domain
