@@ -97,6 +97,19 @@ BCAST_CORES = [(11,    7,   (5, 4, 4, 3),  3,       1),
                (236,   25,  (5, 4, 4, 4),  3,       2),
                (271,   31,  (4, 4, 4, 3),  4,       1)]
 
+# Cores other than 4 flip every bit that they visit (threshold 0) and visit a
+# third of the columns three times, so they end with a nonzero weight. Core 4,
+# whose even stride visits only the even columns, wins an error-free frame
+# and unloads the columns that its schedule skips.
+SPARSE_CORES = [(0,     3,   (0, 0, 0, 0),  2,       1),
+                (37,    3,   (0, 0, 0, 0),  2,       1),
+                (74,    3,   (0, 0, 0, 0),  2,       1),
+                (111,   3,   (0, 0, 0, 0),  2,       1),
+                (0,     2,   (4, 4, 4, 4),  2,       1),
+                (185,   3,   (0, 0, 0, 0),  2,       1),
+                (222,   3,   (0, 0, 0, 0),  2,       1),
+                (259,   3,   (0, 0, 0, 0),  2,       1)]
+
 RACE_CORES = [(5,      35,  (4, 3, 3, 3),  2,       1),
               (41,     31,  (4, 4, 3, 3),  3,       1),
               (80,     29,  (5, 3, 3, 3),  2,       1),
@@ -241,6 +254,15 @@ def case_basic(code, rng):
     return {"config": config, "frames": [frame_beats(f.hard, f.weak) for f in frames], "writes": []}
 
 
+def case_sparse(code, rng):
+    config = ensemble_config(1, 0, SPARSE_CORES)
+
+    def accept(draw, cfg):
+        return draw.result.success and draw.result.winner == 4
+    frames = [draw_frame(code, rng, config, (0, 0, 100), accept) for _ in range(2)]
+    return {"config": config, "frames": [frame_beats(f.hard, f.weak) for f in frames]}
+
+
 def case_config_race(code, rng):
     config = ensemble_config(3, 2, RACE_CORES)
     second = config.copy()
@@ -264,6 +286,7 @@ CASES = {
     "framing": case_framing,
     "basic": case_basic,
     "config_race": case_config_race,
+    "sparse": case_sparse,
 }
 
 # ============================================================================
