@@ -17,7 +17,7 @@ STAMP        = flow/stamp.sh
 
 .PHONY: all bfd_core bfd_top clean env FORCE
 .PHONY: core-synth core-floorplan core-place core-check core-equiv core-views core-timing top-synth top-equiv
-.PHONY: core-cts core-groute core-route core-gds
+.PHONY: core-cts core-groute core-route core-final core-gds core-gate core-picture
 
 all: bfd_core bfd_top
 
@@ -116,22 +116,6 @@ $(CORE)/3_place.odb: $(CORE)/keys/place.key
 	  $(PNR_RUN) -log $(CORE)/logs/3_place.log flow/place.tcl > /dev/null
 
 # ============================================================================
-# bfd_core: timing at placement, slow corner, every mode
-# ============================================================================
-
-MODES = func mbist shift
-
-core-timing: $(foreach mode,$(MODES),$(CORE)/reports/3_place_$(mode).rpt)
-
-$(CORE)/keys/timing.key: $(CORE)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/report.tcl constraints/bfd_core.sdc \
-	  $(foreach mode,$(MODES),constraints/bfd_core.$(mode).sdc)
-
-$(CORE)/reports/3_place_%.rpt: $(CORE)/keys/timing.key
-	LEVEL=bfd_core BUILD_DIR=$(CORE) STAGE=3_place MODE=$* CORNER=SS PNR_HOOKS=$(PNR_HOOKS) \
-	  $(PNR_RUN) -log $(CORE)/logs/3_place_$*_timing.log flow/report.tcl > /dev/null
-
-# ============================================================================
 # bfd_core: placed design against the floorplan and scan targets
 # ============================================================================
 
@@ -151,7 +135,7 @@ $(CORE)/reports/3_place_check.rpt: $(CORE)/keys/check.key
 # bfd_core: equivalence of the synthesized and placed netlists with the RTL
 # ============================================================================
 
-core-equiv: $(CORE)/equiv/synth.pass $(CORE)/equiv/place.pass
+core-equiv: $(CORE)/equiv/synth.pass $(CORE)/equiv/place.pass $(CORE)/equiv/final.pass
 
 $(CORE)/keys/equiv_synth.key: $(CORE)/1_synth.v FORCE
 	@$(STAMP) $@ $< tools/equiv.sh $(CORE_RTL)
@@ -168,20 +152,19 @@ $(CORE)/equiv/place.pass: $(CORE)/keys/equiv_place.key
 	EQUIV_FILES="$(CORE_RTL)" EQUIV_CLOCKS=core_clk $(EQUIV_RUN) bfd_core $(CORE)/3_place.v place scan
 	@touch $@
 
+# The routed netlist is the last one of the flow.
+$(CORE)/keys/equiv_final.key: $(CORE)/6_final.odb FORCE
+	@$(STAMP) $@ $(CORE)/6_final.v tools/equiv.sh $(CORE_RTL)
+
+$(CORE)/equiv/final.pass: $(CORE)/keys/equiv_final.key
+	EQUIV_FILES="$(CORE_RTL)" EQUIV_CLOCKS=core_clk $(EQUIV_RUN) bfd_core $(CORE)/6_final.v final scan
+	@touch $@
+
 # ============================================================================
-# bfd_core: clock tree, global route and detailed route
+# bfd_core: clock tree, macro clock pins, repair at both corners
 # ============================================================================
 
-# These stages stand outside the bfd_core target for now. Each prints one
-# line with setup and hold at both corners, overflow and router violations.
-core-cts: $(CORE)/reports/4_cts_func_SS.rpt $(CORE)/reports/4_cts_func_FF.rpt
-	@sh flow/stage_summary.sh $(CORE) 4_cts
-
-core-groute: $(CORE)/5_1_groute.odb
-	@sh flow/stage_summary.sh $(CORE) 5_1_groute
-
-core-route: $(CORE)/reports/5_2_route_func_SS.rpt $(CORE)/reports/5_2_route_func_FF.rpt
-	@sh flow/stage_summary.sh $(CORE) 5_2_route
+core-cts: $(CORE)/4_cts.odb
 
 LAYOUT_ENV     = LEVEL=bfd_core BUILD_DIR=$(CORE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" PNR_HOOKS=$(PNR_HOOKS)
 CORE_SDC       = constraints/bfd_core.sdc constraints/bfd_core.func.sdc
@@ -195,44 +178,89 @@ $(CORE)/keys/cts.key: $(CORE)/3_place.odb FORCE
 
 $(CORE)/4_cts.odb: $(CORE)/keys/cts.key
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(CORE)/logs/4_cts.log flow/cts.tcl > /dev/null
+	@cat $(CORE)/reports/4_cts_summary.rpt
+
+# ============================================================================
+# bfd_core: global route, repair on its estimates, antennas
+# ============================================================================
+
+core-groute: $(CORE)/5_1_groute.odb
 
 $(CORE)/keys/groute.key: $(CORE)/4_cts.odb FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" $(STAMP) $@ $< flow/groute.tcl $(ROUTE_SETTINGS) $(CORE_SDC) $(PNR_HOOKS)
 
+# Detailed routing starts only from a global route without overflow and
+# with setup nearly met, so the stage fails otherwise.
 $(CORE)/5_1_groute.odb: $(CORE)/keys/groute.key
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(CORE)/logs/5_1_groute.log flow/groute.tcl > /dev/null
+	@cat $(CORE)/reports/5_1_groute_summary.rpt
+	python3 flow/route_gate.py groute
+
+# ============================================================================
+# bfd_core: detailed route
+# ============================================================================
+
+core-route: $(CORE)/5_2_route.odb
 
 $(CORE)/keys/route.key: $(CORE)/5_1_groute.odb FORCE
 	@$(STAMP) $@ $< $(CORE)/5_1_groute.guide flow/route.tcl $(ROUTE_SETTINGS) $(CORE_SDC) $(PNR_HOOKS)
 
 $(CORE)/5_2_route.odb: $(CORE)/keys/route.key
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(CORE)/logs/5_2_route.log flow/route.tcl > /dev/null
-
-# Func timing after the tree and after routing, one session a corner
-$(CORE)/keys/stage_timing_%.key: $(CORE)/%.odb FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/stage_timing.tcl flow/settings/bfd_core.cts.tcl $(CORE_SDC)
-
-$(CORE)/reports/4_cts_func_%.rpt: $(CORE)/keys/stage_timing_4_cts.key
-	$(LAYOUT_ENV) STAGE=4_cts CORNER=$* \
-	  $(PNR_RUN) -log $(CORE)/logs/4_cts_func_$*_timing.log flow/stage_timing.tcl > /dev/null
-
-$(CORE)/reports/5_2_route_func_%.rpt: $(CORE)/keys/stage_timing_5_2_route.key
-	$(LAYOUT_ENV) STAGE=5_2_route CORNER=$* \
-	  $(PNR_RUN) -log $(CORE)/logs/5_2_route_func_$*_timing.log flow/stage_timing.tcl > /dev/null
+	@grep -E "^Route:" $(CORE)/logs/5_2_route.log
 
 # ============================================================================
-# bfd_core: GDS of the routed partition
+# bfd_core: fillers, final netlist, DEF and parasitics, layout checks
 # ============================================================================
 
-core-gds: $(CORE)/5_2_route.gds
+core-final: $(CORE)/6_final.odb
 
-$(CORE)/keys/gds.key: $(CORE)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(CORE)/5_2_route.def flow/gds.py
+$(CORE)/keys/final.key: $(CORE)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< flow/final.tcl $(ROUTE_SETTINGS) $(CORE_SDC) $(PNR_HOOKS)
 
-$(CORE)/5_2_route.gds: $(CORE)/keys/gds.key
-	klayout -zz -r flow/gds.py -rd def=$(CORE)/5_2_route.def -rd gds=$@ -rd top=bfd_core \
-	  > $(CORE)/logs/5_2_route_gds.log 2>&1 || { tail -20 $(CORE)/logs/5_2_route_gds.log; exit 1; }
-	@tail -1 $(CORE)/logs/5_2_route_gds.log
+$(CORE)/6_final.odb: $(CORE)/keys/final.key
+	$(LAYOUT_ENV) $(PNR_RUN) -log $(CORE)/logs/6_final.log flow/final.tcl > /dev/null
+	@cat $(CORE)/reports/6_final_layout.rpt $(CORE)/reports/6_final_summary.rpt
+
+# ============================================================================
+# bfd_core: GDS, the routed DEF merged with the kit's cell layouts
+# ============================================================================
+
+core-gds: $(CORE)/6_final.gds
+
+$(CORE)/keys/gds.key: $(CORE)/6_final.odb FORCE
+	@$(STAMP) $@ $(CORE)/6_final.def flow/gds.py
+
+$(CORE)/6_final.gds: $(CORE)/keys/gds.key
+	klayout -zz -r flow/gds.py -rd def=$(CORE)/6_final.def -rd gds=$@ -rd top=bfd_core \
+	  > $(CORE)/logs/6_final_gds.log 2>&1 || { tail -20 $(CORE)/logs/6_final_gds.log; exit 1; }
+	@tail -1 $(CORE)/logs/6_final_gds.log
+
+# ============================================================================
+# bfd_core: timing, every mode at the slow and fast corners
+# ============================================================================
+
+MODES = func mbist shift
+
+# Placement is timed at the slow corner, the routed design at both.
+core-timing: $(foreach mode,$(MODES),$(CORE)/reports/3_place_$(mode).rpt) \
+             $(foreach mode,$(MODES),$(CORE)/reports/6_final_$(mode).rpt $(CORE)/reports/6_final_$(mode)_FF.rpt)
+
+$(CORE)/keys/timing_%.key: $(CORE)/%.odb FORCE
+	@$(STAMP) $@ $< flow/common.tcl flow/report.tcl constraints/bfd_core.sdc \
+	  $(foreach mode,$(MODES),constraints/bfd_core.$(mode).sdc)
+
+$(CORE)/reports/3_place_%.rpt: $(CORE)/keys/timing_3_place.key
+	$(LAYOUT_ENV) STAGE=3_place MODE=$* CORNER=SS \
+	  $(PNR_RUN) -log $(CORE)/logs/3_place_$*_timing.log flow/report.tcl > /dev/null
+
+$(CORE)/reports/6_final_%_FF.rpt: $(CORE)/keys/timing_6_final.key
+	$(LAYOUT_ENV) STAGE=6_final MODE=$* CORNER=FF \
+	  $(PNR_RUN) -log $(CORE)/logs/6_final_$*_FF_timing.log flow/report.tcl > /dev/null
+
+$(CORE)/reports/6_final_%.rpt: $(CORE)/keys/timing_6_final.key
+	$(LAYOUT_ENV) STAGE=6_final MODE=$* CORNER=SS \
+	  $(PNR_RUN) -log $(CORE)/logs/6_final_$*_timing.log flow/report.tcl > /dev/null
 
 # ============================================================================
 # bfd_core: abstract and timing views for the top level
@@ -242,20 +270,37 @@ CORNERS = SS TT FF
 
 core-views: $(CORE)/views/bfd_core.lef $(foreach corner,$(CORNERS),$(CORE)/views/bfd_core_$(corner).lib)
 
-$(CORE)/keys/views.key: $(CORE)/3_place.odb FORCE
-	@$(STAMP) $@ $< flow/common.tcl flow/views.tcl constraints/bfd_core.sdc constraints/bfd_core.func.sdc
+$(CORE)/keys/views.key: $(CORE)/6_final.odb FORCE
+	@$(STAMP) $@ $< $(CORE)/6_final.spef flow/common.tcl flow/views.tcl $(CORE_SDC)
 
 # One session a corner, because a session with several corners gives every
 # view the slow corner's clock-to-output.
 $(CORE)/views/bfd_core_%.lib: $(CORE)/keys/views.key
 	@mkdir -p $(CORE)/views
-	LEVEL=bfd_core BUILD_DIR=$(CORE) STAGE=3_place CORNER=$* PNR_HOOKS=$(PNR_HOOKS) \
+	$(LAYOUT_ENV) STAGE=6_final CORNER=$* \
 	  $(PNR_RUN) -log $(CORE)/logs/views_$*.log flow/views.tcl > /dev/null
 
 $(CORE)/views/bfd_core.lef: $(CORE)/views/bfd_core_SS.lib
 	@test -f $@
 
-bfd_core: core-views core-timing core-check core-equiv
+# ============================================================================
+# bfd_core: routed design against its checks and the pending list
+# ============================================================================
+
+core-gate: core-timing $(CORE)/6_final.odb
+	python3 flow/route_gate.py final
+
+# ============================================================================
+# bfd_core: layout picture of the routed partition
+# ============================================================================
+
+core-picture: runs/bfd_core_layout.png
+
+runs/bfd_core_layout.png: $(CORE)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(CORE)/6_final.def PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.05 \
+	  $(VIEW_RUN) flow/picture.tcl > $(CORE)/logs/6_final_picture.log
+
+bfd_core: core-views core-timing core-check core-equiv core-gds core-gate
 
 # ============================================================================
 # bfd_top: synthesis with the partition as a black box

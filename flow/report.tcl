@@ -11,10 +11,22 @@ set corner $::env(CORNER)
 read_physical_views
 read_timing_views $corner
 read_db $build_dir/$stage.odb
+if {$stage ne "3_place"} {
+    set ::clock_tree_built 1
+}
 read_mode_constraints $mode
-estimate_parasitics -placement
+if {[file exists $build_dir/$stage.spef]} {
+    read_spef $build_dir/$stage.spef
+} else {
+    estimate_parasitics -placement
+}
 
-set report_file $build_dir/reports/${stage}_$mode.rpt
+# The slow corner's report keeps the plain name that the placement gate reads.
+if {$corner eq "SS"} {
+    set report_file $build_dir/reports/${stage}_$mode.rpt
+} else {
+    set report_file $build_dir/reports/${stage}_${mode}_$corner.rpt
+}
 file delete $report_file
 
 # ============================================================================
@@ -66,6 +78,14 @@ foreach path [find_timing_paths -path_delay max -group_path_count 25 -unique_pat
         [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
 }
 close $report
+
+# ============================================================================
+# Constraint gaps
+# ============================================================================
+
+# Empty when every endpoint is timed, no loop is left and every register
+# has its clock
+check_setup -verbose > [file rootname $report_file]_constraints.rpt
 
 report_checks -path_delay max -group_path_count 40 -format end >> $report_file
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} >> $report_file

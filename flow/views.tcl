@@ -14,8 +14,9 @@ read_db $build_dir/$stage.odb
 # The view writer counts the port driver into every arc, so the view is
 # written without it, and the top adds its own drivers.
 set sdc_no_driver 1
+set ::clock_tree_built 1
 read_mode_constraints func
-estimate_parasitics -placement
+read_spef $build_dir/$stage.spef
 
 file mkdir $build_dir/views
 write_timing_model -library_name ${level}_$corner $build_dir/views/${level}_$corner.lib

@@ -4,7 +4,8 @@ design  = "designs/bfd_core.json"
 
 [files]
 synth = "build/bfd_core/1_synth.v"
-def   = "build/bfd_core/3_place.def"
+def   = "build/bfd_core/6_final.def"
+gds   = "build/bfd_core/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

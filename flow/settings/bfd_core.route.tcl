@@ -15,6 +15,10 @@ set groute_setup_margin 10
 set groute_hold_margin  10
 set groute_max_displacement 20
 
+# Detailed routing starts only from a global route without overflow and
+# within this much of met setup timing at the slow corner.
+set groute_setup_floor -10
+
 # ============================================================================
 # Detailed route
 # ============================================================================
@@ -28,4 +32,6 @@ set droute_seed         1
 # Finishing
 # ============================================================================
 
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each Vt has its own fillers, since a gap takes the implant of its row.
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
