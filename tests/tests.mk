@@ -64,3 +64,16 @@ check-slvt:
 	$(CHECKS_PYTHON) tests/slvt_share.py \
 	  $(if $(SLVT_CORE_NETLIST),--core-netlist $(SLVT_CORE_NETLIST)) \
 	  $(if $(SLVT_TOP_NETLIST),--top-netlist $(SLVT_TOP_NETLIST))
+
+# ============================================================================
+# Setup slack on the partition's macro paths, func mode
+# ============================================================================
+
+# The flow's func report of the latest stage is read where it lists the
+# macro paths, else the stage's database is timed by macro_slack.tcl.
+MACRO_SLACK_STAGE ?=
+
+check-macro-slack: THREADS = $(CHECKS_THREADS)
+check-macro-slack:
+	$(CHECKS_PYTHON) tests/macro_slack.py --build $(CHECKS_BUILD)/macro_slack --pnr '$(PNR_RUN)' \
+	  $(if $(MACRO_SLACK_STAGE),--stage $(MACRO_SLACK_STAGE))
