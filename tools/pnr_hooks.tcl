@@ -14,3 +14,8 @@ proc clock_tree_options {} {
 proc wiring_faults {} {
     check_wiring
 }
+
+# Router markers of a routed design, written to a file, without routing
+proc router_markers {file} {
+    detailed_route -check_only -output_drc $file
+}
