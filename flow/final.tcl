@@ -28,13 +28,12 @@ check_placement -verbose
 # ============================================================================
 
 # The router's checker runs again on the filled rows, so a filler that
-# breaks a rule shows here.
 # breaks a rule shows here. The count is taken from its marker file.
-detailed_route -check_only -output_drc $build_dir/reports/6_final_drc.rpt
+router_markers $build_dir/reports/6_final_drc.rpt
 set markers [open $build_dir/reports/6_final_drc.rpt]
 set router_violations [regexp -all -line {^violation type:} [read $markers]]
 close $markers
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 set antenna_nets [check_antennas -report_file $build_dir/reports/6_final_antenna.rpt]
 
 # Signal nets with two or more pins and no wire
