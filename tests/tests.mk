@@ -2,7 +2,7 @@
 # tests.mk : project checks outside the sign-off command
 # ============================================================================
 
-# Included by the root Makefile after tools/tools.mk. SIM_RUN and PNR_CMD
+# Included by the root Makefile after tools/tools.mk. SIM_RUN and PNR_RUN
 # come from there. SIM_RUN is a command template in which each check fills
 # {files} (a file list), {top} and {threads}.
 
@@ -11,9 +11,9 @@ CHECKS_THREADS = 4
 CHECKS_PYTHON  = python3
 
 .PHONY: checks check-scan check-scan-core check-scan-top check-xcheck check-xcheck-top check-xcheck-core
-.PHONY: check-slvt
+.PHONY: check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth
 
-checks: check-scan check-xcheck check-slvt
+checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth
 
 # ============================================================================
 # Scan shift through every chain
@@ -77,3 +77,22 @@ check-macro-slack: THREADS = $(CHECKS_THREADS)
 check-macro-slack:
 	$(CHECKS_PYTHON) tests/macro_slack.py --build $(CHECKS_BUILD)/macro_slack --pnr '$(PNR_RUN)' \
 	  $(if $(MACRO_SLACK_STAGE),--stage $(MACRO_SLACK_STAGE))
+
+# ============================================================================
+# MBIST run over AHB on the netlists of both levels
+# ============================================================================
+
+# The latest netlists by default, the synthesized ones in the second target
+MBIST_TOP_NETLIST  ?=
+MBIST_CORE_NETLIST ?=
+
+check-mbist-gate:
+	$(CHECKS_PYTHON) tests/mbist_gate/mbist_gate.py --build $(CHECKS_BUILD)/mbist_gate \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' \
+	  $(if $(MBIST_TOP_NETLIST),--top-netlist $(MBIST_TOP_NETLIST)) \
+	  $(if $(MBIST_CORE_NETLIST),--core-netlist $(MBIST_CORE_NETLIST))
+
+check-mbist-gate-synth:
+	$(CHECKS_PYTHON) tests/mbist_gate/mbist_gate.py --build $(CHECKS_BUILD)/mbist_gate_synth \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' \
+	  --top-netlist build/bfd_top/1_synth.v --core-netlist build/bfd_core/1_synth.v

@@ -255,7 +255,7 @@ def main():
         sources.append(write_harness(directory, level, len(chains), cycles))
         output = simulate(args, directory, sources)
         problems = compare(output, chains, bit_streams, cycles, not args.verilator)
-    except NetlistError as error:
+    except (NetlistError, OSError, KeyError, ValueError) as error:
         print("FAIL scan_shift %s: %s" % (args.level, error))
         return 1
 

@@ -10,6 +10,7 @@ import re
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+DESIGN = "designs/bfd_top.json"
 sys.path.insert(0, os.path.join(HERE, "..", "scan"))
 
 from netlist import CELL_MODELS, MACRO_MODELS, NetlistError, rvt_copy  # noqa: E402
@@ -56,7 +57,7 @@ def main():
             if not os.path.exists(path):
                 raise NetlistError("missing source " + path)
         output = run(directory, files, top, args.sim, threads=args.threads, timeout=args.timeout)
-    except NetlistError as error:
+    except (NetlistError, OSError, KeyError, ValueError) as error:
         print("FAIL xcheck %s: %s" % (args.level, error))
         return 1
 
