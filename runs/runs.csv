@@ -9,3 +9,4 @@ top-drop-1,832524d,bfd_top,early drop,,,,,,,"VDD 1.82%, VSS 1.83% with M5 straps
 top-drop-2,ac40624,bfd_top,early drop,,,,,,,"VDD 2.52% with the current netlist: over the 2.25% share"
 ci-2,646f977,bfd_core,placement,28.5,0,-9.0,,,6776,"func at SS; mbist 14.3 ps; macro paths >= 127 ps"
 ci-2,646f977,bfd_top,global route,18.2,,-7.3,229,,,"placed WNS +30.0 ps; early drop VDD 1.88%, VSS 1.58% with M5 every 5.4 um"
+core-route-1,0ef2b31,bfd_core,detailed route,45.9,0,-7.4,0,0,,"extracted, func; SS setup, FF hold (TNS -55.2 ps on 20 macro inputs)"
