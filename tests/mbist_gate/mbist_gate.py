@@ -25,7 +25,6 @@ def arguments():
     parser.add_argument("--build", default="build/checks/mbist_gate")
     parser.add_argument("--sim", default=os.environ.get("SIM_RUN", ""),
                         help="simulator command with {files} and {top} in it")
-    parser.add_argument("--verilator", action="store_true", help="two-state run in Verilator instead")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1500)
     return parser.parse_args()
@@ -56,7 +55,7 @@ def main():
     os.makedirs(directory, exist_ok=True)
     try:
         files, subject = sources(args, directory)
-        output = run(directory, files, "mbist_gate_tb", args.sim, args.verilator, args.threads, args.timeout)
+        output = run(directory, files, "mbist_gate_tb", args.sim, args.threads, args.timeout)
     except (NetlistError, OSError, KeyError, ValueError) as error:
         print("FAIL mbist_gate: %s" % error)
         return 1
@@ -64,15 +63,14 @@ def main():
     for line in output.splitlines():
         if line.startswith("MBIST"):
             print(line)
-    simulator = "Verilator, two states" if args.verilator else "four states"
     verdict = re.search(r"^MBIST (PASS|FAIL) (.*)$", output, re.M)
     if verdict is None:
         print("FAIL mbist_gate: the harness gave no verdict (log %s/sim.log)" % directory)
         return 1
     if verdict.group(1) != "PASS":
-        print("FAIL mbist_gate: %s on %s (%s)" % (verdict.group(2), subject, simulator))
+        print("FAIL mbist_gate: %s on %s (four states)" % (verdict.group(2), subject))
         return 1
-    print("PASS mbist_gate: 72 macros pass in %s on %s (%s)" % (verdict.group(2), subject, simulator))
+    print("PASS mbist_gate: 72 macros pass in %s on %s (four states)" % (verdict.group(2), subject))
     return 0
 
 

@@ -32,7 +32,6 @@ def arguments():
     parser.add_argument("--build", default="build/checks/scan")
     parser.add_argument("--sim", default=os.environ.get("SIM_RUN", ""),
                         help="simulator command with {files} and {top} in it")
-    parser.add_argument("--verilator", action="store_true", help="two-state run in Verilator instead")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
     return parser.parse_args()
@@ -194,10 +193,10 @@ def write_stream(directory, bit_streams, cycles):
 # ============================================================================
 
 def simulate(args, directory, sources):
-    return simulate_run(directory, sources, "scan_tb", args.sim, args.verilator, args.threads, args.timeout)
+    return simulate_run(directory, sources, "scan_tb", args.sim, args.threads, args.timeout)
 
 
-def compare(output, chains, bit_streams, cycles, four_state):
+def compare(output, chains, bit_streams, cycles):
     samples = {}
     for cycle, word in re.findall(r"^SHIFT (\d+) ([01xXzZ]+)\s*$", output, re.M):
         samples[int(cycle)] = word[::-1]
@@ -210,7 +209,7 @@ def compare(output, chains, bit_streams, cycles, four_state):
         for cycle in range(1, cycles + 1):
             seen = samples[cycle][chain.index].lower()
             if cycle < length:
-                if four_state and seen != "x":
+                if seen != "x":
                     wrong.append("cycle %d: %s before the first bit can arrive" % (cycle, seen))
                 continue
             position = cycle - length
@@ -254,19 +253,18 @@ def main():
             sources.append(copy)
         sources.append(write_harness(directory, level, len(chains), cycles))
         output = simulate(args, directory, sources)
-        problems = compare(output, chains, bit_streams, cycles, not args.verilator)
+        problems = compare(output, chains, bit_streams, cycles)
     except (NetlistError, OSError, KeyError, ValueError) as error:
         print("FAIL scan_shift %s: %s" % (args.level, error))
         return 1
 
     for problem in problems:
         print("error: " + problem)
-    simulator = "Verilator, two states" if args.verilator else "four states"
     if problems:
-        print("FAIL scan_shift %s: %d chains wrong (%s)" % (args.level, len(problems), simulator))
+        print("FAIL scan_shift %s: %d chains wrong (four states)" % (args.level, len(problems)))
         return 1
-    print("PASS scan_shift %s: %d chains of at most %d flops shift exactly, %d cycles (%s)" % (
-        args.level, len(chains), max(lengths), cycles, simulator))
+    print("PASS scan_shift %s: %d chains of at most %d flops shift exactly, %d cycles (four states)" % (
+        args.level, len(chains), max(lengths), cycles))
     return 0
 
 

@@ -9,24 +9,16 @@ import subprocess
 from netlist import NetlistError
 
 
-def run(directory, sources, top, template="", verilator=False, threads=4, timeout=1200, plusargs=()):
+def run(directory, sources, top, template, threads=4, timeout=1200):
     """Compile and run `top`, and return what it printed."""
     files = os.path.join(directory, "files.f")
     with open(files, "w") as handle:
         handle.write("\n".join(os.path.abspath(path) for path in sources) + "\n")
     log = os.path.join(directory, "sim.log")
-    if verilator:
-        binary_dir = os.path.join(directory, "obj")
-        build = ["verilator", "--binary", "--timing", "-j", str(threads), "--top-module", top,
-                 "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "--x-initial", "unique",
-                 "--x-assign", "unique", "--Mdir", binary_dir, "-o", top, "-f", files]
-        step(build, os.path.join(directory, "build.log"), timeout)
-        command = [os.path.join(binary_dir, top), "+verilator+rand+reset+2", "+verilator+seed+11"]
-    else:
-        if "{files}" not in template or "{top}" not in template:
-            raise NetlistError("no simulator command with {files} and {top} (set SIM_RUN or --sim)")
-        command = shlex.split(template.format(files=files, top=top, threads=threads))
-    step(command + list(plusargs), log, timeout)
+    if "{files}" not in template or "{top}" not in template:
+        raise NetlistError("no simulator command with {files} and {top} (set SIM_RUN or --sim)")
+    command = shlex.split(template.format(files=files, top=top, threads=threads))
+    step(command, log, timeout)
     with open(log) as handle:
         return handle.read()
 
