@@ -81,6 +81,19 @@ def check_level(level, chains, name, child_chains=None):
         if len(chain) == 0:
             problems.append("%s chain %d: holds no flop" % (name, chain.index))
 
+    # Top pin 8i+j carries chain j of u_core{i} and nothing else
+    if child_chains:
+        for chain in chains:
+            owners = {flop.split("/")[0] for flop in chain.flops if "/" in flop}
+            if chain.index < 64:
+                wanted = "u_core%d" % (chain.index // 8)
+                inner = child_chains["bfd_core"][chain.index % 8]
+                if owners != {wanted} or len(chain) != len(inner):
+                    problems.append("%s chain %d: passes %s, not chain %d of %s alone" % (
+                        name, chain.index, ", ".join(sorted(owners)) or "no partition", chain.index % 8, wanted))
+            elif owners:
+                problems.append("%s chain %d: a top chain passes %s" % (name, chain.index, ", ".join(sorted(owners))))
+
     # Every flop of the level, the partitions' included, on exactly one chain
     flops = set(level.flops())
     for cell, instance, _ in level.module.instances:
