@@ -369,3 +369,6 @@ env:
 	@echo 'export PLATFORM_DIR="$(PLATFORM_DIR)" THREADS=$(THREADS) PNR_HOOKS=$(PNR_HOOKS)'
 
 FORCE:
+
+# Project checks outside the sign-off command
+include tests/tests.mk
