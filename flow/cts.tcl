@@ -20,6 +20,46 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
+# Input buffers
+# ============================================================================
+
+# Sign-off wants a buffer between every switching input and logic. Ports
+# that reach only edge registers or buffers pass, so only the few control
+# inputs that also feed gates get one.
+set input_buffer_master [[ord::get_db] findMaster $input_buffer]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set name [$bterm getName]
+    if {$name in {core_clk test_mode scan_en}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set logic_loads {}
+    foreach iterm [$net getITerms] {
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {![regexp {^(SDFH|DFF|BUF)} $master_name]} {
+            lappend logic_loads $iterm
+        }
+    }
+    if {![llength $logic_loads]} continue
+
+    set safe [string map {[ _ ] _} $name]
+    set buffer [odb::dbInst_create $block $input_buffer_master input_buffer_$safe]
+    set buffered [odb::dbNet_create $block ${safe}_buffered]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [expr {[[$block getCoreArea] yMin]}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    puts "Ports: $name buffered"
+}
+detailed_placement -max_displacement $cts_max_displacement
+
+# ============================================================================
 # Macro clock pins off the root
 # ============================================================================
 

@@ -7,8 +7,9 @@
 # ============================================================================
 
 # Capacity kept back on every signal layer for the detailed router. At 0.25
-# two gcell edges stayed a track short after every round, at 0.20 none.
-set groute_adjustment  0.20
+# two gcell edges stayed a track short after every round. 0.20 left one
+# once the control inputs got their buffers, 0.18 none.
+set groute_adjustment  0.18
 
 # Repair on global routes, with the same margins as after the tree
 set groute_setup_margin 10
