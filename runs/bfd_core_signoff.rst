@@ -42,5 +42,13 @@ with its figure.
 3 Not run
 ---------
 
-After the fixes only electrical, slack, ir and routing were run again. The
-record row needs a whole run with ``--record``, which was not made.
+After the fixes only electrical, slack, ir and routing were run again::
+
+    PASS  routing      6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        54 of 54 items passed
+    OPEN  ir           fail drop/VSS: 0.82357 % (at most 0.75)
+
+Setup slack was then +27.8 ps and hold slack +10.7 ps. The other checks
+were not run on this layout, and the record row needs a whole run with
+``--record``, which was not made.
