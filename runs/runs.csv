@@ -13,3 +13,4 @@ core-route-1,0ef2b31,bfd_core,detailed route,45.9,0,-7.4,0,0,,"extracted, func; 
 core-signoff-1,9d11589,bfd_core,sign-off,31.1,,10.5,0,0,11231,"whole run: FAIL on electrical (5 unbuffered inputs), ir VSS 0.84%, record; all else passed"
 core-route-1,9d11589,bfd_core,detailed route,26.5,0,10.5,0,0,7150,"SS setup and FF hold from the routed SPEF, every mode; 64% utilization; sign-off func SS +31.1 ps, FF hold +10.5 ps"
 core-route-2,working tree,bfd_core,detailed route,23.5,0,10.8,0,0,,"control inputs buffered at their ports; global-route adjustment 0.18"
+ci-5,309d106,bfd_top,global route,37.5,,,120,,,"placed WNS with the routed partition views and port buffers"
