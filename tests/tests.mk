@@ -11,7 +11,7 @@ CHECKS_THREADS = 4
 CHECKS_PYTHON  = python3
 
 .PHONY: checks check-scan check-scan-core check-scan-top check-xcheck check-xcheck-top check-xcheck-core
-.PHONY: check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth
+.PHONY: check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth check-flat-timing
 
 checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth
 
@@ -96,3 +96,26 @@ check-mbist-gate-synth:
 	$(CHECKS_PYTHON) tests/mbist_gate/mbist_gate.py --build $(CHECKS_BUILD)/mbist_gate_synth \
 	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' \
 	  --top-netlist build/bfd_top/1_synth.v --core-netlist build/bfd_core/1_synth.v
+
+# ============================================================================
+# Flat timing of both levels, every mode at the slow and fast corners
+# ============================================================================
+
+FLAT_TOP_NETLIST  ?= build/bfd_top/6_final.v
+FLAT_TOP_SPEF     ?= build/bfd_top/6_final.spef
+FLAT_CORE_NETLIST ?= build/bfd_core/6_final.v
+FLAT_CORE_SPEF    ?= build/bfd_core/6_final.spef
+FLAT_MODES        ?= func mbist shift
+FLAT_CORNERS      ?= SS FF
+
+# FLAT_NO_TOP_PARASITICS=1 times a placed top without its SPEF. Such a run
+# is for developing the check only and says so on its verdict line.
+FLAT_NO_TOP_PARASITICS ?=
+
+# One thread a session, as many sessions as the checks' thread budget
+check-flat-timing: THREADS = 1
+check-flat-timing:
+	$(CHECKS_PYTHON) tests/flat_timing/flat_timing.py --build $(CHECKS_BUILD)/flat_timing \
+	  --pnr '$(PNR_RUN)' --jobs $(CHECKS_THREADS) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --top-netlist $(FLAT_TOP_NETLIST) --core-netlist $(FLAT_CORE_NETLIST) --core-spef $(FLAT_CORE_SPEF) \
+	  $(if $(FLAT_NO_TOP_PARASITICS),--no-top-parasitics,--top-spef $(FLAT_TOP_SPEF))
