@@ -110,6 +110,20 @@ SPARSE_CORES = [(0,     3,   (0, 0, 0, 0),  2,       1),
                 (222,   3,   (0, 0, 0, 0),  2,       1),
                 (259,   3,   (0, 0, 0, 0),  2,       1)]
 
+# Threshold 15 never flips, so each core works only in the iterations that
+# its table names. Core 6 alone decodes the first two iterations and sends
+# its state at boundary 2, core 7 alone finishes from the received words in
+# iteration 3, and core 4 runs its even stride with a fill pass on a noisy
+# frame.
+SENDER_CORES = [(0,     1,   (15, 15, 15, 15), 2,       1),
+                (37,    5,   (15, 15, 15, 15), 2,       1),
+                (74,    7,   (15, 15, 15, 15), 2,       1),
+                (111,   11,  (15, 15, 15, 15), 2,       1),
+                (0,     2,   (4, 15, 15, 15),  2,       1),
+                (185,   13,  (15, 15, 15, 15), 2,       1),
+                (222,   19,  (4, 3, 15, 15),   2,       1),
+                (259,   23,  (15, 15, 3, 15),  2,       1)]
+
 RACE_CORES = [(5,      35,  (4, 3, 3, 3),  2,       1),
               (41,     31,  (4, 4, 3, 3),  3,       1),
               (80,     29,  (5, 3, 3, 3),  2,       1),
@@ -263,6 +277,17 @@ def case_sparse(code, rng):
     return {"config": config, "frames": [frame_beats(f.hard, f.weak) for f in frames]}
 
 
+def case_sender(code, rng):
+    config = ensemble_config(3, 2, SENDER_CORES)
+
+    def accept(draw, cfg):
+        result = draw.result
+        return (result.success and result.winner == 7 and result.iterations == 3
+                and [event["sender"] for event in result.broadcasts] == [6])
+    frames = [draw_frame(code, rng, config, (3, 40, 300), accept) for _ in range(2)]
+    return {"config": config, "frames": [frame_beats(f.hard, f.weak) for f in frames]}
+
+
 def case_config_race(code, rng):
     config = ensemble_config(3, 2, RACE_CORES)
     second = config.copy()
@@ -287,6 +312,7 @@ CASES = {
     "basic": case_basic,
     "config_race": case_config_race,
     "sparse": case_sparse,
+    "sender": case_sender,
 }
 
 # ============================================================================
