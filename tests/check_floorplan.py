@@ -3,11 +3,6 @@
 # check_floorplan.py : placed layouts against floorplan and scan targets
 # ============================================================================
 
-"""Holds the placed DEFs of the top and of the partition, and the flow's
-settings, to the floorplan and scan targets of the specification. Prints one
-line per check and closes with the count of passed and failed checks; exits
-with 1 when any check fails or cannot run."""
-
 import argparse
 import glob
 import os
@@ -91,7 +86,11 @@ class Def:
         section = text[text.index("\nNETS"):text.index("END NETS")]
         for block in re.split(r"\n\s*- ", section)[1:]:
             name = block.split()[0].replace("\\", "")
-            self.nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", block)]
+            # Wire points of a routed net look like connections, so only the
+            # part ahead of its routing is read for them
+            connections = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD|USE|SOURCE)\b", block, 1)[0]
+            self.nets[name] = [(inst.replace("\\", ""), pin)
+                               for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
             if re.search(r"\b(?:ROUTED|NEW) M[89]\b", block):
                 self.nets[name].append(("WIRE", "M8/M9"))
 
@@ -107,14 +106,14 @@ class Def:
 class Checks:
     def __init__(self):
         self.passed = 0
-        self.failed = 0
+        self.failed = []
 
     def report(self, name, ok, detail):
-        print("%s %s: %s" % ("PASS" if ok else "FAIL", name, detail))
+        print("  %s %s: %s" % ("pass" if ok else "fail", name, detail))
         if ok:
             self.passed += 1
         else:
-            self.failed += 1
+            self.failed.append(name)
 
 
 def box_of(component, macros):
@@ -171,7 +170,7 @@ def trace_chains(layout, macros, ports):
         if depth < 16:
             for inst, pin in loads.get(net, []):
                 master = layout.components.get(inst, ("",))[0]
-                if master.startswith(("BUF", "HB", "INV")) and pin == "A":
+                if master.startswith(("BUF", "HB", "INV", "CKINV")) and pin == "A":
                     found = next_cell(driven.get((inst, "Y")), depth + 1)
                     if found:
                         return found
@@ -190,6 +189,12 @@ def trace_chains(layout, macros, ports):
     return chains
 
 
+def kit_lefs():
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
+    return sorted(glob.glob(platform + "/asap7sc7p5t_28_*_1x_220121a.lef")) + \
+        [platform + "/fakeram7_128x64.lef", platform + "/fakeregfile_128x64.lef"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-def", default="build/bfd_top/3_place.def")
@@ -205,10 +210,7 @@ def main():
         if not os.path.exists(path):
             checks.report("inputs", False, "%s is missing" % path)
             return finish(checks)
-    platform = os.path.expandvars("$FLOW_HOME/platforms/asap7/lef") if os.environ.get("FLOW_HOME") \
-        else "/opt/orfs/flow/platforms/asap7/lef"
-    cell_lefs = args.cell_lefs or sorted(glob.glob(platform + "/asap7sc7p5t_28_*_1x_220121a.lef")) + \
-        [platform + "/fakeram7_128x64.lef", platform + "/fakeregfile_128x64.lef"]
+    cell_lefs = args.cell_lefs or kit_lefs()
     macros = read_lefs(cell_lefs + [args.partition_lef])
     top = Def(args.top_def)
     part = Def(args.partition_def)
@@ -489,8 +491,12 @@ def main():
 
 
 def finish(checks):
-    print("%d passed, %d failed" % (checks.passed, checks.failed))
-    return 1 if checks.failed else 0
+    total = checks.passed + len(checks.failed)
+    if checks.failed:
+        print("FAIL floorplan: %d of %d checks fail (%s)" % (len(checks.failed), total, ", ".join(checks.failed)))
+        return 1
+    print("PASS floorplan: %d of %d checks pass" % (checks.passed, total))
+    return 0
 
 
 if __name__ == "__main__":

@@ -12,8 +12,10 @@ CHECKS_PYTHON  = python3
 
 .PHONY: checks check-scan check-scan-core check-scan-top check-xcheck check-xcheck-top check-xcheck-core
 .PHONY: check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth check-flat-timing
+.PHONY: check-floorplan check-utilization check-chains check-channels
 
-checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth
+checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth \
+        check-floorplan check-utilization check-chains check-channels check-flat-timing
 
 # ============================================================================
 # Scan shift through every chain
@@ -119,3 +121,32 @@ check-flat-timing:
 	  --pnr '$(PNR_RUN)' --jobs $(CHECKS_THREADS) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
 	  --top-netlist $(FLAT_TOP_NETLIST) --core-netlist $(FLAT_CORE_NETLIST) --core-spef $(FLAT_CORE_SPEF) \
 	  $(if $(FLAT_NO_TOP_PARASITICS),--no-top-parasitics,--top-spef $(FLAT_TOP_SPEF))
+
+# ============================================================================
+# Floorplan and scan targets of the placed layouts
+# ============================================================================
+
+FLOORPLAN_TOP_DEF  ?= build/bfd_top/3_place.def
+FLOORPLAN_CORE_DEF ?= build/bfd_core/3_place.def
+FLOORPLAN_CORE_LEF ?= build/bfd_core/views/bfd_core.lef
+
+check-floorplan:
+	$(CHECKS_PYTHON) tests/check_floorplan.py --top-def $(FLOORPLAN_TOP_DEF) \
+	  --partition-def $(FLOORPLAN_CORE_DEF) --partition-lef $(FLOORPLAN_CORE_LEF)
+
+# ============================================================================
+# Utilization, chains and channels of the routed layouts
+# ============================================================================
+
+ROUTED_TOP_DEF  ?= build/bfd_top/6_final.def
+ROUTED_CORE_DEF ?= build/bfd_core/6_final.def
+ROUTED_DEFS      = --top-def $(ROUTED_TOP_DEF) --partition-def $(ROUTED_CORE_DEF)
+
+check-utilization:
+	$(CHECKS_PYTHON) tests/layout_targets.py utilization $(ROUTED_DEFS)
+
+check-chains:
+	$(CHECKS_PYTHON) tests/layout_targets.py chains $(ROUTED_DEFS)
+
+check-channels:
+	$(CHECKS_PYTHON) tests/layout_targets.py channels $(ROUTED_DEFS)

@@ -11,7 +11,7 @@ MUXED_FLOP  = re.compile(r"^DFFASRHQN")
 ANY_FLOP    = re.compile(r"^(SDF[HL]x|DFF|ASYNC_DFF)")
 LATCH       = re.compile(r"^(DHL|DLL)x")
 BUFFER      = re.compile(r"^(BUF|HB)")
-INVERTER    = re.compile(r"^INV")
+INVERTER    = re.compile(r"^(INV|CKINV)")
 CHAIN_LIMIT = 800
 
 
