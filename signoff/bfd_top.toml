@@ -55,6 +55,31 @@ modes  = ["shift"]
 reason = "test_mode takes every reset straight from its port, bypassing the synchronizers, while both clocks run at 10 ns"
 
 # ----------------------------------------------------------------------------
+# Register block handshakes between hclk and core_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_slave.access_req_q", "u_regs.u_agent.access_ack_q",
+          "u_regs.u_agent.shadow_req_q", "u_regs.u_config.shadow_ack_q"]
+reason = "request and acknowledge levels of the register access and shadow copy handshakes, each taken into a sync_2ff of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_slave.access_index_q"]
+reason = "word index, held by the slave while its request is high, used by the agent only in the cycle that takes the synchronized request (also the MBIST start decode)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_agent.access_error_q", "u_regs.u_agent.access_data_q"]
+reason = "error flag and read word, loaded on the edge that raises the acknowledge and held until the next request, read by the slave only after that acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_config.shadow_q"]
+reason = "configuration shadow, copied on the edge that raises the shadow acknowledge and then held, read for the CONFIG beats only while cfg_valid is high, which follows the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
 # Test logic added by the layout flow
 # ----------------------------------------------------------------------------
 
