@@ -140,7 +140,7 @@ def edge_of(x, y, die, tolerance=0.5):
     return "inside"
 
 
-def trace_chains(layout, macros, ports):
+def trace_chains(layout, macros, ports, ends=None):
     """Follows each chain from its scan_in port through SI (or the B1 input of
     an asynchronous flop's scan mux) and QN to its scan_out port"""
     loads = defaultdict(list)
@@ -176,6 +176,19 @@ def trace_chains(layout, macros, ports):
                         return found
         return None
 
+    def reaches(net, port, depth=0):
+        """Whether a net reaches the port, through buffers and inverters"""
+        if net is None:
+            return False
+        if net_of_port.get(port) == net:
+            return True
+        for inst, pin in loads.get(net, []):
+            master = layout.components.get(inst, ("",))[0]
+            if depth < 16 and master.startswith(("BUF", "HB", "INV", "CKINV")) and pin == "A":
+                if reaches(driven.get((inst, "Y")), port, depth + 1):
+                    return True
+        return False
+
     chains = {}
     for index in ports:
         cells = []
@@ -186,6 +199,8 @@ def trace_chains(layout, macros, ports):
             cells.append(cell)
             cell = next_cell(driven.get((cell, "QN")))
         chains[index] = cells
+        if ends is not None:
+            ends[index] = bool(cells) and reaches(driven.get((cells[-1], "QN")), "scan_out[%d]" % index)
     return chains
 
 
@@ -478,14 +493,18 @@ def main():
     for label, layout, ports in (("top", top, TOP_CHAINS), ("partition", part, range(PARTITION_CHAINS))):
         flops = {name for name, comp in layout.components.items()
                  if comp[0].startswith("SDFH") or comp[0].startswith("DFFASRHQN")}
-        chains = trace_chains(layout, macros, ports)
+        ends = {}
+        chains = trace_chains(layout, macros, ports, ends)
         lengths = [len(cells) for cells in chains.values()]
+        open_chains = [index for index, closed in ends.items() if not closed]
         stitched = set().union(*[set(cells) for cells in chains.values()]) if chains else set()
         left_out = flops - stitched
         checks.report("%s scan chains" % label,
-                      len(chains) == len(ports) and all(0 < n <= CHAIN_LIMIT for n in lengths) and not left_out,
-                      "%d chains of %d to %d flops, limit %d, %d of %d flops on no chain" % (
-                          len(chains), min(lengths), max(lengths), CHAIN_LIMIT, len(left_out), len(flops)))
+                      len(chains) == len(ports) and all(0 < n <= CHAIN_LIMIT for n in lengths)
+                      and not left_out and not open_chains,
+                      "%d chains of %d to %d flops, limit %d, %d of %d flops on no chain, %d not ending at their scan_out" % (
+                          len(chains), min(lengths), max(lengths), CHAIN_LIMIT, len(left_out), len(flops),
+                          len(open_chains)))
 
     return finish(checks)
 
@@ -500,4 +519,8 @@ def finish(checks):
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except (KeyError, ValueError, IndexError, AttributeError, OSError) as error:
+        print("FAIL floorplan: cannot check, %s %s" % (type(error).__name__, error))
+        sys.exit(1)

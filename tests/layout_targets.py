@@ -102,7 +102,8 @@ def chains(args, macros):
         layout = load(path, label)
         flops = {name for name, component in layout.components.items()
                  if component[0].startswith(("SDFH", "DFFASRHQN"))}
-        traced = trace_chains(layout, macros, ports)
+        ends = {}
+        traced = trace_chains(layout, macros, ports, ends)
         lengths = {index: len(cells) for index, cells in traced.items()}
         stitched = set()
         twice = 0
@@ -110,13 +111,13 @@ def chains(args, macros):
             twice += len(stitched & set(cells))
             stitched.update(cells)
         left_out = flops - stitched
-        empty = [index for index, length in lengths.items() if length == 0]
+        broken = [index for index, length in lengths.items() if length == 0 or not ends[index]]
         long = [index for index, length in lengths.items() if length > CHAIN_LIMIT]
-        level_ok = len(traced) == len(ports) and not empty and not long and not left_out and not twice
+        level_ok = len(traced) == len(ports) and not broken and not long and not left_out and not twice
         ok = ok and level_ok
         lines.append("%s %d chains of %d to %d flops, %d of %d flops on no chain, %d on two%s%s" % (
             label, len(traced), min(lengths.values()), max(lengths.values()), len(left_out), len(flops), twice,
-            "; empty or broken: %s" % " ".join("scan_in[%d]" % index for index in empty) if empty else "",
+            "; empty or not reaching scan_out: %s" % " ".join("scan_in[%d]" % index for index in broken) if broken else "",
             "; over %d: %s" % (CHAIN_LIMIT, " ".join("scan_in[%d]" % index for index in long)) if long else ""))
     return ok, "; ".join(lines) + ", limit %d" % CHAIN_LIMIT
 

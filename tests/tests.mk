@@ -12,7 +12,7 @@ CHECKS_PYTHON  = python3
 
 .PHONY: checks check-scan check-scan-core check-scan-top check-xcheck check-xcheck-top check-xcheck-core
 .PHONY: check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth check-flat-timing
-.PHONY: check-floorplan check-utilization check-chains check-channels
+.PHONY: check-floorplan check-utilization check-chains check-channels checks-selftest
 
 checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth \
         check-floorplan check-utilization check-chains check-channels check-flat-timing
@@ -150,3 +150,13 @@ check-chains:
 
 check-channels:
 	$(CHECKS_PYTHON) tests/layout_targets.py channels $(ROUTED_DEFS)
+
+# ============================================================================
+# Every check on a broken input of its own
+# ============================================================================
+
+# The flat timing cases run one session of one thread at a time.
+checks-selftest: THREADS = 1
+checks-selftest:
+	$(CHECKS_PYTHON) tests/selftest/selftest.py --build $(CHECKS_BUILD)/selftest \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' --pnr '$(PNR_RUN)'

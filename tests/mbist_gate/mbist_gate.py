@@ -22,6 +22,8 @@ def arguments():
     parser.add_argument("--top-netlist", help="default: the top's latest stage")
     parser.add_argument("--core-netlist", help="default: the partition's latest stage")
     parser.add_argument("--rtl", action="store_true", help="run the harness on the RTL instead")
+    parser.add_argument("--macro-model", action="append", default=[],
+                        help="model that stands in for the kit macro model of the same file name")
     parser.add_argument("--build", default="build/checks/mbist_gate")
     parser.add_argument("--sim", default=os.environ.get("SIM_RUN", ""),
                         help="simulator command with {files} and {top} in it")
@@ -30,16 +32,27 @@ def arguments():
     return parser.parse_args()
 
 
+def macro_models(args):
+    models = list(MACRO_MODELS)
+    for path in args.macro_model:
+        names = [os.path.basename(model) for model in models]
+        if os.path.basename(path) not in names:
+            raise NetlistError("%s stands in for no macro model" % path)
+        models[names.index(os.path.basename(path))] = path
+    return models
+
+
 def sources(args, directory):
     harness = os.path.join(HERE, "mbist_gate_tb.sv")
+    models = macro_models(args)
     if args.rtl:
         with open(DESIGN) as handle:
             design = json.load(handle)
         sequential = [path for path in CELL_MODELS if "_SEQ_" in path]
-        return sequential + MACRO_MODELS + design["files"] + [harness], "RTL"
+        return sequential + models + design["files"] + [harness], "RTL"
     top_path = args.top_netlist or latest_netlist("build/bfd_top")
     core_path = args.core_netlist or latest_netlist("build/bfd_core")
-    files = list(CELL_MODELS) + list(MACRO_MODELS)
+    files = list(CELL_MODELS) + models
     for level, path in (("bfd_core", core_path), ("bfd_top", top_path)):
         if path is None or not os.path.exists(path):
             raise NetlistError("no netlist of %s (%s)" % (level, path))

@@ -1,0 +1,214 @@
+#!/usr/bin/env python3
+# ============================================================================
+# selftest.py : every project check seen to fail on a broken input
+# ============================================================================
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+TESTS = os.path.dirname(HERE)
+sys.path.insert(0, HERE)
+
+import inputs  # noqa: E402
+
+PYTHON = sys.executable
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description="Run each project check on a broken input; each must fail.")
+    parser.add_argument("--build", default="build/checks/selftest")
+    parser.add_argument("--sim", default=os.environ.get("SIM_RUN", ""))
+    parser.add_argument("--pnr", default=os.environ.get("PNR_RUN", ""))
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--only", nargs="*", help="case names")
+    parser.add_argument("--timeout", type=int, default=900)
+    return parser.parse_args()
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+# Each case names the check, the flaw put into its input, how it builds the
+# input and the command, and the text that the check's output must hold. A
+# case with want_pass runs an unbroken input, so that the flawed runs next to
+# it are known to fail for their flaw alone.
+
+def scan_cut(args, folder):
+    netlist = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), cut_chain=5)
+    return [PYTHON, os.path.join(TESTS, "scan/scan_shift.py"), "--level", "bfd_core", "--netlist", netlist,
+            "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+
+
+def scan_good(args, folder):
+    netlist = inputs.core_netlist(os.path.join(folder, "bfd_core.v"))
+    return [PYTHON, os.path.join(TESTS, "scan/scan_shift.py"), "--level", "bfd_core", "--netlist", netlist,
+            "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+
+
+def xcheck_unknown(args, folder):
+    netlist = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), unknown_output="st_valid")
+    return [PYTHON, os.path.join(TESTS, "xcheck/xcheck.py"), "--level", "bfd_core", "--netlist", netlist,
+            "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+
+
+def slvt_swapped(args, folder):
+    core = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), slvt_cells=100, rvt_cells=10)
+    top = inputs.top_with_copies(os.path.join(folder, "bfd_top.v"))
+    return [PYTHON, os.path.join(TESTS, "slvt_share.py"), "--core-netlist", core, "--top-netlist", top]
+
+
+def macro_slow(args, folder):
+    report = inputs.macro_report(os.path.join(folder, "6_final_func.rpt"), "u_hard1.u_macro", 12.5)
+    return [PYTHON, os.path.join(TESTS, "macro_slack.py"), "--report", report, "--build", folder]
+
+
+def mbist_stuck(args, folder):
+    model = inputs.stuck_macro_model("models/fakeram7_128x64.sv", os.path.join(folder, "fakeram7_128x64.sv"), 17)
+    return [PYTHON, os.path.join(TESTS, "mbist_gate/mbist_gate.py"), "--rtl", "--macro-model", model,
+            "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+
+
+def floorplan_widened(args, folder):
+    top = inputs.top_def(os.path.join(folder, "top.def"), widen=5.0)
+    part = inputs.partition_def(os.path.join(folder, "partition.def"))
+    lef = inputs.partition_lef(os.path.join(folder, "bfd_core.lef"))
+    return [PYTHON, os.path.join(TESTS, "check_floorplan.py"), "--top-def", top, "--partition-def", part,
+            "--partition-lef", lef]
+
+
+def utilization_high(args, folder):
+    part = inputs.partition_def(os.path.join(folder, "partition.def"), macro_count=28)
+    return [PYTHON, os.path.join(TESTS, "layout_targets.py"), "utilization", "--partition-def", part]
+
+
+def chains_broken(args, folder):
+    part = inputs.partition_def(os.path.join(folder, "partition.def"), cut_chain=5)
+    top = inputs.top_def(os.path.join(folder, "top.def"), chain_lengths=[3] * 6 + [801] + [3] * 9)
+    return [PYTHON, os.path.join(TESTS, "layout_targets.py"), "chains", "--partition-def", part, "--top-def", top]
+
+
+def channels_widened(args, folder):
+    part = inputs.partition_def(os.path.join(folder, "partition.def"))
+    top = inputs.top_def(os.path.join(folder, "top.def"), widen=5.0)
+    return [PYTHON, os.path.join(TESTS, "layout_targets.py"), "channels", "--partition-def", part, "--top-def", top]
+
+
+def flat(args, folder, **flaws):
+    top, top_spef, core, core_spef, sdc = inputs.flat_design(folder, **{
+        key: value for key, value in flaws.items() if key in ("period", "unmatched", "unconstrained")})
+    if flaws.get("missing_spef"):
+        os.remove(core_spef)
+    command = [PYTHON, os.path.join(TESTS, "flat_timing/flat_timing.py"), "--build", folder, "--pnr", args.pnr,
+               "--jobs", "1", "--modes", "func", "--corners", "SS", "--sdc", "func=" + sdc,
+               "--top-netlist", top, "--core-netlist", core, "--core-spef", core_spef]
+    if not flaws.get("no_top_spef"):
+        command += ["--top-spef", top_spef]
+    return command
+
+
+CASES = [
+    ("scan_good", "scan shift", "unbroken eight-chain netlist", scan_good, True,
+     r"^PASS scan_shift bfd_core"),
+    ("scan_cut", "scan shift", "chain 5 cut: one scan input on an undriven net", scan_cut, False,
+     r"chain 5: net cut_net has no driver"),
+    ("xcheck_unknown", "four-state reset", "st_valid from a flop that no reset reaches", xcheck_unknown, False,
+     r"^FAIL xcheck bfd_core: \d+ unknown values"),
+    ("slvt_swapped", "SLVT share", "partition netlist of 70% SLVT cells", slvt_swapped, False,
+     r"^FAIL slvt_share: .*over 28%"),
+    ("macro_slow", "macro slack", "u_hard1 input path at 12.5 ps", macro_slow, False,
+     r"u_hard1\.u_macro: 12\.5 ps into it"),
+    ("mbist_stuck", "MBIST gate", "read data bit 17 of every 1RW macro stuck at one", mbist_stuck, False,
+     r"^FAIL mbist_gate: .*problems"),
+    ("floorplan_widened", "placed floorplan", "channel east of u_core0 and u_core4 widened to 14.06 um",
+     floorplan_widened, False, r"^  fail channel widths: .*14\.060"),
+    ("utilization_high", "utilization", "28 channel macros in the partition core", utilization_high, False,
+     r"^FAIL utilization: 9\d\.\d%"),
+    ("chains_broken", "chains", "partition chain 5 cut, top chain 70 of 801 flops", chains_broken, False,
+     r"^FAIL chains: .*not reaching scan_out: scan_in\[5\].*over 800: scan_in\[70\]"),
+    ("channels_widened", "channels", "channel east of u_core0 and u_core4 widened to 14.06 um",
+     channels_widened, False, r"^FAIL channels: .*0-1 14\.060"),
+    ("flat_good", "flat timing", "small two-level design with its parasitics",
+     lambda args, folder: flat(args, folder), True, r"^PASS flat_timing"),
+    ("flat_period", "flat timing", "core_clk period 20 ps",
+     lambda args, folder: flat(args, folder, period=20), False, r"error func_SS: setup WNS -"),
+    ("flat_unmatched", "flat timing", "a false path from a register that does not exist",
+     lambda args, folder: flat(args, folder, unmatched=True), False, r"constraint matches nothing"),
+    ("flat_unconstrained", "flat timing", "no output delay on dout",
+     lambda args, folder: flat(args, folder, unconstrained=True), False, r"8 unconstrained endpoints"),
+    ("flat_missing_spef", "flat timing", "partition SPEF missing",
+     lambda args, folder: flat(args, folder, missing_spef=True), False, r"core\.spef is missing"),
+    ("flat_no_top_spef", "flat timing", "top SPEF left out without the development option",
+     lambda args, folder: flat(args, folder, no_top_spef=True), False, r"no top SPEF given"),
+]
+
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+def run_case(args, case):
+    name, check, flaw, build, want_pass, pattern = case
+    folder = os.path.abspath(os.path.join(args.build, name))
+    os.makedirs(folder, exist_ok=True)
+    start = time.time()
+    try:
+        command = build(args, folder)
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=args.timeout)
+        output, status = result.stdout, result.returncode
+    except subprocess.TimeoutExpired:
+        output, status = "", "timed out"
+    except (OSError, ValueError) as error:
+        output, status = "input not built: %s" % error, "not run"
+    with open(os.path.join(folder, "check.log"), "w") as handle:
+        handle.write(output)
+    verdicts = [line for line in output.splitlines() if re.match(r"^(PASS|FAIL) ", line)]
+    found = re.search(pattern, output, re.M) is not None
+    if want_pass:
+        ok = status == 0 and found
+    else:
+        ok = isinstance(status, int) and status != 0 and found
+    return {"name": name, "check": check, "flaw": flaw, "want_pass": want_pass, "ok": ok, "status": status,
+            "verdict": verdicts[-1] if verdicts else "(no verdict line)", "seconds": time.time() - start,
+            "log": os.path.join(folder, "check.log")}
+
+
+def main():
+    args = arguments()
+    os.makedirs(args.build, exist_ok=True)
+    cases = [case for case in CASES if not args.only or case[0] in args.only]
+    results = []
+    for case in cases:
+        result = run_case(args, case)
+        results.append(result)
+        print("%-4s %-20s %-17s exit %-3s %5.0f s  %s" % (
+            "ok" if result["ok"] else "BAD", result["name"], result["check"], result["status"],
+            result["seconds"], result["verdict"][:150]))
+        if not result["ok"]:
+            print("     expected %s; log %s" % ("a pass" if result["want_pass"] else "a failure for: " + result["flaw"],
+                                                result["log"]))
+
+    with open(os.path.join(args.build, "summary.txt"), "w") as handle:
+        for result in results:
+            handle.write("%s %s %s | %s | exit %s | %s\n" % (
+                "ok" if result["ok"] else "BAD", result["name"], result["check"], result["flaw"],
+                result["status"], result["verdict"]))
+
+    bad = [result["name"] for result in results if not result["ok"]]
+    failing = sum(1 for result in results if not result["want_pass"])
+    if bad:
+        print("FAIL checks_selftest: %d of %d cases wrong (%s)" % (len(bad), len(results), ", ".join(bad)))
+        return 1
+    print("PASS checks_selftest: %d broken inputs each failed their check, %d unbroken inputs passed" % (
+        failing, len(results) - failing))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
