@@ -191,4 +191,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print("FAIL %s: crashed, %s %s" % (sys.argv[1] if len(sys.argv) > 1 else "layout", type(error).__name__, error))
+        sys.exit(1)

@@ -83,4 +83,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print("FAIL slvt_share: crashed, %s %s" % (type(error).__name__, error))
+        sys.exit(1)

@@ -258,4 +258,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print("FAIL flat_timing: crashed, %s %s" % (type(error).__name__, error))
+        sys.exit(1)

@@ -48,8 +48,7 @@ def sources(args, directory):
     if args.rtl:
         with open(DESIGN) as handle:
             design = json.load(handle)
-        sequential = [path for path in CELL_MODELS if "_SEQ_" in path]
-        return sequential + models + design["files"] + [harness], "RTL"
+        return list(CELL_MODELS) + models + design["files"] + [harness], "RTL"
     top_path = args.top_netlist or latest_netlist("build/bfd_top")
     core_path = args.core_netlist or latest_netlist("build/bfd_core")
     files = list(CELL_MODELS) + models
@@ -88,4 +87,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print("FAIL mbist_gate: crashed, %s %s" % (type(error).__name__, error))
+        sys.exit(1)

@@ -51,27 +51,30 @@ def scan_good(args, folder):
             "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
 
 
-def xcheck_unknown(args, folder):
-    netlist = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), unknown_output="st_valid")
+def xcheck_run(args, folder, unknown=None):
+    netlist = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), unknown_output=unknown)
     return [PYTHON, os.path.join(TESTS, "xcheck/xcheck.py"), "--level", "bfd_core", "--netlist", netlist,
             "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
 
 
-def slvt_swapped(args, folder):
-    core = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), slvt_cells=100, rvt_cells=10)
+def slvt_run(args, folder, slvt_cells=0):
+    core = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), slvt_cells=slvt_cells, rvt_cells=10)
     top = inputs.top_with_copies(os.path.join(folder, "bfd_top.v"))
     return [PYTHON, os.path.join(TESTS, "slvt_share.py"), "--core-netlist", core, "--top-netlist", top]
 
 
-def macro_slow(args, folder):
-    report = inputs.macro_report(os.path.join(folder, "6_final_func.rpt"), "u_hard1.u_macro", 12.5)
+def macro_run(args, folder, slack=95.0):
+    report = inputs.macro_report(os.path.join(folder, "6_final_func.rpt"), "u_hard1.u_macro", slack)
     return [PYTHON, os.path.join(TESTS, "macro_slack.py"), "--report", report, "--build", folder]
 
 
-def mbist_stuck(args, folder):
-    model = inputs.stuck_macro_model("models/fakeram7_128x64.sv", os.path.join(folder, "fakeram7_128x64.sv"), 17)
-    return [PYTHON, os.path.join(TESTS, "mbist_gate/mbist_gate.py"), "--rtl", "--macro-model", model,
-            "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+def mbist_run(args, folder, stuck=False):
+    command = [PYTHON, os.path.join(TESTS, "mbist_gate/mbist_gate.py"), "--rtl",
+               "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+    if stuck:
+        command += ["--macro-model", inputs.stuck_macro_model(
+            "models/fakeram7_128x64.sv", os.path.join(folder, "fakeram7_128x64.sv"), 17)]
+    return command
 
 
 def floorplan_widened(args, folder):
@@ -82,20 +85,20 @@ def floorplan_widened(args, folder):
             "--partition-lef", lef]
 
 
-def utilization_high(args, folder):
-    part = inputs.partition_def(os.path.join(folder, "partition.def"), macro_count=28)
+def utilization_run(args, folder, macros=20):
+    part = inputs.partition_def(os.path.join(folder, "partition.def"), macro_count=macros)
     return [PYTHON, os.path.join(TESTS, "layout_targets.py"), "utilization", "--partition-def", part]
 
 
-def chains_broken(args, folder):
-    part = inputs.partition_def(os.path.join(folder, "partition.def"), cut_chain=5)
-    top = inputs.top_def(os.path.join(folder, "top.def"), chain_lengths=[3] * 6 + [801] + [3] * 9)
+def chains_run(args, folder, broken=False):
+    part = inputs.partition_def(os.path.join(folder, "partition.def"), cut_chain=5 if broken else None)
+    top = inputs.top_def(os.path.join(folder, "top.def"), chain_lengths=[3] * 6 + [801 if broken else 800] + [3] * 9)
     return [PYTHON, os.path.join(TESTS, "layout_targets.py"), "chains", "--partition-def", part, "--top-def", top]
 
 
-def channels_widened(args, folder):
+def channels_run(args, folder, widen=0.0):
     part = inputs.partition_def(os.path.join(folder, "partition.def"))
-    top = inputs.top_def(os.path.join(folder, "top.def"), widen=5.0)
+    top = inputs.top_def(os.path.join(folder, "top.def"), widen=widen)
     return [PYTHON, os.path.join(TESTS, "layout_targets.py"), "channels", "--partition-def", part, "--top-def", top]
 
 
@@ -117,22 +120,37 @@ CASES = [
      r"^PASS scan_shift bfd_core"),
     ("scan_cut", "scan shift", "chain 5 cut: one scan input on an undriven net", scan_cut, False,
      r"chain 5: net cut_net has no driver"),
-    ("xcheck_unknown", "four-state reset", "st_valid from a flop that no reset reaches", xcheck_unknown, False,
-     r"^FAIL xcheck bfd_core: \d+ unknown values"),
-    ("slvt_swapped", "SLVT share", "partition netlist of 70% SLVT cells", slvt_swapped, False,
-     r"^FAIL slvt_share: .*over 28%"),
-    ("macro_slow", "macro slack", "u_hard1 input path at 12.5 ps", macro_slow, False,
-     r"u_hard1\.u_macro: 12\.5 ps into it"),
-    ("mbist_stuck", "MBIST gate", "read data bit 17 of every 1RW macro stuck at one", mbist_stuck, False,
-     r"^FAIL mbist_gate: .*problems"),
+    ("xcheck_good", "four-state reset", "every output tied low",
+     lambda args, folder: xcheck_run(args, folder), True, r"^PASS xcheck bfd_core"),
+    ("xcheck_unknown", "four-state reset", "st_valid from a flop that no reset reaches",
+     lambda args, folder: xcheck_run(args, folder, "st_valid"), False, r"^FAIL xcheck bfd_core: \d+ unknown values"),
+    ("slvt_good", "SLVT share", "RVT cells only",
+     lambda args, folder: slvt_run(args, folder), True, r"^PASS slvt_share"),
+    ("slvt_swapped", "SLVT share", "partition netlist of 70% SLVT cells",
+     lambda args, folder: slvt_run(args, folder, 100), False, r"^FAIL slvt_share: .*over 28%"),
+    ("macro_good", "macro slack", "every macro path at 95 ps or more",
+     lambda args, folder: macro_run(args, folder), True, r"^PASS macro_slack"),
+    ("macro_slow", "macro slack", "u_hard1 input path at 12.5 ps",
+     lambda args, folder: macro_run(args, folder, 12.5), False, r"u_hard1\.u_macro: 12\.5 ps into it"),
+    ("mbist_good", "MBIST gate", "RTL with the project's macro models",
+     lambda args, folder: mbist_run(args, folder), True, r"^PASS mbist_gate: 72 macros pass"),
+    ("mbist_stuck", "MBIST gate", "read data bit 17 of every 1RW macro stuck at one",
+     lambda args, folder: mbist_run(args, folder, True), False, r"^FAIL mbist_gate: .*problems"),
     ("floorplan_widened", "placed floorplan", "channel east of u_core0 and u_core4 widened to 14.06 um",
      floorplan_widened, False, r"^  fail channel widths: .*14\.060"),
-    ("utilization_high", "utilization", "28 channel macros in the partition core", utilization_high, False,
-     r"^FAIL utilization: 9\d\.\d%"),
-    ("chains_broken", "chains", "partition chain 5 cut, top chain 70 of 801 flops", chains_broken, False,
+    ("utilization_good", "utilization", "20 channel macros and 24 flops, about 64%",
+     lambda args, folder: utilization_run(args, folder), True, r"^PASS utilization"),
+    ("utilization_high", "utilization", "28 channel macros in the partition core",
+     lambda args, folder: utilization_run(args, folder, 28), False, r"^FAIL utilization: 9\d\.\d%"),
+    ("chains_good", "chains", "eight partition chains of 3, top chains of 3 and one of 800",
+     lambda args, folder: chains_run(args, folder), True, r"^PASS chains"),
+    ("chains_broken", "chains", "partition chain 5 cut, top chain 70 of 801 flops",
+     lambda args, folder: chains_run(args, folder, True), False,
      r"^FAIL chains: .*not reaching scan_out: scan_in\[5\].*over 800: scan_in\[70\]"),
+    ("channels_good", "channels", "six channels of 9.06 um",
+     lambda args, folder: channels_run(args, folder), True, r"^PASS channels"),
     ("channels_widened", "channels", "channel east of u_core0 and u_core4 widened to 14.06 um",
-     channels_widened, False, r"^FAIL channels: .*0-1 14\.060"),
+     lambda args, folder: channels_run(args, folder, 5.0), False, r"^FAIL channels: .*0-1 14\.060"),
     ("flat_good", "flat timing", "small two-level design with its parasitics",
      lambda args, folder: flat(args, folder), True, r"^PASS flat_timing"),
     ("flat_period", "flat timing", "core_clk period 20 ps",

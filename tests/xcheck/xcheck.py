@@ -16,9 +16,6 @@ sys.path.insert(0, os.path.join(HERE, "..", "scan"))
 from netlist import CELL_MODELS, MACRO_MODELS, NetlistError, rvt_copy  # noqa: E402
 from simulate import run  # noqa: E402
 
-# The clock gate wrapper instantiates the kit's ICG, whose model sits with
-# the sequential cells.
-SEQUENTIAL_MODEL = [path for path in CELL_MODELS if "_SEQ_" in path]
 
 
 def arguments():
@@ -37,7 +34,9 @@ def sources(args, directory):
     if args.level == "bfd_top":
         with open("designs/bfd_top.json") as handle:
             design = json.load(handle)
-        files = SEQUENTIAL_MODEL + MACRO_MODELS + design["files"]
+        # Wrappers in the RTL instantiate kit cells (the clock gate's ICG and
+        # others), so the RTL run compiles every cell model too.
+        files = CELL_MODELS + MACRO_MODELS + design["files"]
         return files + [os.path.join(HERE, "xcheck_top_tb.sv")], "xcheck_top_tb", "RTL of bfd_top"
     if not os.path.exists(args.netlist):
         raise NetlistError("no netlist " + args.netlist)
@@ -77,4 +76,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print("FAIL xcheck: crashed, %s %s" % (type(error).__name__, error))
+        sys.exit(1)
