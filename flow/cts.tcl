@@ -119,6 +119,35 @@ puts "Clock: [llength $leaf_buffers] ungated register leaves"
 # buffer of its own beside its pins. That buffer is a sibling of the nearest
 # register leaf, driven by the leaf's own input net, so the macro is clocked
 # at the depth of the registers around it.
+# x of the nearest M5 strap of the core grid that crosses height y, on the
+# given side of edge_x and at least min_gap away from it (database units)
+proc nearest_core_strap {edge_x y side min_gap} {
+    global block
+    set best ""
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} continue
+                if {[$sbox yMin] > $y || [$sbox yMax] < $y} continue
+                if {[$sbox getDY] < 10 * [$sbox getDX]} continue
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                if {$side eq "west"} {
+                    set gap [expr {$edge_x - $x}]
+                } else {
+                    set gap [expr {$x - $edge_x}]
+                }
+                if {$gap < $min_gap} continue
+                if {$best eq "" || $gap < $best_gap} {
+                    set best $x
+                    set best_gap $gap
+                }
+            }
+        }
+    }
+    if {$best eq ""} { error "no M5 core strap beside x=$edge_x y=$y" }
+    return $best
+}
+
 set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
 set macro_insts [lsort -unique [lmap iterm $macro_clock_iterms {[$iterm getInst] getName}]]
 foreach name $macro_insts {
@@ -148,13 +177,19 @@ foreach name $macro_insts {
         $iterm connect $net
     }
 
-    # Placed just off the macro's pin edge; legalization clears the halo.
+    # Placed beside the macro's pin edge, centred on the nearest M5 strap of
+    # the core grid outside the halo: at the bare end of a row the rails feed
+    # it from one side only, and two such buffers there dropped VSS by 0.82%.
     set box [$inst getBBox]
+    set width [[$buffer getMaster] getWidth]
     if {[$inst getOrient] eq "MY"} {
-        set buffer_x [expr {[$box xMax] + int($macro_halo_x * $dbu)}]
+        set edge_x [expr {[$box xMax] + int($macro_halo_x * $dbu)}]
+        set strap_x [nearest_core_strap $edge_x $y east [expr {$width / 2}]]
     } else {
-        set buffer_x [expr {[$box xMin] - int($macro_halo_x * $dbu) - [[$buffer getMaster] getWidth]}]
+        set edge_x [expr {[$box xMin] - int($macro_halo_x * $dbu)}]
+        set strap_x [nearest_core_strap $edge_x $y west [expr {$width / 2}]]
     }
+    set buffer_x [expr {$strap_x - $width / 2}]
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
     puts [format "Clock: %s on %s beside %s, leaf %.1f um away" $name $buffer_name [$best getName] \
