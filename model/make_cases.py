@@ -124,6 +124,16 @@ SENDER_CORES = [(0,     1,   (15, 15, 15, 15), 2,       1),
                 (222,   19,  (4, 3, 15, 15),   2,       1),
                 (259,   23,  (15, 15, 3, 15),  2,       1)]
 
+# The same scheme the other way round: core 7 sends, core 2 finishes.
+RELAY_CORES = [(0,     1,   (15, 15, 15, 15), 2,       1),
+               (37,    5,   (15, 15, 15, 15), 2,       1),
+               (74,    7,   (15, 15, 3, 15),  2,       1),
+               (111,   11,  (15, 15, 15, 15), 2,       1),
+               (148,   13,  (15, 15, 15, 15), 2,       1),
+               (185,   17,  (15, 15, 15, 15), 2,       1),
+               (222,   19,  (15, 15, 15, 15), 2,       1),
+               (259,   23,  (4, 3, 15, 15),   2,       1)]
+
 RACE_CORES = [(5,      35,  (4, 3, 3, 3),  2,       1),
               (41,     31,  (4, 4, 3, 3),  3,       1),
               (80,     29,  (5, 3, 3, 3),  2,       1),
@@ -277,15 +287,18 @@ def case_sparse(code, rng):
     return {"config": config, "frames": [frame_beats(f.hard, f.weak) for f in frames]}
 
 
-def case_sender(code, rng):
-    config = ensemble_config(3, 2, SENDER_CORES)
+def relayed(cores, sender, winner):
+    """Two frames that the sender alone corrects to boundary 2 and the winner finishes."""
+    def case(code, rng):
+        config = ensemble_config(3, 2, cores)
 
-    def accept(draw, cfg):
-        result = draw.result
-        return (result.success and result.winner == 7 and result.iterations == 3
-                and [event["sender"] for event in result.broadcasts] == [6])
-    frames = [draw_frame(code, rng, config, (3, 40, 300), accept) for _ in range(2)]
-    return {"config": config, "frames": [frame_beats(f.hard, f.weak) for f in frames]}
+        def accept(draw, cfg):
+            result = draw.result
+            return (result.success and result.winner == winner and result.iterations == 3
+                    and [event["sender"] for event in result.broadcasts] == [sender])
+        frames = [draw_frame(code, rng, config, (3, 40, 300), accept) for _ in range(2)]
+        return {"config": config, "frames": [frame_beats(f.hard, f.weak) for f in frames]}
+    return case
 
 
 def case_config_race(code, rng):
@@ -312,7 +325,8 @@ CASES = {
     "basic": case_basic,
     "config_race": case_config_race,
     "sparse": case_sparse,
-    "sender": case_sender,
+    "sender": relayed(SENDER_CORES, 6, 7),
+    "relay": relayed(RELAY_CORES, 7, 2),
 }
 
 # ============================================================================
