@@ -36,8 +36,12 @@ if {$sdc_mode eq "shift"} {
 } else {
     set test_level 0
 }
+# The layout flow leaves the scan enable free, so that the shift paths get
+# their hold repair at the functional period.
 set_case_analysis $test_level [get_ports test_mode] ;# clock gates and reset bypass
-set_case_analysis $test_level [get_ports scan_en]   ;# scan inputs of every flop
+if {![info exists sdc_scan_free]} {
+    set_case_analysis $test_level [get_ports scan_en] ;# scan inputs of every flop
+}
 
 # ============================================================================
 # Derates
@@ -128,11 +132,19 @@ set_output_delay {*}$outside_core -min 0               $through_out
 # core_clk: reset, test and partition chains
 # ----------------------------------------------------------------------------
 
-set core_static [get_ports {core_rst_n test_mode scan_en scan_in[*]}]
+# The layout flow gives the hclk registers the last two top chains, 78 and
+# 79, so their scan ports are timed against hclk below.
+set core_chain_in  {}
+set core_chain_out {}
+for {set chain 0} {$chain < 78} {incr chain} {
+    lappend core_chain_in  "scan_in\[$chain\]"
+    lappend core_chain_out "scan_out\[$chain\]"
+}
+set core_static [get_ports [concat {core_rst_n test_mode scan_en} $core_chain_in]]
 set_input_delay {*}$outside_core -max $other_budget $core_static
 set_input_delay {*}$outside_core -min 0             $core_static
-set_output_delay {*}$outside_core -max $other_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$outside_core -min 0             [get_ports {scan_out[*]}]
+set_output_delay {*}$outside_core -max $other_budget [get_ports $core_chain_out]
+set_output_delay {*}$outside_core -min 0             [get_ports $core_chain_out]
 
 # ----------------------------------------------------------------------------
 # hclk: AHB-Lite slave (west)
@@ -151,6 +163,15 @@ set_output_delay {*}$outside_fabric -min 0           $ahb_out
 
 set_input_delay {*}$outside_fabric -max $other_budget [get_ports hresetn]
 set_input_delay {*}$outside_fabric -min 0             [get_ports hresetn]
+
+# ----------------------------------------------------------------------------
+# hclk: top chains 78 and 79
+# ----------------------------------------------------------------------------
+
+set_input_delay {*}$outside_fabric -max $other_budget [get_ports {scan_in[78] scan_in[79]}]
+set_input_delay {*}$outside_fabric -min 0             [get_ports {scan_in[78] scan_in[79]}]
+set_output_delay {*}$outside_fabric -max $other_budget [get_ports {scan_out[78] scan_out[79]}]
+set_output_delay {*}$outside_fabric -min 0             [get_ports {scan_out[78] scan_out[79]}]
 
 # ============================================================================
 # Reset ports

@@ -45,10 +45,12 @@
       "rtl/bfd_regs_agent.sv",
       "rtl/bfd_regs_config.sv",
       "rtl/bfd_regs_slave.sv",
+      "rtl/reset_bypass.sv",
       "rtl/bfd_reset_sync.sv",
       "rtl/bfd_regs.sv",
       "rtl/bfd_spine_reg.sv",
       "rtl/bfd_spine_reset.sv",
+      "rtl/bfd_zone_reset.sv",
       "rtl/bfd_top_status.sv",
       "rtl/bfd_unloader.sv",
       "rtl/bfd_top.sv",

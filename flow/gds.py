@@ -3,6 +3,8 @@
 # ============================================================================
 
 # Run in KLayout: klayout -zz -r flow/gds.py -rd def=... -rd gds=... -rd top=...
+# and for a level with hardened blocks -rd blocks="block.gds ..." with their
+# abstract in PARTITION_LEF.
 # The kit's LEF, GDS and technology paths come from the environment.
 
 import os
@@ -17,6 +19,9 @@ out_file = globals()["gds"]
 
 platform = os.environ["PLATFORM_DIR"]
 lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+if os.environ.get("PARTITION_LEF"):
+    lef_files.append(os.environ["PARTITION_LEF"])
+block_files = globals().get("blocks", "").split()
 cell_gds = sorted(
     os.path.join(platform, "gds", name)
     for name in os.listdir(os.path.join(platform, "gds"))
@@ -59,6 +64,26 @@ merged = pya.Layout()
 merged.dbu = layout.dbu
 merged_top = merged.create_cell(top_name)
 merged_top.copy_tree(top)
+
+# ============================================================================
+# Hardened blocks
+# ============================================================================
+
+# A block's GDS fills the empty cell of its name. Its kit cells and vias map
+# by name onto those already here, so no cell is copied twice.
+for block_file in block_files:
+    block_layout = pya.Layout()
+    block_layout.read(block_file)
+    for block_top in block_layout.top_cells():
+        target = merged.cell(block_top.name)
+        if target is None:
+            sys.exit(f"gds.py: {block_file} holds {block_top.name}, which {design_def} doesn't use")
+        if not target.is_empty():
+            sys.exit(f"gds.py: cell {block_top.name} already has a layout")
+        mapping = pya.CellMapping()
+        mapping.from_names_full(target, block_top)
+        target.copy_tree_shapes(block_top, mapping)
+        print(f"gds.py: {block_top.name} from {block_file}")
 
 errors = 0
 for cell in merged.each_cell():

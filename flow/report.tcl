@@ -10,6 +10,12 @@ set corner $::env(CORNER)
 
 read_physical_views
 read_timing_views $corner
+
+# The top reads the partition's abstract and its view of this corner.
+if {[info exists ::env(PARTITION_LEF)]} {
+    read_lef $::env(PARTITION_LEF)
+    read_liberty $::env(PARTITION_LIB_$corner)
+}
 read_db $build_dir/$stage.odb
 if {$stage ne "3_place"} {
     set ::clock_tree_built 1

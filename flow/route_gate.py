@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# route_gate.py : routed partition against its checks and signoff/pending
+# route_gate.py : routed level against its checks and signoff/pending
 # ============================================================================
 
 import fnmatch
@@ -8,9 +8,11 @@ import re
 import sys
 from pathlib import Path
 
+LEVEL = "bfd_core"
 BUILD = Path("build/bfd_core")
 REPORTS = BUILD / "reports"
 LOGS = BUILD / "logs"
+SETTINGS = {"bfd_core": Path("flow/settings/bfd_core.route.tcl"), "bfd_top": Path("flow/top/settings.tcl")}
 PENDING = Path("signoff/pending")
 MODES = ("func", "mbist", "shift")
 CORNERS = ("SS", "FF")
@@ -29,7 +31,7 @@ def listed(keys, key):
 
 
 def setting(name):
-    text = Path("flow/settings/bfd_core.route.tcl").read_text()
+    text = SETTINGS[LEVEL].read_text()
     match = re.search(rf"^set {name}\s+(\S+)", text, re.MULTILINE)
     if not match:
         raise ValueError(f"no setting {name}")
@@ -81,7 +83,7 @@ def check_final():
     for name in ("wiring_faults", "unrouted_nets", "open_supply_pins", "grid_faults", "illegal_macros"):
         count, names = layout[name]
         hard.append((name, count == 0, f"{count} {names}".strip()))
-    for name, key in (("router_violations", "bfd_core:routing"), ("antenna_nets", "bfd_core:antenna")):
+    for name, key in (("router_violations", f"{LEVEL}:routing"), ("antenna_nets", f"{LEVEL}:antenna")):
         count, _ = layout[name]
         listable.append((name, count == 0, f"{count}", key))
 
@@ -99,7 +101,7 @@ def check_final():
             setup, hold = summary(REPORTS / f"{base}.rpt")
             for kind, value in (("setup", setup), ("hold", hold)):
                 item = f"{kind}/{mode}/{corner}"
-                listable.append((item, value >= 0, f"{value} ps", f"bfd_core:slack:{item}"))
+                listable.append((item, value >= 0, f"{value} ps", f"{LEVEL}:slack:{item}"))
 
     for item, ok, text, key in listable:
         check = ":".join(key.split(":")[:2])
@@ -111,7 +113,13 @@ def check_final():
 
 
 def main():
+    global LEVEL, BUILD, REPORTS, LOGS
     stage = sys.argv[1]
+    if len(sys.argv) > 2:
+        LEVEL = sys.argv[2]
+        BUILD = Path("build") / LEVEL
+        REPORTS = BUILD / "reports"
+        LOGS = BUILD / "logs"
     results, _ = check_groute() if stage == "groute" else check_final()
     failed = 0
     for name, ok, text in results:

@@ -22,49 +22,7 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Cells that the steps below add join no group, and the placer keeps them
-# out of every region, so they crowd the region edges. Each one that stands
-# within reach of the region of a cell it drives, or else of the cell that
-# drives it, joins that region, and legalization moves it in. Repeaters far
-# out on the wires between regions stay where they are.
-proc join_regions {} {
-    global block dbu join_distance
-    set reach [expr {int($join_distance * $dbu)}]
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-        set loads {}
-        set drivers {}
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            set output [$iterm isOutputSignal]
-            foreach other [$net getITerms] {
-                if {[$other getInst] eq $inst} continue
-                set group [[$other getInst] getGroup]
-                if {$group eq "NULL"} continue
-                if {$output && [$other isInputSignal]} {
-                    lappend loads $group
-                } elseif {!$output && [$other isOutputSignal]} {
-                    lappend drivers $group
-                }
-            }
-        }
-        lassign [$inst getLocation] x y
-        foreach group [concat $loads $drivers] {
-            foreach box [[$group getRegion] getBoundaries] {
-                if {$x >= [$box xMin] - $reach && $x < [$box xMax] + $reach &&
-                    $y >= [$box yMin] - $reach && $y < [$box yMax] + $reach} {
-                    $group addInst $inst
-                    incr joined
-                    break
-                }
-            }
-            if {[$inst getGroup] ne "NULL"} break
-        }
-    }
-    puts "Region: $joined added cells joined a region"
-}
+source flow/top/join.tcl
 
 # ============================================================================
 # First global placement
@@ -93,6 +51,11 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 join_regions
+
+# The repair's buffers stand on their nets' Steiner points, and legalizing
+# alone piled the scan enable's tree into the west zone's north-east corner
+# at nearly full rows, so the placement is spread again with them.
+global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 
 # ============================================================================
 # Detailed placement

@@ -86,8 +86,10 @@ set top_chain_count     16
 set station_pattern     {u_fw_s%d_g%d.*}
 
 # Station boxes reach this far on each side of the channel centre in the
-# edge strips; in the spine they stay within the channel's own width.
-set station_strip_half  12.0
+# edge strips, so each station stands under its own pins and its wires run
+# straight up; 12 um boxes sent 43 wires sideways through the edge gcells.
+# In the spine they stay within the channel's own width.
+set station_strip_half  6.0
 
 # Units by region. The west and east hops stand where the outer channels
 # cross the spine, midway between end zone and hub. The broadcast hops and
@@ -95,8 +97,8 @@ set station_strip_half  12.0
 # spine between hub and partition twice.
 # The core reset synchronizer stands with the hub, so its release reaches
 # both end zones within one cycle.
-set west_units          {u_loader.* u_regs.* u_status.*}
-set east_units          {u_unloader.*}
+set west_units          {u_loader.* u_regs.* u_status.* u_west_rst.*}
+set east_units          {u_unloader.* u_east_rst.*}
 set hub_units           {u_hub.* u_mbist_seq.* u_result_mid.* u_core_rst_sync.*}
 set west_hop_units      {u_load_hop.* u_west_hop.*}
 set east_hop_units      {u_east_down.* u_east_up.*}
@@ -198,3 +200,47 @@ set join_distance       8.0
 set signal_layers       M2-M7
 set clock_layers        M2-M7
 set layer_adjustments   {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+
+# The horizontal buses run only in the spine, on M4 and M6, as long straight
+# wires with few pins, so global routing keeps a small reserve there. The
+# placer keeps the larger one above: with the smaller it packed the register
+# block's read logic into the north-west corner, which then overflowed.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.15 M6 0.05 M7 0.15}
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+
+# Buffers only, as in the partition, and the clock estimated as M5 wire
+set cts_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer     BUFx16f_ASAP7_75t_R
+set cts_wire_layer      M5
+
+# The partitions' port budgets assume their registers within 30 ps of the
+# mean arrival, so the top's tree is held to less than that.
+set cts_max_skew        25
+
+# Repair after the tree. Flat timing reads hold inside a partition a few ps
+# worse than the top does, so the top pads hold beyond its uncertainty too.
+set cts_setup_margin    10
+set cts_hold_margin     10
+
+# Repair on global routes, with the margins of the tree stage
+set groute_setup_margin 10
+set groute_hold_margin  10
+
+# Detailed routing starts only from a global route without overflow and
+# within this much of met setup timing at the slow corner.
+set groute_setup_floor  -10
+
+# ============================================================================
+# Detailed route and finishing
+# ============================================================================
+
+# M1 is reached only inside the cells' pins, and M8 and M9 carry power.
+set droute_bottom_layer M2
+set droute_top_layer    M7
+set droute_seed         1
+
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -5,7 +5,8 @@
 # Included by the root Makefile, whose variables and tool command lines it
 # uses. Every stage keeps a key of its inputs, as the partition stages do.
 
-.PHONY: top-floorplan top-place top-route top-drop top-pictures top-check top-layout
+.PHONY: top-floorplan top-place top-cts top-groute top-droute top-final top-gds top-timing top-gate
+.PHONY: top-drop top-pictures top-check top-layout
 
 TOP_FLOW        = flow/common.tcl flow/top/settings.tcl
 TOP_VIEWS       = $(CORE)/views/bfd_core.lef $(CORE)/views/bfd_core_SS.lib
@@ -13,7 +14,8 @@ TOP_CONSTRAINTS = constraints/bfd_top.sdc constraints/bfd_top.func.sdc
 
 TOP_ENV = LEVEL=bfd_top BUILD_DIR=$(TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" PNR_HOOKS=$(PNR_HOOKS) \
           PARTITION_LEF=$(CORE)/views/bfd_core.lef PARTITION_LIB_SS=$(CORE)/views/bfd_core_SS.lib \
-          PARTITION_LIB_TT=$(CORE)/views/bfd_core_TT.lib
+          PARTITION_LIB_TT=$(CORE)/views/bfd_core_TT.lib \
+          PARTITION_LIB_FF=$(CORE)/views/bfd_core_FF.lib
 
 # ============================================================================
 # Floorplan, pins, regions, taps, grid and scan flops
@@ -48,23 +50,105 @@ $(TOP)/3_place.odb: $(TOP)/keys/place.key
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/logs/3_place.log flow/top/place.tcl > /dev/null
 
 # ============================================================================
-# Global route and the spine's congestion
+# Clock trees and repair at both corners
 # ============================================================================
 
-top-route: $(TOP)/reports/4_groute_spine.txt
+top-cts: $(TOP)/4_cts.odb
 
-$(TOP)/keys/route.key: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(TOP_VIEWS) $(TOP_FLOW) flow/top/route.tcl flow/top/congestion.py \
-	  $(TOP_CONSTRAINTS) $(PNR_HOOKS)
+TOP_STAGE_FLOW = $(TOP_FLOW) flow/top/libraries.tcl flow/top/join.tcl $(TOP_CONSTRAINTS) $(PNR_HOOKS)
 
-$(TOP)/4_groute.odb: $(TOP)/keys/route.key
-	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/logs/4_groute.log flow/top/route.tcl > /dev/null
+$(TOP)/keys/cts.key: $(TOP)/3_place.odb FORCE
+	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
+	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/cts.tcl $(TOP_STAGE_FLOW)
 
-$(TOP)/reports/4_groute_spine.txt: $(TOP)/4_groute.odb
-	python3 flow/top/congestion.py --def $(TOP)/3_place.def --segments $(TOP)/reports/4_groute_segments.txt \
-	  --log $(TOP)/logs/4_groute.log --partition-lef $(CORE)/views/bfd_core.lef \
-	  --picture $(TOP)/reports/4_groute_spine.png > $@
+$(TOP)/4_cts.odb: $(TOP)/keys/cts.key
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/logs/4_cts.log flow/top/cts.tcl > /dev/null
+	@cat $(TOP)/reports/4_cts_summary.rpt
+
+# ============================================================================
+# Global route, repair on its estimates, and the spine's congestion
+# ============================================================================
+
+top-groute: $(TOP)/reports/5_1_groute_spine.txt
+
+$(TOP)/keys/groute.key: $(TOP)/4_cts.odb FORCE
+	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
+	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/groute.tcl $(TOP_STAGE_FLOW)
+
+# Detailed routing starts only from a global route without overflow and
+# with setup nearly met, so the stage fails otherwise.
+$(TOP)/5_1_groute.odb: $(TOP)/keys/groute.key
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/logs/5_1_groute.log flow/top/groute.tcl > /dev/null
+	@cat $(TOP)/reports/5_1_groute_summary.rpt
+	python3 flow/route_gate.py groute bfd_top
+
+$(TOP)/reports/5_1_groute_spine.txt: $(TOP)/5_1_groute.odb flow/top/congestion.py
+	python3 flow/top/congestion.py --def $(TOP)/5_1_groute.def --segments $(TOP)/reports/5_1_groute_segments.txt \
+	  --log $(TOP)/logs/5_1_groute.log --partition-lef $(CORE)/views/bfd_core.lef \
+	  --picture $(TOP)/reports/5_1_groute_spine.png > $@
 	@cat $@
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+top-droute: $(TOP)/5_2_route.odb
+
+$(TOP)/keys/droute.key: $(TOP)/5_1_groute.odb FORCE
+	@$(STAMP) $@ $< $(TOP)/5_1_groute.guide $(TOP_VIEWS) flow/top/droute.tcl $(TOP_STAGE_FLOW)
+
+$(TOP)/5_2_route.odb: $(TOP)/keys/droute.key
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/logs/5_2_route.log flow/top/droute.tcl > /dev/null
+	@grep -E "^Route:" $(TOP)/logs/5_2_route.log
+
+# ============================================================================
+# Fillers, final netlist, DEF and parasitics, layout checks
+# ============================================================================
+
+top-final: $(TOP)/6_final.odb
+
+$(TOP)/keys/final.key: $(TOP)/5_2_route.odb FORCE
+	@$(STAMP) $@ $< $(TOP_VIEWS) flow/top/final.tcl $(TOP_STAGE_FLOW)
+
+$(TOP)/6_final.odb: $(TOP)/keys/final.key
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/logs/6_final.log flow/top/final.tcl > /dev/null
+	@cat $(TOP)/reports/6_final_layout.rpt $(TOP)/reports/6_final_summary.rpt
+
+# ============================================================================
+# GDS: the routed DEF with the kit's cells and the partition's layout
+# ============================================================================
+
+top-gds: $(TOP)/6_final.gds
+
+$(TOP)/keys/gds.key: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOP)/6_final.def $(CORE)/6_final.gds $(CORE)/views/bfd_core.lef flow/gds.py
+
+$(TOP)/6_final.gds: $(TOP)/keys/gds.key
+	PARTITION_LEF=$(CORE)/views/bfd_core.lef klayout -zz -r flow/gds.py -rd def=$(TOP)/6_final.def -rd gds=$@ \
+	  -rd top=bfd_top -rd blocks=$(CORE)/6_final.gds \
+	  > $(TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final_gds.log; exit 1; }
+	@tail -1 $(TOP)/logs/6_final_gds.log
+
+# ============================================================================
+# Timing of the routed top, every mode at the slow and fast corners
+# ============================================================================
+
+top-timing: $(foreach mode,$(MODES),$(TOP)/reports/6_final_$(mode).rpt $(TOP)/reports/6_final_$(mode)_FF.rpt)
+
+$(TOP)/keys/timing_6_final.key: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $< $(TOP)/6_final.spef $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/common.tcl flow/report.tcl \
+	  constraints/bfd_top.sdc $(foreach mode,$(MODES),constraints/bfd_top.$(mode).sdc)
+
+$(TOP)/reports/6_final_%_FF.rpt: $(TOP)/keys/timing_6_final.key
+	$(TOP_ENV) STAGE=6_final MODE=$* CORNER=FF \
+	  $(PNR_RUN) -log $(TOP)/logs/6_final_$*_FF_timing.log flow/report.tcl > /dev/null
+
+$(TOP)/reports/6_final_%.rpt: $(TOP)/keys/timing_6_final.key
+	$(TOP_ENV) STAGE=6_final MODE=$* CORNER=SS \
+	  $(PNR_RUN) -log $(TOP)/logs/6_final_$*_timing.log flow/report.tcl > /dev/null
+
+top-gate: top-timing $(TOP)/6_final.odb
+	python3 flow/route_gate.py final bfd_top
 
 # ============================================================================
 # Early static drop of the top grid
@@ -97,4 +181,4 @@ top-check: $(TOP)/3_place.odb $(CORE)/3_place.odb
 	python3 tests/check_floorplan.py --top-def $(TOP)/3_place.def --partition-def $(CORE)/3_place.def \
 	  --partition-lef $(CORE)/views/bfd_core.lef
 
-top-layout: top-route top-drop top-check
+top-layout: top-groute top-gds top-gate top-drop top-check

@@ -1,0 +1,65 @@
+# ============================================================================
+# groute.tcl : top global route, repair on its estimates, antennas
+# ============================================================================
+
+source flow/common.tcl
+source flow/top/settings.tcl
+source flow/top/libraries.tcl
+
+read_top_physical
+read_top_corners {SS FF}
+read_db $build_dir/4_cts.odb
+set sdc_scan_free 1
+set ::clock_tree_built 1
+read_mode_constraints func
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+source flow/top/join.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ============================================================================
+# First global route and repair
+# ============================================================================
+
+global_route -congestion_report_file $build_dir/reports/5_1_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_summary 5_1_groute_first
+
+repair_design
+repair_timing -setup -setup_margin $groute_setup_margin
+repair_timing -hold -hold_margin $groute_hold_margin
+join_regions
+detailed_placement -max_displacement $detail_max_displacement
+
+# ============================================================================
+# Final global route
+# ============================================================================
+
+# Routed afresh, so that the congestion table at the end of the log is that
+# of the guides, and an older report can't stand for a clean route.
+file delete $build_dir/reports/5_1_groute_congestion.rpt
+global_route -congestion_report_file $build_dir/reports/5_1_groute_congestion.rpt -verbose
+write_global_route_segments $build_dir/reports/5_1_groute_segments.txt
+
+estimate_parasitics -global_routing
+report_stage_summary 5_1_groute
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+set antenna_count [check_antennas -report_file $build_dir/reports/5_1_groute_antenna.rpt]
+puts "Antennas: $antenna_count nets over the rules on global routes"
+if {$antenna_count > 0} {
+    repair_antennas -jumper_only
+}
+
+check_placement -verbose
+write_guides $build_dir/5_1_groute.guide
+save_stage 5_1_groute
