@@ -397,7 +397,8 @@ Unloader             FIFO with credit return from the winner to ``host_``,
 Register block       AHB-Lite slave on ``hclk`` with configuration, shadow,
                      MBIST control and results
 Crossing             Handshakes between ``hclk`` and ``core_clk`` behind
-                     ``sync_2ff``, reset synchronizers behind ``bfd_reset_sync``
+                     ``sync_2ff``, reset synchronizers behind ``bfd_reset_sync``,
+                     test bypass of each reset behind ``reset_bypass``
 MBIST sequencer      Starts the eight collar controllers, collects done and the
                      72 pass/fail bits, counts the cycles of a run
 Pass-through         Nine stations ``u_fw_s{1,2,3}_g{0,1,2}`` of
@@ -474,7 +475,12 @@ leaves reset, and the decoder cannot hang on it.
 asynchronously and released synchronously by a reset synchronizer in its
 domain. The core reset reaches each partition as the synchronous input
 ``rst_n`` through one spine register and the partition's edge register.
-Both halves of each crossing handshake are reset by either reset, each
+The end zones lie up to 370 um from the core reset synchronizer, too far for
+its release to reach them within a cycle. Each zone therefore takes a
+registered copy of the release (``bfd_zone_reset``), so the loader, the
+result status and the core side of the register block in the west, and the
+unloader in the east, leave reset one ``core_clk`` cycle after the hub.
+Assertion stays asynchronous everywhere. Both halves of each crossing handshake are reset by either reset, each
 synchronized into the other domain, so a reset of one side never leaves a
 toggle that the other side takes as a request.
 
@@ -495,6 +501,7 @@ Reset             Item to clear                                        Time
 ================  ===================================================  ===============
 ``core_rst_n``    Core reset synchronizer                              2 ``core_clk``
 ``core_rst_n``    Spine register and partition edge register           2 ``core_clk``
+``core_rst_n``    End-zone copy of the release                         1 ``core_clk``
 ``core_rst_n``    Register block's view of the core domain             4 ``hclk``
 ``core_rst_n``    ERROR response of a waiting core access              2 ``hclk``
 ``hresetn``       Fabric reset synchronizer                            2 ``hclk``
