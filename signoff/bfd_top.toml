@@ -1,9 +1,11 @@
 # Decoder top level (bfd_top): configuration that follows the implementation
-include = "signoff/bfd_top.limits.toml"
+include = ["signoff/bfd_top.limits.toml", "signoff/bfd_top.power.toml"]
 design  = "designs/bfd_top.json"
 
 [files]
 synth = "build/bfd_top/1_synth.v"
+def   = "build/bfd_top/6_final.def"
+gds   = "build/bfd_top/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -28,6 +30,7 @@ sdc  = ["constraints/bfd_top.shift.sdc"]
 [[macro]]
 name = "bfd_core"
 lef  = "build/bfd_core/views/bfd_core.lef"
+gds  = "build/bfd_core/6_final.gds"
 lib  = { slow = "build/bfd_core/views/bfd_core_SS.lib", typical = "build/bfd_core/views/bfd_core_TT.lib", fast = "build/bfd_core/views/bfd_core_FF.lib" }
 
 [[macro]]
