@@ -348,6 +348,37 @@ bfd_top: top-synth top-equiv
 include flow/top/top.mk
 
 # ============================================================================
+# Hand-off views of both levels
+# ============================================================================
+
+# GDS, abstract, Liberty of each corner, netlist, parasitics and constraints
+# of each level, gathered for chip integration
+HANDOFF = $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: core-views core-gds top-views top-gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/bfd_core $(HANDOFF)/bfd_top
+	cp $(CORE)/6_final.gds $(CORE)/6_final.v $(CORE)/6_final.spef $(CORE)/views/* \
+	  constraints/bfd_core*.sdc $(HANDOFF)/bfd_core/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/views/* \
+	  constraints/bfd_top*.sdc $(HANDOFF)/bfd_top/
+	@ls -l $(HANDOFF)/bfd_core $(HANDOFF)/bfd_top
+
+# ============================================================================
+# Sign-off: both levels from a clean checkout, the command and own checks
+# ============================================================================
+
+# Each level is signed off whole, the partition first, and the project's
+# own checks run on the routed netlists. The target fails on the first
+# check or run that fails.
+.PHONY: signoff
+signoff: bfd_core bfd_top top-layout handoff
+	signoff run signoff/bfd_core.toml --out build/signoff/bfd_core
+	signoff run signoff/bfd_top.toml --out build/signoff/bfd_top
+	$(MAKE) checks
+
+# ============================================================================
 # Landing checks
 # ============================================================================
 

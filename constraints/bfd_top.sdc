@@ -36,12 +36,8 @@ if {$sdc_mode eq "shift"} {
 } else {
     set test_level 0
 }
-# The layout flow leaves the scan enable free, so that the shift paths get
-# their hold repair at the functional period.
 set_case_analysis $test_level [get_ports test_mode] ;# clock gates and reset bypass
-if {![info exists sdc_scan_free]} {
-    set_case_analysis $test_level [get_ports scan_en] ;# scan inputs of every flop
-}
+set_case_analysis $test_level [get_ports scan_en]   ;# scan inputs of every flop
 
 # ============================================================================
 # Derates
@@ -179,9 +175,10 @@ set_output_delay {*}$outside_fabric -min 0             [get_ports {scan_out[78] 
 
 # Both resets assert asynchronously and are released through a synchronizer
 # in each domain, and they are held for at least eight hclk cycles. Their
-# assertion is therefore bounded to one hclk period, through the reset
+# assertion is therefore bounded to one hclk period (of the mode: in shift,
+# test_mode takes every reset straight from its port), through the reset
 # synchronizers and the logic behind them, and has no hold check.
-set_max_delay 1428 -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] ;# asynchronous assertion
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] ;# asynchronous assertion
 set_false_path -hold -from [get_ports {core_rst_n hresetn}]                     ;# no phase relation
 
 # ============================================================================

@@ -100,5 +100,8 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(f"gds.py: {errors} errors")
 
-merged.write(out_file)
+# No timestamps, so that a rebuild from the same inputs gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(out_file, save_options)
 print(f"gds.py: wrote {out_file} with {merged.cells()} cells")

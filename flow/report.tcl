@@ -91,7 +91,42 @@ close $report
 
 # Empty when every endpoint is timed, no loop is left and every register
 # has its clock
-check_setup -verbose > [file rootname $report_file]_constraints.rpt
+set gaps_file [file rootname $report_file]_constraints.rpt
+check_setup -verbose > $gaps_file
+
+# An input that no cell reads (AHB-Lite bits that no register holds) shows
+# as an endpoint without a check. Such inputs are listed in a report of
+# their own and leave the gaps; every other endpoint stays.
+set unread {}
+foreach port [get_ports -quiet -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        lappend unread [get_full_name $port]
+    }
+}
+set stream [open $gaps_file]
+set lines [split [string trimright [read $stream] "\n"] "\n"]
+close $stream
+set kept {}
+set count 0
+foreach line $lines {
+    set name [string trim $line]
+    if {[string match "  *" $line] && $name in $unread} continue
+    if {[regexp {There are (\d+) unconstrained endpoints} $line]} continue
+    if {[string match "  *" $line]} { incr count }
+    lappend kept $line
+}
+set stream [open $gaps_file w]
+if {$count > 0} {
+    puts $stream "Warning: There are $count unconstrained endpoints."
+}
+foreach line $kept {
+    if {[string trim $line] ne ""} { puts $stream $line }
+}
+close $stream
+set stream [open [file rootname $report_file]_unread.rpt w]
+puts $stream [join $unread "\n"]
+close $stream
 
 report_checks -path_delay max -group_path_count 40 -format end >> $report_file
 report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} >> $report_file

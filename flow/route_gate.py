@@ -57,14 +57,24 @@ def check_groute():
         raise ValueError("5_1_groute.log: no congestion table")
     overflow = int(totals[-1][2])
 
+    # A miss goes on only where signoff/pending lists it under its own key,
+    # for a first pass that is taken through routing however dirty.
+    keys = pending_keys()
     floor = setting("groute_setup_floor")
-    results = [("overflow", overflow == 0, f"{overflow} gcell edges over capacity")]
+    items = [("overflow", overflow == 0, f"{overflow} gcell edges over capacity", f"{LEVEL}_groute_overflow")]
     for line in (REPORTS / "5_1_groute_summary.rpt").read_text().splitlines():
         match = re.match(r"\S+ (\w+): setup WNS (-?[\d.]+) ps", line)
         if match:
             corner, setup = match.group(1), float(match.group(2))
-            results.append((f"setup/{corner}", setup >= floor, f"{setup} ps, floor {floor} ps"))
-    return results, []
+            items.append((f"setup/{corner}", setup >= floor, f"{setup} ps, floor {floor} ps",
+                          f"{LEVEL}_groute_setup_{corner}"))
+    results = []
+    for item, ok, text, key in items:
+        if not ok and listed(keys, key):
+            results.append((item, None, f"{text} (listed under {key})"))
+        else:
+            results.append((item, ok, text))
+    return results, keys
 
 
 # ============================================================================

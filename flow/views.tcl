@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : partition abstract and timing view of one corner
+# views.tcl : abstract and timing view of one corner
 # ============================================================================
 
 source flow/common.tcl
@@ -9,6 +9,12 @@ set corner $::env(CORNER)
 
 read_physical_views
 read_timing_views $corner
+
+# The top's views take in the partition's abstract and its view of the corner.
+if {[info exists ::env(PARTITION_LEF)]} {
+    read_lef $::env(PARTITION_LEF)
+    read_liberty $::env(PARTITION_LIB_$corner)
+}
 read_db $build_dir/$stage.odb
 
 # The view writer counts the port driver into every arc, so the view is
@@ -21,8 +27,8 @@ read_spef $build_dir/$stage.spef
 file mkdir $build_dir/views
 write_timing_model -library_name ${level}_$corner $build_dir/views/${level}_$corner.lib
 
-# The router uses M1 to M6 over the whole partition, so the abstract blocks
-# every layer that it occupies.
+# The router uses every layer up to the level's top routing layer, so the
+# abstract blocks every layer that it occupies.
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef
 }

@@ -37,11 +37,11 @@ def top_setup():
 
 
 def top_overflow():
-    log = Path("build/bfd_top/logs/4_groute.log").read_text()
-    values = re.findall(r"Overflow: (\d+) tracks", log)
-    if not values:
-        raise ValueError("build/bfd_top/logs/4_groute.log: no overflow line")
-    return int(values[-1])
+    log = Path("build/bfd_top/logs/5_1_groute.log").read_text()
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+ /\s+\d+ /\s+(\d+)", log, re.MULTILINE)
+    if not totals:
+        raise ValueError("build/bfd_top/logs/5_1_groute.log: no congestion table")
+    return int(totals[-1])
 
 
 def main():

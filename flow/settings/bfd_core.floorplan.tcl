@@ -18,9 +18,10 @@ set core_margin        0.54
 set site_name          asap7sc7p5t
 set site_width         0.054
 
-# Left empty, the width follows from the counted cells at every run. At RTL
-# freeze it is set here, so that the top's floorplan keeps one outline.
-set fixed_core_width   {}
+# Fixed at RTL freeze, so that the top's floorplan keeps one outline: the
+# counted cells asked for this width, and the routed partition came out at
+# 63.7% (the specification's section on the partition outline).
+set fixed_core_width   108.324
 
 # Signals route on M2 to M6 and the clock on M4 to M6, below the top's M7.
 set signal_layers      M2-M6

@@ -9,15 +9,27 @@ source flow/top/libraries.tcl
 read_top_physical
 read_top_corners {SS FF}
 read_db $build_dir/3_place.odb
-set sdc_scan_free 1
 read_mode_constraints func
 set_wire_rc -clock -layer $cts_wire_layer
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-source flow/top/join.tcl
+
+# ============================================================================
+# Regions off
+# ============================================================================
+
+# The regions steered global placement, and every cell now stands in its
+# own. Kept, they would leave the tree's buffers only the strips and gaps,
+# where the tree builder found no room, so they are removed and the tree and
+# repair buffers stand among the logic that they serve.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # ============================================================================
 # Clock trees
@@ -26,7 +38,6 @@ source flow/top/join.tcl
 # Each partition's model gives its clock pin's insertion delay, so the tree
 # reaches the partition pins that much ahead of the top's registers.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}[clock_tree_options]
-join_regions
 detailed_placement -max_displacement $detail_max_displacement
 
 # ============================================================================
@@ -46,8 +57,13 @@ report_clock_skew -hold
 
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
+
+# Hold is repaired with the scan enable free too, so that the shift paths,
+# whose hold check doesn't depend on the period, get their buffers. Setup
+# of those paths is left to the shift mode's own period.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $cts_hold_margin
-join_regions
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose
 

@@ -9,14 +9,9 @@ source flow/top/libraries.tcl
 read_top_physical
 read_top_corners {SS FF}
 read_db $build_dir/4_cts.odb
-set sdc_scan_free 1
 set ::clock_tree_built 1
 read_mode_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-source flow/top/join.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
@@ -33,8 +28,13 @@ report_stage_summary 5_1_groute_first
 
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin
+
+# Hold is repaired with the scan enable free too, so that the shift paths,
+# whose hold check doesn't depend on the period, get their buffers. Setup
+# of those paths is left to the shift mode's own period.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $groute_hold_margin
-join_regions
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement $detail_max_displacement
 
 # ============================================================================

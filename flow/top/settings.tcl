@@ -198,7 +198,7 @@ set join_distance       8.0
 # ============================================================================
 
 set signal_layers       M2-M7
-set clock_layers        M2-M7
+set clock_layers        M4-M7
 set layer_adjustments   {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
 # The horizontal buses run only in the spine, on M4 and M6, as long straight
@@ -211,10 +211,13 @@ set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.15 M6 0.05 M7 0.15}
 # Clock trees
 # ============================================================================
 
-# Buffers only, as in the partition, and the clock estimated as M5 wire
+# Buffers only, as in the partition. The trunk runs the length of the
+# spine, so the clock routes on M4 to M7 and is estimated as M6 wire, with
+# 40% less resistance than M5: the partitions' pins were then reached 50 ps
+# sooner.
 set cts_buffers         {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer     BUFx16f_ASAP7_75t_R
-set cts_wire_layer      M5
+set cts_wire_layer      M6
 
 # The partitions' port budgets assume their registers within 30 ps of the
 # mean arrival, so the top's tree is held to less than that.
@@ -225,9 +228,11 @@ set cts_max_skew        25
 set cts_setup_margin    10
 set cts_hold_margin     10
 
-# Repair on global routes, with the margins of the tree stage
+# Repair on global routes
+# Hold into the partitions' scan inputs lost 12 ps from global to detailed
+# routes, so global routing pads hold by 20 ps.
 set groute_setup_margin 10
-set groute_hold_margin  10
+set groute_hold_margin  20
 
 # Detailed routing starts only from a global route without overflow and
 # within this much of met setup timing at the slow corner.
@@ -244,3 +249,15 @@ set droute_seed         1
 
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ============================================================================
+# ECO on the routed top
+# ============================================================================
+
+# The last misses, read on extracted wires, are repaired with small margins
+# so that only a few cells change and few nets are routed again. The mean
+# clock arrival that the port budgets count from moved 5 ps between the
+# repair's session of two corners and the reports of one, so setup keeps 10.
+set eco_setup_margin     10
+set eco_hold_margin      5
+set eco_max_displacement 10

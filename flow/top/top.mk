@@ -5,8 +5,8 @@
 # Included by the root Makefile, whose variables and tool command lines it
 # uses. Every stage keeps a key of its inputs, as the partition stages do.
 
-.PHONY: top-floorplan top-place top-cts top-groute top-droute top-final top-gds top-timing top-gate
-.PHONY: top-drop top-pictures top-check top-layout
+.PHONY: top-floorplan top-place top-cts top-groute top-droute top-eco top-final top-gds top-timing top-gate
+.PHONY: top-drop top-pictures top-check top-layout top-equiv-final top-views top-power-sources
 
 TOP_FLOW        = flow/common.tcl flow/top/settings.tcl
 TOP_VIEWS       = $(CORE)/views/bfd_core.lef $(CORE)/views/bfd_core_SS.lib
@@ -40,7 +40,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/keys/floorplan.key
 
 top-place: $(TOP)/3_place.odb
 
-TOP_PLACE_SCRIPTS = $(TOP_FLOW) flow/top/place.tcl flow/top/scan_stitch.tcl
+TOP_PLACE_SCRIPTS = $(TOP_FLOW) flow/top/place.tcl flow/top/join.tcl flow/top/scan_stitch.tcl
 
 $(TOP)/keys/place.key: $(TOP)/2_floorplan.odb FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
@@ -55,7 +55,7 @@ $(TOP)/3_place.odb: $(TOP)/keys/place.key
 
 top-cts: $(TOP)/4_cts.odb
 
-TOP_STAGE_FLOW = $(TOP_FLOW) flow/top/libraries.tcl flow/top/join.tcl $(TOP_CONSTRAINTS) $(PNR_HOOKS)
+TOP_STAGE_FLOW = $(TOP_FLOW) flow/top/libraries.tcl $(TOP_CONSTRAINTS) $(PNR_HOOKS)
 
 $(TOP)/keys/cts.key: $(TOP)/3_place.odb FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
@@ -102,12 +102,27 @@ $(TOP)/5_2_route.odb: $(TOP)/keys/droute.key
 	@grep -E "^Route:" $(TOP)/logs/5_2_route.log
 
 # ============================================================================
+# ECO: last setup and hold repair on the extracted routes
+# ============================================================================
+
+top-eco: $(TOP)/5_3_eco.odb
+
+$(TOP)/keys/eco.key: $(TOP)/5_2_route.odb FORCE
+	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
+	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/eco.tcl $(TOP_STAGE_FLOW)
+
+$(TOP)/5_3_eco.odb: $(TOP)/keys/eco.key
+	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/logs/5_3_eco.log flow/top/eco.tcl > /dev/null
+	@cat $(TOP)/reports/5_3_eco_before_summary.rpt $(TOP)/reports/5_3_eco_summary.rpt 2>/dev/null || true
+	@grep -E "^(ECO|Route):" $(TOP)/logs/5_3_eco.log
+
+# ============================================================================
 # Fillers, final netlist, DEF and parasitics, layout checks
 # ============================================================================
 
 top-final: $(TOP)/6_final.odb
 
-$(TOP)/keys/final.key: $(TOP)/5_2_route.odb FORCE
+$(TOP)/keys/final.key: $(TOP)/5_3_eco.odb FORCE
 	@$(STAMP) $@ $< $(TOP_VIEWS) flow/top/final.tcl $(TOP_STAGE_FLOW)
 
 $(TOP)/6_final.odb: $(TOP)/keys/final.key
@@ -181,4 +196,43 @@ top-check: $(TOP)/3_place.odb $(CORE)/3_place.odb
 	python3 tests/check_floorplan.py --top-def $(TOP)/3_place.def --partition-def $(CORE)/3_place.def \
 	  --partition-lef $(CORE)/views/bfd_core.lef
 
-top-layout: top-groute top-gds top-gate top-drop top-check
+top-layout: top-groute top-gds top-gate top-equiv-final top-drop top-check
+
+# ============================================================================
+# Equivalence of the routed top with the RTL
+# ============================================================================
+
+top-equiv-final: $(TOP)/equiv/final.pass
+
+$(TOP)/keys/equiv_final.key: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOP)/6_final.v tools/equiv.sh $(TOP_RTL)
+
+$(TOP)/equiv/final.pass: $(TOP)/keys/equiv_final.key
+	EQUIV_FILES="$(TOP_RTL)" EQUIV_CLOCKS="core_clk hclk" EQUIV_BLACKBOXES=bfd_core \
+	  $(EQUIV_RUN) bfd_top $(TOP)/6_final.v final scan
+	@touch $@
+
+# ============================================================================
+# Abstract and timing views of the routed top, one session a corner
+# ============================================================================
+
+top-views: $(TOP)/views/bfd_top.lef $(foreach corner,$(CORNERS),$(TOP)/views/bfd_top_$(corner).lib)
+
+$(TOP)/keys/views.key: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $< $(TOP)/6_final.spef $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib \
+	  flow/common.tcl flow/views.tcl $(TOP_CONSTRAINTS)
+
+$(TOP)/views/bfd_top_%.lib: $(TOP)/keys/views.key
+	@mkdir -p $(TOP)/views
+	$(TOP_ENV) STAGE=6_final CORNER=$* $(PNR_RUN) -log $(TOP)/logs/views_$*.log flow/views.tcl > /dev/null
+
+$(TOP)/views/bfd_top.lef: $(TOP)/views/bfd_top_SS.lib
+	@test -f $@
+
+# ============================================================================
+# Bump feed points for sign-off, from the routed grid
+# ============================================================================
+
+top-power-sources: $(TOP)/6_final.odb
+	python3 flow/top/power_sources.py --def $(TOP)/6_final.def --out signoff/bfd_top.power.toml
+	@git diff --quiet -- signoff/bfd_top.power.toml 2>/dev/null || echo "signoff/bfd_top.power.toml changed: commit it"

@@ -1,0 +1,95 @@
+# ============================================================================
+# eco.tcl : last setup and hold repair on the routed top
+# ============================================================================
+
+source flow/common.tcl
+source flow/top/settings.tcl
+source flow/top/libraries.tcl
+
+read_top_physical
+read_top_corners {SS FF}
+read_db $build_dir/5_2_route.odb
+set ::clock_tree_built 1
+read_mode_constraints func
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Timing on the extracted wires
+# ============================================================================
+
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics
+report_stage_summary 5_3_eco_before
+
+# Cells as they stand, so that every net that the repair touches is known
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# Only new and resized cells are legalized: the others are locked meanwhile.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement -max_displacement $eco_max_displacement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# The router keeps the old wires of a net whose pins moved, so the nets of
+# every new, resized or moved cell lose their wires and are routed again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+# ============================================================================
+# Detailed route of the touched nets
+# ============================================================================
+
+detailed_route -bottom_routing_layer $droute_bottom_layer -top_routing_layer $droute_top_layer \
+    -or_seed $droute_seed -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+
+set antenna_count [check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt]
+set wiring_faults [wiring_faults]
+puts "Route: $antenna_count antenna nets, $wiring_faults wiring faults"
+
+extract_parasitics
+report_stage_summary 5_3_eco
+save_stage 5_3_eco
