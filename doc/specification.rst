@@ -898,6 +898,43 @@ over the sustained run. The throughput limit is 18,432 / (codeword_cycles x
 14 RTL freeze
 =============
 
-RTL freeze is not declared yet. At freeze the die outline is fixed from the
-routed partition's utilization and joins the limits, and after it a change
-of the RTL or the scripts is made as an ECO on the frozen database.
+The RTL is frozen at commit 6b14d46, the last change to ``rtl/``. That
+change came from the top's placed timing and from the crossings check (end
+zone copies of the core reset release, and the reset bypass behind kit
+cells). From freeze on, a change of the RTL needs a reason from a report, a
+review or a failing test, named in its commit.
+
+The partition outline follows from the routed partition's measured areas
+(run core-signoff-2), listed below. The core height is fixed by the decision
+macro column at 384 rows of 0.27 um, and the width is what a utilization of
+64% asks for. The routed partition comes out at 63.7%.
+
+==============================================  ==============
+Item                                            Figure
+==============================================  ==============
+Standard cells, routed, without fill            4,108 um2
+Tap cells                                       37 um2
+Macros, 3 decision and 6 channel                3,010 um2
+Occupied                                        7,155 um2
+Core area at 64%                                11,180 um2
+Core height, 384 rows                           103.680 um
+Core width (flow setting ``fixed_core_width``)  108.324 um
+Partition outline with 0.54 um margins          109.404 x 104.760 um
+==============================================  ==============
+
+The die outline follows from the partition outline, as listed below. The
+channels are 8.868 um wide, under the 12 um limit, and the end zones take
+the rest of the width on the track grid.
+
+==============================================  ==============
+Item                                            um
+==============================================  ==============
+Four partitions                                 4 x 109.404
+Three channels                                  3 x 8.868
+End zones, west and east                        25.920 + 26.100
+Die width                                       516.240
+Two partition rows                              2 x 104.760
+Spine                                           36.180
+Edge strips, south and north                    2 x 6.210
+Die height                                      258.120
+==============================================  ==============
