@@ -182,7 +182,12 @@ $(TOP)/reports/drop_early.txt: $(TOP)/keys/drop.key
 # Pictures, drawn from the DEF of each stage
 # ============================================================================
 
-top-pictures: $(TOP)/reports/3_place.png
+top-pictures: $(TOP)/reports/3_place.png runs/bfd_top_layout.png
+
+# The routed top as committed under runs/
+runs/bfd_top_layout.png: $(TOP)/6_final.odb flow/top/picture.tcl
+	PARTITION_LEF=$(CORE)/views/bfd_core.lef PICTURE_DEF=$(TOP)/6_final.def PICTURE_FILE=$(abspath $@) \
+	  PICTURE_RESOLUTION=0.25 $(VIEW_RUN) flow/top/picture.tcl > $(TOP)/logs/6_final_picture.log
 
 $(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/top/picture.tcl
 	PARTITION_LEF=$(CORE)/views/bfd_core.lef PICTURE_DEF=$(TOP)/3_place.def PICTURE_FILE=$(abspath $@) \
