@@ -142,6 +142,15 @@ set_input_delay {*}$outside_core -min 0             $core_static
 set_output_delay {*}$outside_core -max $other_budget [get_ports $core_chain_out]
 set_output_delay {*}$outside_core -min 0             [get_ports $core_chain_out]
 
+# With scan_en held low no scan input reaches a register: the RTL reads no
+# scan_in, and the routed netlist is proved equal to the RTL with scan_en at
+# 0 (make top-equiv-final). Their setup is therefore timed only in shift.
+# Hold stays, so that the layout repairs it for shift, where the partitions'
+# first scan flops wait on their insertion delay.
+if {$sdc_mode ne "shift"} {
+    set_false_path -setup -from [get_ports {scan_in[*]}] ;# read only in shift, by proof
+}
+
 # ----------------------------------------------------------------------------
 # hclk: AHB-Lite slave (west)
 # ----------------------------------------------------------------------------

@@ -108,20 +108,28 @@ set stream [open $gaps_file]
 set lines [split [string trimright [read $stream] "\n"] "\n"]
 close $stream
 set kept {}
-set count 0
+set endpoints {}
+set section other
 foreach line $lines {
-    set name [string trim $line]
-    if {[string match "  *" $line] && $name in $unread} continue
-    if {[regexp {There are (\d+) unconstrained endpoints} $line]} continue
-    if {[string match "  *" $line]} { incr count }
-    lappend kept $line
+    if {[string trim $line] eq ""} continue
+    if {![string match "  *" $line]} {
+        set section [expr {[regexp {unconstrained endpoints} $line] ? "endpoints" : "other"}]
+        if {$section eq "other"} { lappend kept $line }
+        continue
+    }
+    if {$section eq "other"} {
+        lappend kept $line
+    } elseif {[string trim $line] ni $unread} {
+        lappend endpoints $line
+    }
 }
 set stream [open $gaps_file w]
-if {$count > 0} {
-    puts $stream "Warning: There are $count unconstrained endpoints."
+if {[llength $endpoints]} {
+    puts $stream "Warning: There are [llength $endpoints] unconstrained endpoints."
+    puts $stream [join $endpoints "\n"]
 }
 foreach line $kept {
-    if {[string trim $line] ne ""} { puts $stream $line }
+    puts $stream $line
 }
 close $stream
 set stream [open [file rootname $report_file]_unread.rpt w]

@@ -23,8 +23,13 @@ set block [ord::get_db_block]
 # Timing on the extracted wires
 # ============================================================================
 
+# Extracted once and read back for each corner: annotated in the session
+# with two corners, the slow corner read 90 ps worse than a session of one.
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
+write_spef $build_dir/5_3_eco_before.spef
+read_spef -corner SS $build_dir/5_3_eco_before.spef
+read_spef -corner FF $build_dir/5_3_eco_before.spef
 report_stage_summary 5_3_eco_before
 
 # Cells as they stand, so that every net that the repair touches is known
@@ -91,5 +96,8 @@ set wiring_faults [wiring_faults]
 puts "Route: $antenna_count antenna nets, $wiring_faults wiring faults"
 
 extract_parasitics
+write_spef $build_dir/5_3_eco.spef
+read_spef -corner SS $build_dir/5_3_eco.spef
+read_spef -corner FF $build_dir/5_3_eco.spef
 report_stage_summary 5_3_eco
 save_stage 5_3_eco

@@ -108,4 +108,6 @@ report_design_area
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
 write_spef $build_dir/6_final.spef
+read_spef -corner SS $build_dir/6_final.spef
+read_spef -corner FF $build_dir/6_final.spef
 report_stage_summary 6_final

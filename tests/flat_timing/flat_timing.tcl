@@ -89,6 +89,48 @@ close $summary
 
 check_setup -verbose > $gaps_file
 
+# An input that no cell reads (AHB-Lite bits that no register holds) shows
+# as an endpoint without a check. It goes to a list of its own, beside the
+# gaps file, and every other endpoint stays a gap.
+set unread {}
+foreach port [get_ports -quiet -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        lappend unread [get_full_name $port]
+    }
+}
+set stream [open $gaps_file]
+set lines [split [string trimright [read $stream] "\n"] "\n"]
+close $stream
+set kept {}
+set endpoints {}
+set section other
+foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    if {![string match "  *" $line]} {
+        set section [expr {[regexp {unconstrained endpoints} $line] ? "endpoints" : "other"}]
+        if {$section eq "other"} { lappend kept $line }
+        continue
+    }
+    if {$section eq "other"} {
+        lappend kept $line
+    } elseif {[string trim $line] ni $unread} {
+        lappend endpoints $line
+    }
+}
+set stream [open $gaps_file w]
+if {[llength $endpoints]} {
+    puts $stream "Warning: There are [llength $endpoints] unconstrained endpoints."
+    puts $stream [join $endpoints "\n"]
+}
+foreach line $kept {
+    puts $stream $line
+}
+close $stream
+set stream [open [file rootname $gaps_file].unread w]
+puts $stream [join $unread "\n"]
+close $stream
+
 # ============================================================================
 # Parasitic annotation
 # ============================================================================
