@@ -187,8 +187,8 @@ set_output_delay {*}$outside_fabric -min 0             [get_ports {scan_out[78] 
 # assertion is therefore bounded to one hclk period (of the mode: in shift,
 # test_mode takes every reset straight from its port), through the reset
 # synchronizers and the logic behind them, and has no hold check.
-set_max_delay $fabric_period -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] ;# asynchronous assertion
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]                     ;# no phase relation
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] ;# asynchronous assertion, one hclk period
+set_false_path -hold -from [get_ports {core_rst_n hresetn}]                     ;# board resets, no phase relation
 
 # ============================================================================
 # Crossings between hclk and core_clk

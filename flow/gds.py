@@ -21,6 +21,11 @@ platform = os.environ["PLATFORM_DIR"]
 lef_files = [os.environ["TECH_LEF"]] + os.environ["CELL_LEFS"].split() + os.environ["MACRO_LEFS"].split()
 if os.environ.get("PARTITION_LEF"):
     lef_files.append(os.environ["PARTITION_LEF"])
+
+# The reader takes a relative LEF path from the DEF's folder, and a block
+# it can't find becomes a dummy of no size, placed off by its height when
+# mirrored.
+lef_files = [os.path.abspath(path) for path in lef_files]
 block_files = globals().get("blocks", "").split()
 cell_gds = sorted(
     os.path.join(platform, "gds", name)
@@ -47,6 +52,17 @@ layout.read(design_def, options)
 top = layout.cell(top_name)
 if top is None:
     sys.exit(f"gds.py: no cell {top_name} in {design_def}")
+
+# Every placed cell must come from a LEF: the reader only warns and makes a
+# dummy of a macro that it can't find.
+macros = set()
+for lef_file in lef_files:
+    with open(lef_file) as stream:
+        macros.update(re.findall(r"^\s*MACRO\s+(\S+)", stream.read(), re.MULTILINE))
+missing = sorted({layout.cell(index).name for index in top.each_child_cell()
+                  if not layout.cell(index).name.startswith("VIA") and layout.cell(index).name not in macros})
+if missing:
+    sys.exit(f"gds.py: cells with no LEF macro: {', '.join(missing[:10])}")
 
 # Cell views from the LEF give way to the kit's layouts; vias stay.
 for cell in layout.each_cell():

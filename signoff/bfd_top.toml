@@ -83,6 +83,15 @@ from   = ["u_regs.u_config.shadow_q"]
 reason = "configuration shadow, copied on the edge that raises the shadow acknowledge and then held, read for the CONFIG beats only while cfg_valid is high, which follows the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
+# Inputs that no register reads
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite bits that the slave needs not: HTRANS[0] only tells SEQ from NONSEQ, which it treats alike, and no register holds write-data bits 31 to 25"
+
+# ----------------------------------------------------------------------------
 # Test logic added by the layout flow
 # ----------------------------------------------------------------------------
 

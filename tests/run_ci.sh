@@ -30,7 +30,7 @@ signoff_step() {
 }
 
 # ============================================================================
-# Lane 1: model, bench, coverage and mutants
+# Lane 1: model, bench, coverage, mutants and the checks' self-test
 # ============================================================================
 
 function_lane() {
@@ -42,10 +42,12 @@ function_lane() {
     signoff/bfd_top.toml --only lock,design,bench,coverage,mutants
   step signoff_core_function signoff_step build/ci/signoff_core_function \
     signoff/bfd_core.toml --only lock,design,bench,mutants
+  step checks_selftest make checks-selftest
 }
 
 # ============================================================================
-# Lane 2: layout of both levels, early sign-off, floorplan check, equivalence
+# Lane 2: layout of both levels to GDS, early sign-off, equivalence, gates,
+# the routed layout's targets and flat timing
 # ============================================================================
 
 layout_lane() {
@@ -58,6 +60,8 @@ layout_lane() {
     signoff/bfd_top.toml --early build/bfd_top/3_place.def
   step floorplan_check python3 tests/check_floorplan.py
   step flow_gate python3 tests/flow_gate.py
+  step routed_layout make check-utilization check-chains check-channels
+  step flat_timing make check-flat-timing
 }
 
 function_lane &

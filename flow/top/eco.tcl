@@ -6,9 +6,24 @@ source flow/common.tcl
 source flow/top/settings.tcl
 source flow/top/libraries.tcl
 
+# Two passes. The first repairs setup and hold with both corners loaded.
+# With two corners the port budgets count from another reference register
+# than in a session of one, 5 ps apart, so a second pass with the slow
+# corner alone repairs setup again and keeps every hold buffer.
+set pass $::env(ECO_PASS)
+if {$pass eq "both"} {
+    set corners {SS FF}
+    set input   5_2_route
+    set output  5_3_eco
+} else {
+    set corners {SS}
+    set input   5_3_eco
+    set output  5_4_eco
+}
+
 read_top_physical
-read_top_corners {SS FF}
-read_db $build_dir/5_2_route.odb
+read_top_corners $corners
+read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 read_mode_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
@@ -27,10 +42,11 @@ set block [ord::get_db_block]
 # with two corners, the slow corner read 90 ps worse than a session of one.
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
-write_spef $build_dir/5_3_eco_before.spef
-read_spef -corner SS $build_dir/5_3_eco_before.spef
-read_spef -corner FF $build_dir/5_3_eco_before.spef
-report_stage_summary 5_3_eco_before
+write_spef $build_dir/${output}_before.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/${output}_before.spef
+}
+report_stage_summary ${output}_before
 
 # Cells as they stand, so that every net that the repair touches is known
 set before [dict create]
@@ -43,10 +59,14 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin
-set_case_analysis 0 [get_ports scan_en]
+if {$pass eq "both"} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+}
 
 # Only new and resized cells are legalized: the others are locked meanwhile.
 set locked {}
@@ -89,15 +109,16 @@ global_route -end_incremental
 # ============================================================================
 
 detailed_route -bottom_routing_layer $droute_bottom_layer -top_routing_layer $droute_top_layer \
-    -or_seed $droute_seed -output_drc $build_dir/reports/5_3_eco_drc.rpt -verbose 1
+    -or_seed $droute_seed -output_drc $build_dir/reports/${output}_drc.rpt -verbose 1
 
-set antenna_count [check_antennas -report_file $build_dir/reports/5_3_eco_antenna.rpt]
+set antenna_count [check_antennas -report_file $build_dir/reports/${output}_antenna.rpt]
 set wiring_faults [wiring_faults]
 puts "Route: $antenna_count antenna nets, $wiring_faults wiring faults"
 
 extract_parasitics
-write_spef $build_dir/5_3_eco.spef
-read_spef -corner SS $build_dir/5_3_eco.spef
-read_spef -corner FF $build_dir/5_3_eco.spef
-report_stage_summary 5_3_eco
-save_stage 5_3_eco
+write_spef $build_dir/$output.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/$output.spef
+}
+report_stage_summary $output
+save_stage $output

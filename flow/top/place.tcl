@@ -25,6 +25,62 @@ foreach {layer adjustment} $layer_adjustments {
 source flow/top/join.tcl
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Sign-off wants a buffer between every port and logic. A port that meets
+# only registers or buffers passes, so only the others get one, kept from
+# repair, and in the region of the logic that it serves.
+set port_buffer_master [$db findMaster $port_buffer]
+set buffered_ports 0
+proc only_registers {iterms} {
+    foreach iterm $iterms {
+        if {![regexp {^(SDFH|DFF|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    set name [$bterm getName]
+    if {$name in $unbuffered_ports} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set cells [lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]
+    if {![llength $cells] || [only_registers $cells]} continue
+
+    set safe [string map {[ _ ] _} $name]
+    set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$safe]
+    set inner [odb::dbNet_create $block ${safe}_port]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set groups [lsort -unique [lmap iterm $cells {[$iterm getInst] getGroup}]]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+        [lindex $groups 0] addInst $buffer
+    }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr buffered_ports
+}
+puts "Ports: $buffered_ports buffered"
+
+# ============================================================================
 # First global placement
 # ============================================================================
 

@@ -185,6 +185,10 @@ set chain_end_avoid     {*first_stage*}
 # Placement
 # ============================================================================
 
+# Buffer between a port and logic, and the ports that keep none: clocks
+set port_buffer         BUFx2_ASAP7_75t_R
+set unbuffered_ports    {core_clk hclk}
+
 set place_density       0.45
 set place_seed          1
 set detail_max_displacement 40

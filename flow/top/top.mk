@@ -105,16 +105,21 @@ $(TOP)/5_2_route.odb: $(TOP)/keys/droute.key
 # ECO: last setup and hold repair on the extracted routes
 # ============================================================================
 
-top-eco: $(TOP)/5_3_eco.odb
+top-eco: $(TOP)/5_4_eco.odb
 
 $(TOP)/keys/eco.key: $(TOP)/5_2_route.odb FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
 	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/eco.tcl $(TOP_STAGE_FLOW)
 
 $(TOP)/5_3_eco.odb: $(TOP)/keys/eco.key
-	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/logs/5_3_eco.log flow/top/eco.tcl > /dev/null
-	@cat $(TOP)/reports/5_3_eco_before_summary.rpt $(TOP)/reports/5_3_eco_summary.rpt 2>/dev/null || true
+	$(TOP_ENV) ECO_PASS=both $(PNR_RUN) -log $(TOP)/logs/5_3_eco.log flow/top/eco.tcl > /dev/null
+	@cat $(TOP)/reports/5_3_eco_before_summary.rpt $(TOP)/reports/5_3_eco_summary.rpt
 	@grep -E "^(ECO|Route):" $(TOP)/logs/5_3_eco.log
+
+$(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb
+	$(TOP_ENV) ECO_PASS=setup $(PNR_RUN) -log $(TOP)/logs/5_4_eco.log flow/top/eco.tcl > /dev/null
+	@cat $(TOP)/reports/5_4_eco_before_summary.rpt $(TOP)/reports/5_4_eco_summary.rpt
+	@grep -E "^(ECO|Route):" $(TOP)/logs/5_4_eco.log
 
 # ============================================================================
 # Fillers, final netlist, DEF and parasitics, layout checks
@@ -122,7 +127,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/keys/eco.key
 
 top-final: $(TOP)/6_final.odb
 
-$(TOP)/keys/final.key: $(TOP)/5_3_eco.odb FORCE
+$(TOP)/keys/final.key: $(TOP)/5_4_eco.odb FORCE
 	@$(STAMP) $@ $< $(TOP_VIEWS) flow/top/final.tcl $(TOP_STAGE_FLOW)
 
 $(TOP)/6_final.odb: $(TOP)/keys/final.key
@@ -213,6 +218,7 @@ $(TOP)/keys/equiv_final.key: $(TOP)/6_final.odb FORCE
 	@$(STAMP) $@ $(TOP)/6_final.v tools/equiv.sh $(TOP_RTL)
 
 $(TOP)/equiv/final.pass: $(TOP)/keys/equiv_final.key
+	@mkdir -p $(TOP)/equiv
 	EQUIV_FILES="$(TOP_RTL)" EQUIV_CLOCKS="core_clk hclk" EQUIV_BLACKBOXES=bfd_core \
 	  $(EQUIV_RUN) bfd_top $(TOP)/6_final.v final scan
 	@touch $@
