@@ -26,45 +26,35 @@ structures are described in *Ulexite-BFD test architecture*.
 ==============
 
 The views are built by the root Makefile from a clean checkout with the
-installed tools. The targets that exist today are listed below, with the
-file each leaves under ``build/``. A view with no target is marked as not
-yet available.
+installed tools. ``make handoff`` gathers them under ``build/handoff/``, one
+folder a level, and ``make signoff`` rebuilds both levels, runs the sign-off
+command on each and then the project's own checks. The views are listed
+below, with the file that each level's build leaves under ``build/``.
 
-=============================  ===============================================  ===============  ====================================
-View                           File                                             Target           State
-=============================  ===============================================  ===============  ====================================
-Partition netlist              ``bfd_core/1_synth.v``                           ``core-synth``   Synthesized, no scan
-Partition netlist, placed      ``bfd_core/3_place.v``, ``3_place.def``          ``core-place``   Scan stitched, ideal clocks
-Partition netlist, routed      ``bfd_core/5_2_route.v``, ``5_2_route.def``      ``core-route``   Clock tree built, no fillers
-Partition GDS                  ``bfd_core/5_2_route.gds``                       ``core-gds``     From the routed DEF, no DRC or LVS
-Partition LEF                  ``bfd_core/views/bfd_core.lef``                  ``core-views``   From the placed partition
-Partition Liberty              ``bfd_core/views/bfd_core_{SS,TT,FF}.lib``       ``core-views``   One a corner, from the placed
-                                                                                                 partition
-Top netlist                    ``bfd_top/1_synth.v``                            ``top-synth``    Partitions as black boxes
-Top netlist, placed            ``bfd_top/3_place.v``, ``3_place.def``           ``top-place``    Scan stitched, ideal clocks
-Top global route               ``bfd_top/4_groute.odb``                         ``top-route``    Spine congestion report
-Top netlist, routed            none                                             none             Not yet available
-Top GDS                        none                                             none             Not yet available
-Top LEF                        none                                             none             Not yet available
-Top Liberty by corner          none                                             none             Not yet available
-SPEF, partition and top        none                                             none             Not yet available
-SDC, top, by mode              ``constraints/bfd_top.{func,mbist,shift}.sdc``   source files     Committed
-SDC, partition, by mode        ``constraints/bfd_core.{func,mbist,shift}.sdc``   source files     Committed
-=============================  ===============================================  ===============  ====================================
+=============================  ===============================================  ===============
+View                           File                                             Target
+=============================  ===============================================  ===============
+Partition GDS                  ``bfd_core/6_final.gds``                         ``core-gds``
+Partition LEF                  ``bfd_core/views/bfd_core.lef``                  ``core-views``
+Partition Liberty by corner    ``bfd_core/views/bfd_core_{SS,TT,FF}.lib``       ``core-views``
+Partition netlist, routed      ``bfd_core/6_final.v``                           ``core-final``
+Partition SPEF                 ``bfd_core/6_final.spef``                        ``core-final``
+Top GDS, partitions included   ``bfd_top/6_final.gds``                          ``top-gds``
+Top LEF                        ``bfd_top/views/bfd_top.lef``                    ``top-views``
+Top Liberty by corner          ``bfd_top/views/bfd_top_{SS,TT,FF}.lib``         ``top-views``
+Top netlist, routed            ``bfd_top/6_final.v``                            ``top-final``
+Top SPEF                       ``bfd_top/6_final.spef``                         ``top-final``
+SDC, top, by mode              ``constraints/bfd_top.{func,mbist,shift}.sdc``   source files
+SDC, partition, by mode        ``constraints/bfd_core.{func,mbist,shift}.sdc``  source files
+=============================  ===============================================  ===============
 
-``make bfd_core`` builds the partition's placed views and their checks, and
-``make bfd_top top-layout`` builds the top through global route, its early
-drop run and the floorplan check. The partition's clock tree, routing and
-GDS (``core-cts``, ``core-groute``, ``core-route`` and ``core-gds``) stand
-outside the ``bfd_core`` target for now, and the partition's parasitics are
-extracted only inside the flow's timing sessions. The SDC files are the
-source and are read as they stand, once per mode. Each one sources the SDC
-procedures of the installed sign-off command for ``at_mean_arrival``
-(section 4), so the chip's timer must be able to read them too. A
-``make signoff`` target does not exist yet.
-
-The block is not signed off. Each sign-off check that has not yet passed is
-listed with its cause in ``signoff/pending``.
+Each Liberty view is written in a session with its corner alone, from the
+routed database and its SPEF, with the port drivers left out of the SDC.
+The SDC files are the source and are read as they stand, once per mode.
+Each one sources the SDC procedures of the installed sign-off command for
+``at_mean_arrival`` (section 4), so the chip's timer must be able to read
+them too. The sign-off state of each level is given in the README and in
+``signoff/pending``.
 
 3 Clocks and resets
 ===================

@@ -14,3 +14,12 @@ core-signoff-1,9d11589,bfd_core,sign-off,31.1,,10.5,0,0,11231,"whole run: FAIL o
 core-route-1,9d11589,bfd_core,detailed route,26.5,0,10.5,0,0,7150,"SS setup and FF hold from the routed SPEF, every mode; 64% utilization; sign-off func SS +31.1 ps, FF hold +10.5 ps"
 core-route-2,working tree,bfd_core,detailed route,23.5,0,10.8,0,0,,"control inputs buffered at their ports; global-route adjustment 0.18"
 ci-5,309d106,bfd_top,global route,37.5,,,120,,,"placed WNS with the routed partition views and port buffers"
+top-groute-3,working tree,bfd_top,global route,,,,1021,,,"rerun on the routed partition's views; placed WNS -88.4 ps; north-west corner full of the scan enable's tree"
+top-groute-4,working tree,bfd_top,global route,-46.4,,,88,,,"buffer trees join regions level by level; placed WNS -53.3 ps on the core reset release"
+top-groute-5,working tree,bfd_top,global route,27.3,,,53,,,"end-zone reset copies and kit reset bypass (RTL 6b14d46); placed WNS +32.8 ps"
+top-groute-6,working tree,bfd_top,global route,-78.2,,,5,,,"any cell whose loads share a region joins it within 24 um: taken back"
+top-groute-7,working tree,bfd_top,global route,28.0,,,6,,,"placement spread again after repair_design; placed WNS +8.8 ps"
+top-route-1,3e2cff9,bfd_top,detailed route,-4.6,,-3.8,0,0,,"first routed top: func SS setup -4.6 ps (station inputs), FF hold -3.8 ps (partition scan inputs); shift -3,055 ps from the reset ports' bound"
+top-route-2,3ecd58d,bfd_top,ECO,0.1,,4.0,0,0,,"ECO on the routed top; every mode and corner met; basis of the first whole sign-off run"
+core-signoff-2,4a43449,bfd_core,sign-off,,,,0,0,11231,"whole run with --record: every check passed but record, whose pending row was left; utilization 63.7% routed"
+top-signoff-1,4a43449,bfd_top,sign-off,,,,0,0,,"whole run: timing, routing, grid, power, IR pass; fails on unread inputs, 47 port buffers, 2 exception comments, GDS with the south row misplaced"
