@@ -10,8 +10,8 @@ Ulexite-BFD integration
 ========
 
 Ulexite-BFD is delivered as one hard block, ``bfd_top``, which the SSD
-controller places twice. The block is a rectangle of about 512 x 256 um,
-long side east-west, whose final size is fixed at RTL freeze. It contains
+controller places twice. The block is a rectangle of 516.240 x 258.120 um,
+long side east-west, fixed at RTL freeze. It contains
 eight hardened copies of the partition ``bfd_core`` (``u_core0`` to
 ``u_core7``) in two rows around a horizontal spine, and the top-level logic
 in the spine and the two end zones. The two instances in the controller share

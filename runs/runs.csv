@@ -23,3 +23,4 @@ top-route-1,3e2cff9,bfd_top,detailed route,-4.6,,-3.8,0,0,,"first routed top: fu
 top-route-2,3ecd58d,bfd_top,ECO,0.1,,4.0,0,0,,"ECO on the routed top; every mode and corner met; basis of the first whole sign-off run"
 core-signoff-2,4a43449,bfd_core,sign-off,,,,0,0,11231,"whole run with --record: every check passed but record, whose pending row was left; utilization 63.7% routed"
 top-signoff-1,4a43449,bfd_top,sign-off,,,,0,0,,"whole run: timing, routing, grid, power, IR pass; fails on unread inputs, 47 port buffers, 2 exception comments, GDS with the south row misplaced"
+core-signoff-3,f463db1,bfd_core,sign-off,43.1,,9.5,0,0,11231,"SIGNOFF PASS: 28 passed; utilization 63.7%; VSS drop 0.56%; 84.7 mW"
