@@ -65,7 +65,7 @@ if {$pass eq "both"} {
     repair_timing -hold -hold_margin $eco_hold_margin
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+    repair_timing -setup -setup_margin $eco_slow_setup_margin -skip_buffer_removal
 }
 
 # Only new and resized cells are legalized: the others are locked meanwhile.

@@ -28,23 +28,26 @@ source flow/top/join.tcl
 # Port buffers
 # ============================================================================
 
-# Sign-off wants a buffer between every port and logic. A port that meets
+# Sign-off wants a buffer between every input and logic. An input that meets
 # only registers or buffers passes, so only the others get one, kept from
-# repair, and in the region of the logic that it serves.
+# repair, and in the region of the logic that it serves. A register's scan
+# multiplexer counts as part of it, and the chains' ports are stitched later.
 set port_buffer_master [$db findMaster $port_buffer]
 set buffered_ports 0
 proc only_registers {iterms} {
     foreach iterm $iterms {
-        if {![regexp {^(SDFH|DFF|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+        set inst [$iterm getInst]
+        if {[string match *_scan_mux [$inst getName]]} continue
+        if {![regexp {^(SDFH|DFF|BUF)} [[$inst getMaster] getName]]} {
             return 0
         }
     }
     return 1
 }
 foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
     set name [$bterm getName]
-    if {$name in $unbuffered_ports} continue
+    if {[llength [lmap pattern $unbuffered_ports {expr {[string match $pattern $name] ? 1 : [continue]}}]]} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
     set cells [lmap iterm [$net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]
@@ -53,21 +56,12 @@ foreach bterm [$block getBTerms] {
     set safe [string map {[ _ ] _} $name]
     set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$safe]
     set inner [odb::dbNet_create $block ${safe}_port]
-    if {[$bterm getIoType] eq "INPUT"} {
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-            $iterm connect $inner
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $inner
-    } else {
-        foreach iterm [$net getITerms] {
-            $iterm disconnect
-            $iterm connect $inner
-        }
-        [$buffer findITerm A] connect $inner
-        [$buffer findITerm Y] connect $net
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
     }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
     set groups [lsort -unique [lmap iterm $cells {[$iterm getInst] getGroup}]]
     if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
         [lindex $groups 0] addInst $buffer
@@ -77,6 +71,7 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1
     incr buffered_ports
+    puts "Ports: $name buffered"
 }
 puts "Ports: $buffered_ports buffered"
 

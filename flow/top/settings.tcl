@@ -186,8 +186,9 @@ set chain_end_avoid     {*first_stage*}
 # ============================================================================
 
 # Buffer between a port and logic, and the ports that keep none: clocks
+# and the chains' ports, which get the stitch's own buffers
 set port_buffer         BUFx2_ASAP7_75t_R
-set unbuffered_ports    {core_clk hclk}
+set unbuffered_ports    {core_clk hclk scan_in* scan_out*}
 
 set place_density       0.45
 set place_seed          1
@@ -206,9 +207,7 @@ set clock_layers        M4-M7
 set layer_adjustments   {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
 # The horizontal buses run only in the spine, on M4 and M6, as long straight
-# wires with few pins, so global routing keeps a small reserve there. The
-# placer keeps the larger one above: with the smaller it packed the register
-# block's read logic into the north-west corner, which then overflowed.
+# wires with few pins, so global routing keeps a small reserve there.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.15 M6 0.05 M7 0.15}
 
 # ============================================================================
@@ -264,4 +263,8 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # repair's session of two corners and the reports of one, so setup keeps 10.
 set eco_setup_margin     10
 set eco_hold_margin      5
+
+# The second pass, with the slow corner alone, only closes what still
+# misses: at 10 ps it sped the stations' input paths past their hold at FF.
+set eco_slow_setup_margin 0
 set eco_max_displacement 10
