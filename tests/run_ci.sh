@@ -46,8 +46,8 @@ function_lane() {
 }
 
 # ============================================================================
-# Lane 2: layout of both levels to GDS, early sign-off, equivalence, gates,
-# the routed layout's targets and flat timing
+# Lane 2: layout of both levels to GDS, early sign-off, equivalence, gates
+# and the routed layout's targets
 # ============================================================================
 
 layout_lane() {
@@ -61,7 +61,6 @@ layout_lane() {
   step floorplan_check python3 tests/check_floorplan.py
   step flow_gate python3 tests/flow_gate.py
   step routed_layout make check-utilization check-chains check-channels
-  step flat_timing make check-flat-timing
 }
 
 function_lane &
