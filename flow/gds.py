@@ -85,20 +85,28 @@ merged_top.copy_tree(top)
 # Hardened blocks
 # ============================================================================
 
-# A block's GDS fills the empty cell of its name. Its kit cells and vias map
-# by name onto those already here, so no cell is copied twice.
+# A block's GDS takes the place of the empty cell of its name. Read into the
+# merged layout, its kit cells and vias give way to those already here, which
+# have the same names and the same drawing, so every cell stays drawn once.
 for block_file in block_files:
-    block_layout = pya.Layout()
-    block_layout.read(block_file)
-    for block_top in block_layout.top_cells():
-        target = merged.cell(block_top.name)
-        if target is None:
+    names = pya.Layout()
+    names.read(block_file)
+    for block_top in names.top_cells():
+        stub = merged.cell(block_top.name)
+        if stub is None:
             sys.exit(f"gds.py: {block_file} holds {block_top.name}, which {design_def} doesn't use")
-        if not target.is_empty():
+        if not stub.is_empty():
             sys.exit(f"gds.py: cell {block_top.name} already has a layout")
-        mapping = pya.CellMapping()
-        mapping.from_names_full(target, block_top)
-        target.copy_tree_shapes(block_top, mapping)
+        stub.name = block_top.name + "_abstract"
+        block_options = pya.LoadLayoutOptions()
+        block_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+        merged.read(block_file, block_options)
+        block = merged.cell(block_top.name)
+        for parent_index in list(stub.each_parent_cell()):
+            for instance in list(merged.cell(parent_index).each_inst()):
+                if instance.cell_index == stub.cell_index():
+                    instance.cell_index = block.cell_index()
+        stub.delete()
         print(f"gds.py: {block_top.name} from {block_file}")
 
 errors = 0

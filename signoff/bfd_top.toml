@@ -83,6 +83,17 @@ from   = ["u_regs.u_config.shadow_q"]
 reason = "configuration shadow, copied on the edge that raises the shadow acknowledge and then held, read for the CONFIG beats only while cfg_valid is high, which follows the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
+# Scan inputs outside shift
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_core*.scan_in"]
+modes  = ["func", "mbist"]
+reason = "scan inputs are held by the tester outside shift, and with scan_en low no scan_in value reaches a register (the routed top is proved equal to the RTL, which reads none), so their setup is timed in shift only"
+
+# ----------------------------------------------------------------------------
 # Inputs that no register reads
 # ----------------------------------------------------------------------------
 
