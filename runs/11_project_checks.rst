@@ -49,7 +49,7 @@ The 31 failing endpoints are ``fw_out_`` ports, from station 3 of group 1
 (for example ``u_fw_s3_g1.q[47]`` to ``fw_out_data[138]``). The top's own
 timing, with the partitions as their Liberty views, gives these paths
 +0.2 ps. Flat timing counts the port budgets from the register nearest the
-mean clock arrival among all 44,000 registers, the partitions' included,
+mean clock arrival among all 44,665 registers, the partitions' included,
 and the top's timing among its own 9,169, so the two reference points
 differ. The miss is listed as ``flat_timing_setup``. Inside the partitions
 flat hold is +10.9 ps, against +9.5 ps for the partition alone.
