@@ -25,3 +25,4 @@ core-signoff-2,4a43449,bfd_core,sign-off,,,,0,0,11231,"whole run with --record: 
 top-signoff-1,4a43449,bfd_top,sign-off,,,,0,0,,"whole run: timing, routing, grid, power, IR pass; fails on unread inputs, 47 port buffers, 2 exception comments, GDS with the south row misplaced"
 core-signoff-3,f463db1,bfd_core,sign-off,43.1,,9.5,0,0,11231,"SIGNOFF PASS: 28 passed; utilization 63.7%; VSS drop 0.56%; 84.7 mW"
 top-route-3,949a257,bfd_top,detailed route,0.2,0,15.2,2,0,,"ECO in two passes; every mode and corner met in the flow (func SS setup, FF hold); groute overflow 2 M2 edges, detailed route 0 violations; flat timing func SS -5.6 ps on 31 fw_out_ ports"
+top-signoff-3,9456029,bfd_top,sign-off,-9.4,-113.6,,2,0,,"whole run: LVS, crossings, gatesim, equiv, routing, grid, power, clocks pass; misses: ir VDD 9.71%/VSS 7.30%, setup -9.4 ps on 38 station inputs, 22 unbuffered scan_out ports"
