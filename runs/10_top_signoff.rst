@@ -47,5 +47,17 @@ The three misses are rows of ``signoff/pending``.
   the grid was sized for 3 mW a macro), and the mesh from the bumps to the
   partitions' M6 pins drops 9.7% on VDD.
 
-Not looked at in this record: the run's drc lines, given below once the run
-ended.
+The run ended after 61 minutes, most of them in drc::
+
+    PASS  drc          3 of 3 items passed
+          note: the deck ran on 271 of the die's 1352 windows; --seed draws others
+    PASS  levels       1 of 1 items passed
+    ERROR record       runs/signoff.csv has no row for bfd_top
+    SIGNOFF FAIL bfd_top (not signed off): 26 passed; failed: ir, slack,
+    electrical, record
+
+The deck judged a sample of 271 windows, not the whole die. The run was not
+made with ``--record``, since its figures would change with the fixes of the
+three misses, so ``record`` is listed too. Its figures were 704.6 mW on the
+workload, 7,757 um2 of top-level cells, 660,340 um of wire, setup -9.4 ps
+and hold +15.8 ps.
