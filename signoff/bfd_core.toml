@@ -39,6 +39,18 @@ model = ["models/fakeregfile_128x64.sv"]
 # Port budgets
 # ----------------------------------------------------------------------------
 
+# The first rule that matches a port binds, so the chains come first. They
+# run from the outer edge straight to the top's scan ports through
+# the 6 um edge strip: the top's 360 ps port budget, about 40 ps of strip wire
+# and buffer, and the top's 20 ps of uncertainty.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5
+
 # Every partition port is registered at its edge. The top keeps its spine
 # register's clock to QN (60 ps at SS), two repeated 100 um M4 segments of
 # the spine (160 ps) and a 5% late derate (11 ps), rounded up to 250 ps. The
@@ -50,17 +62,6 @@ name      = "*"
 modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.250]
 output_ns = [0.0, 0.250]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5
-
-# The chains run from the outer edge straight to the top's scan ports through
-# the 6 um edge strip: the top's 360 ps port budget, about 40 ps of strip wire
-# and buffer, and the top's 20 ps of uncertainty.
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.420]
-output_ns = [0.0, 0.420]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
