@@ -73,6 +73,33 @@ foreach bterm [$block getBTerms] {
     incr buffered_ports
     puts "Ports: $name buffered"
 }
+
+# An output that a partition pin drives straight gets a buffer at the port
+# as well, so that the port's load stays off the partition's pin.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1 || ![[[[lindex $drivers 0] getInst] getMaster] isBlock]} continue
+
+    set name [$bterm getName]
+    set safe [string map {[ _ ] _} $name]
+    set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$safe]
+    set inner [odb::dbNet_create $block ${safe}_port]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr buffered_ports
+    puts "Ports: $name buffered"
+}
 puts "Ports: $buffered_ports buffered"
 
 # ============================================================================

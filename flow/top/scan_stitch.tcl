@@ -3,10 +3,7 @@
 # ============================================================================
 
 # Chains never cross a clock domain, so each domain gets chains of its own
-# and none needs a lockup latch. Every chain takes one horizontal band of
-# its domain's flops, runs east through the lower half of the band and back
-# west through the upper half, so it starts and ends by its pins on the
-# west edge.
+# and none needs a lockup latch.
 
 proc inst_centre {inst} {
     global dbu
@@ -41,8 +38,39 @@ proc clock_root {iterm} {
 }
 
 # ============================================================================
-# Scan cells by clock domain
+# Scan cells by clock domain and zone
 # ============================================================================
+
+# Chains stay within one zone, so no hop runs between the end zones across
+# the die. The west end zone and the edge strips of the stations take
+# chains of their own. The spine and the east end zone share theirs, each
+# chain running out along the spine, through the east end zone and back.
+set partition_left  {}
+set partition_right {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set box [$inst getBBox]
+    lappend partition_left  [expr {double([$box xMin]) / $dbu}]
+    lappend partition_right [expr {double([$box xMax]) / $dbu}]
+}
+set partition_left  [tcl::mathfunc::min {*}$partition_left]
+set partition_right [tcl::mathfunc::max {*}$partition_right]
+
+proc scan_zone {inst x} {
+    global partition_left partition_right
+    set group [$inst getGroup]
+    set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
+    if {$group_name eq "west_zone" || ($group_name eq "" && $x < $partition_left)} {
+        return west
+    }
+    if {[regexp {^fw_s[13]_} $group_name]} {
+        return edge
+    }
+    if {$group_name eq "east_zone" || ($group_name eq "" && $x > $partition_right)} {
+        return east
+    }
+    return spine
+}
 
 set domains [dict create]
 foreach inst [$block getInsts] {
@@ -60,20 +88,29 @@ foreach inst [$block getInsts] {
         error "scan_stitch.tcl: no clock port found for [$inst getName]"
     }
     lassign [inst_centre $inst] x y
-    dict lappend domains $clock [list $x $y $inst $scan_input]
+    set zone [scan_zone $inst $x]
+    set key [list $clock [expr {$zone eq "east" ? "spine" : $zone}]]
+    dict lappend domains $key [list $x $y $inst $scan_input $zone]
 }
 
 # ============================================================================
-# Chains per domain
+# Chains per domain and zone
 # ============================================================================
 
-# Each domain gets the chains that its length limit needs, and the spare
-# chains go one by one to the domain with the longest chains.
+# Each group gets the chains that its length limit needs, and the spare
+# chains go one by one to the group with the longest chains. The fabric
+# clock's chain ports are fixed in the constraints, so its count is too.
 set chain_counts [dict create]
 set total 0
-dict for {clock cells} $domains {
+dict for {key cells} $domains {
     set count [expr {int(ceil(double([llength $cells]) / $scan_chain_limit))}]
-    dict set chain_counts $clock $count
+    if {[lindex $key 0] eq $fabric_clock} {
+        if {$count > $fabric_chain_count} {
+            error "scan_stitch.tcl: $fabric_clock needs $count chains, has $fabric_chain_count"
+        }
+        set count $fabric_chain_count
+    }
+    dict set chain_counts $key $count
     incr total $count
 }
 if {$total > $top_chain_count} {
@@ -82,27 +119,54 @@ if {$total > $top_chain_count} {
 for {} {$total < $top_chain_count} {incr total} {
     set longest ""
     set longest_length 0
-    dict for {clock count} $chain_counts {
-        set length [expr {double([llength [dict get $domains $clock]]) / $count}]
+    dict for {key count} $chain_counts {
+        if {[lindex $key 0] eq $fabric_clock} continue
+        set length [expr {double([llength [dict get $domains $key]]) / $count}]
         if {$length > $longest_length} {
-            set longest $clock
+            set longest $key
             set longest_length $length
         }
     }
     dict incr chain_counts $longest
 }
 
-set chains {}
-foreach clock [lsort [dict keys $domains]] {
-    set cells [lsort -real -index 1 [dict get $domains $clock]]
-    set count [dict get $chain_counts $clock]
+# A band runs east through its lower half and back west through its upper
+# half, so it starts and ends at its west end.
+proc serpentine {band} {
+    set band [lsort -real -index 1 $band]
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -real -increasing -index 0 [lrange $band 0 [expr {$half - 1}]]]
+    set homeward [lsort -real -decreasing -index 0 [lrange $band $half end]]
+    concat $outward $homeward
+}
+
+proc bands {cells count} {
+    set cells [lsort -real -index 1 $cells]
     set length [expr {int(ceil(double([llength $cells]) / $count))}]
+    set result {}
     for {set index 0} {$index < $count} {incr index} {
-        set band [lrange $cells [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
-        set half [expr {[llength $band] / 2}]
-        set outward [lsort -real -increasing -index 0 [lrange $band 0 [expr {$half - 1}]]]
-        set homeward [lsort -real -decreasing -index 0 [lrange $band $half end]]
-        set order [concat $outward $homeward]
+        lappend result [lrange $cells [expr {$index * $length}] [expr {($index + 1) * $length - 1}]]
+    }
+    return $result
+}
+
+set chains {}
+foreach key [lsort -index 0 [dict keys $domains]] {
+    lassign $key clock zone
+    set cells [dict get $domains $key]
+    set count [dict get $chain_counts $key]
+    set spine_cells [lmap cell $cells {expr {[lindex $cell 4] ne "east" ? $cell : [continue]}}]
+    set east_cells  [lmap cell $cells {expr {[lindex $cell 4] eq "east" ? $cell : [continue]}}]
+    set spine_bands [bands $spine_cells $count]
+    set east_bands  [bands $east_cells $count]
+    for {set index 0} {$index < $count} {incr index} {
+        set order [serpentine [lindex $spine_bands $index]]
+        set east_band [lindex $east_bands $index]
+        if {[llength $east_band]} {
+            set half [expr {[llength $order] / 2}]
+            set order [concat [lrange $order 0 [expr {$half - 1}]] [serpentine $east_band] \
+                [lrange $order $half end]]
+        }
 
         # The chain must not end on the first stage of a synchronizer.
         for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
@@ -117,6 +181,17 @@ foreach clock [lsort [dict keys $domains]] {
         set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
         lappend chains [list $clock $order]
     }
+}
+
+# The constraints time the last chains against the fabric clock, so its
+# chains must be exactly those.
+set fabric_chains [lsearch -all -index 0 $chains $fabric_clock]
+set fabric_expected {}
+for {set index [expr {[llength $chains] - [llength $fabric_chains]}]} {$index < [llength $chains]} {incr index} {
+    lappend fabric_expected $index
+}
+if {$fabric_chains ne $fabric_expected || [llength $fabric_chains] != $fabric_chain_count} {
+    error "scan_stitch.tcl: $fabric_clock chains at $fabric_chains, expected the last $fabric_chain_count"
 }
 
 # ============================================================================

@@ -77,6 +77,8 @@ set through_groups {
 set partition_chains    8
 set top_chain_first     64
 set top_chain_count     16
+set fabric_clock        hclk
+set fabric_chain_count  2
 
 # ============================================================================
 # Placement regions
