@@ -40,6 +40,7 @@ set block [ord::get_db_block]
 
 # Extracted once and read back for each corner: annotated in the session
 # with two corners, the slow corner read 90 ps worse than a session of one.
+set_cut_resistances
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
 write_spef $build_dir/${output}_before.spef
