@@ -75,6 +75,14 @@ if {![info exists sdc_no_driver]} {
 # Port budgets
 # ============================================================================
 
+# The layout flow's repairs set port_margin. Its extraction and its sessions
+# of two corners read the port paths up to 10 ps better than sign-off, so
+# the repairs aim that much further on them. Sign-off and the reports take
+# the budgets as they stand.
+if {![info exists port_margin]} {
+    set port_margin 0
+}
+
 source /opt/signoff/sdc.tcl
 set outside_core   [at_mean_arrival core_clk]
 set outside_fabric [at_mean_arrival hclk]
@@ -86,11 +94,11 @@ if {$sdc_mode eq "shift"} {
     set ahb_budget     3000
     set other_budget   3000
 } else {
-    set read_budget    285
-    set host_budget    320
-    set through_budget 360
-    set ahb_budget     640
-    set other_budget   360
+    set read_budget    [expr {285 + $port_margin}]
+    set host_budget    [expr {320 + $port_margin}]
+    set through_budget [expr {360 + $port_margin}]
+    set ahb_budget     [expr {640 + $port_margin}]
+    set other_budget   [expr {360 + $port_margin}]
 }
 
 # ----------------------------------------------------------------------------

@@ -9,6 +9,7 @@ source flow/top/libraries.tcl
 read_top_physical
 read_top_corners {SS FF}
 read_db $build_dir/3_place.odb
+set port_margin $repair_port_margin
 read_mode_constraints func
 set_wire_rc -clock -layer $cts_wire_layer
 set_dont_use $::env(DONT_USE_CELLS)

@@ -25,6 +25,7 @@ read_top_physical
 read_top_corners $corners
 read_db $build_dir/$input.odb
 set ::clock_tree_built 1
+set port_margin $repair_port_margin
 read_mode_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -10,6 +10,7 @@ read_top_physical
 read_top_corners {SS FF}
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
+set port_margin $repair_port_margin
 read_mode_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
 

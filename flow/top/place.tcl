@@ -10,6 +10,7 @@ read_lef $::env(PARTITION_LEF)
 read_timing_views SS
 read_liberty $::env(PARTITION_LIB_SS)
 read_db $build_dir/2_floorplan.odb
+set port_margin $repair_port_margin
 read_mode_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
 

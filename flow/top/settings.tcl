@@ -228,6 +228,12 @@ set cts_wire_layer      M6
 # mean arrival, so the top's tree is held to less than that.
 set cts_max_skew        25
 
+# Port budgets in the repairs: sign-off read the station inputs 10.1 ps
+# worse than the flow did on the same routed top (extraction and the
+# reference register of the budgets), so the repairs aim 15 ps further on
+# every port path.
+set repair_port_margin  15
+
 # Repair after the tree. Flat timing reads hold inside a partition a few ps
 # worse than the top does, so the top pads hold beyond its uncertainty too.
 set cts_setup_margin    10
