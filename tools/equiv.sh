@@ -14,8 +14,9 @@ name=$3
 scan=$4
 
 # The checker refuses a path through a link and inputs in its working
-# folder, so it runs in the real build folder with the inputs one below.
-work=$(realpath "build/$level")
+# folder, so it runs in the real folder of the netlist, with the inputs one
+# below.
+work=$(realpath "$(dirname "$netlist")")
 mkdir -p "$work/equiv"
 
 lib_flags=""
