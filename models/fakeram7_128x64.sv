@@ -13,6 +13,112 @@ module fakeram7_128x64 (
 
   logic [63:0] words [128];
 
+  // ==========================================================================
+  // Planted faults
+  // ==========================================================================
+
+  // +fault<N>=<instance>,<word>,<bit>,<kind>[,<first>,<last>] plants a
+  // fault in the macro whose parent's path ends in <instance> (u_core2.u_weak1),
+  // so the same plusarg finds it in the RTL and in the netlists. Kinds: stuck0,
+  // stuck1, and bridge, which reads bits <bit> and <bit>+1 as their AND.
+  // First and last count this macro's clock edges from time 0.
+  localparam int FAULTS_MAX   = 8;
+  localparam int FAULT_STUCK0 = 0;
+  localparam int FAULT_STUCK1 = 1;
+  localparam int FAULT_BRIDGE = 2;
+
+  int     fault_count;
+  int     fault_word  [FAULTS_MAX];
+  int     fault_bit   [FAULTS_MAX];
+  int     fault_kind  [FAULTS_MAX];
+  longint fault_first [FAULTS_MAX];
+  longint fault_last  [FAULTS_MAX];
+  longint edges;
+
+  function automatic string field(input string text, input int wanted);
+    int    index;
+    string part;
+    index = 0;
+    part  = "";
+    for (int position = 0; position < text.len(); position++) begin
+      if (text.getc(position) == ",")
+        index++;
+      else if (index == wanted)
+        part = {part, text.substr(position, position)};
+    end
+    return part;
+  endfunction
+
+  // The last name of the path is the macro's own.
+  function automatic bit ends_with(input string path, input string parent);
+    int last;
+    int offset;
+    last = path.len() - 1;
+    while (last > 0 && path.getc(last) != ".")
+      last--;
+    offset = last - parent.len();
+    return offset > 0 && path.getc(offset - 1) == "." && path.substr(offset, last - 1) == parent;
+  endfunction
+
+  function automatic void plant(input string path, input string text);
+    string kind;
+    if (!ends_with(path, field(text, 0)))
+      return;
+    if (fault_count == FAULTS_MAX)
+      $fatal(1, "%s: more than %0d faults planted", path, FAULTS_MAX);
+    kind = field(text, 3);
+    fault_word[fault_count]  = field(text, 1).atoi();
+    fault_bit[fault_count]   = field(text, 2).atoi();
+    fault_kind[fault_count]  = kind == "stuck0" ? FAULT_STUCK0 : kind == "stuck1" ? FAULT_STUCK1 : FAULT_BRIDGE;
+    fault_first[fault_count] = field(text, 4) == "" ? 0 : longint'(field(text, 4).atoi());
+    fault_last[fault_count]  = field(text, 5) == "" ? 64'h7FFF_FFFF_FFFF_FFFF : longint'(field(text, 5).atoi());
+    if ((kind != "stuck0" && kind != "stuck1" && kind != "bridge") || fault_word[fault_count] > 127
+        || fault_bit[fault_count] > (kind == "bridge" ? 62 : 63))
+      $fatal(1, "%s: fault %s cannot be planted", path, text);
+    $display("NOTE: %s: fault %s planted", path, text);
+    fault_count++;
+  endfunction
+
+  // The path is taken outside any function or block scope, which %m would add.
+  string path;
+  string text;
+
+  initial begin
+    path        = $sformatf("%m");
+    fault_count = 0;
+    edges       = 0;
+    for (int index = 0; index < FAULTS_MAX; index++)
+      if ($value$plusargs($sformatf("fault%0d=%%s", index), text))
+        plant(path, text);
+  end
+
+  always @(posedge clk)
+    edges <= edges + 1;
+
+  function automatic logic [63:0] sensed(input logic [6:0] address, input logic [63:0] stored);
+    logic [63:0] word;
+    int          position;
+    word = stored;
+    for (int index = 0; index < fault_count; index++) begin
+      position = fault_bit[index];
+      if (fault_word[index] == int'(address) && edges >= fault_first[index] && edges <= fault_last[index]) begin
+        case (fault_kind[index])
+          FAULT_STUCK0: word[position] = 1'b0;
+          FAULT_STUCK1: word[position] = 1'b1;
+          default: begin
+            word[position]     = stored[position] & stored[position + 1];
+            word[position + 1] = stored[position] & stored[position + 1];
+          end
+        endcase
+      end
+    end
+    return word;
+  endfunction
+
+  // ==========================================================================
+  // Array
+  // ==========================================================================
+
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       words[addr_in] <= wd_in;
@@ -21,7 +127,7 @@ module fakeram7_128x64 (
 
   always_ff @(posedge clk) begin
     if (ce_in && !we_in) begin
-      rd_out <= words[addr_in];
+      rd_out <= sensed(addr_in, words[addr_in]);
     end
   end
 

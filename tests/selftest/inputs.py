@@ -94,10 +94,10 @@ def macro_report(path, slow_macro, slack):
 def stuck_macro_model(source, path, bit):
     """The kit macro's model with one read data bit stuck at one"""
     text = open(source).read()
-    old = "rd_out <= words[addr_in];"
+    old = "rd_out <= sensed(addr_in, words[addr_in]);"
     if old not in text:
         raise ValueError("%s has no read statement to break" % source)
-    return write(path, text.replace(old, "rd_out <= words[addr_in] | (64'd1 << %d);" % bit))
+    return write(path, text.replace(old, "rd_out <= sensed(addr_in, words[addr_in]) | (64'd1 << %d);" % bit))
 
 
 # ============================================================================
