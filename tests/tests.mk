@@ -84,19 +84,22 @@ check-macro-slack:
 # MBIST run over AHB on the netlists of both levels
 # ============================================================================
 
-# The latest netlists by default, the synthesized ones in the second target
+# The latest netlists by default, the synthesized ones in the second target.
+# Runs: clean, planted faults, and a partition held from done until the
+# time-out (65,535 cycles, about three minutes), which the second target skips.
 MBIST_TOP_NETLIST  ?=
 MBIST_CORE_NETLIST ?=
+MBIST_RUNS         ?= clean faults timeout
 
 check-mbist-gate:
 	$(CHECKS_PYTHON) tests/mbist_gate/mbist_gate.py --build $(CHECKS_BUILD)/mbist_gate \
-	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' --runs $(MBIST_RUNS) \
 	  $(if $(MBIST_TOP_NETLIST),--top-netlist $(MBIST_TOP_NETLIST)) \
 	  $(if $(MBIST_CORE_NETLIST),--core-netlist $(MBIST_CORE_NETLIST))
 
 check-mbist-gate-synth:
 	$(CHECKS_PYTHON) tests/mbist_gate/mbist_gate.py --build $(CHECKS_BUILD)/mbist_gate_synth \
-	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' --runs clean faults \
 	  --top-netlist build/bfd_top/1_synth.v --core-netlist build/bfd_core/1_synth.v
 
 # ============================================================================

@@ -11,6 +11,7 @@ module mbist_gate_tb;
   localparam int  RESET_HCLKS   = 16;
   localparam int  CYCLE_LIMIT   = 20000;
   localparam int  WATCHDOG      = 30000;
+  localparam int  COUNT_LIMIT   = 65535;
   localparam int  CORES         = 8;
   localparam int  MACROS        = 9;
 
@@ -95,6 +96,35 @@ module mbist_gate_tb;
   end
 
   // ==========================================================================
+  // Expected fail bits and the held partition
+  // ==========================================================================
+
+  // +expect_fail=<hex> gives the 72 fail bits of the planted macro faults.
+  // +mbist_hold=<core> holds that partition's mbist_done port low, so the run
+  // must end by the sequencer's count and mark all nine of its macros.
+  logic [71:0] expected = '0;
+  int          hold     = -1;
+
+  initial begin
+    void'($value$plusargs("expect_fail=%h", expected));
+    void'($value$plusargs("mbist_hold=%d", hold));
+    case (hold)
+      -1: ;
+      0: force dut.u_core0.mbist_done = 1'b0;
+      1: force dut.u_core1.mbist_done = 1'b0;
+      2: force dut.u_core2.mbist_done = 1'b0;
+      3: force dut.u_core3.mbist_done = 1'b0;
+      4: force dut.u_core4.mbist_done = 1'b0;
+      5: force dut.u_core5.mbist_done = 1'b0;
+      6: force dut.u_core6.mbist_done = 1'b0;
+      7: force dut.u_core7.mbist_done = 1'b0;
+      default: $fatal(1, "mbist_hold=%0d names no partition", hold);
+    endcase
+    if (hold >= 0)
+      expected[MACROS * hold +: MACROS] = '1;
+  end
+
+  // ==========================================================================
   // AHB-Lite master
   // ==========================================================================
 
@@ -157,7 +187,7 @@ module mbist_gate_tb;
     end
 
     status = '0;
-    while (status[0] !== 1'b1 && core_cycles - start_cycle < WATCHDOG)
+    while (status[0] !== 1'b1 && core_cycles - start_cycle < (hold >= 0 ? COUNT_LIMIT + WATCHDOG : WATCHDOG))
       read(REG_MBIST_STATUS, status);
     span    = core_cycles - start_cycle;
     counted = int'(status[31:16]);
@@ -185,17 +215,22 @@ module mbist_gate_tb;
       end
       $display("%s", line);
     end
-    if (fail !== '0) begin
+    $display("MBIST fail bits %018h, expected %018h", fail, expected);
+    if (fail !== expected) begin
       problems++;
-      $display("MBIST error: fail bits %018h", fail);
+      $display("MBIST error: fail bits %018h differ from the expected ones in %018h", fail, fail ^ expected);
     end
-    if (status[2] !== 1'b0 || status[1] !== 1'b0) begin
+    if (status[2] !== |expected || status[1] !== 1'b0) begin
       problems++;
       $display("MBIST error: MBIST_STATUS %08h after done", status);
     end
-    if (counted > CYCLE_LIMIT || span > CYCLE_LIMIT) begin
+    if (hold < 0 && (counted > CYCLE_LIMIT || span > CYCLE_LIMIT)) begin
       problems++;
       $display("MBIST error: run over %0d core cycles", CYCLE_LIMIT);
+    end
+    if (hold >= 0 && counted != COUNT_LIMIT) begin
+      problems++;
+      $display("MBIST error: u_core%0d held, but the run counts %0d cycles, not %0d", hold, counted, COUNT_LIMIT);
     end
 
     $display("MBIST cycles %0d counted by MBIST_STATUS, %0d from the start to the done read", counted, span);

@@ -68,9 +68,11 @@ def macro_run(args, folder, slack=95.0):
     return [PYTHON, os.path.join(TESTS, "macro_slack.py"), "--report", report, "--build", folder]
 
 
-def mbist_run(args, folder, stuck=False):
-    command = [PYTHON, os.path.join(TESTS, "mbist_gate/mbist_gate.py"), "--rtl",
-               "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+def mbist_run(args, folder, stuck=False, runs=("clean",), flips=()):
+    command = [PYTHON, os.path.join(TESTS, "mbist_gate/mbist_gate.py"), "--rtl", "--runs"] + list(runs) + [
+        "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+    for bit in flips:
+        command += ["--flip-expected", str(bit)]
     if stuck:
         command += ["--macro-model", inputs.stuck_macro_model(
             "models/fakeram7_128x64.sv", os.path.join(folder, "fakeram7_128x64.sv"), 17)]
@@ -133,9 +135,15 @@ CASES = [
     ("macro_slow", "macro slack", "u_hard1 input path at 12.5 ps",
      lambda args, folder: macro_run(args, folder, 12.5), False, r"u_hard1\.u_macro: 12\.5 ps into it"),
     ("mbist_good", "MBIST gate", "RTL with the project's macro models",
-     lambda args, folder: mbist_run(args, folder), True, r"^PASS mbist_gate: 72 macros pass"),
+     lambda args, folder: mbist_run(args, folder), True, r"^PASS mbist_gate: 72 macros as expected"),
     ("mbist_stuck", "MBIST gate", "read data bit 17 of every 1RW macro stuck at one",
-     lambda args, folder: mbist_run(args, folder, True), False, r"^FAIL mbist_gate: .*problems"),
+     lambda args, folder: mbist_run(args, folder, True), False, r"^FAIL mbist_gate: clean \d+ problems"),
+    ("mbist_faults_good", "MBIST gate", "three planted faults with their own fail bits expected",
+     lambda args, folder: mbist_run(args, folder, runs=("faults",)), True,
+     r"^PASS mbist_gate: .*faults \d+ cycles, expected 004000000080000200"),
+    ("mbist_faults_wrong", "MBIST gate", "the planted fault of u_core3.u_hard1 expected at bit 30, not 31",
+     lambda args, folder: mbist_run(args, folder, runs=("faults",), flips=(30, 31)), False,
+     r"^FAIL mbist_gate: faults \d+ problems"),
     ("floorplan_widened", "placed floorplan", "channel east of u_core0 and u_core4 widened to 14.06 um",
      floorplan_widened, False, r"^  fail channel widths: .*14\.060"),
     ("utilization_good", "utilization", "20 channel macros and 24 flops, about 64%",
