@@ -46,22 +46,6 @@ proc read_mode_constraints {mode} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
-# The kit's technology LEF gives the cut layers no resistance, and the
-# extractor reads a via's resistance from its cut layer. Each cut layer takes
-# the kit's own value from the set_layer_rc -via lines of setRC.tcl (kohm),
-# as sign-off's extraction does; without it the clock trees read about 3%
-# short of sign-off's latency.
-proc set_cut_resistances {} {
-    set tech [ord::get_db_tech]
-    set rules [open $::env(PLATFORM_DIR)/setRC.tcl]
-    while {[gets $rules line] >= 0} {
-        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
-            [$tech findLayer $layer] setResistance [expr {$kohm * 1000.0}]
-        }
-    }
-    close $rules
-}
-
 # ============================================================================
 # Netlist edits
 # ============================================================================

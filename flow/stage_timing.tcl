@@ -18,7 +18,6 @@ read_mode_constraints func
 # database is not written again here, because extraction drops the router's
 # patches.
 if {[string match 5_2_* $stage]} {
-    set_cut_resistances
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
     set_wire_rc -clock -layer $cts_wire_layer

@@ -56,7 +56,11 @@ report_clock_skew -hold
 # Repair at both corners
 # ============================================================================
 
+# Sign-off holds the scan enable's tree to the slew limit in every mode, and
+# a net held by case analysis is skipped by the repair, so it is released.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $cts_setup_margin
 
 # Hold is repaired with the scan enable free too, so that the shift paths,

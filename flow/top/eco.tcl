@@ -41,7 +41,6 @@ set block [ord::get_db_block]
 
 # Extracted once and read back for each corner: annotated in the session
 # with two corners, the slow corner read 90 ps worse than a session of one.
-set_cut_resistances
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
 write_spef $build_dir/${output}_before.spef
@@ -62,6 +61,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$pass eq "both"} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $eco_hold_margin

@@ -105,7 +105,6 @@ close $report
 save_stage 6_final
 report_design_area
 
-set_cut_resistances
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
 write_spef $build_dir/6_final.spef
