@@ -87,7 +87,8 @@ $(CORE)/1_synth.v: $(CORE)/keys/synth.key
 core-floorplan: $(CORE)/2_floorplan.odb
 
 FLOORPLAN_SCRIPTS = flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-                    flow/pdn.tcl flow/scan_swap.tcl flow/settings/bfd_core.floorplan.tcl
+                    flow/pdn.tcl flow/scan_swap.tcl flow/settings/bfd_core.floorplan.tcl \
+                    flow/layout_files.py flow/macros.py flow/pins.py
 
 $(CORE)/keys/floorplan.key: $(CORE)/1_synth.v FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
