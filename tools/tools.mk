@@ -14,6 +14,11 @@ PNR_RUN  = $(PNR_CMD) -no_init -no_splash -threads $(THREADS) -exit
 # Pictures from a stage's DEF, since the layout tool draws none
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# Static drop of the placed top. The layout tool's own drop analysis read
+# 5.31% on VDD where sign-off read 9.71% on the same grid, load and feed
+# points, and the open tool reads 9.72%, so it runs this step from the DEF.
+DROP_RUN = openroad -no_init -no_splash -threads 1 -exit
+
 # Layout hooks sourced by the stage scripts
 PNR_HOOKS = tools/pnr_hooks.tcl
 
