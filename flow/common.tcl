@@ -7,7 +7,7 @@ set build_dir $::env(BUILD_DIR)
 set platform  $::env(PLATFORM_DIR)
 
 set_thread_count $::env(THREADS)
-if {[info exists ::env(PNR_HOOKS)]} {
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
     source $::env(PNR_HOOKS)
 }
 

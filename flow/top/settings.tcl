@@ -150,21 +150,31 @@ set strap_m7_spacing    0.256
 set strap_m7_pitch      10.8
 set strap_m7_offset     2.0
 
-# M8 and M9 from the early drop run. M9 straps stand under the bump
-# columns, one rail each, so the M9 pitch is the bump pitch.
-set bump_pitch          40.0
-set bump_size           16.0
-set bump_offset         20.0
-set strap_m8_width      1.0
-set strap_m8_pitch      20.0
-set strap_m8_offset     5.0
-set strap_m9_width      1.0
+# Each partition draws its current through the M6 pins nearest its centre
+# in sign-off's drop model, so a pair of M7 straps of the partition's own
+# grid straddles that centre, and the others follow at the same pitch.
+set partition_m7_width   0.544
+set partition_m7_spacing 0.256
+set partition_m7_pitch   5.4
 
-# Early drop run: expected density over the die, the macros' own power
-# and the top's share of the static drop limit
-set power_density       2.5
-set macros_per_partition 9
-set macro_power_each    0.003
+# M8 and M9 carry power only. Straps of 1.6 um keep the 1.0 um spacing of
+# wide metal, and each rail's bumps stand 36 um apart, the two rails
+# staggered by half a pitch, so the 16 um pads keep 2 um between them.
+set strap_m8_width      1.6
+set strap_m8_spacing    1.0
+set strap_m8_pitch      5.2
+set strap_m8_offset     1.0
+set strap_m9_width      1.6
+set strap_m9_spacing    1.0
+set strap_m9_pitch      5.2
+set strap_m9_offset     1.0
+set bump_pitch          36.0
+set bump_size           16.0
+set bump_offset         18.0
+
+# Early drop run: each partition at the power of its own sign-off run
+# (core-signoff-3), and the top's share of the static drop limit
+set partition_power_mw  84.7
 set drop_limit_pct      2.25
 set supply_voltage      0.70
 

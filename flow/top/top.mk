@@ -6,7 +6,7 @@
 # uses. Every stage keeps a key of its inputs, as the partition stages do.
 
 .PHONY: top-floorplan top-place top-cts top-groute top-droute top-eco top-final top-gds top-timing top-gate
-.PHONY: top-drop top-pictures top-check top-layout top-equiv-final top-views top-power-sources
+.PHONY: top-drop top-pictures top-check top-layout top-equiv-final top-views top-power-sources top-power-check
 
 TOP_FLOW        = flow/common.tcl flow/top/settings.tcl
 TOP_VIEWS       = $(CORE)/views/bfd_core.lef $(CORE)/views/bfd_core_SS.lib
@@ -24,7 +24,8 @@ TOP_ENV = LEVEL=bfd_top BUILD_DIR=$(TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" PNR
 top-floorplan: $(TOP)/2_floorplan.odb
 
 TOP_FLOORPLAN_SCRIPTS = $(TOP_FLOW) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/regions.tcl \
-                        flow/top/pdn.tcl flow/scan_swap.tcl
+                        flow/top/pdn.tcl flow/scan_swap.tcl flow/layout_files.py flow/top/partitions.py \
+                        flow/top/pins.py flow/top/regions.py
 
 $(TOP)/keys/floorplan.key: $(TOP)/1_synth.v FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
@@ -176,12 +177,22 @@ top-gate: top-timing $(TOP)/6_final.odb
 
 top-drop: $(TOP)/reports/drop_early.txt
 
-$(TOP)/keys/drop.key: $(TOP)/3_place.odb FORCE
-	@$(STAMP) $@ $< $(CORE)/views/bfd_core_TT.lib $(TOP_FLOW) flow/top/drop_early.tcl
+# Feed points of the bump pads on this grid, as sign-off reads them
+$(TOP)/reports/power_sources.toml: $(TOP)/2_floorplan.odb flow/top/power_sources.py flow/top/settings.tcl
+	python3 flow/top/power_sources.py --def $(TOP)/2_floorplan.def --out $@
 
-$(TOP)/reports/drop_early.txt: $(TOP)/keys/drop.key
-	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/logs/drop_early.log flow/top/drop_early.tcl > /dev/null
+$(TOP)/keys/drop.key: $(TOP)/3_place.odb FORCE
+	@$(STAMP) $@ $< $(TOP)/reports/power_sources.toml $(CORE)/views/bfd_core_TT.lib $(TOP_FLOW) \
+	  flow/top/drop_early.tcl
+
+$(TOP)/reports/drop_early.txt: $(TOP)/keys/drop.key $(TOP)/reports/power_sources.toml
+	$(TOP_ENV) PNR_HOOKS= POWER_SOURCES=$(TOP)/reports/power_sources.toml $(DROP_RUN) \
+	  flow/top/drop_early.tcl > $(TOP)/logs/drop_early.log
 	@cat $@
+
+# The committed feed points must be those of the present grid.
+top-power-check: $(TOP)/reports/power_sources.toml
+	diff -q $< signoff/bfd_top.power.toml
 
 # ============================================================================
 # Pictures, drawn from the DEF of each stage
@@ -206,7 +217,7 @@ top-check: $(TOP)/3_place.odb $(CORE)/3_place.odb
 	python3 tests/check_floorplan.py --top-def $(TOP)/3_place.def --partition-def $(CORE)/3_place.def \
 	  --partition-lef $(CORE)/views/bfd_core.lef
 
-top-layout: top-groute top-gds top-gate top-equiv-final top-drop top-check
+top-layout: top-groute top-gds top-gate top-equiv-final top-drop top-power-check top-check
 
 # ============================================================================
 # Equivalence of the routed top with the RTL
@@ -241,9 +252,8 @@ $(TOP)/views/bfd_top.lef: $(TOP)/views/bfd_top_SS.lib
 	@test -f $@
 
 # ============================================================================
-# Bump feed points for sign-off, from the routed grid
+# Bump feed points for sign-off, from the grid
 # ============================================================================
 
-top-power-sources: $(TOP)/6_final.odb
-	python3 flow/top/power_sources.py --def $(TOP)/6_final.def --out signoff/bfd_top.power.toml
-	@git diff --quiet -- signoff/bfd_top.power.toml 2>/dev/null || echo "signoff/bfd_top.power.toml changed: commit it"
+top-power-sources: $(TOP)/reports/power_sources.toml
+	cp $< signoff/bfd_top.power.toml
