@@ -6,6 +6,7 @@ import math
 import os
 import re
 from dataclasses import dataclass, field
+from fnmatch import fnmatchcase
 
 # ============================================================================
 # Tcl numbers
@@ -27,6 +28,14 @@ def tcl_round(value):
 
 def to_dbu(value, units):
     return tcl_round(value * units)
+
+
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-6) * grid
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-6) * grid
 
 
 def on_grid(value, offset, pitch):
@@ -455,6 +464,21 @@ def _statements(text, section):
         else:
             current.append(word)
     return statements
+
+
+def ports_matching(layout, patterns):
+    """Signal ports that match the patterns, by pattern, then name, then bit"""
+    found = []
+    for name, port in layout.ports.items():
+        if not port.signal:
+            continue
+        for rank, pattern in enumerate(patterns):
+            if fnmatchcase(name, pattern):
+                match = re.fullmatch(r"([^\[]*)(?:\[(\d+)\])?", name)
+                base, bit = (match.group(1), int(match.group(2) or 0)) if match else (name, 0)
+                found.append((rank, base, bit, name))
+                break
+    return [entry[3] for entry in sorted(found, key=lambda entry: entry[:3])]
 
 
 def read_names(path):

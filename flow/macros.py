@@ -4,24 +4,14 @@
 # ============================================================================
 
 import argparse
-import math
 import re
 import sys
 
-from layout_files import Def, Settings, TclScript, read_lefs, tcl_number, tcl_point, tcl_word, to_dbu
+from layout_files import Def, Settings, TclScript, read_lefs, snap_down, snap_up, tcl_number, tcl_point, tcl_word, to_dbu
 
 # Macro pins lie on M4 tracks only when the macro's origin does, so every
 # position is snapped to the track pitch, inward from the core edge.
 M4_PITCH = 0.048
-
-
-def on_track(value, direction):
-    steps = value / M4_PITCH
-    if direction == "up":
-        steps = math.ceil(steps - 1e-6)
-    else:
-        steps = math.floor(steps + 1e-6)
-    return steps * M4_PITCH
 
 
 def core_area(layout, settings):
@@ -90,8 +80,8 @@ def main():
     # Decision macros: west column, mirrored so the pins face east
     # ========================================================================
 
-    y = on_track(core_low, "up")
-    decision_x = on_track(core_left, "up")
+    y = snap_up(core_low, M4_PITCH)
+    decision_x = snap_up(core_left, M4_PITCH)
     for name in decision_macros:
         script.add(place_macro(name, decision_x, y, "MY"))
         y = y + layout.microns(masters[layout.components[name].master].height_dbu(units))
@@ -111,9 +101,9 @@ def main():
     master = masters[layout.components[channel_macros[0]].master]
     macro_width = layout.microns(master.width_dbu(units))
     macro_height = layout.microns(master.height_dbu(units))
-    east_x = on_track(core_right - macro_width, "down")
+    east_x = snap_down(core_right - macro_width, M4_PITCH)
     column_height = len(east_column) * macro_height + (len(east_column) - 1) * stack_gap
-    y = on_track(core_top - column_height, "down")
+    y = snap_down(core_top - column_height, M4_PITCH)
     for name in east_column:
         script.add(place_macro(name, east_x, y, "R0"))
         y = y + macro_height + stack_gap
@@ -122,10 +112,10 @@ def main():
     # channel to its west, the first one also clear of the east column's
     # pins. The enclosed channels carry wires only.
     x = east_x - pin_channel
-    north_y = on_track(core_top - macro_height, "down")
+    north_y = snap_down(core_top - macro_height, M4_PITCH)
     channel_blocks = []
     for name in north_row:
-        x = on_track(x - macro_width, "down")
+        x = snap_down(x - macro_width, M4_PITCH)
         script.add(place_macro(name, x, north_y, "R0"))
         channel_blocks.append((x + macro_width, x + macro_width + pin_channel))
         x = x - pin_channel

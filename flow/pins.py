@@ -4,11 +4,9 @@
 # ============================================================================
 
 import argparse
-import re
 import sys
-from fnmatch import fnmatchcase
 
-from layout_files import Def, Settings, TclScript, on_grid, read_lefs, tcl_point, tcl_word
+from layout_files import Def, Settings, TclScript, on_grid, ports_matching, read_lefs, tcl_point, tcl_word
 from macros import core_area
 
 TRACK_PITCH = 0.048
@@ -20,21 +18,6 @@ WEST_PORTS = ["st_valid", "st_addr*", "st_data*", "sts_*", "mbist_done", "mbist_
 EAST_PORTS = ["ctl_*", "mbist_start", "rst_n", "core_id*", "test_mode", "scan_en",
               "bc_valid", "bc_kind*", "bc_addr*", "bc_data*"]
 CLOCK_PORT = "core_clk"
-
-
-def ports_matching(layout, patterns):
-    """Signal ports that match the patterns, by pattern, then name, then bit"""
-    found = []
-    for name, port in layout.ports.items():
-        if not port.signal:
-            continue
-        for rank, pattern in enumerate(patterns):
-            if fnmatchcase(name, pattern):
-                match = re.fullmatch(r"([^\[]*)(?:\[(\d+)\])?", name)
-                base, bit = (match.group(1), int(match.group(2) or 0)) if match else (name, 0)
-                found.append((rank, base, bit, name))
-                break
-    return [entry[3] for entry in sorted(found, key=lambda entry: entry[:3])]
 
 
 class PinPlan:
