@@ -41,7 +41,8 @@ $(TOP)/2_floorplan.odb: $(TOP)/keys/floorplan.key
 
 top-place: $(TOP)/3_place.odb
 
-TOP_PLACE_SCRIPTS = $(TOP_FLOW) flow/top/place.tcl flow/top/join.tcl flow/top/scan_stitch.tcl
+TOP_PLACE_SCRIPTS = $(TOP_FLOW) flow/top/place.tcl flow/top/join.tcl flow/top/scan_stitch.tcl \
+                    flow/layout_files.py flow/top/join.py
 
 $(TOP)/keys/place.key: $(TOP)/2_floorplan.odb FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
