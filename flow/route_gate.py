@@ -127,7 +127,7 @@ def main():
     stage = sys.argv[1]
     if len(sys.argv) > 2:
         LEVEL = sys.argv[2]
-        BUILD = Path("build") / LEVEL
+        BUILD = Path(sys.argv[3]) if len(sys.argv) > 3 else Path("build") / LEVEL
         REPORTS = BUILD / "reports"
         LOGS = BUILD / "logs"
     results, _ = check_groute() if stage == "groute" else check_final()

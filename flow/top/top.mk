@@ -82,7 +82,7 @@ $(TOP)/keys/groute.key: $(TOP)/4_cts.odb FORCE
 $(TOP)/5_1_groute.odb: $(TOP)/keys/groute.key
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/logs/5_1_groute.log flow/top/groute.tcl > /dev/null
 	@cat $(TOP)/reports/5_1_groute_summary.rpt
-	python3 flow/route_gate.py groute bfd_top
+	python3 flow/route_gate.py groute bfd_top $(TOP)
 
 $(TOP)/reports/5_1_groute_spine.txt: $(TOP)/5_1_groute.odb flow/top/congestion.py
 	python3 flow/top/congestion.py --def $(TOP)/5_1_groute.def --segments $(TOP)/reports/5_1_groute_segments.txt \
@@ -170,7 +170,7 @@ $(TOP)/reports/6_final_%.rpt: $(TOP)/keys/timing_6_final.key
 	  $(PNR_RUN) -log $(TOP)/logs/6_final_$*_timing.log flow/report.tcl > /dev/null
 
 top-gate: top-timing $(TOP)/6_final.odb
-	python3 flow/route_gate.py final bfd_top
+	python3 flow/route_gate.py final bfd_top $(TOP)
 
 # ============================================================================
 # Early static drop of the top grid
