@@ -4,9 +4,10 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import os
+import re
 import sys
-from fnmatch import fnmatchcase
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 from layout_files import Def, Settings, TclScript, read_lefs, read_names, tcl_format, tcl_list, tcl_names, to_dbu
@@ -20,10 +21,13 @@ class Netlist:
         self.layout = layout
         self.masters = masters
         self.net_of = {}
-        for net in layout.nets.values():
+        self.pin_count = {}
+        for name, net in layout.nets.items():
+            self.pin_count[name] = 0
             for inst, pin in net.terms:
                 if inst != "PIN":
-                    self.net_of[inst, pin] = net
+                    self.net_of[inst, pin] = name
+                    self.pin_count[name] += 1
 
     def master(self, name):
         return self.masters[self.layout.components[name].master]
@@ -32,17 +36,13 @@ class Netlist:
         """Signal nets on the instance's inputs, in pin order"""
         for pin_name, pin in self.master(name).pins.items():
             net = self.net_of.get((name, pin_name))
-            if pin.input and net is not None and net.use == "SIGNAL":
+            if pin.input and net is not None and self.layout.nets[net].use == "SIGNAL":
                 yield net
 
     def drivers(self, net):
-        for inst, pin in net.terms:
+        for inst, pin in self.layout.nets[net].terms:
             if inst != "PIN" and self.master(inst).pins[pin].output:
                 yield inst
-
-    @staticmethod
-    def pin_count(net):
-        return sum(1 for inst, pin in net.terms if inst != "PIN")
 
 
 class Regions:
@@ -187,7 +187,8 @@ def main():
     group_of = {}
     for region in regions.order:
         patterns = regions.patterns[region]
-        members[region] = [name for name in order if any(fnmatchcase(name, pattern) for pattern in patterns)]
+        matcher = re.compile("|".join(fnmatch.translate(pattern) for pattern in patterns))
+        members[region] = [name for name in order if matcher.match(name)]
         if not members[region]:
             sys.exit("regions.py: no instance matches %s" % " ".join(patterns))
         for name in members[region]:
@@ -213,7 +214,7 @@ def main():
         for name in frontier:
             region = group_of[name]
             for net in netlist.input_nets(name):
-                if netlist.pin_count(net) > fanout_limit:
+                if netlist.pin_count[net] > fanout_limit:
                     continue
                 for driver in netlist.drivers(net):
                     master = netlist.master(driver)
