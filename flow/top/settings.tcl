@@ -219,8 +219,11 @@ set clock_layers        M4-M7
 set layer_adjustments   {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
 # The horizontal buses run only in the spine, on M4 and M6, as long straight
-# wires with few pins, so global routing keeps a small reserve there.
-set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.15 M6 0.05 M7 0.15}
+# wires with few pins, so global routing keeps a small reserve there. M7
+# keeps as small a one: the partitions' own M7 straps took a tenth of its
+# tracks over the partitions, and a reserve of 0.15 left one M7 edge a
+# track short at the north partitions' pin row, with M7 5% used in all.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.15 M6 0.05 M7 0.05}
 
 # ============================================================================
 # Clock trees
