@@ -34,8 +34,9 @@ Lines of the ci-2 report (``build/bfd_top/reports/4_groute_spine.txt``)::
 
 The remaining overflow sits at the cut between position 1 and the hub, where
 about 800 signals enter the hub from the west (loader hop, west hop,
-broadcast, state chain and status), against the plan's estimate of about
-450. It stays listed in signoff/pending. The map is
+broadcast, state chain and status), close to the specification's count of
+about 840 at that cut (section Spine tracks). It stays listed in
+signoff/pending. The map is
 ``bfd_top_spine_congestion.png``. Nothing past global route has been run at
 the top. The per-layer gcell figures use the script's own capacity estimate;
 only the overflow is the router's.
