@@ -18,8 +18,8 @@ module fakeram7_128x64 (
   // ==========================================================================
 
   // +fault<N>=<instance>,<word>,<bit>,<kind>[,<first>,<last>] plants a
-  // fault in the macro whose parent's path ends in <instance> (u_core2.u_weak1),
-  // so the same plusarg finds it in the RTL and in the netlists. Kinds: stuck0,
+  // fault in the macro below <instance> (u_core2.u_weak1), which is matched
+  // against the end of its path in the RTL and in the netlists. Kinds: stuck0,
   // stuck1, and bridge, which reads bits <bit> and <bit>+1 as their AND.
   // First and last count this macro's clock edges from time 0.
   localparam int FAULTS_MAX   = 8;
@@ -35,13 +35,13 @@ module fakeram7_128x64 (
   longint fault_last  [FAULTS_MAX];
   longint edges;
 
-  function automatic string field(input string text, input int wanted);
+  function automatic string field(input string text, input int wanted, input byte separator);
     int    index;
     string part;
     index = 0;
     part  = "";
     for (int position = 0; position < text.len(); position++) begin
-      if (text.getc(position) == ",")
+      if (text.getc(position) == separator)
         index++;
       else if (index == wanted)
         part = {part, text.substr(position, position)};
@@ -49,29 +49,46 @@ module fakeram7_128x64 (
     return part;
   endfunction
 
-  // The last name of the path is the macro's own.
-  function automatic bit ends_with(input string path, input string parent);
-    int last;
-    int offset;
-    last = path.len() - 1;
-    while (last > 0 && path.getc(last) != ".")
-      last--;
-    offset = last - parent.len();
-    return offset > 0 && path.getc(offset - 1) == "." && path.substr(offset, last - 1) == parent;
+  function automatic int fields(input string text, input byte separator);
+    int count;
+    count = 1;
+    for (int position = 0; position < text.len(); position++)
+      if (text.getc(position) == separator)
+        count++;
+    return count;
+  endfunction
+
+  // The last name of the path is the macro's own. Each name of the parent
+  // need only end its name in the path, because a flattened netlist may add
+  // a prefix (u_u_weak1 for u_weak1).
+  function automatic bit is_parent(input string path, input string parent);
+    int    offset;
+    string have;
+    string want;
+    offset = fields(path, ".") - 1 - fields(parent, ".");
+    if (parent == "" || offset < 0)
+      return 0;
+    for (int index = 0; index < fields(parent, "."); index++) begin
+      have = field(path, offset + index, ".");
+      want = field(parent, index, ".");
+      if (have.len() < want.len() || have.substr(have.len() - want.len(), have.len() - 1) != want)
+        return 0;
+    end
+    return 1;
   endfunction
 
   function automatic void plant(input string path, input string text);
     string kind;
-    if (!ends_with(path, field(text, 0)))
+    if (!is_parent(path, field(text, 0, ",")))
       return;
     if (fault_count == FAULTS_MAX)
       $fatal(1, "%s: more than %0d faults planted", path, FAULTS_MAX);
-    kind = field(text, 3);
-    fault_word[fault_count]  = field(text, 1).atoi();
-    fault_bit[fault_count]   = field(text, 2).atoi();
+    kind = field(text, 3, ",");
+    fault_word[fault_count]  = field(text, 1, ",").atoi();
+    fault_bit[fault_count]   = field(text, 2, ",").atoi();
     fault_kind[fault_count]  = kind == "stuck0" ? FAULT_STUCK0 : kind == "stuck1" ? FAULT_STUCK1 : FAULT_BRIDGE;
-    fault_first[fault_count] = field(text, 4) == "" ? 0 : longint'(field(text, 4).atoi());
-    fault_last[fault_count]  = field(text, 5) == "" ? 64'h7FFF_FFFF_FFFF_FFFF : longint'(field(text, 5).atoi());
+    fault_first[fault_count] = field(text, 4, ",") == "" ? 0 : longint'(field(text, 4, ",").atoi());
+    fault_last[fault_count]  = field(text, 5, ",") == "" ? 64'h7FFF_FFFF_FFFF_FFFF : longint'(field(text, 5, ",").atoi());
     if ((kind != "stuck0" && kind != "stuck1" && kind != "bridge") || fault_word[fault_count] > 127
         || fault_bit[fault_count] > (kind == "bridge" ? 62 : 63))
       $fatal(1, "%s: fault %s cannot be planted", path, text);
