@@ -10,8 +10,9 @@ source flow/top/libraries.tcl
 # With two corners the port budgets count from another reference register
 # than in a session of one, 5 ps apart, so a second pass with the slow
 # corner alone repairs setup again. It sees no fast corner, so it keeps
-# every buffer, every cell's place and the clock tree: allowed to move cells
-# and change the tree, it took the stations' hold at FF from 17.4 ps to 0.8 ps.
+# every buffer, every cell's place and the clock tree, and changes only the
+# cells of failing paths. Free to size every cell for area, it resized 1,428
+# cells for two endpoints and took the stations' hold at FF below 0.
 set pass $::env(ECO_PASS)
 if {$pass eq "both"} {
     set corners {SS FF}
@@ -71,7 +72,7 @@ if {$pass eq "both"} {
     repair_timing -hold -hold_margin $eco_hold_margin
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    repair_timing -setup -setup_margin $eco_slow_setup_margin -skip_buffer_removal -skip_last_gasp -skip_cell_moves
+    repair_timing -setup -setup_margin $eco_slow_setup_margin -skip_buffer_removal -skip_last_gasp -skip_cell_moves -few_cells
 }
 
 # Only new and resized cells are legalized: the others are locked meanwhile.

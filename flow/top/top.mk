@@ -182,7 +182,7 @@ top-drop: $(TOP)/reports/drop_early.txt
 $(TOP)/reports/power_sources.toml: $(TOP)/2_floorplan.odb flow/top/power_sources.py flow/top/settings.tcl
 	python3 flow/top/power_sources.py --def $(TOP)/2_floorplan.def --out $@
 
-$(TOP)/keys/drop.key: $(TOP)/3_place.odb FORCE
+$(TOP)/keys/drop.key: $(TOP)/3_place.odb $(TOP)/reports/power_sources.toml FORCE
 	@$(STAMP) $@ $< $(TOP)/reports/power_sources.toml $(CORE)/views/bfd_core_TT.lib $(TOP_FLOW) \
 	  flow/top/drop_early.tcl
 
