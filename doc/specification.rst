@@ -699,14 +699,17 @@ within the limit of 20,000 ``core_clk`` cycles on the routed netlist.
 ------------
 
 The budgets for sign-off are listed below. The sections that follow derive
-them.
+them. The cell and flop counts are measured, as section 12.2 gives.
 
 =====================  ===============================================
 Item                   Budget
 =====================  ===============================================
-Cells, one core        32,000 planned, ceiling 64,000
-Cells, top level       25,000 planned, ceiling 50,000
-Flops, one core        about 3,600
+Cells, one core        24,750 synthesized, 29,284 routed without fill
+                       (estimate 32,000, ceiling 64,000 synthesized)
+Cells, top level       30,360 synthesized with the 8 partition boxes,
+                       60,179 routed without fill and boxes (estimate
+                       25,000, ceiling 50,000 synthesized)
+Flops, one core        4,437 (estimate about 3,600)
 Core period            714 ps at SS, 0.63 V, 100 C
 Macro paths            40 ps of setup slack in ``func``
 SLVT                   at most 28% of cells, each level and in all
@@ -744,8 +747,74 @@ the flops this is about 18,000 cells before buffering and hold repair, so
 the plan of 32,000 holds room for both. The top holds the loader's 2,048-bit
 accumulator and its four rotators, 816 station flops, the spine pipeline of
 ``bc_`` and the state chains, the unloader FIFO and the registers, about
-15,000 cells against the 25,000 planned. These are estimates until
-synthesis measures them.
+15,000 cells against the 25,000 planned. These estimates give the first
+figure of about 281,000 cells for the design (8 x 32,000 + 25,000).
+
+Synthesis and layout have since measured both levels. The counts below are
+those of the layout built from commit 1a00597 (run size-count-4), generated
+by ``tests/cell_counts.py`` from each level's synthesized netlist
+(``1_synth.v``) and routed DEF (``6_final.def``). That build took the
+partition and the top's stages up to routing from the run of commit
+e705407, since the later commits change nothing before the top's ECO. A
+cell is a standard-cell instance. The partition's nine macros are not
+cells, and the top's eight partition boxes are listed apart, although
+sign-off's synthesized count of 30,360 at the top includes them. The
+design is the top with eight copies of the partition. Buffers are every
+buffer cell and the inverters that setup repair inserts to buffer (807 in a
+partition, none at the top). Taps are the kit's tap cells. Fill (the kit's
+filler cells, no decap) is counted apart and left out of every other
+figure.
+
+======================  ===========  =========  =======  ======  =========
+Level                   Synthesized  Routed     Buffers  Taps    Fill
+======================  ===========  =========  =======  ======  =========
+``bfd_core``            24,750       29,284     3,283    1,263   116,405
+``bfd_top``             30,352       60,179     23,439   5,260   925,827
+Design                  228,352      294,451    49,703   15,364  1,857,067
+======================  ===========  =========  =======  ======  =========
+
+The synthesized netlists hold no buffer and no tap. The routed buffers are
+grouped below by the names that the layout gives them.
+
+===================================  ========  =======  =======
+Buffers                              bfd_core  bfd_top  Design
+===================================  ========  =======  =======
+Clock tree                           505       523      4,563
+Hold repair                          1,165     5,144    14,464
+Setup repair                         1,592     6,969    19,705
+Slew, capacitance and length repair  5         10,676   10,716
+Port and scan output buffers         16        127      255
+Total                                3,283     23,439   49,703
+===================================  ========  =======  =======
+
+The routed design holds 294,451 cells without fill, 13,451 (4.8%) more than
+the first figure of 281,000. The partitions come out under their estimate
+and the top far over its own, as listed below.
+
+==============================  ========  ========  ==========
+Part                            Estimate  Routed    Difference
+==============================  ========  ========  ==========
+Eight partitions (8 x 29,284)   256,000   234,272   -21,728
+Top level                       25,000    60,179    +35,179
+Design                          281,000   294,451   +13,451
+==============================  ========  ========  ==========
+
+A partition comes out 2,716 cells under its estimate of 32,000. Its
+synthesized logic (24,750 cells, 4,437 flops) exceeds the 18,000 estimated
+above by about 6,750, but layout adds only 3,283 buffers and 1,263 taps
+where the estimate left about 14,000 cells for buffering and hold repair.
+Its other cells fall by 12 in layout.
+
+The top comes out 35,179 cells over its estimate of 25,000, for three
+reasons. Its synthesized logic (30,352 cells) is twice the 15,000 estimated
+above, because it holds 9,169 flops: the loader 2,938, the unloader 1,337,
+the register block 757, the hub 652, the spine's pipeline registers 2,520,
+the stations 816 and the rest 149. Layout adds 23,439 buffers, of which
+10,676 repair slew, capacitance or length and 6,969 setup, where a
+partition needs 5 and 1,592. Its rows, which cover the end zones, the
+spine, the channels and the edge strips, also take 5,260 taps, which the
+estimate did not count. The top's other cells grow by 1,128 in layout, 889
+of them scan multiplexers in front of flops with an asynchronous reset.
 
 12.3 Period and macro paths
 ---------------------------
@@ -776,9 +845,9 @@ rotation in S3, each well inside 714 ps.
 Synthesis uses the RVT cells by default and the SLVT cells where a path
 needs them. The paths that can need them are the flip loop and the macro
 paths of each core, about 6,000 cells (rotators, bank multiplexers and S2)
-or 19% of a core of 32,000 cells. The share stays below 28% even if all of
-them take SLVT. The project's script measures the share on the synthesized
-netlist of each level.
+or 24% of the 24,750 synthesized cells of a core. The share stays below
+28% even if all of them take SLVT. The project's script measures the share
+on the synthesized netlist of each level.
 
 12.5 Throughput
 ---------------
@@ -828,7 +897,9 @@ Partition at 64%, 110 x 104                     11,440
 The average of 0.135 um2 a cell takes scan flops at 0.36 um2 for about a
 tenth of the cells and small logic cells for the rest. A width of 110 um
 leaves 85 um between the two macro columns for the datapath, the syndrome
-banks and the two north macros.
+banks and the two north macros. The routed partition holds 29,284 cells
+without fill (section 12.2), and section 14 gives the measured areas that
+fixed its outline.
 
 12.7 Spine tracks
 -----------------
