@@ -67,16 +67,18 @@ because a scan flop in its path would toggle it during shift.
 The 80 chains are listed below. The RTL ties every ``scan_out`` to 0, and
 the flow stitches the chains by location after global placement.
 
-======================  ======  ===========  ===========  ================================
-Level                   Chains  Pins         Domain       Edge of the pins
-======================  ======  ===========  ===========  ================================
-``u_core0`` to          32      [31:0]       core_clk     North, at each partition's
-``u_core3``                                               outer edge
-``u_core4`` to          32      [63:32]      core_clk     South, at each partition's
-``u_core7``                                               outer edge
-Top level               16      [79:64]      core_clk     West
-                                             and hclk
-======================  ======  ===========  ===========  ================================
+=========================  ======  ========  ==========  ===================================
+Chains                     Count   Pins      Clock       Flops and pins
+=========================  ======  ========  ==========  ===================================
+``u_core0..3``             32      [31:0]    core_clk    Partition, pins on the north edge
+``u_core4..7``             32      [63:32]   core_clk    Partition, pins on the south edge
+Spine and east end zone    8       [71:64]   core_clk    Hub, spine pipeline, MBIST
+                                                         sequencer, stations 2, unloader
+West end zone              5       [76:72]   core_clk    Loader, result status, core side
+                                                         of the register block
+Edge strips                1       [77]      core_clk    Stations 1 and 3
+West end zone              2       [79:78]   hclk        Register block
+=========================  ======  ========  ==========  ===================================
 
 Chain ``j`` of ``u_core{i}`` uses ``scan_in[8i + j]`` and
 ``scan_out[8i + j]``. A partition's eight chains each take one vertical
@@ -85,11 +87,17 @@ the east half, so that both ends lie at the partition's outer edge. Its
 scan pins lie on that edge and run straight through the 6 um edge strip to
 the die pins, so no partition chain runs along the spine.
 
-The top's chains are stitched per clock domain. Each domain takes the number
-of chains that the 800-flop limit needs, and the spare chains go one by one
-to the domain with the longest chains. Each chain takes one horizontal band
-of its domain's flops and starts and ends near its pins on the west edge.
-No chain ends on the first stage of a synchronizer.
+The top's 16 chains have their pins on the west edge, above the spine. Each
+stays within one zone, so no chain hops between the end zones across the
+die. The west end zone and the edge strips have chains of their own. The
+spine shares its chains with the east end zone: each takes one horizontal
+band of the spine's flops, runs east along the spine, through a band of the
+east end zone and back west. The edge-strip chain runs east through the
+three stations 1 in the south strip and back west through the three
+stations 3 in the north strip. Within a clock and zone, each group gets the
+chains that the 800-flop limit needs, and the spare chains go one by one to
+the group with the longest chains. No chain ends on the first stage of a
+synchronizer.
 
 Because every chain holds the flops of one clock only, no chain needs a
 lockup latch. The chains link each flop's ``QN`` to the next scan input, so
@@ -99,17 +107,43 @@ tool must follow.
 2.4 Chain lengths
 -----------------
 
-The chain lengths of the placed levels (run ci-2 of the run table) are
-listed below. Every chain stays well within the limit of 800 flops, and the
-floorplan check holds each chain to that limit and finds every scan flop on
-a chain.
+The chain lengths below are those of the stitching reports
+(``reports/scan_chains.txt`` of each level) of the layout built from commit
+1a00597. Every chain is within the limit of 800 flops.
 
-==========================  ======  ===================
-Level                       Chains  Longest chain
-==========================  ======  ===================
-``bfd_core``                8       555 flops
-``bfd_top``, own chains     16      604 flops
-==========================  ======  ===================
+==========================  ======  =============  =======
+Chains                      Count   Flops a chain  Flops
+==========================  ======  =============  =======
+Partition (each copy)       8       552 to 555     4,437
+Spine and east end zone     8       601 to 612     4,885
+West end zone, core_clk     5       605            3,025
+Edge strips                 1       544            544
+West end zone, hclk         2       357, 358       715
+Design                      80      357 to 612     44,665
+==========================  ======  =============  =======
+
+2.5 Shift simulation
+--------------------
+
+The shift check (``tests/scan/scan_shift.py``, make target ``check-scan``)
+runs on a level's netlist. It traces every chain from its ``scan_in`` pin
+through each flop's scan input and ``QN``, across buffers and inverters, to
+the ``scan_out`` pin of the same index, and fails on a broken chain, a
+chain over 800 flops, a flop on no chain or on two, and a top pin that
+carries anything other than its own partition chain. It then writes a
+harness that holds ``test_mode``, ``scan_en`` and the resets high and the
+other inputs low, and drives both clock ports with one 10 ns clock. Every
+chain shifts at once a stream of alternating bits, walking ones and random
+bits, 128 bits longer than the longest chain. Each ``scan_out`` is sampled
+every cycle and must stay unknown until its first bit can arrive, and then
+give the stream exactly, inverted where the chain holds an odd number of
+inversions.
+
+The simulator runs in four states from an unknown start, with the kit's
+cell models and the project's macro models and no back-annotated delays.
+SLVT and LVT cells are simulated by their RVT models, since the two differ
+only in timing. The top is simulated with the partition's netlist in all
+eight copies, so its run shifts all 80 chains.
 
 3 MBIST
 =======
@@ -159,7 +193,9 @@ the checkerboard background (``0x5555_5555_5555_5555``). It covers all 128
 words of each macro, the 32 words that the function leaves unused included.
 The register files are written through their write port and read through
 their read port, one operation per cycle. The single-port macros take the
-same operations through their one port.
+same operations through their one port. A bridge between two neighbouring
+bits of one word is seen only under the checkerboard, since the solid
+background holds both bits equal.
 
 3.3 Collars
 -----------
@@ -191,7 +227,8 @@ m      Macro
 =====  ============
 
 The register block holds the result in three registers, listed below. A fail
-bit is valid once MBIST_STATUS shows done, and a start clears it.
+bit is valid once MBIST_STATUS shows done, and a start clears it. A fabric
+reset keeps the result, and a core reset clears it.
 
 =============  =========  =============  ================================================
 Register       Bits       Fail bits      Macros
@@ -212,42 +249,204 @@ March C- takes 10 operations a word, so one background takes 10 x 128 =
 1,280 cycles and both take 2,560. The start's path from the sequencer
 through the spine, the partition's edge register and the two collar bus
 registers, the drain of the last compares (six cycles) and the return of
-done through the partition's edge and the spine add about 20 cycles. A run
-therefore takes about 2,580 ``core_clk`` cycles, about an eighth of the
-limit of 20,000 cycles.
+done through the partition's edge and the spine add 14 cycles. A run takes
+2,574 ``core_clk`` cycles by the count of MBIST_STATUS, about an eighth of
+the limit of 20,000 cycles, on the RTL and on the routed netlists alike
+(section 4).
 
-The testbench run ``mbist`` measures the run as the time that ``rd_ready``
-stays low and prints it as ``FIGURE mbist_cycles``. It also checks that
-MBIST_STATUS counts the same run within 8 cycles. On the RTL of run ci-2
-(commit 646f977) it measured 2,577 cycles, as derived.
+3.6 Planted faults
+------------------
+
+The project's macro models take a fault by plusarg, so that the fail path
+and the bit order can be seen. ``+fault<N>=<instance>,<word>,<bit>,<kind>``
+plants a fault in the macro whose parent's path ends in ``<instance>``
+(``u_core2.u_weak1``), so the same plusarg finds the macro in the RTL and in
+the netlists. A fault is a bit stuck at 0 (``stuck0``) or 1 (``stuck1``), or
+a bridge that reads bits ``<bit>`` and ``<bit> + 1`` as their AND. Two more
+fields limit the fault to a span of the macro's clock edges, so that a fault
+can come and go between two runs. The testbench reads the same plusargs and
+expects exactly the fail bits of the faults planted over a whole run.
+
+The gate-level MBIST check (``tests/mbist_gate/``, make target
+``check-mbist-gate``) runs its own harness, which drives AHB-Lite alone,
+starts MBIST, polls MBIST_STATUS and reads the three fail registers. Its
+time-out run holds one partition's ``mbist_done`` port low with a force,
+which names the same port in the RTL and in the netlists.
 
 4 Results
 =========
 
-The MBIST and scan runs are listed below with their state, as recorded in
-the run table and the project's targets table.
+4.1 Runs
+--------
 
-===============================================  ========================================
-Run                                              State
-===============================================  ========================================
-Testbench run ``mbist`` on the RTL               Passed in run ci-2, 2,577 cycles, all
-                                                 72 fail bits 0, and a decode after
-                                                 MBIST correct
-Testbench runs ``exclusion`` and                 Passed, as all twelve bench runs do,
-``reset_fabric`` on the RTL                      with MBIST started beside traffic and
-                                                 resets
-MBIST on the synthesized netlists                Not run, because its script is not
-                                                 written yet
-MBIST on the routed netlist                      Not run, because the top is not routed
-                                                 yet
-Scan shift through every chain, placed           Passed in four states on all 80 chains
-netlists of both levels                          (partition 1,238 cycles, top 1,336
-                                                 cycles)
-Scan shift on the routed netlists                Not run
-===============================================  ========================================
+The runs below were made at commit 1a00597, in the simulator in four
+states, on the RTL and on the routed netlists (``6_final.v``) of the layout
+built from the same commit. The testbench runs take their arguments from the
+bench entry of ``designs/bfd_top.json``, and the gate harness takes its
+runs from ``tests/mbist_gate/mbist_gate.py``.
 
-No run injects a fault into a macro model, so the fail path and the bit order
-of section 3.4 have been seen only with every bit at 0. Mutation testing
-shows this too, because mutants of a collar's fail clear and of the
-sequencer's fail reset survive the bench. The requirement that the full run
-passes on the routed netlist within 20,000 cycles is not yet met.
+=============  ==============================  ========  ===============  ========  =======
+Run            Case                            Subject   Fail bits        Cycles    Result
+=============  ==============================  ========  ===============  ========  =======
+bench-rtl-4    ``mbist``, first run            RTL       25               2,574     pass
+bench-rtl-4    ``mbist``, second run           RTL       6, 13, 54        2,574     pass
+bench-rtl-4    ``exclusion``, MBIST with a     RTL       41, 47           2,574     pass
+               frame waiting
+bench-rtl-4    ``reset_core``, before any      RTL       28               2,574     pass
+               reset
+bench-rtl-4    ``reset_fabric``, kept by a     RTL       3, 71            2,574     pass
+               fabric reset
+mbist-rtl-4    ``clean``                       RTL       none             2,574     pass
+mbist-rtl-4    ``faults``                      RTL       9, 31, 62        2,574     pass
+mbist-rtl-4    ``timeout``                     RTL       19, 54 to 62     65,535    pass
+mbist-gate-4   ``clean``                       Routed    none             2,574     pass
+mbist-gate-4   ``faults``                      Routed    9, 31, 62        2,574     pass
+mbist-gate-4   ``timeout``                     Routed    19, 54 to 62     65,535    pass
+=============  ==============================  ========  ===============  ========  =======
+
+Each run read exactly the fail bits listed, which are those of its planted
+faults, and all other bits at 0. In ``mbist`` of bench-rtl-4, a bridge
+planted in ``u_core0.u_weak1`` only while the solid background ran left bit
+7 at 0, as it must. The same run measured ``rd_ready`` low for 2,577 cycles
+(``FIGURE mbist_cycles 2577``), and a decode after MBIST came out correct.
+``reset_core`` also checks that a core reset clears the result.
+``reset_fabric`` also asserts a fabric reset at every second cycle of an
+MBIST start, and checks that the start is either taken whole or lost. All
+twelve runs of bench-rtl-4 passed. The gate harness counted 2,580 cycles
+from its start write to the done that it read.
+
+The scan shift runs on the routed netlists are listed below.
+
+=============  ==========  ========  ==============  ========  =======
+Run            Level       Chains    Longest chain   Cycles    Result
+=============  ==========  ========  ==============  ========  =======
+scan-gate-4    bfd_core    8         555             1,238     pass
+scan-gate-4    bfd_top     80        612             1,352     pass
+=============  ==========  ========  ==============  ========  =======
+
+4.2 Fail bits
+-------------
+
+The 72 fail bits are listed below by core and macro, each with the runs
+that read it at 1. A bit with no run beside it read 0 in every run of
+section 4.1. The runs are named by the letters below, all at commit
+1a00597.
+
+* a: bench-rtl-4, ``mbist``, first run
+* b: bench-rtl-4, ``mbist``, second run
+* c: bench-rtl-4, ``exclusion``
+* d: bench-rtl-4, ``reset_core``
+* e: bench-rtl-4, ``reset_fabric``
+* f: ``faults`` of mbist-rtl-4 and mbist-gate-4
+* t: ``timeout`` of mbist-rtl-4 and mbist-gate-4
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Core
+     - ``u_dec0``
+     - ``u_dec1``
+     - ``u_dec2``
+     - ``u_hard0``
+     - ``u_hard1``
+     - ``u_hard2``
+     - ``u_weak0``
+     - ``u_weak1``
+     - ``u_weak2``
+   * - 0
+     - 0
+     - 1
+     - 2
+     - 3 e
+     - 4
+     - 5
+     - 6 b
+     - 7
+     - 8
+   * - 1
+     - 9 f
+     - 10
+     - 11
+     - 12
+     - 13 b
+     - 14
+     - 15
+     - 16
+     - 17
+   * - 2
+     - 18
+     - 19 t
+     - 20
+     - 21
+     - 22
+     - 23
+     - 24
+     - 25 a
+     - 26
+   * - 3
+     - 27
+     - 28 d
+     - 29
+     - 30
+     - 31 f
+     - 32
+     - 33
+     - 34
+     - 35
+   * - 4
+     - 36
+     - 37
+     - 38
+     - 39
+     - 40
+     - 41 c
+     - 42
+     - 43
+     - 44
+   * - 5
+     - 45
+     - 46
+     - 47 c
+     - 48
+     - 49
+     - 50
+     - 51
+     - 52
+     - 53
+   * - 6
+     - 54 b t
+     - 55 t
+     - 56 t
+     - 57 t
+     - 58 t
+     - 59 t
+     - 60 t
+     - 61 t
+     - 62 f t
+   * - 7
+     - 63
+     - 64
+     - 65
+     - 66
+     - 67
+     - 68
+     - 69
+     - 70
+     - 71 e
+
+Every partition and every macro position has had its bit read at 1 in at
+least one run, and the bridge in ``u_core6.u_weak2`` (f) was caught by the
+checkerboard. Every planted fault lies in words 96 to 127, which the
+function leaves unused.
+
+4.3 Not run
+-----------
+
+The MBIST and shift runs on the netlists simulate function only, without
+delays, so at-speed MBIST rests on the timing of the ``mbist`` mode in the
+layout flow and in sign-off. The synthesized netlists were not simulated
+here (``check-mbist-gate-synth``). No capture patterns were generated or
+simulated, so the stuck-at coverage of scan is not measured. The macro
+models are the project's own, since the kit ships none, and the faults
+planted in them stand in for real defects.
