@@ -352,19 +352,9 @@ include flow/top/top.mk
 # Hand-off views of both levels
 # ============================================================================
 
-# GDS, abstract, Liberty of each corner, netlist, parasitics and constraints
-# of each level, gathered for chip integration
-HANDOFF = $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: core-views core-gds top-views top-gds
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/bfd_core $(HANDOFF)/bfd_top
-	cp $(CORE)/6_final.gds $(CORE)/6_final.v $(CORE)/6_final.spef $(CORE)/views/* \
-	  constraints/bfd_core*.sdc $(HANDOFF)/bfd_core/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(TOP)/6_final.spef $(TOP)/views/* \
-	  constraints/bfd_top*.sdc $(HANDOFF)/bfd_top/
-	@ls -l $(HANDOFF)/bfd_core $(HANDOFF)/bfd_top
+# GDS, abstract, Liberty of each corner, netlist, parasitics of each corner
+# and flattened constraints of each mode, for chip integration
+include flow/handoff.mk
 
 # ============================================================================
 # Sign-off: both levels from a clean checkout, the command and own checks
