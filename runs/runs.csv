@@ -26,3 +26,12 @@ top-signoff-1,4a43449,bfd_top,sign-off,,,,0,0,,"whole run: timing, routing, grid
 core-signoff-3,f463db1,bfd_core,sign-off,43.1,,9.5,0,0,11231,"SIGNOFF PASS: 28 passed; utilization 63.7%; VSS drop 0.56%; 84.7 mW"
 top-route-3,949a257,bfd_top,detailed route,0.2,0,15.2,2,0,,"ECO in two passes; every mode and corner met in the flow (func SS setup, FF hold); groute overflow 2 M2 edges, detailed route 0 violations; flat timing func SS -5.6 ps on 31 fw_out_ ports"
 top-signoff-3,9456029,bfd_top,sign-off,-9.4,-113.6,,2,0,,"whole run: LVS, crossings, gatesim, equiv, routing, grid, power, clocks pass; misses: ir VDD 9.71%/VSS 7.30%, setup -9.4 ps on 38 station inputs, 22 unbuffered scan_out ports"
+top-ir-4,a075e09,bfd_top,sign-off power and ir,,,,,,,"the layout of a075e09 rebuilt on a new machine; power 704.6 mW, drop VDD 9.71% VSS 7.30%, worst at u_core1; split by layer in record 12"
+top-timing-4,a075e09,bfd_top,sign-off slack and electrical,-9.4,-113.6,15.8,,,,"same misses as top-signoff-3: 38 station inputs, 22 unbuffered scan_out ports"
+top-route-5,1a00597,bfd_top,detailed route,14.9,0,15.9,1,0,,"zoned chains, output port buffers, new grid, port margin 15 ps in repairs; placed WNS +31.9 ps; flow func SS setup, FF hold; groute 1 M7 edge at capacity 0"
+drop-early-5,1a00597,bfd_top,early drop,,,,,,,"OpenROAD, sign-off's model: VDD 1.92%, VSS 1.61%"
+flat-timing-5,1a00597,bfd_top,flat timing,5.7,0,7.5,,,,"both routed netlists, every mode and corner pass"
+top-timing-5,1a00597,bfd_top,sign-off slack electrical clocks,2.3,0,15.2,,,,"slack, electrical and clocks pass; worst setup on station 1 inputs (fw_in_tag[0])"
+core-signoff-5,1a00597,bfd_core,sign-off,43.1,,9.5,0,0,11231,"SIGNOFF PASS: 28 passed, with the scan port budget first and the faulted macro models"
+core-signoff-6,ad83366,bfd_core,sign-off,43.1,,9.5,0,0,11231,"SIGNOFF PASS with --record; figures unchanged from core-signoff-3"
+top-signoff-6,ad83366,bfd_top,sign-off,2.3,0,15.2,1,0,,"SIGNOFF PASS with --record: 28 passed; drop VDD 1.89% VSS 1.56%; 704.1 mW; lock not compared (no lock beside the clone)"
