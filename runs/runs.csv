@@ -28,6 +28,7 @@ top-route-3,949a257,bfd_top,detailed route,0.2,0,15.2,2,0,,"ECO in two passes; e
 top-signoff-3,9456029,bfd_top,sign-off,-9.4,-113.6,,2,0,,"whole run: LVS, crossings, gatesim, equiv, routing, grid, power, clocks pass; misses: ir VDD 9.71%/VSS 7.30%, setup -9.4 ps on 38 station inputs, 22 unbuffered scan_out ports"
 top-ir-4,a075e09,bfd_top,sign-off power and ir,,,,,,,"the layout of a075e09 rebuilt on a new machine; power 704.6 mW, drop VDD 9.71% VSS 7.30%, worst at u_core1; split by layer in record 12"
 top-timing-4,a075e09,bfd_top,sign-off slack and electrical,-9.4,-113.6,15.8,,,,"same misses as top-signoff-3: 38 station inputs, 22 unbuffered scan_out ports"
+top-timing-4b,e62f09f,bfd_top,sign-off slack electrical clocks,,,,,,,"layout with zoned chains, output port buffers and port margin: slack passes; electrical fails slew on 113 scan enable pins (341.5 ps against 320 ps)"
 top-route-5,1a00597,bfd_top,detailed route,14.9,0,15.9,1,0,,"zoned chains, output port buffers, new grid, port margin 15 ps in repairs; placed WNS +31.9 ps; flow func SS setup, FF hold; groute 1 M7 edge at capacity 0"
 drop-early-5,1a00597,bfd_top,early drop,,,,,,,"OpenROAD, sign-off's model: VDD 1.92%, VSS 1.61%"
 flat-timing-5,1a00597,bfd_top,flat timing,5.7,0,7.5,,,,"both routed netlists, every mode and corner pass"
