@@ -11,60 +11,208 @@ Ulexite-BFD integration
 
 Ulexite-BFD is delivered as one hard block, ``bfd_top``, which the SSD
 controller places twice. The block is a rectangle of 516.240 x 258.120 um,
-long side east-west, fixed at RTL freeze. It contains
-eight hardened copies of the partition ``bfd_core`` (``u_core0`` to
-``u_core7``) in two rows around a horizontal spine, and the top-level logic
-in the spine and the two end zones. The two instances in the controller share
-no signal, clock or reset inside the block, and each is integrated as
-described here.
+long side east-west, fixed at RTL freeze. It contains eight hardened copies
+of the partition ``bfd_core`` (``u_core0`` to ``u_core7``) in two rows
+around a horizontal spine, and the top-level logic in the spine, the
+channels, the edge strips and the two end zones. The two instances in the
+controller share no signal, clock or reset inside the block, and each is
+integrated as described here.
 
 The function, the ports and the registers are given in the documents
 *Ulexite-BFD decoder specification* and *Ulexite-BFD interface*. The test
 structures are described in *Ulexite-BFD test architecture*.
 
-2 Deliverables
-==============
+Both kit SRAM macros (``fakeram7_128x64`` and ``fakeregfile_128x64``) have
+a typical Liberty only. Every figure in this document that rests on them,
+through a macro's timing arcs or its power, is an estimate and is marked
+so.
 
-The views are built by the root Makefile from a clean checkout with the
-installed tools. ``make handoff`` gathers them under ``build/handoff/``, one
-folder a level, and ``make signoff`` rebuilds both levels, runs the sign-off
-command on each and then the project's own checks. The views are listed
-below, with the file that each level's build leaves under ``build/``.
+2 Hand-off views
+================
 
-=============================  ===============================================  ===============
-View                           File                                             Target
-=============================  ===============================================  ===============
-Partition GDS                  ``bfd_core/6_final.gds``                         ``core-gds``
-Partition LEF                  ``bfd_core/views/bfd_core.lef``                  ``core-views``
-Partition Liberty by corner    ``bfd_core/views/bfd_core_{SS,TT,FF}.lib``       ``core-views``
-Partition netlist, routed      ``bfd_core/6_final.v``                           ``core-final``
-Partition SPEF                 ``bfd_core/6_final.spef``                        ``core-final``
-Top GDS, partitions included   ``bfd_top/6_final.gds``                          ``top-gds``
-Top LEF                        ``bfd_top/views/bfd_top.lef``                    ``top-views``
-Top Liberty by corner          ``bfd_top/views/bfd_top_{SS,TT,FF}.lib``         ``top-views``
-Top netlist, routed            ``bfd_top/6_final.v``                            ``top-final``
-Top SPEF                       ``bfd_top/6_final.spef``                         ``top-final``
-SDC, top, by mode              ``constraints/bfd_top.{func,mbist,shift}.sdc``   source files
-SDC, partition, by mode        ``constraints/bfd_core.{func,mbist,shift}.sdc``  source files
-=============================  ===============================================  ===============
+2.1 Building the views
+----------------------
+
+``make handoff`` builds the views of both levels from the routed databases
+and writes them to ``build/handoff/bfd_core/`` and ``build/handoff/bfd_top/``.
+It first builds whatever view of a level is missing or out of date (its
+GDS, abstract and Liberty). Every text view carries a header in its own
+comment syntax that names the make target and stage script that made it,
+the commit, the database and the corner. Each folder also holds a manifest
+(``bfd_core.manifest``, ``bfd_top.manifest``) with one line a file: its
+size, its SHA-256 and what made it. The GDS has no header, so the manifest
+is its record.
+
+2.2 Partition
+-------------
+
+The views of ``bfd_core`` are listed below. The chip needs them only where
+it times or checks the block flat, since the top's own views already stand
+for the eight copies.
+
+==================  =======================  ==================  =================================================
+View                File                     Corner              Rests on
+==================  =======================  ==================  =================================================
+Layout              ``bfd_core.gds``         none                Routed DEF and the kit's cell layouts
+Abstract            ``bfd_core.lef``         none                Routed database, obstructions on every layer
+                                                                 that the partition uses (M1 to M6)
+Timing, slow        ``bfd_core_SS.lib``      SS, 0.63 V, 100 C   Routed database and its SPEF, ``func``
+                                                                 constraints, kit Liberty of the corner and
+                                                                 the typical-only macro Liberty
+Timing, typical     ``bfd_core_TT.lib``      TT, 0.70 V, 25 C    As above
+Timing, fast        ``bfd_core_FF.lib``      FF, 0.77 V, 0 C     As above
+Netlist             ``bfd_core.v``           none                Routed database, fill and taps included
+Parasitics          ``bfd_core_SS.spef``,    one extraction,     The kit's single set of extraction rules
+                    ``_TT``, ``_FF``         named for each
+                                             corner
+Constraints         ``bfd_core.func.sdc``,   every               ``constraints/bfd_core.*.sdc``, flattened on the
+                    ``.mbist``, ``.shift``                       routed DEF and SPEF
+==================  =======================  ==================  =================================================
+
+Every partition port is registered at the partition's edge, so no arc of
+the timing views passes through a macro. The paths into and out of the
+macros lie inside the partition, and their slack is an estimate (83.4 ps at
+worst in ``func`` against the 40 ps required, run checks-6).
+
+2.3 Top level
+-------------
+
+The views of ``bfd_top`` are listed below. They are the views that the chip
+places.
+
+==================  =======================  ==================  =================================================
+View                File                     Corner              Rests on
+==================  =======================  ==================  =================================================
+Layout              ``bfd_top.gds``          none                Routed DEF, the kit's cell layouts and the
+                                                                 partition's layout in all eight places
+Abstract            ``bfd_top.lef``          none                Routed database, obstructions on every layer
+                                                                 that the top uses (M1 to M9)
+Timing, slow        ``bfd_top_SS.lib``       SS, 0.63 V, 100 C   Routed database and its SPEF, ``func``
+                                                                 constraints, kit Liberty and the partition's
+                                                                 Liberty of the corner
+Timing, typical     ``bfd_top_TT.lib``       TT, 0.70 V, 25 C    As above
+Timing, fast        ``bfd_top_FF.lib``       FF, 0.77 V, 0 C     As above
+Netlist             ``bfd_top.v``            none                Routed database, fill and taps included, the
+                                                                 partitions as instances of ``bfd_core``
+Parasitics          ``bfd_top_SS.spef``,     one extraction,     The kit's single set of extraction rules, top
+                    ``_TT``, ``_FF``         named for each      nets only
+                                             corner
+Constraints         ``bfd_top.func.sdc``,    every               ``constraints/bfd_top.*.sdc``, flattened on the
+                    ``.mbist``, ``.shift``                       routed DEF and SPEF with the partition's views
+==================  =======================  ==================  =================================================
+
+2.4 Reading the views
+---------------------
+
+The kit ships no layout for either SRAM macro. Both stay empty cells with
+their outline in the GDS of each level, and the project's DRC and LVS take
+them as black boxes. The chip must merge its own macro layouts, or carry the
+same black boxes, before its own checks.
 
 Each Liberty view is written in a session with its corner alone, from the
-routed database and its SPEF, with the port drivers left out of the SDC.
-The SDC files are the source and are read as they stand, once per mode.
-Each one sources the SDC procedures of the installed sign-off command for
-``at_mean_arrival`` (section 4), so the chip's timer must be able to read
-them too. The sign-off state of each level is given in the README and in
-``signoff/pending``.
+``func`` constraints with the port drivers left out, so the chip adds its
+own drivers. The views hold no ``mbist`` or ``shift`` arcs. The chip times
+those modes on the netlist, the SPEF and the SDC of the mode.
 
-3 Clocks and resets
+The ASAP7 kit has one set of extraction rules with no minimum or maximum
+variant. The three SPEF files of a level therefore hold the same extraction,
+and only the Liberty read with each differs. The hand-off stops if the
+rules ever hold more than one model, so that a corner is never labelled
+with another corner's extraction.
+
+The SDC of each mode is the project's source constraints replayed on the
+routed design, with every variable resolved and every object query checked
+against it. The port budgets of the source count from the mean clock
+arrival at the level's registers, which a procedure of the sign-off command
+finds. The flattened file instead names one reference register for each
+clock as a fixed ``-reference_pin`` (the register nearest the mean at SS,
+TT and FF) and declares every clock propagated. It therefore reads in any
+timer without the repository or the sign-off command. The top's files need
+the routed netlist of ``bfd_top``, the kit Liberty, the partition's Liberty
+of the corner and the top's SPEF.
+
+3 Die and pins
+==============
+
+3.1 Outline
+-----------
+
+The regions of the die are listed below, in um from its south-west corner.
+The north row holds ``u_core0`` to ``u_core3`` from west to east in R0, and
+the south row ``u_core4`` to ``u_core7`` in MX, so every partition's pin
+edge faces the spine.
+
+=========================  ==================  ==================
+Region                     x                   y
+=========================  ==================  ==================
+West end zone              0 to 25.920         0 to 258.120
+Partition column 0         25.920 to 135.324   rows
+Channel A                  135.324 to 144.192  6.210 to 251.910
+Partition column 1         144.192 to 253.596  rows
+Channel B                  253.596 to 262.464  6.210 to 251.910
+Partition column 2         262.464 to 371.868  rows
+Channel C                  371.868 to 380.736  6.210 to 251.910
+Partition column 3         380.736 to 490.140  rows
+East end zone              490.140 to 516.240  0 to 258.120
+South edge strip           25.920 to 490.140   0 to 6.210
+South row                  columns             6.210 to 110.970
+Spine                      25.920 to 490.140   110.970 to 147.150
+North row                  columns             147.150 to 251.910
+North edge strip           25.920 to 490.140   251.910 to 258.120
+=========================  ==================  ==================
+
+A partition is 109.404 x 104.760 um. The channels are 8.868 um wide and
+carry wires only.
+
+3.2 Pins
+--------
+
+The 1,010 signal pins are placed by edge as listed below, with their
+positions along the edge in um. Pins on the west and east edges are on M4,
+and pins on the north and south edges on M5. The positions are those of the
+routed layout that top-signoff-6 signs off.
+
+=====  =====  ==================================================  =================
+Edge   Count  Pins                                                Position
+=====  =====  ==================================================  =================
+West   255    ``rd_valid``, ``rd_ready``, ``rd_last``,            y 2.4 to 108.5
+              ``rd_data`` (131 in all)
+West          ``core_rst_n``, ``hresetn``, ``test_mode``,         y 114.7 to 130.3
+              ``scan_en``, ``core_clk``, ``hclk``
+West          ``ahb_`` (86)                                       y 149.6 to 226.7
+West          ``scan_in[79:64]``, ``scan_out[79:64]``             y 227.6 to 255.7
+East   83     ``host_`` (83)                                      y 71.7 to 186.4
+South  336    ``fw_in_`` group 0, 1 and 2 (91, 91 and 90)         over channels A,
+                                                                  B and C
+South         Chains of ``u_core4..7`` (16 pins each)             3.7 to 37.5 um
+                                                                  into each column
+North  336    ``fw_out_`` group 0, 1 and 2 (91, 91 and 90)        over channels A,
+                                                                  B and C
+North         Chains of ``u_core0..3`` (16 pins each)             3.7 to 37.5 um
+                                                                  into each column
+=====  =====  ==================================================  =================
+
+The input and the output of each ``fw_`` bit share one M5 track, every
+other track over the channel of its group, so a bit runs straight from south
+to north. The groups are given in the specification, section Pass-through.
+The chain pins of a partition lie above or below the west part of its own
+column, so each chain runs straight through the edge strip.
+
+3.3 Routing layers
+------------------
+
+The partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+the block's power grid only. The chip must route no signal over the block.
+
+4 Clocks and resets
 ===================
 
-3.1 Clocks
+4.1 Clocks
 ----------
 
 The block has two clocks, both taken from ports on the west edge at the
-middle of the spine. Neither is divided or generated inside the block. The
-clocks are listed below.
+spine. Neither is divided or generated inside the block. The clocks are
+listed below.
 
 ============  ================  ==========  ===================================================
 Clock         Functional        Scan shift  Reaches
@@ -80,30 +228,63 @@ The two clocks are asynchronous, and the block makes no assumption about
 their phase or ratio. The block's own constraints use 20 ps of setup
 uncertainty, 8 ps of hold uncertainty and a 5% OCV derate. The clock gates
 inside the partitions are the kit's ICG behind the wrapper ``clock_gate``.
-The clock latency of the top's tree is not measured yet, because the top has
-no clock tree yet.
 
-3.2 Resets
+The mean clock arrivals that sign-off measured are listed below. The top's
+figures run from the clock port to the top's own registers. The
+partition's figure runs from its clock pin to its registers. The top's tree
+is balanced to that delay, so a partition's registers and the top's own see
+the clock together.
+
+====================================  ========  ========  ========  ==============
+Mean clock arrival                    SS (ps)   TT (ps)   FF (ps)   Run
+====================================  ========  ========  ========  ==============
+``core_clk``, port to top registers   561.1     404.0     312.8     top-signoff-6
+``hclk``, port to top registers       137.5     96.2      73.6      top-signoff-6
+``core_clk``, partition pin to its    243.6     171.2     130.8     core-signoff-5
+registers
+====================================  ========  ========  ========  ==============
+
+The port registers of ``core_clk`` stand within 31.4 ps of the mean at SS,
+and those of ``hclk`` within 1.7 ps (top-signoff-6). Sign-off bounds this
+spread at 5% of the period.
+
+4.2 Resets
 ----------
 
 ``core_rst_n`` and ``hresetn`` are active low. Each is asserted
 asynchronously and released by a reset synchronizer in its own domain, so
 the chip can drive them from any clock. The core reset reaches each
 partition through the synchronizer, one spine register and the partition's
-edge register.
+edge register. The end zones take a registered copy of the release and
+leave reset one ``core_clk`` cycle after the hub.
 
 Each reset must be held low for at least 8 ``hclk`` cycles (11.43 ns, 16
 ``core_clk`` cycles), alone or together, with both clocks running. The
-specification derives this figure in its section on resets. A shorter pulse,
-or a reset released while a clock is stopped, is outside the specification.
-What each reset does alone at the ports is given in the interface document,
-section Resets. The ``fw_`` pass-through has no reset and keeps forwarding
-through both.
+longest item that a reset must clear sets this figure, as listed below. The
+specification derives it in its section on resets.
+
+================  ===================================================  ===============
+Reset             Item to clear                                        Time
+================  ===================================================  ===============
+``core_rst_n``    Core reset synchronizer                              2 ``core_clk``
+``core_rst_n``    Spine register and partition edge register           2 ``core_clk``
+``core_rst_n``    End-zone copy of the release                         1 ``core_clk``
+``core_rst_n``    Register block's view of the core domain             4 ``hclk``
+``core_rst_n``    ERROR response of a waiting core access              2 ``hclk``
+``hresetn``       Fabric reset synchronizer                            2 ``hclk``
+``hresetn``       Handshake reset of the core halves                   2 ``core_clk``
+Either            Handshake flags and their synchronizers, both sides  2 of each clock
+================  ===================================================  ===============
+
+A shorter pulse, or a reset released while a clock is stopped, is outside
+the specification. What each reset does alone at the ports is given in the
+interface document, section Resets. The ``fw_`` pass-through has no reset
+and keeps forwarding through both.
 
 In ``shift`` mode ``test_mode`` takes both resets straight from their ports
 to the flops, so both must be held high while the chains shift.
 
-4 Port budgets
+5 Port budgets
 ==============
 
 Each budget is the part of the clock period that belongs to the chip. It is
@@ -113,8 +294,10 @@ chip. For an input, the chip's data must reach the pin no later than the
 budget after that mean arrival. For an output, the chip has the budget from
 the same mean arrival for its wire and its capturing register's setup. The
 minimum delay is 0 in every case, so the chip's data must not change before
-the mean arrival. Before the top has a clock tree, the budgets count from
-the clock edge at the port.
+the mean arrival. The flattened SDC names the register that stands for the
+mean (section 2.4). At SS the mean of ``core_clk`` lies 561.1 ps after the
+edge at its port (top-signoff-6), so an ``rd_`` input, for example, must
+reach its pin within 846 ps of the edge at the ``core_clk`` port.
 
 The budgets in ``func`` and ``mbist`` are listed below. The budget of a
 stream covers its ready signal too, which runs the other way. The last
@@ -128,89 +311,138 @@ Flash read, ``rd_*``                            core_clk    West   285          
 Host output, ``host_*``                         core_clk    East   320          374
 Pass-through, ``fw_in_*`` and ``fw_out_*``      core_clk    S, N   360          334
 AHB-Lite, ``ahb_*``                             hclk        West   640          768
-``core_rst_n``, ``test_mode``, ``scan_en``      core_clk    West   360          334
-``hresetn``                                     hclk        West   360          1,048
-Scan chains, ``scan_in`` and ``scan_out``       core_clk    N,S,W  360          334
+``test_mode``, ``scan_en``                      core_clk    West   360          334
+Chains 0 to 77, ``scan_in`` and ``scan_out``    core_clk    N,S,W  360          334
+Chains 78 and 79                                hclk        West   360          1,048
+``core_rst_n``, ``hresetn``                     none        West   bound        section 8
 ==============================================  ==========  =====  ===========  ===========
 
-In ``shift`` every port has a budget of 3 ns against the 10 ns clocks. Every input is timed as
-driven by a ``BUFx4_ASAP7_75t_R`` and every output with a load of 5 fF, so
-the chip must drive at least as strongly and load no more.
+The two resets are asynchronous, and sign-off times them by the bound of
+one ``hclk`` period in section 8 alone. The scan inputs are timed for setup
+in ``shift`` only, because ``scan_en`` holds them off every register in the
+other modes.
+
+In ``shift`` every port has a budget of 3 ns against the 10 ns clocks.
+Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output
+with a load of 5 fF, so the chip must drive at least as strongly and load no
+more.
 
 The partitions' own ports have budgets of 250 ps on the spine edge and
 420 ps for the chains on the outer edge, which the top's logic meets. They
 stay inside the block and ask nothing of the chip.
 
-5 Physical
-==========
+6 Power
+=======
 
-5.1 Pins
+6.1 Grid
 --------
 
-The pins are placed by edge as listed below. Pins on the west and east
-edges are on M4, and pins on the north and south edges on M5.
+The block has one supply pair, VDD and VSS, at 0.70 V typical. Its grid is
+listed below from the bumps down.
 
-=====  =====  =====================================================================
-Edge   Count  Pins
-=====  =====  =====================================================================
-West   255    ``rd_`` (131) south of the spine, ``core_clk`` and ``hclk`` at the
-              middle of the spine, resets, ``test_mode`` and ``scan_en`` beside
-              them, ``ahb_`` (86) and the top's chains (32) north of the spine
-East   83     ``host_`` around the spine, beside the unloader
-South  336    ``fw_in_`` (272) over the three inner channels, chains of
-              ``u_core4..7`` (64) at each partition's outer edge
-North  336    ``fw_out_`` (272) over the three inner channels, chains of
-              ``u_core0..3`` (64) at each partition's outer edge
-=====  =====  =====================================================================
+=====================  ======  ==================  ==============  ===========================
+Level                  Layer   Width (um)          Pitch a rail    Placed
+=====================  ======  ==================  ==============  ===========================
+Top                    M9      1.6                 5.2 um          Vertical, over the die
+Top                    M8      1.6                 5.2 um          Horizontal, over the die
+Top, over partitions   M7      0.544               5.4 um          A VDD and a VSS strap
+                                                                   straddle each partition's
+                                                                   centre
+Top, own rows          M7      0.544               10.8 um         Spine, end zones, strips
+Top, own rows          M6, M5  0.288, 0.12         10.8, 5.4 um    Spine, end zones, strips
+Top, own rows          M2, M1  0.018               followpins      Every row
+Partition              M6      0.288               5.4 um          Horizontal, 20 a rail, the
+                                                                   partition's supply pins
+Partition              M5      0.12                5.4 um          Vertical, and over the macros
+Partition              M2, M1  0.018               followpins      Every row
+=====================  ======  ==================  ==============  ===========================
 
-The input and the output of each ``fw_`` bit share one M5 track, every
-other track over the channel of its group, so a bit runs straight from south
-to north. The group of each bit is given in the specification, section
-Pass-through.
+Straps of one rail on M8 and M9 keep 1.0 um from the other rail, the
+spacing of wide metal. The partition's M7 straps take vias to every M6
+supply pin that they cross and to M8, because sign-off feeds a partition's
+current into the pins nearest its centre.
 
-5.2 Routing layers
-------------------
+6.2 Bump plan
+-------------
 
-The partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry
-the block's power mesh only. The chip must therefore route no signal over
-the block.
+The block is fed from bumps directly above it, and sign-off takes each bump
+as a 16 um pad on the M9 straps of its rail. Each rail's bumps stand on a
+square grid of 36 um, and the two rails are staggered by half a pitch in
+both directions, so neighbouring pads keep 2 um between them. The pad
+centres are listed below, in um from the die's south-west corner.
 
-5.3 Power
----------
+====  ======================  ============  ===========  =====  ===========
+Rail  Centre                  i             j            Pads   Feed points
+====  ======================  ============  ===========  =====  ===========
+VDD   (18 + 36i, 18 + 36j)    0 to 13       0 to 6       98     2,709
+VSS   (36 + 36i, 36 + 36j)    0 to 13       0 to 5       84     2,376
+====  ======================  ============  ===========  =====  ===========
 
-The block has one supply pair (VDD and VSS). Its mesh on M8 and M9 is fed
-from bumps directly above it. The M9 straps are 1.0 um wide and stand in
-pairs, each rail's straps 40 um apart and the two rails 20 um apart, with
-the first strap 20 um from the west edge. The M8 straps are 1.0 um wide at a
-20 um pitch. M7 straps at a 10.8 um pitch take the supply down to the
-partitions' M6 pins and to the grid of the top's own cells.
+Each pad feeds every M9 strap of its rail under it at points 2 um apart.
+The points stand in ``signoff/bfd_top.power.toml``, generated from the
+routed grid by ``flow/top/power_sources.py``. The chip's bumps must land on
+these positions, because the drop figures hold only for them.
 
-Sign-off takes the bumps as pad-sized source regions (16 um) on the M9
-straps, 40 um apart on each rail, with the two rails staggered by half a
-pitch in both directions. The chip's bumps must land on those positions,
-because the drop figures hold only for them.
+6.3 Static drop
+---------------
 
 The static drop limit is 3% of the supply per rail, measured from the
-bumps. It is shared as 0.75% inside a partition and 2.25% in the top's
-grid, because the drops of the two levels add. The drop of the package and
-the bumps themselves is the chip's. Each macro is counted at 3 mW, so the
-72 macros alone draw 216 mW, and the plan expects about 2.5 W/mm2 over the
-block (333 mW). The bump pitch and the M8 and M9 widths were set by an
-early static drop run of the placed top at the typical corner, which gave
-the drops listed below for run ci-2 of the run table. The load is an
-estimate with no clock tree and default activity.
+bumps. It is shared between the levels because their drops add. A
+partition, fed over its own M6 pins right under the grid, takes 0.75%, and
+the top's grid from the bumps to the partitions' pins takes 2.25%. The drop
+of the package and of the bumps themselves is the chip's. The split and the
+measured drops are listed below. Every figure is an estimate, because the
+macros' power is the 3 mW a macro that the limits count.
 
-====  =====  =========  ===========
-Rail  Bumps  Worst      Top's share
-====  =====  =========  ===========
-VDD   78     1.88%      2.25%
-VSS   72     1.58%      2.25%
-====  =====  =========  ===========
+===========================  ======  ================  ================  ==============
+Level                        Share   VDD               VSS               Run
+===========================  ======  ================  ================  ==============
+Partition, pins to cells     0.75%   0.537% (3.8 mV)   0.557% (3.9 mV)   core-signoff-5
+Top, bumps to the            2.25%   1.893% (13.3 mV)  1.558% (10.9 mV)  top-signoff-6
+partitions' pins
+Sum, at most                 3%      2.43%             2.12%
+===========================  ======  ================  ================  ==============
 
-The ir check of sign-off has not run at either level yet, and the block's
-power is not measured yet.
+The top's worst drop on VDD lies at the pins of ``u_core7`` and on VSS at
+those of ``u_core5``. The partition's worst lies at its decision macro
+``u_dec2``. The two worst points of a rail are not one node, so the sum is
+an upper bound.
 
-6 Test access
+The top's grid was sized by the early drop run of the placed top, which
+takes sign-off's resistances and its feed points. On the layout built from
+commit 1a00597 it read 1.92% on VDD and 1.61% on VSS (run drop-early-5),
+with an allowance of 54.4 mW for the top's cells and 84.7 mW for each
+partition. The run record *Top power grid redesigned from the drop split*
+gives the split of the drop by layer that led to this grid.
+
+6.4 Power on the workload
+-------------------------
+
+Sign-off computes each level's power at TT from the activity of the
+testbench's workload run (sustained three-iteration decodes with a
+broadcast interval of 2) in ``func``. The figures are listed below. Each is
+an estimate, because the macros' power is what their typical Liberty and
+the limit of 3 mW a macro give. The activity comes from a simulation without
+cell delays, so glitch power is left out.
+
+=================================  ===========  ==============
+Item                               Power        Run
+=================================  ===========  ==============
+One partition, in all              84.7 mW      core-signoff-5
+One partition, its nine macros     73.4 mW      core-signoff-5
+One partition, logic and clock     11.3 mW      core-signoff-5
+Top's own cells                    26.5 mW      top-signoff-6
+Top's clock network, of those      8.4 mW       top-signoff-6
+Eight partitions                   677.6 mW     top-signoff-6
+Block, in all                      704.1 mW     top-signoff-6
+=================================  ===========  ==============
+
+The top counts each partition at the 84.7 mW of the partition's own run.
+The macros draw 587 mW of the block's 704.1 mW, so the block's figure is
+an estimate above all. The workload ran 10,389 ns and took 7,315 nJ
+(top-signoff-6).
+
+7 Test access
 =============
 
 The block has three modes, set by two static ports as listed below.
@@ -228,25 +460,31 @@ ports and holds MBIST idle. ``scan_en`` selects the scan input of every
 flop. Both must be held low in functional use.
 
 The 80 scan chains map to ``scan_in`` and ``scan_out`` as listed below.
-Each chain holds at most 800 flops and lies within one clock domain.
+Each chain holds at most 800 flops and lies within one clock domain, and
+the chains link each flop's ``QN`` to the next scan input, so the data
+inverts at every flop.
 
-==========================  ============================  ==========  ==========
-Pins                        Chain                         Domain      Edge
-==========================  ============================  ==========  ==========
-[8i + j], i = 0..3          ``u_core{i}`` chain j         core_clk    North
-[8i + j], i = 4..7          ``u_core{i}`` chain j         core_clk    South
-[79:64]                     Top chains                    core_clk    West
-                                                          or hclk
-==========================  ============================  ==========  ==========
+=========================  ========  ==========  ======  ==============
+Chains                     Pins      Clock       Edge    Flops a chain
+=========================  ========  ==========  ======  ==============
+``u_core{i}`` chain j      [8i + j]  core_clk    North   552 to 555
+(i = 0 to 3)
+``u_core{i}`` chain j      [8i + j]  core_clk    South   552 to 555
+(i = 4 to 7)
+Spine and east end zone    [71:64]   core_clk    West    601 to 612
+West end zone              [76:72]   core_clk    West    605
+Edge strips                [77]      core_clk    West    544
+West end zone              [79:78]   hclk        West    357, 358
+=========================  ========  ==========  ======  ==============
 
-The layout flow shares the 16 top chains between the two domains by their
-flop counts and writes the domain of each chain to its placement report
-(``reports/scan_chains.txt`` of the level). The chip may concatenate chains
-of one domain. A chip that joins chains of different domains must add its
-own lockup latch.
+The lengths are those of the layout built from commit 1a00597, as the test
+architecture document gives them. The chip may concatenate chains of one
+domain. A chip that joins chains of different domains must add its own
+lockup latch.
 
-MBIST runs over AHB-Lite, and a run takes 2,577 ``core_clk`` cycles in the
-RTL testbench. The steps are:
+MBIST runs over AHB-Lite in 2,574 ``core_clk`` cycles by the count of
+MBIST_STATUS, on the RTL and on the routed netlists (runs bench-rtl-4 and
+mbist-gate-4). The steps are:
 
 1. Check that STATUS reads idle (bit 0).
 2. Write MBIST_CTRL with bit 0 set. The write gets OKAY once the core domain
@@ -260,11 +498,12 @@ RTL testbench. The steps are:
 The bit order of the fail registers is given in the test architecture
 document, section Results per macro.
 
-7 Timing exceptions
+8 Timing exceptions
 ===================
 
 The block's constraints carry the exceptions listed below, and no others.
-The chip must keep them when it times the block flat.
+The chip must keep them when it times the block flat. The flattened SDC of
+each mode holds them as they stand.
 
 =============================================  ================================  ===========================================
 Exception                                      Paths                             Reason
@@ -277,10 +516,13 @@ and ``set_false_path -hold``                   request, index, shadow           
 and ``set_false_path -hold``                   acknowledge, error, read data
                                                and shadow request registers
                                                into ``hclk``
-``set_max_delay 1428 -ignore_clock_latency``   From ``core_rst_n`` and           Reset assertion is asynchronous, and
-and ``set_false_path -hold``                   ``hresetn``                       release passes a synchronizer. The reset
-                                                                                 is held for 8 ``hclk`` cycles, so one
-                                                                                 period bounds its spread.
+``set_max_delay`` of one ``hclk`` period       From ``core_rst_n`` and           Reset assertion is asynchronous, and
+(1,428 ps, 10 ns in ``shift``),                ``hresetn``                       release passes a synchronizer. The reset
+``-ignore_clock_latency``, and                                                   is held for 8 ``hclk`` cycles, so one
+``set_false_path -hold``                                                         period bounds its spread.
+``set_false_path -setup`` in ``func`` and      From ``scan_in``                  With ``scan_en`` low no scan input
+``mbist``                                                                        reaches a register, as the equivalence
+                                                                                 proof of the routed top shows. Hold stays.
 ``set_case_analysis`` on ``test_mode`` and     Every mode                        Each mode times only its own paths
 ``scan_en``
 ``set_case_analysis`` on each collar select    Partition, every mode             The collar select is a register, so
@@ -294,8 +536,62 @@ synchronous, so an unlisted crossing shows as a failing path. A clock group
 between the two clocks, or a false path over the whole crossing, would remove
 these bounds, and the chip's SDC must not declare one.
 
-8 Restrictions
-==============
+9 Sign-off state
+================
+
+Both levels pass the project's sign-off. The partition ended SIGNOFF PASS
+in run core-signoff-5 (commit 1a00597), repeated with the same figures as
+core-signoff-6. The top ended SIGNOFF PASS in run top-signoff-6 (commit
+ad83366, layout built from commit 1a00597), from a clean clone. The main
+figures are listed below. The top times each partition by its Liberty views,
+and the project's flat timing of both levels (run flat-timing-5) passes every
+mode at SS and FF with 5.7 ps of setup and 7.5 ps of hold at worst.
+
+==========================  ==========================  ==========================
+Figure                      ``bfd_core``,               ``bfd_top``,
+                            core-signoff-5              top-signoff-6
+==========================  ==========================  ==========================
+Checks                      28 passed                   28 passed
+Setup, ``func`` and         +43.1 ps at SS              +2.3 ps at SS, ``fw_in_``
+``mbist``                                               into station 1
+Setup, ``shift``            +6,673 ps at SS             +107.8 ps at SS
+Hold, every mode            +9.5 ps at FF               +15.2 ps at FF
+Die area                    11,461.2 um2                133,251.9 um2
+Power on the workload       84.7 mW, estimate           704.1 mW, estimate
+Static drop, VDD and VSS    0.537%, 0.557%, estimate    1.893%, 1.558%, estimate
+Throughput                                              18.53 Gb/s (1,393 cycles a
+                                                        codeword)
+==========================  ==========================  ==========================
+
+The partition's worst setup path runs between two registers of its weight
+sum and touches no macro. Both die areas are within their limits (11,462 and
+133,252 um2).
+
+10 Open items
+=============
+
+The items below stay open after these runs. None of them changes a figure
+or a rule of this document.
+
+* The top's global route leaves one M7 gcell edge a track short in the
+  south strip under ``u_core7``. The detailed router routed it with no
+  violation. It stands in ``signoff/pending``.
+* The top's rows start on the die's north and south edges, so its M2
+  rails, their vias and the row cells' layers reach 5 to 23 nm past the
+  outline that its abstract gives. The partition's outline matches its GDS.
+* The clock of station 3 of pass-through group 0 arrives 31 ps before the
+  mean of the top's registers, inside sign-off's bound of 35.7 ps at ports.
+  The tree has no target of its own for the port registers.
+* Sign-off's DRC judged 271 of the top's 1,352 windows, as it draws them,
+  and the rest of the top was not judged by it. The deck ran on 36 of the
+  partition's 121 windows in core-signoff-5.
+* Neither run compared the locked limits, because the clone had no lock
+  beside it. core-signoff-6 compared them for the partition.
+* Mutants survive sign-off's draw, two at the top and six in the
+  partition, four of the partition's in the MBIST collars.
+
+11 Restrictions
+===============
 
 The chip must observe these rules:
 
@@ -304,8 +600,11 @@ The chip must observe these rules:
 * Hold ``test_mode`` and ``scan_en`` low in functional use.
 * Shift the chains at 100 MHz or less, with both resets held high.
 * Route no signal over the block and place no cell inside its outline.
-* Place the supply bumps on the block's source regions.
-* Keep the exceptions of section 7, and declare no clock group between
+  Keep 23 nm clear of its north and south edges, where the top's GDS
+  reaches past the abstract.
+* Place the supply bumps on the pad positions of section 6.2.
+* Supply or black-box the layouts of both SRAM macros before DRC and LVS.
+* Keep the exceptions of section 8, and declare no clock group between
   ``core_clk`` and ``hclk``.
 * Treat ``fw_`` as a plain pipeline of exactly three ``core_clk`` cycles
   with no handshake, no reset and no forwarding in ``shift``.
