@@ -36,3 +36,4 @@ top-timing-5,1a00597,bfd_top,sign-off slack electrical clocks,2.3,0,15.2,,,,"sla
 core-signoff-5,1a00597,bfd_core,sign-off,43.1,,9.5,0,0,11231,"SIGNOFF PASS: 28 passed, with the scan port budget first and the faulted macro models"
 core-signoff-6,ad83366,bfd_core,sign-off,43.1,,9.5,0,0,11231,"SIGNOFF PASS with --record; figures unchanged from core-signoff-3"
 top-signoff-6,ad83366,bfd_top,sign-off,2.3,0,15.2,1,0,,"SIGNOFF PASS with --record: 28 passed; drop VDD 1.89% VSS 1.56%; 704.1 mW; lock not compared (no lock beside the clone)"
+release-1.0,49a3875,both,release,2.3,0,9.5,1,0,133252,"clean clone, empty build: make bfd_core bfd_top top-layout handoff, signoff --release at both levels (SIGNOFF PASS, 29 and 30 passed, lock compared), make checks exit 0"
