@@ -961,6 +961,17 @@ Run                Check
 ``passthrough``    ``fw_`` latency of three cycles, also across ``core_rst_n``
 =================  =============================================================
 
+Four runs also plant faults in the macro models, each given by a plusarg
+``+faultN=INSTANCE,WORD,BIT,KIND`` (``stuck0``, ``stuck1`` or ``bridge`` of
+bits b and b+1, with an optional window of clock edges). ``mbist`` runs
+MBIST twice, with a stuck bit in the first run, a bridge that only the
+solid background sees, and three faults in the second run; ``exclusion``,
+``reset_core`` and ``reset_fabric`` carry faults in a two-port and a
+single-port macro. Each requires exactly the expected bits of the 72-bit
+result over AHB-Lite, every other bit 0, and a correct decode after MBIST.
+The faults lie in words 96 to 127, which decoding does not use. The test
+architecture document gives the bits of each run.
+
 ``codeword_cycles`` is the number of cycles per codeword in steady state
 over the sustained run. The throughput limit is 18,432 / (codeword_cycles x
 0.714 ns) of at least 17 Gb/s. The results of the runs are recorded under
