@@ -964,8 +964,9 @@ Run                Check
 Four runs also plant faults in the macro models, each given by a plusarg
 ``+faultN=INSTANCE,WORD,BIT,KIND`` (``stuck0``, ``stuck1`` or ``bridge`` of
 bits b and b+1, with an optional window of clock edges). ``mbist`` runs
-MBIST twice, with a stuck bit in the first run, a bridge that only the
-solid background sees, and three faults in the second run; ``exclusion``,
+MBIST twice, with a stuck bit and, only while the solid background runs,
+a bridge that the solid background must not report in the first run, and
+three faults in the second run; ``exclusion``,
 ``reset_core`` and ``reset_fabric`` carry faults in a two-port and a
 single-port macro. Each requires exactly the expected bits of the 72-bit
 result over AHB-Lite, every other bit 0, and a correct decode after MBIST.
