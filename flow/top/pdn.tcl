@@ -46,7 +46,8 @@ set partition_width [expr {[[[ord::get_db] findMaster $partition_master] getWidt
 set partition_m7_first [expr {$partition_width / 2 - $partition_m7_spacing / 2 - $partition_m7_width}]
 set partition_m7_offset [expr {fmod($partition_m7_first, $partition_m7_pitch)}]
 
-define_pdn_grid -name partition_grid -voltage_domains CORE -macro -cells $partition_master -starts_with POWER
+define_pdn_grid -name partition_grid -voltage_domains CORE -macro -cells $partition_master -starts_with POWER \
+    -halo $partition_grid_halo
 add_pdn_stripe -grid partition_grid -layer M7 -width $partition_m7_width -spacing $partition_m7_spacing \
     -pitch $partition_m7_pitch -offset $partition_m7_offset
 add_pdn_connect -grid partition_grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7

@@ -104,6 +104,30 @@ foreach bterm [$block getBTerms] {
 puts "Ports: $buffered_ports buffered"
 
 # ============================================================================
+# Pin rows
+# ============================================================================
+
+# Each partition's spine-facing pin row takes about 150 wires within a few
+# microns of its edge. The cells that drive them packed up to the row, and
+# global routing left M2 a track short there, so global placement holds the
+# band beside the row to a lower density. The legalizer takes such a band
+# for a hard one, so the bands go before detailed placement.
+set pin_row_blockages {}
+foreach name [concat $north_row $south_row] {
+    set box [[$block findInst $name] getBBox]
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set x2 [expr {[$box xMax] / double($dbu)}]
+    if {$name in $north_row} {
+        set y2 [expr {[$box yMin] / double($dbu)}]
+        set y1 [expr {$y2 - $pin_row_band}]
+    } else {
+        set y1 [expr {[$box yMax] / double($dbu)}]
+        set y2 [expr {$y1 + $pin_row_band}]
+    }
+    lappend pin_row_blockages [create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $pin_row_density]
+}
+
+# ============================================================================
 # First global placement
 # ============================================================================
 
@@ -140,6 +164,9 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 # Detailed placement
 # ============================================================================
 
+foreach blockage $pin_row_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 detailed_placement -max_displacement $detail_max_displacement
 
 # ============================================================================

@@ -39,9 +39,21 @@ class Netlist:
             if pin.input and net is not None and self.layout.nets[net].use == "SIGNAL":
                 yield net
 
+    def output_nets(self, name):
+        """Signal nets on the instance's outputs, in pin order"""
+        for pin_name, pin in self.master(name).pins.items():
+            net = self.net_of.get((name, pin_name))
+            if pin.output and net is not None and self.layout.nets[net].use == "SIGNAL":
+                yield net
+
     def drivers(self, net):
         for inst, pin in self.layout.nets[net].terms:
             if inst != "PIN" and self.master(inst).pins[pin].output:
+                yield inst
+
+    def loads(self, net):
+        for inst, pin in self.layout.nets[net].terms:
+            if inst != "PIN" and self.master(inst).pins[pin].input:
                 yield inst
 
 
@@ -223,6 +235,28 @@ def main():
                     joined[region].append(driver)
                     group_of[driver] = region
                     following.append(driver)
+        frontier = following
+
+    # Logic behind the registers that ends at partition pins or ports is in
+    # no register's fan-in, so it joins the region of the unit that drives
+    # it. Left out, the placer kept it out of every region: an inverter
+    # between a feed register and its partitions' pins stood in the south
+    # strip, and its net crossed a partition on M7 to reach it.
+    frontier = [name for region in regions.order for name in members[region] + joined[region]]
+    while frontier:
+        following = []
+        for name in frontier:
+            region = group_of[name]
+            for net in netlist.output_nets(name):
+                if netlist.pin_count[net] > fanout_limit:
+                    continue
+                for load in netlist.loads(net):
+                    master = netlist.master(load)
+                    if load in group_of or master.block or master.kind != "CORE":
+                        continue
+                    joined[region].append(load)
+                    group_of[load] = region
+                    following.append(load)
         frontier = following
 
     # ========================================================================

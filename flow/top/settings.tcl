@@ -89,9 +89,11 @@ set station_pattern     {u_fw_s%d_g%d.*}
 
 # Station boxes reach this far on each side of the channel centre in the
 # edge strips, so each station stands under its own pins and its wires run
-# straight up; 12 um boxes sent 43 wires sideways through the edge gcells.
-# In the spine they stay within the channel's own width.
-set station_strip_half  6.0
+# straight up; boxes reaching 12 um sent 43 wires sideways through the edge
+# gcells, and at 6 um a south station's box was 98 to 103% full once the
+# repair's buffers on its long wires had joined it. In the spine they stay
+# within the channel's own width.
+set station_strip_half  7.0
 
 # Units by region. The west and east hops stand where the outer channels
 # cross the spine, midway between end zone and hub. The broadcast hops and
@@ -157,6 +159,12 @@ set partition_m7_width   0.544
 set partition_m7_spacing 0.256
 set partition_m7_pitch   5.4
 
+# The top's M7 straps end half a micron short of each partition's north and
+# south edges. Ending at the edge, a strap filled the gcell that straddles
+# it, and a net that crossed a partition on M7 above the strap's column had
+# no M7 left to reach the rows below (one overflow in the south strip).
+set partition_grid_halo  {0 0.5 0 0.5}
+
 # M8 and M9 carry power only. Straps of 1.6 um keep the 1.0 um spacing of
 # wide metal, and each rail's bumps stand 36 um apart, the two rails
 # staggered by half a pitch, so the 16 um pads keep 2 um between them.
@@ -203,6 +211,10 @@ set port_buffer         BUFx2_ASAP7_75t_R
 set unbuffered_ports    {core_clk hclk scan_in* scan_out*}
 
 set place_density       0.45
+
+# Band beside each partition's spine-facing pin row, and its highest density
+set pin_row_band        4.0
+set pin_row_density     30
 set place_seed          1
 set detail_max_displacement 40
 set setup_margin        0
@@ -240,6 +252,17 @@ set cts_wire_layer      M6
 # The partitions' port budgets assume their registers within 30 ps of the
 # mean arrival, so the top's tree is held to less than that.
 set cts_max_skew        25
+
+# Port registers' clock on global routes. The tolerance is about half the
+# delay that one buffer adds, so a leaf ends nearer the mean than it began.
+set port_clock_clock     core_clk
+set port_clock_corner    SS
+set port_clock_buffer    BUFx2_ASAP7_75t_R
+set port_clock_tolerance 12
+set port_clock_rounds    3
+set port_clock_inputs    {rd_valid rd_data[*] rd_last host_ready fw_in_valid fw_in_tag[*] fw_in_data[*]}
+set port_clock_outputs   {rd_ready host_valid host_data[*] host_last host_status[*]
+                          fw_out_valid fw_out_tag[*] fw_out_data[*]}
 
 # Port budgets in the repairs: sign-off read the station inputs 10.1 ps
 # worse than the flow did on the same routed top (extraction and the

@@ -75,7 +75,8 @@ top-groute: $(TOP)/reports/5_1_groute_spine.txt
 
 $(TOP)/keys/groute.key: $(TOP)/4_cts.odb FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
-	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/groute.tcl $(TOP_STAGE_FLOW)
+	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/groute.tcl flow/top/port_clock.tcl \
+	  $(TOP_STAGE_FLOW)
 
 # Detailed routing starts only from a global route without overflow and
 # with setup nearly met, so the stage fails otherwise.
