@@ -53,8 +53,10 @@ puts [format "Outline: die %.3f x %.3f um, partition %.3f x %.3f um" \
 puts [format "Outline: spine %.3f um, strips %.3f and %.3f um" \
     [expr {$spine_top - $spine_low}] $south_y [expr {$die_height - $north_top}]]
 
+# The rows stop one row short of the north and south edges, so the rails'
+# vias stay inside the outline. On the edges they reached 23 nm past it.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height] -site $site_name
+    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site $site_name
 source $platform/openRoad/make_tracks.tcl
 
 # ============================================================================

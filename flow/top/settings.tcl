@@ -89,11 +89,11 @@ set station_pattern     {u_fw_s%d_g%d.*}
 
 # Station boxes reach this far on each side of the channel centre in the
 # edge strips, so each station stands under its own pins and its wires run
-# straight up; boxes reaching 12 um sent 43 wires sideways through the edge
+# straight up. Boxes reaching 12 um sent 43 wires sideways through the edge
 # gcells, and at 6 um a south station's box was 98 to 103% full once the
 # repair's buffers on its long wires had joined it. In the spine they stay
 # within the channel's own width.
-set station_strip_half  7.0
+set station_strip_half  7.5
 
 # Units by region. The west and east hops stand where the outer channels
 # cross the spine, midway between end zone and hub. The broadcast hops and
