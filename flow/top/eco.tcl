@@ -64,6 +64,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$pass eq "both"} {
+    source flow/top/port_clock.tcl
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]

@@ -27,12 +27,6 @@ global_route -congestion_report_file $build_dir/reports/5_1_groute_congestion.rp
 estimate_parasitics -global_routing
 report_stage_summary 5_1_groute_first
 
-# ============================================================================
-# Port registers' clock
-# ============================================================================
-
-source flow/top/port_clock.tcl
-
 # Sign-off holds the scan enable's tree to the slew limit in every mode, and
 # a net held by case analysis is skipped by the repair, so it is released.
 unset_case_analysis [get_ports scan_en]

@@ -4,12 +4,12 @@
 
 # The port budgets count from the mean clock arrival of the top's registers,
 # so the registers at the ports are meant to be clocked at that mean. The
-# tree builder balances on its own wire estimate, and on global routes the
-# north stations' leaves came 17 to 29 ps early. A leaf net whose every
+# tree builder balances on its own wire estimate, which left the north
+# stations 24 to 31 ps early on the routed top. A leaf net whose every
 # register is a port register and that arrives early by more than the
-# tolerance gets a buffer ahead of its driver, about 25 ps at SS, and the
-# next round looks again. A buffer ahead of the registers themselves added
-# 45 ps.
+# tolerance gets a buffer ahead of its driver, about 25 ps at SS. Global
+# routes read the stations' leaves up to 13 ps earlier than extraction, so
+# the step runs on the extracted wires of the routed top.
 
 proc port_clock_arrivals {clock corner} {
     set head "([get_name [get_clocks $clock]] ^) r "
@@ -72,34 +72,23 @@ proc port_clock_offsets {clock corner} {
 # ============================================================================
 
 set port_clock_added {}
-for {set round 1} {$round <= $port_clock_rounds} {incr round} {
-    lassign [port_clock_offsets $port_clock_clock $port_clock_corner] mean offsets
-    set early [dict filter $offsets script {net offset} {expr {$offset < -$port_clock_tolerance}}]
-    puts [format "Port clock: round %d, mean %.1f ps, %d port leaves, %d early" \
-        $round $mean [dict size $offsets] [dict size $early]]
-    if {![dict size $early]} break
-
-    global_route -start_incremental
-    dict for {net offset} $early {
-        set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-        if {![string match BUF* [get_property [$driver instance] ref_name]]} {
-            puts [format "Port clock: %-28s %+6.1f ps, driven by no buffer, left" $net $offset]
-            continue
-        }
-        set input [get_pins -of_objects [$driver instance] -filter "direction == input"]
-        set buffer [insert_buffer -buffer_cell $port_clock_buffer -load_pins $input \
-            -buffer_name port_clock -net_name port_clock]
-        lappend port_clock_added [get_full_name $buffer]
-        puts [format "Port clock: %-28s %+6.1f ps, buffer %s ahead of %s" \
-            $net $offset [get_full_name $buffer] [get_full_name $input]]
-    }
-    detailed_placement -max_displacement $detail_max_displacement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-}
-
 lassign [port_clock_offsets $port_clock_clock $port_clock_corner] mean offsets
 dict for {net offset} $offsets {
-    puts [format "Port clock: %-28s %+6.1f ps" $net $offset]
+    if {$offset >= -$port_clock_tolerance} {
+        puts [format "Port clock: %-28s %+6.1f ps" $net $offset]
+        continue
+    }
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    if {![string match BUF* [get_property [$driver instance] ref_name]]} {
+        puts [format "Port clock: %-28s %+6.1f ps, driven by no buffer, left" $net $offset]
+        continue
+    }
+    set input [get_pins -of_objects [$driver instance] -filter "direction == input"]
+    set buffer [insert_buffer -buffer_cell $port_clock_buffer -load_pins $input \
+        -buffer_name port_clock -net_name port_clock]
+    lappend port_clock_added [get_full_name $buffer]
+    puts [format "Port clock: %-28s %+6.1f ps, buffer %s ahead of %s" \
+        $net $offset [get_full_name $buffer] [get_full_name $input]]
 }
-puts [format "Port clock: %d buffers added, mean %.1f ps" [llength $port_clock_added] $mean]
+puts [format "Port clock: mean %.1f ps, %d port leaves, %d buffers added" \
+    $mean [dict size $offsets] [llength $port_clock_added]]

@@ -253,13 +253,12 @@ set cts_wire_layer      M6
 # mean arrival, so the top's tree is held to less than that.
 set cts_max_skew        25
 
-# Port registers' clock on global routes. The tolerance is about half the
+# Port registers' clock on the routed top. The tolerance is about half the
 # delay that one buffer adds, so a leaf ends nearer the mean than it began.
 set port_clock_clock     core_clk
 set port_clock_corner    SS
 set port_clock_buffer    BUFx2_ASAP7_75t_R
 set port_clock_tolerance 12
-set port_clock_rounds    3
 set port_clock_inputs    {rd_valid rd_data[*] rd_last host_ready fw_in_valid fw_in_tag[*] fw_in_data[*]}
 set port_clock_outputs   {rd_ready host_valid host_data[*] host_last host_status[*]
                           fw_out_valid fw_out_tag[*] fw_out_data[*]}

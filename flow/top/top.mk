@@ -75,8 +75,7 @@ top-groute: $(TOP)/reports/5_1_groute_spine.txt
 
 $(TOP)/keys/groute.key: $(TOP)/4_cts.odb FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
-	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/groute.tcl flow/top/port_clock.tcl \
-	  $(TOP_STAGE_FLOW)
+	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/groute.tcl $(TOP_STAGE_FLOW)
 
 # Detailed routing starts only from a global route without overflow and
 # with setup nearly met, so the stage fails otherwise.
@@ -112,7 +111,8 @@ top-eco: $(TOP)/5_4_eco.odb
 
 $(TOP)/keys/eco.key: $(TOP)/5_2_route.odb FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
-	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/eco.tcl $(TOP_STAGE_FLOW)
+	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/eco.tcl flow/top/port_clock.tcl \
+	  $(TOP_STAGE_FLOW)
 
 $(TOP)/5_3_eco.odb: $(TOP)/keys/eco.key
 	$(TOP_ENV) ECO_PASS=both $(PNR_RUN) -log $(TOP)/logs/5_3_eco.log flow/top/eco.tcl > /dev/null
