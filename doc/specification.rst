@@ -948,7 +948,9 @@ Run                Check
                    ``FIGURE mbist_cycles N``
 ``early``          Early end with a next threshold at or below ``w_weak``, and
                    a winner chosen from the latched weights of one boundary
-``bcast``          Every core's boundary weight after broadcasts
+``bcast``          Every core's boundary weight after broadcasts, a sender that
+                   ignores its own beats, and intervals of 5 and 9 that leave a
+                   decode without flips unchanged
 ``exclusion``      MBIST start in mid-decode, frame offered during MBIST
 ``reset_core``     ``core_rst_n`` alone in mid-traffic at minimum length
 ``reset_fabric``   ``hresetn`` alone in mid-traffic, during the shadow request
@@ -961,7 +963,7 @@ Run                Check
 ``passthrough``    ``fw_`` latency of three cycles, also across ``core_rst_n``
 =================  =============================================================
 
-Four runs also plant faults in the macro models, each given by a plusarg
+Five runs also plant faults in the macro models, each given by a plusarg
 ``+faultN=INSTANCE,WORD,BIT,KIND`` (``stuck0``, ``stuck1`` or ``bridge`` of
 bits b and b+1, with an optional window of clock edges). ``mbist`` runs
 MBIST twice, with a stuck bit and, only while the solid background runs,
@@ -970,8 +972,14 @@ three faults in the second run; ``exclusion``,
 ``reset_core`` and ``reset_fabric`` carry faults in a two-port and a
 single-port macro. Each requires exactly the expected bits of the 72-bit
 result over AHB-Lite, every other bit 0, and a correct decode after MBIST.
-The faults lie in words 96 to 127, which decoding does not use. The test
+These faults lie in words 96 to 127, which decoding does not use. The test
 architecture document gives the bits of each run.
+
+``bcast`` holds bit 0 of word 63 of ``u_core5.u_dec2`` (column 255) at 1
+in two windows of core cycles, while core 5 sends its state and before it
+reads the word again. When core 5 wins the next boundary it must unload the
+hard words intact, since a core ignores the beats that it sends. When core
+0 wins instead, its result must show the corrupted bit that it received.
 
 ``codeword_cycles`` is the number of cycles per codeword in steady state
 over the sustained run. The throughput limit is 18,432 / (codeword_cycles x

@@ -265,7 +265,9 @@ the netlists. A fault is a bit stuck at 0 (``stuck0``) or 1 (``stuck1``), or
 a bridge that reads bits ``<bit>`` and ``<bit> + 1`` as their AND. Two more
 fields limit the fault to a span of the macro's clock edges, so that a fault
 can come and go between two runs. The testbench reads the same plusargs and
-expects exactly the fail bits of the faults planted over a whole run.
+expects exactly the fail bits of the faults planted over a whole run. The
+``bcast`` run uses a window of this kind outside MBIST, to corrupt a word
+that a core sends in a state broadcast (``tests/README.rst``).
 
 The gate-level MBIST check (``tests/mbist_gate/``, make target
 ``check-mbist-gate``) runs its own harness, which drives AHB-Lite alone,
