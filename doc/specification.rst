@@ -707,7 +707,7 @@ Item                   Budget
 Cells, one core        24,750 synthesized, 29,284 routed without fill
                        (estimate 32,000, ceiling 64,000 synthesized)
 Cells, top level       30,360 synthesized with the 8 partition boxes,
-                       60,179 routed without fill and boxes (estimate
+                       61,079 routed without fill and boxes (estimate
                        25,000, ceiling 50,000 synthesized)
 Flops, one core        4,437 (estimate about 3,600)
 Core period            714 ps at SS, 0.63 V, 100 C
@@ -751,12 +751,9 @@ accumulator and its four rotators, 816 station flops, the spine pipeline of
 figure of about 281,000 cells for the design (8 x 32,000 + 25,000).
 
 Synthesis and layout have since measured both levels. The counts below are
-those of the layout built from commit 1a00597 (run size-count-4), generated
+those of the layout built from commit fe3bf87 (run size-count-5), generated
 by ``tests/cell_counts.py`` from each level's synthesized netlist
-(``1_synth.v``) and routed DEF (``6_final.def``). That build took the
-partition and the top's stages up to routing from the run of commit
-e705407, since the later commits change nothing before the top's ECO. A
-cell is a standard-cell instance. The partition's nine macros are not
+(``1_synth.v``) and routed DEF (``6_final.def``). A cell is a standard-cell instance. The partition's nine macros are not
 cells, and the top's eight partition boxes are listed apart, although
 sign-off's synthesized count of 30,360 at the top includes them. The
 design is the top with eight copies of the partition. Buffers are every
@@ -769,8 +766,8 @@ figure.
 Level                   Synthesized  Routed     Buffers  Taps    Fill
 ======================  ===========  =========  =======  ======  =========
 ``bfd_core``            24,750       29,284     3,283    1,263   116,405
-``bfd_top``             30,352       60,179     23,439   5,260   925,827
-Design                  228,352      294,451    49,703   15,364  1,857,067
+``bfd_top``             30,352       61,079     24,066   5,236   913,978
+Design                  228,352      295,351    50,330   15,340  1,845,218
 ======================  ===========  =========  =======  ======  =========
 
 The synthesized netlists hold no buffer and no tap. The routed buffers are
@@ -779,15 +776,15 @@ grouped below by the names that the layout gives them.
 ===================================  ========  =======  =======
 Buffers                              bfd_core  bfd_top  Design
 ===================================  ========  =======  =======
-Clock tree                           505       523      4,563
-Hold repair                          1,165     5,144    14,464
-Setup repair                         1,592     6,969    19,705
-Slew, capacitance and length repair  5         10,676   10,716
-Port and scan output buffers         16        127      255
-Total                                3,283     23,439   49,703
+Clock tree                           505       542      4,582
+Hold repair                          1,165     5,988    15,308
+Setup repair                         1,592     6,712    19,448
+Slew, capacitance and length repair  5         10,700   10,740
+Port and scan output buffers         16        124      252
+Total                                3,283     24,066   50,330
 ===================================  ========  =======  =======
 
-The routed design holds 294,451 cells without fill, 13,451 (4.8%) more than
+The routed design holds 295,351 cells without fill, 14,351 (5.1%) more than
 the first figure of 281,000. The partitions come out under their estimate
 and the top far over its own, as listed below.
 
@@ -795,8 +792,8 @@ and the top far over its own, as listed below.
 Part                            Estimate  Routed    Difference
 ==============================  ========  ========  ==========
 Eight partitions (8 x 29,284)   256,000   234,272   -21,728
-Top level                       25,000    60,179    +35,179
-Design                          281,000   294,451   +13,451
+Top level                       25,000    61,079    +36,079
+Design                          281,000   295,351   +14,351
 ==============================  ========  ========  ==========
 
 A partition comes out 2,716 cells under its estimate of 32,000. Its
@@ -805,16 +802,17 @@ above by about 6,750, but layout adds only 3,283 buffers and 1,263 taps
 where the estimate left about 14,000 cells for buffering and hold repair.
 Its other cells fall by 12 in layout.
 
-The top comes out 35,179 cells over its estimate of 25,000, for three
+The top comes out 36,079 cells over its estimate of 25,000, for three
 reasons. Its synthesized logic (30,352 cells) is twice the 15,000 estimated
 above, because it holds 9,169 flops: the loader 2,938, the unloader 1,337,
 the register block 757, the hub 652, the spine's pipeline registers 2,520,
-the stations 816 and the rest 149. Layout adds 23,439 buffers, of which
-10,676 repair slew, capacitance or length and 6,969 setup, where a
+the stations 816 and the rest 149. Layout adds 24,066 buffers, of which
+10,700 repair slew, capacitance or length and 6,712 setup, where a
 partition needs 5 and 1,592. Its rows, which cover the end zones, the
-spine, the channels and the edge strips, also take 5,260 taps, which the
-estimate did not count. The top's other cells grow by 1,128 in layout, 889
-of them scan multiplexers in front of flops with an asynchronous reset.
+spine, the channels and the edge strips, also take 5,236 taps, which the
+estimate did not count. The top's other cells grow by 1,425 in layout, 889
+of them scan multiplexers in front of flops with an asynchronous reset and
+the rest from cones of logic that timing repair rebuilt.
 
 12.3 Period and macro paths
 ---------------------------

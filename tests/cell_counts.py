@@ -20,7 +20,7 @@ KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg", "endm
 # inserts count as buffers whatever their master, because setup repair also
 # buffers with inverters.
 BUFFER_ORIGINS = [
-    ("clock tree", re.compile(r"^clkbuf")),
+    ("clock tree", re.compile(r"^(clkbuf|port_clock\d)")),
     ("hold", re.compile(r"^hold\d")),
     ("slew, capacitance and length repair", re.compile(r"^(load_slew|max_cap|max_length|wire|fanout)\d")),
     ("setup repair", re.compile(r"^(rebuffer|split)\d")),
