@@ -15,17 +15,17 @@ bfd_core,timed_endpoints,29205
 bfd_core,wire_length_um,233759
 bfd_top,bench_codeword_cycles,1393
 bfd_top,bench_mbist_cycles,2577
-bfd_top,cell_area_um2,7656.61
-bfd_top,core_area_um2,133252
+bfd_top,cell_area_um2,7725.37
+bfd_top,core_area_um2,132973
 bfd_top,die_area_um2,133252
-bfd_top,excepted_endpoints,2652
+bfd_top,excepted_endpoints,2648
 bfd_top,exceptions,9
-bfd_top,hold_slack_ns,0.01523
+bfd_top,hold_slack_ns,0.014577
 bfd_top,max_delays_ns,12.142
 bfd_top,period_ns,0.714
-bfd_top,power_mw,704.123
-bfd_top,setup_slack_ns,0.002331
+bfd_top,power_mw,704.943
+bfd_top,setup_slack_ns,0.006927
 bfd_top,synth_cells,30352
 bfd_top,throughput_gbps,18.532
-bfd_top,timed_endpoints,59954
-bfd_top,wire_length_um,651215
+bfd_top,timed_endpoints,59958
+bfd_top,wire_length_um,646255
