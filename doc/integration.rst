@@ -170,7 +170,7 @@ carry wires only.
 The 1,010 signal pins are placed by edge as listed below, with their
 positions along the edge in um. Pins on the west and east edges are on M4,
 and pins on the north and south edges on M5. The positions are those of the
-routed layout that top-signoff-6 signs off.
+routed layout that top-signoff-9 signs off.
 
 =====  =====  ==================================================  =================
 Edge   Count  Pins                                                Position
@@ -238,15 +238,17 @@ the clock together.
 ====================================  ========  ========  ========  ==============
 Mean clock arrival                    SS (ps)   TT (ps)   FF (ps)   Run
 ====================================  ========  ========  ========  ==============
-``core_clk``, port to top registers   561.1     404.0     312.8     top-signoff-6
-``hclk``, port to top registers       137.5     96.2      73.6      top-signoff-6
+``core_clk``, port to top registers   559.0     408.3     321.2     top-signoff-9
+``hclk``, port to top registers       154.6     108.2     82.2      top-signoff-9
 ``core_clk``, partition pin to its    243.6     171.2     130.8     core-signoff-5
 registers
 ====================================  ========  ========  ========  ==============
 
-The port registers of ``core_clk`` stand within 31.4 ps of the mean at SS,
-and those of ``hclk`` within 1.7 ps (top-signoff-6). Sign-off bounds this
-spread at 5% of the period.
+The port registers of ``core_clk`` stand within 17.0 ps of the mean at SS,
+and those of ``hclk`` within 1.6 ps (top-signoff-9). Sign-off bounds this
+spread at 5% of the period. The partitions' pins are reached 336 to 345 ps
+after the ``core_clk`` port at SS, so their registers see the clock 21 to
+29 ps after the mean of the top's registers.
 
 4.2 Resets
 ----------
@@ -295,9 +297,9 @@ budget after that mean arrival. For an output, the chip has the budget from
 the same mean arrival for its wire and its capturing register's setup. The
 minimum delay is 0 in every case, so the chip's data must not change before
 the mean arrival. The flattened SDC names the register that stands for the
-mean (section 2.4). At SS the mean of ``core_clk`` lies 561.1 ps after the
-edge at its port (top-signoff-6), so an ``rd_`` input, for example, must
-reach its pin within 846 ps of the edge at the ``core_clk`` port.
+mean (section 2.4). At SS the mean of ``core_clk`` lies 559.0 ps after the
+edge at its port (top-signoff-9), so an ``rd_`` input, for example, must
+reach its pin within 844 ps of the edge at the ``core_clk`` port.
 
 The budgets in ``func`` and ``mbist`` are listed below. The budget of a
 stream covers its ready signal too, which runs the other way. The last
@@ -398,19 +400,19 @@ macros' power is the 3 mW a macro that the limits count.
 Level                        Share   VDD               VSS               Run
 ===========================  ======  ================  ================  ==============
 Partition, pins to cells     0.75%   0.537% (3.8 mV)   0.557% (3.9 mV)   core-signoff-5
-Top, bumps to the            2.25%   1.893% (13.3 mV)  1.558% (10.9 mV)  top-signoff-6
+Top, bumps to the            2.25%   1.875% (13.1 mV)  1.573% (11.0 mV)  top-signoff-9
 partitions' pins
-Sum, at most                 3%      2.43%             2.12%
+Sum, at most                 3%      2.41%             2.13%
 ===========================  ======  ================  ================  ==============
 
 The top's worst drop on VDD lies at the pins of ``u_core7`` and on VSS at
-those of ``u_core5``. The partition's worst lies at its decision macro
+those of ``u_core1``. The partition's worst lies at its decision macro
 ``u_dec2``. The two worst points of a rail are not one node, so the sum is
 an upper bound.
 
 The top's grid was sized by the early drop run of the placed top, which
 takes sign-off's resistances and its feed points. On the layout built from
-commit 1a00597 it read 1.92% on VDD and 1.61% on VSS (run drop-early-5),
+commit fe3bf87 it read 1.88% on VDD and 1.59% on VSS (run top-route-8),
 with an allowance of 54.4 mW for the top's cells and 84.7 mW for each
 partition. The run record *Top power grid redesigned from the drop split*
 gives the split of the drop by layer that led to this grid.
@@ -431,16 +433,16 @@ Item                               Power        Run
 One partition, in all              84.7 mW      core-signoff-5
 One partition, its nine macros     73.4 mW      core-signoff-5
 One partition, logic and clock     11.3 mW      core-signoff-5
-Top's own cells                    26.5 mW      top-signoff-6
-Top's clock network, of those      8.4 mW       top-signoff-6
-Eight partitions                   677.6 mW     top-signoff-6
-Block, in all                      704.1 mW     top-signoff-6
+Top's own cells                    27.3 mW      top-signoff-9
+Top's clock network, of those      9.2 mW       top-signoff-9
+Eight partitions                   677.6 mW     top-signoff-9
+Block, in all                      704.9 mW     top-signoff-9
 =================================  ===========  ==============
 
 The top counts each partition at the 84.7 mW of the partition's own run.
-The macros draw 587 mW of the block's 704.1 mW, so the block's figure is
-an estimate above all. The workload ran 10,389 ns and took 7,315 nJ
-(top-signoff-6).
+The macros draw 587 mW of the block's 704.9 mW, so the block's figure is
+an estimate above all. The workload ran 10,389 ns and took 7,324 nJ
+(top-signoff-9).
 
 7 Test access
 =============
@@ -478,7 +480,9 @@ West end zone              [79:78]   hclk        West    357, 358
 =========================  ========  ==========  ======  ==============
 
 The lengths are those of the layout built from commit 1a00597, as the test
-architecture document gives them. The chip may concatenate chains of one
+architecture document gives them. On the layout of fe3bf87 the top's
+chains hold 357 to 612 flops as well (run checks-7), and the lengths of
+single chains were not compared. The chip may concatenate chains of one
 domain. A chip that joins chains of different domains must add its own
 lockup latch.
 
@@ -540,25 +544,26 @@ these bounds, and the chip's SDC must not declare one.
 ================
 
 Both levels pass the project's sign-off. The partition ended SIGNOFF PASS
-in run core-signoff-5 (commit 1a00597), repeated with the same figures as
-core-signoff-6. The top ended SIGNOFF PASS in run top-signoff-6 (commit
-ad83366, layout built from commit 1a00597), from a clean clone. The main
-figures are listed below. The top times each partition by its Liberty views,
-and the project's flat timing of both levels (run flat-timing-5) passes every
-mode at SS and FF with 5.7 ps of setup and 7.5 ps of hold at worst.
+in run core-signoff-5 (commit 1a00597), repeated with the same figures in
+core-signoff-8 (commit 31df4b3, with the bench's new checks). The top ended
+SIGNOFF PASS in run top-signoff-9 (commit fe3bf87), from a clean clone with
+the locked limits compared. The main figures are listed below. The top
+times each partition by its Liberty views, and the project's flat timing of
+both levels (run checks-7) passes every mode at SS and FF with 10.8 ps of
+setup and 10.6 ps of hold at worst.
 
 ==========================  ==========================  ==========================
 Figure                      ``bfd_core``,               ``bfd_top``,
-                            core-signoff-5              top-signoff-6
+                            core-signoff-8              top-signoff-9
 ==========================  ==========================  ==========================
-Checks                      28 passed                   28 passed
-Setup, ``func`` and         +43.1 ps at SS              +2.3 ps at SS, ``fw_in_``
-``mbist``                                               into station 1
-Setup, ``shift``            +6,673 ps at SS             +107.8 ps at SS
-Hold, every mode            +9.5 ps at FF               +15.2 ps at FF
+Checks                      28 passed                   29 passed
+Setup, ``func`` and         +43.1 ps at SS              +6.9 ps at SS, ``rd_last``
+``mbist``                                               into the loader
+Setup, ``shift``            +6,673 ps at SS             +120.9 ps at SS
+Hold, every mode            +9.5 ps at FF               +14.6 ps at FF
 Die area                    11,461.2 um2                133,251.9 um2
-Power on the workload       84.7 mW, estimate           704.1 mW, estimate
-Static drop, VDD and VSS    0.537%, 0.557%, estimate    1.893%, 1.558%, estimate
+Power on the workload       84.7 mW, estimate           704.9 mW, estimate
+Static drop, VDD and VSS    0.537%, 0.557%, estimate    1.875%, 1.573%, estimate
 Throughput                                              18.53 Gb/s (1,393 cycles a
                                                         codeword)
 ==========================  ==========================  ==========================
@@ -573,22 +578,13 @@ sum and touches no macro. Both die areas are within their limits (11,462 and
 The items below stay open after these runs. None of them changes a figure
 or a rule of this document.
 
-* The top's global route leaves one M7 gcell edge a track short in the
-  south strip under ``u_core7``. The detailed router routed it with no
-  violation. It stands in ``signoff/pending``.
-* The top's rows start on the die's north and south edges, so its M2
-  rails, their vias and the row cells' layers reach 5 to 23 nm past the
-  outline that its abstract gives. The partition's outline matches its GDS.
-* The clock of station 3 of pass-through group 0 arrives 31 ps before the
-  mean of the top's registers, inside sign-off's bound of 35.7 ps at ports.
-  The tree has no target of its own for the port registers.
+* The partitions' registers see ``core_clk`` 21 to 29 ps after the mean of
+  the top's registers at SS, because the top's tree reaches their pins
+  about 25 ps later than the partition's own mean insertion delay asks.
+  Sign-off and flat timing pass with it.
 * Sign-off's DRC judged 271 of the top's 1,352 windows, as it draws them,
   and the rest of the top was not judged by it. The deck ran on 36 of the
   partition's 121 windows in core-signoff-5.
-* Neither run compared the locked limits, because the clone had no lock
-  beside it. core-signoff-6 compared them for the partition.
-* Mutants survive sign-off's draw, two at the top and six in the
-  partition, four of the partition's in the MBIST collars.
 
 11 Restrictions
 ===============

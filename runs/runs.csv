@@ -37,3 +37,12 @@ core-signoff-5,1a00597,bfd_core,sign-off,43.1,,9.5,0,0,11231,"SIGNOFF PASS: 28 p
 core-signoff-6,ad83366,bfd_core,sign-off,43.1,,9.5,0,0,11231,"SIGNOFF PASS with --record; figures unchanged from core-signoff-3"
 top-signoff-6,ad83366,bfd_top,sign-off,2.3,0,15.2,1,0,,"SIGNOFF PASS with --record: 28 passed; drop VDD 1.89% VSS 1.56%; 704.1 mW; lock not compared (no lock beside the clone)"
 release-1.0,49a3875,both,release,2.3,0,9.5,1,0,133252,"clean clone, empty build: make bfd_core bfd_top top-layout handoff, signoff --release at both levels (SIGNOFF PASS, 29 and 30 passed, lock compared), make checks exit 0"
+top-route-6,9c1f22e,bfd_top,detailed route,15.0,0,7.9,0,0,,"output logic joins its units' regions, M7 straps 0.5 um short of the partitions, 14 um south station boxes, pin-row bands at 30% in global placement, port clock buffers at global route; flow func SS setup +15.0, FF hold +7.9; groute setup -2.1 ps"
+top-signoff-7,9c1f22e,bfd_top,sign-off,8.9,0,8.1,0,0,,"SIGNOFF PASS with --record: 29 passed, lock compared; 703.9 mW; bench of 177094b"
+core-signoff-8,31df4b3,bfd_core,sign-off,43.1,,9.5,0,0,11231,"SIGNOFF PASS: 28 passed, bench with the broadcast run's new checks (fa0e29a); figures of core-signoff-6"
+top-route-7,31df4b3,bfd_top,detailed route,15.2,0,17.4,0,0,,"core one row inside the die on north and south, 15 um station boxes; GDS box equals the outline; early drop VDD 1.88% VSS 1.59%"
+top-signoff-8,31df4b3,bfd_top,sign-off,,,,0,0,,"stopped after slack, electrical, bench and gatesim had passed, when the port clock step moved to the ECO"
+top-route-8,fe3bf87,bfd_top,detailed route,15.1,0,5.5,0,0,,"port clock step in the first ECO pass on extracted wires: 3 leaves of station 3 buffered; groute setup -1.2 ps; early drop VDD 1.88% VSS 1.59%"
+top-signoff-9,fe3bf87,bfd_top,sign-off,6.9,0,14.6,0,0,,"SIGNOFF PASS with --record: 29 passed, lock compared; drop VDD 1.87% VSS 1.57%; 704.9 mW; worst setup rd_last to u_loader.state[1]"
+checks-7,fe3bf87,both,project checks,10.8,0,10.6,,,,"make checks exit 0: flat timing in every mode and corner, scan shift, MBIST on routed netlists, SLVT 7.44%, utilization 63.7%, channels 8.868 um"
+size-count-5,fe3bf87,both,cell count,,,,,,,"295,351 cells routed without fill (partition 29,284, top 61,079)"
