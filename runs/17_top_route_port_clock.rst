@@ -245,3 +245,9 @@ clock step moved to the ECO.
 The port clock step and the zero overflow rest on the extraction and
 congestion of this layout. The offset between the partitions' registers and
 the top's mean (section 2) and the remaining detours (section 1) are open.
+The clock-tree stage's own summary read setup -237 to -310 ps at SS on the
+layouts with the pin-row bands, against -30 ps without them. Its log shows
+the hold repair, which runs with the scan enable free, resizing 18,572
+cells while it repaired the setup of shift paths timed at the functional
+period. Global route's repair brought setup back to -1.2 ps. Whether that
+resizing made the difference was not looked into.

@@ -46,3 +46,4 @@ top-route-8,fe3bf87,bfd_top,detailed route,15.1,0,5.5,0,0,,"port clock step in t
 top-signoff-9,fe3bf87,bfd_top,sign-off,6.9,0,14.6,0,0,,"SIGNOFF PASS with --record: 29 passed, lock compared; drop VDD 1.87% VSS 1.57%; 704.9 mW; worst setup rd_last to u_loader.state[1]"
 checks-7,fe3bf87,both,project checks,10.8,0,10.6,,,,"make checks exit 0: flat timing in every mode and corner, scan shift, MBIST on routed netlists, SLVT 7.44%, utilization 63.7%, channels 8.868 um"
 size-count-5,fe3bf87,both,cell count,,,,,,,"295,351 cells routed without fill (partition 29,284, top 61,079)"
+release-1.1,d6722ad,both,release,6.9,0,9.5,0,0,133252,"clean clone, empty build: make bfd_core bfd_top top-layout handoff, signoff --release at both levels (SIGNOFF PASS, 29 and 30 passed, lock compared), make checks exit 0; DEFs byte-identical to top-signoff-9 and core-signoff-8"
