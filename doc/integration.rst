@@ -72,7 +72,7 @@ Constraints         ``bfd_core.func.sdc``,   every               ``constraints/b
 Every partition port is registered at the partition's edge, so no arc of
 the timing views passes through a macro. The paths into and out of the
 macros lie inside the partition, and their slack is an estimate (83.4 ps at
-worst in ``func`` against the 40 ps required, run checks-6).
+worst in ``func`` against the 40 ps required, run checks-7).
 
 2.3 Top level
 -------------
