@@ -348,6 +348,9 @@ bfd_top: top-synth top-equiv
 # Top-level layout stages
 include flow/top/top.mk
 
+# Functional ECO on the released top
+include flow/eco/eco.mk
+
 # ============================================================================
 # Hand-off views of both levels
 # ============================================================================

@@ -1,0 +1,114 @@
+# Decoder top level after the CORE_ENABLE ECO (bfd_top-eco)
+include = ["signoff/bfd_top.limits.toml", "signoff/bfd_top.power.toml"]
+name    = "bfd_top-eco"
+design  = "designs/bfd_top_eco.json"
+
+[files]
+synth = "build/eco/1_synth.v"
+def   = "build/eco/6_final.def"
+gds   = "build/eco/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bfd_top.func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/bfd_top.mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bfd_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened partition and the macros inside it
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "bfd_core"
+lef  = "build/bfd_core/views/bfd_core.lef"
+gds  = "build/bfd_core/6_final.gds"
+lib  = { slow = "build/bfd_core/views/bfd_core_SS.lib", typical = "build/bfd_core/views/bfd_core_TT.lib", fast = "build/bfd_core/views/bfd_core_FF.lib" }
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "hresetn"]
+modes  = ["func", "mbist"]
+reason = "board resets, asserted asynchronously and released by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "test_mode takes every reset straight from its port, bypassing the synchronizers, while both clocks run at 10 ns"
+
+# ----------------------------------------------------------------------------
+# Register block handshakes between hclk and core_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.u_slave.access_req_q", "u_regs.u_agent.access_ack_q",
+          "u_regs.u_agent.shadow_req_q", "u_regs.u_config.shadow_ack_q"]
+reason = "request and acknowledge levels of the register access and shadow copy handshakes, each taken into a sync_2ff of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_slave.access_index_q"]
+reason = "word index, held by the slave while its request is high, used by the agent only in the cycle that takes the synchronized request (also the MBIST start decode)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_agent.access_error_q", "u_regs.u_agent.access_data_q"]
+reason = "error flag and read word, loaded on the edge that raises the acknowledge and held until the next request, read by the slave only after that acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.u_config.shadow_q"]
+reason = "configuration shadow, copied on the edge that raises the shadow acknowledge and then held, read for the CONFIG beats only while cfg_valid is high, which follows the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Scan inputs outside shift
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_core*.scan_in"]
+modes  = ["func", "mbist"]
+reason = "scan inputs are held by the tester outside shift, and with scan_en low no scan_in value reaches a register (the routed top is proved equal to the RTL, which reads none), so their setup is timed in shift only"
+
+# ----------------------------------------------------------------------------
+# Inputs that no register reads
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "AHB-Lite bits that the slave needs not: HTRANS[0] only tells SEQ from NONSEQ, which it treats alike, and no register holds write-data bits 31 to 25"
+
+# ----------------------------------------------------------------------------
+# Test logic added by the layout flow
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own chains and the partitions' scan flops are stitched by the layout flow"
