@@ -70,6 +70,11 @@ reason = "request and acknowledge levels of the register access and shadow copy 
 
 [[crossing]]
 scheme = "qualified"
+from   = ["u_regs.u_slave.access_write_q", "u_regs.u_slave.access_write_data_q"]
+reason = "write flag and CORE_ENABLE bits of an access, loaded by the slave no later than the edge that raises the request and held while it is high, used by the agent only in the cycle that takes the request out of its two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
 from   = ["u_regs.u_slave.access_index_q"]
 reason = "word index, held by the slave while its request is high, used by the agent only in the cycle that takes the synchronized request (also the MBIST start decode)"
 
@@ -112,3 +117,35 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's own chains and the partitions' scan flops are stitched by the layout flow"
+
+# ----------------------------------------------------------------------------
+# ECO targets, set before the layout run
+# ----------------------------------------------------------------------------
+
+# The functional patch adds 816 cells and removes 558 (1,374). The allowance
+# of 150 repair cells covers about 24 buffers on the eight enable wires from
+# the west end zone to the hub, 66 hold buffers on the new flops' inputs,
+# 16 on the new enables' fan-out and 20 on existing nets that the new cones
+# load (run record of the ECO). Fill is removed and placed again, and is not
+# counted.
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "eco_cells_changed"
+value  = "cells_added + cells_removed"
+max    = 1524
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
