@@ -124,12 +124,14 @@ class Encoder:
 # ============================================================================
 
 REG_DECODE = 0x004
+REG_CORE_ENABLE = 0x024
 REG_CORE_BASE = 0x040
 REG_CORE_STRIDE = 0x10
 REG_SCHED = 0x0
 REG_THRESH = 0x4
 REG_WEIGHT = 0x8
 CONFIG_END = 0xFFFFFFFF
+ALL_CORES = (1 << NUM_CORES) - 1
 
 DEFAULT_STRIDES = (1, 5, 7, 11, 13, 17, 19, 23)
 
@@ -154,26 +156,45 @@ class CoreConfig:
 
 @dataclasses.dataclass
 class Config:
+    """Values that a decode takes at its start.
+
+    core_enable is the CORE_ENABLE register as written (release 1.2). It is a
+    core register, reset by core_rst_n only, and the decoder takes 0 as all
+    eight cores.
+    """
+
     max_iter: int = 3
     bcast_interval: int = 2
     cores: list = dataclasses.field(default_factory=lambda: [
         CoreConfig(start=36 * index, stride=DEFAULT_STRIDES[index]) for index in range(NUM_CORES)])
+    core_enable: int = ALL_CORES
 
     def decode_word(self):
         return (self.max_iter & 0xF) | ((self.bcast_interval & 0xF) << 4)
 
+    def enabled(self):
+        """Cores that take part in a decode, as a boolean per core."""
+        mask = self.core_enable & ALL_CORES or ALL_CORES
+        return np.array([(mask >> core) & 1 == 1 for core in range(NUM_CORES)])
+
     def register_writes(self):
-        """AHB writes (address, data) that set this configuration from any earlier one."""
+        """AHB writes (address, data) that set this configuration from any earlier one.
+
+        CORE_ENABLE is written only where it differs from its reset value, so
+        that a configuration of release 1.1 keeps its list of writes.
+        """
         writes = [(REG_DECODE, self.decode_word())]
         for index, core in enumerate(self.cores):
             base = REG_CORE_BASE + REG_CORE_STRIDE * index
             writes.append((base + REG_SCHED, core.sched_word()))
             writes.append((base + REG_THRESH, core.thresh_word()))
+        if self.core_enable != ALL_CORES:
+            writes.append((REG_CORE_ENABLE, self.core_enable))
         return writes
 
     def copy(self):
         return Config(self.max_iter, self.bcast_interval,
-                      [dataclasses.replace(core) for core in self.cores])
+                      [dataclasses.replace(core) for core in self.cores], self.core_enable)
 
 
 def apply_register_write(config, address, data):
@@ -182,6 +203,9 @@ def apply_register_write(config, address, data):
     if address == REG_DECODE:
         config.max_iter = data & 0xF
         config.bcast_interval = (data >> 4) & 0xF
+        return config
+    if address == REG_CORE_ENABLE:
+        config.core_enable = data & ALL_CORES
         return config
     offset = address - REG_CORE_BASE
     if 0 <= offset < REG_CORE_STRIDE * NUM_CORES:
@@ -323,21 +347,36 @@ class Ensemble:
 
 
 def decode(code, hard, weak, config, window=FLIP_LOOP_STEPS):
-    """Decode one loaded frame under one configuration shadow."""
+    """Decode one loaded frame under one configuration shadow.
+
+    Every core runs and takes broadcasts, but only the enabled cores can end
+    the decode early, win, send or unload. With one core enabled no copy is
+    made, so at a broadcast boundary the cores go on from their own state.
+    A core that reaches weight 0 ends its own decode there and reports no
+    later boundary, which only a disabled core can show.
+    """
     ensemble = Ensemble(code, hard, weak, config, window)
+    enabled = config.enabled()
     initial_weight = int(ensemble.weights[0])
     max_iter = config.max_iter if config.max_iter else 1
     boundary_weights = []
     broadcasts = []
+    reports = [(0, 0)] * NUM_CORES
+    stopped = np.zeros(NUM_CORES, dtype=bool)
     boundary = 0
     while True:
+        held = (ensemble.decision[stopped].copy(), ensemble.syndrome[stopped].copy(), ensemble.weights[stopped].copy())
         weights = ensemble.iterate(boundary)
+        ensemble.decision[stopped], ensemble.syndrome[stopped], ensemble.weights[stopped] = held
+        weights[stopped] = held[2]
         boundary += 1
         boundary_weights.append(weights.tolist())
-        winner = int(np.argmin(weights))
-        if (weights == 0).any() or boundary == max_iter:
+        reports = [(boundary, int(weights[core])) if not stopped[core] else reports[core] for core in range(NUM_CORES)]
+        stopped |= weights == 0
+        winner = int(np.argmin(np.where(enabled, weights, np.iinfo(np.int64).max)))
+        if (weights[enabled] == 0).any() or boundary == max_iter:
             break
-        if config.bcast_interval and boundary % config.bcast_interval == 0:
+        if config.bcast_interval and boundary % config.bcast_interval == 0 and enabled.sum() > 1:
             ensemble.broadcast(winner)
             broadcasts.append({"boundary": boundary, "sender": winner,
                                "weight": int(weights[winner])})
@@ -350,7 +389,7 @@ def decode(code, hard, weak, config, window=FLIP_LOOP_STEPS):
         status=status_word(False, winner, boundary, weight),
         words=ensemble.decision[winner, :USER_COLUMNS].copy(),
         boundary_weights=boundary_weights,
-        core_weights=[(boundary, int(value)) for value in weights],
+        core_weights=reports,
         broadcasts=broadcasts,
         initial_weight=initial_weight,
     )
@@ -390,6 +429,19 @@ class Decoder:
 
     def write(self, address, data):
         self.config = apply_register_write(self.config, address, data)
+
+    def read_core_enable(self):
+        return self.config.core_enable
+
+    def fabric_reset(self):
+        """hresetn alone: the fabric registers return to reset, CORE_ENABLE keeps its value."""
+        self.config = Config(core_enable=self.config.core_enable)
+
+    def core_reset(self):
+        """core_rst_n alone: CORE_ENABLE and the core registers return to reset."""
+        self.config.core_enable = ALL_CORES
+        self.core_weight = [(0, 0)] * NUM_CORES
+        self.frame_error_seen = False
 
     def frame(self, beats):
         """Result of one frame given as a list of 128-bit rd_data values."""

@@ -317,6 +317,211 @@ def case_config_race(code, rng):
             "second": second, "second_writes": [(model.REG_DECODE, second.decode_word())]}
 
 
+# ============================================================================
+# Core enable cases (release 1.2)
+# ============================================================================
+
+# Each frame of these cases is decoded with its own CORE_ENABLE value, given
+# per frame in masks.hex, and a second set of values (masks_b.hex) gives the
+# other outcome where a run allows two.
+
+ENABLE_NOISE = (4, 56, 300)
+
+# Core 3 runs the lowest thresholds, so it wins most frames and sends at
+# boundary 2. The decode case of the planted fault relies on that.
+FAULT_CORE = 3
+FAULT_COLUMN = 96 + 40
+FAULT_BIT = 17
+FAULT_CORES = [(0,     5,   (5, 4, 4, 4),  3,       1),
+               (37,    7,   (5, 4, 4, 3),  3,       1),
+               (75,    11,  (5, 4, 4, 3),  2,       1),
+               (110,   13,  (4, 3, 3, 2),  3,       2),
+               (149,   17,  (5, 4, 4, 4),  2,       1),
+               (181,   19,  (5, 4, 4, 3),  4,       1),
+               (222,   25,  (5, 4, 4, 4),  3,       1),
+               (255,   29,  (5, 4, 4, 3),  2,       1)]
+
+
+def without(*cores):
+    value = model.ALL_CORES
+    for core in cores:
+        value &= ~(1 << core)
+    return value
+
+
+def with_mask(config, value):
+    config = config.copy()
+    config.core_enable = value
+    return config
+
+
+def masked_decode(code, draw, config, value):
+    return model.decode(code, draw.hard, draw.weak, with_mask(config, value))
+
+
+def decode_copying(code, draw, config, sender):
+    """Final weights if the lone enabled core did send its state at each due boundary."""
+    ensemble = model.Ensemble(code, draw.hard, draw.weak, config)
+    max_iter = config.max_iter or 1
+    boundary = 0
+    while True:
+        weights = ensemble.iterate(boundary)
+        boundary += 1
+        if weights[sender] == 0 or boundary == max_iter:
+            return weights.tolist()
+        if config.bcast_interval and boundary % config.bcast_interval == 0:
+            ensemble.broadcast(sender)
+
+
+def masked_case(config, draws, masks, masks_b=None):
+    built = {"config": config, "frames": [frame_beats(d.hard, d.weak) for d in draws], "masks": masks}
+    if masks_b is not None:
+        built["masks_b"] = masks_b
+    return built
+
+
+def case_enable_winner(code, rng):
+    """The reference winner disabled: early end, sender, tie, and four cores left."""
+    config = ensemble_config(4, 2, WORKLOAD_CORES)
+
+    def early(draw, cfg):
+        result = draw.result
+        final = result.boundary_weights[-1]
+        if not result.success or result.iterations >= cfg.max_iter or final.count(0) != 1:
+            return False
+        other = masked_decode(code, draw, cfg, without(result.winner))
+        return other.iterations > result.iterations
+
+    def sender(draw, cfg):
+        result = draw.result
+        if [event["sender"] for event in result.broadcasts] != [result.winner]:
+            return False
+        other = masked_decode(code, draw, cfg, without(result.winner))
+        return other.broadcasts and other.status != result.status
+
+    def tie(draw, cfg):
+        final = draw.result.boundary_weights[-1]
+        zeros = [core for core, weight in enumerate(final) if weight == 0]
+        if len(zeros) < 2 or draw.result.winner != zeros[0]:
+            return False
+        other = masked_decode(code, draw, cfg, without(zeros[0]))
+        return other.winner == zeros[1] and other.iterations == draw.result.iterations
+
+    def several(draw, cfg):
+        result = draw.result
+        if (0x5A >> result.winner) & 1:
+            return False
+        other = masked_decode(code, draw, cfg, 0x5A)
+        return other.status != result.status
+
+    draws = [draw_frame(code, rng, config, ENABLE_NOISE, accept) for accept in (early, sender, tie, several)]
+    masks = [without(draw.result.winner) for draw in draws[:3]] + [0x5A]
+    return masked_case(config, draws, masks)
+
+
+def case_enable_single(code, rng):
+    """One core enabled: a broadcast is due at every boundary, and none is made."""
+    config = ensemble_config(4, 1, WORKLOAD_CORES)
+    singles = (0, 5, 7)
+
+    def accept_for(core):
+        def accept(draw, cfg):
+            alone = masked_decode(code, draw, cfg, 1 << core)
+            if alone.iterations < 2 or alone.broadcasts or alone.status == draw.result.status:
+                return False
+            first = alone.boundary_weights[0]
+            if min(weight for index, weight in enumerate(first) if index != core) >= first[core]:
+                return False
+            return decode_copying(code, draw, cfg, core) != alone.boundary_weights[-1]
+        return accept
+
+    draws = [draw_frame(code, rng, config, ENABLE_NOISE, accept_for(core)) for core in singles]
+    return masked_case(config, draws, [1 << core for core in singles])
+
+
+def case_enable_zero(code, rng):
+    """A value of 0 decodes as 0xFF, before and after another value."""
+    config = ensemble_config(4, 2, WORKLOAD_CORES)
+
+    def accept(draw, cfg):
+        result = draw.result
+        if not (result.success and result.iterations == 3 and result.broadcasts and result.winner != 0):
+            return False
+        zero = masked_decode(code, draw, cfg, 0)
+        if zero.status != result.status or not np.array_equal(zero.words, result.words):
+            raise RuntimeError("the model decodes a value of 0 unlike 0xFF")
+        return masked_decode(code, draw, cfg, without(result.winner)).status != result.status
+
+    draws = [draw_frame(code, rng, config, ENABLE_NOISE, accept) for _ in range(3)]
+    return masked_case(config, draws, [0x00, without(draws[1].result.winner), 0x00])
+
+
+def case_enable_race(code, rng):
+    """Four frames in a loop, each written its value near its decode start.
+
+    Frame k is decoded with masks_b[k] when the write is taken in time and
+    with masks[k], the value of the frame before, when it is not. The values
+    go round 0xFF, two cores disabled, 0 and one core alone, and every pair
+    decodes differently.
+    """
+    config = ensemble_config(3, 2, WORKLOAD_CORES)
+    single = 6
+
+    first = draw_frame(code, rng, config, ENABLE_NOISE, success_accept)
+    winner = first.result.winner
+
+    def second_accept(draw, cfg):
+        result = draw.result
+        if not result.success or result.winner == winner:
+            return False
+        value = without(winner, result.winner)
+        return (masked_decode(code, first, cfg, value).status != first.result.status
+                and masked_decode(code, draw, cfg, value).status != result.status)
+
+    second = draw_frame(code, rng, config, ENABLE_NOISE, second_accept)
+    pair = without(winner, second.result.winner)
+
+    def single_accept(draw, cfg):
+        return draw.result.winner != single and masked_decode(code, draw, cfg, 1 << single).status != draw.result.status
+
+    third = draw_frame(code, rng, config, ENABLE_NOISE, single_accept)
+    zeroth = draw_frame(code, rng, config, ENABLE_NOISE, single_accept)
+    values = [0xFF, pair, 0x00, 1 << single]
+    return masked_case(config, [zeroth, first, second, third], values[-1:] + values[:-1], values)
+
+
+def case_enable_fault(code, rng):
+    """Frames that core 3 wins, and the first one with its faulty bit against the stuck value."""
+    config = ensemble_config(4, 2, FAULT_CORES)
+
+    def accept(draw, cfg):
+        result = draw.result
+        if result.winner != FAULT_CORE or [event["sender"] for event in result.broadcasts] != [FAULT_CORE]:
+            return False
+        return masked_decode(code, draw, cfg, without(FAULT_CORE)).status != result.status
+
+    def against_stuck_one(draw, cfg):
+        return accept(draw, cfg) and not (int(draw.result.words[FAULT_COLUMN]) >> FAULT_BIT) & 1
+
+    draws = [draw_frame(code, rng, config, ENABLE_NOISE, against_stuck_one)]
+    draws += [draw_frame(code, rng, config, ENABLE_NOISE, accept) for _ in range(2)]
+    return masked_case(config, draws, [without(FAULT_CORE)] * 3, [model.ALL_CORES] * 3)
+
+
+def case_enable_reset(code, rng):
+    """Reset configuration, frames that core 0 wins; core 0 disabled or all enabled."""
+    config = model.Config()
+
+    def accept(draw, cfg):
+        result = draw.result
+        if result.winner != 0 or min(result.boundary_weights[-1][1:]) == 0:
+            return False
+        return masked_decode(code, draw, cfg, without(0)).status != result.status
+
+    draws = [draw_frame(code, rng, config, (3, 40, 300), accept) for _ in range(3)]
+    return masked_case(config, draws, [without(0)] * 3, [model.ALL_CORES] * 3)
+
+
 CASES = {
     "workload": case_workload,
     "early": case_early,
@@ -327,6 +532,12 @@ CASES = {
     "sparse": case_sparse,
     "sender": relayed(SENDER_CORES, 6, 7),
     "relay": relayed(RELAY_CORES, 7, 2),
+    "enable/winner": case_enable_winner,
+    "enable/single": case_enable_single,
+    "enable/zero": case_enable_zero,
+    "enable/race": case_enable_race,
+    "enable/fault": case_enable_fault,
+    "enable/reset": case_enable_reset,
 }
 
 # ============================================================================
@@ -396,8 +607,57 @@ def summary_lines(config, results, label):
     return lines
 
 
+def run_masked(config, frames, masks):
+    decoder = model.Decoder(config=config.copy())
+    results = []
+    for frame, value in zip(frames, masks):
+        decoder.write(model.REG_CORE_ENABLE, value)
+        results += decoder.stream(frame)
+    return results
+
+
+def mask_lines(label, masks):
+    return [f"// CORE_ENABLE{label} per frame: {' '.join(f'{value:02x}' for value in masks)}"]
+
+
+def write_expectations(folder, results, suffix):
+    host, weights, boundaries, registers = expectation_lines(results)
+    write_lines(folder / f"expect_host{suffix}.hex", host)
+    write_lines(folder / f"expect_result{suffix}.hex", registers)
+    write_lines(folder / f"expect_weights{suffix}.hex", weights)
+    write_lines(folder / f"expect_boundaries{suffix}.hex", boundaries)
+    write_lines(folder / f"expect_boundaries_count{suffix}.hex", [f"{len(boundaries):08x}"])
+    return host
+
+
+def write_masked_case(built, folder):
+    """Case whose frames each run under their own CORE_ENABLE value."""
+    config = built["config"]
+    beats = [beat for frame in built["frames"] for beat in frame]
+    write_lines(folder / "config.hex", config_lines(config.register_writes()))
+    write_lines(folder / "frames.hex", [f"{(last << 128) | data:033x}" for data, last in beats])
+    write_lines(folder / "frames_count.hex", [f"{len(beats):08x}"])
+    variants = [("", " A", built["masks"])]
+    if "masks_b" in built:
+        variants.append(("_b", " B", built["masks_b"]))
+    summary = []
+    for suffix, label, masks in variants:
+        results = run_masked(config, built["frames"], masks)
+        write_lines(folder / f"masks{suffix}.hex", [f"{value:08x}" for value in masks])
+        if suffix:
+            write_lines(folder / f"config{suffix}.hex", config_lines([]))
+        host = write_expectations(folder, results, suffix)
+        if not suffix:
+            write_lines(folder / "expect_count.hex", [f"{len(host):08x}"])
+        summary += summary_lines(config, results, label if len(variants) > 1 else "") + mask_lines(label, masks)
+    write_lines(folder / "summary.txt", summary)
+    return summary
+
+
 def write_case(name, built, folder):
     folder.mkdir(parents=True, exist_ok=True)
+    if "masks" in built:
+        return write_masked_case(built, folder)
     config = built["config"]
     beats = [beat for frame in built["frames"] for beat in frame]
     results = run_decoder(config, beats)

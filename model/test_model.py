@@ -279,6 +279,151 @@ def test_max_iter_zero_runs_one_iteration(code):
 
 
 # ============================================================================
+# Core enable
+# ============================================================================
+
+
+def noisy_hard(code, seed, errors):
+    rng = np.random.default_rng(seed)
+    codeword = code.encode(random_words(rng, USER_COLUMNS))
+    hard = codeword.copy()
+    for bit in rng.choice(BLOCK_COLUMNS * CIRCULANT, size=errors, replace=False):
+        hard[bit // 64] ^= U64(1 << int(bit % 64))
+    return codeword, hard
+
+
+def masked(config, value):
+    config = config.copy()
+    config.core_enable = value
+    return config
+
+
+def test_core_enable_register():
+    config = model.apply_register_write(model.Config(), model.REG_CORE_ENABLE, 0xFFFF_FF5A)
+    assert config.core_enable == 0x5A
+    assert config.enabled().tolist() == [False, True, False, True, True, False, True, False]
+    zero = model.apply_register_write(config, model.REG_CORE_ENABLE, 0)
+    assert zero.core_enable == 0 and zero.enabled().all()
+    assert model.Config().core_enable == 0xFF
+    assert (model.REG_CORE_ENABLE, 0x5A) in config.register_writes()
+    assert all(address != model.REG_CORE_ENABLE for address, _ in model.Config().register_writes())
+    rebuilt = model.Config()
+    for address, data in config.register_writes():
+        rebuilt = model.apply_register_write(rebuilt, address, data)
+    assert rebuilt == config
+
+
+def test_core_enable_kept_by_fabric_reset_only():
+    decoder = model.Decoder(model.Code.__new__(model.Code))
+    decoder.write(model.REG_DECODE, 0x15)
+    decoder.write(model.REG_CORE_ENABLE, 0x7F)
+    decoder.fabric_reset()
+    assert decoder.read_core_enable() == 0x7F and decoder.config.max_iter == 3
+    decoder.write(model.REG_DECODE, 0x15)
+    decoder.core_reset()
+    assert decoder.read_core_enable() == 0xFF and decoder.config.max_iter == 5
+
+
+def test_all_enabled_and_zero_mask_decode_alike(code):
+    _, hard = noisy_hard(code, 29, 80)
+    weak = np.zeros(BLOCK_COLUMNS, dtype=U64)
+    config = model.Config(max_iter=4, bcast_interval=1)
+    reference = model.decode(code, hard, weak, config)
+    assert reference.broadcasts
+    for value in (0xFF, 0x00):
+        result = model.decode(code, hard, weak, masked(config, value))
+        assert result.status == reference.status
+        assert result.boundary_weights == reference.boundary_weights
+        assert result.broadcasts == reference.broadcasts
+        assert np.array_equal(result.words, reference.words)
+
+
+def test_disabled_core_never_wins_and_ties_go_to_lowest_enabled(code):
+    codeword = code.encode(random_words(np.random.default_rng(31), USER_COLUMNS))
+    weak = np.zeros(BLOCK_COLUMNS, dtype=U64)
+    for value, winner in ((0xFE, 1), (0xE0, 5), (0x80, 7), (0x24, 2)):
+        result = model.decode(code, codeword, weak, masked(model.Config(), value))
+        assert result.winner == winner and result.success and result.iterations == 1
+        assert result.status == model.status_word(False, winner, 1, 0)
+
+    _, hard = noisy_hard(code, 37, 70)
+    config = model.Config(max_iter=2, bcast_interval=0)
+    for index, core in enumerate(config.cores):
+        core.thresholds = (4 + index % 2, 3, 3, 3)
+    reference = model.decode(code, hard, weak, config)
+    final = reference.boundary_weights[-1]
+    result = model.decode(code, hard, weak, masked(config, 0xFF & ~(1 << reference.winner)))
+    others = [weight if core != reference.winner else 1 << 20 for core, weight in enumerate(final)]
+    assert result.winner != reference.winner
+    assert result.winner == others.index(min(others))
+    assert result.boundary_weights == reference.boundary_weights
+
+
+def test_only_an_enabled_core_ends_a_decode_early(code):
+    _, hard = noisy_hard(code, 41, 8)
+    weak = np.zeros(BLOCK_COLUMNS, dtype=U64)
+    config = model.Config(max_iter=3, bcast_interval=0)
+    for index, core in enumerate(config.cores):
+        core.thresholds = (4, 4, 3, 3) if index == 2 else (15, 15, 15, 15)
+    reference = model.decode(code, hard, weak, config)
+    assert reference.iterations == 1 and reference.winner == 2 and reference.success
+    result = model.decode(code, hard, weak, masked(config, 0xFB))
+    assert result.iterations == 3 and not result.success and result.winner == 0
+    assert [weights[2] for weights in result.boundary_weights] == [0, 0, 0]
+    assert result.core_weights[2] == (1, 0)
+    assert result.core_weights[0] == (3, result.weight)
+
+
+def test_disabled_core_at_weight_zero_reports_no_later_boundary(code):
+    hard = np.zeros(BLOCK_COLUMNS, dtype=U64)
+    weak = np.zeros(BLOCK_COLUMNS, dtype=U64)
+    hard[10] = U64(1 << 3)
+    weak[10] = U64(1 << 3)
+    config = uniform_config(3, 10, 1, (4, 1, 1, 1), w_strong=3, w_weak=1)
+    config.cores[6].thresholds = (15, 15, 15, 15)
+    result = model.decode(code, hard, weak, masked(config, 0x40))
+    assert result.iterations == 3 and result.winner == 6 and not result.success
+    assert result.core_weights[0] == (1, 0)
+    assert result.core_weights[6] == (3, result.initial_weight)
+    assert [weights[0] for weights in result.boundary_weights] == [0, 0, 0]
+
+
+def test_disabled_cores_take_broadcasts(code):
+    _, hard = noisy_hard(code, 43, 60)
+    weak = np.zeros(BLOCK_COLUMNS, dtype=U64)
+    config = model.Config(max_iter=2, bcast_interval=1)
+    for index, core in enumerate(config.cores):
+        if index not in (3, 6):
+            core.thresholds = (15, 15, 15, 15)
+    result = model.decode(code, hard, weak, masked(config, 0x48))
+    first, second = result.boundary_weights
+    sender = result.broadcasts[0]["sender"]
+    assert sender in (3, 6) and first[sender] < result.initial_weight
+    for core in range(NUM_CORES):
+        if core not in (3, 6):
+            assert first[core] == result.initial_weight
+            assert second[core] == first[sender]
+
+
+def test_one_enabled_core_decodes_without_broadcasts(code):
+    _, hard = noisy_hard(code, 47, 90)
+    weak = np.zeros(BLOCK_COLUMNS, dtype=U64)
+    config = model.Config(max_iter=4, bcast_interval=1)
+    config.cores[5].thresholds = (5, 4, 4, 3)
+    quiet = config.copy()
+    quiet.bcast_interval = 0
+    for value in (0x01, 0x20, 0x80):
+        result = model.decode(code, hard, weak, masked(config, value))
+        alone = model.decode(code, hard, weak, masked(quiet, value))
+        assert result.broadcasts == []
+        assert result.winner == value.bit_length() - 1
+        assert result.status == alone.status
+        assert result.boundary_weights == alone.boundary_weights
+        assert np.array_equal(result.words, alone.words)
+    assert model.decode(code, hard, weak, masked(config, 0x21)).broadcasts
+
+
+# ============================================================================
 # Ports
 # ============================================================================
 
@@ -356,3 +501,29 @@ def test_case_files_agree_with_model(code, name):
         assert boundaries == model.read_hex(folder / f"expect_boundaries{suffix}.hex")
         assert registers == model.read_hex(folder / f"expect_result{suffix}.hex")
     assert len(host) == model.read_hex(folder / "expect_count.hex")[0]
+
+
+@pytest.mark.parametrize("name", ["winner", "single", "zero", "race", "fault", "reset"])
+def test_enable_case_files_agree_with_model(code, name):
+    folder = CASES_DIR / "enable" / name
+    for path in folder.iterdir():
+        assert path.read_text().startswith("// generated by model/make_cases.py\n"), path.name
+    beats = model.read_case_frames(folder / "frames.hex")
+    frames = model.frames_of(beats)
+    config = model.read_case_config(folder / "config.hex")
+    suffixes = [""] + (["_b"] if (folder / "masks_b.hex").exists() else [])
+    for suffix in suffixes:
+        masks = model.read_hex(folder / f"masks{suffix}.hex")
+        assert len(masks) == len(frames)
+        decoder = model.Decoder(code, config.copy())
+        host = []
+        weights = []
+        for frame, value in zip(frames, masks):
+            decoder.write(model.REG_CORE_ENABLE, value)
+            result = decoder.frame(frame)
+            host += [(last << 80) | (status << 64) | data for last, status, data in result["host"]]
+            weights += [(k << 16) | weight for k, weight in result["core_weight"]]
+            enabled = value or model.ALL_CORES
+            assert (enabled >> result["decode"].winner) & 1
+        assert host == model.read_hex(folder / f"expect_host{suffix}.hex")
+        assert weights == model.read_hex(folder / f"expect_weights{suffix}.hex")
