@@ -155,6 +155,30 @@ check-channels:
 	$(CHECKS_PYTHON) tests/layout_targets.py channels $(ROUTED_DEFS)
 
 # ============================================================================
+# Checks of the ECO top
+# ============================================================================
+
+.PHONY: eco-checks check-disabled-core check-disabled-core-rtl check-disabled-core-netlist
+
+eco-checks: check-disabled-core
+
+# One partition disabled and held silent, on the patched RTL and the ECO's
+# routed netlist
+DISABLED_CORE_TOP_NETLIST  ?= build/eco/6_final.v
+DISABLED_CORE_CORE_NETLIST ?= build/bfd_core/6_final.v
+
+check-disabled-core: check-disabled-core-rtl check-disabled-core-netlist
+
+check-disabled-core-rtl: eco-src
+	$(CHECKS_PYTHON) tests/disabled_core/disabled_core.py --rtl --rtl-dir $(ECO_SRC)/rtl \
+	  --build $(CHECKS_BUILD)/disabled_core --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)'
+
+check-disabled-core-netlist:
+	$(CHECKS_PYTHON) tests/disabled_core/disabled_core.py --top-netlist $(DISABLED_CORE_TOP_NETLIST) \
+	  --core-netlist $(DISABLED_CORE_CORE_NETLIST) --build $(CHECKS_BUILD)/disabled_core \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)'
+
+# ============================================================================
 # Every check on a broken input of its own
 # ============================================================================
 

@@ -2,7 +2,10 @@
 # inputs.py : small broken inputs for the checks' self-test
 # ============================================================================
 
+import glob
 import os
+import shutil
+import subprocess
 
 CORE_PORTS = [
     ("input", "core_clk", 1), ("input", "rst_n", 1), ("input", "core_id", 3), ("input", "test_mode", 1),
@@ -300,3 +303,45 @@ def flat_design(directory, period=714, unmatched=False, unconstrained=False):
         sdc_lines.append("set_false_path -from [get_cells u_regs.no_such_register]")
     sdc = write(os.path.join(directory, "func.sdc"), "\n".join(sdc_lines) + "\n")
     return top, top_spef, core, core_spef, sdc
+
+
+# ============================================================================
+# Patched top RTL
+# ============================================================================
+
+def patched_rtl(directory, flaw=None):
+    """The released RTL and bench with the ECO's patches applied, as the ECO
+    flow builds them. A flaw lets a disabled core's unreset hub state back
+    in: its weight slot into the comparator ("slot") or its zero flag into
+    the early end ("zero")."""
+    shutil.rmtree(directory, ignore_errors=True)
+    os.makedirs(os.path.join(directory, "rtl"))
+    os.makedirs(os.path.join(directory, "tb"))
+    for path in glob.glob("rtl/*.sv"):
+        shutil.copy(path, os.path.join(directory, "rtl"))
+    for path in ("tb/bfd_tb_pkg.sv", "tb/bfd_tb.sv"):
+        shutil.copy(path, os.path.join(directory, "tb"))
+    patches = sorted(glob.glob("eco/*.patch"))
+    if not patches:
+        raise ValueError("no patch in eco/")
+    for patch in patches:
+        with open(patch) as handle:
+            result = subprocess.run(["patch", "-p1", "-s", "--no-backup-if-mismatch", "-d", directory],
+                                    stdin=handle, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        if result.returncode != 0:
+            raise ValueError("%s does not apply: %s" % (patch, result.stdout.strip()))
+
+    edits = {
+        "slot": ("current_weight[core*WEIGHT_BITS +: WEIGHT_BITS] | {WEIGHT_BITS{~enable_q[core]}};",
+                 "current_weight[core*WEIGHT_BITS +: WEIGHT_BITS];"),
+        "zero": ("assign any_zero     = |(current_zero & enable_q);", "assign any_zero     = |current_zero;"),
+    }
+    if flaw is not None:
+        hub = os.path.join(directory, "rtl", "bfd_hub.sv")
+        with open(hub) as handle:
+            text = handle.read()
+        old, new = edits[flaw]
+        if old not in text:
+            raise ValueError("the patched hub has no line '%s' to break" % old)
+        write(hub, text.replace(old, new))
+    return os.path.join(directory, "rtl")

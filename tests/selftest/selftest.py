@@ -79,6 +79,19 @@ def mbist_run(args, folder, stuck=False, runs=("clean",), flips=()):
     return command
 
 
+def disabled_run(args, folder, released=False, flaw=None, expect_mask=None):
+    if released:
+        rtl_dir = "rtl"
+    else:
+        rtl_dir = inputs.patched_rtl(os.path.join(folder, "src"), flaw)
+    command = [PYTHON, os.path.join(TESTS, "disabled_core/disabled_core.py"), "--rtl", "--rtl-dir", rtl_dir,
+               "--frames", "2", "--drawn", "1", "--build", folder, "--sim", args.sim, "--threads", str(args.threads),
+               "--timeout", "300"]
+    if expect_mask is not None:
+        command += ["--expect-mask", expect_mask]
+    return command
+
+
 def floorplan_widened(args, folder):
     top = inputs.top_def(os.path.join(folder, "top.def"), widen=5.0)
     part = inputs.partition_def(os.path.join(folder, "partition.def"))
@@ -144,6 +157,20 @@ CASES = [
     ("mbist_faults_wrong", "MBIST gate", "the planted fault of u_core3.u_hard1 expected at bit 30, not 31",
      lambda args, folder: mbist_run(args, folder, runs=("faults",), flips=(30, 31)), False,
      r"^FAIL mbist_gate: faults \d+ problems"),
+    ("disabled_good", "disabled core", "patched RTL, three frames with u_core2 disabled and silent",
+     lambda args, folder: disabled_run(args, folder), True, r"^PASS disabled_core rtl: u_core2 .* 3 results"),
+    ("disabled_released", "disabled core", "released RTL: no CORE_ENABLE, the hub waits for all eight done bits",
+     lambda args, folder: disabled_run(args, folder, released=True), False,
+     r"time-out: 0 of 3 results, none for \d+ core cycles"),
+    ("disabled_expect_all", "disabled core", "results of all eight cores expected with u_core2 disabled",
+     lambda args, folder: disabled_run(args, folder, expect_mask="ff"), False,
+     r"^  DISABLED error .*: result 0 beat 0: expected last 0 status 5180 .*, got last 0 status 6180"),
+    ("disabled_slot", "disabled core", "patched RTL with the disabled core's weight slot in the comparator",
+     lambda args, folder: disabled_run(args, folder, flaw="slot"), False,
+     r"time-out: 0 of 3 results, none for \d+ core cycles"),
+    ("disabled_zero", "disabled core", "patched RTL with the disabled core's zero flag in the early end",
+     lambda args, folder: disabled_run(args, folder, flaw="zero"), False,
+     r"^FAIL disabled_core rtl: .* [1-9]\d* unknown in \d+ samples"),
     ("floorplan_widened", "placed floorplan", "channel east of u_core0 and u_core4 widened to 14.06 um",
      floorplan_widened, False, r"^  fail channel widths: .*14\.060"),
     ("utilization_good", "utilization", "20 channel macros and 24 flops, about 64%",
