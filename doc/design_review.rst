@@ -132,3 +132,59 @@ flops per partition chain), the macro columns (100.8 um and 86.4 um within
 beat, the column coverage of an odd stride that is no multiple of 3, the
 macro read path (218 ps x 1.1 within 714 ps), the hops of the pass-through
 and the partition area at 64%.
+
+3 CORE_ENABLE change
+====================
+
+The CORE_ENABLE change of release 1.2 was reviewed against the released
+specification, interface and RTL before it was made, and its findings are
+listed below with the fix that the change carries and the run that covers
+each.
+
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| Row | Severity | Failing case                             | Fix, or reason for none                  | Covered by               |
++=====+==========+==========================================+==========================================+==========================+
+| E1  | High     | A partition that timed out in MBIST      | The hub leaves a disabled core out of    | Project check            |
+|     |          | never raises its done or boundary        | its waits at decode start and at each    | ``check-disabled-core``, |
+|     |          | outputs. With that core disabled, a hub  | boundary, and out of the end decision,   | one disabled partition's |
+|     |          | that still waits for all eight done bits | the broadcasts and the unload. Its       | status outputs forced to |
+|     |          | never starts a decode, so no result      | weight enters the comparator as all      | 0, sustained decodes in  |
+|     |          | leaves. The core's weight slot has no    | ones, so no unknown hub state reaches an | a four-state simulation  |
+|     |          | reset and stays unknown.                 | output.                                  | on the RTL and on the    |
+|     |          |                                          |                                          | ECO's routed netlist,    |
+|     |          |                                          |                                          | results against the      |
+|     |          |                                          |                                          | model                    |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| E2  | High     | With the register in the fabric domain   | CORE_ENABLE is a core register, written  | Runs of the patched      |
+|     |          | and reset by ``hresetn``, a fabric reset | and read through the core access, reset  | testbench, ``hresetn``   |
+|     |          | alone sets it back to 0xFF, while the    | by ``core_rst_n`` only and kept through  | alone with a core        |
+|     |          | fail bits, which are core registers,     | a fabric reset alone.                    | disabled (value kept,    |
+|     |          | still name the failed core. That core    |                                          | core stays out),         |
+|     |          | rejoins the decode and can win with a    |                                          | ``core_rst_n`` alone     |
+|     |          | wrong word.                              |                                          | (reads 0xFF) and a write |
+|     |          |                                          |                                          | in the first cycle after |
+|     |          |                                          |                                          | each reset               |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| E3  | Medium   | The new ``hclk`` flops sit in the west   | Each new flop joins the nearest top      | ``check-scan`` and       |
+|     |          | end zone, where ``core_clk`` chains      | chain of its own clock, and every chain  | ``check-chains`` on the  |
+|     |          | pass. Stitched into the nearest chain,   | stays at 800 flops or fewer.             | ECO's routed netlist     |
+|     |          | an ``hclk`` flop joins a ``core_clk``    |                                          |                          |
+|     |          | chain, which then mixes clocks in shift. |                                          |                          |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| E4  | High     | A cone cut from the synthesized netlist  | The synthesized netlists serve only to   | Equivalence of the ECO's |
+|     |          | and joined at a register's D pin         | find the changed registers and outputs.  | routed netlist with the  |
+|     |          | bypasses the scan multiplexer in front   | Cones are replaced in the routed netlist | patched RTL, and         |
+|     |          | of a flop with an asynchronous reset, or | at the functional input of each scan     | ``check-scan`` on that   |
+|     |          | names cells that timing repair has       | multiplexer, and old cells that only the | netlist                  |
+|     |          | rebuilt. Equivalence or scan shift then  | old cone used are removed.               |                          |
+|     |          | fails.                                   |                                          |                          |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+| E5  | Medium   | ECO targets set from the functional cell | Fill is removed before the ECO, placed   | Goals and frozen table   |
+|     |          | count alone leave out the repair buffers | again after it and counted apart. Cells  | of ``bfd_top-eco`` in    |
+|     |          | that the new paths need and the fill on  | added and removed are bounded by the     | its whole sign-off run   |
+|     |          | the free sites beside the hub, so the    | functional count plus an allowance for   |                          |
+|     |          | run must exceed them.                    | repair buffers, derived before the run.  |                          |
++-----+----------+------------------------------------------+------------------------------------------+--------------------------+
+
+The testbench runs and the project checks of the change are those of the
+specification, section ECO of release 1.2. This table claims no result.

@@ -180,14 +180,13 @@ ID, DECODE, CORE_SCHED and CORE_THRESH are fabric registers in the ``hclk``
 domain. They answer with no wait state and are reset by ``hresetn``.
 
 The other registers are core registers, held in the ``core_clk`` domain and
-reset by ``core_rst_n``. A core access is a read of a core register or an
-MBIST start (a write of MBIST_CTRL with bit 0 set). It holds
-``ahb_hreadyout`` low while a handshake passes through the crossing and
-back, and completes within 16 ``hclk`` cycles. It gets ERROR where the
-core domain is in reset when the access is made, or enters reset before the
-access completes. A read returns
-a value that the register held in one ``core_clk`` cycle during the
-access.
+reset by ``core_rst_n``. A core access is a read of a core register, a
+write of CORE_ENABLE or an MBIST start (a write of MBIST_CTRL with bit 0
+set). It holds ``ahb_hreadyout`` low while a handshake passes through the
+crossing and back, and completes within 16 ``hclk`` cycles. It gets ERROR
+where the core domain is in reset when the access is made, or enters reset
+before the access completes. A read returns a value that the register held
+in one ``core_clk`` cycle during the access.
 
 ``ahb_hreadyout`` is low while the register block is in reset and until its
 reset has been released, so a transfer offered in that time waits and then
@@ -233,14 +232,16 @@ Address         Register        Access  Domain  Reset value
 ``0x018``       MBIST_FAIL0     RO      core    ``0x0000_0000``
 ``0x01C``       MBIST_FAIL1     RO      core    ``0x0000_0000``
 ``0x020``       MBIST_FAIL2     RO      core    ``0x0000_0000``
-``0x040+16i``   CORE_SCHED(i)   RW      fabric  see 7.5
+``0x024``       CORE_ENABLE     RW      core    ``0x0000_00FF``
+``0x040+16i``   CORE_SCHED(i)   RW      fabric  see 7.6
 ``0x044+16i``   CORE_THRESH(i)  RW      fabric  ``0x0012_3344``
 ``0x048+16i``   CORE_WEIGHT(i)  RO      core    ``0x0000_0000``
 ==============  ==============  ======  ======  ===============
 
 The index ``i`` runs from 0 to 7, so the per-core groups span ``0x040`` to
 ``0x0BC``, and ``0x04C+16i`` is unmapped. Bits not listed in a register
-read 0 and ignore writes.
+read 0 and ignore writes. CORE_ENABLE exists from release 1.2. In earlier
+releases its address is unmapped and an access to it gets ERROR.
 
 7.2 ID and DECODE
 -----------------
@@ -286,7 +287,7 @@ Bits     Field           Value
 7.4 MBIST registers
 -------------------
 
-A write of MBIST_CTRL with bit 0 set starts MBIST (section 8.2). A write
+A write of MBIST_CTRL with bit 0 set starts MBIST (section 8.3). A write
 with bit 0 clear gets OKAY after one wait state and has no effect. A read
 returns 0 with no wait. Neither of these needs the core domain.
 MBIST_STATUS has the fields listed below.
@@ -309,7 +310,58 @@ fail bits are cleared by a start and are valid once done is set. A run ends
 after 65,535 cycles at the latest, and all nine macros of a core that has not
 reported done by then are marked failed.
 
-7.5 Per-core registers
+7.5 Core enables
+----------------
+
+CORE_ENABLE selects the cores that take part in a decode, so that firmware
+can leave out a partition whose macro failed MBIST. Its field is listed
+below.
+
+======  ======  ========  ==================================================
+Bits    Field   Reset     Use
+======  ======  ========  ==================================================
+[7:0]   enable  ``0xFF``  Bit ``i`` set enables core ``i`` (``u_core<i>``)
+======  ======  ========  ==================================================
+
+CORE_ENABLE is a core register. A write is a core access like a read, and
+takes effect in the core domain before its OKAY response, so a read after
+it returns the new value. A write is accepted during a decode too, and the
+decoder takes the value once at the start of each decode (section 8.2).
+Only ``core_rst_n`` restores the reset value. A fabric reset alone keeps the
+value (section 9.3), so it cannot bring a failed partition back into the
+decode. A value of 0 reads back as 0 and is taken by the decoder as
+``0xFF``, so that a decode always has a core.
+
+With one core enabled a decode makes no state broadcast, whatever
+bcast_interval holds. With all eight enabled, as after reset, the decoder
+behaves as in release 1.1. The decoding rule with disabled cores is given
+in the specification, section Hub decisions.
+
+A disabled core takes no part in the result. It is never the winner, so the
+winner field of ``host_status`` and of RESULT never names it, and it never
+sends its state or unloads. It still takes each load and broadcast and runs
+the decode, so its CORE_WEIGHT register still shows its latest boundary
+report. A disabled partition whose status outputs never rise, as after an
+MBIST time-out, does not hold up the decoder, and its CORE_WEIGHT keeps the
+last report that it made.
+
+MBIST tests all 72 macros whatever CORE_ENABLE holds, and leaves the
+register unchanged. After a run that sets any_fail, firmware leaves out
+each core that holds a failed macro in the steps below.
+
+1. Read MBIST_FAIL0 to MBIST_FAIL2 once MBIST_STATUS shows done.
+2. Find the core of each fail bit that is set. Fail bits ``9i`` to
+   ``9i + 8`` belong to core ``i``.
+3. Read CORE_ENABLE, clear the bit of each such core and write the value
+   back.
+4. Offer the next frame after the OKAY response of that write. Its decode
+   and every later one leave those cores out.
+
+Where every core holds a failed macro, step 3 writes 0, which enables all
+eight cores. The decoder then has no good core, and its results can be
+wrong.
+
+7.6 Per-core registers
 ----------------------
 
 CORE_SCHED(i) and CORE_THRESH(i) hold the configuration of core ``i``. The
@@ -384,7 +436,35 @@ No decode ever uses old values for some cores and new ones for others, or a
 mix of fields from before and after one write. A framing error makes no
 copy.
 
-8.2 MBIST and decoding
+8.2 Core enables
+----------------
+
+CORE_ENABLE is not copied into the shadow. The hub takes its value once for
+each decode, with max_iter and bcast_interval, in the cycle in which it
+takes the frame's last CONFIG beat, and keeps it to the end of that decode.
+A write during a decode therefore takes effect at a later decode. The
+outcome of a write near decode start is listed below.
+
+.. Estimate: the 32 hclk cycles in the table below are not yet measured.
+
+==========================================================  =================
+Write                                                       Used by
+==========================================================  =================
+Completes before the last beat of the frame is accepted     This decode
+Address phase 32 or more ``hclk`` cycles after that beat    Next decode
+In between                                                  This decode or
+                                                            the next, order
+                                                            free
+==========================================================  =================
+
+The figure of 32 cycles is a first estimate, not yet measured. It must
+cover the longest time from the last beat to the hub's last CONFIG beat,
+through the shadow copy and the SYND and CONFIG beats, plus the time that a
+write takes to reach the core domain. No decode uses some bits of the old
+value and some of the new, because the hub takes all eight bits in one
+cycle. A framing error takes no value.
+
+8.3 MBIST and decoding
 ----------------------
 
 MBIST and decoding exclude each other. The core domain takes an MBIST start
@@ -408,7 +488,7 @@ taken it, so a frame offered after that response always waits for MBIST.
 After MBIST the macros hold test patterns, which the next load and its
 iteration 0 overwrite.
 
-8.3 Frames and output
+8.4 Frames and output
 ---------------------
 
 The outcome of each irregular frame is listed below. In each case the
@@ -430,7 +510,7 @@ When ``host_ready`` is low, the unloader's FIFO fills, the winner's unload
 stops for lack of credits, the next decode waits to start, and the loader
 lowers ``rd_ready`` once its frame is loaded. No beat is lost or reordered.
 
-8.4 Register reads
+8.5 Register reads
 ------------------
 
 A read of a core register while the decoder changes it returns either the
@@ -466,6 +546,8 @@ Port           During ``core_rst_n`` and after it
                access gets ERROR, also one that was waiting when the reset began.
 ``fw_``        Keeps forwarding with a latency of three cycles.
 MBIST          A run stops. Afterwards MBIST_STATUS and the fail bits read 0.
+CORE_ENABLE    Returns to ``0x0000_00FF``, so the next decode uses all eight
+               cores.
 =============  =================================================================
 
 After the reset the decoder is idle, STATUS reads ``0x0000_0001``, and the
@@ -492,11 +574,14 @@ Activity               During ``hresetn`` and after it
 Decode and unload      Go on undisturbed with the configuration already copied.
 Frame loading          Goes on. A shadow copy that was pending or in flight is
                        repeated after the reset, and that decode then uses the
-                       reset values.
+                       reset values of the fabric registers.
 MBIST                  A run goes on, and its results are kept.
 MBIST start in flight  Takes effect before the reset or not at all, and never
                        starts after the reset ends.
 Core registers         Keep their values (STATUS, RESULT, MBIST, CORE_WEIGHT).
+CORE_ENABLE            Keeps its value, so the cores that it disables stay out
+                       of every later decode. A write in flight takes effect
+                       once or not at all, and never after the reset ends.
 ``fw_``                Keeps forwarding.
 =====================  ===========================================================
 
@@ -519,9 +604,9 @@ beat waits as in section 9.2.
 
 A reset in any cycle of a transfer between the clocks ends that transfer on
 both sides. A core access gets ERROR under ``core_rst_n`` or is abandoned
-under ``hresetn``. An MBIST start takes effect once or not at all. A shadow
-request is repeated. No toggle left over from before a reset is taken as a
-new request after it.
+under ``hresetn``. An MBIST start or a write of CORE_ENABLE takes effect
+once or not at all. A shadow request is repeated. No toggle left over from
+before a reset is taken as a new request after it.
 
 10 Partition ports
 ==================
@@ -630,5 +715,6 @@ only after the unloader has received the previous winner's last word.
 
 A core pulses ``sts_boundary`` once per boundary, with ``sts_iter`` = k and
 ``sts_weight`` = ``w_k``. The hub latches the report of each core and
-decides only once all eight have reported the same k, as the specification
-states in its section on hub decisions.
+decides only once every enabled core has reported the same k, as the
+specification states in its section on hub decisions. A core is enabled by
+its bit in CORE_ENABLE (section 7.5).

@@ -24,7 +24,9 @@ is copied into the other seven, which then go on from its state. When a core
 reaches weight 0, or the iteration limit is reached, the best core's 256
 user words leave on a 64-bit valid/ready stream (``host_``) with a status
 word. An AHB-Lite slave on the fabric clock holds configuration, MBIST
-control and results. A 272-bit flash write bus (``fw_``) crosses the block
+control and results. From release 1.2 it also holds one enable bit per
+core, with which firmware leaves a core whose macro failed MBIST out of the
+decode. A 272-bit flash write bus (``fw_``) crosses the block
 through three pipeline stations and is not otherwise used.
 
 The design has two levels. The top level ``bfd_top`` contains the loader,
@@ -216,23 +218,28 @@ then keeps it as a running sum of the weight changes of S4.
 3.5 Hub decisions
 -----------------
 
-The hub latches the pair ``(k, w_k)`` of each core per boundary, and decides
-on boundary ``k`` only once all eight cores have reported it. Weights of
-different boundaries are not compared. The winner of a boundary is the
-core with the lowest ``w_k``, the lowest index on a tie. The hub applies the
-first rule that holds:
+The hub decides with the enabled cores only, which are those set in the
+CORE_ENABLE value that it takes at decode start (section 7.3). After reset
+all eight are enabled. The hub latches the pair ``(k, w_k)`` of each core
+per boundary, and decides on boundary ``k`` only once every enabled core has
+reported it. Weights of different boundaries are not compared. The winner
+of a boundary is the enabled core with the lowest ``w_k``, the lowest index
+on a tie. The hub applies the first rule that holds:
 
-1. If some ``w_k`` is 0 or ``k = max_iter``, the decode ends at ``k``. The
-   hub stops all cores and unloads the winner.
-2. If a broadcast is due at ``k``, the winner sends its state, the other
-   seven take it and recount their weights, and the hub then resumes all
-   cores.
+1. If the ``w_k`` of some enabled core is 0 or ``k = max_iter``, the decode
+   ends at ``k``. The hub stops all cores and unloads the winner.
+2. If a broadcast is due at ``k`` and two or more cores are enabled, the
+   winner sends its state, the other seven take it and recount their
+   weights, and the hub then resumes all cores. With one core enabled the
+   hub resumes all cores without a broadcast.
 3. Otherwise the hub does nothing, since the cores have gone on by
    themselves.
 
 A core that went on past boundary ``k`` while another stopped there on
 weight 0 is stopped by the hub a few cycles into its next iteration. Its
-state is not unloaded, because it lost on the latched weight of ``k``.
+state is not unloaded, because it lost on the latched weight of ``k``. A
+disabled core that reaches weight 0 stops by itself (section 3.4), and the
+decode goes on with the enabled cores.
 
 3.6 State broadcast
 -------------------
@@ -269,10 +276,12 @@ all cores write into their hard and weak macros. It also accumulates the
 initial syndrome of the hard word in its own 2,048-bit accumulator. After
 the last beat the loader sends 16 SYND beats from the accumulator and 8
 CONFIG beats, one per core, from the configuration shadow. The hub forwards
-them on ``bc_`` like the LOAD beats and then pulses ``ctl_start`` to all
-cores. The cores decode in lockstep, because ``bc_``
-and ``ctl_`` reach all cores through the same number of registers, but
-the hub decides per boundary as section 3.5 states.
+them on ``bc_`` like the LOAD beats. With the last CONFIG beat it takes the
+decode parameters and the core enables (section 7.3), and it pulses
+``ctl_start`` to all cores once every enabled core reports done. The cores
+decode in lockstep, because ``bc_`` and ``ctl_`` reach all cores through
+the same number of registers, but the hub decides per boundary as section
+3.5 states.
 
 4.2 End and unload
 ------------------
@@ -382,6 +391,9 @@ typical Liberty only (read data 218 ps after the clock). Their paths carry a
 7 Top-level units
 =================
 
+7.1 Units
+---------
+
 The top level contains the units below, each in its own file.
 
 ===================  ==============================================================
@@ -395,7 +407,7 @@ Comparator tree      Picks the core with the lowest weight of one boundary
 Unloader             FIFO with credit return from the winner to ``host_``,
                      status-only results of framing errors, in frame order
 Register block       AHB-Lite slave on ``hclk`` with configuration, shadow,
-                     MBIST control and results
+                     MBIST control, results and core enables
 Crossing             Handshakes between ``hclk`` and ``core_clk`` behind
                      ``sync_2ff``, reset synchronizers behind ``bfd_reset_sync``,
                      test bypass of each reset behind ``reset_bypass``
@@ -413,6 +425,71 @@ input and output is registered inside the partition at its edge. Each core
 learns its index from a 3-bit tie (``core_id``) at the top and takes the
 CONFIG beat addressed to it. The hub drives ``ctl_send``, ``ctl_unload`` and
 ``ctl_credit`` to one core at a time and the other control pulses to all.
+
+7.2 Register block
+------------------
+
+The register block holds the fabric registers and the configuration shadow
+on ``hclk`` (``u_slave`` and ``u_config``) and the core registers on
+``core_clk`` in its agent (``u_agent``), which sits in the west end zone. An
+access to a core register passes through the access handshake of the
+crossing, as the interface document states in its section on fabric and
+core registers.
+
+From release 1.2 the agent also holds CORE_ENABLE, eight enable bits, one
+per core. The register is a core register, like the MBIST results that it
+acts on, and is reset to ``0xFF`` by the core reset only. A fabric reset
+alone therefore cannot bring a failed partition back into the decode while
+the fail bits still name it. A write waits for its data phase, where the
+slave holds the eight data bits and a write flag on ``hclk`` and then raises
+the access request. The agent loads the enables when it takes the access,
+and the slave ends the write only after the agent's acknowledge, so the new
+value is in force in the core domain when the OKAY response ends. A read of
+the register takes the same path as a read of MBIST_STATUS. The register
+reads back as written, 0 included, and its eight bits run to the hub.
+
+7.3 Broadcast hub
+-----------------
+
+The hub takes the CORE_ENABLE value once for each decode, together with the
+decode parameters ``max_iter`` and ``bcast_interval``, in the cycle in which
+it takes the frame's last CONFIG beat. That cycle is the decode start to
+which the interface document refers in its section on concurrent requests.
+A value of 0 is taken as ``0xFF``, so a decode is never left without a
+core. The hub also notes whether exactly one core is enabled. It holds both
+until the next frame's last CONFIG beat, so a write during a decode does
+not change it.
+
+The mask takes a disabled core out of every per-core wait and decision of
+the hub. What the hub does with each core is listed below.
+
+================  ==========================  ================================
+Hub step          Enabled core                Disabled core
+================  ==========================  ================================
+Decode start      Waits for its ``sts_done``  Not waited for
+Boundary ``k``    Waits for its report        Not waited for
+Comparator        Weight compared             Weight taken as all ones (4,095)
+End of decode     Weight 0 ends the decode    Weight 0 ignored
+Winner            Can win, send and unload    Never wins, sends or unloads
+Load, broadcasts  Sent to it                  Sent to it
+================  ==========================  ================================
+
+A disabled core is still started, loaded, stopped and resumed, and takes
+every broadcast, so it runs the decode as before and its reports still
+update CORE_WEIGHT. Only the hub's decisions leave it out. A partition whose
+status outputs never rise, as after an MBIST time-out, therefore cannot
+hold the decoder. Its weight slot in the hub has no reset and can hold an
+unknown value. The all-ones term keeps that value out of the comparator,
+and its zero flag is masked, so it reaches no output. All ones lies above
+any syndrome weight (at most 2,048), and at least one core is enabled, so a
+disabled core never wins.
+
+With exactly one core enabled, the hub makes no state broadcast. At a
+boundary where a broadcast is due, the cores wait as section 3.4 states,
+and the hub resumes them without the 160-beat copy. The broadcast interval
+has no other effect in that case. With CORE_ENABLE at its reset value the
+hub decides as in release 1.1. MBIST does not use the enables and tests all
+72 macros.
 
 8 Clocks, resets and modes
 ==========================
@@ -466,7 +543,9 @@ shadow in one ``hclk`` cycle. The CONFIG beats are formed only from the
 shadow. A write during a decode therefore takes effect at the next decode,
 for all cores at once. A fabric reset alone while the request is
 pending or in flight makes the core side repeat it after the fabric domain
-leaves reset, and the decoder cannot hang on it.
+leaves reset, and the decoder cannot hang on it. CORE_ENABLE is a core
+register and is not in the shadow. The hub takes it at decode start
+(section 7.3).
 
 8.4 Resets
 ----------
@@ -673,7 +752,8 @@ Scan pins              Chain                          Die edge
 
 The RTL ties all ``scan_out`` pins to 0, and the flow stitches the chains.
 Flops with an asynchronous reset take their reset from the port in
-``shift``, as ``test_mode`` bypasses the synchronizers.
+``shift``, as ``test_mode`` bypasses the synchronizers. The flops that the
+ECO of release 1.2 adds join top chains of their own clock (section 15.4).
 
 11.2 MBIST
 ----------
@@ -991,7 +1071,8 @@ The RTL is frozen at commit 6b14d46, the last change to ``rtl/``. That
 change came from the top's placed timing and from the crossings check (end
 zone copies of the core reset release, and the reset bypass behind kit
 cells). From freeze on, a change of the RTL needs a reason from a report, a
-review or a failing test, named in its commit.
+review or a failing test, named in its commit. Release 1.2 leaves the frozen
+RTL as it is and makes its change as a patch on a copy (section 15).
 
 The partition outline follows from the routed partition's measured areas
 (run core-signoff-2), listed below. The core height is fixed by the decision
@@ -1027,3 +1108,114 @@ Spine                                           36.180
 Edge strips, south and north                    2 x 6.210
 Die height                                      258.120
 ==============================================  ==============
+
+15 ECO of release 1.2
+=====================
+
+15.1 Scope
+----------
+
+Release 1.1 is signed off, and its RTL, testbench and test cases stay
+frozen. The CORE_ENABLE change of release 1.2 (sections 7.2 and 7.3) is
+therefore made as a functional ECO on the routed database of the released
+top. The change stays at the top level, in the register block, the hub and
+the hub's comparator inputs. The partition is not changed, so its sign-off
+stands. No port, pin or outline changes. The eight enable bits run from the
+agent in the west end zone to the hub along the spine, and add 8 wires to
+the busiest cut of section 12.7.
+
+The patch adds the registers listed below, 9 flops on ``hclk`` and 17 on
+``core_clk``.
+
+======================================  ====  ============  ================
+Register                                Bits  Clock         Reset
+======================================  ====  ============  ================
+``u_regs.u_slave.access_write_q``       1     ``hclk``      fabric, 0
+``u_regs.u_slave.access_write_data_q``  8     ``hclk``      fabric, 0
+``u_regs.u_agent.core_enable_q``        8     ``core_clk``  core, ``0xFF``
+``u_hub.enable_q``                      8     ``core_clk``  core, ``0xFF``
+``u_hub.single_q``                      1     ``core_clk``  core, 0
+======================================  ====  ============  ================
+
+15.2 Sources and synthesis
+--------------------------
+
+The RTL change and the testbench change are patches kept in ``eco/``. The
+make flow applies them to copies of the released RTL and testbench under
+``build/`` and leaves the released files as they are, so the released
+design still rebuilds to the routed database of release 1.1. The patched
+top is synthesized with the released synthesis script and settings.
+
+15.3 Functional patch
+---------------------
+
+The functional patch is computed from the synthesized netlists of the
+released and the patched top. Registers keep their names, so the two
+netlists show which registers and outputs changed. The routed netlist
+differs from the synthesized one by scan multiplexers, repair buffers and
+rebuilt cones, so the cones are not copied from the synthesized netlist.
+Each changed cone is cut from the routed netlist and replaced there. The
+new cone of a changed register joins at the functional input of its scan
+multiplexer, and every old cell that only the old cone used is removed.
+
+The patch is applied to the routed database of release 1.1 in the steps
+below.
+
+1. Remove the fill.
+2. Apply the patch and place each new cell next to the logic that it
+   serves, with every unchanged cell fixed in place.
+3. Repair timing on the touched paths only.
+4. Stitch the new flops into the scan chains (section 15.4).
+5. Route the touched nets again, and only those.
+6. Place the fill again, extract, and write the GDS and the hand-off views
+   of the ECO top.
+
+Fill is counted apart from the patch, as in section 12.2.
+
+15.4 Scan chains
+----------------
+
+Each new flop is a scan flop and joins the nearest top chain of its own
+clock, because a chain does not mix clocks (section 11.1). The ``hclk``
+flops join an ``hclk`` chain and the ``core_clk`` flops a ``core_clk``
+chain. Every chain stays at 800 flops or fewer, and the order of the other
+flops in each chain is unchanged.
+
+15.5 Sign-off
+-------------
+
+The ECO has its own sign-off configuration, named ``bfd_top-eco``, with the
+limits and bump points of ``bfd_top``. Its frozen table holds it to the
+database of release 1.1. Placement, ports, pins, pin order and outline are
+kept, and each item that the patch must change is listed as an exception
+with its reason. The ECO's own goals are set before the layout run and are
+not moved after it. They are listed below.
+
+===================================  ==========================================
+Goal                                 Target
+===================================  ==========================================
+Cells of the released top moved      None
+Cells added and removed, fill apart  At most the functional count of the patch
+                                     plus an allowance for repair buffers
+Figures recorded                     cells_added, cells_removed,
+                                     cells_resized, cells_moved, nets_rerouted
+===================================  ==========================================
+
+The allowance is derived before the layout run. The functional count, the
+allowance, the recorded figures and the top's setup and hold slack before
+and after the ECO are recorded under ``runs/`` as the runs are made.
+
+15.6 Verification
+-----------------
+
+The released testbench runs unchanged on the patched RTL and on the ECO's
+routed netlist, with CORE_ENABLE at its reset value. A patched copy of the
+testbench adds runs with disabled cores, one enabled core, a value of 0, a
+write in each cycle around decode start, a failed macro left out after
+MBIST, each reset alone, and a write in the first cycle after each reset.
+The project's check ``check-disabled-core`` holds the status outputs of one
+disabled partition at 0 with a force and runs sustained decodes in a
+four-state simulation on the patched RTL and on the ECO's routed netlist,
+and every result must equal the model's. The ECO's routed netlist is
+proved equivalent to the patched RTL, and the project's checks run on it as
+on the released top.
