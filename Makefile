@@ -363,14 +363,18 @@ include flow/handoff.mk
 # Sign-off: both levels from a clean checkout, the command and own checks
 # ============================================================================
 
-# Each level is signed off whole, the partition first, and the project's
-# own checks run on the routed netlists. The target fails on the first
-# check or run that fails.
+# Each level is signed off whole, the partition first, then the ECO top,
+# and the project's own checks run on the released and the ECO's routed
+# netlists. The target fails on the first check or run that fails. A
+# release passes SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
-signoff: bfd_core bfd_top top-layout handoff
-	signoff run signoff/bfd_core.toml --out build/signoff/bfd_core
-	signoff run signoff/bfd_top.toml --out build/signoff/bfd_top
-	$(MAKE) checks
+signoff: bfd_core bfd_top top-layout handoff eco
+	signoff run signoff/bfd_core.toml $(SIGNOFF_FLAGS) --out build/signoff/bfd_core
+	signoff run signoff/bfd_top.toml $(SIGNOFF_FLAGS) --out build/signoff/bfd_top
+	signoff run signoff/bfd_top_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/bfd_top-eco
+	$(MAKE) checks eco-checks
 
 # ============================================================================
 # Landing checks

@@ -30,7 +30,8 @@ signoff_step() {
 }
 
 # ============================================================================
-# Lane 1: model, bench, coverage, mutants and the checks' self-test
+# Lane 1: model, bench, coverage, mutants and the checks' self-test, for the
+# released design and for the ECO's patched sources
 # ============================================================================
 
 function_lane() {
@@ -42,12 +43,14 @@ function_lane() {
     signoff/bfd_top.toml --only lock,design,bench,coverage,mutants
   step signoff_core_function signoff_step build/ci/signoff_core_function \
     signoff/bfd_core.toml --only lock,design,bench,mutants
+  step signoff_eco_function signoff_step build/ci/signoff_eco_function \
+    signoff/bfd_top_eco.toml --only lock,design,bench
   step checks_selftest make checks-selftest
 }
 
 # ============================================================================
-# Lane 2: layout of both levels to GDS, early sign-off, equivalence, gates
-# and the routed layout's targets
+# Lane 2: layout of both levels to GDS, early sign-off, equivalence, gates,
+# the ECO on the routed top with its proof, and the routed layout's targets
 # ============================================================================
 
 layout_lane() {
@@ -58,10 +61,15 @@ layout_lane() {
   step top_flow make bfd_top top-layout
   step top_early signoff_step build/ci/signoff_top_early \
     signoff/bfd_top.toml --early build/bfd_top/3_place.def
+  step eco_flow make eco
   step floorplan_check python3 tests/check_floorplan.py
   step flow_gate python3 tests/flow_gate.py
   step routed_layout make check-utilization check-chains check-channels
 }
+
+# Both lanes read the ECO's patched sources, so they are made once ahead
+LANE=sources
+step eco_sources make eco-src
 
 function_lane &
 layout_lane &
