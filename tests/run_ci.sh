@@ -61,7 +61,7 @@ layout_lane() {
   step top_flow make bfd_top top-layout
   step top_early signoff_step build/ci/signoff_top_early \
     signoff/bfd_top.toml --early build/bfd_top/3_place.def
-  step eco_flow make eco
+  step eco_flow make eco-gate eco-equiv
   step floorplan_check python3 tests/check_floorplan.py
   step flow_gate python3 tests/flow_gate.py
   step routed_layout make check-utilization check-chains check-channels
