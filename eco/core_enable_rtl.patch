@@ -29,7 +29,7 @@ diff -ruN a/rtl/bfd_hub.sv b/rtl/bfd_hub.sv
 +      single_q <= 1'b0;
 +    end else if (frame_loaded) begin
 +      enable_q <= (core_enable == '0) ? '1 : core_enable;
-+      single_q <= $onehot(core_enable);
++      single_q <= (core_enable != '0) && ((core_enable & (core_enable - 1'b1)) == '0);
 +    end
 +  end
 +
