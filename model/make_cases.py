@@ -440,20 +440,32 @@ def case_enable_single(code, rng):
 
 
 def case_enable_zero(code, rng):
-    """A value of 0 decodes as 0xFF, before and after another value."""
-    config = ensemble_config(4, 2, WORKLOAD_CORES)
+    """A value of 0 decodes as 0xFF, before and after another value.
 
-    def accept(draw, cfg):
+    Each core in turn is one that a frame needs, so that a decoder which
+    left any core out of a value of 0 would give another result.
+    """
+    config = model.Config(max_iter=4, bcast_interval=3)
+
+    def needs(core):
+        def accept(draw, cfg):
+            result = draw.result
+            zero = masked_decode(code, draw, cfg, 0)
+            if zero.status != result.status or not np.array_equal(zero.words, result.words):
+                raise RuntimeError("the model decodes a value of 0 unlike 0xFF")
+            return masked_decode(code, draw, cfg, without(core)).status != result.status
+        return accept
+
+    def other(draw, cfg):
         result = draw.result
-        if not (result.success and result.iterations == 3 and result.broadcasts and result.winner != 0):
-            return False
-        zero = masked_decode(code, draw, cfg, 0)
-        if zero.status != result.status or not np.array_equal(zero.words, result.words):
-            raise RuntimeError("the model decodes a value of 0 unlike 0xFF")
-        return masked_decode(code, draw, cfg, without(result.winner)).status != result.status
+        return (result.success and result.broadcasts
+                and masked_decode(code, draw, cfg, without(result.winner)).status != result.status)
 
-    draws = [draw_frame(code, rng, config, ENABLE_NOISE, accept) for _ in range(3)]
-    return masked_case(config, draws, [0x00, without(draws[1].result.winner), 0x00])
+    draws = [draw_frame(code, rng, config, ENABLE_NOISE, needs(core)) for core in range(NUM_CORES)]
+    middle = draw_frame(code, rng, config, ENABLE_NOISE, other)
+    draws = draws[:4] + [middle] + draws[4:]
+    masks = [0x00] * 4 + [without(middle.result.winner)] + [0x00] * 4
+    return masked_case(config, draws, masks)
 
 
 def case_enable_race(code, rng):
