@@ -119,6 +119,114 @@ stage  = "layout"
 reason = "the top's own chains and the partitions' scan flops are stitched by the layout flow"
 
 # ----------------------------------------------------------------------------
+# Frozen against release 1.1
+# ----------------------------------------------------------------------------
+
+# The ECO starts from the released top's routed layout. The except list
+# holds the cells that the functional patch removes, as the ECO stage
+# records them in build/eco/reports/frozen_except.toml.
+
+[frozen]
+start  = "build/bfd_top/6_final.def"
+keep   = ["placement", "ports", "pins", "pin_order", "outline"]
+reason = "the functional patch removes the cells that only the replaced cones of the changed registers used; every other start cell keeps its place, fill is removed and placed again and counted apart, and the new flops join existing leaf nets of the clock tree, which keep does not hold"
+except = [
+    "_33773_", "_33774_", "_33776_", "_33777_", "_33778_", "_33779_",
+    "_33782_", "_33783_", "_33785_", "_33786_", "_33787_", "_33788_",
+    "_33789_", "_33790_", "_33791_", "_33792_", "_33793_", "_33794_",
+    "_33795_", "_33796_", "_33797_", "_33798_", "_33799_", "_33800_",
+    "_33801_", "_33802_", "_33803_", "_33804_", "_33805_", "_33806_",
+    "_33807_", "_33808_", "_33809_", "_33810_", "_33811_", "_33812_",
+    "_33813_", "_33814_", "_33815_", "_33816_", "_33817_", "_33818_",
+    "_33819_", "_33820_", "_33821_", "_33822_", "_33823_", "_33824_",
+    "_33825_", "_33826_", "_33827_", "_33828_", "_33829_", "_33830_",
+    "_33831_", "_33832_", "_33833_", "_33834_", "_33835_", "_33836_",
+    "_33837_", "_33838_", "_33839_", "_33840_", "_33841_", "_33842_",
+    "_33843_", "_33844_", "_33845_", "_33846_", "_33847_", "_33848_",
+    "_33849_", "_33850_", "_33851_", "_33852_", "_33853_", "_33854_",
+    "_33855_", "_33856_", "_33857_", "_33858_", "_39120_", "_39121_",
+    "_39123_", "_39124_", "_39125_", "_39126_", "_39127_", "_39128_",
+    "_39129_", "_39130_", "_39131_", "_39132_", "_39133_", "_39134_",
+    "_39470_", "_39474_", "_39475_", "_39476_", "_39477_", "_39478_",
+    "_39479_", "_39480_", "_39481_", "_39482_", "_39483_", "_41320_",
+    "_41322_", "_41323_", "_41324_", "_41325_", "_41326_", "_41330_",
+    "_41354_", "_41365_", "_41368_", "_41369_", "_41370_", "_41371_",
+    "_41372_", "_41373_", "_41374_", "_41375_", "_41376_", "_41377_",
+    "_41378_", "_41379_", "_41381_", "_41383_", "_41385_", "_41387_",
+    "_41389_", "_41391_", "_41393_", "_41395_", "_41397_", "_41399_",
+    "_41401_", "_41403_", "_41405_", "_41415_", "_41418_", "_41419_",
+    "_41420_", "_41421_", "_41422_", "_41423_", "_41424_", "_41425_",
+    "_41427_", "_41428_", "_41430_", "_41432_", "_41434_", "_41436_",
+    "_41438_", "_41440_", "_41442_", "_41444_", "_41446_", "_41448_",
+    "_41450_", "_41452_", "_41463_", "_41466_", "_41467_", "_41468_",
+    "_41469_", "_41470_", "_41471_", "_41472_", "_41473_", "_41474_",
+    "_41475_", "_41476_", "_41477_", "_41479_", "_41481_", "_41483_",
+    "_41485_", "_41487_", "_41489_", "_41491_", "_41493_", "_41495_",
+    "_41497_", "_41499_", "_41501_", "_52118_", "_52119_", "_52120_",
+    "_52121_", "_52124_", "_52125_", "_52126_", "_52127_", "_52128_",
+    "_52129_", "_52130_", "_52131_", "_52132_", "_52133_", "_52134_",
+    "_52135_", "_52136_", "_52137_", "_52138_", "_52140_", "_52141_",
+    "_52142_", "_52143_", "_52144_", "_52145_", "_52146_", "_52147_",
+    "_52148_", "_52149_", "_52150_", "_52151_", "_52152_", "_52159_",
+    "_52160_", "_52161_", "_52162_", "_52163_", "_52164_", "_52165_",
+    "_52166_", "_52167_", "_52168_", "_52169_", "_52170_", "_52171_",
+    "_52172_", "_52173_", "_52174_", "_52175_", "_52176_", "_52177_",
+    "_52178_", "_52179_", "_52223_", "_52224_", "_52225_", "_52226_",
+    "_52227_", "_52228_", "_52229_", "_52230_", "_52266_", "_52271_",
+    "_52272_", "_52273_", "_52274_", "_52275_", "_52276_", "_52277_",
+    "_52278_", "_52279_", "_52280_", "_52281_", "_52282_", "_52283_",
+    "_52312_", "_52327_", "_52328_", "_52329_", "_52330_", "_52331_",
+    "_52332_", "_52333_", "_52334_", "_52416_", "_52417_", "_52421_",
+    "_52422_", "_52423_", "_52424_", "_52425_", "_52426_", "_52427_",
+    "_52428_", "_52429_", "_52430_", "_52431_", "_52432_", "_52433_",
+    "_52434_", "_52435_", "_52436_", "load_slew18111", "load_slew18968", "load_slew19099",
+    "load_slew19363", "load_slew19376", "load_slew19377", "load_slew19383", "load_slew19385", "load_slew19386",
+    "load_slew19388", "load_slew19389", "load_slew19390", "load_slew19391", "load_slew19394", "load_slew19395",
+    "load_slew19398", "load_slew19403", "load_slew19797", "load_slew19861", "load_slew21339", "load_slew21355",
+    "load_slew21356", "load_slew21469", "load_slew21489", "load_slew21490", "load_slew21491", "load_slew21492",
+    "load_slew21501", "load_slew21502", "load_slew21503", "load_slew21504", "load_slew21506", "load_slew21507",
+    "load_slew21508", "load_slew21509", "load_slew21510", "load_slew21511", "load_slew21512", "load_slew21518",
+    "load_slew21519", "load_slew21520", "load_slew21521", "load_slew21523", "load_slew21524", "load_slew21525",
+    "load_slew21527", "load_slew21528", "load_slew21529", "load_slew21530", "load_slew21531", "load_slew21532",
+    "load_slew21533", "load_slew21534", "load_slew21536", "load_slew21537", "load_slew21538", "load_slew21539",
+    "load_slew21540", "load_slew21541", "load_slew21542", "load_slew21546", "load_slew21547", "load_slew21548",
+    "load_slew21549", "load_slew21550", "load_slew21551", "load_slew21558", "load_slew21559", "load_slew21560",
+    "load_slew21561", "load_slew21562", "load_slew21563", "load_slew21569", "load_slew21571", "load_slew21882",
+    "load_slew22342", "load_slew22343", "load_slew22344", "load_slew22345", "load_slew22346", "load_slew22360",
+    "load_slew22361", "load_slew22362", "load_slew22363", "load_slew22364", "load_slew22365", "load_slew22382",
+    "load_slew22383", "load_slew22384", "load_slew22385", "load_slew22386", "load_slew22387", "load_slew22388",
+    "load_slew22389", "load_slew22390", "load_slew22391", "load_slew22394", "load_slew22395", "load_slew22396",
+    "load_slew22397", "load_slew22398", "load_slew22402", "load_slew22403", "load_slew22404", "load_slew22408",
+    "load_slew22414", "load_slew22415", "load_slew22417", "load_slew22419", "load_slew22420", "load_slew23024",
+    "load_slew23026", "load_slew23038", "load_slew23039", "load_slew23040", "load_slew24140", "load_slew24141",
+    "load_slew24142", "load_slew24146", "load_slew24148", "load_slew24157", "load_slew24158", "load_slew24161",
+    "load_slew24162", "load_slew24163", "load_slew24164", "load_slew24165", "load_slew24199", "load_slew24415",
+    "load_slew24478", "load_slew24479", "load_slew24723", "load_slew24862", "load_slew25559", "load_slew25996",
+    "load_slew25999", "load_slew26059", "load_slew27319", "load_slew27518", "load_slew27694", "load_slew27748",
+    "load_slew27749", "load_slew27750", "load_slew27766", "load_slew27797", "load_slew27951", "load_slew27952",
+    "load_slew27953", "load_slew27954", "load_slew27955", "load_slew27956", "load_slew27958", "load_slew27996",
+    "load_slew28074", "load_slew28088", "load_slew28089", "load_slew28123", "rebuffer1008", "rebuffer10462",
+    "rebuffer11583", "rebuffer11584", "rebuffer767", "rebuffer768", "rebuffer771", "rebuffer772",
+    "rebuffer7730", "rebuffer7731", "rebuffer7733", "rebuffer7740", "rebuffer7741", "rebuffer7745",
+    "rebuffer775", "rebuffer7757", "rebuffer7759", "rebuffer776", "rebuffer7762", "rebuffer7763",
+    "rebuffer7764", "rebuffer7765", "rebuffer7766", "rebuffer7767", "rebuffer778", "rebuffer8035",
+    "rebuffer819", "rebuffer821", "rebuffer822", "rebuffer824", "rebuffer827", "rebuffer828",
+    "rebuffer861", "rebuffer862", "rebuffer864", "rebuffer866", "rebuffer868", "rebuffer869",
+    "rebuffer870", "rebuffer872", "rebuffer873", "rebuffer875", "rebuffer876", "rebuffer878",
+    "rebuffer889", "rebuffer890", "rebuffer891", "rebuffer892", "rebuffer893", "rebuffer894",
+    "rebuffer895", "rebuffer905", "rebuffer906", "rebuffer907", "rebuffer909", "rebuffer910",
+    "rebuffer911", "rebuffer920", "rebuffer921", "rebuffer922", "rebuffer924", "rebuffer925",
+    "rebuffer926", "rebuffer927", "rebuffer936", "rebuffer938", "rebuffer939", "rebuffer940",
+    "rebuffer941", "rebuffer942", "rebuffer943", "rebuffer952", "rebuffer953", "rebuffer955",
+    "rebuffer956", "rebuffer957", "rebuffer958", "rebuffer959", "rebuffer968", "rebuffer969",
+    "rebuffer970", "rebuffer971", "rebuffer972", "rebuffer973", "rebuffer975", "rebuffer986",
+    "rebuffer990", "remap11293", "remap11294", "remap11295", "remap11373", "remap11419",
+    "remap11509", "remap11510", "remap11511", "remap11512", "remap11513", "remap11514",
+    "remap11515", "remap11516", "remap11517", "remap11518", "remap11519", "remap11720",
+    "remap11721", "remap11861", "remap11862", "remap12210", "remap12211", "remap12232",
+]
+
+# ----------------------------------------------------------------------------
 # ECO targets, set before the layout run
 # ----------------------------------------------------------------------------
 

@@ -9,9 +9,9 @@ source flow/top/libraries.tcl
 # Each step starts from the database of the one before. The last one is the
 # input of the top's final stage, which fills, checks, extracts and writes
 # the ECO top as it does the released one.
-set step    $::env(ECO_STEP)
-set inputs   [dict create patch $::env(ECO_START) repair $build_dir/5_2_patch route $build_dir/5_3_repair]
-set outputs  [dict create patch 5_2_patch repair 5_3_repair route 5_4_eco]
+set step         $::env(ECO_STEP)
+set inputs       [dict create patch $::env(ECO_START) repair $build_dir/5_2_patch route $build_dir/5_3_repair]
+set outputs      [dict create patch 5_2_patch repair 5_3_repair route 5_4_eco]
 set input_stage  [dict get $inputs $step]
 set output_stage [dict get $outputs $step]
 
@@ -49,12 +49,14 @@ proc read_changes {stage} {
     return $changes
 }
 
+# Names keep their escapes (u_hub.enable_q\[0\]), so each line is written
+# as text: read back as a Tcl list, it would lose them.
 proc write_changes {stage changes} {
     global change_kinds
     set stream [open $stage.changes w]
     foreach kind $change_kinds {
         dict for {item values} [dict get $changes $kind] {
-            puts $stream [join [concat $kind $item $values] " "]
+            puts $stream [string trimright "$kind $item [join $values " "]"]
         }
     }
     close $stream

@@ -29,6 +29,11 @@ foreach inst [$block getInsts] {
 # ============================================================================
 
 remove_fillers
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        error "eco.tcl: fill cell [$inst getName] is still placed"
+    }
+}
 dict set changes count fill_removed $fill_count
 puts "ECO: $fill_count fill cells removed"
 
@@ -179,9 +184,7 @@ foreach clock [all_clocks] {
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                if {![string match {BUF*} [[$inst getMaster] getName]] &&
-                    ![string match {INV*} [[$inst getMaster] getName]] &&
-                    ![string match {ICG*} [[$inst getMaster] getName]]} continue
+                if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
                 foreach output_term [$inst getITerms] {
                     if {[$output_term isOutputSignal] && [$output_term getNet] ne "NULL"} {
                         lappend nets [$output_term getNet]

@@ -27,7 +27,12 @@ set stream [open $::env(PICTURE_CHANGES)]
 foreach line [split [read $stream] "\n"] {
     set fields [split $line " "]
     if {[lindex $fields 0] ne "added"} continue
-    set box [[$block findInst [lindex $fields 1]] getBBox]
+    set name [lindex $fields 1]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "picture.tcl: no cell $name in $::env(PICTURE_DEF)"
+    }
+    set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     odb::dbObstruction_create $block $layer [expr {$x - $mark}] [expr {$y - $mark}] [expr {$x + $mark}] [expr {$y + $mark}]

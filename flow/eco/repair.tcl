@@ -17,8 +17,9 @@ set changes [read_changes $input_stage]
 # ============================================================================
 
 # The touched nets lost their wires in the patch step and get global routes
-# here. Their estimates from those routes came within 12 ps of the routed
-# slack on a twelve-level cone, where the placement's read 55 ps too well.
+# here. On a twelve-level cone of the patch, estimates from those routes
+# came within 12 ps of the routed slack, and the placement's were 55 ps
+# too kind.
 global_route -start_incremental
 dict for {name values} [dict get $changes net] {
     [$block findNet $name] clearGuides

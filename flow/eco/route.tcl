@@ -144,18 +144,18 @@ lassign [start_cell_changes $changes] moved resized
 set added [dict values [dict get $changes added]]
 set report [open $build_dir/reports/eco_changes.rpt w]
 foreach {figure value} [list \
-        cells_added       [llength $added] \
-        cells_added_patch [llength [lsearch -all $added patch]] \
+        cells_added        [llength $added] \
+        cells_added_patch  [llength [lsearch -all $added patch]] \
         cells_added_repair [llength [lsearch -all $added repair]] \
-        cells_removed     [dict size [dict get $changes removed]] \
-        cells_resized     [llength $resized] \
-        cells_moved       [llength $moved] \
-        nets_rerouted     [dict size [dict get $changes net]] \
-        nets_moved        [llength $moved_nets] \
-        fill_removed      [dict get $changes count fill_removed] \
-        router_violations $router_violations \
-        antenna_nets      $antenna_count \
-        wiring_faults     $wiring_faults] {
+        cells_removed      [dict size [dict get $changes removed]] \
+        cells_resized      [llength $resized] \
+        cells_moved        [llength $moved] \
+        nets_rerouted      [dict size [dict get $changes net]] \
+        nets_moved         [llength $moved_nets] \
+        fill_removed       [dict get $changes count fill_removed] \
+        router_violations  $router_violations \
+        antenna_nets       $antenna_count \
+        wiring_faults      $wiring_faults] {
     puts $report [format "%-20s %d" $figure $value]
 }
 close $report

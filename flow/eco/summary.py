@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -109,7 +110,7 @@ def main():
     removed = sorted(line.split(" ")[1] for line in record.read_text().splitlines() if line.startswith("removed "))
     if len(removed) != changes["cells_removed"]:
         fail(f"{record} lists {len(removed)} removed cells, eco_changes.rpt {changes['cells_removed']}")
-    rows = [", ".join(f'"{name}"' for name in removed[index:index + 6]) for index in range(0, len(removed), 6)]
+    rows = [", ".join(json.dumps(name) for name in removed[index:index + 6]) for index in range(0, len(removed), 6)]
     Path(args.except_out).write_text("except = [\n" + ",\n".join(f"    {row}" for row in rows) + ",\n]\n")
 
     text = "\n".join(lines) + "\n"
