@@ -1181,7 +1181,19 @@ flops join an ``hclk`` chain and the ``core_clk`` flops a ``core_clk``
 chain. Every chain stays at 800 flops or fewer, and the order of the other
 flops in each chain is unchanged.
 
-15.5 Sign-off
+15.5 Timing constraints
+-----------------------
+
+The ECO top is timed by constraints files of its own, one for each mode,
+which read the released mode's file and then the ECO's additions. The
+additions name the slave's new write flag and write data registers as
+crossing registers into ``core_clk``, with the same bound of one
+``core_clk`` period without clock latency and no hold check as the released
+request and index registers (section 8.1). Without them
+the two clocks' paths through these registers would be timed as
+synchronous and take hold buffers that the crossing does not need.
+
+15.6 Sign-off
 -------------
 
 The ECO has its own sign-off configuration, named ``bfd_top-eco``, with the
@@ -1205,7 +1217,7 @@ The allowance is derived before the layout run. The functional count, the
 allowance, the recorded figures and the top's setup and hold slack before
 and after the ECO are recorded under ``runs/`` as the runs are made.
 
-15.6 Verification
+15.7 Verification
 -----------------
 
 The released testbench runs unchanged on the patched RTL and on the ECO's

@@ -37,7 +37,7 @@ foreach corner $corners {
 # Sign-off reads the constraints after the parasitics, so the register that
 # the port budgets count from is chosen on the extracted clock tree.
 set ::clock_tree_built 1
-set source_sdc constraints/$level.$mode.sdc
+set source_sdc constraints/[constraints_stem].$mode.sdc
 read_sdc $source_sdc
 
 # ============================================================================

@@ -14,15 +14,15 @@ gds   = "build/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/bfd_top.func.sdc"]
+sdc  = ["constraints/bfd_top_eco.func.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc  = ["constraints/bfd_top.mbist.sdc"]
+sdc  = ["constraints/bfd_top_eco.mbist.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/bfd_top.shift.sdc"]
+sdc  = ["constraints/bfd_top_eco.shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Hardened partition and the macros inside it

@@ -82,8 +82,10 @@ $(ECO)/patch/edits.tcl: $(ECO)/keys/edits.key
 # The released top as make top-layout rebuilds it, never written here
 ECO_START = $(TOP)/6_final
 ECO_EDITS = $(ECO)/patch/edits.tcl
-ECO_FLOW  = flow/eco/eco.tcl $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib $(TOP_STAGE_FLOW)
-ECO_ENV   = $(patsubst BUILD_DIR=%,BUILD_DIR=$(ECO),$(TOP_ENV)) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS)
+ECO_SDC   = constraints/bfd_top_eco.sdc $(foreach mode,$(MODES),constraints/bfd_top_eco.$(mode).sdc)
+ECO_FLOW  = flow/eco/eco.tcl $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib $(TOP_STAGE_FLOW) $(ECO_SDC)
+ECO_ENV   = $(patsubst BUILD_DIR=%,BUILD_DIR=$(ECO),$(TOP_ENV)) ECO_START=$(ECO_START) ECO_EDITS=$(ECO_EDITS) \
+            SDC_STEM=bfd_top_eco
 
 eco-patch: $(ECO)/5_2_patch.odb
 
@@ -123,7 +125,7 @@ $(ECO)/5_4_eco.odb: $(ECO)/keys/route.key
 eco-final: $(ECO)/6_final.odb
 
 $(ECO)/keys/final.key: $(ECO)/5_4_eco.odb FORCE
-	@$(STAMP) $@ $< $(TOP_VIEWS) flow/top/final.tcl $(TOP_STAGE_FLOW)
+	@$(STAMP) $@ $< $(TOP_VIEWS) flow/top/final.tcl $(TOP_STAGE_FLOW) $(ECO_SDC)
 
 $(ECO)/6_final.odb: $(ECO)/keys/final.key
 	$(ECO_ENV) $(PNR_RUN) -log $(ECO)/logs/6_final.log flow/top/final.tcl > /dev/null
@@ -148,7 +150,7 @@ eco-timing: $(foreach mode,$(MODES),$(ECO)/reports/6_final_$(mode).rpt $(ECO)/re
 
 $(ECO)/keys/timing_6_final.key: $(ECO)/6_final.odb FORCE
 	@$(STAMP) $@ $< $(ECO)/6_final.spef $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/common.tcl flow/report.tcl \
-	  constraints/bfd_top.sdc $(foreach mode,$(MODES),constraints/bfd_top.$(mode).sdc)
+	  constraints/bfd_top.sdc $(foreach mode,$(MODES),constraints/bfd_top.$(mode).sdc) $(ECO_SDC)
 
 $(ECO)/reports/6_final_%_FF.rpt: $(ECO)/keys/timing_6_final.key
 	$(ECO_ENV) STAGE=6_final MODE=$* CORNER=FF \
@@ -169,7 +171,7 @@ eco-views: $(ECO)/views/bfd_top.lef $(foreach corner,$(CORNERS),$(ECO)/views/bfd
 
 $(ECO)/keys/views.key: $(ECO)/6_final.odb FORCE
 	@$(STAMP) $@ $< $(ECO)/6_final.spef $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib \
-	  flow/common.tcl flow/views.tcl $(TOP_CONSTRAINTS)
+	  flow/common.tcl flow/views.tcl $(TOP_CONSTRAINTS) $(ECO_SDC)
 
 $(ECO)/views/bfd_top_%.lib: $(ECO)/keys/views.key
 	@mkdir -p $(ECO)/views
@@ -183,11 +185,11 @@ ECO_HANDOFF = $(ECO)/handoff
 $(ECO)/keys/handoff_sdc.key: $(ECO)/6_final.odb FORCE
 	@$(STAMP) $@ $(ECO)/6_final.def $(ECO)/6_final.spef $(CORE)/views/bfd_core.lef \
 	  $(foreach corner,$(CORNERS),$(CORE)/views/bfd_core_$(corner).lib) flow/common.tcl flow/handoff_sdc.tcl \
-	  constraints/bfd_top.sdc $(foreach mode,$(MODES),constraints/bfd_top.$(mode).sdc)
+	  constraints/bfd_top.sdc $(foreach mode,$(MODES),constraints/bfd_top.$(mode).sdc) $(ECO_SDC)
 
 $(ECO_HANDOFF)/bfd_top.%.sdc: $(ECO)/keys/handoff_sdc.key
 	@mkdir -p $(ECO_HANDOFF)
-	$(patsubst BUILD_DIR=%,BUILD_DIR=$(ECO),$(HANDOFF_TOP_ENV)) MODE=$* HANDOFF_SDC=$@ \
+	$(patsubst BUILD_DIR=%,BUILD_DIR=$(ECO),$(HANDOFF_TOP_ENV)) SDC_STEM=bfd_top_eco MODE=$* HANDOFF_SDC=$@ \
 	  $(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(ECO)/logs/handoff_$*_sdc.log 2>&1 \
 	  || { tail -5 $(ECO)/logs/handoff_$*_sdc.log; exit 1; }
 
