@@ -180,50 +180,12 @@ except = [
     "_52422_", "_52423_", "_52424_", "_52425_", "_52426_", "_52427_",
     "_52428_", "_52429_", "_52430_", "_52431_", "_52432_", "_52433_",
     "_52434_", "_52435_", "_52436_", "load_slew18111", "load_slew18968", "load_slew19099",
-    "load_slew19363", "load_slew19376", "load_slew19377", "load_slew19383", "load_slew19385", "load_slew19386",
-    "load_slew19388", "load_slew19389", "load_slew19390", "load_slew19391", "load_slew19394", "load_slew19395",
-    "load_slew19398", "load_slew19403", "load_slew19797", "load_slew19861", "load_slew21339", "load_slew21355",
-    "load_slew21356", "load_slew21469", "load_slew21489", "load_slew21490", "load_slew21491", "load_slew21492",
-    "load_slew21501", "load_slew21502", "load_slew21503", "load_slew21504", "load_slew21506", "load_slew21507",
-    "load_slew21508", "load_slew21509", "load_slew21510", "load_slew21511", "load_slew21512", "load_slew21518",
-    "load_slew21519", "load_slew21520", "load_slew21521", "load_slew21523", "load_slew21524", "load_slew21525",
-    "load_slew21527", "load_slew21528", "load_slew21529", "load_slew21530", "load_slew21531", "load_slew21532",
-    "load_slew21533", "load_slew21534", "load_slew21536", "load_slew21537", "load_slew21538", "load_slew21539",
-    "load_slew21540", "load_slew21541", "load_slew21542", "load_slew21546", "load_slew21547", "load_slew21548",
-    "load_slew21549", "load_slew21550", "load_slew21551", "load_slew21558", "load_slew21559", "load_slew21560",
-    "load_slew21561", "load_slew21562", "load_slew21563", "load_slew21569", "load_slew21571", "load_slew21882",
-    "load_slew22342", "load_slew22343", "load_slew22344", "load_slew22345", "load_slew22346", "load_slew22360",
-    "load_slew22361", "load_slew22362", "load_slew22363", "load_slew22364", "load_slew22365", "load_slew22382",
-    "load_slew22383", "load_slew22384", "load_slew22385", "load_slew22386", "load_slew22387", "load_slew22388",
-    "load_slew22389", "load_slew22390", "load_slew22391", "load_slew22394", "load_slew22395", "load_slew22396",
-    "load_slew22397", "load_slew22398", "load_slew22402", "load_slew22403", "load_slew22404", "load_slew22408",
-    "load_slew22414", "load_slew22415", "load_slew22417", "load_slew22419", "load_slew22420", "load_slew23024",
-    "load_slew23026", "load_slew23038", "load_slew23039", "load_slew23040", "load_slew24140", "load_slew24141",
-    "load_slew24142", "load_slew24146", "load_slew24148", "load_slew24157", "load_slew24158", "load_slew24161",
-    "load_slew24162", "load_slew24163", "load_slew24164", "load_slew24165", "load_slew24199", "load_slew24415",
-    "load_slew24478", "load_slew24479", "load_slew24723", "load_slew24862", "load_slew25559", "load_slew25996",
-    "load_slew25999", "load_slew26059", "load_slew27319", "load_slew27518", "load_slew27694", "load_slew27748",
-    "load_slew27749", "load_slew27750", "load_slew27766", "load_slew27797", "load_slew27951", "load_slew27952",
-    "load_slew27953", "load_slew27954", "load_slew27955", "load_slew27956", "load_slew27958", "load_slew27996",
-    "load_slew28074", "load_slew28088", "load_slew28089", "load_slew28123", "rebuffer1008", "rebuffer10462",
-    "rebuffer11583", "rebuffer11584", "rebuffer767", "rebuffer768", "rebuffer771", "rebuffer772",
-    "rebuffer7730", "rebuffer7731", "rebuffer7733", "rebuffer7740", "rebuffer7741", "rebuffer7745",
-    "rebuffer775", "rebuffer7757", "rebuffer7759", "rebuffer776", "rebuffer7762", "rebuffer7763",
-    "rebuffer7764", "rebuffer7765", "rebuffer7766", "rebuffer7767", "rebuffer778", "rebuffer8035",
-    "rebuffer819", "rebuffer821", "rebuffer822", "rebuffer824", "rebuffer827", "rebuffer828",
-    "rebuffer861", "rebuffer862", "rebuffer864", "rebuffer866", "rebuffer868", "rebuffer869",
-    "rebuffer870", "rebuffer872", "rebuffer873", "rebuffer875", "rebuffer876", "rebuffer878",
-    "rebuffer889", "rebuffer890", "rebuffer891", "rebuffer892", "rebuffer893", "rebuffer894",
-    "rebuffer895", "rebuffer905", "rebuffer906", "rebuffer907", "rebuffer909", "rebuffer910",
-    "rebuffer911", "rebuffer920", "rebuffer921", "rebuffer922", "rebuffer924", "rebuffer925",
-    "rebuffer926", "rebuffer927", "rebuffer936", "rebuffer938", "rebuffer939", "rebuffer940",
-    "rebuffer941", "rebuffer942", "rebuffer943", "rebuffer952", "rebuffer953", "rebuffer955",
-    "rebuffer956", "rebuffer957", "rebuffer958", "rebuffer959", "rebuffer968", "rebuffer969",
-    "rebuffer970", "rebuffer971", "rebuffer972", "rebuffer973", "rebuffer975", "rebuffer986",
-    "rebuffer990", "remap11293", "remap11294", "remap11295", "remap11373", "remap11419",
-    "remap11509", "remap11510", "remap11511", "remap11512", "remap11513", "remap11514",
-    "remap11515", "remap11516", "remap11517", "remap11518", "remap11519", "remap11720",
-    "remap11721", "remap11861", "remap11862", "remap12210", "remap12211", "remap12232",
+    "load_slew21469", "load_slew24723", "load_slew25996", "load_slew25999", "load_slew26059", "load_slew27319",
+    "load_slew27518", "load_slew27694", "remap11293", "remap11294", "remap11295", "remap11373",
+    "remap11419", "remap11509", "remap11510", "remap11511", "remap11512", "remap11513",
+    "remap11514", "remap11515", "remap11516", "remap11517", "remap11518", "remap11519",
+    "remap11720", "remap11721", "remap11861", "remap11862", "remap12210", "remap12211",
+    "remap12232"
 ]
 
 # ----------------------------------------------------------------------------
