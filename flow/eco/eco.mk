@@ -189,13 +189,14 @@ $(ECO)/keys/handoff_sdc.key: $(ECO)/6_final.odb FORCE
 
 $(ECO_HANDOFF)/bfd_top.%.sdc: $(ECO)/keys/handoff_sdc.key
 	@mkdir -p $(ECO_HANDOFF)
-	$(patsubst BUILD_DIR=%,BUILD_DIR=$(ECO),$(HANDOFF_TOP_ENV)) SDC_STEM=bfd_top_eco MODE=$* HANDOFF_SDC=$@ \
+	$(patsubst BUILD_DIR=%,BUILD_DIR=$(ECO),$(HANDOFF_TOP_ENV)) SDC_STEM=bfd_top_eco HANDOFF_TARGET=eco-handoff MODE=$* HANDOFF_SDC=$@ \
 	  $(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(ECO)/logs/handoff_$*_sdc.log 2>&1 \
 	  || { tail -5 $(ECO)/logs/handoff_$*_sdc.log; exit 1; }
 
 eco-handoff: eco-views eco-gds $(foreach mode,$(MODES),$(ECO_HANDOFF)/bfd_top.$(mode).sdc)
 	python3 flow/handoff.py --level bfd_top --build $(ECO) --out $(ECO_HANDOFF) \
-	  --stage eco --final-script flow/top/final.tcl --block-gds $(CORE)/6_final.gds
+	  --stage eco --final-script flow/top/final.tcl --block-gds $(CORE)/6_final.gds \
+	  --sdc-stem bfd_top_eco --target eco-handoff
 	@cat $(ECO_HANDOFF)/bfd_top.manifest
 
 # ============================================================================
