@@ -363,18 +363,25 @@ include flow/handoff.mk
 # Sign-off: both levels from a clean checkout, the command and own checks
 # ============================================================================
 
-# Each level is signed off whole, the partition first, then the ECO top,
-# and the project's own checks run on the released and the ECO's routed
-# netlists. The target fails on the first check or run that fails. A
-# release passes SIGNOFF_FLAGS=--release.
+# Each level is signed off whole, the partition first because the top's
+# levels check reads its report. The project's own checks run beside the
+# partition's sign-off, and the ECO's beside the ECO top's. The target fails
+# on the first check or run that fails. A release passes
+# SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS   = 8
 
-.PHONY: signoff
+.PHONY: signoff signoff-bfd_core signoff-bfd_top signoff-bfd_top-eco
 signoff: bfd_core bfd_top top-layout handoff eco
-	signoff run signoff/bfd_core.toml $(SIGNOFF_FLAGS) --out build/signoff/bfd_core
-	signoff run signoff/bfd_top.toml $(SIGNOFF_FLAGS) --out build/signoff/bfd_top
-	signoff run signoff/bfd_top_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/bfd_top-eco
-	$(MAKE) checks eco-checks
+	$(MAKE) -j 2 --output-sync=target signoff-bfd_core checks
+	$(MAKE) signoff-bfd_top
+	$(MAKE) -j 2 --output-sync=target signoff-bfd_top-eco eco-checks
+
+signoff-bfd_core signoff-bfd_top:
+	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(@:signoff-%=%)
+
+signoff-bfd_top-eco:
+	signoff run signoff/bfd_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/bfd_top-eco
 
 # ============================================================================
 # Landing checks
