@@ -345,6 +345,24 @@ report. A disabled partition whose status outputs never rise, as after an
 MBIST time-out, does not hold up the decoder, and its CORE_WEIGHT keeps the
 last report that it made.
 
+A disabled core whose own weight reaches 0 is the exception. Every core goes
+idle at the boundary where its own weight reaches 0 and reports no later
+boundary (specification, section Boundaries). An enabled core at weight 0
+ends the decode there. A disabled one stops by itself while the decode goes
+on with the enabled cores, and its CORE_WEIGHT keeps that last report, with
+its boundary ``k`` and a weight of 0.
+
+A disabled core can also stop at a broadcast boundary. A core whose stride
+shares a factor with 288 starts each decode with one pass over every column
+in order, which copies its hard words and reports no boundary, so it runs
+one iteration (288 cycles) behind a core whose stride visits every column.
+Disabled, such a core can reach a broadcast boundary after the hub has
+resumed the cores there. It then waits at that boundary for the hub's next
+resume or the end of the decode, because the hub resumes the cores only at
+its own broadcast boundaries, also with one core enabled. Its CORE_WEIGHT
+can therefore stop at a broadcast boundary before the one at which the
+decode ends.
+
 MBIST tests all 72 macros whatever CORE_ENABLE holds, and leaves the
 register unchanged. After a run that sets any_fail, firmware leaves out
 each core that holds a failed macro in the steps below.
@@ -442,27 +460,44 @@ copy.
 CORE_ENABLE is not copied into the shadow. The hub takes its value once for
 each decode, with max_iter and bcast_interval, in the cycle in which it
 takes the frame's last CONFIG beat, and keeps it to the end of that decode.
-A write during a decode therefore takes effect at a later decode. The
-outcome of a write near decode start is listed below.
+That cycle is the decode start. A write during a decode therefore takes
+effect at a later decode. The outcome of a write near decode start is listed
+below. The ``hclk`` edges are counted from the acceptance of the frame's
+last ``rd_`` beat, so edge 1 is the first rising edge of ``hclk`` after it.
 
-.. Estimate: the 32 hclk cycles in the table below are not yet measured.
+==================================================================  =================
+Write                                                               Used by
+==================================================================  =================
+Completes before the last beat of the frame is accepted             This decode
+Address phase taken at ``hclk`` edge 14 after that beat or later    Next decode
+In between                                                          This decode or
+                                                                    the next, order
+                                                                    free
+==================================================================  =================
 
-==========================================================  =================
-Write                                                       Used by
-==========================================================  =================
-Completes before the last beat of the frame is accepted     This decode
-Address phase 32 or more ``hclk`` cycles after that beat    Next decode
-In between                                                  This decode or
-                                                            the next, order
-                                                            free
-==========================================================  =================
+The limit of 14 edges was measured on the RTL of release 1.2 by the
+testbench's ``enable_race`` run, whose check uses it as the constant
+``ENABLE_LATE_HCLK`` (``eco/core_enable_tb.patch``). In that run the latest
+write that its own frame's decode used had its address phase at edge 13,
+and so had the earliest write that went to the next decode. A probe added to
+the same run saw decode start 30 ``core_clk`` cycles (21.42 ns) after the
+last beat, and saw each write reach the CORE_ENABLE register in the core
+domain 3.57 to 4.28 ns after the ``hclk`` edge that took its address phase.
+Edge 14 lies more than 13 ``hclk`` periods (18.56 ns) after the beat, so its
+write arrives more than 22.13 ns after the beat, at least one ``core_clk``
+cycle after decode start.
 
-The figure of 32 cycles is a first estimate, not yet measured. It must
-cover the longest time from the last beat to the hub's last CONFIG beat,
-through the shadow copy and the SYND and CONFIG beats, plus the time that a
-write takes to reach the core domain. No decode uses some bits of the old
-value and some of the new, because the hub takes all eight bits in one
-cycle. A framing error takes no value.
+A fabric reset that overlaps the time from the last beat to decode start is
+the exception, as it is for the configuration (section 9.3). The shadow copy
+is then repeated after the reset, and decode start waits for it. With
+resets of the minimum length, a probe in the testbench's ``reset_fabric``
+run saw decode start up to 48 ``core_clk`` cycles after the last beat. A
+write whose address phase is taken after such a reset can therefore still
+be used by this decode at edge 14 or later. Its outcome is this decode or
+the next, order free.
+
+No decode uses some bits of the old value and some of the new, because the
+hub takes all eight bits in one cycle. A framing error takes no value.
 
 8.3 MBIST and decoding
 ----------------------
@@ -581,7 +616,9 @@ MBIST start in flight  Takes effect before the reset or not at all, and never
 Core registers         Keep their values (STATUS, RESULT, MBIST, CORE_WEIGHT).
 CORE_ENABLE            Keeps its value, so the cores that it disables stay out
                        of every later decode. A write in flight takes effect
-                       once or not at all, and never after the reset ends.
+                       once or not at all, and never after the reset ends. A
+                       write after the reset can still reach a decode whose
+                       shadow copy was repeated (section 8.2).
 ``fw_``                Keeps forwarding.
 =====================  ===========================================================
 

@@ -156,6 +156,12 @@ In each iteration a core takes 288 steps, one block column per cycle. Step
 and not a multiple of 3 visits each column once. Any other stride revisits
 columns, and hardware and model both follow the same formula.
 
+A column that such a stride never visits must still unload its hard word.
+A decode with such a stride therefore starts with one pass over every
+column in order, which copies the hard words into the decision memory
+without a flip. The pass reports no boundary and is not an iteration, so
+that core runs 288 cycles behind a core whose stride visits every column.
+
 The iteration index ``it`` counts iterations since the start of the decode
 and is not reset by a broadcast. The threshold of iteration ``it`` is ``T =
 thr[min(it, 3)]``.
@@ -280,8 +286,8 @@ them on ``bc_`` like the LOAD beats. With the last CONFIG beat it takes the
 decode parameters and the core enables (section 7.3), and it pulses
 ``ctl_start`` to all cores once every enabled core reports done. The cores
 decode in lockstep, because ``bc_`` and ``ctl_`` reach all cores through
-the same number of registers, but the hub decides per boundary as section
-3.5 states.
+the same number of registers, apart from the copy pass of section 3.2, and
+the hub decides per boundary as section 3.5 states.
 
 4.2 End and unload
 ------------------
@@ -475,10 +481,16 @@ Load, broadcasts  Sent to it                  Sent to it
 ================  ==========================  ================================
 
 A disabled core is still started, loaded, stopped and resumed, and takes
-every broadcast, so it runs the decode as before and its reports still
-update CORE_WEIGHT. Only the hub's decisions leave it out. A partition whose
-status outputs never rise, as after an MBIST time-out, therefore cannot
-hold the decoder. Its weight slot in the hub has no reset and can hold an
+every broadcast. Only the hub's decisions leave it out, so it runs the
+decode as before and its reports still update CORE_WEIGHT. Two cases stop
+it early. A disabled core whose own
+weight reaches 0 goes idle at that boundary, as every core does (section
+3.4), while the decode goes on. A disabled core that reaches one of its
+broadcast boundaries after the hub's resume for that boundary waits there
+for the next resume, which may not come before the decode ends. In both
+cases CORE_WEIGHT keeps the report of the boundary where the core stopped.
+A partition whose status outputs never rise, as after an MBIST time-out,
+cannot hold the decoder either, because the hub never waits for it. Its weight slot in the hub has no reset and can hold an
 unknown value. The all-ones term keeps that value out of the comparator,
 and its zero flag is masked, so it reaches no output. All ones lies above
 any syndrome weight (at most 2,048), and at least one core is enabled, so a
@@ -1157,6 +1169,9 @@ rebuilt cones, so the cones are not copied from the synthesized netlist.
 Each changed cone is cut from the routed netlist and replaced there. The
 new cone of a changed register joins at the functional input of its scan
 multiplexer, and every old cell that only the old cone used is removed.
+Where the old cone read a leaf register through buffers that the released
+repair placed towards its gates, the new cone of the same register reads
+that leaf through the same buffers, which are therefore kept.
 
 The patch is applied to the routed database of release 1.1 in the steps
 below.

@@ -103,7 +103,7 @@
        winner_word = weight_word(set, first + int'(status[13:11]));
        expect_read(REG_RESULT, {4'h0, winner_word[11:0], status}, RESULT_MASK,
                    $sformatf("%s: RESULT after frame %0d", what, frame));
-@@ -1993,12 +2026,433 @@
+@@ -1993,12 +2026,518 @@
      end
    endtask
  
@@ -518,6 +518,91 @@
 +    end
 +  endtask
 +
++  // One core enabled, and a decode that ends at max_iter with one broadcast
++  // boundary before it. A disabled core stops on weight 0, and otherwise
++  // either keeps pace and reports the last boundary, or reaches the
++  // broadcast boundary after the hub's resume and waits there, since the
++  // hub resumes only at its own broadcast boundaries. Its last report must
++  // therefore name the end or a multiple of the interval, with the model's
++  // weight of that core at that boundary.
++  task automatic run_enable_wait();
++    logic [63:0] word;
++    logic [31:0] data;
++    logic [31:0] expected;
++    logic [15:0] status;
++    logic [7:0]  enable;
++    ahb_resp_t   resp;
++    string       what;
++    int          max_iter;
++    int          interval;
++    int          iterations;
++    int          boundary;
++    int          waits;
++    max_iter = -1;
++    interval = 0;
++    load_case("enable/wait", 1'b0);
++    load_masks(1'b0);
++    load_boundaries();
++    for (int index = 0; index < config_total[0]; index++) begin
++      word = config_word(0, index);
++      if (word[43:32] == REG_DECODE) begin
++        max_iter = (word[3:0] == 4'd0) ? 1 : int'(word[3:0]);
++        interval = int'(word[7:4]);
++      end
++    end
++    if (max_iter < 0 || interval == 0 || interval >= max_iter || max_iter > 2 * interval)
++      fatal("enable_wait: the case must write DECODE with exactly one broadcast boundary before max_iter");
++    enable_run_start();
++    write_config(0);
++
++    waits = 0;
++    for (int frame = 0; frame < frame_total; frame++) begin
++      enable = mask_mem_a[frame][7:0];
++      what   = $sformatf("enable_wait: frame %0d under CORE_ENABLE %02h", frame, enable);
++      status = result_status(0, frame);
++      iterations = int'(status[10:7]);
++      if (enable == 8'h00 || (enable & (enable - 8'd1)) != 8'h00 || status[14] || iterations != max_iter)
++        fatal($sformatf("%s: the case must enable one core and decode to max_iter", what));
++      write_enable({24'h0, enable}, what);
++      queue_frame(frame, 1);
++      wait_results(results_seen + 1, RESULT_TIMEOUT, what);
++      expected = weight_word(0, weight_first[0][frame] + int'(status[13:11]));
++      expect_read(REG_RESULT, {4'h0, expected[11:0], status}, RESULT_MASK, {what, ": RESULT"});
++      check_status({what, ": STATUS"});
++
++      for (int core = 0; core < NUM_CORES; core++) begin
++        expected = weight_word(0, weight_first[0][frame] + core);
++        if (enable[core] || expected[11:0] == 12'd0) begin
++          expect_read(reg_core_weight(core), expected, WEIGHT_MASK,
++                      $sformatf("%s: CORE_WEIGHT(%0d)", what, core));
++          continue;
++        end
++        reg_read(reg_core_weight(core), data, resp);
++        boundary = int'(data[19:16]);
++        if (resp != RESP_OKAY) begin
++          fail($sformatf("%s: CORE_WEIGHT(%0d) read got %s", what, core, resp.name()));
++          continue;
++        end
++        if (boundary < 1 || boundary > iterations || (boundary != iterations && boundary % interval != 0)) begin
++          fail($sformatf("%s: CORE_WEIGHT(%0d) reads %08h, whose boundary %0d is neither the end (%0d) nor a broadcast boundary (every %0d)",
++                         what, core, data, boundary, iterations, interval));
++          continue;
++        end
++        expected = boundary_mem[boundary_first[frame] + NUM_CORES * (boundary - 1) + core];
++        if (((data ^ expected) & WEIGHT_MASK) != 0)
++          fail($sformatf("%s: CORE_WEIGHT(%0d) reads %08h, the model's weight at boundary %0d is %0d",
++                         what, core, data, boundary, expected[11:0]));
++        if (boundary < iterations) begin
++          waits++;
++          note($sformatf("%s: disabled core %0d waited at boundary %0d", what, core, boundary));
++        end
++      end
++      check_winner_enabled(enable, what);
++    end
++    if (waits == 0)
++      fail("enable_wait: no disabled core waited at a broadcast boundary, so the run no longer tests the wait");
++  endtask
++
 +  // Sign-off takes at most twelve runs, so a core enable run can follow a
 +  // released run in the same simulation, named by +then=<run>.
 +  string follow_name;
@@ -539,7 +624,7 @@
    endtask
  
    // One process for each run keeps every process of the bench small.
-@@ -2105,6 +2559,35 @@
+@@ -2105,6 +2644,38 @@
      end
    end
  
@@ -569,13 +654,16 @@
 +    end else if (enable_run("enable_reset")) begin
 +      run_enable_reset();
 +      end_run();
++    end else if (enable_run("enable_wait")) begin
++      run_enable_wait();
++      end_run();
 +    end
 +  end
 +
    // ==========================================================================
    // Run selection
    // ==========================================================================
-@@ -2116,6 +2599,9 @@
+@@ -2116,6 +2687,9 @@
      // Reset state of the bench's own inputs, random for reset_both
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -585,19 +673,21 @@
      core_rst_n  = 1'b0;
      hresetn     = 1'b0;
      test_mode   = 1'b0;
-@@ -2158,11 +2644,17 @@
+@@ -2158,11 +2732,19 @@
  
      case (test_name)
        "workload", "mbist", "early", "bcast", "exclusion", "reset_core", "reset_fabric",
 -      "reset_both", "framing", "backpressure", "config_race", "passthrough":
 +      "reset_both", "framing", "backpressure", "config_race", "passthrough",
-+      "enable_winner", "enable_single", "enable_zero", "enable_race", "enable_fault", "enable_reset":
++      "enable_winner", "enable_single", "enable_zero", "enable_race", "enable_fault", "enable_reset",
++      "enable_wait":
          bench_started = 1'b1;
        default:
          fatal($sformatf("unknown run %s", test_name));
      endcase
 +    case (follow_name)
-+      "", "enable_winner", "enable_single", "enable_zero", "enable_race", "enable_fault", "enable_reset": ;
++      "", "enable_winner", "enable_single", "enable_zero", "enable_race", "enable_fault", "enable_reset",
++      "enable_wait": ;
 +      default:
 +        fatal($sformatf("unknown run %s to follow %s", follow_name, test_name));
 +    endcase

@@ -534,6 +534,52 @@ def case_enable_reset(code, rng):
     return masked_case(config, draws, [without(0)] * 3, [model.ALL_CORES] * 3)
 
 
+# Core 0 alone is enabled and never flips, so every decode runs to max_iter
+# with one broadcast boundary (4) before its end (7). Cores 1, 2, 4 and 6 run
+# strides that share a factor with 288, the others full strides, and each
+# disabled core runs low thresholds so that its weight moves from boundary
+# to boundary.
+WAIT_CORE = 0
+WAIT_CORES = [(0,      1,   (15, 15, 15, 15), 2,       1),
+              (0,      2,   (4, 3, 2, 2),  3,       1),
+              (37,     3,   (4, 4, 3, 3),  3,       1),
+              (74,     5,   (4, 3, 3, 3),  2,       1),
+              (111,    8,   (4, 3, 2, 2),  3,       1),
+              (148,    7,   (4, 4, 3, 3),  3,       1),
+              (185,    9,   (4, 3, 3, 3),  2,       1),
+              (222,    11,  (4, 3, 3, 2),  2,       1)]
+
+
+def case_enable_wait(code, rng):
+    """One core enabled and a decode that ends at max_iter, one broadcast boundary before.
+
+    Each disabled core that never reaches weight 0 has another weight at
+    the broadcast boundary than at the one after it, so that its last
+    report names its boundary by the weight too, and some disabled core
+    stops on weight 0.
+    """
+    config = ensemble_config(7, 4, WAIT_CORES)
+    interval = config.bcast_interval
+
+    def accept(draw, cfg):
+        alone = masked_decode(code, draw, cfg, 1 << WAIT_CORE)
+        if alone.success or alone.iterations != cfg.max_iter:
+            return False
+        weights = alone.boundary_weights
+        stopped = 0
+        for core in range(NUM_CORES):
+            if core == WAIT_CORE:
+                continue
+            if min(boundary[core] for boundary in weights) == 0:
+                stopped += 1
+            elif weights[interval - 1][core] == weights[interval][core]:
+                return False
+        return stopped > 0
+
+    draws = [draw_frame(code, rng, config, ENABLE_NOISE, accept) for _ in range(3)]
+    return masked_case(config, draws, [1 << WAIT_CORE] * 3)
+
+
 CASES = {
     "workload": case_workload,
     "early": case_early,
@@ -550,6 +596,7 @@ CASES = {
     "enable/race": case_enable_race,
     "enable/fault": case_enable_fault,
     "enable/reset": case_enable_reset,
+    "enable/wait": case_enable_wait,
 }
 
 # ============================================================================

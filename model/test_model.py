@@ -503,7 +503,7 @@ def test_case_files_agree_with_model(code, name):
     assert len(host) == model.read_hex(folder / "expect_count.hex")[0]
 
 
-@pytest.mark.parametrize("name", ["winner", "single", "zero", "race", "fault", "reset"])
+@pytest.mark.parametrize("name", ["winner", "single", "zero", "race", "fault", "reset", "wait"])
 def test_enable_case_files_agree_with_model(code, name):
     folder = CASES_DIR / "enable" / name
     for path in folder.iterdir():
