@@ -515,7 +515,9 @@ Exception                                      Paths                            
 ``set_max_delay 714 -ignore_clock_latency``    From the fabric side's access     Asynchronous clocks. The data is held
 and ``set_false_path -hold``                   request, index, shadow            stable while its handshake is open, and
                                                acknowledge and shadow data       the bound lets it settle before the
-                                               registers into ``core_clk``       synchronized level that qualifies it.
+                                               registers into ``core_clk``, and  synchronized level that qualifies it.
+                                               from release 1.2 its write flag
+                                               and write data registers
 ``set_max_delay 714 -ignore_clock_latency``    From the core side's access       As above, in the other direction
 and ``set_false_path -hold``                   acknowledge, error, read data
                                                and shadow request registers
@@ -604,3 +606,91 @@ The chip must observe these rules:
   ``core_clk`` and ``hclk``.
 * Treat ``fw_`` as a plain pipeline of exactly three ``core_clk`` cycles
   with no handshake, no reset and no forwarding in ``shift``.
+
+12 Release 1.2
+==============
+
+12.1 Changes for the chip
+-------------------------
+
+Release 1.2 adds the register CORE_ENABLE, with which firmware leaves out of
+the decode each partition whose macro failed MBIST. The change is made as a
+functional ECO on the routed top of release 1.1. With CORE_ENABLE at its
+reset value the block behaves as in release 1.1. The changes that the chip
+sees are listed below.
+
+=======================  ==========================================================
+Item                     Release 1.2
+=======================  ==========================================================
+Register map             CORE_ENABLE at ``0x024``, RW, reset to ``0x0000_00FF`` by
+                         ``core_rst_n`` only and kept through ``hresetn`` alone
+                         (interface, section Core enables). In release 1.1 the
+                         address is unmapped.
+Ports and pins           No change to any port, pin, pin position or pin order
+                         (section 3.2)
+Outline and placement    No change to the outline or to the placement of the
+                         partitions (section 3.1)
+Partition ``bfd_core``   Not changed. Its views stay those of release 1.1.
+Top's views              Written from the ECO's routed database (section 12.2)
+Timing constraints       Mode files of the ECO top, in which the crossing
+                         exception takes two more registers (section 12.3)
+Scan chains              26 new flops in the top chains 68, 69, 76 and 79, on
+                         the same pins (test architecture, section Chains of
+                         release 1.2)
+=======================  ==========================================================
+
+The ECO's sign-off configuration (``signoff/bfd_top_eco.toml``) holds the
+ECO top to the routed layout of release 1.1 in its frozen table. The table
+keeps the placement of every cell that the patch does not remove, the ports,
+the pins, their order and the outline.
+
+12.2 Building the views
+-----------------------
+
+``make`` and ``make top-layout`` still rebuild the partition and the top of
+release 1.1 unchanged, and ``make handoff`` writes their views as section 2
+describes. ``make eco`` then produces the top of release 1.2 from the routed
+top of release 1.1, in ``build/eco/``. It applies the patches in ``eco/`` to
+copies of the RTL and the testbench, synthesizes the patched top, patches
+the routed database of release 1.1, routes the touched nets again, and
+writes the views. The ECO's targets that write views are listed below.
+
+====================  ======================  ====================================================
+Target                Folder                  Views
+====================  ======================  ====================================================
+``make eco-final``    ``build/eco/``          ``6_final.v`` (netlist) and ``6_final.spef``
+``make eco-gds``      ``build/eco/``          ``6_final.gds``, with the partition's layout merged
+``make eco-views``    ``build/eco/views/``    ``bfd_top.lef``, ``bfd_top_SS.lib``, ``_TT``, ``_FF``
+``make eco-handoff``  ``build/eco/handoff/``  Every view of section 2.3 under the same name, and
+                                              ``bfd_top.manifest``
+====================  ======================  ====================================================
+
+``make eco-handoff`` builds whatever view of the ECO top is missing or out
+of date, and ``flow/handoff.py`` then writes the hand-off folder and its
+manifest as for release 1.1. The ECO top's views rest on the routed database
+in ``build/eco/`` in place of ``build/bfd_top/``, and its GDS merges the
+partition's layout of release 1.1. The partition's views for the chip stay
+those in ``build/handoff/bfd_core/``.
+
+12.3 Timing constraints
+-----------------------
+
+The ECO top is timed by constraints files of its own,
+``constraints/bfd_top_eco.func.sdc``, ``.mbist.sdc`` and ``.shift.sdc``.
+Each reads the released file of its mode and then
+``constraints/bfd_top_eco.sdc``. That file bounds the paths from the slave's
+new write flag and write data registers (``u_regs.u_slave.access_write_q``
+and ``u_regs.u_slave.access_write_data_q``) into ``core_clk`` at 714 ps
+without clock latency and removes their hold check, as for the released
+crossing registers (section 8). The flattened SDC of each mode in
+``build/eco/handoff/`` is replayed from these files on the ECO's routed
+design, as section 2.4 describes, so it holds this exception with the
+others.
+
+12.4 Sign-off state
+-------------------
+
+The whole sign-off of the ECO top and the project's own checks on its
+routed netlist (``make eco-checks``) have not been run, so release 1.2 is
+not signed off. The measured figures in sections 2 to 9 are those of
+release 1.1 and its runs.

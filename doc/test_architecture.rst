@@ -122,7 +122,36 @@ West end zone, hclk         2       357, 358       715
 Design                      80      357 to 612     44,665
 ==========================  ======  =============  =======
 
-2.5 Shift simulation
+2.5 Chains of release 1.2
+-------------------------
+
+The CORE_ENABLE ECO of release 1.2 adds 26 flops to the top level, 17 on
+``core_clk`` and 9 on ``hclk``, which the specification lists in its
+section ECO of release 1.2. Every one has an asynchronous set or reset, so
+each keeps its ``DFFASRHQN`` cell and gets a scan multiplexer (``AO22x1``)
+in front of its ``D`` pin, as the released top's such flops do (section
+2.1). The ECO stitches each new flop into the nearest top chain of its own
+clock, so no chain mixes clocks. The order of every other flop, the
+partitions' chains and the scan pins stay as in release 1.1.
+
+The chains that took new flops are listed below, from the stitching report
+of the ECO layout run (``make eco``), compared with the released top's.
+
+=====  ==========  =========================  =====  ===========================================  ======  =====
+Chain  Clock       Zone                       New    Registers                                    Before  After
+=====  ==========  =========================  =====  ===========================================  ======  =====
+68     core_clk    Spine and east end zone    8      ``u_hub.enable_q[6:0]``, ``u_hub.single_q``  612     620
+69     core_clk    Spine and east end zone    1      ``u_hub.enable_q[7]``                        612     613
+76     core_clk    West end zone              8      ``u_regs.u_agent.core_enable_q[7:0]``        605     613
+79     hclk        West end zone              9      ``u_regs.u_slave.access_write_q``,           357     366
+                                                     ``u_regs.u_slave.access_write_data_q[7:0]``
+=====  ==========  =========================  =====  ===========================================  ======  =====
+
+The other 76 chains keep their length. The top's chains then hold 358 to
+620 flops, and the design 44,691 flops in its 80 chains, every chain within
+the limit of 800.
+
+2.6 Shift simulation
 --------------------
 
 The shift check (``tests/scan/scan_shift.py``, make target ``check-scan``)
@@ -452,3 +481,7 @@ here (``check-mbist-gate-synth``). No capture patterns were generated or
 simulated, so the stuck-at coverage of scan is not measured. The macro
 models are the project's own, since the kit ships none, and the faults
 planted in them stand in for real defects.
+
+The shift simulation and the MBIST runs have not been made on the routed
+netlist of the ECO top of release 1.2 (make target ``eco-checks``). Its
+chains in section 2.5 rest on the stitching report alone.
