@@ -21,34 +21,42 @@ checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate ch
 # Scan shift through every chain
 # ============================================================================
 
-# Netlists default to each level's latest stitched stage
+# Netlists default to each level's latest stitched stage.
+# SCAN_CHAIN_CLOCKS=1 also holds every chain to one clock port.
 SCAN_CORE_NETLIST ?=
 SCAN_TOP_NETLIST  ?=
+SCAN_CHAIN_CLOCKS ?=
 
 check-scan: check-scan-core check-scan-top
 
 check-scan-core:
 	$(CHECKS_PYTHON) tests/scan/scan_shift.py --level bfd_core --build $(CHECKS_BUILD)/scan \
 	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' \
-	  $(if $(SCAN_CORE_NETLIST),--netlist $(SCAN_CORE_NETLIST))
+	  $(if $(SCAN_CORE_NETLIST),--netlist $(SCAN_CORE_NETLIST)) $(if $(SCAN_CHAIN_CLOCKS),--chain-clocks)
 
 check-scan-top:
 	$(CHECKS_PYTHON) tests/scan/scan_shift.py --level bfd_top --build $(CHECKS_BUILD)/scan \
 	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' \
 	  $(if $(SCAN_TOP_NETLIST),--netlist $(SCAN_TOP_NETLIST)) \
-	  $(if $(SCAN_CORE_NETLIST),--core-netlist $(SCAN_CORE_NETLIST))
+	  $(if $(SCAN_CORE_NETLIST),--core-netlist $(SCAN_CORE_NETLIST)) $(if $(SCAN_CHAIN_CLOCKS),--chain-clocks)
 
 # ============================================================================
 # Four-state reset check
 # ============================================================================
 
+# The top runs on its RTL (rtl/ or XCHECK_TOP_RTL_DIR), or on
+# XCHECK_TOP_NETLIST with XCHECK_CORE_NETLIST inside it.
 XCHECK_CORE_NETLIST ?= build/bfd_core/1_synth.v
+XCHECK_TOP_NETLIST  ?=
+XCHECK_TOP_RTL_DIR  ?=
 
 check-xcheck: check-xcheck-top check-xcheck-core
 
 check-xcheck-top:
 	$(CHECKS_PYTHON) tests/xcheck/xcheck.py --level bfd_top --build $(CHECKS_BUILD)/xcheck \
-	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)'
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' \
+	  $(if $(XCHECK_TOP_NETLIST),--top-netlist $(XCHECK_TOP_NETLIST) --netlist $(XCHECK_CORE_NETLIST)) \
+	  $(if $(XCHECK_TOP_RTL_DIR),--rtl-dir $(XCHECK_TOP_RTL_DIR))
 
 check-xcheck-core:
 	$(CHECKS_PYTHON) tests/xcheck/xcheck.py --level bfd_core --build $(CHECKS_BUILD)/xcheck \
@@ -113,6 +121,9 @@ FLAT_CORE_SPEF    ?= build/bfd_core/6_final.spef
 FLAT_MODES        ?= func mbist shift
 FLAT_CORNERS      ?= SS FF
 
+# Constraints as MODE=FILE, by default constraints/bfd_top.MODE.sdc
+FLAT_SDC          ?=
+
 # FLAT_NO_TOP_PARASITICS=1 times a placed top without its SPEF. Such a run
 # is for developing the check only and says so on its verdict line.
 FLAT_NO_TOP_PARASITICS ?=
@@ -123,6 +134,7 @@ check-flat-timing:
 	$(CHECKS_PYTHON) tests/flat_timing/flat_timing.py --build $(CHECKS_BUILD)/flat_timing \
 	  --pnr '$(PNR_RUN)' --jobs $(CHECKS_THREADS) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
 	  --top-netlist $(FLAT_TOP_NETLIST) --core-netlist $(FLAT_CORE_NETLIST) --core-spef $(FLAT_CORE_SPEF) \
+	  $(foreach item,$(FLAT_SDC),--sdc $(item)) \
 	  $(if $(FLAT_NO_TOP_PARASITICS),--no-top-parasitics,--top-spef $(FLAT_TOP_SPEF))
 
 # ============================================================================
@@ -158,19 +170,67 @@ check-channels:
 # Checks of the ECO top
 # ============================================================================
 
-.PHONY: eco-checks check-disabled-core check-disabled-core-rtl check-disabled-core-netlist
+.PHONY: eco-checks eco-check-scan eco-check-chains eco-check-channels eco-check-slvt eco-check-mbist-gate
+.PHONY: eco-check-flat-timing eco-check-xcheck eco-check-disabled-core
+.PHONY: check-disabled-core check-disabled-core-rtl check-disabled-core-netlist
 
-eco-checks: check-disabled-core
+# The released checks, run on the ECO's routed top with the partition's
+# routed views. Their results go under $(CHECKS_BUILD)/eco.
+ECO_CHECK_TOP_NETLIST  ?= build/eco/6_final.v
+ECO_CHECK_TOP_DEF      ?= build/eco/6_final.def
+ECO_CHECK_TOP_SPEF     ?= build/eco/6_final.spef
+ECO_CHECK_CORE_NETLIST ?= build/bfd_core/6_final.v
+ECO_CHECK_CORE_DEF     ?= build/bfd_core/6_final.def
+ECO_CHECK_CORE_SPEF    ?= build/bfd_core/6_final.spef
+ECO_CHECK_RTL_DIR      ?= $(ECO_SRC)/rtl
+ECO_CHECK_SDC          ?= $(foreach mode,$(FLAT_MODES),$(mode)=constraints/bfd_top_eco.$(mode).sdc)
+ECO_CHECK              = $(MAKE) --no-print-directory CHECKS_BUILD=$(CHECKS_BUILD)/eco
+
+eco-checks: eco-check-scan eco-check-chains eco-check-channels eco-check-slvt eco-check-xcheck \
+            eco-check-mbist-gate eco-check-flat-timing eco-check-disabled-core
+
+# The top's chains run through the partitions, so the top's shift covers
+# both levels. The ECO's new flops must not mix clocks on a chain.
+eco-check-scan:
+	$(ECO_CHECK) check-scan-top SCAN_TOP_NETLIST=$(ECO_CHECK_TOP_NETLIST) \
+	  SCAN_CORE_NETLIST=$(ECO_CHECK_CORE_NETLIST) SCAN_CHAIN_CLOCKS=1
+
+eco-check-chains:
+	$(ECO_CHECK) check-chains ROUTED_TOP_DEF=$(ECO_CHECK_TOP_DEF) ROUTED_CORE_DEF=$(ECO_CHECK_CORE_DEF)
+
+eco-check-channels:
+	$(ECO_CHECK) check-channels ROUTED_TOP_DEF=$(ECO_CHECK_TOP_DEF) ROUTED_CORE_DEF=$(ECO_CHECK_CORE_DEF)
+
+eco-check-slvt:
+	$(ECO_CHECK) check-slvt SLVT_TOP_NETLIST=$(ECO_CHECK_TOP_NETLIST) SLVT_CORE_NETLIST=$(ECO_CHECK_CORE_NETLIST)
+
+# Patched RTL first, then the routed netlists
+eco-check-xcheck: eco-src
+	$(ECO_CHECK) check-xcheck-top XCHECK_TOP_RTL_DIR=$(ECO_CHECK_RTL_DIR)
+	$(ECO_CHECK) check-xcheck-top XCHECK_TOP_NETLIST=$(ECO_CHECK_TOP_NETLIST) \
+	  XCHECK_CORE_NETLIST=$(ECO_CHECK_CORE_NETLIST)
+
+eco-check-mbist-gate:
+	$(ECO_CHECK) check-mbist-gate MBIST_TOP_NETLIST=$(ECO_CHECK_TOP_NETLIST) \
+	  MBIST_CORE_NETLIST=$(ECO_CHECK_CORE_NETLIST) MBIST_RUNS="clean faults timeout"
+
+eco-check-flat-timing:
+	$(ECO_CHECK) check-flat-timing FLAT_TOP_NETLIST=$(ECO_CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(ECO_CHECK_TOP_SPEF) \
+	  FLAT_CORE_NETLIST=$(ECO_CHECK_CORE_NETLIST) FLAT_CORE_SPEF=$(ECO_CHECK_CORE_SPEF) \
+	  FLAT_SDC="$(ECO_CHECK_SDC)" FLAT_NO_TOP_PARASITICS=
+
+eco-check-disabled-core:
+	$(ECO_CHECK) check-disabled-core
 
 # One partition disabled and held silent, on the patched RTL and the ECO's
 # routed netlist
-DISABLED_CORE_TOP_NETLIST  ?= build/eco/6_final.v
-DISABLED_CORE_CORE_NETLIST ?= build/bfd_core/6_final.v
+DISABLED_CORE_TOP_NETLIST  ?= $(ECO_CHECK_TOP_NETLIST)
+DISABLED_CORE_CORE_NETLIST ?= $(ECO_CHECK_CORE_NETLIST)
 
 check-disabled-core: check-disabled-core-rtl check-disabled-core-netlist
 
 check-disabled-core-rtl: eco-src
-	$(CHECKS_PYTHON) tests/disabled_core/disabled_core.py --rtl --rtl-dir $(ECO_SRC)/rtl \
+	$(CHECKS_PYTHON) tests/disabled_core/disabled_core.py --rtl --rtl-dir $(ECO_CHECK_RTL_DIR) \
 	  --build $(CHECKS_BUILD)/disabled_core --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)'
 
 check-disabled-core-netlist:

@@ -12,6 +12,7 @@ ANY_FLOP    = re.compile(r"^(SDF[HL]x|DFF|ASYNC_DFF)")
 LATCH       = re.compile(r"^(DHL|DLL)x")
 BUFFER      = re.compile(r"^(BUF|HB)")
 INVERTER    = re.compile(r"^(INV|CKINV)")
+CLOCK_GATE  = re.compile(r"^ICGx")
 CHAIN_LIMIT = 800
 
 
@@ -149,6 +150,43 @@ class Level:
             chain.error = "does not end"
         chain.flops = list(reversed(reversed_flops))
         return chain
+
+    # ------------------------------------------------------------------------
+    # Clock roots
+    # ------------------------------------------------------------------------
+
+    def clock_source(self, net):
+        """The port, or else the cell, that drives a net through the clock tree"""
+        for _ in range(10000):
+            if net[0] == "const":
+                return ("cell", "a constant")
+            driver = self.drivers.get(net)
+            if driver is None:
+                return ("cell", "undriven net %s" % format_net(net))
+            if driver[0] == "port":
+                return ("port", driver[2][0])
+            if driver[0] == "assign":
+                net = driver[1]
+                continue
+            _, instance, _ = driver
+            cell = self.cells[instance]
+            if BUFFER.match(cell) or INVERTER.match(cell):
+                net = self.input_net(instance, "A")
+            elif CLOCK_GATE.match(cell):
+                net = self.input_net(instance, "CLK")
+            else:
+                return ("cell", "%s (%s)" % (instance, cell))
+        return ("cell", "a loop")
+
+    def clock_of(self, flop, child_levels=None):
+        """Clock port of a flop, one of a partition copy's traced into this level"""
+        if "/" not in flop:
+            return self.clock_source(self.input_net(flop, "CLK"))
+        instance, inner = flop.split("/", 1)
+        kind, name = child_levels[self.cells[instance]].clock_of(inner)
+        if kind != "port":
+            return (kind, "%s/%s" % (instance, name))
+        return self.clock_source(self.input_net(instance, name))
 
     def chains(self, child_chains=None):
         count = len(self.module.port_bits("scan_out"))

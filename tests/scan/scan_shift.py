@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import collections
 import os
 import random
 import re
@@ -34,6 +35,8 @@ def arguments():
                         help="simulator command with {files} and {top} in it")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
+    parser.add_argument("--chain-clocks", action="store_true",
+                        help="also require the flops of each chain to be clocked from one clock port")
     return parser.parse_args()
 
 
@@ -68,6 +71,8 @@ def structure(args):
     chains = level.chains(child_chains)
     problems += check_level(level, chains, args.level, child_chains)
     flop_count += len(level.flops())
+    if args.chain_clocks:
+        problems += check_clocks(level, chains, args.level, {"bfd_core": core} if args.level == "bfd_top" else None)
     return paths, level, chains, problems, flop_count
 
 
@@ -113,6 +118,30 @@ def check_level(level, chains, name, child_chains=None):
         problems.append("%s: %d more flops are on no chain" % (name, len(missing) - 20))
     for latch in level.latches():
         print("note: latch %s is not scanned" % latch)
+    return problems
+
+
+# The shift harness drives every clock port from one clock, so a chain that
+# mixes clocks still shifts there. It is caught here from the netlist.
+def check_clocks(level, chains, name, child_levels=None):
+    problems = []
+    chains_of = collections.Counter()
+    for chain in chains:
+        flops = collections.defaultdict(list)
+        for flop in chain.flops:
+            flops[level.clock_of(flop, child_levels)].append(flop)
+        for (kind, source), members in sorted(flops.items()):
+            if kind != "port" or source not in CLOCK_PORTS:
+                problems.append("%s chain %d: %d flops clocked from %s, not a clock port (first %s)" % (
+                    name, chain.index, len(members), source, members[0]))
+        if len(flops) > 1:
+            problems.append("%s chain %d mixes clocks: %s" % (name, chain.index, ", ".join(
+                "%s %d flops (first %s)" % (source, len(members), members[0])
+                for (_, source), members in sorted(flops.items()))))
+        elif flops:
+            chains_of[next(iter(flops))[1]] += 1
+    print("%s chain clocks: %s" % (name, ", ".join("%s %d chains" % item for item in sorted(chains_of.items()))
+                                   or "none on a single clock"))
     return problems
 
 
@@ -276,8 +305,8 @@ def main():
     if problems:
         print("FAIL scan_shift %s: %d chains wrong (four states)" % (args.level, len(problems)))
         return 1
-    print("PASS scan_shift %s: %d chains of at most %d flops shift exactly, %d cycles (four states)" % (
-        args.level, len(chains), max(lengths), cycles))
+    print("PASS scan_shift %s: %d chains of at most %d flops shift exactly%s, %d cycles (four states)" % (
+        args.level, len(chains), max(lengths), ", each on one clock" if args.chain_clocks else "", cycles))
     return 0
 
 

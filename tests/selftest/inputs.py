@@ -33,23 +33,30 @@ def write(path, text):
 # Partition netlists
 # ============================================================================
 
-def core_netlist(path, chain_length=4, cut_chain=None, unknown_output=None, slvt_cells=0, rvt_cells=0):
+def core_netlist(path, chain_length=4, cut_chain=None, unknown_output=None, slvt_cells=0, rvt_cells=0,
+                 hclk_chain=None):
     """A bfd_core with the partition's ports and eight short chains. A cut
     chain leaves one scan input on a net that nothing drives, and an unknown
-    output comes from a flop that no reset reaches."""
-    lines = ["module bfd_core (%s);" % ", ".join(name for _, name, _ in CORE_PORTS)]
-    for direction, name, width in CORE_PORTS:
+    output comes from a flop that no reset reaches. An hclk chain has one
+    flop clocked through a buffer from an added hclk port."""
+    ports = CORE_PORTS + ([("input", "hclk", 1)] if hclk_chain is not None else [])
+    lines = ["module bfd_core (%s);" % ", ".join(name for _, name, _ in ports)]
+    for direction, name, width in ports:
         lines.append("  %s %s%s;" % (direction, "[%d:0] " % (width - 1) if width > 1 else "", name))
     lines.append("  wire cut_net;")
+    if hclk_chain is not None:
+        lines.append("  wire hclk_leaf;")
+        lines.append("  BUFx2_ASAP7_75t_R hclk_buffer (.A(hclk), .Y(hclk_leaf));")
 
     for chain in range(8):
         previous = "scan_in[%d]" % chain
         for position in range(chain_length):
             flop = "chain%d_flop%d" % (chain, position)
             scan_input = "cut_net" if (chain == cut_chain and position == chain_length // 2) else previous
+            clock = "hclk_leaf" if (chain == hclk_chain and position == chain_length // 2) else "core_clk"
             lines.append("  wire %s_qn;" % flop)
-            lines.append("  %s %s (.CLK(core_clk), .D(1'b0), .SE(scan_en), .SI(%s), .QN(%s_qn));"
-                         % (SCAN_FLOP, flop, scan_input, flop))
+            lines.append("  %s %s (.CLK(%s), .D(1'b0), .SE(scan_en), .SI(%s), .QN(%s_qn));"
+                         % (SCAN_FLOP, flop, clock, scan_input, flop))
             previous = flop + "_qn"
         lines.append("  assign scan_out[%d] = %s;" % (chain, previous))
 
@@ -78,6 +85,39 @@ def top_with_copies(path, rvt_cells=2):
     for index in range(rvt_cells):
         lines.append("  wire top_%d;" % index)
         lines.append("  INVx1_ASAP7_75t_R top_inv%d (.A(core_clk), .Y(top_%d));" % (index, index))
+    lines.append("endmodule")
+    return write(path, "\n".join(lines) + "\n")
+
+
+TOP_PORTS = [
+    ("input", "core_clk", 1), ("input", "hclk", 1), ("input", "core_rst_n", 1), ("input", "hresetn", 1),
+    ("input", "rd_valid", 1), ("input", "rd_data", 128), ("input", "rd_last", 1), ("output", "rd_ready", 1),
+    ("output", "host_valid", 1), ("output", "host_data", 64), ("output", "host_last", 1),
+    ("output", "host_status", 16), ("input", "host_ready", 1), ("input", "fw_in_valid", 1),
+    ("input", "fw_in_tag", 15), ("input", "fw_in_data", 256), ("output", "fw_out_valid", 1),
+    ("output", "fw_out_tag", 15), ("output", "fw_out_data", 256), ("input", "ahb_hsel", 1),
+    ("input", "ahb_haddr", 12), ("input", "ahb_htrans", 2), ("input", "ahb_hwrite", 1), ("input", "ahb_hsize", 3),
+    ("input", "ahb_hwdata", 32), ("input", "ahb_hready", 1), ("output", "ahb_hreadyout", 1),
+    ("output", "ahb_hresp", 1), ("output", "ahb_hrdata", 32), ("input", "test_mode", 1), ("input", "scan_en", 1),
+    ("input", "scan_in", 80), ("output", "scan_out", 80),
+]
+
+
+def top_netlist(path, unknown_output=None):
+    """A bfd_top with the top's ports and eight partition copies, every
+    output tied low except an unknown one from a flop that no reset reaches"""
+    lines = ["module bfd_top (%s);" % ", ".join(name for _, name, _ in TOP_PORTS)]
+    for direction, name, width in TOP_PORTS:
+        lines.append("  %s %s%s;" % (direction, "[%d:0] " % (width - 1) if width > 1 else "", name))
+    for copy in range(8):
+        lines.append("  bfd_core u_core%d (.core_clk(core_clk), .rst_n(core_rst_n));" % copy)
+    for direction, name, width in TOP_PORTS:
+        if direction == "output" and name != unknown_output:
+            lines.append("  assign %s = %d'b0;" % (name, width))
+    if unknown_output:
+        lines.append("  wire loop_qn;")
+        lines.append("  %s loop_flop (.CLK(core_clk), .D(loop_qn), .QN(loop_qn));" % PLAIN_FLOP)
+        lines.append("  assign %s = loop_qn;" % unknown_output)
     lines.append("endmodule")
     return write(path, "\n".join(lines) + "\n")
 
@@ -313,7 +353,8 @@ def patched_rtl(directory, flaw=None):
     """The released RTL and bench with the ECO's patches applied, as the ECO
     flow builds them. A flaw lets a disabled core's unreset hub state back
     in: its weight slot into the comparator ("slot") or its zero flag into
-    the early end ("zero")."""
+    the early end ("zero"). The flaw "ready" resets the loader's rd_ready
+    to an unknown value."""
     shutil.rmtree(directory, ignore_errors=True)
     os.makedirs(os.path.join(directory, "rtl"))
     os.makedirs(os.path.join(directory, "tb"))
@@ -332,16 +373,18 @@ def patched_rtl(directory, flaw=None):
             raise ValueError("%s does not apply: %s" % (patch, result.stdout.strip()))
 
     edits = {
-        "slot": ("current_weight[core*WEIGHT_BITS +: WEIGHT_BITS] | {WEIGHT_BITS{~enable_q[core]}};",
+        "slot": ("bfd_hub.sv", "current_weight[core*WEIGHT_BITS +: WEIGHT_BITS] | {WEIGHT_BITS{~enable_q[core]}};",
                  "current_weight[core*WEIGHT_BITS +: WEIGHT_BITS];"),
-        "zero": ("assign any_zero     = |(current_zero & enable_q);", "assign any_zero     = |current_zero;"),
+        "zero": ("bfd_hub.sv", "assign any_zero     = |(current_zero & enable_q);",
+                 "assign any_zero     = |current_zero;"),
+        "ready": ("bfd_loader.sv", "rd_ready     <= 1'b0;", "rd_ready     <= 1'bx;"),
     }
     if flaw is not None:
-        hub = os.path.join(directory, "rtl", "bfd_hub.sv")
-        with open(hub) as handle:
+        name, old, new = edits[flaw]
+        path = os.path.join(directory, "rtl", name)
+        with open(path) as handle:
             text = handle.read()
-        old, new = edits[flaw]
-        if old not in text:
-            raise ValueError("the patched hub has no line '%s' to break" % old)
-        write(hub, text.replace(old, new))
+        if text.count(old) != 1:
+            raise ValueError("the patched %s has no single line '%s' to break" % (name, old))
+        write(path, text.replace(old, new))
     return os.path.join(directory, "rtl")

@@ -51,9 +51,28 @@ def scan_good(args, folder):
             "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
 
 
+def scan_clocks(args, folder, hclk_chain=None):
+    netlist = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), hclk_chain=hclk_chain)
+    return [PYTHON, os.path.join(TESTS, "scan/scan_shift.py"), "--level", "bfd_core", "--netlist", netlist,
+            "--build", folder, "--sim", args.sim, "--threads", str(args.threads), "--chain-clocks"]
+
+
 def xcheck_run(args, folder, unknown=None):
     netlist = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), unknown_output=unknown)
     return [PYTHON, os.path.join(TESTS, "xcheck/xcheck.py"), "--level", "bfd_core", "--netlist", netlist,
+            "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+
+
+def xcheck_top_netlist(args, folder, unknown=None):
+    core = inputs.core_netlist(os.path.join(folder, "bfd_core.v"))
+    top = inputs.top_netlist(os.path.join(folder, "bfd_top.v"), unknown_output=unknown)
+    return [PYTHON, os.path.join(TESTS, "xcheck/xcheck.py"), "--level", "bfd_top", "--top-netlist", top,
+            "--netlist", core, "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+
+
+def xcheck_top_rtl(args, folder, flaw=None):
+    rtl_dir = inputs.patched_rtl(os.path.join(folder, "src"), flaw)
+    return [PYTHON, os.path.join(TESTS, "xcheck/xcheck.py"), "--level", "bfd_top", "--rtl-dir", rtl_dir,
             "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
 
 
@@ -135,10 +154,25 @@ CASES = [
      r"^PASS scan_shift bfd_core"),
     ("scan_cut", "scan shift", "chain 5 cut: one scan input on an undriven net", scan_cut, False,
      r"chain 5: net cut_net has no driver"),
+    ("scan_clocks_good", "scan shift", "unbroken eight-chain netlist, one clock a chain required",
+     lambda args, folder: scan_clocks(args, folder), True, r"^PASS scan_shift bfd_core: .*each on one clock"),
+    ("scan_clocks_mixed", "scan shift", "chain 3 with one flop on hclk, one clock a chain required",
+     lambda args, folder: scan_clocks(args, folder, 3), False,
+     r"chain 3 mixes clocks: core_clk 3 flops .*hclk 1 flops \(first chain3_flop2\)"),
     ("xcheck_good", "four-state reset", "every output tied low",
      lambda args, folder: xcheck_run(args, folder), True, r"^PASS xcheck bfd_core"),
     ("xcheck_unknown", "four-state reset", "st_valid from a flop that no reset reaches",
      lambda args, folder: xcheck_run(args, folder, "st_valid"), False, r"^FAIL xcheck bfd_core: \d+ unknown values"),
+    ("xcheck_top_netlist_good", "four-state reset", "top netlist with eight partitions, every output tied low",
+     lambda args, folder: xcheck_top_netlist(args, folder), True, r"^PASS xcheck bfd_top: .* on \S+bfd_top\.v"),
+    ("xcheck_top_netlist_unknown", "four-state reset", "top netlist with rd_ready from a flop that no reset reaches",
+     lambda args, folder: xcheck_top_netlist(args, folder, "rd_ready"), False,
+     r"^XCHECK unknown rd_ready.*\n(.*\n)*FAIL xcheck bfd_top: \d+ unknown values .* on \S+bfd_top\.v"),
+    ("xcheck_top_rtl_good", "four-state reset", "patched RTL in a folder of its own",
+     lambda args, folder: xcheck_top_rtl(args, folder), True, r"^PASS xcheck bfd_top: .* on RTL of bfd_top in "),
+    ("xcheck_top_rtl_ready", "four-state reset", "patched RTL with rd_ready reset to an unknown value",
+     lambda args, folder: xcheck_top_rtl(args, folder, "ready"), False,
+     r"^XCHECK unknown rd_ready.*\n(.*\n)*FAIL xcheck bfd_top: \d+ unknown values .* on RTL of bfd_top in "),
     ("slvt_good", "SLVT share", "RVT cells only",
      lambda args, folder: slvt_run(args, folder), True, r"^PASS slvt_share"),
     ("slvt_swapped", "SLVT share", "partition netlist of 70% SLVT cells",

@@ -21,7 +21,10 @@ from simulate import run  # noqa: E402
 def arguments():
     parser = argparse.ArgumentParser(description="No control output is unknown after reset.")
     parser.add_argument("--level", choices=("bfd_top", "bfd_core"), required=True)
-    parser.add_argument("--netlist", default="build/bfd_core/1_synth.v", help="partition netlist (bfd_core only)")
+    parser.add_argument("--netlist", default="build/bfd_core/1_synth.v",
+                        help="partition netlist, alone or inside --top-netlist")
+    parser.add_argument("--top-netlist", help="run bfd_top on this netlist instead of its RTL")
+    parser.add_argument("--rtl-dir", help="folder of the top's RTL files (default: the design's own paths)")
     parser.add_argument("--build", default="build/checks/xcheck")
     parser.add_argument("--sim", default=os.environ.get("SIM_RUN", ""),
                         help="simulator command with {files} and {top} in it")
@@ -30,25 +33,42 @@ def arguments():
     return parser.parse_args()
 
 
+def netlist_copy(directory, level, path):
+    if not os.path.exists(path):
+        raise NetlistError("no netlist " + path)
+    copy = os.path.join(directory, level + "_" + os.path.basename(path))
+    rvt_copy(path, copy)
+    return copy
+
+
 def sources(args, directory):
+    if args.top_netlist and args.rtl_dir:
+        raise NetlistError("--top-netlist and --rtl-dir both given")
+    if args.level == "bfd_top" and args.top_netlist:
+        files = CELL_MODELS + MACRO_MODELS + [netlist_copy(directory, "bfd_core", args.netlist),
+                                              netlist_copy(directory, "bfd_top", args.top_netlist)]
+        return (files + [os.path.join(HERE, "xcheck_top_tb.sv")], "xcheck_top_tb",
+                "%s and %s" % (args.top_netlist, args.netlist))
     if args.level == "bfd_top":
-        with open("designs/bfd_top.json") as handle:
+        with open(DESIGN) as handle:
             design = json.load(handle)
+        rtl = design["files"]
+        if args.rtl_dir:
+            rtl = [os.path.join(args.rtl_dir, os.path.basename(path)) for path in rtl]
         # Wrappers in the RTL instantiate kit cells (the clock gate's ICG and
         # others), so the RTL run compiles every cell model too.
-        files = CELL_MODELS + MACRO_MODELS + design["files"]
-        return files + [os.path.join(HERE, "xcheck_top_tb.sv")], "xcheck_top_tb", "RTL of bfd_top"
-    if not os.path.exists(args.netlist):
-        raise NetlistError("no netlist " + args.netlist)
-    copy = os.path.join(directory, "bfd_core_" + os.path.basename(args.netlist))
-    rvt_copy(args.netlist, copy)
+        files = CELL_MODELS + MACRO_MODELS + rtl
+        return (files + [os.path.join(HERE, "xcheck_top_tb.sv")], "xcheck_top_tb",
+                "RTL of bfd_top in %s" % args.rtl_dir if args.rtl_dir else "RTL of bfd_top")
+    copy = netlist_copy(directory, "bfd_core", args.netlist)
     files = CELL_MODELS + MACRO_MODELS + [copy, os.path.join(HERE, "xcheck_core_tb.sv")]
     return files, "xcheck_core_tb", args.netlist
 
 
 def main():
     args = arguments()
-    directory = os.path.abspath(os.path.join(args.build, args.level))
+    folder = args.level + ("_netlist" if args.level == "bfd_top" and args.top_netlist else "")
+    directory = os.path.abspath(os.path.join(args.build, folder))
     os.makedirs(directory, exist_ok=True)
     try:
         files, top, subject = sources(args, directory)
