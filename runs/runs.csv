@@ -47,3 +47,8 @@ top-signoff-9,fe3bf87,bfd_top,sign-off,6.9,0,14.6,0,0,,"SIGNOFF PASS with --reco
 checks-7,fe3bf87,both,project checks,10.8,0,10.6,,,,"make checks exit 0: flat timing in every mode and corner, scan shift, MBIST on routed netlists, SLVT 7.44%, utilization 63.7%, channels 8.868 um"
 size-count-5,fe3bf87,both,cell count,,,,,,,"295,351 cells routed without fill (partition 29,284, top 61,079)"
 release-1.1,d6722ad,both,release,6.9,0,9.5,0,0,133252,"clean clone, empty build: make bfd_core bfd_top top-layout handoff, signoff --release at both levels (SIGNOFF PASS, 29 and 30 passed, lock compared), make checks exit 0; DEFs byte-identical to top-signoff-9 and core-signoff-8"
+eco-1,88c8402,bfd_top-eco,ECO layout,11.0,0,5.3,,0,,"first attempt: patch 806 added 558 removed, repair 506 (146 hold) under the released constraints; 1,870 cells changed against 1,524"
+eco-2,48ebe87,bfd_top-eco,ECO layout,8.1,0,15.9,,0,,"ECO constraints name the write flag and data as crossing registers: repair 363 (2 hold); 1,727 cells changed; released DEFs rebuilt byte for byte"
+eco-3,31bb46a,bfd_top-eco,ECO layout,15.0,0,5.2,,0,,"new cones join the old cones' buffered leaf copies (218): patch 806 added 325 removed, repair 134 (1 hold); 1,265 cells changed against 1,524; routed netlist EQUIVALENT"
+eco-signoff-1,73ef828,bfd_top-eco,sign-off,7.9,0,14.5,0,0,133252,"whole run with --record on eco-3: 27 passed, bench/coverage/gatesim failed on a bench patch not yet applied; --only bench,coverage,gatesim,mutants --record after it: all pass; drop VDD 1.87% VSS 1.57%; 705.0 mW"
+eco-checks-1,73ef828,bfd_top-eco,project checks,9.6,0,10.9,,,,"eco-checks on eco-3 netlists: scan 80 chains <=620 one clock each, chains, channels 8.868 um, SLVT 7.57%, MBIST clean/faults/timeout, flat timing, disabled-core netlist PASS"

@@ -29,3 +29,20 @@ bfd_top,synth_cells,30352
 bfd_top,throughput_gbps,18.532
 bfd_top,timed_endpoints,59958
 bfd_top,wire_length_um,646255
+bfd_top-eco,bench_codeword_cycles,1393
+bfd_top-eco,bench_mbist_cycles,2577
+bfd_top-eco,cell_area_um2,7784.66
+bfd_top-eco,core_area_um2,132973
+bfd_top-eco,die_area_um2,133252
+bfd_top-eco,eco_cells_changed,1265
+bfd_top-eco,excepted_endpoints,2764
+bfd_top-eco,exceptions,11
+bfd_top-eco,hold_slack_ns,0.01448
+bfd_top-eco,max_delays_ns,12.142
+bfd_top-eco,period_ns,0.714
+bfd_top-eco,power_mw,705.011
+bfd_top-eco,setup_slack_ns,0.0079
+bfd_top-eco,synth_cells,30611
+bfd_top-eco,throughput_gbps,18.532
+bfd_top-eco,timed_endpoints,60114
+bfd_top-eco,wire_length_um,660324
