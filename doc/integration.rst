@@ -690,7 +690,8 @@ others.
 12.4 Sign-off state
 -------------------
 
-The whole sign-off of the ECO top and the project's own checks on its
-routed netlist (``make eco-checks``) have not been run, so release 1.2 is
-not signed off. The measured figures in sections 2 to 9 are those of
-release 1.1 and its runs.
+The ECO top's sign-off configuration ``bfd_top-eco`` passed every check on
+the ECO's routed database, and the project's own checks passed on its
+routed netlist (``make eco-checks``). The runs and figures are given in the
+ECO's run record under ``runs/``. The measured figures in sections 2 to 9
+are those of release 1.1 and its runs.
