@@ -52,3 +52,4 @@ eco-2,48ebe87,bfd_top-eco,ECO layout,8.1,0,15.9,,0,,"ECO constraints name the wr
 eco-3,31bb46a,bfd_top-eco,ECO layout,15.0,0,5.2,,0,,"new cones join the old cones' buffered leaf copies (218): patch 806 added 325 removed, repair 134 (1 hold); 1,265 cells changed against 1,524; routed netlist EQUIVALENT"
 eco-signoff-1,73ef828,bfd_top-eco,sign-off,7.9,0,14.5,0,0,133252,"whole run with --record on eco-3: 27 passed, bench/coverage/gatesim failed on a bench patch not yet applied; --only bench,coverage,gatesim,mutants --record after it: all pass; drop VDD 1.87% VSS 1.57%; 705.0 mW"
 eco-checks-1,73ef828,bfd_top-eco,project checks,9.6,0,10.9,,,,"eco-checks on eco-3 netlists: scan 80 chains <=620 one clock each, chains, channels 8.868 um, SLVT 7.57%, MBIST clean/faults/timeout, flat timing, disabled-core netlist PASS"
+release-1.2,f349d79,all,release,7.9,0,14.5,0,0,133252,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 113 min, exit 0; SIGNOFF PASS bfd_core (29), bfd_top (30), bfd_top-eco (31), locked limits compared; make checks and eco-checks pass; three DEFs byte-identical to core-signoff-8, top-signoff-9, eco-signoff-1"
