@@ -209,12 +209,16 @@ set_false_path -hold -from [get_ports {core_rst_n hresetn}]                     
 # synchronized level that qualifies it, and has no hold check because no
 # phase relation exists. Any other path between the clocks stays timed as
 # synchronous, so an unlisted crossing shows as a failing path.
+# A CORE_ENABLE write carries its flag and data bits beside the request.
+# They are loaded no later than the edge that raises the request and held
+# while it is high, so they take the same bound.
 set fabric_to_core [get_cells {u_regs.u_slave.access_req_q* u_regs.u_slave.access_index_q*
+                               u_regs.u_slave.access_write_q* u_regs.u_slave.access_write_data_q*
                                u_regs.u_config.shadow_ack_q* u_regs.u_config.shadow_q*}]
 set core_to_fabric [get_cells {u_regs.u_agent.access_ack_q* u_regs.u_agent.access_error_q*
                                u_regs.u_agent.access_data_q* u_regs.u_agent.shadow_req_q*}]
 
-set_max_delay 714 -ignore_clock_latency -from $fabric_to_core -to [get_clocks core_clk] ;# request, index and shadow
+set_max_delay 714 -ignore_clock_latency -from $fabric_to_core -to [get_clocks core_clk] ;# request, index, write and shadow
 set_false_path -hold -from $fabric_to_core -to [get_clocks core_clk]                     ;# asynchronous, no phase relation
 set_max_delay 714 -ignore_clock_latency -from $core_to_fabric -to [get_clocks hclk]     ;# acknowledge, error and read data
 set_false_path -hold -from $core_to_fabric -to [get_clocks hclk]                         ;# asynchronous, no phase relation

@@ -77,16 +77,16 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist +fault0=u_core2.u_weak1,127,63,stuck0,0,3300 +fault1=u_core0.u_weak1,120,12,bridge,200,1300 +fault2=u_core6.u_dec0,101,33,stuck0,3300 +fault3=u_core1.u_hard1,126,1,stuck1,3300 +fault4=u_core0.u_weak0,98,50,stuck0,3300",
-      "+test=early",
-      "+test=bcast +fault0=u_core5.u_dec2,63,0,stuck1,1000,2180 +fault1=u_core5.u_dec2,63,0,stuck1,4000,5180",
+      "+test=early +then=enable_fault +fault0=u_core3.u_dec1,40,17,stuck1,8000",
+      "+test=bcast +then=enable_wait +fault0=u_core5.u_dec2,63,0,stuck1,1000,2180 +fault1=u_core5.u_dec2,63,0,stuck1,4000,5180",
       "+test=exclusion +fault0=u_core5.u_dec2,96,0,stuck1 +fault1=u_core4.u_hard2,100,5,stuck0",
       "+test=reset_core +fault0=u_core3.u_dec1,110,30,bridge",
       "+test=reset_fabric +fault0=u_core0.u_hard0,120,31,stuck1 +fault1=u_core7.u_weak2,105,40,stuck0",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=framing",
-      "+test=backpressure",
-      "+test=config_race",
-      "+test=passthrough"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7 +then=enable_zero",
+      "+test=framing +then=enable_winner",
+      "+test=backpressure +then=enable_reset",
+      "+test=config_race +then=enable_race",
+      "+test=passthrough +then=enable_single"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,7 +24,8 @@ module fakeregfile_128x64 (
   // fault in the macro below <instance> (u_core2.u_weak1), which is matched
   // against the end of its path in the RTL and in the netlists. Kinds: stuck0,
   // stuck1, and bridge, which reads bits <bit> and <bit>+1 as their AND.
-  // First and last count this macro's read clock edges from time 0.
+  // First and last count core clock periods from time 0 (+period_ns, as
+  // the bench reads it), not edges of the macro's own clock, which is gated.
   localparam int FAULTS_MAX   = 8;
   localparam int FAULT_STUCK0 = 0;
   localparam int FAULT_STUCK1 = 1;
@@ -36,7 +37,7 @@ module fakeregfile_128x64 (
   int     fault_kind  [FAULTS_MAX];
   longint fault_first [FAULTS_MAX];
   longint fault_last  [FAULTS_MAX];
-  longint edges;
+  real    period_ns;
 
   function automatic string field(input string text, input int wanted, input byte separator);
     int    index;
@@ -106,14 +107,18 @@ module fakeregfile_128x64 (
   initial begin
     path        = $sformatf("%m");
     fault_count = 0;
-    edges       = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.714;
     for (int index = 0; index < FAULTS_MAX; index++)
       if ($value$plusargs($sformatf("fault%0d=%%s", index), text))
         plant(path, text);
   end
 
-  always @(posedge rclk)
-    edges <= edges + 1;
+  // Core clock periods completed before now. At the n-th rising edge of an
+  // ungated clock this is n-1, as the edge count was.
+  function automatic longint cycles();
+    return longint'($floor($realtime / (period_ns * 1ns)));
+  endfunction
 
   function automatic logic [63:0] sensed(input logic [6:0] address, input logic [63:0] stored);
     logic [63:0] word;
@@ -121,7 +126,7 @@ module fakeregfile_128x64 (
     word = stored;
     for (int index = 0; index < fault_count; index++) begin
       position = fault_bit[index];
-      if (fault_word[index] == int'(address) && edges >= fault_first[index] && edges <= fault_last[index]) begin
+      if (fault_word[index] == int'(address) && cycles() >= fault_first[index] && cycles() <= fault_last[index]) begin
         case (fault_kind[index])
           FAULT_STUCK0: word[position] = 1'b0;
           FAULT_STUCK1: word[position] = 1'b1;

@@ -69,6 +69,11 @@ reason = "request and acknowledge levels of the register access and shadow copy 
 
 [[crossing]]
 scheme = "qualified"
+from   = ["u_regs.u_slave.access_write_q", "u_regs.u_slave.access_write_data_q"]
+reason = "write flag and CORE_ENABLE bits of an access, loaded by the slave no later than the edge that raises the request and held while it is high, used by the agent only in the cycle that takes the request out of its two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
 from   = ["u_regs.u_slave.access_index_q"]
 reason = "word index, held by the slave while its request is high, used by the agent only in the cycle that takes the synchronized request (also the MBIST start decode)"
 
