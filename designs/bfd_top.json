@@ -17,6 +17,7 @@
     "rtl/bfd_core_beat_split.sv",
     "rtl/bfd_core_transfer.sv",
     "rtl/bfd_core_weight.sv",
+    "rtl/macro_clock_gate.sv",
     "rtl/ram_1p_128x64.sv",
     "rtl/ram_2p_128x64.sv",
     "rtl/bfd_core.sv",
