@@ -348,9 +348,6 @@ bfd_top: top-synth top-equiv
 # Top-level layout stages
 include flow/top/top.mk
 
-# Functional ECO on the released top
-include flow/eco/eco.mk
-
 # ============================================================================
 # Hand-off views of both levels
 # ============================================================================
@@ -365,23 +362,18 @@ include flow/handoff.mk
 
 # Each level is signed off whole, the partition first because the top's
 # levels check reads its report. The project's own checks run beside the
-# partition's sign-off, and the ECO's beside the ECO top's. The target fails
-# on the first check or run that fails. A release passes
-# SIGNOFF_FLAGS=--release.
+# partition's sign-off. The target fails on the first check or run that
+# fails. A release passes SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS   = 8
 
-.PHONY: signoff signoff-bfd_core signoff-bfd_top signoff-bfd_top-eco
-signoff: bfd_core bfd_top top-layout handoff eco
+.PHONY: signoff signoff-bfd_core signoff-bfd_top
+signoff: bfd_core bfd_top top-layout handoff
 	$(MAKE) -j 2 --output-sync=target signoff-bfd_core checks
 	$(MAKE) signoff-bfd_top
-	$(MAKE) -j 2 --output-sync=target signoff-bfd_top-eco eco-checks
 
 signoff-bfd_core signoff-bfd_top:
 	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(@:signoff-%=%)
-
-signoff-bfd_top-eco:
-	signoff run signoff/bfd_top_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/bfd_top-eco
 
 # ============================================================================
 # Landing checks

@@ -38,19 +38,11 @@ proc read_corner_views {corners} {
     }
 }
 
-# A functional ECO times its level by constraints files of its own.
-proc constraints_stem {} {
-    global level
-    if {[info exists ::env(SDC_STEM)] && $::env(SDC_STEM) ne ""} {
-        return $::env(SDC_STEM)
-    }
-    return $level
-}
-
 # Constraints of one mode. The flow times the functional mode unless told
 # otherwise.
 proc read_mode_constraints {mode} {
-    read_sdc constraints/[constraints_stem].$mode.sdc
+    global level
+    read_sdc constraints/$level.$mode.sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 

@@ -37,7 +37,7 @@ foreach corner $corners {
 # Sign-off reads the constraints after the parasitics, so the register that
 # the port budgets count from is chosen on the extracted clock tree.
 set ::clock_tree_built 1
-set source_sdc constraints/[constraints_stem].$mode.sdc
+set source_sdc constraints/$level.$mode.sdc
 read_sdc $source_sdc
 
 # ============================================================================
@@ -250,12 +250,8 @@ puts $stream "# [string repeat = 76]"
 puts $stream "# [file tail $output] : $level constraints, $mode mode, flattened"
 puts $stream "# [string repeat = 76]"
 puts $stream "#"
-set handoff_target handoff
-if {[info exists ::env(HANDOFF_TARGET)]} {
-    set handoff_target $::env(HANDOFF_TARGET)
-}
-puts $stream "# Generated file: edit the sources and run make $handoff_target again."
-puts $stream [format "# %-12s %s" "Made by" "make $handoff_target, flow/handoff_sdc.tcl, commit $commit"]
+puts $stream "# Generated file: edit the sources and run make handoff again."
+puts $stream [format "# %-12s %s" "Made by" "make handoff, flow/handoff_sdc.tcl, commit $commit"]
 puts $stream [format "# %-12s %s" "Sources" [join $replayed ", "]]
 puts $stream [format "# %-12s %s" "Database" "$build_dir/6_final.def, $build_dir/6_final.spef"]
 puts $stream [format "# %-12s %s" "Corner" "every; reference registers chosen at [join $corners {, }]"]

@@ -40,8 +40,8 @@ def arguments():
     parser = argparse.ArgumentParser(description="Sustained decodes with one partition disabled and its status "
                                                  "ports held at 0, against the reference model.")
     parser.add_argument("--rtl", action="store_true", help="run on the RTL instead of the netlists")
-    parser.add_argument("--rtl-dir", default="build/eco/src/rtl", help="folder of the top's RTL files")
-    parser.add_argument("--top-netlist", default="build/eco/6_final.v")
+    parser.add_argument("--rtl-dir", default="rtl", help="folder of the top's RTL files")
+    parser.add_argument("--top-netlist", default="build/bfd_top/6_final.v")
     parser.add_argument("--core-netlist", default="build/bfd_core/6_final.v")
     parser.add_argument("--case", default="tests/cases/workload", help="case folder of the frames and configuration")
     parser.add_argument("--frames", type=int, default=0, help="use only the first frames of the case")

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# eco_mutants.py : proofs of the core enable mutants on the patched RTL
+# enable_mutants.py : proofs of the core enable mutants
 # ============================================================================
 
 import argparse
@@ -18,7 +18,7 @@ TIMEOUT_S = 1200
 # Mutants
 # ============================================================================
 
-# Each mutant is a copy of one module of the patched RTL, renamed with the
+# Each mutant is a copy of one module of the RTL, renamed with the
 # suffix _mutant and changed by text replacements.
 ENABLE_RESET = [("      enable_q <= '1;\n      single_q <= 1'b0;\n",
                  "      enable_q <= '0;\n      single_q <= 1'b0;\n")]
@@ -278,16 +278,16 @@ def run(job):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Prove the core enable mutants that no port tells apart, "
                                                  "with their controls")
-    parser.add_argument("--rtl", type=pathlib.Path, default=REPO / "build" / "eco" / "src" / "rtl",
-                        help="folder of the patched RTL")
-    parser.add_argument("--output", type=pathlib.Path, default=REPO / "build" / "equivalence" / "eco")
+    parser.add_argument("--rtl", type=pathlib.Path, default=REPO / "rtl",
+                        help="folder of the RTL")
+    parser.add_argument("--output", type=pathlib.Path, default=REPO / "build" / "equivalence" / "enable")
     parser.add_argument("names", nargs="*", help="proofs to run (default: all)")
     args = parser.parse_args(argv)
     rtl = args.rtl.resolve()
     output = args.output.resolve()
     missing = [path for path in sorted(set(HUB_RTL + REGS_RTL)) if not (rtl / path).is_file()]
     if missing:
-        print(f"FAIL patched RTL missing in {rtl}: {' '.join(missing)}")
+        print(f"FAIL RTL missing in {rtl}: {' '.join(missing)}")
         return 1
     wanted = set(args.names) or {proof[0] for proof in PROOFS}
     unknown = wanted - {proof[0] for proof in PROOFS}
