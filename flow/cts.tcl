@@ -60,23 +60,67 @@ foreach bterm [$block getBTerms] {
 detailed_placement -max_displacement $cts_max_displacement
 
 # ============================================================================
-# Macro clock pins off the root
+# Macro clock gates off the root
 # ============================================================================
 
+# The one cell pin that a net drives
+proc only_load {net} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+        error "[$net getName] drives [llength $loads] cell pins and [llength [$net getBTerms]] ports, not one pin"
+    }
+    return [lindex $loads 0]
+}
+
+proc net_driver {net} {
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1} {
+        error "[$net getName] has [llength $drivers] drivers"
+    }
+    return [lindex $drivers 0]
+}
+
 # The tree builder would put the nine macros on a tree of their own, clocked
-# well apart from the registers around them. Their pins leave the clock net
-# here and are hung on the nearest register leaf once the tree stands.
-set macro_clock_iterms {}
+# well apart from the registers around them. Each macro clock pin is driven
+# by a buffer behind its own gate, so the gate's clock pin leaves the root
+# here and is hung on the nearest register leaf once the tree stands. The
+# syndrome banks' gates drive registers and keep their place in the tree.
+lassign $clock_gate_pins gate_clock_pin gate_output_pin
+set root [[$block findBTerm core_clk] getNet]
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in $macro_clock_pins} {
-            lappend macro_clock_iterms $iterm
-            $iterm disconnect
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getName] ni $macro_clock_pins} continue
+        set label "[$inst getName]/[[$pin getMTerm] getName]"
+        set pin_net [$pin getNet]
+        if {$pin_net eq "NULL"} {
+            error "$label is not connected"
         }
+        only_load $pin_net
+        set buffer [[net_driver $pin_net] getInst]
+        if {[[$buffer getMaster] getName] ne $macro_clock_buffer} {
+            error "$label is driven by [[$buffer getMaster] getName], not $macro_clock_buffer"
+        }
+        set gated_net [[$buffer findITerm A] getNet]
+        only_load $gated_net
+        set gate_output [net_driver $gated_net]
+        if {[[$gate_output getMTerm] getName] ne $gate_output_pin} {
+            error "$label: [[$gate_output getInst] getName] drives its buffer from [[$gate_output getMTerm] getName], not a clock gate"
+        }
+        set gate [$gate_output getInst]
+        set gate_clock [$gate findITerm $gate_clock_pin]
+        if {[$gate_clock getNet] ne $root} {
+            error "$label: clock pin of [$gate getName] is not on the clock root"
+        }
+        $gate_clock disconnect
+        lappend macro_gates [list $pin $gate $buffer $gated_net $pin_net]
     }
 }
-puts "Clock: [llength $macro_clock_iterms] macro clock pins taken off the root"
+if {![llength $macro_gates]} {
+    error "no macro clock pin found"
+}
+puts "Clock: [llength $macro_gates] macro clock gates taken off the root"
 
 # ============================================================================
 # Register tree
@@ -85,7 +129,7 @@ puts "Clock: [llength $macro_clock_iterms] macro clock pins taken off the root"
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}[clock_tree_options]
 
 # ============================================================================
-# Macro clock pins on the register tree
+# Macro clock gates on the register tree
 # ============================================================================
 
 proc box_center {box} {
@@ -93,9 +137,9 @@ proc box_center {box} {
 }
 
 # Leaf buffers are found from the port through tree buffers only, so no
-# macro lands behind a clock gate.
+# macro gate lands behind a register bank's gate.
 set leaf_buffers {}
-set pending [list [[$block findBTerm core_clk] getNet]]
+set pending [list $root]
 while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -115,10 +159,6 @@ while {[llength $pending]} {
 }
 puts "Clock: [llength $leaf_buffers] ungated register leaves"
 
-# A macro clock pin loads as much as 50 register pins, so each macro gets a
-# buffer of its own beside its pins. That buffer is a sibling of the nearest
-# register leaf, driven by the leaf's own input net, so the macro is clocked
-# at the depth of the registers around it.
 # x of the nearest M5 strap of the core grid that crosses height y, on the
 # given side of edge_x and at least min_gap away from it (database units)
 proc nearest_core_strap {edge_x y side min_gap} {
@@ -148,13 +188,57 @@ proc nearest_core_strap {edge_x y side min_gap} {
     return $best
 }
 
-set macro_clock_master [[ord::get_db] findMaster $macro_clock_buffer]
-set macro_insts [lsort -unique [lmap iterm $macro_clock_iterms {[$iterm getInst] getName}]]
-foreach name $macro_insts {
-    set inst  [$block findInst $name]
-    set pins  [lmap iterm $macro_clock_iterms {expr {[[$iterm getInst] getName] eq $name ? $iterm : [continue]}}]
-    lassign [box_center [[lindex $pins 0] getBBox]] x y
+# Fixed cells that a gate or its buffer must not overlap
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 
+# A cell is fixed centred on x, in the free row nearest height y
+proc fix_on_strap {inst x y} {
+    global block fixed_boxes
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set spots {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set site [$row getSpacing]
+        lassign [$row getOrigin] origin_x origin_y
+        set left [expr {$origin_x + round(double($x - $width / 2 - $origin_x) / $site) * $site}]
+        if {$left < [$row_box xMin] || $left + $width > [$row_box xMax]} continue
+        lappend spots [list [expr {abs($origin_y + $height / 2 - $y)}] $left $origin_y [$row getOrient]]
+    }
+    foreach spot [lsort -integer -index 0 $spots] {
+        lassign $spot distance left bottom orient
+        set right [expr {$left + $width}]
+        set top   [expr {$bottom + $height}]
+        set clear 1
+        foreach box $fixed_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$left < $x1 && $x0 < $right && $bottom < $y1 && $y0 < $top} {
+                set clear 0
+                break
+            }
+        }
+        if {!$clear} continue
+        $inst setOrient $orient
+        $inst setLocation $left $bottom
+        $inst setPlacementStatus FIRM
+        lappend fixed_boxes [list $left $bottom $right $top]
+        return
+    }
+    error "no free row for [$inst getName] beside x=$x y=$y"
+}
+
+# Each gate's clock pin joins the input net of the nearest register leaf, a
+# sibling of the leaf buffer, so gate and buffer stand one cell deeper than
+# the leaf's registers.
+foreach macro_gate $macro_gates {
+    lassign $macro_gate pin gate buffer gated_net pin_net
+    lassign [box_center [$pin getBBox]] x y
     set best ""
     set best_distance 0
     foreach leaf $leaf_buffers {
@@ -165,21 +249,21 @@ foreach name $macro_insts {
             set best_distance $distance
         }
     }
-    set parent [[$best findITerm A] getNet]
+    [$gate findITerm $gate_clock_pin] connect [[$best findITerm A] getNet]
+    puts [format "Clock: %s/%s gated by %s beside %s, leaf %.1f um away" [[$pin getInst] getName] \
+        [[$pin getMTerm] getName] [$gate getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+}
 
-    set buffer_name "clkbuf_macro_[string map {. _} $name]"
-    set buffer [odb::dbInst_create $block $macro_clock_master $buffer_name]
-    set net [odb::dbNet_create $block "clknet_macro_[string map {. _} $name]"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    foreach iterm $pins {
-        $iterm connect $net
-    }
-
-    # Placed beside the macro's pin edge, centred on the nearest M5 strap of
-    # the core grid outside the halo: at the bare end of a row the rails feed
-    # it from one side only, and two such buffers there dropped VSS by 0.82%.
+# Buffer and gate are fixed beside the macro's pin edge, centred on the
+# nearest M5 strap of the core grid outside the halo: at the bare end of a
+# row the rails feed a cell from one side only, and two macro clock buffers
+# there dropped VSS by 0.82%. Every buffer takes the row nearest its pin
+# first, and its gate the free row nearest the buffer.
+set placed {}
+foreach macro_gate $macro_gates {
+    lassign $macro_gate pin gate buffer
+    set inst [$pin getInst]
+    lassign [box_center [$pin getBBox]] x y
     set box [$inst getBBox]
     set width [[$buffer getMaster] getWidth]
     if {[$inst getOrient] eq "MY"} {
@@ -189,11 +273,22 @@ foreach name $macro_insts {
         set edge_x [expr {[$box xMin] - int($macro_halo_x * $dbu)}]
         set strap_x [nearest_core_strap $edge_x $y west [expr {$width / 2}]]
     }
-    set buffer_x [expr {$strap_x - $width / 2}]
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "Clock: %s on %s beside %s, leaf %.1f um away" $name $buffer_name [$best getName] \
-        [expr {double($best_distance) / $dbu}]]
+    fix_on_strap $buffer $strap_x $y
+    lappend placed [list $gate $strap_x [lindex [box_center [$buffer getBBox]] 1]]
+}
+foreach item $placed {
+    lassign $item gate strap_x y
+    fix_on_strap $gate $strap_x $y
+}
+
+# Repair and placement must leave the gates, their buffers and the two nets
+# of each pin as they are, so that every pin keeps its own gate.
+foreach macro_gate $macro_gates {
+    lassign $macro_gate pin gate buffer gated_net pin_net
+    foreach net [list $gated_net $pin_net] {
+        $net setSigType CLOCK
+    }
+    set_dont_touch [list [$gate getName] [$buffer getName] [$gated_net getName] [$pin_net getName]]
 }
 detailed_placement -max_displacement $cts_max_displacement
 

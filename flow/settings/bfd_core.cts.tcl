@@ -13,7 +13,7 @@ set input_buffer       BUFx2_ASAP7_75t_R
 # ============================================================================
 
 # Buffers only, so that every leaf keeps the root's polarity and a macro
-# clock pin can be hung on any leaf of the register tree.
+# clock gate can be hung on any leaf of the register tree.
 set cts_buffers        {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer    BUFx12f_ASAP7_75t_R
 
@@ -25,10 +25,11 @@ set cts_max_skew       25
 # about 2.7 times its resistance.
 set cts_wire_layer     M5
 
-# Clock pins of the macros, moved from the clock root to the register tree,
-# and the buffer that each macro gets there
+# Clock pins of the macros, each driven by a buffer behind its own gate. The
+# gates move from the clock root to the register tree.
 set macro_clock_pins   {clk rclk wclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_R
+set clock_gate_pins    {CLK GCLK}
 
 # ============================================================================
 # Repair after the tree
