@@ -477,7 +477,7 @@ In between                                                          This decode 
 
 The limit of 14 edges was measured on the RTL of release 1.2 by the
 testbench's ``enable_race`` run, whose check uses it as the constant
-``ENABLE_LATE_HCLK`` (``eco/core_enable_tb.patch``). In that run the latest
+``ENABLE_LATE_HCLK`` (``tb/bfd_tb_pkg.sv``). In that run the latest
 write that its own frame's decode used had its address phase at edge 13,
 and so had the earliest write that went to the next decode. A probe added to
 the same run saw decode start 30 ``core_clk`` cycles (21.42 ns) after the
@@ -487,9 +487,12 @@ Edge 14 lies more than 13 ``hclk`` periods (18.56 ns) after the beat, so its
 write arrives more than 22.13 ns after the beat, at least one ``core_clk``
 cycle after decode start.
 
-A fabric reset that overlaps the time from the last beat to decode start is
-the exception, as it is for the configuration (section 9.3). The shadow copy
-is then repeated after the reset, and decode start waits for it. With
+A fabric reset that finds the shadow copy pending or in flight, in the time
+from the last beat to decode start, is the exception, as it is for the
+configuration (section 9.3). The shadow copy is then repeated after the
+reset, and decode start waits for it. A fabric reset after the copy has
+been taken leaves this decode's configuration as programmed, and a
+CORE_ENABLE write after it follows the rule above. With
 resets of the minimum length, a probe in the testbench's ``reset_fabric``
 run saw decode start up to 48 ``core_clk`` cycles after the last beat. A
 write whose address phase is taken after such a reset can therefore still

@@ -116,3 +116,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's own chains and the partitions' scan flops are stitched by the layout flow"
+
+# ----------------------------------------------------------------------------
+# Core enable runs beside the locked testbench
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "bfd_enable_tb"
+files    = ["tb/bfd_tb_pkg.sv", "tb/bfd_enable_tb.sv"]
+plusargs = ["+test=enable_fabric", "+test=enable_lag"]
