@@ -14,7 +14,17 @@ import sys
 LIMIT_PS = 40.0
 MACROS   = ["u_%s%d.u_macro" % (kind, bank) for kind in ("dec", "hard", "weak") for bank in range(3)]
 ROW      = re.compile(r"^\s+(\S+)\s+into\s+(\S+)\s+out of\s+(\S+)\s*$", re.M)
+GATE_ROW = re.compile(r"^\s+(\S+)\s+(clk|rclk|wclk)\s+gate\s+(\S+)\s+enable\s+(\S+)\s*$")
+STOPPED  = re.compile(r"^\s+stopped at (.+)$")
 HERE     = os.path.dirname(os.path.abspath(__file__))
+
+MACRO_SECTION = "Macro paths"
+GATE_SECTION  = "Gate enables"
+
+# Each macro clock pin and the gate that its wrapper puts in front of it
+CLOCK_GATES = {"dec": {"rclk": "u_rclk_gate", "wclk": "u_wclk_gate"},
+               "hard": {"clk": "u_clk_gate"},
+               "weak": {"clk": "u_clk_gate"}}
 
 
 def arguments():
@@ -34,8 +44,38 @@ def latest_stage(level_dir):
     return stages[-1] if stages else None
 
 
-def has_macro_section(path):
-    return os.path.exists(path) and "Macro paths" in open(path).read()
+def has_sections(path):
+    if not os.path.exists(path):
+        return False
+    text = open(path).read()
+    return MACRO_SECTION in text and GATE_SECTION in text
+
+
+def expected_gates(macro):
+    wrapper = macro.rsplit(".", 1)[0]
+    kind = re.match(r"u_([a-z]+)\d", wrapper).group(1)
+    return {pin: "%s.%s.u_icg" % (wrapper, gate) for pin, gate in sorted(CLOCK_GATES[kind].items())}
+
+
+def gate_rows(text):
+    """Rows of the gate enable section by macro and pin, and lines not read"""
+    rows = {}
+    unread = []
+    section = text.split(GATE_SECTION, 1)[1].split("\n")[1:]
+    for line in section:
+        if not line.strip():
+            continue
+        if not line[0].isspace():
+            break
+        match = GATE_ROW.match(line)
+        if match:
+            macro, pin, gate, slack = match.groups()
+            rows[(macro, pin)] = [gate, slack, None]
+        elif STOPPED.match(line) and rows:
+            rows[list(rows)[-1]][2] = STOPPED.match(line).group(1)
+        else:
+            unread.append(line.strip())
+    return rows, unread
 
 
 def time_database(args, stage):
@@ -76,43 +116,72 @@ def main():
             if stage is None:
                 raise RuntimeError("no placed database in " + args.level_dir)
             report = os.path.join(args.level_dir, "reports", stage + "_func.rpt")
-            if args.own or not has_macro_section(report):
+            # A flow report older than its database, or one without the gate
+            # enables, is not read; the database is timed instead.
+            database = os.path.join(args.level_dir, stage + ".odb")
+            stale = os.path.exists(report) and os.path.exists(database) and \
+                os.path.getmtime(report) < os.path.getmtime(database)
+            if args.own or stale or not has_sections(report):
                 report = time_database(args, stage)
-        if not has_macro_section(report):
-            raise RuntimeError("%s has no macro path section" % report)
+        for section in (MACRO_SECTION, GATE_SECTION):
+            if section not in open(report).read():
+                raise RuntimeError("%s has no %s section" % (report, section.lower()))
     except RuntimeError as error:
         print("FAIL macro_slack: %s" % error)
         return 1
 
     text = open(report).read()
-    rows = {name: (into, out) for name, into, out in ROW.findall(text.split("Macro paths", 1)[1])}
+    macro_text = text.split(MACRO_SECTION, 1)[1].split(GATE_SECTION, 1)[0]
+    rows = {name: (into, out) for name, into, out in ROW.findall(macro_text)}
+    gates, unread = gate_rows(text)
     print("%s (first line: %s)" % (report, text.splitlines()[0]))
-    print("%-20s %10s %10s" % ("macro", "into (ps)", "out (ps)"))
-    problems = []
+    print("%-36s %10s %10s" % ("macro, or its gate enable", "into (ps)", "out (ps)"))
+    problems = ["unread line in the gate enable section: %s" % line for line in unread]
     worst = None
+    enables = 0
+
+    def judge(label, direction, value):
+        nonlocal worst
+        try:
+            slack = float(value)
+        except ValueError:
+            problems.append("%s: no timed path %s" % (label, direction))
+            return
+        worst = slack if worst is None else min(worst, slack)
+        if slack < LIMIT_PS:
+            problems.append("%s: %.1f ps %s, under %.0f ps" % (label, slack, direction, LIMIT_PS))
+
     for name in MACROS:
         if name not in rows:
             problems.append("%s is not in the report" % name)
-            continue
-        into, out = rows[name]
-        print("%-20s %10s %10s" % (name, into, out))
-        for direction, value in (("into", into), ("out of", out)):
-            try:
-                slack = float(value)
-            except ValueError:
-                problems.append("%s: no timed path %s it" % (name, direction))
+        else:
+            into, out = rows[name]
+            print("%-36s %10s %10s" % (name, into, out))
+            judge(name, "into it", into)
+            judge(name, "out of it", out)
+
+        # Each clock pin through its own gate, whose enable is an input path
+        for pin, gate in expected_gates(name).items():
+            if (name, pin) not in gates:
+                problems.append("%s %s: no gate enable row" % (name, pin))
                 continue
-            worst = slack if worst is None else min(worst, slack)
-            if slack < LIMIT_PS:
-                problems.append("%s: %.1f ps %s it, under %.0f ps" % (name, slack, direction, LIMIT_PS))
+            found, slack, stopped = gates[(name, pin)]
+            if found != gate:
+                problems.append("%s %s: driven by %s, not through %s%s" % (
+                    name, pin, "no clock gate" if found == "none" else found, gate,
+                    " (stopped at %s)" % stopped if stopped else ""))
+                continue
+            enables += 1
+            print("  %-34s %10s" % (gate + "/ENA", slack))
+            judge("%s %s" % (name, pin), "at its gate enable %s/ENA" % gate, slack)
     for problem in problems:
         print("error: " + problem)
     if problems:
-        print("FAIL macro_slack: %d macro paths missing or under %.0f ps (estimates, typical-only macro models)" % (
-            len(problems), LIMIT_PS))
+        print("FAIL macro_slack: %d macro paths or gate enables missing or under %.0f ps "
+              "(estimates, typical-only macro models)" % (len(problems), LIMIT_PS))
         return 1
-    print("PASS macro_slack: worst %.1f ps on the paths of %d macros, limit %.0f ps "
-          "(estimates, typical-only macro models)" % (worst, len(MACROS), LIMIT_PS))
+    print("PASS macro_slack: worst %.1f ps on the paths of %d macros and their %d gate enables, limit %.0f ps "
+          "(estimates, typical-only macro models)" % (worst, len(MACROS), enables, LIMIT_PS))
     return 0
 
 

@@ -47,4 +47,62 @@ foreach inst [[ord::get_db_block] getInsts] {
     set out  [expr {$out_path  eq "" ? "none" : [format "%.1f" [sta::time_sta_ui [$out_path slack]]]}]
     puts $report [format "  %-40s into %8s  out of %8s" $name $into $out]
 }
+
+# ============================================================================
+# Gate enables
+# ============================================================================
+
+# The clock gate of a macro clock pin, found from the pin back through
+# buffers and inverters, or the cell or port where the walk stopped
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL"} {
+            return [list none "no net"]
+        }
+        if {[llength [$net getBTerms]]} {
+            return [list none "port [[lindex [$net getBTerms] 0] getName]"]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return [list none "undriven net [$net getName]"]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            return [list gate [$inst getName]]
+        }
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            return [list none "[$inst getName] ($master)"]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list none "a chain of $depth buffers"]
+}
+
+# The enable is a path into the macro, so it keeps the macro's floor.
+puts $report "Gate enables (worst setup slack, ps)"
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        lassign [clock_gate_of $iterm] kind found
+        if {$kind ne "gate"} {
+            puts $report [format "  %-40s %-5s gate %-40s enable %8s" [$inst getName] \
+                [[$iterm getMTerm] getName] none "none"]
+            puts $report "    stopped at $found"
+            continue
+        }
+        set pin [get_pins [string map {[ \\[ ] \\]} $found]/ENA]
+        set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+        set slack [expr {$path eq "" ? "none" : [format "%.1f" [sta::time_sta_ui [$path slack]]]}]
+        puts $report [format "  %-40s %-5s gate %-40s enable %8s" [$inst getName] \
+            [[$iterm getMTerm] getName] $found $slack]
+    }
+}
 close $report

@@ -30,8 +30,7 @@ signoff_step() {
 }
 
 # ============================================================================
-# Lane 1: model, bench, coverage, mutants and the checks' self-test, for the
-# released design and for the ECO's patched sources
+# Lane 1: model, bench, coverage, mutants and the checks' self-test
 # ============================================================================
 
 function_lane() {
@@ -39,18 +38,18 @@ function_lane() {
   step model_tests python3 -m pytest -q -p no:cacheprovider model/test_model.py
   step matrix_regenerated python3 model/gen_code.py --check
   step cases_regenerated python3 model/make_cases.py --check
+  step enable_cases_regenerated python3 model/make_enable_cases.py --check
   step signoff_top_function signoff_step build/ci/signoff_top_function \
     signoff/bfd_top.toml --only lock,design,bench,coverage,mutants
   step signoff_core_function signoff_step build/ci/signoff_core_function \
     signoff/bfd_core.toml --only lock,design,bench,mutants
-  step signoff_eco_function signoff_step build/ci/signoff_eco_function \
-    signoff/bfd_top_eco.toml --only lock,design,bench
+  step extra_bench make check-extra-bench
   step checks_selftest make checks-selftest
 }
 
 # ============================================================================
-# Lane 2: layout of both levels to GDS, early sign-off, equivalence, gates,
-# the ECO on the routed top with its proof, and the routed layout's targets
+# Lane 2: layout of both levels to GDS, early sign-off, equivalence, gates
+# and the routed layout's targets
 # ============================================================================
 
 layout_lane() {
@@ -61,15 +60,10 @@ layout_lane() {
   step top_flow make bfd_top top-layout
   step top_early signoff_step build/ci/signoff_top_early \
     signoff/bfd_top.toml --early build/bfd_top/3_place.def
-  step eco_flow make eco-gate eco-equiv
   step floorplan_check python3 tests/check_floorplan.py
   step flow_gate python3 tests/flow_gate.py
   step routed_layout make check-utilization check-chains check-channels
 }
-
-# Both lanes read the ECO's patched sources, so they are made once ahead
-LANE=sources
-step eco_sources make eco-src
 
 function_lane &
 layout_lane &

@@ -15,7 +15,8 @@ CHECKS_PYTHON  = python3
 .PHONY: check-floorplan check-utilization check-chains check-channels checks-selftest
 
 checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth \
-        check-floorplan check-utilization check-chains check-channels check-flat-timing
+        check-floorplan check-utilization check-chains check-channels check-flat-timing check-disabled-core \
+        check-extra-bench check-macro-clock-gates
 
 # ============================================================================
 # Scan shift through every chain
@@ -167,76 +168,52 @@ check-channels:
 	$(CHECKS_PYTHON) tests/layout_targets.py channels $(ROUTED_DEFS)
 
 # ============================================================================
-# Checks of the ECO top
+# Macro clock pins, each driven through its own gate
 # ============================================================================
 
-.PHONY: eco-checks eco-check-scan eco-check-chains eco-check-channels eco-check-slvt eco-check-mbist-gate
-.PHONY: eco-check-flat-timing eco-check-xcheck eco-check-disabled-core
+.PHONY: check-macro-clock-gates
+
+# The placed partition, after the clock tree and routed
+MACRO_GATE_DEFS ?= $(foreach stage,3_place 4_cts 6_final,build/bfd_core/$(stage).def)
+
+check-macro-clock-gates:
+	$(CHECKS_PYTHON) tests/macro_clock_gates.py --def $(MACRO_GATE_DEFS)
+
+# ============================================================================
+# One partition disabled and held silent
+# ============================================================================
+
 .PHONY: check-disabled-core check-disabled-core-rtl check-disabled-core-netlist
 
-# The released checks, run on the ECO's routed top with the partition's
-# routed views. Their results go under $(CHECKS_BUILD)/eco.
-ECO_CHECK_TOP_NETLIST  ?= build/eco/6_final.v
-ECO_CHECK_TOP_DEF      ?= build/eco/6_final.def
-ECO_CHECK_TOP_SPEF     ?= build/eco/6_final.spef
-ECO_CHECK_CORE_NETLIST ?= build/bfd_core/6_final.v
-ECO_CHECK_CORE_DEF     ?= build/bfd_core/6_final.def
-ECO_CHECK_CORE_SPEF    ?= build/bfd_core/6_final.spef
-ECO_CHECK_RTL_DIR      ?= $(ECO_SRC)/rtl
-ECO_CHECK_SDC          ?= $(foreach mode,$(FLAT_MODES),$(mode)=constraints/bfd_top_eco.$(mode).sdc)
-ECO_CHECK              = $(MAKE) --no-print-directory CHECKS_BUILD=$(CHECKS_BUILD)/eco
-
-eco-checks: eco-check-scan eco-check-chains eco-check-channels eco-check-slvt eco-check-xcheck \
-            eco-check-mbist-gate eco-check-flat-timing eco-check-disabled-core
-
-# The top's chains run through the partitions, so the top's shift covers
-# both levels. The ECO's new flops must not mix clocks on a chain.
-eco-check-scan:
-	$(ECO_CHECK) check-scan-top SCAN_TOP_NETLIST=$(ECO_CHECK_TOP_NETLIST) \
-	  SCAN_CORE_NETLIST=$(ECO_CHECK_CORE_NETLIST) SCAN_CHAIN_CLOCKS=1
-
-eco-check-chains:
-	$(ECO_CHECK) check-chains ROUTED_TOP_DEF=$(ECO_CHECK_TOP_DEF) ROUTED_CORE_DEF=$(ECO_CHECK_CORE_DEF)
-
-eco-check-channels:
-	$(ECO_CHECK) check-channels ROUTED_TOP_DEF=$(ECO_CHECK_TOP_DEF) ROUTED_CORE_DEF=$(ECO_CHECK_CORE_DEF)
-
-eco-check-slvt:
-	$(ECO_CHECK) check-slvt SLVT_TOP_NETLIST=$(ECO_CHECK_TOP_NETLIST) SLVT_CORE_NETLIST=$(ECO_CHECK_CORE_NETLIST)
-
-# Patched RTL first, then the routed netlists
-eco-check-xcheck: eco-src
-	$(ECO_CHECK) check-xcheck-top XCHECK_TOP_RTL_DIR=$(ECO_CHECK_RTL_DIR)
-	$(ECO_CHECK) check-xcheck-top XCHECK_TOP_NETLIST=$(ECO_CHECK_TOP_NETLIST) \
-	  XCHECK_CORE_NETLIST=$(ECO_CHECK_CORE_NETLIST)
-
-eco-check-mbist-gate:
-	$(ECO_CHECK) check-mbist-gate MBIST_TOP_NETLIST=$(ECO_CHECK_TOP_NETLIST) \
-	  MBIST_CORE_NETLIST=$(ECO_CHECK_CORE_NETLIST) MBIST_RUNS="clean faults timeout"
-
-eco-check-flat-timing:
-	$(ECO_CHECK) check-flat-timing FLAT_TOP_NETLIST=$(ECO_CHECK_TOP_NETLIST) FLAT_TOP_SPEF=$(ECO_CHECK_TOP_SPEF) \
-	  FLAT_CORE_NETLIST=$(ECO_CHECK_CORE_NETLIST) FLAT_CORE_SPEF=$(ECO_CHECK_CORE_SPEF) \
-	  FLAT_SDC="$(ECO_CHECK_SDC)" FLAT_NO_TOP_PARASITICS=
-
-eco-check-disabled-core:
-	$(ECO_CHECK) check-disabled-core
-
-# One partition disabled and held silent, on the patched RTL and the ECO's
-# routed netlist
-DISABLED_CORE_TOP_NETLIST  ?= $(ECO_CHECK_TOP_NETLIST)
-DISABLED_CORE_CORE_NETLIST ?= $(ECO_CHECK_CORE_NETLIST)
+# The top's RTL, then its routed netlist with the partition's
+DISABLED_CORE_TOP_NETLIST  ?= build/bfd_top/6_final.v
+DISABLED_CORE_CORE_NETLIST ?= build/bfd_core/6_final.v
 
 check-disabled-core: check-disabled-core-rtl check-disabled-core-netlist
 
-check-disabled-core-rtl: eco-src
-	$(CHECKS_PYTHON) tests/disabled_core/disabled_core.py --rtl --rtl-dir $(ECO_CHECK_RTL_DIR) \
+check-disabled-core-rtl:
+	$(CHECKS_PYTHON) tests/disabled_core/disabled_core.py --rtl --rtl-dir rtl \
 	  --build $(CHECKS_BUILD)/disabled_core --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)'
 
 check-disabled-core-netlist:
 	$(CHECKS_PYTHON) tests/disabled_core/disabled_core.py --top-netlist $(DISABLED_CORE_TOP_NETLIST) \
 	  --core-netlist $(DISABLED_CORE_CORE_NETLIST) --build $(CHECKS_BUILD)/disabled_core \
 	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)'
+
+# ============================================================================
+# Extra benches of the top on its RTL
+# ============================================================================
+
+.PHONY: check-extra-bench
+
+# Every run of the [[extra_bench]] tables of the top's sign-off configuration.
+# EXTRA_BENCH_CASES points the benches at another case folder.
+EXTRA_BENCH_CASES ?=
+
+check-extra-bench:
+	$(CHECKS_PYTHON) tests/extra_bench/extra_bench.py --config signoff/bfd_top.toml \
+	  --build $(CHECKS_BUILD)/extra_bench --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' \
+	  $(if $(EXTRA_BENCH_CASES),--cases $(EXTRA_BENCH_CASES))
 
 # ============================================================================
 # Every check on a broken input of its own

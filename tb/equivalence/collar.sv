@@ -59,22 +59,22 @@ module miter
   );
 
   ram_2p_128x64 u_2p_original (
-    .clk, .rst_n, .ren, .raddr, .wen, .waddr, .wdata,
+    .clk, .rst_n, .test_mode, .ren, .raddr, .wen, .waddr, .wdata,
     .rdata_q (rdata_2p_original), .bist (bist_original), .bist_fail (fail_2p_original)
   );
 
   ram_2p_128x64 u_2p_mutant (
-    .clk, .rst_n, .ren, .raddr, .wen, .waddr, .wdata,
+    .clk, .rst_n, .test_mode, .ren, .raddr, .wen, .waddr, .wdata,
     .rdata_q (rdata_2p_mutant), .bist (bist_mutant), .bist_fail (fail_2p_mutant)
   );
 
   ram_1p_128x64 u_1p_original (
-    .clk, .rst_n, .ce, .we, .addr, .wdata,
+    .clk, .rst_n, .test_mode, .ce, .we, .addr, .wdata,
     .rdata_q (rdata_1p_original), .bist (bist_original), .bist_fail (fail_1p_original)
   );
 
   ram_1p_128x64 u_1p_mutant (
-    .clk, .rst_n, .ce, .we, .addr, .wdata,
+    .clk, .rst_n, .test_mode, .ce, .we, .addr, .wdata,
     .rdata_q (rdata_1p_mutant), .bist (bist_mutant), .bist_fail (fail_1p_mutant)
   );
 

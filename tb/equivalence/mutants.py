@@ -70,8 +70,8 @@ COLLAR    = ("rtl/bfd_collar_ctrl.sv", "bfd_collar_ctrl")
 RAM_2P    = ("rtl/ram_2p_128x64.sv", "ram_2p_128x64")
 RAM_1P    = ("rtl/ram_1p_128x64.sv", "ram_1p_128x64")
 
-WRAPPER_RTL = ["rtl/bfd_bist_pkg.sv", "tb/equivalence/macros.sv", "rtl/bfd_collar_ctrl.sv",
-               "rtl/ram_2p_128x64.sv", "rtl/ram_1p_128x64.sv"]
+WRAPPER_RTL = ["rtl/bfd_bist_pkg.sv", "tb/equivalence/macros.sv", "tb/equivalence/cells.sv",
+               "rtl/macro_clock_gate.sv", "rtl/bfd_collar_ctrl.sv", "rtl/ram_2p_128x64.sv", "rtl/ram_1p_128x64.sv"]
 
 #  name                        module      changes            miter           defines                          expected
 PROOFS = [

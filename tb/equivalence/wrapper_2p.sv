@@ -52,12 +52,12 @@ module miter
   );
 
   ram_2p_128x64 u_wrapper_original (
-    .clk, .rst_n, .ren, .raddr, .wen, .waddr, .wdata,
+    .clk, .rst_n, .test_mode, .ren, .raddr, .wen, .waddr, .wdata,
     .rdata_q (rdata_original), .bist (bist_original), .bist_fail (bist_fail_original)
   );
 
   ram_2p_128x64_mutant u_wrapper_mutant (
-    .clk, .rst_n, .ren, .raddr, .wen, .waddr, .wdata,
+    .clk, .rst_n, .test_mode, .ren, .raddr, .wen, .waddr, .wdata,
     .rdata_q (rdata_mutant), .bist (bist_mutant), .bist_fail (bist_fail_mutant)
   );
 

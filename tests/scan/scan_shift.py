@@ -20,6 +20,7 @@ from simulate import run as simulate_run  # noqa: E402
 CLOCK_PORTS = ("core_clk", "hclk")
 RESET_PORTS = ("rst_n", "core_rst_n", "hresetn")
 HIGH_PORTS  = ("test_mode", "scan_en")
+MACRO_PINS  = {"fakeram7_128x64": ("clk",), "fakeregfile_128x64": ("rclk", "wclk")}
 
 # Chains are stitched at placement
 STITCHED    = 3
@@ -73,7 +74,18 @@ def structure(args):
     flop_count += len(level.flops())
     if args.chain_clocks:
         problems += check_clocks(level, chains, args.level, {"bfd_core": core} if args.level == "bfd_top" else None)
-    return paths, level, chains, problems, flop_count
+    return paths, level, chains, problems, flop_count, macro_clock_pins(modules, args.level)
+
+
+def macro_clock_pins(modules, name):
+    """Macro clock pins of a module, those of its partition copies included"""
+    count = 0
+    for cell, _, _ in modules[name].instances:
+        if cell in MACRO_PINS:
+            count += len(MACRO_PINS[cell])
+        elif cell in modules:
+            count += macro_clock_pins(modules, cell)
+    return count
 
 
 def check_level(level, chains, name, child_chains=None):
@@ -164,6 +176,47 @@ def streams(chains):
     return result, length + longest
 
 
+# test_mode holds every macro clock gate open, so each macro clock pin must
+# rise with the clock in every shift cycle.
+CLOCK_PROBES = """
+package scan_clock_pkg;
+
+  int   pin_count  = 0;
+  int   held_count = 0;
+  event report;
+
+endpackage
+
+module scan_clock_pin #(
+  parameter string PIN = "clk"
+) (
+  input logic pin
+);
+
+  int rises = 0;
+
+  initial scan_clock_pkg::pin_count++;
+
+  always @(posedge pin)
+    if (pin === 1'b1)
+      rises++;
+
+  always @(scan_clock_pkg::report) begin
+    if (rises != {cycles}) begin
+      scan_clock_pkg::held_count++;
+      if (scan_clock_pkg::held_count <= 20)
+        $display("SHIFT HELD %m %s: %0d rises in {cycles} cycles", PIN, rises);
+    end
+  end
+
+endmodule
+
+bind fakeram7_128x64    scan_clock_pin #(.PIN("clk"))  u_scan_clk  (.pin(clk));
+bind fakeregfile_128x64 scan_clock_pin #(.PIN("rclk")) u_scan_rclk (.pin(rclk));
+bind fakeregfile_128x64 scan_clock_pin #(.PIN("wclk")) u_scan_wclk (.pin(wclk));
+"""
+
+
 def write_harness(directory, level, width, cycles):
     module = level.module
     connections = []
@@ -187,7 +240,7 @@ def write_harness(directory, level, width, cycles):
 // ============================================================================
 
 `timescale 1ns/1ps
-
+{probes}
 module scan_tb;
 
   logic                 clock = 1'b0;
@@ -208,13 +261,16 @@ module scan_tb;
       #4 $display("SHIFT %0d %b", cycle + 1, scan_out);
       #1 clock = 1'b0;
     end
+    -> scan_clock_pkg::report;
+    #1 $display("SHIFT CLOCKS %0d pins, %0d held", scan_clock_pkg::pin_count, scan_clock_pkg::held_count);
     $display("SHIFT END");
     $finish;
   end
 
 endmodule
 """.format(msb=width - 1, last=cycles - 1, top=module.name, connections=",\n".join(connections),
-           stream=os.path.join(directory, "stream.mem"), cycles=cycles)
+           stream=os.path.join(directory, "stream.mem"), cycles=cycles,
+           probes=CLOCK_PROBES.replace("{cycles}", str(cycles)))
     path = os.path.join(directory, "scan_tb.sv")
     with open(path, "w") as handle:
         handle.write(text)
@@ -236,6 +292,23 @@ def write_stream(directory, bit_streams, cycles):
 
 def simulate(args, directory, sources):
     return simulate_run(directory, sources, "scan_tb", args.sim, args.threads, args.timeout)
+
+
+def compare_clocks(output, pins, cycles):
+    """Every macro clock pin rose in each shift cycle"""
+    for line in re.findall(r"^SHIFT HELD .*$", output, re.M):
+        print(line)
+    match = re.search(r"^SHIFT CLOCKS (\d+) pins, (\d+) held\s*$", output, re.M)
+    if match is None:
+        return ["the simulation printed no macro clock count"]
+    seen, held = int(match.group(1)), int(match.group(2))
+    problems = []
+    if seen != pins:
+        problems.append("%d macro clock pins watched, the netlist has %d" % (seen, pins))
+    if held:
+        problems.append("%d macro clock pins missed a rise in %d shift cycles, so test_mode left their gates "
+                        "closed" % (held, cycles))
+    return problems
 
 
 def compare(output, chains, bit_streams, cycles):
@@ -275,7 +348,7 @@ def main():
     directory = os.path.abspath(os.path.join(args.build, args.level))
     os.makedirs(directory, exist_ok=True)
     try:
-        paths, level, chains, problems, flop_count = structure(args)
+        paths, level, chains, problems, flop_count, pins = structure(args)
         lengths = [len(chain) for chain in chains]
         print("%s: %d chains, %d flops, longest %d, shortest %d, %d inverting" % (
             args.level, len(chains), flop_count, max(lengths), min(lengths),
@@ -295,7 +368,7 @@ def main():
             sources.append(copy)
         sources.append(write_harness(directory, level, len(chains), cycles))
         output = simulate(args, directory, sources)
-        problems = compare(output, chains, bit_streams, cycles)
+        problems = compare(output, chains, bit_streams, cycles) + compare_clocks(output, pins, cycles)
     except (NetlistError, OSError, KeyError, ValueError) as error:
         print("FAIL scan_shift %s: %s" % (args.level, error))
         return 1
@@ -303,10 +376,11 @@ def main():
     for problem in problems:
         print("error: " + problem)
     if problems:
-        print("FAIL scan_shift %s: %d chains wrong (four states)" % (args.level, len(problems)))
+        print("FAIL scan_shift %s: %d chains or clock counts wrong (four states)" % (args.level, len(problems)))
         return 1
-    print("PASS scan_shift %s: %d chains of at most %d flops shift exactly%s, %d cycles (four states)" % (
-        args.level, len(chains), max(lengths), ", each on one clock" if args.chain_clocks else "", cycles))
+    print("PASS scan_shift %s: %d chains of at most %d flops shift exactly%s, %d cycles, %d macro clock pins "
+          "rise in each (four states)" % (args.level, len(chains), max(lengths),
+                                          ", each on one clock" if args.chain_clocks else "", cycles, pins))
     return 0
 
 

@@ -5,7 +5,6 @@
 import glob
 import os
 import shutil
-import subprocess
 
 CORE_PORTS = [
     ("input", "core_clk", 1), ("input", "rst_n", 1), ("input", "core_id", 3), ("input", "test_mode", 1),
@@ -34,11 +33,15 @@ def write(path, text):
 # ============================================================================
 
 def core_netlist(path, chain_length=4, cut_chain=None, unknown_output=None, slvt_cells=0, rvt_cells=0,
-                 hclk_chain=None):
+                 hclk_chain=None, macros=False, unknown_gate=None, held_gate=None):
     """A bfd_core with the partition's ports and eight short chains. A cut
     chain leaves one scan input on a net that nothing drives, and an unknown
     output comes from a flop that no reset reaches. An hclk chain has one
-    flop clocked through a buffer from an added hclk port."""
+    flop clocked through a buffer from an added hclk port. With macros, the
+    nine macros are clocked through their gates, those of u_dec0 to u_dec2
+    open and the others closed, and an unknown gate (u_dec1.u_wclk_gate)
+    takes its enable from a flop that no reset reaches. A held gate has its
+    test input tied low, so test_mode cannot open it."""
     ports = CORE_PORTS + ([("input", "hclk", 1)] if hclk_chain is not None else [])
     lines = ["module bfd_core (%s);" % ", ".join(name for _, name, _ in ports)]
     for direction, name, width in ports:
@@ -67,6 +70,8 @@ def core_netlist(path, chain_length=4, cut_chain=None, unknown_output=None, slvt
         lines.append("  wire loop_qn;")
         lines.append("  %s loop_flop (.CLK(core_clk), .D(loop_qn), .QN(loop_qn));" % PLAIN_FLOP)
         lines.append("  assign %s = loop_qn;" % unknown_output)
+    if macros:
+        lines += macro_lines(unknown_gate, held_gate)
 
     for index in range(slvt_cells):
         lines.append("  wire slvt_%d;" % index)
@@ -76,6 +81,39 @@ def core_netlist(path, chain_length=4, cut_chain=None, unknown_output=None, slvt
         lines.append("  INVx1_ASAP7_75t_R rvt_inv%d (.A(core_clk), .Y(rvt_%d));" % (index, index))
     lines.append("endmodule")
     return write(path, "\n".join(lines) + "\n")
+
+
+def macro_lines(unknown_gate, held_gate):
+    lines = []
+    if unknown_gate:
+        lines.append("  wire gate_loop_qn;")
+        lines.append("  %s gate_loop_flop (.CLK(core_clk), .D(gate_loop_qn), .QN(gate_loop_qn));" % PLAIN_FLOP)
+    for name in MACROS:
+        wrapper = name.split(".")[0]
+        if wrapper.startswith("u_dec"):
+            gates = [("rclk", "u_rclk_gate"), ("wclk", "u_wclk_gate")]
+        else:
+            gates = [("clk", "u_clk_gate")]
+        for pin, gate in gates:
+            prefix = "%s.%s" % (wrapper, gate)
+            enable = "1'b1" if wrapper.startswith("u_dec") else "1'b0"
+            if prefix == unknown_gate:
+                enable = "gate_loop_qn"
+            lines.append("  wire \\%s.gate_out ;" % prefix)
+            lines.append("  wire \\%s.gated_clk ;" % prefix)
+            test = "1'b0" if prefix == held_gate else "test_mode"
+            lines.append("  ICGx1_ASAP7_75t_R \\%s.u_icg  (.CLK(core_clk), .ENA(%s), .SE(%s), "
+                         ".GCLK(\\%s.gate_out ));" % (prefix, enable, test, prefix))
+            lines.append("  BUFx16f_ASAP7_75t_R \\%s.u_driver  (.A(\\%s.gate_out ), .Y(\\%s.gated_clk ));"
+                         % (prefix, prefix, prefix))
+        if wrapper.startswith("u_dec"):
+            lines.append("  fakeregfile_128x64 \\%s  (.rclk(\\%s.u_rclk_gate.gated_clk ), .ren_in(1'b0), "
+                         ".raddr_in(7'b0), .rdata_out(), .wclk(\\%s.u_wclk_gate.gated_clk ), .wen_in(1'b0), "
+                         ".waddr_in(7'b0), .wdata_in(64'b0), .wmask_in(64'b0));" % (name, wrapper, wrapper))
+        else:
+            lines.append("  fakeram7_128x64 \\%s  (.clk(\\%s.u_clk_gate.gated_clk ), .ce_in(1'b0), .we_in(1'b0), "
+                         ".addr_in(7'b0), .wd_in(64'b0), .rd_out());" % (name, wrapper))
+    return lines
 
 
 def top_with_copies(path, rvt_cells=2):
@@ -110,7 +148,7 @@ def top_netlist(path, unknown_output=None):
     for direction, name, width in TOP_PORTS:
         lines.append("  %s %s%s;" % (direction, "[%d:0] " % (width - 1) if width > 1 else "", name))
     for copy in range(8):
-        lines.append("  bfd_core u_core%d (.core_clk(core_clk), .rst_n(core_rst_n));" % copy)
+        lines.append("  bfd_core u_core%d (.core_clk(core_clk), .rst_n(core_rst_n), .test_mode(test_mode));" % copy)
     for direction, name, width in TOP_PORTS:
         if direction == "output" and name != unknown_output:
             lines.append("  assign %s = %d'b0;" % (name, width))
@@ -126,11 +164,25 @@ def top_netlist(path, unknown_output=None):
 # Macro slack report and macro model
 # ============================================================================
 
-def macro_report(path, slow_macro, slack):
+def macro_report(path, slow_macro=None, slack=95.0, slow_enable=None, enables=True):
+    """The macro-slack report of a routed partition, every path at 95 ps or
+    more but the input path of `slow_macro` or the gate enable `slow_enable`
+    (macro and pin), which take `slack`. Without enables the report has no
+    gate enable section."""
     lines = ["6_final func SS, parasitics: spef", "Macro paths (worst setup slack, ps)"]
     for name in MACROS:
         into = slack if name == slow_macro else 95.0
         lines.append("  %-40s into %8.1f  out of %8.1f" % (name, into, 120.0))
+    if enables:
+        lines.append("Gate enables (worst setup slack, ps)")
+        for name in MACROS:
+            wrapper = name.split(".")[0]
+            gates = [("rclk", "u_rclk_gate"), ("wclk", "u_wclk_gate")] if wrapper.startswith("u_dec") else \
+                [("clk", "u_clk_gate")]
+            for pin, gate in gates:
+                value = slack if (name, pin) == slow_enable else 95.0
+                lines.append("  %-40s %-5s gate %-40s enable %8.1f" % (name, pin, "%s.%s.u_icg" % (wrapper, gate),
+                                                                        value))
     return write(path, "\n".join(lines) + "\n")
 
 
@@ -346,38 +398,29 @@ def flat_design(directory, period=714, unmatched=False, unconstrained=False):
 
 
 # ============================================================================
-# Patched top RTL
+# Top RTL
 # ============================================================================
 
-def patched_rtl(directory, flaw=None):
-    """The released RTL and bench with the ECO's patches applied, as the ECO
-    flow builds them. A flaw lets a disabled core's unreset hub state back
-    in: its weight slot into the comparator ("slot") or its zero flag into
-    the early end ("zero"). The flaw "ready" resets the loader's rd_ready
-    to an unknown value."""
+def rtl_copy(directory, flaw=None):
+    """The top's RTL in a folder of its own. A flaw lets a disabled core's
+    unreset hub state back in: its weight slot into the comparator ("slot")
+    or its zero flag into the early end ("zero"), and "done" makes the hub
+    start a decode only on every core's done bit. The flaw "ready" resets the
+    loader's rd_ready to an unknown value, and "gate" gives the write clock
+    gate of every register file an unknown enable."""
     shutil.rmtree(directory, ignore_errors=True)
     os.makedirs(os.path.join(directory, "rtl"))
-    os.makedirs(os.path.join(directory, "tb"))
     for path in glob.glob("rtl/*.sv"):
         shutil.copy(path, os.path.join(directory, "rtl"))
-    for path in ("tb/bfd_tb_pkg.sv", "tb/bfd_tb.sv"):
-        shutil.copy(path, os.path.join(directory, "tb"))
-    patches = sorted(glob.glob("eco/*.patch"))
-    if not patches:
-        raise ValueError("no patch in eco/")
-    for patch in patches:
-        with open(patch) as handle:
-            result = subprocess.run(["patch", "-p1", "-s", "--no-backup-if-mismatch", "-d", directory],
-                                    stdin=handle, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        if result.returncode != 0:
-            raise ValueError("%s does not apply: %s" % (patch, result.stdout.strip()))
 
     edits = {
         "slot": ("bfd_hub.sv", "current_weight[core*WEIGHT_BITS +: WEIGHT_BITS] | {WEIGHT_BITS{~enable_q[core]}};",
                  "current_weight[core*WEIGHT_BITS +: WEIGHT_BITS];"),
         "zero": ("bfd_hub.sv", "assign any_zero     = |(current_zero & enable_q);",
                  "assign any_zero     = |current_zero;"),
+        "done": ("bfd_hub.sv", "assign all_done     = &(sts_done | ~enable_q);", "assign all_done     = &sts_done;"),
         "ready": ("bfd_loader.sv", "rd_ready     <= 1'b0;", "rd_ready     <= 1'bx;"),
+        "gate": ("ram_2p_128x64.sv", "    .enable    (macro_wen),", "    .enable    (1'bx),"),
     }
     if flaw is not None:
         name, old, new = edits[flaw]
@@ -385,6 +428,52 @@ def patched_rtl(directory, flaw=None):
         with open(path) as handle:
             text = handle.read()
         if text.count(old) != 1:
-            raise ValueError("the patched %s has no single line '%s' to break" % (name, old))
+            raise ValueError("%s has no single line '%s' to break" % (name, old))
         write(path, text.replace(old, new))
     return os.path.join(directory, "rtl")
+
+
+# ============================================================================
+# Gated macro clock pins
+# ============================================================================
+
+def gated_macro_def(path, flaw=None):
+    """A partition DEF with one register file and one single-port macro,
+    each clock pin driven by a BUFx16f behind a clock gate of its own, the
+    gates on a two-buffer tree and their test enables on test_mode. The
+    flaw "shared" puts the register file's rclk and wclk on one gated net,
+    and "tree" hangs the single-port macro's clk on the tree's leaf net."""
+    components = [("u_dec0.u_macro", "fakeregfile_128x64", 1.0, 1.0, "FN"),
+                  ("u_hard0.u_macro", "fakeram7_128x64", 80.0, 40.0, "N"),
+                  ("clkbuf_root", "BUFx12f_ASAP7_75t_R", 40.0, 50.0, "N"),
+                  ("clkbuf_leaf", "BUFx12f_ASAP7_75t_R", 45.0, 50.0, "N"),
+                  ("test_buffer", "BUFx2_ASAP7_75t_R", 40.0, 2.0, "N"),
+                  ("enable_flop", SCAN_FLOP, 46.0, 51.0, "N")]
+    nets = [("core_clk", [("PIN", "core_clk"), ("clkbuf_root", "A")]),
+            ("test_mode", [("PIN", "test_mode"), ("test_buffer", "A")]),
+            ("enable", [("enable_flop", "QN")]),
+            ("clknet_leaf", [("clkbuf_leaf", "Y"), ("enable_flop", "CLK")])]
+    root = [("clkbuf_root", "Y"), ("clkbuf_leaf", "A")]
+    test = [("test_buffer", "Y")]
+    gated_pins = [("u_dec0", "rclk"), ("u_dec0", "wclk"), ("u_hard0", "clk")]
+    if flaw == "shared":
+        gated_pins.remove(("u_dec0", "wclk"))
+    if flaw == "tree":
+        gated_pins.remove(("u_hard0", "clk"))
+        nets[3][1].append(("u_hard0.u_macro", "clk"))
+    for index, (wrapper, pin) in enumerate(gated_pins):
+        gate = "%s.u_%s_gate" % (wrapper, pin)
+        components.append((gate + ".u_icg", "ICGx1_ASAP7_75t_R", 20.0, 10.0 + 5 * index, "N"))
+        components.append((gate + ".u_driver", "BUFx16f_ASAP7_75t_R", 22.0, 10.0 + 5 * index, "N"))
+        root.append((gate + ".u_icg", "CLK"))
+        test.append((gate + ".u_icg", "SE"))
+        nets[2][1].append((gate + ".u_icg", "ENA"))
+        nets.append(("gated_%d" % index, [(gate + ".u_icg", "GCLK"), (gate + ".u_driver", "A")]))
+        loads = [(wrapper + ".u_macro", pin)]
+        if flaw == "shared" and pin == "rclk":
+            loads.append((wrapper + ".u_macro", "wclk"))
+        nets.append(("macro_clock_%d" % index, [(gate + ".u_driver", "Y")] + loads))
+    nets += [("clknet_root", root), ("test_buffered", test)]
+    pins = [("core_clk", "INPUT", 50.0, 0.0), ("test_mode", "INPUT", 52.0, 0.0)]
+    return write(path, def_text("bfd_core", (PARTITION_WIDTH, PARTITION_HEIGHT), partition_rows(),
+                                components, pins, nets))

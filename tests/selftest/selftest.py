@@ -45,8 +45,8 @@ def scan_cut(args, folder):
             "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
 
 
-def scan_good(args, folder):
-    netlist = inputs.core_netlist(os.path.join(folder, "bfd_core.v"))
+def scan_good(args, folder, macros=False, held_gate=None):
+    netlist = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), macros=macros, held_gate=held_gate)
     return [PYTHON, os.path.join(TESTS, "scan/scan_shift.py"), "--level", "bfd_core", "--netlist", netlist,
             "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
 
@@ -57,21 +57,22 @@ def scan_clocks(args, folder, hclk_chain=None):
             "--build", folder, "--sim", args.sim, "--threads", str(args.threads), "--chain-clocks"]
 
 
-def xcheck_run(args, folder, unknown=None):
-    netlist = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), unknown_output=unknown)
+def xcheck_run(args, folder, unknown=None, gate=None, macros=True):
+    netlist = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), unknown_output=unknown, macros=macros,
+                                  unknown_gate=gate)
     return [PYTHON, os.path.join(TESTS, "xcheck/xcheck.py"), "--level", "bfd_core", "--netlist", netlist,
             "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
 
 
 def xcheck_top_netlist(args, folder, unknown=None):
-    core = inputs.core_netlist(os.path.join(folder, "bfd_core.v"))
+    core = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), macros=True)
     top = inputs.top_netlist(os.path.join(folder, "bfd_top.v"), unknown_output=unknown)
     return [PYTHON, os.path.join(TESTS, "xcheck/xcheck.py"), "--level", "bfd_top", "--top-netlist", top,
             "--netlist", core, "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
 
 
 def xcheck_top_rtl(args, folder, flaw=None):
-    rtl_dir = inputs.patched_rtl(os.path.join(folder, "src"), flaw)
+    rtl_dir = inputs.rtl_copy(os.path.join(folder, "src"), flaw)
     return [PYTHON, os.path.join(TESTS, "xcheck/xcheck.py"), "--level", "bfd_top", "--rtl-dir", rtl_dir,
             "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
 
@@ -82,8 +83,8 @@ def slvt_run(args, folder, slvt_cells=0):
     return [PYTHON, os.path.join(TESTS, "slvt_share.py"), "--core-netlist", core, "--top-netlist", top]
 
 
-def macro_run(args, folder, slack=95.0):
-    report = inputs.macro_report(os.path.join(folder, "6_final_func.rpt"), "u_hard1.u_macro", slack)
+def macro_run(args, folder, **flaws):
+    report = inputs.macro_report(os.path.join(folder, "6_final_func.rpt"), **flaws)
     return [PYTHON, os.path.join(TESTS, "macro_slack.py"), "--report", report, "--build", folder]
 
 
@@ -98,11 +99,8 @@ def mbist_run(args, folder, stuck=False, runs=("clean",), flips=()):
     return command
 
 
-def disabled_run(args, folder, released=False, flaw=None, expect_mask=None):
-    if released:
-        rtl_dir = "rtl"
-    else:
-        rtl_dir = inputs.patched_rtl(os.path.join(folder, "src"), flaw)
+def disabled_run(args, folder, flaw=None, expect_mask=None):
+    rtl_dir = inputs.rtl_copy(os.path.join(folder, "src"), flaw)
     command = [PYTHON, os.path.join(TESTS, "disabled_core/disabled_core.py"), "--rtl", "--rtl-dir", rtl_dir,
                "--frames", "2", "--drawn", "1", "--build", folder, "--sim", args.sim, "--threads", str(args.threads),
                "--timeout", "300"]
@@ -149,38 +147,65 @@ def flat(args, folder, **flaws):
     return command
 
 
+def gates_run(args, folder, flaw=None):
+    layout = inputs.gated_macro_def(os.path.join(folder, "partition.def"), flaw)
+    return [PYTHON, os.path.join(TESTS, "macro_clock_gates.py"), "--def", layout]
+
+
 CASES = [
     ("scan_good", "scan shift", "unbroken eight-chain netlist", scan_good, True,
      r"^PASS scan_shift bfd_core"),
     ("scan_cut", "scan shift", "chain 5 cut: one scan input on an undriven net", scan_cut, False,
      r"chain 5: net cut_net has no driver"),
+    ("scan_gates_good", "scan shift", "eight chains and nine macros behind their gates",
+     lambda args, folder: scan_good(args, folder, macros=True), True,
+     r"^PASS scan_shift bfd_core: .*12 macro clock pins rise in each"),
+    ("scan_gate_held", "scan shift", "u_hard2.u_clk_gate with its test input tied low",
+     lambda args, folder: scan_good(args, folder, macros=True, held_gate="u_hard2.u_clk_gate"), False,
+     r"^SHIFT HELD \S+u_hard2\.u_macro\.u_scan_clk clk: 0 rises(.*\n)*FAIL scan_shift bfd_core: "),
     ("scan_clocks_good", "scan shift", "unbroken eight-chain netlist, one clock a chain required",
      lambda args, folder: scan_clocks(args, folder), True, r"^PASS scan_shift bfd_core: .*each on one clock"),
     ("scan_clocks_mixed", "scan shift", "chain 3 with one flop on hclk, one clock a chain required",
      lambda args, folder: scan_clocks(args, folder, 3), False,
      r"chain 3 mixes clocks: core_clk 3 flops .*hclk 1 flops \(first chain3_flop2\)"),
-    ("xcheck_good", "four-state reset", "every output tied low",
-     lambda args, folder: xcheck_run(args, folder), True, r"^PASS xcheck bfd_core"),
+    ("xcheck_good", "four-state reset", "every output tied low, macros behind open and closed gates",
+     lambda args, folder: xcheck_run(args, folder), True, r"^PASS xcheck bfd_core: .* 12 macro clock pins"),
     ("xcheck_unknown", "four-state reset", "st_valid from a flop that no reset reaches",
      lambda args, folder: xcheck_run(args, folder, "st_valid"), False, r"^FAIL xcheck bfd_core: \d+ unknown values"),
+    ("xcheck_gate", "four-state reset", "u_dec1.u_wclk_gate enable from a flop that no reset reaches",
+     lambda args, folder: xcheck_run(args, folder, gate="u_dec1.u_wclk_gate"), False,
+     r"^XCHECK unknown macro clock \S+u_dec1\.u_macro\.wclk .*\n(.*\n)*FAIL xcheck bfd_core: \d+ unknown values"),
+    ("xcheck_no_macros", "four-state reset", "partition netlist without its macros",
+     lambda args, folder: xcheck_run(args, folder, macros=False), False,
+     r"^FAIL xcheck bfd_core: 0 macro clock pins watched, not 12"),
     ("xcheck_top_netlist_good", "four-state reset", "top netlist with eight partitions, every output tied low",
      lambda args, folder: xcheck_top_netlist(args, folder), True, r"^PASS xcheck bfd_top: .* on \S+bfd_top\.v"),
     ("xcheck_top_netlist_unknown", "four-state reset", "top netlist with rd_ready from a flop that no reset reaches",
      lambda args, folder: xcheck_top_netlist(args, folder, "rd_ready"), False,
      r"^XCHECK unknown rd_ready.*\n(.*\n)*FAIL xcheck bfd_top: \d+ unknown values .* on \S+bfd_top\.v"),
-    ("xcheck_top_rtl_good", "four-state reset", "patched RTL in a folder of its own",
-     lambda args, folder: xcheck_top_rtl(args, folder), True, r"^PASS xcheck bfd_top: .* on RTL of bfd_top in "),
-    ("xcheck_top_rtl_ready", "four-state reset", "patched RTL with rd_ready reset to an unknown value",
+    ("xcheck_top_rtl_good", "four-state reset", "RTL in a folder of its own",
+     lambda args, folder: xcheck_top_rtl(args, folder), True,
+     r"^PASS xcheck bfd_top: .* 96 macro clock pins .* on RTL of bfd_top in "),
+    ("xcheck_top_rtl_ready", "four-state reset", "RTL with rd_ready reset to an unknown value",
      lambda args, folder: xcheck_top_rtl(args, folder, "ready"), False,
      r"^XCHECK unknown rd_ready.*\n(.*\n)*FAIL xcheck bfd_top: \d+ unknown values .* on RTL of bfd_top in "),
+    ("xcheck_top_rtl_gate", "four-state reset", "RTL with an unknown enable at every register file's write gate",
+     lambda args, folder: xcheck_top_rtl(args, folder, "gate"), False,
+     r"^XCHECK unknown macro clock \S+u_dec\d\.u_macro\.wclk .*\n(.*\n)*FAIL xcheck bfd_top: \d+ unknown values"),
     ("slvt_good", "SLVT share", "RVT cells only",
      lambda args, folder: slvt_run(args, folder), True, r"^PASS slvt_share"),
     ("slvt_swapped", "SLVT share", "partition netlist of 70% SLVT cells",
      lambda args, folder: slvt_run(args, folder, 100), False, r"^FAIL slvt_share: .*over 28%"),
-    ("macro_good", "macro slack", "every macro path at 95 ps or more",
-     lambda args, folder: macro_run(args, folder), True, r"^PASS macro_slack"),
+    ("macro_good", "macro slack", "every macro path and gate enable at 95 ps or more",
+     lambda args, folder: macro_run(args, folder), True, r"^PASS macro_slack: .* 9 macros and their 12 gate enables"),
     ("macro_slow", "macro slack", "u_hard1 input path at 12.5 ps",
-     lambda args, folder: macro_run(args, folder, 12.5), False, r"u_hard1\.u_macro: 12\.5 ps into it"),
+     lambda args, folder: macro_run(args, folder, slow_macro="u_hard1.u_macro", slack=12.5), False,
+     r"u_hard1\.u_macro: 12\.5 ps into it"),
+    ("macro_enable_slow", "macro slack", "u_dec1 write clock gate enable at 10 ps",
+     lambda args, folder: macro_run(args, folder, slow_enable=("u_dec1.u_macro", "wclk"), slack=10.0), False,
+     r"u_dec1\.u_macro wclk: 10\.0 ps at its gate enable u_dec1\.u_wclk_gate\.u_icg/ENA"),
+    ("macro_no_enables", "macro slack", "report without its gate enable section",
+     lambda args, folder: macro_run(args, folder, enables=False), False, r"has no gate enables section"),
     ("mbist_good", "MBIST gate", "RTL with the project's macro models",
      lambda args, folder: mbist_run(args, folder), True, r"^PASS mbist_gate: 72 macros as expected"),
     ("mbist_stuck", "MBIST gate", "read data bit 17 of every 1RW macro stuck at one",
@@ -191,18 +216,18 @@ CASES = [
     ("mbist_faults_wrong", "MBIST gate", "the planted fault of u_core3.u_hard1 expected at bit 30, not 31",
      lambda args, folder: mbist_run(args, folder, runs=("faults",), flips=(30, 31)), False,
      r"^FAIL mbist_gate: faults \d+ problems"),
-    ("disabled_good", "disabled core", "patched RTL, three frames with u_core2 disabled and silent",
+    ("disabled_good", "disabled core", "RTL, three frames with u_core2 disabled and silent",
      lambda args, folder: disabled_run(args, folder), True, r"^PASS disabled_core rtl: u_core2 .* 3 results"),
-    ("disabled_released", "disabled core", "released RTL: no CORE_ENABLE, the hub waits for all eight done bits",
-     lambda args, folder: disabled_run(args, folder, released=True), False,
+    ("disabled_all_done", "disabled core", "RTL whose hub waits for all eight done bits, enabled or not",
+     lambda args, folder: disabled_run(args, folder, flaw="done"), False,
      r"time-out: 0 of 3 results, none for \d+ core cycles"),
     ("disabled_expect_all", "disabled core", "results of all eight cores expected with u_core2 disabled",
      lambda args, folder: disabled_run(args, folder, expect_mask="ff"), False,
      r"^  DISABLED error .*: result 0 beat 0: expected last 0 status 5180 .*, got last 0 status 6180"),
-    ("disabled_slot", "disabled core", "patched RTL with the disabled core's weight slot in the comparator",
+    ("disabled_slot", "disabled core", "RTL with the disabled core's weight slot in the comparator",
      lambda args, folder: disabled_run(args, folder, flaw="slot"), False,
      r"time-out: 0 of 3 results, none for \d+ core cycles"),
-    ("disabled_zero", "disabled core", "patched RTL with the disabled core's zero flag in the early end",
+    ("disabled_zero", "disabled core", "RTL with the disabled core's zero flag in the early end",
      lambda args, folder: disabled_run(args, folder, flaw="zero"), False,
      r"^FAIL disabled_core rtl: .* [1-9]\d* unknown in \d+ samples"),
     ("floorplan_widened", "placed floorplan", "channel east of u_core0 and u_core4 widened to 14.06 um",
@@ -232,6 +257,14 @@ CASES = [
      lambda args, folder: flat(args, folder, missing_spef=True), False, r"core\.spef is missing"),
     ("flat_no_top_spef", "flat timing", "top SPEF left out without the development option",
      lambda args, folder: flat(args, folder, no_top_spef=True), False, r"no top SPEF given"),
+    ("gates_good", "macro clock gates", "three macro clock pins, each behind its own gate and buffer",
+     lambda args, folder: gates_run(args, folder), True, r"^PASS macro_clock_gates: 3 macro clock pins"),
+    ("gates_shared", "macro clock gates", "rclk and wclk of u_dec0 on one gated net",
+     lambda args, folder: gates_run(args, folder, "shared"), False,
+     r"fail u_dec0\.u_macro/rclk: pin net \S+ also reaches u_dec0\.u_macro/wclk(.*\n)*FAIL macro_clock_gates"),
+    ("gates_tree", "macro clock gates", "clk of u_hard0 hung straight on a leaf net of the tree",
+     lambda args, folder: gates_run(args, folder, "tree"), False,
+     r"fail u_hard0\.u_macro/clk: .*driven by clkbuf_leaf \(BUFx12f\S+\), not BUFx16f"),
 ]
 
 

@@ -11,6 +11,7 @@ import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 DESIGN = "designs/bfd_top.json"
+PROBES = os.path.join(HERE, "xcheck_clock_pins.sv")
 sys.path.insert(0, os.path.join(HERE, "..", "scan"))
 
 from netlist import CELL_MODELS, MACRO_MODELS, NetlistError, rvt_copy  # noqa: E402
@@ -19,7 +20,7 @@ from simulate import run  # noqa: E402
 
 
 def arguments():
-    parser = argparse.ArgumentParser(description="No control output is unknown after reset.")
+    parser = argparse.ArgumentParser(description="No control output or macro clock pin is unknown after reset.")
     parser.add_argument("--level", choices=("bfd_top", "bfd_core"), required=True)
     parser.add_argument("--netlist", default="build/bfd_core/1_synth.v",
                         help="partition netlist, alone or inside --top-netlist")
@@ -47,7 +48,7 @@ def sources(args, directory):
     if args.level == "bfd_top" and args.top_netlist:
         files = CELL_MODELS + MACRO_MODELS + [netlist_copy(directory, "bfd_core", args.netlist),
                                               netlist_copy(directory, "bfd_top", args.top_netlist)]
-        return (files + [os.path.join(HERE, "xcheck_top_tb.sv")], "xcheck_top_tb",
+        return (files + [PROBES, os.path.join(HERE, "xcheck_top_tb.sv")], "xcheck_top_tb",
                 "%s and %s" % (args.top_netlist, args.netlist))
     if args.level == "bfd_top":
         with open(DESIGN) as handle:
@@ -58,10 +59,10 @@ def sources(args, directory):
         # Wrappers in the RTL instantiate kit cells (the clock gate's ICG and
         # others), so the RTL run compiles every cell model too.
         files = CELL_MODELS + MACRO_MODELS + rtl
-        return (files + [os.path.join(HERE, "xcheck_top_tb.sv")], "xcheck_top_tb",
+        return (files + [PROBES, os.path.join(HERE, "xcheck_top_tb.sv")], "xcheck_top_tb",
                 "RTL of bfd_top in %s" % args.rtl_dir if args.rtl_dir else "RTL of bfd_top")
     copy = netlist_copy(directory, "bfd_core", args.netlist)
-    files = CELL_MODELS + MACRO_MODELS + [copy, os.path.join(HERE, "xcheck_core_tb.sv")]
+    files = CELL_MODELS + MACRO_MODELS + [copy, PROBES, os.path.join(HERE, "xcheck_core_tb.sv")]
     return files, "xcheck_core_tb", args.netlist
 
 
@@ -90,7 +91,7 @@ def main():
     if verdict.group(1) != "PASS":
         print("FAIL xcheck %s: %s on %s" % (args.level, verdict.group(2), subject))
         return 1
-    print("PASS xcheck %s: no control output unknown after reset, %s on %s (four states)" % (
+    print("PASS xcheck %s: no control output or macro clock pin unknown after reset, %s on %s (four states)" % (
         args.level, verdict.group(2), subject))
     return 0
 

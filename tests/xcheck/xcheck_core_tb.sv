@@ -10,6 +10,7 @@ module xcheck_core_tb;
   localparam int  UNKNOWN_EDGES = 4;
   localparam int  WATCH_CYCLES  = 400;
   localparam int  REPORT_LIMIT  = 20;
+  localparam int  CLOCK_PINS    = 12;
 
   // The top's shortest reset of 8 hclk cycles (11.43 ns) reaches the
   // partition as 16 core_clk cycles of rst_n low.
@@ -68,6 +69,8 @@ module xcheck_core_tb;
   int unknown_count = 0;
   int sample_count  = 0;
 
+  initial xcheck_clock_pkg::report_limit = REPORT_LIMIT;
+
   task automatic check(input string name, input logic unknown);
     if (unknown) begin
       unknown_count++;
@@ -89,22 +92,37 @@ module xcheck_core_tb;
     rst_n = 1'b1;
     $display("XCHECK reset released at %0.3f ns after %0d core_clk cycles low", $realtime, RESET_EDGES);
 
-    repeat (WATCH_CYCLES) begin
-      @(negedge core_clk);
-      sample_count++;
-      check("st_valid", $isunknown(st_valid));
-      check("sts_boundary", $isunknown(sts_boundary));
-      check("sts_iter", $isunknown(sts_iter));
-      check("sts_weight", $isunknown(sts_weight));
-      check("sts_done", $isunknown(sts_done));
-      check("mbist_done", $isunknown(mbist_done));
-      check("mbist_fail", $isunknown(mbist_fail));
-    end
+    // Outputs between edges, macro clock pins in the middle of each phase
+    fork
+      repeat (WATCH_CYCLES) begin
+        @(negedge core_clk);
+        sample_count++;
+        check("st_valid", $isunknown(st_valid));
+        check("sts_boundary", $isunknown(sts_boundary));
+        check("sts_iter", $isunknown(sts_iter));
+        check("sts_weight", $isunknown(sts_weight));
+        check("sts_done", $isunknown(sts_done));
+        check("mbist_done", $isunknown(mbist_done));
+        check("mbist_fail", $isunknown(mbist_fail));
+      end
+      repeat (WATCH_CYCLES) begin
+        @(posedge core_clk);
+        #(CORE_HALF_NS / 2);
+        -> xcheck_clock_pkg::sample;
+        #(CORE_HALF_NS);
+        -> xcheck_clock_pkg::sample;
+      end
+    join
 
-    if (unknown_count == 0)
-      $display("XCHECK PASS %0d samples", sample_count);
+    unknown_count += xcheck_clock_pkg::unknown_count;
+    if (xcheck_clock_pkg::pin_count != CLOCK_PINS)
+      $display("XCHECK FAIL %0d macro clock pins watched, not %0d", xcheck_clock_pkg::pin_count, CLOCK_PINS);
+    else if (unknown_count == 0)
+      $display("XCHECK PASS %0d samples, %0d macro clock pins at %0d points", sample_count, CLOCK_PINS,
+               2 * WATCH_CYCLES);
     else
-      $display("XCHECK FAIL %0d unknown values in %0d samples", unknown_count, sample_count);
+      $display("XCHECK FAIL %0d unknown values in %0d samples and %0d macro clock pins at %0d points",
+               unknown_count, sample_count, CLOCK_PINS, 2 * WATCH_CYCLES);
     $finish;
   end
 

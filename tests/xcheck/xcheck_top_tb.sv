@@ -13,6 +13,7 @@ module xcheck_top_tb;
   localparam int  WATCH_CYCLES   = 400;
   localparam int  FW_KNOWN_EDGES = 3;
   localparam int  REPORT_LIMIT   = 20;
+  localparam int  CLOCK_PINS     = 96;
 
   // ==========================================================================
   // Clocks, resets and inputs
@@ -116,6 +117,8 @@ module xcheck_top_tb;
   int unknown_count = 0;
   int sample_count  = 0;
 
+  initial xcheck_clock_pkg::report_limit = REPORT_LIMIT;
+
   task automatic check(input string name, input logic unknown);
     if (unknown) begin
       unknown_count++;
@@ -168,7 +171,8 @@ module xcheck_top_tb;
     hresetn    = 1'b1;
     $display("XCHECK reset released at %0.3f ns after %0d hclk cycles low", $realtime, RESET_HCLKS);
 
-    // Every core_clk and hclk sample from the release on
+    // Every core_clk and hclk sample from the release on, and the macro
+    // clock pins in the middle of each core_clk phase
     fork
       repeat (WATCH_CYCLES) begin
         @(negedge core_clk);
@@ -178,12 +182,24 @@ module xcheck_top_tb;
         @(negedge hclk);
         check_outputs(core_edges >= FW_KNOWN_EDGES);
       end
+      repeat (WATCH_CYCLES) begin
+        @(posedge core_clk);
+        #(CORE_HALF_NS / 2);
+        -> xcheck_clock_pkg::sample;
+        #(CORE_HALF_NS);
+        -> xcheck_clock_pkg::sample;
+      end
     join
 
-    if (unknown_count == 0)
-      $display("XCHECK PASS %0d samples", sample_count);
+    unknown_count += xcheck_clock_pkg::unknown_count;
+    if (xcheck_clock_pkg::pin_count != CLOCK_PINS)
+      $display("XCHECK FAIL %0d macro clock pins watched, not %0d", xcheck_clock_pkg::pin_count, CLOCK_PINS);
+    else if (unknown_count == 0)
+      $display("XCHECK PASS %0d samples, %0d macro clock pins at %0d points", sample_count, CLOCK_PINS,
+               2 * WATCH_CYCLES);
     else
-      $display("XCHECK FAIL %0d unknown values in %0d samples", unknown_count, sample_count);
+      $display("XCHECK FAIL %0d unknown values in %0d samples and %0d macro clock pins at %0d points",
+               unknown_count, sample_count, CLOCK_PINS, 2 * WATCH_CYCLES);
     $finish;
   end
 
