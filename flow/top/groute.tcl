@@ -36,9 +36,11 @@ repair_timing -setup -setup_margin $groute_setup_margin
 
 # Hold is repaired with the scan enable free too, so that the shift paths,
 # whose hold check doesn't depend on the period, get their buffers. Setup
-# of those paths is left to the shift mode's own period.
+# of those paths is left to the shift mode's own period. Without a setup
+# margin here, hold buffers took the pass-through outputs from setup met to
+# 12 ps short after the final global route.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $groute_hold_margin
+repair_timing -hold -hold_margin $groute_hold_margin -setup_margin $groute_setup_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement $detail_max_displacement
 
