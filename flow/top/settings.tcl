@@ -212,8 +212,11 @@ set unbuffered_ports    {core_clk hclk scan_in* scan_out*}
 
 set place_density       0.45
 
-# Band beside each partition's spine-facing pin row, and its highest density
-set pin_row_band        4.0
+# Band beside each partition's spine-facing pin row, and its highest density.
+# The tightest gcells of the global route lay 7 to 12 um beside u_core5's
+# row, just past a band of 4 um (110% in release 1.2, one M4 edge over with
+# the gated partitions), so the band reaches 8 um.
+set pin_row_band        8.0
 set pin_row_density     30
 set place_seed          1
 set detail_max_displacement 40
