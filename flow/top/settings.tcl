@@ -307,8 +307,11 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # so that only a few cells change and few nets are routed again. The mean
 # clock arrival that the port budgets count from moved 5 ps between the
 # repair's session of two corners and the reports of one, so setup keeps 10.
+# Flat timing, whose mean arrival counts the partitions' registers, read the
+# hold of the station 1 inputs at FF 6 ps worse than this repair, so hold
+# keeps 12.
 set eco_setup_margin     10
-set eco_hold_margin      5
+set eco_hold_margin      12
 
 # The second pass, with the slow corner alone, only closes what still
 # misses: at 10 ps it sped the stations' input paths past their hold at FF.
