@@ -151,40 +151,124 @@ each.
 |     |          | never starts a decode, so no result      | weight enters the comparator as all      | 0, sustained decodes in  |
 |     |          | leaves. The core's weight slot has no    | ones, so no unknown hub state reaches an | a four-state simulation  |
 |     |          | reset and stays unknown.                 | output.                                  | on the RTL and on the    |
-|     |          |                                          |                                          | ECO's routed netlist,    |
-|     |          |                                          |                                          | results against the      |
-|     |          |                                          |                                          | model                    |
+|     |          |                                          |                                          | routed top, results      |
+|     |          |                                          |                                          | against the model (in    |
+|     |          |                                          |                                          | release 1.2 the patched  |
+|     |          |                                          |                                          | RTL and the ECO's routed |
+|     |          |                                          |                                          | netlist)                 |
 +-----+----------+------------------------------------------+------------------------------------------+--------------------------+
-| E2  | High     | With the register in the fabric domain   | CORE_ENABLE is a core register, written  | Runs of the patched      |
-|     |          | and reset by ``hresetn``, a fabric reset | and read through the core access, reset  | testbench, ``hresetn``   |
-|     |          | alone sets it back to 0xFF, while the    | by ``core_rst_n`` only and kept through  | alone with a core        |
-|     |          | fail bits, which are core registers,     | a fabric reset alone.                    | disabled (value kept,    |
-|     |          | still name the failed core. That core    |                                          | core stays out),         |
+| E2  | High     | With the register in the fabric domain   | CORE_ENABLE is a core register, written  | Bench run                |
+|     |          | and reset by ``hresetn``, a fabric reset | and read through the core access, reset  | ``enable_reset``, with   |
+|     |          | alone sets it back to 0xFF, while the    | by ``core_rst_n`` only and kept through  | ``hresetn`` alone with a |
+|     |          | fail bits, which are core registers,     | a fabric reset alone.                    | core disabled (value     |
+|     |          | still name the failed core. That core    |                                          | kept, core stays out),   |
 |     |          | rejoins the decode and can win with a    |                                          | ``core_rst_n`` alone     |
 |     |          | wrong word.                              |                                          | (reads 0xFF) and a write |
 |     |          |                                          |                                          | in the first cycle after |
-|     |          |                                          |                                          | each reset               |
+|     |          |                                          |                                          | each reset (in release   |
+|     |          |                                          |                                          | 1.2 a patched copy of    |
+|     |          |                                          |                                          | the bench)               |
 +-----+----------+------------------------------------------+------------------------------------------+--------------------------+
 | E3  | Medium   | The new ``hclk`` flops sit in the west   | Each new flop joins the nearest top      | ``check-scan`` and       |
 |     |          | end zone, where ``core_clk`` chains      | chain of its own clock, and every chain  | ``check-chains`` on the  |
-|     |          | pass. Stitched into the nearest chain,   | stays at 800 flops or fewer.             | ECO's routed netlist     |
-|     |          | an ``hclk`` flop joins a ``core_clk``    |                                          |                          |
-|     |          | chain, which then mixes clocks in shift. |                                          |                          |
+|     |          | pass. Stitched into the nearest chain,   | stays at 800 flops or fewer.             | routed top (in release   |
+|     |          | an ``hclk`` flop joins a ``core_clk``    |                                          | 1.2 on the ECO's routed  |
+|     |          | chain, which then mixes clocks in shift. |                                          | netlist)                 |
 +-----+----------+------------------------------------------+------------------------------------------+--------------------------+
-| E4  | High     | A cone cut from the synthesized netlist  | The synthesized netlists serve only to   | Equivalence of the ECO's |
-|     |          | and joined at a register's D pin         | find the changed registers and outputs.  | routed netlist with the  |
-|     |          | bypasses the scan multiplexer in front   | Cones are replaced in the routed netlist | patched RTL, and         |
-|     |          | of a flop with an asynchronous reset, or | at the functional input of each scan     | ``check-scan`` on that   |
-|     |          | names cells that timing repair has       | multiplexer, and old cells that only the | netlist                  |
-|     |          | rebuilt. Equivalence or scan shift then  | old cone used are removed.               |                          |
-|     |          | fails.                                   |                                          |                          |
+| E4  | High     | A cone cut from the synthesized netlist  | The synthesized netlists serve only to   | In release 1.2,          |
+|     |          | and joined at a register's D pin         | find the changed registers and outputs.  | equivalence of the ECO's |
+|     |          | bypasses the scan multiplexer in front   | Cones are replaced in the routed netlist | routed netlist with the  |
+|     |          | of a flop with an asynchronous reset, or | at the functional input of each scan     | patched RTL, and         |
+|     |          | names cells that timing repair has       | multiplexer, and old cells that only the | ``check-scan`` on that   |
+|     |          | rebuilt. Equivalence or scan shift then  | old cone used are removed.               | netlist. From release    |
+|     |          | fails.                                   |                                          | 1.3 the change is in the |
+|     |          |                                          |                                          | RTL and no cone is cut.  |
 +-----+----------+------------------------------------------+------------------------------------------+--------------------------+
-| E5  | Medium   | ECO targets set from the functional cell | Fill is removed before the ECO, placed   | Goals and frozen table   |
-|     |          | count alone leave out the repair buffers | again after it and counted apart. Cells  | of ``bfd_top-eco`` in    |
-|     |          | that the new paths need and the fill on  | added and removed are bounded by the     | its whole sign-off run   |
-|     |          | the free sites beside the hub, so the    | functional count plus an allowance for   |                          |
-|     |          | run must exceed them.                    | repair buffers, derived before the run.  |                          |
+| E5  | Medium   | ECO targets set from the functional cell | Fill is removed before the ECO, placed   | In release 1.2, the      |
+|     |          | count alone leave out the repair buffers | again after it and counted apart. Cells  | goals and frozen table   |
+|     |          | that the new paths need and the fill on  | added and removed are bounded by the     | of ``bfd_top-eco`` in    |
+|     |          | the free sites beside the hub, so the    | functional count plus an allowance for   | its whole sign-off run.  |
+|     |          | run must exceed them.                    | repair buffers, derived before the run.  | From release 1.3 there   |
+|     |          |                                          |                                          | is no ECO.               |
 +-----+----------+------------------------------------------+------------------------------------------+--------------------------+
 
-The testbench runs and the project checks of the change are those of the
-specification, section ECO of release 1.2. This table claims no result.
+Release 1.3 folds the change into the RTL and the bench. Its bench runs and
+project checks are those of the specification, section Verification, and
+the specification's section on release 1.2 says how that release is
+rebuilt. This table claims no result.
+
+4 Macro clock gating of release 1.3
+===================================
+
+The macro clock gating of release 1.3 was reviewed before it was made,
+against the requirements, the plan with its section on release 1.3, the
+memory wrappers, the clock gate wrapper, the macro models and Liberty, the
+clock tree step, the macro-slack check and the power measurement of
+sign-off. The review is kept as *Design review of the architecture plan*,
+section *Review of the macro clock gating change (release 1.3)*. It
+recomputed the power figures (45.2 mW of macro clock pins a partition, about
+2.8 to 3.5 pins active a cycle, 52.7 mW a partition and 449 mW for the
+block) and found both power goals consistent and reachable. Its findings are
+listed below with the fix that the change carries and the run that covers
+each.
+
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| Row | Severity | Failing case                           | Fix, or reason for none                | Covered by                   |
++=====+==========+========================================+========================================+==============================+
+| P1  | High     | The macro models counted a planted     | The models count a window in           | The locked bench, every run, |
+|     |          | fault's window in edges of the macro's | ``core_clk`` periods from time 0, from | first on the RTL with        |
+|     |          | own clock. Gated, ``u_core6.u_dec0``   | the simulation time and the run's      | CORE_ENABLE folded in and    |
+|     |          | sees only its MBIST reads, so the      | period (``+period_ns``, 0.714 ns by    | the new models, then on the  |
+|     |          | fault from edge 3,300 in the ``mbist`` | default).                              | gated RTL (16 of 16 bench    |
+|     |          | run never turns on and fail bit 54     |                                        | items pass on each), and on  |
+|     |          | stays clear. The windows of the        |                                        | both routed netlists in      |
+|     |          | ``bcast`` and ``enable_fault`` runs    |                                        | sign-off's bench check       |
+|     |          | are missed as well.                    |                                        |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| P2  | High     | The clock tree step of release 1.2     | The clock tree step takes each gate's  | Equivalence of the routed    |
+|     |          | takes every macro clock pin off the    | clock pin off the root before the tree | partition, and the layout    |
+|     |          | root and hangs all pins of a macro on  | and hangs it afterwards on the input   | check                        |
+|     |          | one new BUFx16f off a register leaf.   | net of the nearest register leaf, with | ``check-macro-clock-gates``  |
+|     |          | Run as before, it leaves the new gates | the gate and its driver beside the     | (every macro clock pin       |
+|     |          | driving nothing and puts ``rclk`` and  | macro's pins. Each gated net keeps its | driven through its own gate) |
+|     |          | ``wclk`` on one ungated net, so        | own pin.                               | with its self-test           |
+|     |          | equivalence fails and the partition    |                                        |                              |
+|     |          | still draws 84.7 mW.                   |                                        |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| P3  | High     | The project's clock gate wrapper       | Each macro clock pin has its own       | Sign-off's slew and clock    |
+|     |          | ``clock_gate`` holds an ICGx1 alone.   | wrapper ``macro_clock_gate``, in which | slew items on the routed     |
+|     |          | Driving a macro clock pin of 25 fF it  | a BUFx16f (``u_driver``) behind the    | partition                    |
+|     |          | would give 237 ps of slew at TT and    | ICGx1 (``u_icg``) drives the pin. Its  |                              |
+|     |          | 385 ps at SS, against 60 ps at clock   | delay counts in the pin's latency.     |                              |
+|     |          | pins and the cell's own limit of 320   |                                        |                              |
+|     |          | ps.                                    |                                        |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| P4  | Medium   | The macro pins are clocked about 70 ps | The gated pins keep at least the       | The macro-slack check        |
+|     |          | after the registers in release 1.2,    | latency of release 1.2, counted        | (``check-macro-slack``) at   |
+|     |          | and the worst macro path (83.4 ps) is  | through the gate and its driver. The   | SS in ``func``, at least 40  |
+|     |          | an input path that uses this latency.  | specification states the latency and   | ps, and hold at FF in        |
+|     |          | With the gated pins balanced with the  | the hold buffers that it costs.        | sign-off                     |
+|     |          | registers, as first planned, it would  |                                        |                              |
+|     |          | keep about 13 ps, under the 40 ps      |                                        |                              |
+|     |          | required.                              |                                        |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| P5  | Medium   | The macro-slack check reports only     | The macro-slack check measures each    | ``check-macro-slack`` with   |
+|     |          | paths into and out of the macros' own  | gate's enable pin as an input path of  | the enable pins, and its     |
+|     |          | pins, and sign-off asks no more than   | its macro, held to the same 40 ps.     | self-test, which must fail   |
+|     |          | non-negative clock gating slack, so a  |                                        | on a bad enable path         |
+|     |          | gate enable at +10 ps would pass both. |                                        |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+
+The review also checked these items and found them sound. The enables are
+already driven one bank at a time, so the gates close on unused banks. The
+gate enables have no hold problem at FF. The read register and the collar compare
+stay on the ungated clock, and the flip loop keeps four cycles. No cycle
+reads and writes one address of a register file, so separate read and
+write gates keep its behaviour. Every enable source is reset, so every gate
+is closed when reset ends. Sign-off sets aside the enable mutants that only
+change idle macro pins, and twelve gates a partition add negligible area.
+
+The bench runs are those of the specification, section Verification. The
+project checks are make targets, and each must fail on a bad input in the
+checks' self-test. Of the covering runs, only the bench results of P1 on
+the two RTL versions are claimed here.

@@ -228,6 +228,10 @@ The two clocks are asynchronous, and the block makes no assumption about
 their phase or ratio. The block's own constraints use 20 ps of setup
 uncertainty, 8 ps of hold uncertainty and a 5% OCV derate. The clock gates
 inside the partitions are the kit's ICG behind the wrapper ``clock_gate``.
+From release 1.3 each macro clock pin also has a gate of its own, with a
+driver, behind the wrapper ``macro_clock_gate``. These gates hang off the
+partition's clock tree at leaf level and stay inside the partition, so the
+chip sees no change at the clock pins.
 
 The mean clock arrivals that sign-off measured are listed below. The top's
 figures run from the clock port to the top's own registers. The
@@ -422,27 +426,34 @@ gives the split of the drop by layer that led to this grid.
 
 Sign-off computes each level's power at TT from the activity of the
 testbench's workload run (sustained three-iteration decodes with a
-broadcast interval of 2) in ``func``. The figures are listed below. Each is
-an estimate, because the macros' power is what their typical Liberty and
-the limit of 3 mW a macro give. The activity comes from a simulation without
-cell delays, so glitch power is left out.
+broadcast interval of 2) in ``func``. The activity comes from a simulation
+without cell delays, so glitch power is left out. The figures are listed
+below.
 
-=================================  ===========  ==============
-Item                               Power        Run
-=================================  ===========  ==============
-One partition, in all              84.7 mW      core-signoff-5
-One partition, its nine macros     73.4 mW      core-signoff-5
-One partition, logic and clock     11.3 mW      core-signoff-5
-Top's own cells                    27.3 mW      top-signoff-9
-Top's clock network, of those      9.2 mW       top-signoff-9
-Eight partitions                   677.6 mW     top-signoff-9
-Block, in all                      704.9 mW     top-signoff-9
-=================================  ===========  ==============
+=================================  ============  =============================
+Item                               Release 1.2   Release 1.3
+=================================  ============  =============================
+One partition, in all              84.7 mW       49.6 mW
+One partition, its nine macros     73.4 mW       38.6 mW
+One partition, logic and clock     11.3 mW       10.9 mW
+Top's own cells                    27.3 mW       [[FIG:top_own_power_mw]]
+Block, in all                      705.0 mW      [[FIG:top_power_mw]]
+=================================  ============  =============================
 
-The top counts each partition at the 84.7 mW of the partition's own run.
-The macros draw 587 mW of the block's 704.9 mW, so the block's figure is
-an estimate above all. The workload ran 10,389 ns and took 7,324 nJ
-(top-signoff-9).
+The top counts each partition at the figure of the partition's own run. The
+figures of release 1.2 are those of core-signoff-5 for the partition, of
+top-signoff-9 for the top's own cells and of release-1.2 for the block.
+
+Every figure is an estimate, because the macros' power is what their
+typical Liberty and the limit of 3 mW a macro give. In release 1.2 the
+macros drew 587 mW of the block's 705.0 mW, and 45.2 mW of each partition's
+73.4 mW went to the 12 macro clock pins, which the macro Liberty charges on
+every edge whether the macro is enabled or not. Release 1.3 gates each
+macro clock pin with its own enable, which is expected to save about 32 mW
+a partition and to bring the block near 450 mW. That saving rests on the
+same Liberty. A compiled SRAM gates its clock inside with its chip enable,
+so on silicon the gates would save less at the macro and would still save
+the power of the gated clock net.
 
 7 Test access
 =============
@@ -607,91 +618,72 @@ The chip must observe these rules:
 * Treat ``fw_`` as a plain pipeline of exactly three ``core_clk`` cycles
   with no handshake, no reset and no forwarding in ``shift``.
 
-12 Release 1.2
+12 Release 1.3
 ==============
 
 12.1 Changes for the chip
 -------------------------
 
-Release 1.2 adds the register CORE_ENABLE, with which firmware leaves out of
-the decode each partition whose macro failed MBIST. The change is made as a
-functional ECO on the routed top of release 1.1. With CORE_ENABLE at its
-reset value the block behaves as in release 1.1. The changes that the chip
-sees are listed below.
+Release 1.3 recovers power on the function of release 1.2. Both levels are
+built again from the RTL, which from this release holds CORE_ENABLE, on the
+same floorplan, outline, pins, power grid and constraints. Each macro clock
+pin in the partitions gets its own clock gate. The changes that the chip
+sees, against release 1.2, are listed below.
 
 =======================  ==========================================================
-Item                     Release 1.2
+Item                     Release 1.3
 =======================  ==========================================================
-Register map             CORE_ENABLE at ``0x024``, RW, reset to ``0x0000_00FF`` by
-                         ``core_rst_n`` only and kept through ``hresetn`` alone
-                         (interface, section Core enables). In release 1.1 the
-                         address is unmapped.
+Register map             No change. CORE_ENABLE stays at ``0x024`` as in release
+                         1.2 (interface, section Core enables).
 Ports and pins           No change to any port, pin, pin position or pin order
                          (section 3.2)
 Outline and placement    No change to the outline or to the placement of the
                          partitions (section 3.1)
-Partition ``bfd_core``   Not changed. Its views stay those of release 1.1.
-Top's views              Written from the ECO's routed database (section 12.2)
-Timing constraints       Mode files of the ECO top, in which the crossing
-                         exception takes two more registers (section 12.3)
-Scan chains              26 new flops in the top chains 68, 69, 76 and 79, on
-                         the same pins (test architecture, section Chains of
-                         release 1.2)
+Partition ``bfd_core``   Built again from the RTL with 12 macro clock gates. All
+                         its views change (section 2.2).
+Top ``bfd_top``          Built again from the RTL with CORE_ENABLE. Its views are
+                         written from its own routed database (section 2.3).
+Timing constraints       The top's own mode files, ``constraints/bfd_top.*.sdc``,
+                         name the slave's write flag and write data as crossing
+                         registers (section 8)
+Scan chains              The 26 flops of CORE_ENABLE are stitched with the rest,
+                         each into a top chain of its own clock, on the same pins.
+                         The top's chains hold 362 to 613 flops.
+Power                    Lower on the workload, as an estimate (section 6.4)
 =======================  ==========================================================
-
-The ECO's sign-off configuration (``signoff/bfd_top_eco.toml``) holds the
-ECO top to the routed layout of release 1.1 in its frozen table. The table
-keeps the placement of every cell that the patch does not remove, the ports,
-the pins, their order and the outline.
 
 12.2 Building the views
 -----------------------
 
-``make`` and ``make top-layout`` still rebuild the partition and the top of
-release 1.1 unchanged, and ``make handoff`` writes their views as section 2
-describes. ``make eco`` then produces the top of release 1.2 from the routed
-top of release 1.1, in ``build/eco/``. It applies the patches in ``eco/`` to
-copies of the RTL and the testbench, synthesizes the patched top, patches
-the routed database of release 1.1, routes the touched nets again, and
-writes the views. The ECO's targets that write views are listed below.
+``make handoff`` builds the views of both levels of release 1.3 from their
+routed databases, as section 2 describes. There are no ECO views. The top's
+views rest on its own routed database in ``build/bfd_top/``, and its GDS
+merges the partition's layout of the same build.
 
-====================  ======================  ====================================================
-Target                Folder                  Views
-====================  ======================  ====================================================
-``make eco-final``    ``build/eco/``          ``6_final.v`` (netlist) and ``6_final.spef``
-``make eco-gds``      ``build/eco/``          ``6_final.gds``, with the partition's layout merged
-``make eco-views``    ``build/eco/views/``    ``bfd_top.lef``, ``bfd_top_SS.lib``, ``_TT``, ``_FF``
-``make eco-handoff``  ``build/eco/handoff/``  Every view of section 2.3 under the same name, and
-                                              ``bfd_top.manifest``
-====================  ======================  ====================================================
-
-``make eco-handoff`` builds whatever view of the ECO top is missing or out
-of date, and ``flow/handoff.py`` then writes the hand-off folder and its
-manifest as for release 1.1. The ECO top's views rest on the routed database
-in ``build/eco/`` in place of ``build/bfd_top/``, and its GDS merges the
-partition's layout of release 1.1. The partition's views for the chip stay
-those in ``build/handoff/bfd_core/``.
+The views of release 1.2 are built from that release's own commit,
+``f349d79``. In a clean checkout of it with an empty build folder, ``make
+signoff SIGNOFF_FLAGS=--release`` rebuilds both levels of release 1.1,
+makes the CORE_ENABLE ECO on the routed top and signs off all three.
+``make eco-handoff`` then writes the ECO top's views to
+``build/eco/handoff/``, beside the partition's views of release 1.1.
 
 12.3 Timing constraints
 -----------------------
 
-The ECO top is timed by constraints files of its own,
-``constraints/bfd_top_eco.func.sdc``, ``.mbist.sdc`` and ``.shift.sdc``.
-Each reads the released file of its mode and then
-``constraints/bfd_top_eco.sdc``. That file bounds the paths from the slave's
-new write flag and write data registers (``u_regs.u_slave.access_write_q``
-and ``u_regs.u_slave.access_write_data_q``) into ``core_clk`` at 714 ps
-without clock latency and removes their hold check, as for the released
-crossing registers (section 8). The flattened SDC of each mode in
-``build/eco/handoff/`` is replayed from these files on the ECO's routed
-design, as section 2.4 describes, so it holds this exception with the
-others.
+The crossing exception of section 8 stands in the top's own constraints,
+``constraints/bfd_top.sdc``, which every mode file reads. Its fabric-side
+registers now include ``u_regs.u_slave.access_write_q`` and
+``u_regs.u_slave.access_write_data_q``, bounded at 714 ps into
+``core_clk`` without clock latency and with no hold check, like the access
+request that qualifies them. In release 1.2 these two registers had
+constraints files of their own beside the released ones. The flattened SDC
+of each mode holds the exception with the others.
 
 12.4 Sign-off state
 -------------------
 
-The ECO top's sign-off configuration ``bfd_top-eco`` passed every check on
-the ECO's routed database, and the project's own checks passed on its
-routed netlist (``make eco-checks``). The runs and figures are given in the
-ECO's run record under ``runs/``. The measured figures in sections 2 to 9
-are those of release 1.1 and its runs.
+The measured figures in sections 2 to 9, apart from the power of section
+6.4, are those of release 1.1 and its runs until the runs of release 1.3
+replace them. Release 1.3 adds two goals to the locked limits, a workload
+power of at most 60.0 mW for ``bfd_core`` and at most 510.0 mW for
+``bfd_top``.

@@ -382,8 +382,32 @@ The syndrome lives in flops rather than macros because it needs four reads
 and four writes per cycle. The wrappers contain the MBIST collar. The collar
 multiplexes the macro inputs in test and compares the registered read data
 (``rdata_q``) that the function also uses, and it therefore adds no pipeline
-stage. A read presented in cycle t is in ``rdata_q`` in cycle t + 2. Both
-register file clocks run on ``core_clk``.
+stage. A read presented in cycle t is in ``rdata_q`` in cycle t + 2.
+
+From release 1.3 each macro clock pin has a clock gate of its own inside the
+wrapper (``macro_clock_gate``), so a macro is clocked only in the cycles in
+which it is accessed. The gates are listed below.
+
+=================  ===============  =========  ==============================
+Wrapper            Gate             Macro pin  Enable after the collar
+=================  ===============  =========  ==============================
+``ram_1p_128x64``  ``u_clk_gate``   ``clk``    Chip enable (``ce_in``)
+``ram_2p_128x64``  ``u_rclk_gate``  ``rclk``   Read enable (``ren_in``)
+``ram_2p_128x64``  ``u_wclk_gate``  ``wclk``   Write enable (``wen_in``)
+=================  ===============  =========  ==============================
+
+Each gate is the kit's ICGx1 (``u_icg``) followed by a BUFx16f
+(``u_driver``) that drives the macro pin. The driver is needed because a
+macro clock pin loads about 25 fF, which the ICGx1 alone drives with about
+385 ps of slew at SS against the 60 ps allowed at a clock pin. The enable is
+the value that the macro's own enable pin receives after the collar
+multiplexer, so the function and MBIST open the gate alike. ``test_mode``
+drives the gate's ``SE`` pin and holds every gate open in scan shift. The
+read and write clocks of a register file are therefore separate nets. The
+read data register and the collar compare stay on the ungated
+``core_clk``, and no latency changes. The flip loop keeps four cycles, and
+the collar still adds no stage. Every enable source is reset, so every gate
+is closed when reset ends.
 
 The kit ships no usable models for either macro, and the project writes its
 own behavioral models. The 1RW macro writes when ``ce_in`` and ``we_in`` are
@@ -452,7 +476,25 @@ the access request. The agent loads the enables when it takes the access,
 and the slave ends the write only after the agent's acknowledge, so the new
 value is in force in the core domain when the OKAY response ends. A read of
 the register takes the same path as a read of MBIST_STATUS. The register
-reads back as written, 0 included, and its eight bits run to the hub.
+reads back as written, 0 included, and its eight bits run to the hub along
+the spine, which adds 8 wires to the busiest cut of section 12.7.
+
+The core enables take the registers listed below, 9 flops on ``hclk`` and
+17 on ``core_clk``.
+
+======================================  ====  ============  ================
+Register                                Bits  Clock         Reset
+======================================  ====  ============  ================
+``u_regs.u_slave.access_write_q``       1     ``hclk``      fabric, 0
+``u_regs.u_slave.access_write_data_q``  8     ``hclk``      fabric, 0
+``u_regs.u_agent.core_enable_q``        8     ``core_clk``  core, ``0xFF``
+``u_hub.enable_q``                      8     ``core_clk``  core, ``0xFF``
+``u_hub.single_q``                      1     ``core_clk``  core, 0
+======================================  ====  ============  ================
+
+The slave's write flag and write data cross into ``core_clk`` as data
+qualified by the access request, and are constrained like the request
+(section 8.1).
 
 7.3 Broadcast hub
 -----------------
@@ -525,7 +567,9 @@ uncertainty 8 ps and the OCV derate 5%. Each crossing is a listed
 synchronizer or data qualified by one, and is bounded by ``set_max_delay``
 of one ``core_clk`` period with ``-ignore_clock_latency``. The configuration
 shadow and the status words cross as qualified data, held stable while
-their handshake is open.
+their handshake is open, and so do the access index and, for a CORE_ENABLE
+write, the slave's write flag and write data. Each such register takes the
+bound of the request that qualifies it, with no hold check.
 
 8.2 Modes
 ---------
@@ -542,9 +586,10 @@ Mode       test_mode  scan_en     Operation
 
 ``test_mode`` forces the clock gates open, takes the resets from their
 ports with the synchronizers bypassed, and holds MBIST idle. Clock gates are
-the kit's ICG behind the wrapper ``clock_gate``. MBIST and decoding exclude
-each other, as the interface document states in its section on concurrent
-requests.
+the kit's ICG, behind the wrapper ``clock_gate`` in the logic and behind
+``macro_clock_gate``, with a driver, at each macro clock pin (section 6).
+MBIST and decoding exclude each other, as the interface document states in
+its section on concurrent requests.
 
 8.3 Configuration shadow
 ------------------------
@@ -727,6 +772,9 @@ carry power only.
 10 Power
 ========
 
+10.1 Grid and drop
+------------------
+
 Each partition has M1 and M2 followpins, M5 and M6 straps, M5 straps over
 the macros' M4 supply rails, and its supply pins on M6. The top has an M8
 and M9 mesh fed from bump pads, which sign-off takes as pad-sized source
@@ -740,6 +788,58 @@ takes 0.75%, and the top takes 2.25%. Each macro is counted at 3 mW, and the
 over a partition (27 mW in 0.0114 mm2) before any logic power. The bump
 pitch (first estimate 40 um per rail) and the M8 and M9 strap widths are
 sized by an early drop run at the top, not taken from the stock grid.
+
+10.2 Power on the workload
+--------------------------
+
+Sign-off computes the power of each level at TT from the activity of the
+testbench's workload run. In release 1.2 the block drew 705.0 mW, each
+partition 84.7 mW and the top's own cells 27.3 mW. The macros take most of
+a partition's power, as listed below.
+
+==============================  ========  ====================================
+Part of one partition           Power     Basis
+==============================  ========  ====================================
+Macros, fixed                   27.0 mW   3 mW a macro, as the limits count
+Macros, leakage                 1.2 mW    Macro Liberty
+Macros, clock pins              45.2 mW   12 pins x 2 edges x 1.345 pJ x
+                                          1.4 GHz
+Logic and clock                 11.3 mW   Standard cells and clock tree
+Partition                       84.7 mW
+==============================  ========  ====================================
+
+The macro Liberty charges 1.345 pJ for each edge at a clock pin, whether the
+macro is enabled or not. A partition has 12 macro clock pins (``clk`` of
+six single-port macros, ``rclk`` and ``wclk`` of three register files), and
+few of them serve an access in any cycle. A decode step of bank b reads and
+writes ``u_decB`` and reads ``u_hardB`` and ``u_weakB``, 4 pins. A LOAD beat
+writes ``u_hardB`` and ``u_weakB``, 2 pins. A DEC beat writes two decision
+banks in each receiver and reads two in the sender, 2 pins in each core.
+An unload reads one decision bank of the winner, and an idle core uses
+none.
+
+The macro clock gates of release 1.3 (section 6) stop the clock at every
+pin that no access uses. About 3.5 of the 12 pins toggle in an average cycle
+of the workload, so a partition should save about 32 mW and come to about
+52 mW, and the block to about 450 mW. The limits hold the workload power to
+at most 60.0 mW for ``bfd_core`` and at most 510.0 mW for ``bfd_top``, which
+counts each partition at its own run.
+
+The saving is an estimate. It rests on the typical-only macro Liberty, which
+charges every edge at a clock pin. A compiled SRAM gates its clock inside
+with its chip enable, so in silicon the gates would save less at the macro
+and would still save the power of the gated clock net. The figures measured
+on the workload are listed below.
+
+==============================  ===========  ===============================
+Item                            Release 1.2  Release 1.3
+==============================  ===========  ===============================
+One partition                   84.7 mW      49.6 mW
+Its nine macros                 73.4 mW      38.6 mW
+Its logic and clock             11.3 mW      10.9 mW
+Top's own cells                 27.3 mW      [[FIG:top_own_power_mw]]
+Block                           705.0 mW     [[FIG:top_power_mw]]
+==============================  ===========  ===============================
 
 11 Test
 =======
@@ -764,8 +864,9 @@ Scan pins              Chain                          Die edge
 
 The RTL ties all ``scan_out`` pins to 0, and the flow stitches the chains.
 Flops with an asynchronous reset take their reset from the port in
-``shift``, as ``test_mode`` bypasses the synchronizers. The flops that the
-ECO of release 1.2 adds join top chains of their own clock (section 15.4).
+``shift``, as ``test_mode`` bypasses the synchronizers. The flops of the
+core enables (section 7.2) are stitched like every other flop, each into a
+top chain of its own clock.
 
 11.2 MBIST
 ----------
@@ -774,9 +875,12 @@ The MBIST sequencer starts all eight collar controllers at once. Each
 controller (``bfd_collar_ctrl``) runs March C- with a solid background (all
 0) and a checkerboard background (``0x5555...``) on its nine macros in
 parallel at 1.4 GHz, through the write and read ports of the register
-files, one operation per cycle. Each macro has a pass/fail bit. The
-fail bit index is ``9 x core + m``, with ``m`` 0 to 2 for ``u_dec0..2``, 3
-to 5 for ``u_hard0..2`` and 6 to 8 for ``u_weak0..2``.
+files, one operation per cycle. The collar drives the macro's enables
+through the multiplexer that the gates of section 6 take their enables
+from, so each MBIST access opens the gate of the port that it uses. Each
+macro has a pass/fail bit. The fail bit index is ``9 x core + m``, with
+``m`` 0 to 2 for ``u_dec0..2``, 3 to 5 for ``u_hard0..2`` and 6 to 8 for
+``u_weak0..2``.
 
 March C- takes 10 operations per address (one in the first and last
 elements, two in each of the four others). A run therefore takes 10 x 128 x
@@ -803,12 +907,15 @@ Cells, top level       30,360 synthesized with the 8 partition boxes,
                        25,000, ceiling 50,000 synthesized)
 Flops, one core        4,437 (estimate about 3,600)
 Core period            714 ps at SS, 0.63 V, 100 C
-Macro paths            40 ps of setup slack in ``func``
+Macro paths            40 ps of setup slack in ``func``, into and out
+                       of every macro and at every macro clock gate's
+                       enable
 SLVT                   at most 28% of cells, each level and in all
 Scan chain             at most 800 flops
 MBIST run              at most 20,000 ``core_clk`` cycles
 Throughput             at least 17 Gb/s (at most 1,518 cycles a codeword)
 Static drop            0.75% partition, 2.25% top
+Workload power         at most 60.0 mW partition, 510.0 mW top
 =====================  ===============================================
 
 12.2 Cells and flops
@@ -923,11 +1030,46 @@ Clock skew between macro and ``rdata_q``         -20
 Slack (at least 40 required)                     374
 ===============================================  ======
 
-The write and address paths into the macros pass one collar multiplexer
-after an S0 or S3 register and have still more slack. The flip loop spends
-its four cycles on the stages of section 5, with one syndrome read
-multiplexer and one rotation in S1, the energy compare in S2 and one
-rotation in S3, each well inside 714 ps.
+The flip loop spends its four cycles on the stages of section 5, with one
+syndrome read multiplexer and one rotation in S1, the energy compare in S2
+and one rotation in S3, each well inside 714 ps.
+
+The write, address and enable paths into the macros pass one collar
+multiplexer after an S0 or S3 register. Their slack depends on when the
+macro pin is clocked, and the macro clock pins are not balanced with the
+registers. In release 1.2 the clock tree step took the macro pins off the
+root and hung each macro on a BUFx16f of its own, on the input net of the
+register leaf buffer nearest the macro, which clocked the pins about 70 ps
+after the registers around them. The worst macro path of the routed
+partition (83.4 ps, run checks-7) is an input path that uses this latency.
+With the pins balanced it would keep about 13 ps.
+
+From release 1.3 the gate stands where that buffer stood. The clock tree
+step takes each gate's clock pin off the root before the tree is built,
+hangs it afterwards on the input net of the register leaf buffer nearest
+its macro, and places the gate and its driver beside the macro's pins. Each
+gated net keeps its own pin. A macro pin is therefore clocked through the
+gate and the driver after a leaf-level net, and keeps at least the latency
+of release 1.2. Measured on the routed partitions at SS against the mean
+arrival of the registers (the middle of early and late), the macro pins of
+release 1.2 were clocked 2 ps before to 18 ps after it, and those of
+release 1.3 are clocked 49 to 64 ps after it (73 to 89 ps by their late
+arrival), each pin later than before. At FF they are 24 to 36 ps after
+the mean. The read path out
+of the macro gives this latency back, out of the slack of the table above.
+The later macro clock also asks more hold time of the input paths, which
+hold repair meets with buffers. The routed partition holds
+1,165 hold buffers in release 1.2 and
+1,877 with the gates.
+
+Each gate's enable is a path into its macro and must keep the same 40 ps of
+setup slack in ``func``. It is tighter than the macro enable pin that it
+copies, because the gate's clock pin sees the clock before the macro pin
+does, by the delay of the gate and its driver. The project's macro-slack
+check therefore measures each gate's enable pin as an input path of its
+macro, beside the macro's own pins. At SS in ``func`` the worst macro path
+has 50.5 ps of slack and the worst gate enable
+95.9 ps.
 
 12.4 SLVT share
 ---------------
@@ -1053,12 +1195,53 @@ Run                Check
 ``passthrough``    ``fw_`` latency of three cycles, also across ``core_rst_n``
 =================  =============================================================
 
-Five runs also plant faults in the macro models, each given by a plusarg
+The bench also carries the runs of the core enables. Sign-off takes at most
+twelve runs, so each of them follows a run of the table above in the same
+simulation (``+then=RUN``) and starts from both resets. They are listed
+below.
+
+=================  ================  ==========================================
+Run                After             Check
+=================  ================  ==========================================
+``enable_winner``  ``framing``       The reference winner disabled, in an early
+                                     end, as a sender and on a tie
+``enable_single``  ``passthrough``   One core enabled, no state broadcast
+``enable_zero``    ``reset_both``    A value of 0 decodes as ``0xFF`` and reads
+                                     back as 0
+``enable_race``    ``config_race``   A write near each decode start, with the
+                                     outcome of the interface's table
+``enable_fault``   ``early``         A decision macro fault found by MBIST,
+                                     its core disabled, results correct
+``enable_reset``   ``backpressure``  CORE_ENABLE through each reset alone and
+                                     the first accesses after it
+``enable_wait``    ``bcast``         A lagging disabled core waits at its
+                                     broadcast boundary with one core enabled
+=================  ================  ==========================================
+
+The bench is locked with the limits, so the workload that sets the activity
+for power cannot change, and its list of runs stays as in release 1.2. Two
+cases of the core enables run in an extra bench beside it
+(``tb/bfd_enable_tb.sv``). Run ``enable_fabric`` writes
+CORE_ENABLE after a fabric reset that falls between a frame's last beat and
+its decode start, the exception that the interface document gives for
+core enables in its section on concurrent requests. Run
+``enable_lag`` reads what a lagging disabled core reports
+when two or more cores are enabled, where the hub broadcasts while that
+core is still inside an iteration.
+
+The project check ``check-disabled-core`` holds the status outputs of one
+disabled partition at 0 with a force, as after an MBIST time-out, and runs
+sustained decodes in a four-state simulation. Every result must equal the
+model's, and no output may be unknown.
+
+Some runs also plant faults in the macro models, each given by a plusarg
 ``+faultN=INSTANCE,WORD,BIT,KIND`` (``stuck0``, ``stuck1`` or ``bridge`` of
-bits b and b+1, with an optional window of clock edges). ``mbist`` runs
-MBIST twice, with a stuck bit and, only while the solid background runs,
-a bridge that the solid background must not report in the first run, and
-three faults in the second run; ``exclusion``,
+bits b and b+1). An optional window gives the fault's first and last cycle,
+counted in ``core_clk`` periods from time 0 (``+period_ns``, 0.714 by
+default) and not in edges of the macro's own clock, which its gate thins
+out. ``mbist`` runs MBIST twice, with a stuck bit and, only while the solid
+background runs, a bridge that the solid background must not report in the
+first run, and three faults in the second run. ``exclusion``,
 ``reset_core`` and ``reset_fabric`` carry faults in a two-port and a
 single-port macro. Each requires exactly the expected bits of the 72-bit
 result over AHB-Lite, every other bit 0, and a correct decode after MBIST.
@@ -1079,12 +1262,12 @@ over the sustained run. The throughput limit is 18,432 / (codeword_cycles x
 14 RTL freeze
 =============
 
-The RTL is frozen at commit 6b14d46, the last change to ``rtl/``. That
-change came from the top's placed timing and from the crossings check (end
-zone copies of the core reset release, and the reset bypass behind kit
-cells). From freeze on, a change of the RTL needs a reason from a report, a
-review or a failing test, named in its commit. Release 1.2 leaves the frozen
-RTL as it is and makes its change as a patch on a copy (section 15).
+The RTL was frozen at commit 6b14d46, the last change to ``rtl/`` before
+release 1.3. That change came from the top's placed timing and from the
+crossings check (end zone copies of the core reset release, and the reset
+bypass behind kit cells). From freeze on, a change of the RTL needs a reason from a report, a
+review or a failing test, named in its commit. Release 1.2 left the frozen
+RTL as it was and made its change as an ECO (section 15).
 
 The partition outline follows from the routed partition's measured areas
 (run core-signoff-2), listed below. The core height is fixed by the decision
@@ -1121,128 +1304,56 @@ Edge strips, south and north                    2 x 6.210
 Die height                                      258.120
 ==============================================  ==============
 
-15 ECO of release 1.2
-=====================
+Release 1.3 recovers power on the function of release 1.2. Both levels are
+built again from the RTL on the same floorplan, outline, pins, power grid
+and constraints. Its changes are listed below with their reasons.
 
-15.1 Scope
-----------
+=================  ===========================  ==============================
+Item               Change                       Reason
+=================  ===========================  ==============================
+Core enables       CORE_ENABLE of sections 7.2  Both levels are built again
+                   and 7.3 enters the RTL, and  from the RTL, so the function
+                   its runs enter the bench     of release 1.2 can no longer
+                   (section 13)                 stay a patch on the database
+                                                of release 1.1.
+Crossing           The slave's write flag and   They cross into ``core_clk``
+                   data join the crossing       qualified by the access
+                   registers of the top's       request. Timed as synchronous
+                   constraints (section 8.1)    they take hold buffers that
+                                                the crossing does not need.
+Macro clocks       A clock gate and driver at   The macro Liberty charges
+                   each macro clock pin         every edge at a clock pin,
+                   (section 6)                  and idle pins draw most of a
+                                                partition's 45.2 mW of macro
+                                                clock power (section 10.2).
+Macro models       Fault windows counted in     A gated macro sees few edges
+                   ``core_clk`` periods from    of its own clock, so windows
+                   time 0 (section 13)          counted in them would miss
+                                                the faults of the bench's
+                                                ``mbist``, ``bcast`` and
+                                                ``enable_fault`` runs.
+=================  ===========================  ==============================
 
-Release 1.1 is signed off, and its RTL, testbench and test cases stay
-frozen. The CORE_ENABLE change of release 1.2 (sections 7.2 and 7.3) is
-therefore made as a functional ECO on the routed database of the released
-top. The change stays at the top level, in the register block, the hub and
-the hub's comparator inputs. The partition is not changed, so its sign-off
-stands. No port, pin or outline changes. The eight enable bits run from the
-agent in the west end zone to the hub along the spine, and add 8 wires to
-the busiest cut of section 12.7.
+15 Release 1.2
+==============
 
-The patch adds the registers listed below, 9 flops on ``hclk`` and 17 on
-``core_clk``.
+Release 1.2 added CORE_ENABLE as a functional ECO on the routed top of
+release 1.1, which was signed off and whose RTL, testbench and test cases
+stayed frozen. The partition was not changed. The RTL and testbench changes
+were patches that the flow applied to copies. The changed cones were cut
+into the routed netlist at the functional input of each scan multiplexer,
+and only the patch's cells and nets were placed, repaired, stitched into
+the chains of their own clocks and routed again. The ECO top had its own
+constraints, which added the slave's write flag and data to the crossing
+registers, and its own sign-off configuration (``bfd_top-eco``) with the
+limits of ``bfd_top``. Its frozen table held the ECO top to the routed
+database of release 1.1, and its goals bounded the cells added and removed.
+The ECO changed 1,265 cells against its target of 1,524 and moved none.
 
-======================================  ====  ============  ================
-Register                                Bits  Clock         Reset
-======================================  ====  ============  ================
-``u_regs.u_slave.access_write_q``       1     ``hclk``      fabric, 0
-``u_regs.u_slave.access_write_data_q``  8     ``hclk``      fabric, 0
-``u_regs.u_agent.core_enable_q``        8     ``core_clk``  core, ``0xFF``
-``u_hub.enable_q``                      8     ``core_clk``  core, ``0xFF``
-``u_hub.single_q``                      1     ``core_clk``  core, 0
-======================================  ====  ============  ================
-
-15.2 Sources and synthesis
---------------------------
-
-The RTL change and the testbench change are patches kept in ``eco/``. The
-make flow applies them to copies of the released RTL and testbench under
-``build/`` and leaves the released files as they are, so the released
-design still rebuilds to the routed database of release 1.1. The patched
-top is synthesized with the released synthesis script and settings.
-
-15.3 Functional patch
----------------------
-
-The functional patch is computed from the synthesized netlists of the
-released and the patched top. Registers keep their names, so the two
-netlists show which registers and outputs changed. The routed netlist
-differs from the synthesized one by scan multiplexers, repair buffers and
-rebuilt cones, so the cones are not copied from the synthesized netlist.
-Each changed cone is cut from the routed netlist and replaced there. The
-new cone of a changed register joins at the functional input of its scan
-multiplexer, and every old cell that only the old cone used is removed.
-Where the old cone read a leaf register through buffers that the released
-repair placed towards its gates, the new cone of the same register reads
-that leaf through the same buffers, which are therefore kept.
-
-The patch is applied to the routed database of release 1.1 in the steps
-below.
-
-1. Remove the fill.
-2. Apply the patch and place each new cell next to the logic that it
-   serves, with every unchanged cell fixed in place.
-3. Repair timing on the touched paths only.
-4. Stitch the new flops into the scan chains (section 15.4).
-5. Route the touched nets again, and only those.
-6. Place the fill again, extract, and write the GDS and the hand-off views
-   of the ECO top.
-
-Fill is counted apart from the patch, as in section 12.2.
-
-15.4 Scan chains
-----------------
-
-Each new flop is a scan flop and joins the nearest top chain of its own
-clock, because a chain does not mix clocks (section 11.1). The ``hclk``
-flops join an ``hclk`` chain and the ``core_clk`` flops a ``core_clk``
-chain. Every chain stays at 800 flops or fewer, and the order of the other
-flops in each chain is unchanged.
-
-15.5 Timing constraints
------------------------
-
-The ECO top is timed by constraints files of its own, one for each mode,
-which read the released mode's file and then the ECO's additions. The
-additions name the slave's new write flag and write data registers as
-crossing registers into ``core_clk``, with the same bound of one
-``core_clk`` period without clock latency and no hold check as the released
-request and index registers (section 8.1). Without them
-the two clocks' paths through these registers would be timed as
-synchronous and take hold buffers that the crossing does not need.
-
-15.6 Sign-off
--------------
-
-The ECO has its own sign-off configuration, named ``bfd_top-eco``, with the
-limits and bump points of ``bfd_top``. Its frozen table holds it to the
-database of release 1.1. Placement, ports, pins, pin order and outline are
-kept, and each item that the patch must change is listed as an exception
-with its reason. The ECO's own goals are set before the layout run and are
-not moved after it. They are listed below.
-
-===================================  ==========================================
-Goal                                 Target
-===================================  ==========================================
-Cells of the released top moved      None
-Cells added and removed, fill apart  At most the functional count of the patch
-                                     plus an allowance for repair buffers
-Figures recorded                     cells_added, cells_removed,
-                                     cells_resized, cells_moved, nets_rerouted
-===================================  ==========================================
-
-The allowance is derived before the layout run. The functional count, the
-allowance, the recorded figures and the top's setup and hold slack before
-and after the ECO are recorded under ``runs/`` as the runs are made.
-
-15.7 Verification
------------------
-
-The released testbench runs unchanged on the patched RTL and on the ECO's
-routed netlist, with CORE_ENABLE at its reset value. A patched copy of the
-testbench adds runs with disabled cores, one enabled core, a value of 0, a
-write in each cycle around decode start, a failed macro left out after
-MBIST, each reset alone, and a write in the first cycle after each reset.
-The project's check ``check-disabled-core`` holds the status outputs of one
-disabled partition at 0 with a force and runs sustained decodes in a
-four-state simulation on the patched RTL and on the ECO's routed netlist,
-and every result must equal the model's. The ECO's routed netlist is
-proved equivalent to the patched RTL, and the project's checks run on it as
-on the released top.
+Release 1.3 folds the change into the RTL and the bench (section 14), and
+the ECO's patches, configuration, constraints files, scripts and make
+targets have left the main line. Release 1.2 is rebuilt from its own commit
+``f349d79``. In a clean checkout of that commit with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release`` rebuilds both levels of release
+1.1, makes the ECO and runs sign-off on ``bfd_core``, ``bfd_top`` and
+``bfd_top-eco``.

@@ -50,7 +50,9 @@ resets synchronously and has none.
 
 * It drives the ``SE`` pin of every clock gate (the kit's ICG behind
   ``clock_gate``), which holds the gate open, so every flop behind a gate
-  shifts.
+  shifts. From release 1.3 this includes the gate in front of each macro
+  clock pin (``macro_clock_gate``), so every macro sees the shift clock
+  whatever the enables that are being shifted hold.
 * It bypasses every reset synchronizer (``bfd_reset_sync``), so
   ``core_rst_n`` and ``hresetn`` reach the flops straight from their ports.
   The tester holds both high during shift, and the asynchronous flops then
@@ -58,8 +60,9 @@ resets synchronously and has none.
 * It holds the MBIST sequencer and every collar controller idle, so no
   collar takes over a macro while patterns shift.
 
-``test_mode`` reaches the partition's clock gates without an edge register,
-because a scan flop in its path would toggle it during shift.
+``test_mode`` reaches the partition's clock gates, the macro clock gates
+among them, without an edge register, because a scan flop in its path would
+toggle it during shift.
 
 2.3 Chains
 ----------
@@ -122,34 +125,19 @@ West end zone, hclk         2       357, 358       715
 Design                      80      357 to 612     44,665
 ==========================  ======  =============  =======
 
-2.5 Chains of release 1.2
--------------------------
+2.5 Chains of the core enables
+------------------------------
 
-The CORE_ENABLE ECO of release 1.2 adds 26 flops to the top level, 17 on
-``core_clk`` and 9 on ``hclk``, which the specification lists in its
-section ECO of release 1.2. Every one has an asynchronous set or reset, so
-each keeps its ``DFFASRHQN`` cell and gets a scan multiplexer (``AO22x1``)
-in front of its ``D`` pin, as the released top's such flops do (section
-2.1). The ECO stitches each new flop into the nearest top chain of its own
-clock, so no chain mixes clocks. The order of every other flop, the
-partitions' chains and the scan pins stay as in release 1.1.
-
-The chains that took new flops are listed below, from the stitching report
-of the ECO layout run (``make eco``), compared with the released top's.
-
-=====  ==========  =========================  =====  ===========================================  ======  =====
-Chain  Clock       Zone                       New    Registers                                    Before  After
-=====  ==========  =========================  =====  ===========================================  ======  =====
-68     core_clk    Spine and east end zone    8      ``u_hub.enable_q[6:0]``, ``u_hub.single_q``  612     620
-69     core_clk    Spine and east end zone    1      ``u_hub.enable_q[7]``                        612     613
-76     core_clk    West end zone              8      ``u_regs.u_agent.core_enable_q[7:0]``        605     613
-79     hclk        West end zone              9      ``u_regs.u_slave.access_write_q``,           357     366
-                                                     ``u_regs.u_slave.access_write_data_q[7:0]``
-=====  ==========  =========================  =====  ===========================================  ======  =====
-
-The other 76 chains keep their length. The top's chains then hold 358 to
-620 flops, and the design 44,691 flops in its 80 chains, every chain within
-the limit of 800.
+CORE_ENABLE adds 26 flops to the top level, 17 on ``core_clk`` and 9 on
+``hclk``, which the specification lists in its section on the register
+block. Every one has an asynchronous set or reset, so each keeps its
+``DFFASRHQN`` cell and gets a scan multiplexer (``AO22x1``) in front of its
+``D`` pin (section 2.1). In release 1.2 the ECO stitched them into the
+nearest top chains of their own clocks (68, 69, 76 and 79), which then held
+358 to 620 flops. From release 1.3 they are in the RTL and the flow
+stitches them by location with every other flop, each into a top chain of
+its own clock. The top's chains of release 1.3 hold 362 to 613
+flops.
 
 2.6 Shift simulation
 --------------------
@@ -238,6 +226,15 @@ which follows the read through two registers of its own. A miscompare sets a
 sticky fail bit that the next start clears. The collar therefore adds no
 pipeline stage to any functional memory path.
 
+From release 1.3 each macro clock pin is gated by the enable of its port:
+the chip enable of a single-port macro, and the read and write enables of a
+register file. Each gate takes its enable after the collar multiplexer, so
+an MBIST access opens the gate of the port that it uses, exactly as a
+functional access does, and the march runs at 1.4 GHz as before. The read
+data register and the compare stay on the ungated ``core_clk``. A gate that
+failed to open would leave its macro unclocked, and the next read of that
+port would miscompare and set the macro's fail bit.
+
 The collar select is held by case analysis in each mode, so ``func`` times
 only the functional paths into the macros and ``mbist`` only the collar's.
 
@@ -292,10 +289,12 @@ plants a fault in the macro whose parent's path ends in ``<instance>``
 (``u_core2.u_weak1``), so the same plusarg finds the macro in the RTL and in
 the netlists. A fault is a bit stuck at 0 (``stuck0``) or 1 (``stuck1``), or
 a bridge that reads bits ``<bit>`` and ``<bit> + 1`` as their AND. Two more
-fields limit the fault to a span of the macro's clock edges, so that a fault
-can come and go between two runs. The testbench reads the same plusargs and
-expects exactly the fail bits of the faults planted over a whole run. The
-``bcast`` run uses a window of this kind outside MBIST, to corrupt a word
+fields limit the fault to a span of ``core_clk`` periods, counted from time
+0 with the run's period (``+period_ns``, 0.714 ns by default), so that a
+fault can come and go between two runs. The span is not counted in edges
+of the macro's own clock, which its gate leaves out whenever the macro is
+idle. The testbench reads the same plusargs and expects exactly the fail
+bits of the faults planted over a whole run. The ``bcast`` run uses a window of this kind outside MBIST, to corrupt a word
 that a core sends in a state broadcast (``tests/README.rst``).
 
 The gate-level MBIST check (``tests/mbist_gate/``, make target
@@ -303,6 +302,23 @@ The gate-level MBIST check (``tests/mbist_gate/``, make target
 starts MBIST, polls MBIST_STATUS and reads the three fail registers. Its
 time-out run holds one partition's ``mbist_done`` port low with a force,
 which names the same port in the RTL and in the netlists.
+
+3.7 Checks of the gated clocks
+------------------------------
+
+Besides the bench runs, three project checks cover the macro clock gates,
+as listed below. Each must fail on a bad input in the checks' self-test.
+
+===========================  ===============================================
+Check                        Holds
+===========================  ===============================================
+``check-macro-clock-gates``  Every macro clock pin of the routed partition
+                             is driven through its own gate
+``check-xcheck``             No macro clock pin is unknown after reset, in
+                             the four-state simulation
+``check-macro-slack``        Each gate's enable keeps 40 ps of setup slack at
+                             SS in ``func``, as an input path of its macro
+===========================  ===============================================
 
 4 Results
 =========
@@ -482,6 +498,8 @@ simulated, so the stuck-at coverage of scan is not measured. The macro
 models are the project's own, since the kit ships none, and the faults
 planted in them stand in for real defects.
 
-The shift simulation and the MBIST runs have not been made on the routed
-netlist of the ECO top of release 1.2 (make target ``eco-checks``). Its
-chains in section 2.5 rest on the stitching report alone.
+The runs of section 4.1 and the chain lengths of section 2.4 are those of
+release 1.1. On release 1.3 the bench's ``mbist`` run passed on the RTL
+with CORE_ENABLE folded in and on the gated RTL, with the same fail bits and
+2,577 cycles of ``rd_ready`` low. The MBIST check on the routed netlists of
+release 1.3 took 2,574 cycles in the clean and fault runs (run checks-8).
