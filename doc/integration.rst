@@ -436,8 +436,8 @@ Item                               Release 1.2   Release 1.3
 One partition, in all              84.7 mW       49.6 mW
 One partition, its nine macros     73.4 mW       38.6 mW
 One partition, logic and clock     11.3 mW       10.9 mW
-Top's own cells                    27.3 mW       [[FIG:top_own_power_mw]]
-Block, in all                      705.0 mW      [[FIG:top_power_mw]]
+Top's own cells                    27.3 mW       26.5 mW
+Block, in all                      705.0 mW      423.0 mW
 =================================  ============  =============================
 
 The top counts each partition at the figure of the partition's own run. The

@@ -829,7 +829,8 @@ The saving is an estimate. It rests on the typical-only macro Liberty, which
 charges every edge at a clock pin. A compiled SRAM gates its clock inside
 with its chip enable, so in silicon the gates would save less at the macro
 and would still save the power of the gated clock net. The figures measured
-on the workload are listed below.
+on the workload are listed below (release 1.2 from its release run, release
+1.3 from runs core-signoff-10 and top-signoff-10).
 
 ==============================  ===========  ===============================
 Item                            Release 1.2  Release 1.3
@@ -837,8 +838,8 @@ Item                            Release 1.2  Release 1.3
 One partition                   84.7 mW      49.6 mW
 Its nine macros                 73.4 mW      38.6 mW
 Its logic and clock             11.3 mW      10.9 mW
-Top's own cells                 27.3 mW      [[FIG:top_own_power_mw]]
-Block                           705.0 mW     [[FIG:top_power_mw]]
+Top's own cells                 27.3 mW      26.5 mW
+Block                           705.0 mW     423.0 mW
 ==============================  ===========  ===============================
 
 11 Test

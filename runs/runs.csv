@@ -53,3 +53,21 @@ eco-3,31bb46a,bfd_top-eco,ECO layout,15.0,0,5.2,,0,,"new cones join the old cone
 eco-signoff-1,73ef828,bfd_top-eco,sign-off,7.9,0,14.5,0,0,133252,"whole run with --record on eco-3: 27 passed, bench/coverage/gatesim failed on a bench patch not yet applied; --only bench,coverage,gatesim,mutants --record after it: all pass; drop VDD 1.87% VSS 1.57%; 705.0 mW"
 eco-checks-1,73ef828,bfd_top-eco,project checks,9.6,0,10.9,,,,"eco-checks on eco-3 netlists: scan 80 chains <=620 one clock each, chains, channels 8.868 um, SLVT 7.57%, MBIST clean/faults/timeout, flat timing, disabled-core netlist PASS"
 release-1.2,f349d79,all,release,7.9,0,14.5,0,0,133252,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 113 min, exit 0; SIGNOFF PASS bfd_core (29), bfd_top (30), bfd_top-eco (31), locked limits compared; make checks and eco-checks pass; three DEFs byte-identical to core-signoff-8, top-signoff-9, eco-signoff-1"
+bench-fold-1,159cd62,bfd_top,bench on RTL,,,,,,,"locked bench on the RTL with CORE_ENABLE folded in and the macro models counting core clock periods: 16 of 16 bench items, 1393 cycles a codeword, MBIST 2577"
+bench-gated-1,04d8505,bfd_top,bench on RTL,,,,,,,"locked bench on the gated RTL: 16 of 16 bench items, same cycle counts"
+core-route-3,75999b9,bfd_core,detailed route,31.8,0,7.1,0,0,4160,"gates kept by the clock tree step; 1877 hold buffers (1165 in 1.2); macro pins 49 to 64 ps after the register mean at SS; routed netlist equivalent"
+core-signoff-9,75999b9,bfd_core,sign-off,37.0,0,7.9,0,0,4160,"whole run: 27 passed, power 49.57 mW; goals and record failed only on bookkeeping (pending row of a met goal, figures not yet recorded)"
+core-signoff-10,02485e5,bfd_core,sign-off,37.0,0,7.9,0,0,4160,"whole run with --record: SIGNOFF PASS (28), 49.57 mW, drop 0.36%"
+top-groute-8,b763bb1,bfd_top,global route,-14.6,-284.3,37.9,1,,,"first top on the gated partition: one M4 edge over; pass-through outputs behind hold buffers (15 ps port margin included)"
+top-groute-9,b763bb1,bfd_top,global route,-10.7,-206.6,38.8,0,,,"second setup repair after hold repair, 10 ps margin; dropped"
+top-groute-10,b763bb1,bfd_top,global route,-12.7,,,0,,,"second setup repair at 20 ps margin; dropped"
+top-groute-11,02485e5,bfd_top,global route,1.0,0,,0,,,"hold repair keeps the setup margin"
+top-route-9,02485e5,bfd_top,detailed route,15.0,0,8.0,0,0,,"routed to GDS; flat timing hold -5.0 ps at FF on the station 1 inputs (checks-8a)"
+checks-8a,02485e5,both,project checks,3.5,,-5.0,,,,"flat timing fails hold at FF: partition views counted the gated macro pins into their clock tree paths; every other check passes"
+top-groute-12,d6c42e1,bfd_top,global route,-16.6,-105.7,37.5,1,,,"partition views without the gated macro clocks: one M4 edge over beside u_core5's pin row, loader input paths"
+top-groute-13,6c8d8f5,bfd_top,global route,-5.7,,,0,,,"pin row band 8 um"
+top-route-10,6c8d8f5,bfd_top,detailed route,12.7,0,6.8,0,0,,"routed to GDS"
+checks-8,fc636aa,both,project checks,22.3,0,-0.2,,,,"every check passes but flat timing: one station 1 input at -0.2 ps hold at FF; MBIST 2574 cycles, chains 552-555 and 362-613, SLVT 8.12%, macro slack 50.5 ps, enables 95.9 ps, utilization 64.2%"
+top-route-11,7630382,bfd_top,detailed route,11.1,0,15.0,0,0,,"top ECO keeps 12 ps of hold; built in a clean clone"
+flat-timing-8,7630382,both,flat timing,5.3,0,11.6,,,,"flat timing of core-route-3 and top-route-11, every mode at SS and FF: PASS"
+top-signoff-10,fc636aa,bfd_top,sign-off,16.1,0,2.7,0,0,,"whole run with --record on top-route-10: SIGNOFF PASS (29), 423.04 mW against 510, drop 1.10%"
