@@ -222,7 +222,7 @@ each.
 |     |          | fault from edge 3,300 in the ``mbist`` | default).                              | gated RTL (16 of 16 bench    |
 |     |          | run never turns on and fail bit 54     |                                        | items pass on each), and on  |
 |     |          | stays clear. The windows of the        |                                        | both routed netlists in      |
-|     |          | ``bcast`` and ``enable_fault`` runs    |                                        | sign-off's bench check       |
+|     |          | ``bcast`` and ``enable_fault`` runs    |                                        | sign-off's gatesim check     |
 |     |          | are missed as well.                    |                                        |                              |
 +-----+----------+----------------------------------------+----------------------------------------+------------------------------+
 | P2  | High     | The clock tree step of release 1.2     | The clock tree step takes each gate's  | Equivalence of the routed    |

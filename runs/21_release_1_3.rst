@@ -184,3 +184,46 @@ The top's figures of release 1.3 are those of top-route-10. The top of the
 release (top-route-11) differs from it only in the hold buffers that the
 ECO stage's larger margin adds.
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 63a1f94. A fresh clone of it, with ``build/`` a link
+to an empty folder, ran ``make signoff SIGNOFF_FLAGS=--release`` in 76
+minutes with exit status 0 (run release-1.3). Its two final DEFs are byte
+for byte those of core-route-3 and top-route-11 (MD5 ``3d7dc8aa`` and
+``06896fab``). The sign-off verdicts, with the locked limits and the
+recorded figures compared::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bfd_core: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bfd_top: 30 passed; not applicable: frozen, antenna,
+    rebuilt, faults
+
+The top of the release has setup +13.7 ps and hold +13.5 ps in sign-off,
+7,679 hold buffers, 423.05 mW and 1.10% of static drop. The project's
+checks of the same run all passed, among them::
+
+    PASS flat_timing: worst setup 5.3 ps, worst hold 11.6 ps over 6 of 6 runs
+    PASS macro_slack: worst 50.5 ps on the paths of 9 macros and their 12
+         gate enables, limit 40 ps (estimates, typical-only macro models)
+    PASS macro_clock_gates: 12/12/12 macro clock pins in 3 DEFs, each
+         driven through its own gate
+    PASS mbist_gate: 72 macros as expected in clean 2574 cycles ...
+         timeout 65535 cycles ... on build/bfd_top/6_final.v and
+         build/bfd_core/6_final.v (four states)
+    PASS scan_shift bfd_top: 80 chains of at most 613 flops shift exactly,
+         1354 cycles, 96 macro clock pins rise in each (four states)
+    PASS xcheck bfd_top: no control output or macro clock pin unknown
+         after reset
+    PASS disabled_core netlist: u_core2 disabled and silent, 16 results
+         equal to the model
+    PASS extra_bench: 2 of 2 runs passed on the RTL
+
+Not run or not judged: sign-off leaves the extra bench out at a release
+(``make checks`` ran it), sign-off's drc judged a sample of its windows,
+and the macro figures rest on the typical-only macro Liberty and are
+estimates.

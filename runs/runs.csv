@@ -71,3 +71,4 @@ checks-8,fc636aa,both,project checks,22.3,0,-0.2,,,,"every check passes but flat
 top-route-11,7630382,bfd_top,detailed route,11.1,0,15.0,0,0,,"top ECO keeps 12 ps of hold; built in a clean clone"
 flat-timing-8,7630382,both,flat timing,5.3,0,11.6,,,,"flat timing of core-route-3 and top-route-11, every mode at SS and FF: PASS"
 top-signoff-10,fc636aa,bfd_top,sign-off,16.1,0,2.7,0,0,,"whole run with --record on top-route-10: SIGNOFF PASS (29), 423.04 mW against 510, drop 1.10%"
+release-1.3,63a1f94,both,release,13.7,0,13.5,0,0,,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 76 min, exit 0; SIGNOFF PASS bfd_core (29) and bfd_top (30), locked limits and records compared; every project check passes; DEFs byte-identical to core-route-3 and top-route-11; 49.57 and 423.05 mW"
