@@ -13,7 +13,7 @@ if {![info exists sdc_mode]} {
 if {$sdc_mode eq "shift"} {
     set core_period 10000
 } else {
-    set core_period 714
+    set core_period 667
 }
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]

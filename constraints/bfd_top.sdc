@@ -10,11 +10,13 @@ if {![info exists sdc_mode]} {
 # Clocks
 # ============================================================================
 
+set functional_core_period 667
+
 if {$sdc_mode eq "shift"} {
     set core_period   10000
     set fabric_period 10000
 } else {
-    set core_period   714
+    set core_period   $functional_core_period
     set fabric_period 1428
 }
 
@@ -218,7 +220,7 @@ set fabric_to_core [get_cells {u_regs.u_slave.access_req_q* u_regs.u_slave.acces
 set core_to_fabric [get_cells {u_regs.u_agent.access_ack_q* u_regs.u_agent.access_error_q*
                                u_regs.u_agent.access_data_q* u_regs.u_agent.shadow_req_q*}]
 
-set_max_delay 714 -ignore_clock_latency -from $fabric_to_core -to [get_clocks core_clk] ;# request, index, write and shadow
+set_max_delay $functional_core_period -ignore_clock_latency -from $fabric_to_core -to [get_clocks core_clk] ;# request, index, write and shadow
 set_false_path -hold -from $fabric_to_core -to [get_clocks core_clk]                     ;# asynchronous, no phase relation
-set_max_delay 714 -ignore_clock_latency -from $core_to_fabric -to [get_clocks hclk]     ;# acknowledge, error and read data
+set_max_delay $functional_core_period -ignore_clock_latency -from $core_to_fabric -to [get_clocks hclk]     ;# acknowledge, error and read data
 set_false_path -hold -from $core_to_fabric -to [get_clocks hclk]                         ;# asynchronous, no phase relation

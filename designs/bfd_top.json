@@ -43,8 +43,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.714,
-      "target_ns": 0.714
+      "period_ns": 0.667,
+      "target_ns": 0.667
     },
     {
       "port": "hclk",
