@@ -17,7 +17,7 @@ STAMP        = flow/stamp.sh
 
 .PHONY: all bfd_core bfd_top clean env FORCE
 .PHONY: core-synth core-floorplan core-place core-check core-equiv core-views core-timing top-synth top-equiv
-.PHONY: core-cts core-groute core-route core-final core-gds core-gate core-picture
+.PHONY: core-gap top-gap flat-gap core-cts core-groute core-route core-final core-gds core-gate core-picture
 
 all: bfd_core bfd_top
 
@@ -262,6 +262,20 @@ $(CORE)/reports/6_final_%_FF.rpt: $(CORE)/keys/timing_6_final.key
 $(CORE)/reports/6_final_%.rpt: $(CORE)/keys/timing_6_final.key
 	$(LAYOUT_ENV) STAGE=6_final MODE=$* CORNER=SS \
 	  $(PNR_RUN) -log $(CORE)/logs/6_final_$*_timing.log flow/report.tcl > /dev/null
+
+# ============================================================================
+# bfd_core: failing endpoints and clock arrivals of the routed partition
+# ============================================================================
+
+GAP_MODES   = func mbist
+GAP_CORNERS = SS FF
+
+core-gap: $(foreach mode,$(GAP_MODES),$(foreach corner,$(GAP_CORNERS),$(CORE)/gap/$(mode)_$(corner).tsv))
+
+$(CORE)/gap/%.tsv: $(CORE)/keys/timing_6_final.key flow/timing_gap.tcl
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) STAGE=6_final MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) GAP_OUTPUT=$@ \
+	  $(PNR_RUN) -log $(CORE)/logs/gap_$*.log flow/timing_gap.tcl > /dev/null
 
 # ============================================================================
 # bfd_core: abstract and timing views for the top level

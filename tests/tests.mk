@@ -138,6 +138,19 @@ check-flat-timing:
 	  $(foreach item,$(FLAT_SDC),--sdc $(item)) \
 	  $(if $(FLAT_NO_TOP_PARASITICS),--no-top-parasitics,--top-spef $(FLAT_TOP_SPEF))
 
+# Failing endpoints and clock arrivals of both levels timed flat, for the
+# gap table of a release (flow/gap_table.py)
+FLAT_GAP_BUILD ?= $(CHECKS_BUILD)/flat_gap
+
+flat-gap: $(foreach mode,$(GAP_MODES),$(foreach corner,$(GAP_CORNERS),$(FLAT_GAP_BUILD)/flat_$(mode)_$(corner).tsv))
+
+$(FLAT_GAP_BUILD)/flat_%.tsv: $(FLAT_TOP_NETLIST) $(FLAT_CORE_NETLIST) flow/timing_gap_flat.tcl
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) GAP_OUTPUT=$@ \
+	  CORE_NETLIST=$(FLAT_CORE_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	  CORE_SPEF=$(FLAT_CORE_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  $(PNR_RUN) -log $(@:.tsv=.log) flow/timing_gap_flat.tcl > /dev/null
+
 # ============================================================================
 # Floorplan and scan targets of the placed layouts
 # ============================================================================

@@ -170,6 +170,14 @@ $(TOP)/reports/6_final_%.rpt: $(TOP)/keys/timing_6_final.key
 	$(TOP_ENV) STAGE=6_final MODE=$* CORNER=SS \
 	  $(PNR_RUN) -log $(TOP)/logs/6_final_$*_timing.log flow/report.tcl > /dev/null
 
+# Failing endpoints and clock arrivals of the routed top
+top-gap: $(foreach mode,$(GAP_MODES),$(foreach corner,$(GAP_CORNERS),$(TOP)/gap/$(mode)_$(corner).tsv))
+
+$(TOP)/gap/%.tsv: $(TOP)/keys/timing_6_final.key flow/timing_gap.tcl
+	@mkdir -p $(@D)
+	$(TOP_ENV) STAGE=6_final MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) GAP_OUTPUT=$@ \
+	  $(PNR_RUN) -log $(TOP)/logs/gap_$*.log flow/timing_gap.tcl > /dev/null
+
 top-gate: top-timing $(TOP)/6_final.odb
 	python3 flow/route_gate.py final bfd_top $(TOP)
 
