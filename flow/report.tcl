@@ -23,6 +23,9 @@ if {$stage ne "3_place"} {
 read_mode_constraints $mode
 if {[file exists $build_dir/$stage.spef]} {
     read_spef $build_dir/$stage.spef
+} elseif {[file exists $build_dir/$stage.guide]} {
+    read_guides $build_dir/$stage.guide
+    estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
 }
