@@ -83,8 +83,8 @@ proc net_driver {net} {
 # The tree builder would put the nine macros on a tree of their own, clocked
 # well apart from the registers around them. Each macro clock pin is driven
 # by a buffer behind its own gate, so the gate's clock pin leaves the root
-# here and is hung on the nearest register leaf once the tree stands. The
-# syndrome banks' gates drive registers and keep their place in the tree.
+# here and is hung on the register tree once it stands. The syndrome banks'
+# gates drive registers and keep their place in the tree.
 lassign $clock_gate_pins gate_clock_pin gate_output_pin
 set root [[$block findBTerm core_clk] getNet]
 set macro_gates {}
@@ -233,9 +233,9 @@ proc fix_on_strap {inst x y} {
     error "no free row for [$inst getName] beside x=$x y=$y"
 }
 
-# Each gate's clock pin joins the input net of the nearest register leaf, a
-# sibling of the leaf buffer, so gate and buffer stand one cell deeper than
-# the leaf's registers.
+# Each gate's clock pin first joins the input net of the nearest register
+# leaf, whose path to the root it is moved along once gate and buffer are
+# placed.
 foreach macro_gate $macro_gates {
     lassign $macro_gate pin gate buffer gated_net pin_net
     lassign [box_center [$pin getBBox]] x y
@@ -281,6 +281,115 @@ foreach item $placed {
     fix_on_strap $gate $strap_x $y
 }
 
+# ============================================================================
+# Gate branches by measured arrival
+# ============================================================================
+
+# Beside a leaf, gate and buffer clock a macro pin 35 to 50 ps after the
+# registers at SS, and hold repair then pads every macro input. A gate hung
+# directly on a higher tree net loads it with a long wire and delays the
+# registers below by up to 25 ps. Each macro's gates are therefore clocked
+# by a branch buffer of their own, placed beside a buffer of the leaf's path
+# and fed from the same net. The branch moves up the path one net at a time,
+# and at each net is timed in each tree buffer size from the strongest,
+# until the macro pins arrive no later than the target after the registers'
+# mean. It keeps the net and size that bring its pins nearest. Times are
+# late arrivals at SS, the latest of the two corners in this session.
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $cts_wire_layer
+
+proc late_arrival {pin_name} {
+    set arrival [get_property [get_pins [string map {[ \\[ ] \\]} $pin_name]] arrival_max_rise]
+    if {$arrival eq ""} {
+        error "$pin_name has no clock arrival"
+    }
+    return $arrival
+}
+
+# Late arrival of each pin after the registers' mean, on fresh estimates
+proc after_register_mean {pin_names} {
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lmap name $pin_names {expr {[late_arrival $name] - $mean}}
+}
+
+set macro_groups {}
+foreach macro_gate $macro_gates {
+    dict lappend macro_groups [[[lindex $macro_gate 0] getInst] getName] $macro_gate
+}
+set branch_masters [lmap name [lreverse $cts_buffers] {[ord::get_db] findMaster $name}]
+set branches {}
+dict for {macro group} $macro_groups {
+    set labels [lmap macro_gate $group {
+        lassign $macro_gate pin
+        string cat [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    }]
+    set gate_clocks [lmap macro_gate $group {[lindex $macro_gate 1] findITerm $gate_clock_pin}]
+    set path_buffer [[net_driver [[lindex $gate_clocks 0] getNet]] getInst]
+
+    set wrapper [lindex [split $macro .] 0]
+    set branch [odb::dbInst_create $block [lindex $branch_masters 0] clkbuf_macro_$wrapper]
+    set branch_net [odb::dbNet_create $block clknet_macro_$wrapper]
+    $branch_net setSigType CLOCK
+    [$branch findITerm Y] connect $branch_net
+    foreach gate_clock $gate_clocks {
+        $gate_clock disconnect
+        $gate_clock connect $branch_net
+    }
+
+    set best ""
+    set steps 0
+    while {1} {
+        if {![string match BUF* [[$path_buffer getMaster] getName]]} {
+            error "[lindex $labels 0]: [$path_buffer getName] on the path to the root is no tree buffer"
+        }
+        set net [[$path_buffer findITerm A] getNet]
+        incr steps
+        [$branch findITerm A] disconnect
+        [$branch findITerm A] connect $net
+        set box [$path_buffer getBBox]
+        $branch setLocation [$box xMin] [$box yMin]
+        $branch setPlacementStatus PLACED
+        foreach master $branch_masters {
+            $branch swapMaster $master
+            set offsets [after_register_mean $labels]
+            set miss [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset - $macro_clock_offset)}}]]
+            if {$best eq "" || $miss < [lindex $best 0]} {
+                set best [list $miss $net $path_buffer $master $steps $offsets]
+            }
+        }
+        if {[tcl::mathfunc::max {*}$offsets] <= $macro_clock_offset || [llength [$net getBTerms]]} break
+        set path_buffer [[net_driver $net] getInst]
+    }
+
+    lassign $best miss net path_buffer master steps offsets
+    [$branch findITerm A] disconnect
+    [$branch findITerm A] connect $net
+    set box [$path_buffer getBBox]
+    $branch setLocation [$box xMin] [$box yMin]
+    $branch swapMaster $master
+    lappend branches $branch
+    puts [format "Clock: %s on %s (%s), fed %d net(s) above the leaf's input, beside %s, pins %s ps after the register mean" \
+        $macro [$branch getName] [$master getName] $steps [$path_buffer getName] \
+        [join [lmap offset $offsets {format %+.1f $offset}] " "]]
+}
+
+# Branches load their feeding nets a little, so every pin is timed again.
+set labels {}
+foreach macro_gate $macro_gates {
+    lassign $macro_gate pin gate
+    lappend labels "[[$pin getInst] getName]/[[$pin getMTerm] getName]" [$gate getName]/$gate_clock_pin
+}
+foreach {label gate_label} $labels {pin_offset gate_offset} [after_register_mean $labels] {
+    puts [format "Clock: %s at %+.1f ps after the register mean, its gate at %+.1f ps (late, SS)" $label \
+        $pin_offset $gate_offset]
+}
+
 # Repair and placement must leave the gates, their buffers and the two nets
 # of each pin as they are, so that every pin keeps its own gate.
 foreach macro_gate $macro_gates {
@@ -289,6 +398,9 @@ foreach macro_gate $macro_gates {
         $net setSigType CLOCK
     }
     set_dont_touch [list [$gate getName] [$buffer getName] [$gated_net getName] [$pin_net getName]]
+}
+foreach branch $branches {
+    set_dont_touch [list [$branch getName] [[[$branch findITerm Y] getNet] getName]]
 }
 detailed_placement -max_displacement $cts_max_displacement
 

@@ -24,11 +24,11 @@ set ::clock_tree_built 1
 read_mode_constraints func
 read_spef $build_dir/$stage.spef
 
-# The macro clock pins hang behind their gates, up to 60 ps after the
-# registers, and the top balances its tree to the clock tree paths of this
-# view. Those paths must describe the registers, because every partition
-# port is registered at its edge and no port path runs through a macro, so
-# the gated macro clocks are cut from this session.
+# The macro clock pins hang behind their gates on branches of their own,
+# and the top balances its tree to the clock tree paths of this view. Those
+# paths must describe the registers, because every partition port is
+# registered at its edge and no port path runs through a macro, so the gated
+# macro clocks are cut from this session.
 set macro_clock_drivers [get_cells -quiet *clk_gate.u_driver]
 if {$level eq "bfd_core" && [llength $macro_clock_drivers] != 12} {
     error "views: [llength $macro_clock_drivers] macro clock drivers found, 12 expected"

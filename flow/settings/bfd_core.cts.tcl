@@ -31,6 +31,12 @@ set macro_clock_pins   {clk rclk wclk}
 set macro_clock_buffer BUFx16f_ASAP7_75t_R
 set clock_gate_pins    {CLK GCLK}
 
+# Each macro's gate branch is fed where its pins arrive nearest this far
+# after the registers' mean at SS (late arrival, ps). Pins within 0 to 15 ps
+# of the mean take few hold buffers at their inputs and keep the macro paths'
+# capture time close to the registers'.
+set macro_clock_offset 8
+
 # ============================================================================
 # Repair after the tree
 # ============================================================================
