@@ -21,7 +21,7 @@ import numpy as np  # noqa: E402
 
 import bfd_model as model  # noqa: E402
 from netlist import CELL_MODELS, MACRO_MODELS, NetlistError, rvt_copy  # noqa: E402
-from simulate import step  # noqa: E402
+from simulate import clock_plusargs, step  # noqa: E402
 
 NUM_CORES = model.NUM_CORES
 ALL_CORES = model.ALL_CORES
@@ -185,7 +185,8 @@ def simulate(args, directory, files, plusargs):
         handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")
     if "{files}" not in args.sim or "{top}" not in args.sim:
         raise NetlistError("no simulator command with {files} and {top} (set SIM_RUN or --sim)")
-    command = shlex.split(args.sim.format(files=listing, top="disabled_core_tb", threads=args.threads)) + plusargs
+    command = shlex.split(args.sim.format(files=listing, top="disabled_core_tb", threads=args.threads))
+    command += clock_plusargs() + plusargs
     log = os.path.join(directory, "sim.log")
     step(command, log, args.timeout)
     with open(log) as handle:

@@ -6,9 +6,6 @@
 
 module disabled_core_tb;
 
-  localparam real CORE_HALF_NS   = 0.357;
-  localparam real HCLK_HALF_NS   = 0.714;
-  localparam real SETTLE_NS      = 0.17;
   localparam int  UNKNOWN_HCLKS  = 3;
   localparam int  RESET_HCLKS    = 16;
   localparam int  FW_KNOWN_EDGES = 3;
@@ -28,11 +25,19 @@ module disabled_core_tb;
   // Clocks and design
   // ==========================================================================
 
+  real  core_period_ns;
+  real  hclk_period_ns;
   logic core_clk = 1'b0;
   logic hclk     = 1'b0;
 
-  always #(CORE_HALF_NS) core_clk = ~core_clk;
-  always #(HCLK_HALF_NS) hclk = ~hclk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || !$value$plusargs("hclk_period_ns=%f", hclk_period_ns))
+      $fatal(1, "no +period_ns and +hclk_period_ns given");
+    fork
+      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+    join_none
+  end
 
   // Both resets start unknown, as at power-up
   logic core_rst_n = 1'bx;
@@ -276,7 +281,7 @@ module disabled_core_tb;
       rd_last  = 1'b0;
     end
 
-    #(SETTLE_NS);
+    #(core_period_ns / 4.0);
     taken = rd_valid && (rd_ready === 1'b1);
     if (watch)
       check_outputs();

@@ -15,7 +15,7 @@ DESIGN = "designs/bfd_top.json"
 sys.path.insert(0, os.path.join(HERE, "..", "scan"))
 
 from netlist import CELL_MODELS, MACRO_MODELS, NetlistError, latest_netlist, rvt_copy  # noqa: E402
-from simulate import step  # noqa: E402
+from simulate import clock_plusargs, step  # noqa: E402
 
 MACROS = ["u_dec0", "u_dec1", "u_dec2", "u_hard0", "u_hard1", "u_hard2", "u_weak0", "u_weak1", "u_weak2"]
 
@@ -103,7 +103,8 @@ def simulate(args, directory, files, plusargs):
         handle.write("\n".join(os.path.abspath(path) for path in files) + "\n")
     if "{files}" not in args.sim or "{top}" not in args.sim:
         raise NetlistError("no simulator command with {files} and {top} (set SIM_RUN or --sim)")
-    command = shlex.split(args.sim.format(files=listing, top="mbist_gate_tb", threads=args.threads)) + plusargs
+    command = shlex.split(args.sim.format(files=listing, top="mbist_gate_tb", threads=args.threads))
+    command += clock_plusargs() + plusargs
     log = os.path.join(directory, "sim.log")
     step(command, log, args.timeout)
     with open(log) as handle:

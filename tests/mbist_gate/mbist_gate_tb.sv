@@ -6,8 +6,6 @@
 
 module mbist_gate_tb;
 
-  localparam real CORE_HALF_NS  = 0.357;
-  localparam real HCLK_HALF_NS  = 0.714;
   localparam int  RESET_HCLKS   = 16;
   localparam int  CYCLE_LIMIT   = 20000;
   localparam int  WATCHDOG      = 30000;
@@ -25,13 +23,21 @@ module mbist_gate_tb;
   // Clocks and design
   // ==========================================================================
 
+  real  core_period_ns;
+  real  hclk_period_ns;
   logic core_clk   = 1'b0;
   logic hclk       = 1'b0;
   logic core_rst_n = 1'b0;
   logic hresetn    = 1'b0;
 
-  always #(CORE_HALF_NS) core_clk = ~core_clk;
-  always #(HCLK_HALF_NS) hclk = ~hclk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || !$value$plusargs("hclk_period_ns=%f", hclk_period_ns))
+      $fatal(1, "no +period_ns and +hclk_period_ns given");
+    fork
+      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+    join_none
+  end
 
   logic        ahb_hsel   = 1'b0;
   logic [11:0] ahb_haddr  = '0;

@@ -5,6 +5,11 @@
 import glob
 import os
 import shutil
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scan"))
+
+from simulate import core_period_ns  # noqa: E402
 
 CORE_PORTS = [
     ("input", "core_clk", 1), ("input", "rst_n", 1), ("input", "core_id", 3), ("input", "test_mode", 1),
@@ -357,7 +362,9 @@ def spef_net(name, nodes):
     return "\n".join(lines)
 
 
-def flat_design(directory, period=714, unmatched=False, unconstrained=False):
+def flat_design(directory, period=None, unmatched=False, unconstrained=False):
+    if period is None:
+        period = round(1000 * core_period_ns())
     core = write(os.path.join(directory, "core.v"), FLAT_CORE)
     top_lines = ["module bfd_top (core_clk, din, dout);", "  input core_clk;", "  input din;",
                  "  output [7:0] dout;", "  wire t0;", "  wire [7:0] q;",

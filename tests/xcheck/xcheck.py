@@ -15,7 +15,7 @@ PROBES = os.path.join(HERE, "xcheck_clock_pins.sv")
 sys.path.insert(0, os.path.join(HERE, "..", "scan"))
 
 from netlist import CELL_MODELS, MACRO_MODELS, NetlistError, rvt_copy  # noqa: E402
-from simulate import run  # noqa: E402
+from simulate import clock_plusargs, run  # noqa: E402
 
 
 
@@ -76,7 +76,8 @@ def main():
         for path in files:
             if not os.path.exists(path):
                 raise NetlistError("missing source " + path)
-        output = run(directory, files, top, args.sim, threads=args.threads, timeout=args.timeout)
+        output = run(directory, files, top, args.sim, threads=args.threads, timeout=args.timeout,
+                     plusargs=clock_plusargs())
     except (NetlistError, OSError, KeyError, ValueError) as error:
         print("FAIL xcheck %s: %s" % (args.level, error))
         return 1

@@ -6,7 +6,6 @@
 
 module xcheck_core_tb;
 
-  localparam real CORE_HALF_NS  = 0.357;
   localparam int  UNKNOWN_EDGES = 4;
   localparam int  WATCH_CYCLES  = 400;
   localparam int  REPORT_LIMIT  = 20;
@@ -16,10 +15,15 @@ module xcheck_core_tb;
   // partition as 16 core_clk cycles of rst_n low.
   localparam int  RESET_EDGES   = 16;
 
+  real  core_period_ns;
   logic core_clk = 1'b0;
   logic rst_n    = 1'bx;
 
-  always #(CORE_HALF_NS) core_clk = ~core_clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      $fatal(1, "no +period_ns given");
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
 
   logic [7:0]   scan_out;
   logic         st_valid;
@@ -107,9 +111,9 @@ module xcheck_core_tb;
       end
       repeat (WATCH_CYCLES) begin
         @(posedge core_clk);
-        #(CORE_HALF_NS / 2);
+        #(core_period_ns / 4.0);
         -> xcheck_clock_pkg::sample;
-        #(CORE_HALF_NS);
+        #(core_period_ns / 2.0);
         -> xcheck_clock_pkg::sample;
       end
     join

@@ -6,8 +6,6 @@
 
 module xcheck_top_tb;
 
-  localparam real CORE_HALF_NS   = 0.357;
-  localparam real HCLK_HALF_NS   = 0.714;
   localparam int  RESET_HCLKS    = 8;
   localparam int  UNKNOWN_HCLKS  = 3;
   localparam int  WATCH_CYCLES   = 400;
@@ -19,11 +17,19 @@ module xcheck_top_tb;
   // Clocks, resets and inputs
   // ==========================================================================
 
+  real  core_period_ns;
+  real  hclk_period_ns;
   logic core_clk = 1'b0;
   logic hclk     = 1'b0;
 
-  always #(CORE_HALF_NS) core_clk = ~core_clk;
-  always #(HCLK_HALF_NS) hclk = ~hclk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns) || !$value$plusargs("hclk_period_ns=%f", hclk_period_ns))
+      $fatal(1, "no +period_ns and +hclk_period_ns given");
+    fork
+      forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+      forever #(hclk_period_ns / 2.0) hclk = ~hclk;
+    join_none
+  end
 
   // Both resets start unknown and are then held low for exactly their
   // minimum length.
@@ -184,9 +190,9 @@ module xcheck_top_tb;
       end
       repeat (WATCH_CYCLES) begin
         @(posedge core_clk);
-        #(CORE_HALF_NS / 2);
+        #(core_period_ns / 4.0);
         -> xcheck_clock_pkg::sample;
-        #(CORE_HALF_NS);
+        #(core_period_ns / 2.0);
         -> xcheck_clock_pkg::sample;
       end
     join
