@@ -30,7 +30,7 @@ signoff_step() {
 }
 
 # ============================================================================
-# Lane 1: model, bench, coverage, mutants and the checks' self-test
+# Lane 1: model, bench, coverage, mutants, reset values and the checks' self-test
 # ============================================================================
 
 function_lane() {
@@ -44,6 +44,7 @@ function_lane() {
   step signoff_core_function signoff_step build/ci/signoff_core_function \
     signoff/bfd_core.toml --only lock,design,bench,mutants
   step extra_bench make check-extra-bench
+  step reset_values make check-reset-values
   step checks_selftest make checks-selftest
 }
 

@@ -16,7 +16,7 @@ CHECKS_PYTHON  = python3
 
 checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth \
         check-floorplan check-utilization check-chains check-channels check-flat-timing check-disabled-core \
-        check-extra-bench check-macro-clock-gates
+        check-extra-bench check-macro-clock-gates check-reset-values
 
 # ============================================================================
 # Scan shift through every chain
@@ -62,6 +62,20 @@ check-xcheck-top:
 check-xcheck-core:
 	$(CHECKS_PYTHON) tests/xcheck/xcheck.py --level bfd_core --build $(CHECKS_BUILD)/xcheck \
 	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' --netlist $(XCHECK_CORE_NETLIST)
+
+# ============================================================================
+# Register values after each reset against the specification's tables
+# ============================================================================
+
+.PHONY: check-reset-values
+
+# The top's RTL, the register map of the interface and the table of state
+# registers of the specification
+RESET_VALUES_RTL_DIR ?= rtl
+
+check-reset-values:
+	$(CHECKS_PYTHON) tests/reset_values/reset_values.py --rtl-dir $(RESET_VALUES_RTL_DIR) \
+	  --build $(CHECKS_BUILD)/reset_values --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)'
 
 # ============================================================================
 # SLVT share, each level and in all

@@ -414,7 +414,13 @@ def rtl_copy(directory, flaw=None):
     or its zero flag into the early end ("zero"), and "done" makes the hub
     start a decode only on every core's done bit. The flaw "ready" resets the
     loader's rd_ready to an unknown value, and "gate" gives the write clock
-    gate of every register file an unknown enable."""
+    gate of every register file an unknown enable.
+
+    The reset flaws give a register a known value other than X after its
+    reset: "decode_value" resets DECODE to 0x24, and "decode_kept",
+    "hub_enable_kept", "slave_ready_kept" and "slave_phase_kept" take the
+    reset branch of a register away and give it its reset value once at time
+    zero, as a two-state simulation or a power-up value would."""
     shutil.rmtree(directory, ignore_errors=True)
     os.makedirs(os.path.join(directory, "rtl"))
     for path in glob.glob("rtl/*.sv"):
@@ -428,16 +434,63 @@ def rtl_copy(directory, flaw=None):
         "done": ("bfd_hub.sv", "assign all_done     = &(sts_done | ~enable_q);", "assign all_done     = &sts_done;"),
         "ready": ("bfd_loader.sv", "rd_ready     <= 1'b0;", "rd_ready     <= 1'bx;"),
         "gate": ("ram_2p_128x64.sv", "    .enable    (macro_wen),", "    .enable    (1'bx),"),
+        "decode_value": ("bfd_regs_config.sv", "RESET_DECODE = {4'd2, 4'd3};", "RESET_DECODE = {4'd2, 4'd4};"),
+        "decode_kept": [("bfd_regs_config.sv", "      decode_q <= RESET_DECODE;\n", ""),
+                        ("bfd_regs_config.sv", "  logic [7:0]                                decode_q;",
+                         "  logic [7:0]                                decode_q = RESET_DECODE;")],
+        "hub_enable_kept": [("bfd_hub.sv", "      enable_q <= '1;\n", ""),
+                            ("bfd_hub.sv", "  logic [NUM_CORES-1:0] enable_q;",
+                             "  logic [NUM_CORES-1:0] enable_q = '1;")],
+        "slave_ready_kept": [("bfd_regs_slave.sv", "      ready_q <= 1'b0;\n", ""),
+                             ("bfd_regs_slave.sv", "  logic   ready_q;", "  logic   ready_q = 1'b0;")],
+        "slave_phase_kept": [("bfd_regs_slave.sv", "      phase_q <= PHASE_IDLE;\n", ""),
+                             ("bfd_regs_slave.sv", "  phase_t phase_q;", "  phase_t phase_q = PHASE_IDLE;")],
     }
     if flaw is not None:
-        name, old, new = edits[flaw]
-        path = os.path.join(directory, "rtl", name)
+        break_files(os.path.join(directory, "rtl"), edits[flaw])
+    return os.path.join(directory, "rtl")
+
+
+def break_files(directory, changes):
+    """Each change (file, old text, new text) once, in the files of a folder"""
+    for name, old, new in changes if isinstance(changes, list) else [changes]:
+        path = os.path.join(directory, name)
         with open(path) as handle:
             text = handle.read()
         if text.count(old) != 1:
             raise ValueError("%s has no single line '%s' to break" % (name, old))
         write(path, text.replace(old, new))
-    return os.path.join(directory, "rtl")
+
+
+# ============================================================================
+# Specification documents
+# ============================================================================
+
+def document_copy(directory, flaw=None):
+    """The interface and the specification in a folder of their own. The
+    flaw "row" takes RESULT out of the register map, "unparsed" adds a word
+    to DECODE's reset value, "thresh" moves thr0 of CORE_THRESH to 5 in the
+    map and in its field table alike, "state" gives u_hub.enable_q a reset
+    value of 0x7F in the table of state registers, and "state_row" takes
+    u_hub.single_q out of that table."""
+    shutil.rmtree(directory, ignore_errors=True)
+    os.makedirs(directory)
+    edits = {
+        "row": ("interface.rst", "``0x00C``       RESULT          RO      core    ``0x0000_0000``\n", ""),
+        "unparsed": ("interface.rst", "DECODE          RW      fabric  ``0x0000_0023``",
+                     "DECODE          RW      fabric  ``0x0000_0023`` or"),
+        "thresh": [("interface.rst", "RW      fabric  ``0x0012_3344``", "RW      fabric  ``0x0012_3345``"),
+                   ("interface.rst", "CORE_THRESH(i)  [3:0]    thr0        4\n",
+                    "CORE_THRESH(i)  [3:0]    thr0        5\n")],
+        "state": ("specification.rst", "``u_hub.enable_q``                      8     ``core_clk``  core, ``0xFF``",
+                  "``u_hub.enable_q``                      8     ``core_clk``  core, ``0x7F``"),
+        "state_row": ("specification.rst", "``u_hub.single_q``                      1     ``core_clk``  core, 0\n", ""),
+    }
+    for name in ("interface.rst", "specification.rst"):
+        shutil.copy(os.path.join("doc", name), directory)
+    if flaw is not None:
+        break_files(directory, edits[flaw])
+    return os.path.join(directory, "interface.rst"), os.path.join(directory, "specification.rst")
 
 
 # ============================================================================

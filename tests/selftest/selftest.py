@@ -77,6 +77,14 @@ def xcheck_top_rtl(args, folder, flaw=None):
             "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
 
 
+def reset_run(args, folder, flaw=None, document=None, sim=None):
+    rtl_dir = inputs.rtl_copy(os.path.join(folder, "src"), flaw)
+    interface, specification = inputs.document_copy(os.path.join(folder, "doc"), document)
+    return [PYTHON, os.path.join(TESTS, "reset_values/reset_values.py"), "--rtl-dir", rtl_dir,
+            "--interface", interface, "--specification", specification, "--build", folder,
+            "--sim", sim or args.sim, "--threads", str(args.threads)]
+
+
 def slvt_run(args, folder, slvt_cells=0):
     core = inputs.core_netlist(os.path.join(folder, "bfd_core.v"), slvt_cells=slvt_cells, rvt_cells=10)
     top = inputs.top_with_copies(os.path.join(folder, "bfd_top.v"))
@@ -192,6 +200,42 @@ CASES = [
     ("xcheck_top_rtl_gate", "four-state reset", "RTL with an unknown enable at every register file's write gate",
      lambda args, folder: xcheck_top_rtl(args, folder, "gate"), False,
      r"^XCHECK unknown macro clock \S+u_dec\d\.u_macro\.wclk .*\n(.*\n)*FAIL xcheck bfd_top: \d+ unknown values"),
+    ("reset_good", "reset values", "RTL and documents in folders of their own",
+     lambda args, folder: reset_run(args, folder), True,
+     r"^PASS reset_values: 34 registers of the map and 5 state registers at their table values after 5 resets"),
+    ("reset_decode_value", "reset values", "DECODE reset to 0x24 instead of 0x23",
+     lambda args, folder: reset_run(args, folder, flaw="decode_value"), False,
+     r"after both resets from power-up DECODE at 004 reads 00000024, expected 00000023 \(reset value\)"),
+    ("reset_decode_kept", "reset values", "DECODE without its reset, set once at time zero",
+     lambda args, folder: reset_run(args, folder, flaw="decode_kept"), False,
+     r"after hresetn alone DECODE at 004 reads 000000dc, expected 00000023 \(reset value\)"),
+    ("reset_hub_enable_kept", "reset values", "u_hub.enable_q without its reset, set once at time zero",
+     lambda args, folder: reset_run(args, folder, flaw="hub_enable_kept"), False,
+     r"after core_rst_n alone u_hub\.enable_q is 4, expected ff \(reset value\)"),
+    ("reset_ready_kept", "reset values", "the slave's ready_q without its reset, set once at time zero",
+     lambda args, folder: reset_run(args, folder, flaw="slave_ready_kept"), False,
+     r"ahb_hreadyout 1 while hresetn is low(.*\n)*FAIL reset_values"),
+    ("reset_phase_kept", "reset values", "the slave's phase_q without its reset, set once at time zero",
+     lambda args, folder: reset_run(args, folder, flaw="slave_phase_kept"), False,
+     r"the address phase at 000 waited 200 hclk cycles(.*\n)*FAIL reset_values"),
+    ("reset_row_missing", "reset values", "RESULT taken out of the register map",
+     lambda args, folder: reset_run(args, folder, document="row"), False,
+     r"00c answers a read with OKAY, but the map does not list it"),
+    ("reset_unparsed", "reset values", "a word after DECODE's reset value in the map",
+     lambda args, folder: reset_run(args, folder, document="unparsed"), False,
+     r"^FAIL reset_values: \S+interface\.rst:\d+: unparsed value '``0x0000_0023`` or'"),
+    ("reset_thresh_doc", "reset values", "thr0 of CORE_THRESH at 5 in the map and its field table",
+     lambda args, folder: reset_run(args, folder, document="thresh"), False,
+     r"CORE_THRESH\(0\) at 044 reads 00123344, expected 00123345"),
+    ("reset_state_doc", "reset values", "u_hub.enable_q reset to 0x7F in the table of state registers",
+     lambda args, folder: reset_run(args, folder, document="state"), False,
+     r"u_hub\.enable_q is ff, expected 7f"),
+    ("reset_state_row", "reset values", "u_hub.single_q taken out of the table of state registers",
+     lambda args, folder: reset_run(args, folder, document="state_row"), False,
+     r"^FAIL reset_values: \S+specification\.rst:\d+: the table lists 16 core flops, the paragraph before it 17"),
+    ("reset_silent", "reset values", "a simulator command that prints nothing",
+     lambda args, folder: reset_run(args, folder, sim="true {files} {top}"), False,
+     r"^FAIL reset_values: the harness gave no verdict"),
     ("slvt_good", "SLVT share", "RVT cells only",
      lambda args, folder: slvt_run(args, folder), True, r"^PASS slvt_share"),
     ("slvt_swapped", "SLVT share", "partition netlist of 70% SLVT cells",
