@@ -45,6 +45,7 @@ function_lane() {
     signoff/bfd_core.toml --only lock,design,bench,mutants
   step extra_bench make check-extra-bench
   step reset_values make check-reset-values
+  step mbist_race make check-mbist-race
   step checks_selftest make checks-selftest
 }
 

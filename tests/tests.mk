@@ -16,7 +16,7 @@ CHECKS_PYTHON  = python3
 
 checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth \
         check-floorplan check-utilization check-chains check-channels check-flat-timing check-disabled-core \
-        check-extra-bench check-macro-clock-gates check-reset-values
+        check-extra-bench check-macro-clock-gates check-reset-values check-mbist-race
 
 # ============================================================================
 # Scan shift through every chain
@@ -241,6 +241,19 @@ check-extra-bench:
 	$(CHECKS_PYTHON) tests/extra_bench/extra_bench.py --config signoff/bfd_top.toml \
 	  --build $(CHECKS_BUILD)/extra_bench --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' \
 	  $(if $(EXTRA_BENCH_CASES),--cases $(EXTRA_BENCH_CASES))
+
+# ============================================================================
+# MBIST starts against a frame's first beat
+# ============================================================================
+
+.PHONY: check-mbist-race
+
+# The top's RTL (rtl/ or MBIST_RACE_RTL_DIR) at the design's core period
+MBIST_RACE_RTL_DIR ?=
+
+check-mbist-race:
+	$(CHECKS_PYTHON) tests/mbist_race/mbist_race.py --build $(CHECKS_BUILD)/mbist_race \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' $(if $(MBIST_RACE_RTL_DIR),--rtl-dir $(MBIST_RACE_RTL_DIR))
 
 # ============================================================================
 # Every check on a broken input of its own

@@ -414,7 +414,9 @@ def rtl_copy(directory, flaw=None):
     or its zero flag into the early end ("zero"), and "done" makes the hub
     start a decode only on every core's done bit. The flaw "ready" resets the
     loader's rd_ready to an unknown value, and "gate" gives the write clock
-    gate of every register file an unknown enable.
+    gate of every register file an unknown enable. The flaw "take" leaves
+    rd_ready open in the cycle after an MBIST start is taken, and "idle"
+    grants a start without the loader's own idle state.
 
     The reset flaws give a register a known value other than X after its
     reset: "decode_value" resets DECODE to 0x24, and "decode_kept",
@@ -445,6 +447,9 @@ def rtl_copy(directory, flaw=None):
                              ("bfd_regs_slave.sv", "  logic   ready_q;", "  logic   ready_q = 1'b0;")],
         "slave_phase_kept": [("bfd_regs_slave.sv", "      phase_q <= PHASE_IDLE;\n", ""),
                              ("bfd_regs_slave.sv", "  phase_t phase_q;", "  phase_t phase_q = PHASE_IDLE;")],
+        "take": ("bfd_loader.sv", "reopen & cores_released & ~mbist_take & ~mbist_start",
+                 "reopen & cores_released & ~mbist_start"),
+        "idle": ("bfd_top.sv", "assign mbist_allowed = status_idle & loader_idle;", "assign mbist_allowed = status_idle;"),
     }
     if flaw is not None:
         break_files(os.path.join(directory, "rtl"), edits[flaw])

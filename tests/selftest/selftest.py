@@ -117,6 +117,12 @@ def disabled_run(args, folder, flaw=None, expect_mask=None):
     return command
 
 
+def race_run(args, folder, flaw=None):
+    rtl_dir = inputs.rtl_copy(os.path.join(folder, "src"), flaw)
+    return [PYTHON, os.path.join(TESTS, "mbist_race/mbist_race.py"), "--rtl-dir", rtl_dir,
+            "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+
+
 def floorplan_widened(args, folder):
     top = inputs.top_def(os.path.join(folder, "top.def"), widen=5.0)
     part = inputs.partition_def(os.path.join(folder, "partition.def"))
@@ -274,6 +280,14 @@ CASES = [
     ("disabled_zero", "disabled core", "RTL with the disabled core's zero flag in the early end",
      lambda args, folder: disabled_run(args, folder, flaw="zero"), False,
      r"^FAIL disabled_core rtl: .* [1-9]\d* unknown in \d+ samples"),
+    ("race_good", "MBIST race", "RTL in a folder of its own",
+     lambda args, folder: race_run(args, folder), True, r"^PASS mbist_race: 16 starts: .* on RTL of bfd_top in "),
+    ("race_take", "MBIST race", "RTL with rd_ready open in the cycle after an MBIST start is taken",
+     lambda args, folder: race_run(args, folder, "take"), False,
+     r"rd_ready is high in the cycle after the edge that took an MBIST start(.*\n)*FAIL mbist_race: "),
+    ("race_idle", "MBIST race", "RTL that grants an MBIST start without the loader's idle state",
+     lambda args, folder: race_run(args, folder, "idle"), False,
+     r"MBIST start granted with a frame open(.*\n)*FAIL mbist_race: "),
     ("floorplan_widened", "placed floorplan", "channel east of u_core0 and u_core4 widened to 14.06 um",
      floorplan_widened, False, r"^  fail channel widths: .*14\.060"),
     ("utilization_good", "utilization", "20 channel macros and 24 flops, about 64%",
