@@ -96,7 +96,12 @@ cleared by each ``rd_last`` and by ``core_rst_n``.
   previous result,
 * after a frame with a framing error, until all earlier results have been
   delivered,
-* from the accepted MBIST start until MBIST is done.
+* in the cycle after the edge on which the core domain takes an MBIST start,
+  and from a granted start until MBIST is done.
+
+``rd_ready`` falls on the edge that transfers a beat with ``rd_last``,
+whatever the frame's length, so no beat is transferred in the cycle after
+the last beat of a frame.
 
 The load of one frame overlaps the unload of the previous result.
 
@@ -487,6 +492,15 @@ Edge 14 lies more than 13 ``hclk`` periods (18.56 ns) after the beat, so its
 write arrives more than 22.13 ns after the beat, at least one ``core_clk``
 cycle after decode start.
 
+Release 1.4 keeps the decode start 30 ``core_clk`` cycles after the last
+beat (20.01 ns at 667 ps), because the registers that take the ``rd_``
+pins add no cycle to the load. A probe of the same kind, in every run of
+the testbench and its extra bench at a period of 0.667 ns with ``hclk`` at
+1.336 ns, saw each decode start 30 cycles after the last beat, apart from
+the repeated shadow copies below. The earliest write with its address phase
+at edge 14 or later reached the register 31 cycles after the beat, one
+cycle after decode start, so the limit of 14 edges stands.
+
 A fabric reset that finds the shadow copy pending or in flight, in the time
 from the last beat to decode start, is the exception, as it is for the
 configuration (section 9.3). The shadow copy is then repeated after the
@@ -505,8 +519,12 @@ hub takes all eight bits in one cycle. A framing error takes no value.
 8.3 MBIST and decoding
 ----------------------
 
-MBIST and decoding exclude each other. The core domain takes an MBIST start
-atomically against the loader, and the outcomes are listed below.
+MBIST and decoding exclude each other. The core domain decides an MBIST
+start in two steps. The edge that takes the start lowers ``rd_ready``. On
+the next edge the start is granted if the decoder is idle and no beat was
+transferred on the edge that took it, and is answered ERROR otherwise. A
+refused start holds ``rd_ready`` low for that one cycle only, and a frame
+in progress goes on after it. The outcomes are listed below.
 
 ===========================================================  ========================
 Request                                                      Outcome
@@ -514,15 +532,15 @@ Request                                                      Outcome
 MBIST start while idle                                       OKAY, MBIST runs
 MBIST start while not idle (frame, decode, unload, output    ERROR, no effect on the
 or MBIST in progress)                                        decoder
-MBIST start in the cycle that the first beat of a frame is   ERROR, the frame is
-accepted                                                     accepted and decodes
+MBIST start taken on the edge that transfers the first beat  ERROR, the frame is
+of a frame                                                   accepted and decodes
 MBIST start while ``core_rst_n`` is low                      ERROR
-Frame offered from the accepted start until done             Waits with ``rd_ready``
-                                                             low, then decodes
+Frame offered from the cycle after the edge that takes a     Waits with ``rd_ready``
+start that is granted, until done                            low, then decodes
 ===========================================================  ========================
 
 The OKAY response of an accepted start comes after the core domain has
-taken it, so a frame offered after that response always waits for MBIST.
+granted it, so a frame offered after that response always waits for MBIST.
 After MBIST the macros hold test patterns, which the next load and its
 iteration 0 overwrite.
 

@@ -289,6 +289,18 @@ decode in lockstep, because ``bc_`` and ``ctl_`` reach all cores through
 the same number of registers, apart from the copy pass of section 3.2, and
 the hub decides per boundary as section 3.5 states.
 
+The ``rd_`` pins reach only input registers and ``rd_ready``. Each cycle
+the loader registers the transfer (``rd_valid`` and ``rd_ready``),
+``rd_last`` and ``rd_data``, and its beat count, framing, syndrome and
+LOAD beats work from these registers one cycle later. The matrix entry of
+a column is looked up a cycle ahead, from the count that the registered
+beat will have, and the shadow request is raised on the edge that moves
+to the drain of a good frame, so the registers add no cycle between the
+last beat and the decode start. One term runs from the pins to the
+``rd_ready`` register in the same cycle, ``rd_valid & rd_ready &
+rd_last``, which lowers ``rd_ready`` on the edge that takes a last beat,
+as the interface document requires in its section on ready.
+
 4.2 End and unload
 ------------------
 
@@ -495,6 +507,15 @@ Register                                Bits  Clock         Reset
 The slave's write flag and write data cross into ``core_clk`` as data
 qualified by the access request, and are constrained like the request
 (section 8.1).
+
+The agent decides an MBIST start from registers only, in two steps, so the
+``rd_`` pins never reach the grant. The cycle that takes the start holds
+``rd_ready`` low from its edge. In the next cycle the start is granted when
+STATUS shows idle and the loader's input registers and beat count hold no
+beat of a frame, and is refused otherwise. The acknowledge waits for that
+cycle and rises with the error flag, so the flag is still loaded on the
+edge that raises the acknowledge. The interface document gives the outcomes
+in its section on MBIST and decoding.
 
 7.3 Broadcast hub
 -----------------
@@ -1235,6 +1256,16 @@ disabled partition at 0 with a force, as after an MBIST time-out, and runs
 sustained decodes in a four-state simulation. Every result must equal the
 model's, and no output may be unknown.
 
+The project check ``check-mbist-race`` writes an MBIST start sixteen times,
+each with a frame offered one cycle later than before, so that the frame's
+first beat falls before, on and after the edge that takes the start. Each
+start must be granted or refused as the interface states, a granted MBIST
+must end with no fail bit while the frame waits, every result must equal
+the model's, and every decode must start within 31 cycles of its last beat.
+The loader also asserts that ``rd_ready`` is low after the edge that takes
+a last beat or an MBIST start, and that no granted start follows a taken
+beat. These assertions run in every simulation of the RTL.
+
 Some runs also plant faults in the macro models, each given by a plusarg
 ``+faultN=INSTANCE,WORD,BIT,KIND`` (``stuck0``, ``stuck1`` or ``bridge`` of
 bits b and b+1). An optional window gives the fault's first and last cycle,
@@ -1333,6 +1364,30 @@ Macro models       Fault windows counted in     A gated macro sees few edges
                                                 the faults of the bench's
                                                 ``mbist``, ``bcast`` and
                                                 ``enable_fault`` runs.
+=================  ===========================  ==============================
+
+Release 1.4 closes the function of release 1.3 with ``core_clk`` at 667 ps.
+Each of its changes to the frozen RTL names the report line that asks for
+it, and they are listed below with their reasons.
+
+=================  ===========================  ==============================
+Item               Change                       Reason
+=================  ===========================  ==============================
+Flash read input   The loader registers the     The top-level flash-read input
+                   ``rd_`` transfer,            paths from ``rd_`` to
+                   ``rd_last`` and ``rd_data``  ``rd_ready`` and to the loader
+                   before its state, only the   state failed setup at 667 ps
+                   last-beat term runs from     with the 285 ps port budget.
+                   the pins to ``rd_ready``,    The transfer ran through the
+                   and an MBIST start is        beat count, the load state and
+                   granted one cycle after it   the agent's MBIST grant in the
+                   is taken (sections 4.1 and   cycle that took it. No skid
+                   7.2)                         buffer is used, so
+                                                ``rd_ready`` still falls on
+                                                the last beat's edge, and the
+                                                decode start keeps its cycle,
+                                                which the core enable runs of
+                                                the bench depend on.
 =================  ===========================  ==============================
 
 15 Release 1.2
