@@ -12,12 +12,17 @@ if {![info exists sdc_mode]} {
 
 set functional_core_period 667
 
+# The fabric clock is 700 MHz (1,428 ps). The testbench runs it at 2.003
+# core periods, 1,336 ps at 667 ps, so the fabric domain is timed at that
+# shorter period and holds at 700 MHz as well.
+set functional_fabric_period 1336
+
 if {$sdc_mode eq "shift"} {
     set core_period   10000
     set fabric_period 10000
 } else {
     set core_period   $functional_core_period
-    set fabric_period 1428
+    set fabric_period $functional_fabric_period
 }
 
 create_clock -name core_clk -period $core_period   [get_ports core_clk]

@@ -48,8 +48,8 @@
     },
     {
       "port": "hclk",
-      "period_ns": 1.428,
-      "target_ns": 1.428
+      "period_ns": 1.336,
+      "target_ns": 1.336
     }
   ],
   "reset": {
