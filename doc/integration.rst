@@ -69,7 +69,7 @@ Constraints         ``bfd_core.func.sdc``,   every               ``constraints/b
                     ``.mbist``, ``.shift``                       routed DEF and SPEF
 ==================  =======================  ==================  =================================================
 
-Every partition port is registered at the partition's edge, so no arc of
+Every partition port is registered inside the partition, so no arc of
 the timing views passes through a macro. The paths into and out of the
 macros lie inside the partition, and their slack is an estimate (83.4 ps at
 worst in ``func`` against the 40 ps required, run checks-7).

@@ -675,7 +675,9 @@ before a reset is taken as a new request after it.
 The partition ``bfd_core`` has the ports listed below. Every port is on
 ``core_clk`` and on the spine edge except the scan ports, which lie on the
 outer edge. Each input and output is registered inside the partition at
-its edge.
+its edge. From release 1.4 the ``bc_`` inputs also reach the macro port
+registers through the LOAD and DEC write decode, which gives no path from
+a port to a macro or to an output.
 
 ================  ===  =====  ============================================================
 Port              Dir  Width  Use

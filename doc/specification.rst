@@ -341,7 +341,8 @@ S0     Schedule counter gives column c, the matrix ROM gives four row
        indices and shifts, and the macro read addresses are presented
 S1     Macros return decision, hard and weak words, each bank reads its
        row, and the row is rotated by the column's shift
-S2     Unsatisfied count, channel term, threshold compare and flip vector
+S2     Unsatisfied count, channel term, threshold compare and flip
+       vector, and the new decision word registered for the write port
 S3     Flip vector rotated back for each bank, new decision word at
        the write port, taken by the macro at the end of S3
 S4     Each bank XORs the rotated flips into its current row, and the
@@ -400,26 +401,70 @@ From release 1.3 each macro clock pin has a clock gate of its own inside the
 wrapper (``macro_clock_gate``), so a macro is clocked only in the cycles in
 which it is accessed. The gates are listed below.
 
-=================  ===============  =========  ==============================
-Wrapper            Gate             Macro pin  Enable after the collar
-=================  ===============  =========  ==============================
-``ram_1p_128x64``  ``u_clk_gate``   ``clk``    Chip enable (``ce_in``)
-``ram_2p_128x64``  ``u_rclk_gate``  ``rclk``   Read enable (``ren_in``)
-``ram_2p_128x64``  ``u_wclk_gate``  ``wclk``   Write enable (``wen_in``)
-=================  ===============  =========  ==============================
+=================  ===============  =========  =================  ==============================
+Wrapper            Gate             Macro pin  Enable register    Copy of the macro enable pin
+=================  ===============  =========  =================  ==============================
+``ram_1p_128x64``  ``u_clk_gate``   ``clk``    ``clk_enable_q``   Chip enable (``ce_in``)
+``ram_2p_128x64``  ``u_rclk_gate``  ``rclk``   ``rclk_enable_q``  Read enable (``ren_in``)
+``ram_2p_128x64``  ``u_wclk_gate``  ``wclk``   ``wclk_enable_q``  Write enable (``wen_in``)
+=================  ===============  =========  =================  ==============================
 
 Each gate is the kit's ICGx1 (``u_icg``) followed by a BUFx16f
 (``u_driver``) that drives the macro pin. The driver is needed because a
 macro clock pin loads about 25 fF, which the ICGx1 alone drives with about
-385 ps of slew at SS against the 60 ps allowed at a clock pin. The enable is
-the value that the macro's own enable pin receives after the collar
-multiplexer, so the function and MBIST open the gate alike. ``test_mode``
-drives the gate's ``SE`` pin and holds every gate open in scan shift. The
-read and write clocks of a register file are therefore separate nets. The
-read data register and the collar compare stay on the ungated
-``core_clk``, and no latency changes. The flip loop keeps four cycles, and
-the collar still adds no stage. Every enable source is reset, so every gate
-is closed when reset ends.
+385 ps of slew at SS against the 60 ps allowed at a clock pin. The enable
+equals in every cycle the value that the macro's own enable pin receives
+after the collar multiplexer, so the function and MBIST open the gate
+alike. ``test_mode`` drives the gate's ``SE`` pin and holds every gate open
+in scan shift. The read and write clocks of a register file are therefore
+separate nets. The read data register and the collar compare stay on the
+ungated ``core_clk``, and no latency changes. The flip loop keeps four
+cycles, and the collar still adds no stage. Every enable register is reset,
+so every gate is closed when reset ends.
+
+From release 1.4 each gate's enable comes straight from a register of its
+own beside the gate, because the gate's clock pin is clocked ahead of the
+registers and leaves too little time for logic in front of it. The core
+delivers every macro enable one cycle ahead (the wrapper ports ``ce``,
+``we``, ``ren`` and ``wen``), and the wrapper registers it twice: once for
+the macro pin, behind the collar multiplexer, and once for the gate. The
+gate's register takes the collar bus ahead of the wrapper's own bus
+registers, so it loads the bus's operation while ``bist.active`` is set and
+the functional enable otherwise, which is what the collar multiplexer
+selects at the macro pin one cycle later. An assertion in each wrapper checks in every cycle after
+its first reset that each gate's enable register equals the enable at its
+macro pin.
+
+The core forms each enable from the state that its registers take at the
+next edge, as listed below for bank ``B``. The running state is that of the
+next cycle, which spans every step in flight and ends at the boundary.
+
+=====================  ==========================================  ==========================================
+Enable, bank ``B``     Running                                     Not running
+=====================  ==========================================  ==========================================
+``u_decB`` read        The column issued in this cycle lies in     The next send index is a decision beat
+                       bank ``B``, and the next iteration count    (below 144) with a word in bank ``B``, or
+                       is 1 or more                                the next unload index lies in bank ``B``
+                                                                   with a credit left
+``u_decB`` write       The step in S2 lies in bank ``B``           A DEC beat for bank ``B`` at the ``bc_``
+                                                                   pins, and the core is not the sender in
+                                                                   the next cycle
+``u_hardB``,           The column issued in this cycle lies in     A LOAD beat for bank ``B`` at the ``bc_``
+``u_weakB`` chip       bank ``B``                                  pins
+``u_hardB``,           Never                                       A LOAD beat for bank ``B`` at the ``bc_``
+``u_weakB`` write                                                  pins
+=====================  ==========================================  ==========================================
+
+Every address and data pin of a macro is likewise driven by a register
+through the collar multiplexer alone. The core registers each bank's read
+address, write address and decision write data, and one address for the
+hard and weak macros of the bank, from the same next-cycle state. The
+decision word (the current word XOR the flips) is formed in S2 and taken
+into these registers at the end of S2, so it reaches the write port in S3
+as before. The LOAD and DEC beats are decoded from the ``bc_`` pins, so the
+pins feed these registers as well as the partition's edge registers. The
+hard and weak macros take their write data from the edge register
+``bc_data_q``. The register file's write mask is tied high.
 
 The kit ships no usable models for either macro, and the project writes its
 own behavioral models. The 1RW macro writes when ``ce_in`` and ``we_in`` are
@@ -952,13 +997,21 @@ Group                                       Flops
 Syndrome banks (4 x 8 x 64)                 2,048
 Registered read data (3 x 64 in wrappers)   192
 Rotated syndrome rows, S1 to S2 (4 x 64)    256
-Decision word and flips, S2 and S3          192
+Decision word and flips, S2 and S3          128
 Rotated flips, S3 to S4 (4 x 64)            256
 Edge registers of the ports                 318
-Configuration, schedule, weight, control    about 250
+Macro port registers                        285
+Configuration, schedule, weight, control    about 240
 Collar controller                           about 30
-Total                                       about 3,550
+Total                                       about 3,760
 ==========================================  ======
+
+The macro port registers came with release 1.4 (section 6). They hold the
+three read addresses, three write addresses and three channel addresses of
+7 bits, the three decision write words of 64 bits, and 30 enable registers
+in the wrappers. They replace the current-word register of S2 (64 flops),
+the S3 bank and word tags (10) and the registered running state (1), so a
+core gained 210 flops.
 
 The logic of one core is dominated by eight 64-bit rotators (S1 and S3,
 six mux levels each, about 3,100 cells), the read and write multiplexers of
@@ -1092,6 +1145,18 @@ check therefore measures each gate's enable pin as an input path of its
 macro, beside the macro's own pins. At SS in ``func`` the worst macro path
 has 50.5 ps of slack and the worst gate enable
 95.9 ps.
+
+Release 1.4 clocks each macro pin near the mean arrival of the registers,
+which takes capture time from every path into a macro and moves each
+gate's clock pin earlier still. Every gate enable therefore comes from a
+register of its own, and every address, data and enable pin of a macro
+from a register through the collar multiplexer alone (section 6). The
+logic that stood between those registers and the pins (the running
+select, the beat decode of the ``bc_`` port, the send and unload split and
+the decision XOR) now stands in front of the registers, in the same stage,
+so the flip loop keeps four cycles and the collar adds no stage. The paths
+into the port registers are ordinary register paths. Those from the ``bc_``
+pins carry the LOAD and DEC decode after the port budget.
 
 12.4 SLVT share
 ---------------
@@ -1286,6 +1351,13 @@ reads the word again. When core 5 wins the next boundary it must unload the
 hard words intact, since a core ignores the beats that it sends. When core
 0 wins instead, its result must show the corrupted bit that it received.
 
+Each memory wrapper holds an assertion that each clock gate's enable
+register equals the enable at its macro pin after the collar multiplexer,
+in every cycle after the wrapper's first reset. It runs in every run of the
+bench and the extra bench, in the simulator and in sign-off's bench check.
+Synthesis drops it, and with it the flag that delays it to the first reset,
+which only the assertion reads.
+
 ``codeword_cycles`` is the number of cycles per codeword in steady state
 over the sustained run. The throughput limit is 18,432 / (codeword_cycles x
 0.714 ns) of at least 17 Gb/s. The results of the runs are recorded under
@@ -1368,7 +1440,8 @@ Macro models       Fault windows counted in     A gated macro sees few edges
 
 Release 1.4 closes the function of release 1.3 with ``core_clk`` at 667 ps.
 Each of its changes to the frozen RTL names the report line that asks for
-it, and they are listed below with their reasons.
+it, and they are listed below with their reasons. The locked bench sees the
+function cycle for cycle as before.
 
 =================  ===========================  ==============================
 Item               Change                       Reason
@@ -1388,6 +1461,22 @@ Flash read input   The loader registers the     The top-level flash-read input
                                                 decode start keeps its cycle,
                                                 which the core enable runs of
                                                 the bench depend on.
+Gate enables       Each macro clock gate's      The gate's clock pin moves
+                   enable comes from a          earlier with the macro pin
+                   register beside it, loaded   at the register mean, and an
+                   one cycle ahead (section 6)  enable formed by logic after
+                                                the collar multiplexer would
+                                                fall below the 40 ps of
+                                                macro slack.
+Macro input pins   Every address, data and      The macro input paths lose
+                   enable pin of a macro is     the same capture time, and
+                   driven by a register         the worst of release 1.3
+                   through the collar           (into the DEC write data,
+                   multiplexer alone            the decision read address
+                   (section 6)                  and a hard macro's chip
+                                                enable) ran through the beat
+                                                decode, the transfer state
+                                                and the running select.
 =================  ===========================  ==============================
 
 15 Release 1.2

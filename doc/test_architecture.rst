@@ -228,12 +228,22 @@ pipeline stage to any functional memory path.
 
 From release 1.3 each macro clock pin is gated by the enable of its port:
 the chip enable of a single-port macro, and the read and write enables of a
-register file. Each gate takes its enable after the collar multiplexer, so
-an MBIST access opens the gate of the port that it uses, exactly as a
-functional access does, and the march runs at 1.4 GHz as before. The read
-data register and the compare stay on the ungated ``core_clk``. A gate that
-failed to open would leave its macro unclocked, and the next read of that
-port would miscompare and set the macro's fail bit.
+register file. Each gate takes the enable that its macro pin receives after
+the collar multiplexer, so an MBIST access opens the gate of the port that
+it uses, exactly as a functional access does, and the march runs at 1.4 GHz
+as before. The read data register and the compare stay on the ungated
+``core_clk``. A gate that failed to open would leave its macro unclocked,
+and the next read of that port would miscompare and set the macro's fail
+bit.
+
+From release 1.4 each gate's enable is a register of its own in the
+wrapper, loaded one cycle ahead. It loads the collar bus's operation while
+``bist.active`` is set and the functional enable otherwise, both taken
+ahead of the wrapper's own bus registers, so it holds in each cycle what
+the collar multiplexer gives the macro pin. An assertion in each wrapper checks that
+equality in every cycle after the first reset. The gate registers take
+both the collar bus and the functional enables in every mode, so these
+register paths are timed in ``func`` and ``mbist`` alike.
 
 The collar select is held by case analysis in each mode, so ``func`` times
 only the functional paths into the macros and ``mbist`` only the collar's.
