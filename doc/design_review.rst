@@ -272,3 +272,65 @@ The bench runs are those of the specification, section Verification. The
 project checks are make targets, and each must fail on a bad input in the
 checks' self-test. Of the covering runs, only the bench results of P1 on
 the two RTL versions are claimed here.
+
+5 Speed grade of release 1.4
+============================
+
+The 1.5 GHz speed grade was reviewed before it was made, against the
+requirements, the plan with its section on release 1.4, the released
+specification, interface and integration notes, the constraints, the
+release 1.3 run record, the locked limits and the loader, top and memory
+wrapper RTL. The review is kept as *Design review of the architecture
+plan*, section *Review of the 1.5 GHz speed grade (release 1.4)*. It
+recomputed the throughput (1,417 cycles a codeword give 19.50 Gb/s), the
+power (51.1 mW a partition and 437 mW for the block), the port paths at 667
+ps and the unload credit loop, and found them sound. Its findings are
+listed below with the fix that release 1.4 carries and the check or run that
+covers each.
+
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| Row | Severity | Failing case                           | Fix, or reason for none                | Covered by                   |
++=====+==========+========================================+========================================+==============================+
+| S1  | High     | Taking each gate's clock 34 to 49 ps   | Every gate enable is registered one    | ``check-macro-slack`` with   |
+|     |          | earlier, so that the macro pins sit    | cycle ahead in a flop of the gate's    | the enable pins on the       |
+|     |          | near the register mean, moves the      | own wrapper, so the enable path is     | routed partition at 667 ps   |
+|     |          | enable's capture point with it. The    | clock-to-output and the collar         | (at least 40 ps), the macro  |
+|     |          | worst enable (95.9 ps at 714 ps, 48.9  | multiplexer. The gap table takes the   | clock gate check, and        |
+|     |          | ps at 667 ps) would fall to 15 ps or   | macro rows at the planned clock        | equivalence of the routed    |
+|     |          | below 0, and a gap table taken on the  | arrival (register mean plus 15 ps).    | partition with the RTL       |
+|     |          | clocks of release 1.3 would not show   |                                        |                              |
+|     |          | it.                                    |                                        |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| S2  | High     | ``rd_ready`` is a flop, but the        | No skid buffer. The loader state and   | The locked bench runs        |
+|     |          | same-cycle accept feeds the MBIST      | the grant work from registered copies  | ``exclusion``, ``framing``   |
+|     |          | grant. With a skid buffer and a grant  | of the pins. Only the one-gate accept  | and ``workload`` at 667 ps,  |
+|     |          | from its registered state, a start     | term reaches the ``rd_ready`` flop.    | the loader's assertions,     |
+|     |          | taken on the edge that takes beat 0 is | The grant takes two steps: a start     | ``check-mbist-race``, and    |
+|     |          | granted while beat 0 waits in the      | forces ``rd_ready`` low, and one cycle | flat timing of the ``rd_``   |
+|     |          | skid, and ``exclusion`` fails. A skid  | later it is granted or answered ERROR. | paths                        |
+|     |          | ready from occupancy alone also takes  |                                        |                              |
+|     |          | the next frame's beat 0 after          |                                        |                              |
+|     |          | ``rd_last``.                           |                                        |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| S3  | Medium   | The enable runs write CORE_ENABLE at   | The decode start keeps its cycle (30   | The locked ``enable`` runs   |
+|     |          | ``hclk`` edge 14 after a frame's last  | cycles after the last beat), because   | and the extra bench          |
+|     |          | beat, landing at core cycle 32 at the  | the matrix entry is looked up one      | (``enable_fabric``,          |
+|     |          | earliest against a decode start at 30. | cycle ahead behind the input           | ``enable_lag``) at 667 ps    |
+|     |          | A second register stage between        | registers.                             |                              |
+|     |          | ``rd_`` and the decode start fails     |                                        |                              |
+|     |          | ``enable_race`` and ``enable_fabric``. |                                        |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| S4  | Medium   | The ``core_clk``/``hclk`` crossings    | The bounds are written from the        | Sign-off's ``sdc`` and       |
+|     |          | were bounded by a literal 714 ps, 47   | functional core period in the          | ``crossings`` items at 667   |
+|     |          | ps looser than one ``core_clk`` period | constraints.                           | ps, and a reading of the     |
+|     |          | at 667 ps.                             |                                        | constraints                  |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| S5  | Low      | The plan's figures were off: hold      | The plan's section was corrected, and  | The release 1.4 run record's |
+|     |          | buffers, the inter-level offset (which | the gap step measured the offset and   | gap table and its before and |
+|     |          | dated from release 1.1) and the macro  | the pin arrivals before the clock plan | after table                  |
+|     |          | pin latency of release 1.2.            | was fixed.                             |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+
+The review also found that the spare top chains take the new flops within
+800, and that the enable flops, about 12 a partition, fit in the area that
+the returned hold buffers free.
