@@ -19,3 +19,8 @@ proc wiring_faults {} {
 proc router_markers {file} {
     detailed_route -check_only -output_drc $file
 }
+
+# Estimates from the kit's extraction rules, which platform scripts keep
+proc estimate_from_extraction_rules {} {
+    set_extraction_rules_file -flow $::env(PLATFORM_DIR)/rcx_patterns.rules
+}
