@@ -16,7 +16,7 @@ LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 STAMP        = flow/stamp.sh
 
 .PHONY: all bfd_core bfd_top clean env FORCE
-.PHONY: core-synth core-floorplan core-place core-check core-equiv core-views core-timing top-synth top-equiv
+.PHONY: core-synth core-floorplan core-place core-check core-equiv core-views core-insertion core-timing top-synth top-equiv
 .PHONY: core-gap top-gap flat-gap core-cts core-groute core-route core-final core-gds core-gate core-picture
 
 all: bfd_core bfd_top
@@ -298,6 +298,20 @@ $(CORE)/views/bfd_core_%.lib: $(CORE)/keys/views.key
 $(CORE)/views/bfd_core.lef: $(CORE)/views/bfd_core_SS.lib
 	@test -f $@
 
+# Mean register clock insertion at the corners that the top's tree is
+# built for, against the slew at the clock pin
+INSERTION_CORNERS = SS FF
+
+core-insertion: $(foreach corner,$(INSERTION_CORNERS),$(CORE)/views/bfd_core_$(corner)_insertion.tcl)
+
+$(CORE)/keys/insertion.key: $(CORE)/6_final.odb FORCE
+	@$(STAMP) $@ $< $(CORE)/6_final.spef flow/common.tcl flow/clock_insertion.tcl $(CORE_SDC)
+
+$(CORE)/views/bfd_core_%_insertion.tcl: $(CORE)/keys/insertion.key $(CORE)/views/bfd_core_%.lib
+	$(LAYOUT_ENV) STAGE=6_final CORNER=$* INSERTION_VIEW=$(CORE)/views/bfd_core_$*.lib INSERTION_OUTPUT=$@ \
+	  $(PNR_RUN) -log $(CORE)/logs/insertion_$*.log flow/clock_insertion.tcl > /dev/null
+	@grep "^Clock insertion" $(CORE)/logs/insertion_$*.log
+
 # ============================================================================
 # bfd_core: routed design against its checks and the pending list
 # ============================================================================
@@ -315,7 +329,7 @@ runs/bfd_core_layout.png: $(CORE)/6_final.odb flow/picture.tcl
 	PICTURE_DEF=$(CORE)/6_final.def PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.15 \
 	  $(VIEW_RUN) flow/picture.tcl > $(CORE)/logs/6_final_picture.log
 
-bfd_core: core-views core-timing core-check core-equiv core-gds core-gate
+bfd_core: core-views core-insertion core-timing core-check core-equiv core-gds core-gate
 
 # ============================================================================
 # bfd_top: synthesis with the partition as a black box
