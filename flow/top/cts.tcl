@@ -7,7 +7,7 @@ source flow/top/settings.tcl
 source flow/top/libraries.tcl
 
 read_top_physical
-read_top_corners {SS FF}
+read_tree_corners $clock_tune_corners $partition_tree_lead
 read_db $build_dir/3_place.odb
 set port_margin $repair_port_margin
 read_mode_constraints func
@@ -36,8 +36,9 @@ foreach region [$block getRegions] {
 # Clock trees
 # ============================================================================
 
-# Each partition's model gives its clock pin's insertion delay, so the tree
-# reaches the partition pins that much ahead of the top's registers.
+# The partitions' views for the tree builder give its clock pin's mean
+# register insertion and the lead, so the tree reaches the partition pins
+# that much ahead of the top's registers.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer {*}[clock_tree_options]
 detailed_placement -max_displacement $detail_max_displacement
 
@@ -47,7 +48,23 @@ detailed_placement -max_displacement $detail_max_displacement
 
 set ::clock_tree_built 1
 read_mode_constraints func
-set_wire_rc -clock -layer $cts_wire_layer
+estimate_from_extraction_rules
+estimate_parasitics -placement
+
+# ============================================================================
+# Partition clock pins and port registers
+# ============================================================================
+
+# Estimated from the extraction rules, the registers' mean arrival came
+# within 1 ps of the routed top's and the port registers' leaves within
+# 2 ps of their place against it, where the tree's own wire values read the
+# mean 28 ps late and the stations 6 to 16 ps late. Partition pins and port
+# leaves are therefore brought to the mean here, ahead of the repairs, which
+# work on the same estimates.
+set clock_tune_insert 1
+source flow/top/partition_clock.tcl
+source flow/top/port_clock.tcl
+detailed_placement -max_displacement $detail_max_displacement
 estimate_parasitics -placement
 report_clock_skew
 report_clock_skew -hold

@@ -26,6 +26,7 @@ if {$pass eq "both"} {
 
 read_top_physical
 read_top_corners $corners
+read_partition_insertion $corners
 read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 set port_margin $repair_port_margin
@@ -64,6 +65,8 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 if {$pass eq "both"} {
+    set clock_tune_insert 0
+    source flow/top/partition_clock.tcl
     source flow/top/port_clock.tcl
     unset_case_analysis [get_ports scan_en]
     repair_design

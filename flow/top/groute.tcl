@@ -14,6 +14,11 @@ set port_margin $repair_port_margin
 read_mode_constraints func
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Estimates follow the extraction rules. Without them the global routes
+# read the registers' mean arrival 49 ps late and the stations up to 12 ps
+# early against it, so station inputs failed setup here alone. With them
+# the stations came within 2 ps of their place on the routed top.
+estimate_from_extraction_rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -256,12 +256,29 @@ set cts_wire_layer      M6
 # mean arrival, so the top's tree is held to less than that.
 set cts_max_skew        25
 
-# Port registers' clock on the routed top. The tolerance is about half the
-# delay that one buffer adds, so a leaf ends nearer the mean than it began.
-set port_clock_clock     core_clk
-set port_clock_corner    SS
-set port_clock_buffer    BUFx2_ASAP7_75t_R
-set port_clock_tolerance 12
+# Partition clock pins. The tree builder reaches a block's clock pin ahead
+# of the registers by the clock tree path of the block's view. Given each
+# partition's measured mean register insertion there, it left the eight
+# pins 1 to 19 ps late against the top's register mean on its estimate, and
+# it can't be told each copy apart. It is therefore given the mean plus a
+# lead, which starts every pin early, and each pin is then delayed to the
+# mean by its buffer's size and, where that is not enough, a buffer more.
+set partition_clock_pin       core_clk
+set partition_tree_lead       20
+set partition_clock_tolerance 2
+set partition_clock_buffers   2
+
+# Clock pins brought to the register mean take these sizes. The slew limit
+# keeps them within the tree's own slews at the slow corner.
+set clock_tune_clock          core_clk
+set clock_tune_corners        {SS FF}
+set clock_tune_cells          {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R
+                               BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_tune_max_slew       40
+
+# Port registers' clock on the routed top, within this much of the mean at
+# both corners
+set port_clock_tolerance 4
 set port_clock_inputs    {rd_valid rd_data[*] rd_last host_ready fw_in_valid fw_in_tag[*] fw_in_data[*]}
 set port_clock_outputs   {rd_ready host_valid host_data[*] host_last host_status[*]
                           fw_out_valid fw_out_tag[*] fw_out_data[*]}

@@ -15,7 +15,9 @@ TOP_CONSTRAINTS = constraints/bfd_top.sdc constraints/bfd_top.func.sdc
 TOP_ENV = LEVEL=bfd_top BUILD_DIR=$(TOP) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" PNR_HOOKS=$(PNR_HOOKS) \
           PARTITION_LEF=$(CORE)/views/bfd_core.lef PARTITION_LIB_SS=$(CORE)/views/bfd_core_SS.lib \
           PARTITION_LIB_TT=$(CORE)/views/bfd_core_TT.lib \
-          PARTITION_LIB_FF=$(CORE)/views/bfd_core_FF.lib
+          PARTITION_LIB_FF=$(CORE)/views/bfd_core_FF.lib \
+          PARTITION_INSERTION_SS=$(CORE)/views/bfd_core_SS_insertion.tcl \
+          PARTITION_INSERTION_FF=$(CORE)/views/bfd_core_FF_insertion.tcl
 
 # ============================================================================
 # Floorplan, pins, regions, taps, grid and scan flops
@@ -58,10 +60,12 @@ $(TOP)/3_place.odb: $(TOP)/keys/place.key
 top-cts: $(TOP)/4_cts.odb
 
 TOP_STAGE_FLOW = $(TOP_FLOW) flow/top/libraries.tcl $(TOP_CONSTRAINTS) $(PNR_HOOKS)
+TOP_INSERTION  = $(CORE)/views/bfd_core_SS_insertion.tcl $(CORE)/views/bfd_core_FF_insertion.tcl
 
-$(TOP)/keys/cts.key: $(TOP)/3_place.odb FORCE
+$(TOP)/keys/cts.key: $(TOP)/3_place.odb $(TOP_INSERTION) FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
-	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/cts.tcl $(TOP_STAGE_FLOW)
+	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib $(TOP_INSERTION) flow/top/cts.tcl \
+	  flow/top/clock_tune.tcl flow/top/partition_clock.tcl flow/top/port_clock.tcl $(TOP_STAGE_FLOW)
 
 $(TOP)/4_cts.odb: $(TOP)/keys/cts.key
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/logs/4_cts.log flow/top/cts.tcl > /dev/null
@@ -109,10 +113,10 @@ $(TOP)/5_2_route.odb: $(TOP)/keys/droute.key
 
 top-eco: $(TOP)/5_4_eco.odb
 
-$(TOP)/keys/eco.key: $(TOP)/5_2_route.odb FORCE
+$(TOP)/keys/eco.key: $(TOP)/5_2_route.odb $(TOP_INSERTION) FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
-	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/eco.tcl flow/top/port_clock.tcl \
-	  $(TOP_STAGE_FLOW)
+	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib $(TOP_INSERTION) flow/top/eco.tcl \
+	  flow/top/clock_tune.tcl flow/top/partition_clock.tcl flow/top/port_clock.tcl $(TOP_STAGE_FLOW)
 
 $(TOP)/5_3_eco.odb: $(TOP)/keys/eco.key
 	$(TOP_ENV) ECO_PASS=both $(PNR_RUN) -log $(TOP)/logs/5_3_eco.log flow/top/eco.tcl > /dev/null
