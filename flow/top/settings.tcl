@@ -285,20 +285,22 @@ set port_clock_outputs   {rd_ready host_valid host_data[*] host_last host_status
 
 # Port budgets in the repairs: sign-off read the station inputs 10.1 ps
 # worse than the flow did on the same routed top (extraction and the
-# reference register of the budgets), so the repairs aim 15 ps further on
-# every port path.
+# reference register of the budgets), and flat timing, with both levels'
+# means aligned, read them 10 to 12 ps worse than the top's report, so the
+# repairs aim 15 ps further on every port path.
 set repair_port_margin  15
 
-# Repair after the tree. Flat timing reads hold inside a partition a few ps
-# worse than the top does, so the top pads hold beyond its uncertainty too.
+# Repair after the tree. Hold is repaired again on global routes and, with
+# its margin, on the extracted wires, so no hold margin is kept here.
 set cts_setup_margin    10
-set cts_hold_margin     10
+set cts_hold_margin     0
 
 # Repair on global routes
-# Hold into the partitions' scan inputs lost 12 ps from global to detailed
-# routes, so global routing pads hold by 20 ps.
+# Estimated from the extraction rules, hold lost at most 6.3 ps from global
+# to detailed routes, and 1.6 ps into the partitions' scan inputs (12 ps
+# before), so global routing pads hold by 6 ps.
 set groute_setup_margin 10
-set groute_hold_margin  20
+set groute_hold_margin  6
 
 # Detailed routing starts only from a global route without overflow and
 # within this much of met setup timing at the slow corner.
@@ -324,9 +326,11 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # so that only a few cells change and few nets are routed again. The mean
 # clock arrival that the port budgets count from moved 5 ps between the
 # repair's session of two corners and the reports of one, so setup keeps 10.
-# Flat timing, whose mean arrival counts the partitions' registers, read the
-# hold of the station 1 inputs at FF 6 ps worse than this repair, so hold
-# keeps 12.
+# Flat timing takes a partition's register, the one nearest the mean of
+# both levels, as the budgets' reference. With the means aligned it read
+# the station inputs' hold at FF, which this repair sets, within 1 ps of the
+# top's report, but the pass-through outputs, which keep 28 ps here, up to
+# 19 ps worse, so hold keeps 12.
 set eco_setup_margin     10
 set eco_hold_margin      12
 
