@@ -238,7 +238,10 @@ set layer_adjustments   {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 # keeps as small a one: the partitions' own M7 straps took a tenth of its
 # tracks over the partitions, and a reserve of 0.15 left one M7 edge a
 # track short at the north partitions' pin row, with M7 5% used in all.
-set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.05 M5 0.15 M6 0.05 M7 0.05}
+# At 667 ps the repair buffers west of the hub left seven M2 edges one
+# track short with a reserve of 0.25 (M2 17% used in all, every edge with
+# free tracks), so M2 keeps 0.2.
+set route_layer_adjustments {M2 0.2 M3 0.25 M4 0.05 M5 0.15 M6 0.05 M7 0.05}
 
 # ============================================================================
 # Clock trees
