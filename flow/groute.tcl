@@ -29,9 +29,9 @@ report_stage_summary 5_1_groute_first
 # Repair on global routes
 # ============================================================================
 
-# The gates' test enables take test_mode from its port unbuffered, which the
-# gate check follows. At 667 ps repair put an inverter pair on that net, a
-# static pin of 13 loads, so the net is left alone.
+# test_mode is static in every mode. Repair here put inverter pairs on it
+# at 667 ps, so the net that still reaches the gates' test enables straight
+# from the port is left alone.
 set_dont_touch [get_nets test_mode]
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin

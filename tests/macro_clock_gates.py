@@ -15,6 +15,7 @@ MACRO_CLOCK_PINS = {"fakeram7_128x64": ("clk",), "fakeregfile_128x64": ("rclk", 
 PIN_BUFFER = "BUFx16f_ASAP7_75t_R"
 GATE_CELLS = ("ICG",)
 TREE_CELLS = ("BUF",)
+REPEATER_CELLS = ("BUF", "INV")
 CLOCK_PORT = "core_clk"
 TEST_PORT = "test_mode"
 TIE_CELLS = ("TIEHI", "TIELO")
@@ -52,18 +53,22 @@ class Netlist:
         """Connections of a net beyond the expected ones, ports included"""
         return [connection for connection in self.nets.get(net, []) if connection not in expected]
 
-    def source(self, net, port):
-        """Follows a net back through tree buffers. Returns the buffers passed
-        and None where it reaches the port, or what stopped the trace."""
+    def source(self, net, port, cells=TREE_CELLS):
+        """Follows a net back through the given repeater cells. Returns the
+        cells passed and None where it reaches the port with an even number
+        of inverters, or what stopped the trace."""
         passed = []
         while net is not None and len(passed) < 64:
             if ("PIN", port) in self.nets.get(net, []) and net not in self.driver:
+                inverters = sum(self.masters[inst].startswith("INV") for inst in passed)
+                if inverters % 2:
+                    return passed, "%d inverters from %s, so its inverse" % (inverters, port)
                 return passed, None
             inst, pin = self.driver.get(net, (None, None))
             if inst is None:
                 return passed, "net %s has no driver" % net
             master = self.masters[inst]
-            if not master.startswith(TREE_CELLS):
+            if not master.startswith(cells):
                 return passed, "%s (%s) on the way" % (inst, master)
             passed.append(inst)
             net = self.net_of.get((inst, "A"))
@@ -104,7 +109,8 @@ def check_pin(netlist, macro, pin):
     clock_buffers, stop = netlist.source(netlist.net_of.get((gate, "CLK")), CLOCK_PORT)
     if stop:
         problems.append("clock of %s is not on the ungated tree: %s" % (gate, stop))
-    _, stop = netlist.source(netlist.net_of.get((gate, "SE")), TEST_PORT)
+    # Repair may build the static test enable's repeaters from inverter pairs
+    _, stop = netlist.source(netlist.net_of.get((gate, "SE")), TEST_PORT, REPEATER_CELLS)
     if stop:
         problems.append("test enable of %s is not %s: %s" % (gate, TEST_PORT, stop))
     enable = netlist.driver.get(netlist.net_of.get((gate, "ENA")))

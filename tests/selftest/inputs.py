@@ -507,7 +507,9 @@ def gated_macro_def(path, flaw=None):
     each clock pin driven by a BUFx16f behind a clock gate of its own, the
     gates on a two-buffer tree and their test enables on test_mode. The
     flaw "shared" puts the register file's rclk and wclk on one gated net,
-    and "tree" hangs the single-port macro's clk on the tree's leaf net."""
+    and "tree" hangs the single-port macro's clk on the tree's leaf net.
+    The variant "pair" drives the test enables through two inverters, and
+    the flaw "inverted" through one."""
     components = [("u_dec0.u_macro", "fakeregfile_128x64", 1.0, 1.0, "FN"),
                   ("u_hard0.u_macro", "fakeram7_128x64", 80.0, 40.0, "N"),
                   ("clkbuf_root", "BUFx12f_ASAP7_75t_R", 40.0, 50.0, "N"),
@@ -538,6 +540,12 @@ def gated_macro_def(path, flaw=None):
         if flaw == "shared" and pin == "rclk":
             loads.append((wrapper + ".u_macro", "wclk"))
         nets.append(("macro_clock_%d" % index, [(gate + ".u_driver", "Y")] + loads))
+    if flaw in ("pair", "inverted"):
+        components[4] = ("test_buffer", "INVx2_ASAP7_75t_R", 40.0, 2.0, "N")
+    if flaw == "pair":
+        components.append(("test_inverter", "INVx2_ASAP7_75t_R", 42.0, 2.0, "N"))
+        nets.append(("test_inverted", [("test_buffer", "Y"), ("test_inverter", "A")]))
+        test[0] = ("test_inverter", "Y")
     nets += [("clknet_root", root), ("test_buffered", test)]
     pins = [("core_clk", "INPUT", 50.0, 0.0), ("test_mode", "INPUT", 52.0, 0.0)]
     return write(path, def_text("bfd_core", (PARTITION_WIDTH, PARTITION_HEIGHT), partition_rows(),

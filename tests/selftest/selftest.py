@@ -323,6 +323,11 @@ CASES = [
     ("gates_tree", "macro clock gates", "clk of u_hard0 hung straight on a leaf net of the tree",
      lambda args, folder: gates_run(args, folder, "tree"), False,
      r"fail u_hard0\.u_macro/clk: .*driven by clkbuf_leaf \(BUFx12f\S+\), not BUFx16f"),
+    ("gates_pair", "macro clock gates", "test enables on test_mode through an inverter pair",
+     lambda args, folder: gates_run(args, folder, "pair"), True, r"^PASS macro_clock_gates: 3 macro clock pins"),
+    ("gates_inverted", "macro clock gates", "test enables on the inverse of test_mode",
+     lambda args, folder: gates_run(args, folder, "inverted"), False,
+     r"fail u_dec0\.u_macro/rclk: test enable of \S+ is not test_mode: 1 inverters from test_mode"),
 ]
 
 
