@@ -86,9 +86,11 @@ if {![info exists sdc_no_driver]} {
 # Port budgets
 # ============================================================================
 #
-# Every partition port is registered at its edge, so the partition needs only
-# the input buffer and a short wire to its edge register. The top keeps the
-# time of its own spine register and about 200 um of repeated spine wire:
+# Every partition port is registered near its edge, so the partition needs
+# the input buffer and a short wire to its edge register. The broadcast
+# inputs also feed the LOAD and DEC decode into the macro port registers,
+# one or two gates deep. The top keeps the time of its own spine register and
+# about 200 um of repeated spine wire:
 #
 #   spine register clock to QN (DFFHQNx2, SS)      60 ps
 #   two 100 um M4 segments, BUFx4 each             160 ps
@@ -96,7 +98,7 @@ if {![info exists sdc_no_driver]} {
 #   rounded up                                     250 ps
 #
 # An input therefore arrives 250 ps after the mean clock edge, which leaves
-# the partition 444 ps to its edge register after uncertainty. An output is
+# the partition 397 ps to its registers after uncertainty at 667 ps. An output is
 # given the same 250 ps for the wire and the setup of the top's receiver.
 # In shift every port takes the top's 3 ns. The scan ports differ, below.
 
