@@ -1,18 +1,18 @@
 name,figure,value
 bfd_core,bench_codeword_cycles,1393
-bfd_core,bench_mbist_cycles,2577
-bfd_core,cell_area_um2,4159.91
+bfd_core,bench_mbist_cycles,2578
+bfd_core,cell_area_um2,4221.51
 bfd_core,core_area_um2,11231
 bfd_core,die_area_um2,11461.2
 bfd_core,excepted_endpoints,0
 bfd_core,exceptions,3
-bfd_core,hold_slack_ns,0.007919
-bfd_core,period_ns,0.714
-bfd_core,power_mw,49.5696
-bfd_core,setup_slack_ns,0.036978
-bfd_core,synth_cells,24806
-bfd_core,timed_endpoints,29241
-bfd_core,wire_length_um,234858
+bfd_core,hold_slack_ns,0.009736
+bfd_core,period_ns,0.667
+bfd_core,power_mw,52.1306
+bfd_core,setup_slack_ns,0.033187
+bfd_core,synth_cells,25089
+bfd_core,timed_endpoints,30501
+bfd_core,wire_length_um,242153
 bfd_top,bench_codeword_cycles,1393
 bfd_top,bench_mbist_cycles,2577
 bfd_top,cell_area_um2,7930.43
