@@ -90,6 +90,14 @@ module miter
     assert (!u_1p_original.macro_ce || u_1p_original.macro_addr == u_1p_mutant.macro_addr);
     assert (!u_1p_original.macro_ce || u_1p_original.macro_wd == u_1p_mutant.macro_wd);
 
+    // Gate registers, each equal to the enable at its macro pin
+    assert (u_2p_original.rclk_enable_q == u_2p_original.macro_ren);
+    assert (u_2p_original.wclk_enable_q == u_2p_original.macro_wen);
+    assert (u_2p_mutant.rclk_enable_q == u_2p_mutant.macro_ren);
+    assert (u_2p_mutant.wclk_enable_q == u_2p_mutant.macro_wen);
+    assert (u_1p_original.clk_enable_q == u_1p_original.macro_ce);
+    assert (u_1p_mutant.clk_enable_q == u_1p_mutant.macro_ce);
+
     // Wrapper outputs
     assert (rdata_2p_original == rdata_2p_mutant && fail_2p_original == fail_2p_mutant);
     assert (rdata_1p_original == rdata_1p_mutant && fail_1p_original == fail_1p_mutant);

@@ -65,6 +65,14 @@ READ_PENDING = [("    if (read_pending) begin\n      rdata_q <= macro_rd;",
 BIST_FAIL_RESET = [("    if (!rst_n) begin\n      bist_fail <= 1'b0;",
                     "    if (!rst_n) begin\n      bist_fail <= 1'b1;")]
 
+# Gate enable registers that ignore the collar bus, which the wrappers'
+# assertions catch in simulation; the proofs must fail.
+GATE_ENABLE_1P = [("      clk_enable_q <= bist.active ? (bist.write | bist.read) : ce;",
+                   "      clk_enable_q <= ce;")]
+
+GATE_ENABLE_2P = [("      rclk_enable_q <= bist.active ? bist.read : ren;",
+                   "      rclk_enable_q <= ren;")]
+
 CORE_CTRL = ("rtl/bfd_core_ctrl.sv", "bfd_core_ctrl")
 COLLAR    = ("rtl/bfd_collar_ctrl.sv", "bfd_collar_ctrl")
 RAM_2P    = ("rtl/ram_2p_128x64.sv", "ram_2p_128x64")
@@ -87,6 +95,8 @@ PROOFS = [
     ("read_pending_1p_always",  RAM_1P,    READ_PENDING,      "wrapper_1p.sv", [],                             "FAIL"),
     ("bist_fail_reset",         RAM_2P,    BIST_FAIL_RESET,   "wrapper_2p.sv", ["RESET_VALUE"],                "PASS"),
     ("bist_fail_reset_wrapper", RAM_2P,    BIST_FAIL_RESET,   "wrapper_2p.sv", [],                             "FAIL"),
+    ("gate_enable_1p",          RAM_1P,    GATE_ENABLE_1P,    "wrapper_1p.sv", [],                             "FAIL"),
+    ("gate_enable_2p",          RAM_2P,    GATE_ENABLE_2P,    "wrapper_2p.sv", [],                             "FAIL"),
 ]
 
 # ============================================================================

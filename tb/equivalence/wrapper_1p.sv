@@ -78,6 +78,10 @@ module miter
     assert (!u_wrapper_original.macro_ce || u_wrapper_original.macro_addr == u_wrapper_mutant.macro_addr);
     assert (!u_wrapper_original.macro_ce || u_wrapper_original.macro_wd == u_wrapper_mutant.macro_wd);
 
+    // Gate registers, each equal to the enable at its macro pin
+    assert (u_wrapper_original.clk_enable_q == u_wrapper_original.macro_ce);
+    assert (u_wrapper_mutant.clk_enable_q == u_wrapper_mutant.macro_ce);
+
     // Collar outputs, which leave the partition
     assert (bist_original == bist_mutant);
     assert (done_original == done_mutant && fail_original == fail_mutant && busy_original == busy_mutant);

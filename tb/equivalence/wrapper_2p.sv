@@ -80,6 +80,12 @@ module miter
     assert (!u_wrapper_original.macro_wen || u_wrapper_original.macro_waddr == u_wrapper_mutant.macro_waddr);
     assert (!u_wrapper_original.macro_wen || u_wrapper_original.macro_wd == u_wrapper_mutant.macro_wd);
 
+    // Gate registers, each equal to the enable at its macro pin
+    assert (u_wrapper_original.rclk_enable_q == u_wrapper_original.macro_ren);
+    assert (u_wrapper_original.wclk_enable_q == u_wrapper_original.macro_wen);
+    assert (u_wrapper_mutant.rclk_enable_q == u_wrapper_mutant.macro_ren);
+    assert (u_wrapper_mutant.wclk_enable_q == u_wrapper_mutant.macro_wen);
+
     // Collar outputs, which leave the partition
     assert (bist_original == bist_mutant);
     assert (done_original == done_mutant && fail_original == fail_mutant && busy_original == busy_mutant);
