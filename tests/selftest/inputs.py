@@ -435,7 +435,7 @@ def rtl_copy(directory, flaw=None):
                  "assign any_zero     = |current_zero;"),
         "done": ("bfd_hub.sv", "assign all_done     = &(sts_done | ~enable_q);", "assign all_done     = &sts_done;"),
         "ready": ("bfd_loader.sv", "rd_ready     <= 1'b0;", "rd_ready     <= 1'bx;"),
-        "gate": ("ram_2p_128x64.sv", "    .enable    (macro_wen),", "    .enable    (1'bx),"),
+        "gate": ("ram_2p_128x64.sv", "    .enable    (wclk_enable_q),", "    .enable    (1'bx),"),
         "decode_value": ("bfd_regs_config.sv", "RESET_DECODE = {4'd2, 4'd3};", "RESET_DECODE = {4'd2, 4'd4};"),
         "decode_kept": [("bfd_regs_config.sv", "      decode_q <= RESET_DECODE;\n", ""),
                         ("bfd_regs_config.sv", "  logic [7:0]                                decode_q;",
