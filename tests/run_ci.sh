@@ -46,6 +46,7 @@ function_lane() {
   step extra_bench make check-extra-bench
   step reset_values make check-reset-values
   step mbist_race make check-mbist-race
+  step mutant_bench make check-mutant-bench
   step checks_selftest make checks-selftest
 }
 

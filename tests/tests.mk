@@ -16,7 +16,7 @@ CHECKS_PYTHON  = python3
 
 checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth \
         check-floorplan check-utilization check-chains check-channels check-flat-timing check-disabled-core \
-        check-extra-bench check-macro-clock-gates check-reset-values check-mbist-race
+        check-extra-bench check-macro-clock-gates check-reset-values check-mbist-race check-mutant-bench
 
 # ============================================================================
 # Scan shift through every chain
@@ -254,6 +254,19 @@ MBIST_RACE_RTL_DIR ?=
 check-mbist-race:
 	$(CHECKS_PYTHON) tests/mbist_race/mbist_race.py --build $(CHECKS_BUILD)/mbist_race \
 	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' $(if $(MBIST_RACE_RTL_DIR),--rtl-dir $(MBIST_RACE_RTL_DIR))
+
+# ============================================================================
+# Surviving mutants caught by the RTL's assertions
+# ============================================================================
+
+.PHONY: check-mutant-bench
+
+# The top's RTL (rtl/ or MUTANT_BENCH_RTL_DIR), copied once for each mutant
+MUTANT_BENCH_RTL_DIR ?=
+
+check-mutant-bench:
+	$(CHECKS_PYTHON) tests/mutant_bench/mutant_bench.py --build $(CHECKS_BUILD)/mutant_bench \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' $(if $(MUTANT_BENCH_RTL_DIR),--rtl-dir $(MUTANT_BENCH_RTL_DIR))
 
 # ============================================================================
 # Every check on a broken input of its own

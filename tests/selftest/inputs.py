@@ -3,6 +3,7 @@
 # ============================================================================
 
 import glob
+import json
 import os
 import shutil
 import sys
@@ -416,7 +417,9 @@ def rtl_copy(directory, flaw=None):
     loader's rd_ready to an unknown value, and "gate" gives the write clock
     gate of every register file an unknown enable. The flaw "take" leaves
     rd_ready open in the cycle after an MBIST start is taken, and "idle"
-    grants a start without the loader's own idle state.
+    grants a start without the loader's own idle state. The flaw
+    "gate_check" takes the single-port wrapper's assertion on its gate
+    enable register out.
 
     The reset flaws give a register a known value other than X after its
     reset: "decode_value" resets DECODE to 0x24, and "decode_kept",
@@ -450,10 +453,24 @@ def rtl_copy(directory, flaw=None):
         "take": ("bfd_loader.sv", "reopen & cores_released & ~mbist_take & ~mbist_start",
                  "reopen & cores_released & ~mbist_start"),
         "idle": ("bfd_top.sv", "assign mbist_allowed = status_idle & loader_idle;", "assign mbist_allowed = status_idle;"),
+        "gate_check": ("ram_1p_128x64.sv", "      assert (clk_enable_q == macro_ce);\n", ""),
     }
     if flaw is not None:
         break_files(os.path.join(directory, "rtl"), edits[flaw])
     return os.path.join(directory, "rtl")
+
+
+def uncaught_mutant(path):
+    """A further mutant for the mutant bench that no run can catch:
+    read_pending of u_core0.u_hard2 stuck at 1, whose read data register then
+    follows a macro output that changes only on a read."""
+    mutant = {"name": "hard2_read_pending", "drawn": "u_core0.u_hard2.read_pending stuck at 1",
+              "instance": "u_core0.u_hard2",
+              "changes": [["ram_1p_128x64.sv", "    if (read_pending) begin\n      rdata_q <= macro_rd;",
+                           "    if (1'b1) begin\n      rdata_q <= macro_rd;"]],
+              "run": "workload"}
+    write(path, json.dumps([mutant], indent=1) + "\n")
+    return path
 
 
 def break_files(directory, changes):

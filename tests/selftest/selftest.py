@@ -123,6 +123,15 @@ def race_run(args, folder, flaw=None):
             "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
 
 
+def mutant_run(args, folder, flaw=None, uncaught=False):
+    rtl_dir = inputs.rtl_copy(os.path.join(folder, "src"), flaw)
+    command = [PYTHON, os.path.join(TESTS, "mutant_bench/mutant_bench.py"), "--rtl-dir", rtl_dir,
+               "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+    if uncaught:
+        command += ["--mutant", "weak1_ce_stuck", "--more", inputs.uncaught_mutant(os.path.join(folder, "more.json"))]
+    return command
+
+
 def floorplan_widened(args, folder):
     top = inputs.top_def(os.path.join(folder, "top.def"), widen=5.0)
     part = inputs.partition_def(os.path.join(folder, "partition.def"))
@@ -288,6 +297,14 @@ CASES = [
     ("race_idle", "MBIST race", "RTL that grants an MBIST start without the loader's idle state",
      lambda args, folder: race_run(args, folder, "idle"), False,
      r"MBIST start granted with a frame open(.*\n)*FAIL mbist_race: "),
+    ("mutant_good", "mutant bench", "RTL in a folder of its own, the listed mutants",
+     lambda args, folder: mutant_run(args, folder), True, r"^PASS mutant_bench: 3 of 3 mutants caught"),
+    ("mutant_no_check", "mutant bench", "RTL without the single-port wrapper's gate enable assertion",
+     lambda args, folder: mutant_run(args, folder, "gate_check"), False,
+     r"^FAIL mutant_bench: u_weak1\.ce_q stuck at 1 passed test=workload"),
+    ("mutant_uncaught", "mutant bench", "read_pending of u_core0.u_hard2 stuck at 1 added to the list",
+     lambda args, folder: mutant_run(args, folder, uncaught=True), False,
+     r"^FAIL mutant_bench: u_core0\.u_hard2\.read_pending stuck at 1 passed test=workload"),
     ("floorplan_widened", "placed floorplan", "channel east of u_core0 and u_core4 widened to 14.06 um",
      floorplan_widened, False, r"^  fail channel widths: .*14\.060"),
     ("utilization_good", "utilization", "20 channel macros and 24 flops, about 64%",
