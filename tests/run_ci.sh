@@ -47,6 +47,7 @@ function_lane() {
   step reset_values make check-reset-values
   step mbist_race make check-mbist-race
   step mutant_bench make check-mutant-bench
+  step port_enables make check-port-enables
   step checks_selftest make checks-selftest
 }
 

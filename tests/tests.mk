@@ -16,7 +16,8 @@ CHECKS_PYTHON  = python3
 
 checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth \
         check-floorplan check-utilization check-chains check-channels check-flat-timing check-disabled-core \
-        check-extra-bench check-macro-clock-gates check-reset-values check-mbist-race check-mutant-bench
+        check-extra-bench check-macro-clock-gates check-reset-values check-mbist-race check-mutant-bench \
+        check-port-enables
 
 # ============================================================================
 # Scan shift through every chain
@@ -267,6 +268,19 @@ MUTANT_BENCH_RTL_DIR ?=
 check-mutant-bench:
 	$(CHECKS_PYTHON) tests/mutant_bench/mutant_bench.py --build $(CHECKS_BUILD)/mutant_bench \
 	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' $(if $(MUTANT_BENCH_RTL_DIR),--rtl-dir $(MUTANT_BENCH_RTL_DIR))
+
+# ============================================================================
+# Registered macro port enables against release 1.3
+# ============================================================================
+
+.PHONY: check-port-enables
+
+# The top's RTL (rtl/ or PORT_ENABLES_RTL_DIR) with a reference in every partition
+PORT_ENABLES_RTL_DIR ?=
+
+check-port-enables:
+	$(CHECKS_PYTHON) tests/port_enables/port_enables.py --build $(CHECKS_BUILD)/port_enables \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' $(if $(PORT_ENABLES_RTL_DIR),--rtl-dir $(PORT_ENABLES_RTL_DIR))
 
 # ============================================================================
 # Every check on a broken input of its own

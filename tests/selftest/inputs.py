@@ -419,7 +419,8 @@ def rtl_copy(directory, flaw=None):
     rd_ready open in the cycle after an MBIST start is taken, and "idle"
     grants a start without the loader's own idle state. The flaw
     "gate_check" takes the single-port wrapper's assertion on its gate
-    enable register out.
+    enable register out, and "extra_read" also reads the decision macros in
+    the syndrome beats of a state send.
 
     The reset flaws give a register a known value other than X after its
     reset: "decode_value" resets DECODE to 0x24, and "decode_kept",
@@ -454,6 +455,9 @@ def rtl_copy(directory, flaw=None):
                  "reopen & cores_released & ~mbist_start"),
         "idle": ("bfd_top.sv", "assign mbist_allowed = status_idle & loader_idle;", "assign mbist_allowed = status_idle;"),
         "gate_check": ("ram_1p_128x64.sv", "      assert (clk_enable_q == macro_ce);\n", ""),
+        "extra_read": ("bfd_core_transfer.sv",
+                       "assign send_decision_next = send_active_next && (send_index_next < 8'd144);",
+                       "assign send_decision_next = send_active_next;"),
     }
     if flaw is not None:
         break_files(os.path.join(directory, "rtl"), edits[flaw])

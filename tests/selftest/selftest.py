@@ -132,6 +132,12 @@ def mutant_run(args, folder, flaw=None, uncaught=False):
     return command
 
 
+def port_enables_run(args, folder, flaw=None):
+    rtl_dir = inputs.rtl_copy(os.path.join(folder, "src"), flaw)
+    return [PYTHON, os.path.join(TESTS, "port_enables/port_enables.py"), "--rtl-dir", rtl_dir, "--run", "bcast",
+            "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+
+
 def floorplan_widened(args, folder):
     top = inputs.top_def(os.path.join(folder, "top.def"), widen=5.0)
     part = inputs.partition_def(os.path.join(folder, "partition.def"))
@@ -305,6 +311,11 @@ CASES = [
     ("mutant_uncaught", "mutant bench", "read_pending of u_core0.u_hard2 stuck at 1 added to the list",
      lambda args, folder: mutant_run(args, folder, uncaught=True), False,
      r"^FAIL mutant_bench: u_core0\.u_hard2\.read_pending stuck at 1 passed test=workload"),
+    ("enables_good", "port enables", "RTL in a folder of its own, the bcast run",
+     lambda args, folder: port_enables_run(args, folder), True, r"^PASS port_enables: 1 run, "),
+    ("enables_extra_read", "port enables", "decision macros also read in the syndrome beats of a state send",
+     lambda args, folder: port_enables_run(args, folder, "extra_read"), False,
+     r"^  FAIL test=bcast: bench pass, \d+ cycles compared, [1-9]\d* differences"),
     ("floorplan_widened", "placed floorplan", "channel east of u_core0 and u_core4 widened to 14.06 um",
      floorplan_widened, False, r"^  fail channel widths: .*14\.060"),
     ("utilization_good", "utilization", "20 channel macros and 24 flops, about 64%",
