@@ -294,7 +294,8 @@ CASES = [
      r"time-out: 0 of 3 results, none for \d+ core cycles"),
     ("disabled_zero", "disabled core", "RTL with the disabled core's zero flag in the early end",
      lambda args, folder: disabled_run(args, folder, flaw="zero"), False,
-     r"^FAIL disabled_core rtl: .* [1-9]\d* unknown in \d+ samples"),
+     # The memory wrappers' gate assertion stops the run on the unknown enable first
+     r"^FAIL disabled_core rtl: (.* [1-9]\d* unknown in \d+ samples|\S+ exited 1)"),
     ("race_good", "MBIST race", "RTL in a folder of its own",
      lambda args, folder: race_run(args, folder), True, r"^PASS mbist_race: 16 starts: .* on RTL of bfd_top in "),
     ("race_take", "MBIST race", "RTL with rd_ready open in the cycle after an MBIST start is taken",
