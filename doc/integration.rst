@@ -217,7 +217,7 @@ listed below.
 ============  ================  ==========  ===================================================
 Clock         Functional        Scan shift  Reaches
 ============  ================  ==========  ===================================================
-``core_clk``  714 ps, 1.4 GHz   10 ns       Trunk along the spine to every partition's clock
+``core_clk``  667 ps, 1.5 GHz   10 ns       Trunk along the spine to every partition's clock
                                             pin at the middle of its spine edge, and up the
                                             channels to the pass-through stations
 ``hclk``      1,428 ps, 700     10 ns       Register block and the fabric halves of the
@@ -313,13 +313,13 @@ uncertainty.
 ==============================================  ==========  =====  ===========  ===========
 Ports                                           Clock       Edge   Budget (ps)  Inside (ps)
 ==============================================  ==========  =====  ===========  ===========
-Flash read, ``rd_*``                            core_clk    West   285          409
-Host output, ``host_*``                         core_clk    East   320          374
-Pass-through, ``fw_in_*`` and ``fw_out_*``      core_clk    S, N   360          334
-AHB-Lite, ``ahb_*``                             hclk        West   640          768
-``test_mode``, ``scan_en``                      core_clk    West   360          334
-Chains 0 to 77, ``scan_in`` and ``scan_out``    core_clk    N,S,W  360          334
-Chains 78 and 79                                hclk        West   360          1,048
+Flash read, ``rd_*``                            core_clk    West   285          362
+Host output, ``host_*``                         core_clk    East   320          327
+Pass-through, ``fw_in_*`` and ``fw_out_*``      core_clk    S, N   360          287
+AHB-Lite, ``ahb_*``                             hclk        West   640          676
+``test_mode``, ``scan_en``                      core_clk    West   360          287
+Chains 0 to 77, ``scan_in`` and ``scan_out``    core_clk    N,S,W  360          287
+Chains 78 and 79                                hclk        West   360          956
 ``core_rst_n``, ``hresetn``                     none        West   bound        section 8
 ==============================================  ==========  =====  ===========  ===========
 
@@ -523,18 +523,18 @@ each mode holds them as they stand.
 =============================================  ================================  ===========================================
 Exception                                      Paths                             Reason
 =============================================  ================================  ===========================================
-``set_max_delay 714 -ignore_clock_latency``    From the fabric side's access     Asynchronous clocks. The data is held
+``set_max_delay 667 -ignore_clock_latency``    From the fabric side's access     Asynchronous clocks. The data is held
 and ``set_false_path -hold``                   request, index, shadow            stable while its handshake is open, and
                                                acknowledge and shadow data       the bound lets it settle before the
                                                registers into ``core_clk``, and  synchronized level that qualifies it.
                                                from release 1.2 its write flag
                                                and write data registers
-``set_max_delay 714 -ignore_clock_latency``    From the core side's access       As above, in the other direction
+``set_max_delay 667 -ignore_clock_latency``    From the core side's access       As above, in the other direction
 and ``set_false_path -hold``                   acknowledge, error, read data
                                                and shadow request registers
                                                into ``hclk``
 ``set_max_delay`` of one ``hclk`` period       From ``core_rst_n`` and           Reset assertion is asynchronous, and
-(1,428 ps, 10 ns in ``shift``),                ``hresetn``                       release passes a synchronizer. The reset
+(1,336 ps, 10 ns in ``shift``),                ``hresetn``                       release passes a synchronizer. The reset
 ``-ignore_clock_latency``, and                                                   is held for 8 ``hclk`` cycles, so one
 ``set_false_path -hold``                                                         period bounds its spread.
 ``set_false_path -setup`` in ``func`` and      From ``scan_in``                  With ``scan_en`` low no scan input
@@ -687,3 +687,72 @@ The measured figures in sections 2 to 9, apart from the power of section
 replace them. Release 1.3 adds two goals to the locked limits, a workload
 power of at most 60.0 mW for ``bfd_core`` and at most 510.0 mW for
 ``bfd_top``.
+
+13 Release 1.4
+==============
+
+13.1 Changes for the chip
+-------------------------
+
+Release 1.4 is a speed grade of release 1.3 with ``core_clk`` at 667 ps
+(1.5 GHz) at SS, 0.63 V, 100 C. The outlines, pins and pin sides, macros,
+power grid, bump plan and chains are those of release 1.3, so the block
+drops into the same footprint. The port budgets are the chip's own delays
+and do not change, so the time left inside the block falls by 47 ps on
+every ``core_clk`` port (section 5). The ``core_clk``/``hclk`` crossings
+are bounded by one ``core_clk`` period, now 667 ps (section 8). The
+constraints time ``hclk`` at 1,336 ps, the ratio at which the testbench
+runs it, which also covers the 700 MHz of the chip. The function at the
+pins is unchanged cycle for cycle, and a codeword takes 1,393 cycles, 19.84
+Gb/s at 667 ps.
+
+Release 1.3 is rebuilt at 714 ps from its own commit, ``63a1f94``, by
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout with an empty
+build folder.
+
+13.2 Clock arrivals
+-------------------
+
+The top's tree now reaches each partition's clock pin earlier by the
+partition's measured mean insertion delay, so the registers of both levels
+see the clock together. The mean arrivals that sign-off measured on the
+release's layouts are listed below (runs core-signoff-11 and
+top-signoff-11). The top's figure is the mean over the registers of both
+levels, timed flat.
+
+====================================  ========  ========  ========
+Mean clock arrival                    SS (ps)   TT (ps)   FF (ps)
+====================================  ========  ========  ========
+``core_clk``, port to registers       543.2     397.0     312.3
+``hclk``, port to top registers       156.5     109.2     83.1
+``core_clk``, partition pin to its    227.1     159.8     122.7
+registers
+====================================  ========  ========  ========
+
+Timed flat (flat-timing-10), the partitions' registers average 1.5 ps after
+the top's own at SS and 2.0 ps after them at FF, where release 1.3 had them
+13.5 ps and 1.3 ps before. Sign-off reads the registers on port paths
+within 17.6 ps of the mean at every corner, against its bound of 30 ps. At
+SS the mean of ``core_clk`` lies 543.2 ps after the edge at its port, so an
+``rd_`` input, for example, must reach its pin within 828 ps of the edge at
+the ``core_clk`` port.
+
+13.3 Sign-off state
+-------------------
+
+Both levels pass the project's sign-off at 667 ps with the locked limits of
+release 1.4, and the project's flat timing passes every mode at SS and FF.
+The main figures of the release's layouts are listed below.
+
+==========================  ==========================  ==========================
+Figure                      ``bfd_core``                ``bfd_top``
+==========================  ==========================  ==========================
+Setup, ``func`` and         +33.2 ps at SS              +9.0 ps at SS
+``mbist``
+Hold, every mode            +9.7 ps at FF               +11.7 ps at FF
+Flat timing                 setup +13.2 ps at SS, hold +11.9 ps at FF
+Power on the workload       52.1 mW, estimate           445.7 mW, estimate
+Static drop                 0.43%, estimate             1.15%, estimate
+Throughput                                              19.84 Gb/s (1,393 cycles a
+                                                        codeword)
+==========================  ==========================  ==========================

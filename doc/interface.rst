@@ -16,7 +16,7 @@ modes. In ``shift`` mode every port has a budget of 3 ns.
 =========================  ===  =====  ==========  =====  =======  ====================================
 Port                       Dir  Width  Clock       Edge   Budget   Use
 =========================  ===  =====  ==========  =====  =======  ====================================
-``core_clk``               in   1                  West            Core clock, 714 ps
+``core_clk``               in   1                  West            Core clock, 667 ps
 ``hclk``                   in   1                  West            Fabric clock, 1,428 ps
 ``core_rst_n``             in   1      async       West   360 ps   Core domain reset, active low
 ``hresetn``                in   1      async       West   360 ps   Fabric domain reset, active low

@@ -13,7 +13,7 @@ Ulexite-BFD is the retry decoder of a 3D NAND SSD controller. It decodes a
 page that failed first-pass decode from two reads at shifted read levels,
 with an ensemble of eight bit-flipping LDPC decoders working on the same
 codeword. The controller holds two instances, shared by its 16 flash channels.
-The design is built in ASAP7 with a core clock of 1.4 GHz.
+The design is built in ASAP7 with a core clock of 1.5 GHz.
 
 Both reads enter as one 128-bit valid/ready stream (``rd_``). The loader
 forms a hard bit and a weak flag for each codeword bit, computes the initial
@@ -623,12 +623,14 @@ each clock after its port.
 ============  ====================  ==========  ====================================
 Clock         Functional            Scan shift  Domain
 ============  ====================  ==========  ====================================
-``core_clk``  1.4 GHz (714 ps)      100 MHz     Cores, loader, hub, unloader,
+``core_clk``  1.5 GHz (667 ps)      100 MHz     Cores, loader, hub, unloader,
                                                 MBIST, stations
 ``hclk``      700 MHz (1,428 ps)    100 MHz     Register block
 ============  ====================  ==========  ====================================
 
-The partition has ``core_clk`` only. Setup uncertainty is 20 ps, hold
+The constraints time ``hclk`` at 1,336 ps, the 2.003 core periods at which
+the testbench runs it, which also covers 700 MHz. The partition has
+``core_clk`` only. Setup uncertainty is 20 ps, hold
 uncertainty 8 ps and the OCV derate 5%. Each crossing is a listed
 synchronizer or data qualified by one, and is bounded by ``set_max_delay``
 of one ``core_clk`` period with ``-ignore_clock_latency``. The configuration
@@ -896,17 +898,18 @@ charges every edge at a clock pin. A compiled SRAM gates its clock inside
 with its chip enable, so in silicon the gates would save less at the macro
 and would still save the power of the gated clock net. The figures measured
 on the workload are listed below (release 1.2 from its release run, release
-1.3 from runs core-signoff-10 and top-signoff-10).
+1.3 from runs core-signoff-10 and top-signoff-10, release 1.4 at 667 ps from
+runs core-signoff-11 and top-signoff-11).
 
-==============================  ===========  ===============================
-Item                            Release 1.2  Release 1.3
-==============================  ===========  ===============================
-One partition                   84.7 mW      49.6 mW
-Its nine macros                 73.4 mW      38.6 mW
-Its logic and clock             11.3 mW      10.9 mW
-Top's own cells                 27.3 mW      26.5 mW
-Block                           705.0 mW     423.0 mW
-==============================  ===========  ===============================
+==============================  ===========  ===========  ===========
+Item                            Release 1.2  Release 1.3  Release 1.4
+==============================  ===========  ===========  ===========
+One partition                   84.7 mW      49.6 mW      52.1 mW
+Its nine macros                 73.4 mW      38.6 mW      39.4 mW
+Its logic and clock             11.3 mW      10.9 mW      12.8 mW
+Top's own cells                 27.3 mW      26.5 mW      28.7 mW
+Block                           705.0 mW     423.0 mW     445.7 mW
+==============================  ===========  ===========  ===========
 
 11 Test
 =======
@@ -941,7 +944,7 @@ top chain of its own clock.
 The MBIST sequencer starts all eight collar controllers at once. Each
 controller (``bfd_collar_ctrl``) runs March C- with a solid background (all
 0) and a checkerboard background (``0x5555...``) on its nine macros in
-parallel at 1.4 GHz, through the write and read ports of the register
+parallel at 1.5 GHz, through the write and read ports of the register
 files, one operation per cycle. The collar drives the macro's enables
 through the multiplexer that the gates of section 6 take their enables
 from, so each MBIST access opens the gate of the port that it uses. Each
@@ -973,14 +976,14 @@ Cells, top level       30,360 synthesized with the 8 partition boxes,
                        61,079 routed without fill and boxes (estimate
                        25,000, ceiling 50,000 synthesized)
 Flops, one core        4,437 (estimate about 3,600)
-Core period            714 ps at SS, 0.63 V, 100 C
+Core period            667 ps at SS, 0.63 V, 100 C
 Macro paths            40 ps of setup slack in ``func``, into and out
                        of every macro and at every macro clock gate's
                        enable
 SLVT                   at most 28% of cells, each level and in all
 Scan chain             at most 800 flops
 MBIST run              at most 20,000 ``core_clk`` cycles
-Throughput             at least 17 Gb/s (at most 1,518 cycles a codeword)
+Throughput             at least 19.5 Gb/s (at most 1,417 cycles a codeword)
 Static drop            0.75% partition, 2.25% top
 Workload power         at most 60.0 mW partition, 510.0 mW top
 =====================  ===============================================
@@ -1097,17 +1100,17 @@ the typical-only macro model, is listed below.
 ===============================================  ======
 Item                                             ps
 ===============================================  ======
-Period                                           714
+Period                                           667
 Setup uncertainty                                -20
 Macro clock to read data (218 ps, 10% derate)    -240
 Wire to ``rdata_q`` and its setup, with OCV      -60
 Clock skew between macro and ``rdata_q``         -20
-Slack (at least 40 required)                     374
+Slack (at least 40 required)                     327
 ===============================================  ======
 
 The flip loop spends its four cycles on the stages of section 5, with one
 syndrome read multiplexer and one rotation in S1, the energy compare in S2
-and one rotation in S3, each well inside 714 ps.
+and one rotation in S3, each inside 667 ps.
 
 The write, address and enable paths into the macros pass one collar
 multiplexer after an S0 or S3 register. Their slack depends on when the
@@ -1171,8 +1174,8 @@ on the synthesized netlist of each level.
 12.5 Throughput
 ---------------
 
-The ceiling that 17 Gb/s gives is 18,432 / (17 Gb/s x 714 ps) = 1,518
-cycles a codeword. The budget of a three-iteration decode with a broadcast
+The ceiling that 19.5 Gb/s gives is 18,432 / (19.5 Gb/s x 667 ps) =
+1,417 cycles a codeword (1,518 at 17 Gb/s and 714 ps before release 1.4). The budget of a three-iteration decode with a broadcast
 interval of 2, in a sustained stream with ``host_ready`` high, is listed
 below.
 
@@ -1190,9 +1193,10 @@ Total                                           about 1,396
 ==============================================  ========
 
 The unload of 256 words overlaps the next load and costs nothing while
-``host_`` keeps up. The estimate of about 1,400 cycles is 18.4 Gb/s, about
-8% under the ceiling. The workload run of the testbench measured 1,393
-cycles a codeword, 18.5 Gb/s at 1.4 GHz (run bench-rtl-4).
+``host_`` keeps up. The estimate of about 1,400 cycles is 19.7 Gb/s at 667 ps. The workload
+run of the testbench measured 1,393 cycles a codeword, 18.5 Gb/s at 1.4
+GHz (run bench-rtl-4), and the same 1,393 cycles at 667 ps in release 1.4,
+19.84 Gb/s (run bench-1.4-1).
 
 12.6 Partition size
 -------------------
@@ -1334,8 +1338,8 @@ beat. These assertions run in every simulation of the RTL.
 Some runs also plant faults in the macro models, each given by a plusarg
 ``+faultN=INSTANCE,WORD,BIT,KIND`` (``stuck0``, ``stuck1`` or ``bridge`` of
 bits b and b+1). An optional window gives the fault's first and last cycle,
-counted in ``core_clk`` periods from time 0 (``+period_ns``, 0.714 by
-default) and not in edges of the macro's own clock, which its gate thins
+counted in ``core_clk`` periods from time 0 (``+period_ns``, 0.667 in
+the runs of release 1.4) and not in edges of the macro's own clock, which its gate thins
 out. ``mbist`` runs MBIST twice, with a stuck bit and, only while the solid
 background runs, a bridge that the solid background must not report in the
 first run, and three faults in the second run. ``exclusion``,
@@ -1360,7 +1364,7 @@ which only the assertion reads.
 
 ``codeword_cycles`` is the number of cycles per codeword in steady state
 over the sustained run. The throughput limit is 18,432 / (codeword_cycles x
-0.714 ns) of at least 17 Gb/s. The results of the runs are recorded under
+0.667 ns) of at least 19.5 Gb/s. The results of the runs are recorded under
 ``runs/`` as they are made.
 
 14 RTL freeze

@@ -14,7 +14,7 @@ BIST. Every flop of the design, the pass-through stations included, is a
 mux-D scan flop on a chain of at most 800 flops, and every chain stays within
 one clock domain. One MBIST sequencer at the top starts a collar controller
 in each of the eight partitions, and all partitions test their nine macros
-in parallel at 1.4 GHz. The result is one pass/fail bit for each macro,
+in parallel at 1.5 GHz. The result is one pass/fail bit for each macro,
 read over AHB-Lite.
 
 The design has three modes, set by two static ports as listed below.
@@ -230,7 +230,7 @@ From release 1.3 each macro clock pin is gated by the enable of its port:
 the chip enable of a single-port macro, and the read and write enables of a
 register file. Each gate takes the enable that its macro pin receives after
 the collar multiplexer, so an MBIST access opens the gate of the port that
-it uses, exactly as a functional access does, and the march runs at 1.4 GHz
+it uses, exactly as a functional access does, and the march runs at 1.5 GHz
 as before. The read data register and the compare stay on the ungated
 ``core_clk``. A gate that failed to open would leave its macro unclocked,
 and the next read of that port would miscompare and set the macro's fail
@@ -300,7 +300,7 @@ plants a fault in the macro whose parent's path ends in ``<instance>``
 the netlists. A fault is a bit stuck at 0 (``stuck0``) or 1 (``stuck1``), or
 a bridge that reads bits ``<bit>`` and ``<bit> + 1`` as their AND. Two more
 fields limit the fault to a span of ``core_clk`` periods, counted from time
-0 with the run's period (``+period_ns``, 0.714 ns by default), so that a
+0 with the run's period (``+period_ns``, 0.667 ns in the runs of release 1.4), so that a
 fault can come and go between two runs. The span is not counted in edges
 of the macro's own clock, which its gate leaves out whenever the macro is
 idle. The testbench reads the same plusargs and expects exactly the fail
