@@ -72,3 +72,16 @@ top-route-11,7630382,bfd_top,detailed route,11.1,0,15.0,0,0,,"top ECO keeps 12 p
 flat-timing-8,7630382,both,flat timing,5.3,0,11.6,,,,"flat timing of core-route-3 and top-route-11, every mode at SS and FF: PASS"
 top-signoff-10,fc636aa,bfd_top,sign-off,16.1,0,2.7,0,0,,"whole run with --record on top-route-10: SIGNOFF PASS (29), 423.04 mW against 510, drop 1.10%"
 release-1.3,63a1f94,both,release,13.7,0,13.5,0,0,,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 76 min, exit 0; SIGNOFF PASS bfd_core (29) and bfd_top (30), locked limits and records compared; every project check passes; DEFs byte-identical to core-route-3 and top-route-11; 49.57 and 423.05 mW"
+gap-1,1d192ce,both,gap,-41.7,-13220.1,11.6,,,,"release 1.3's routed databases (63a1f94, rebuilt byte for byte) timed at 667 ps in func and mbist at SS and FF: partition -15.2 ps (34 endpoints), top -33.7 ps (588), flat -41.7 ps (930) at SS, no miss at FF; flat offset of the levels -13.5 ps at SS; macro pins +49 to +64 ps after the register mean"
+core-route-4,5f51039,bfd_core,detailed route,30.3,0,10.5,0,0,,"sources of release 1.3 at 667 ps; 1,563 hold buffers; macro pins +35.2 to +42.8 ps after the register mean"
+top-route-12,5f51039,bfd_top,detailed route,-10.1,-162.5,10.0,4,0,,"sources of release 1.3 at 667 ps, routed past the global route gate for diagnosis; worst rd_valid into u_loader.rd_ready; 5,697 hold buffers"
+flat-timing-9,5f51039,both,flat timing,-19.1,-775.1,9.8,,,,"core-route-4 and top-route-12, func: 112 endpoints at SS, chains and ports; offset of the levels -6.4 ps at SS"
+core-route-5,f805a9a,bfd_core,detailed route,29.8,0,10.5,0,0,,"macro clock branches: pins -0.9 to +11.4 ps from the register mean at SS; 1,134 hold buffers"
+top-route-13,d4862ca,bfd_top,detailed route,5.1,0,9.9,1,0,,"registered flash read input and hclk at 1,336 ps, routed past the global route gate (1 overflow edge) for diagnosis; 5,593 hold buffers"
+flat-timing-10,d4862ca,both,flat timing,17.7,0,11.9,,,,"every mode at SS and FF: PASS; offset of the levels -6.1 ps at SS, 0.0 ps at FF"
+core-route-6,b41b940,bfd_core,detailed route,26.8,0,11.0,0,0,,"registered macro ports and branches: pins -0.3 to +15.3 ps from the register mean; 1,336 hold buffers; 4,647 registers; utilization 64.7%"
+top-route-14,b41b940,bfd_top,detailed route,14.4,0,2.2,0,0,,"aligned inter-level clock, M2 reserve 0.2; 4,336 hold buffers"
+flat-timing-11,b41b940,both,flat timing,13.2,0,11.9,,,,"core-route-6 and top-route-14, every mode at SS and FF: PASS; offset of the levels +1.5 ps at SS, +2.0 ps at FF"
+core-signoff-11,b41b940,bfd_core,sign-off,33.2,0,9.7,0,0,,"make signoff: every check passed but record (figures of release 1.3); 52.13 mW, MBIST 2,578 cycles, control mutants 14 of 20"
+top-signoff-11,b41b940,bfd_top,sign-off,9.0,0,11.7,0,0,,"make signoff: every check passed but record and levels (following the partition's record); 445.74 mW, 19.84 Gb/s, port skew 17.6 ps"
+release-1.4,937d178,both,release,9.0,0,9.7,0,0,,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 69 min, exit 0; SIGNOFF PASS bfd_core (29) and bfd_top (30), locked limits and records compared; every project check passes; DEFs byte-identical to core-route-6 and top-route-14; 52.13 and 445.74 mW, 19.84 Gb/s"
