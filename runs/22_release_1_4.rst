@@ -141,6 +141,10 @@ Partition registers                  4,437           4,437           4,647
 Partition utilization, routed        64.2%                           64.7%
 SLVT share, worst level              8.11%                           9.67%
 Power, partition, TT workload        49.6 mW                         52.1 mW
+Its nine macros                      38.6 mW                         39.4 mW
+Its logic and clock                  10.9 mW                         12.8 mW
+Top's own cells                      26.5 mW                         28.7 mW
+Power, block, TT workload            423.0 mW                        445.7 mW
 Throughput                           18.5 Gb/s                       19.84 Gb/s
 ===================================  ==============  ==============  ==============
 
