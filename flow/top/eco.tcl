@@ -67,7 +67,17 @@ global_route -start_incremental
 if {$pass eq "both"} {
     set clock_tune_insert 0
     source flow/top/partition_clock.tcl
+
+    # The port registers are measured on the reference extraction of the
+    # routed DEF, which sign-off's mean follows, and the repairs go on with
+    # this session's extraction. Sizing leaves every net's wires in place.
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/${input}_reference.spef
+    }
     source flow/top/port_clock.tcl
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/${output}_before.spef
+    }
     unset_case_analysis [get_ports scan_en]
     repair_design
     set_case_analysis 0 [get_ports scan_en]

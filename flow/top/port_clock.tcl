@@ -5,19 +5,23 @@
 # The port budgets count from the mean clock arrival of the top's registers,
 # so the registers at the ports are meant to be clocked at that mean. The
 # tree builder balances on its own wire estimate, which left the north
-# stations 24 to 31 ps early on the routed top. A leaf net whose every
-# register is a port register and whose registers' mean lies off the mean
-# by more than the tolerance at either corner has its driver sized, and a
-# buffer ahead of its driver where it is still early, so that the larger of
-# the two corners' offsets is least. A fixed buffer of about 25 ps took
-# leaves from -13 ps to +22 ps. Buffers are added only where the caller
-# sets clock_tune_insert, on estimated wires: on extracted wires a changed
-# net loses its parasitics.
+# stations 24 to 31 ps early on the routed top. A leaf net whose port
+# registers' mean lies off the mean by more than the tolerance at either
+# corner has its driver sized, and a buffer ahead of its driver where it is
+# still early, so that the larger of the two corners' offsets is least. A
+# fixed buffer of about 25 ps took leaves from -13 ps to +22 ps. Buffers are
+# added only where the caller sets clock_tune_insert, on estimated wires: on
+# extracted wires a changed net loses its parasitics.
 
 source flow/top/clock_tune.tcl
 
-# Clock pins of the registers at the ports, by leaf net, on leaves that
-# drive port registers alone
+# Clock pins of the registers at the ports, by leaf net, on every leaf that
+# drives a port register. Most such leaves also clock other registers of the
+# same unit: on the routed top of release 1.4, 60 of the 90 leaves with port
+# registers did, and the other registers on each lay within 1 ps of its port
+# registers in sign-off's extraction. Left out, the unloader's leaves kept the host registers 10 to
+# 18 ps early in sign-off. A leaf is measured by its port registers and
+# moved whole.
 proc port_clock_leaves {} {
     global port_clock_inputs port_clock_outputs
     set registers {}
@@ -40,11 +44,24 @@ proc port_clock_leaves {} {
     set result {}
     foreach net [dict keys $leaves] {
         set loads [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-        set names [lmap pin $loads {get_full_name $pin}]
-        if {[llength [lmap name $names {expr {[dict exists $registers $name] ? [continue] : $name}}]]} continue
-        dict set result $net $loads
+        dict set result $net [lmap pin $loads {expr {[dict exists $registers [get_full_name $pin]] ? $pin : [continue]}}]
     }
     return $result
+}
+
+# The buffer that the tree step put ahead of a leaf's driver, where it
+# drives that driver alone
+proc port_clock_feeder {driver} {
+    set input [get_pins -of_objects $driver -filter "direction == input"]
+    set net [get_nets -of_objects $input]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+        return ""
+    }
+    set feeder [clock_tune_driver $net]
+    if {$feeder eq "" || ![string match port_clock* [get_full_name $feeder]]} {
+        return ""
+    }
+    return $feeder
 }
 
 # Offsets of a leaf's registers from the mean at each corner, and their
@@ -91,6 +108,18 @@ dict for {net loads} [port_clock_leaves] {
         incr port_clock_sized
     }
 
+    # On the routed top, a buffer that the tree step put ahead of the driver
+    # is sized too, since the driver alone can't take back its delay.
+    set feeder [expr {$clock_tune_insert ? "" : [port_clock_feeder $driver]}]
+    if {$feeder ne ""} {
+        set feeder_cell [get_property $feeder ref_name]
+        clock_tune_size $measure $feeder
+        set score [clock_tune_size $measure $driver]
+        if {[get_property $feeder ref_name] ne $feeder_cell} {
+            incr port_clock_sized
+        }
+    }
+
     # A buffer ahead of the driver, on its place, where the leaf is still
     # early on average over the corners
     lassign [{*}$measure] offsets
@@ -109,6 +138,9 @@ dict for {net loads} [port_clock_leaves] {
         } else {
             incr port_clock_added
         }
+    }
+    if {$feeder ne ""} {
+        set buffer $feeder
     }
     lassign [{*}$measure] after
     puts [format "Port clock: %-28s %s ps, now %s ps, %s%s" $net [clock_tune_format $before] \
@@ -131,6 +163,107 @@ dict for {net loads} [port_clock_leaves] {
     puts [format "Port clock: %-28s %s ps, now %s ps, %s" $net [clock_tune_format $before] \
         [clock_tune_format $after] [get_property $driver ref_name]]
 }
+# ============================================================================
+# Parents of the port leaves on the routed top
+# ============================================================================
+
+# Some leaves stay off the mean at every size of their own driver within
+# the slew limit: two BUFx8 leaves of a station read 9 to 10 ps early in
+# sign-off's extraction, 14 to 21 ps early at the larger sizes and 2 ps
+# late at BUFx4, whose slew of 57 ps passes the limit. The buffer above them, where it clocks port leaves
+# alone, is then sized too: each of its sizes is tried with its leaves'
+# buffers sized again beneath it, and the set whose worst leaf lies least
+# off the mean at either corner is kept.
+
+# Offsets of several leaves, and the largest slew at their registers and at
+# the given buffer inputs
+proc port_clock_group_offsets {leaf_loads inputs} {
+    global clock_tune_corners
+    set offsets {}
+    set slews {}
+    foreach loads $leaf_loads {
+        lassign [port_clock_offsets $loads] leaf_offsets slew
+        lappend offsets {*}$leaf_offsets
+        lappend slews $slew
+    }
+    foreach pin $inputs {
+        lappend slews [lindex [clock_tune_arrival $pin [lindex $clock_tune_corners 0]] 1]
+    }
+    list $offsets [tcl::mathfunc::max {*}$slews]
+}
+
+# The buffers of a leaf, topmost first: the tree step's buffer, if any, and
+# the driver
+proc port_clock_leaf_buffers {net} {
+    set driver [clock_tune_driver [get_nets $net]]
+    if {$driver eq ""} {
+        return {}
+    }
+    set feeder [port_clock_feeder $driver]
+    expr {$feeder eq "" ? [list $driver] : [list $feeder $driver]}
+}
+
+if {!$clock_tune_insert} {
+    set leaves [port_clock_leaves]
+    set groups [dict create]
+    dict for {net loads} $leaves {
+        set buffers [port_clock_leaf_buffers $net]
+        if {![llength $buffers]} continue
+        set input [get_pins -of_objects [lindex $buffers 0] -filter "direction == input"]
+        set parent [clock_tune_driver [get_nets -of_objects $input]]
+        if {$parent ne ""} {
+            dict lappend groups [get_full_name $parent] $net
+        }
+    }
+    dict for {parent_name nets} $groups {
+        set parent [get_cells $parent_name]
+        set parent_net [get_nets -of_objects [get_pins -of_objects $parent -filter "direction == output"]]
+        set inputs [get_pins -of_objects $parent_net -filter "direction == input"]
+        set tops [lmap net $nets {get_full_name [lindex [port_clock_leaf_buffers $net] 0]}]
+        if {[llength [lmap pin $inputs {expr {[get_full_name [$pin instance]] in $tops ? [continue] : $pin}}]]} continue
+        set leaf_loads [lmap net $nets {dict get $leaves $net}]
+        set group_measure [list port_clock_group_offsets $leaf_loads $inputs]
+        lassign [{*}$group_measure] before
+        set before_score [clock_tune_score $before]
+        if {$before_score <= $port_clock_tolerance} continue
+
+        # Every leaf buffer of the group, with its leaf's measure
+        set members {}
+        foreach net $nets loads $leaf_loads {
+            foreach buffer [port_clock_leaf_buffers $net] {
+                lappend members $buffer [list port_clock_offsets $loads]
+            }
+        }
+        set cells [list $parent {*}[dict keys $members]]
+        set parent_cell [get_property $parent ref_name]
+        set best_score $before_score
+        set best [lmap inst $cells {get_property $inst ref_name}]
+        foreach cell $clock_tune_cells {
+            replace_cell $parent $cell
+            dict for {buffer measure} $members {
+                clock_tune_size $measure $buffer
+            }
+            lassign [{*}$group_measure] offsets slew
+            set score [clock_tune_score $offsets]
+            if {$slew <= $clock_tune_max_slew && $score < $best_score} {
+                set best_score $score
+                set best [lmap inst $cells {get_property $inst ref_name}]
+            }
+        }
+        foreach inst $cells cell $best {
+            if {[get_property $inst ref_name] ne $cell} {
+                replace_cell $inst $cell
+            }
+        }
+        if {[get_property $parent ref_name] ne $parent_cell} {
+            incr port_clock_sized
+        }
+        lassign [{*}$group_measure] after
+        puts [format "Port clock: parent %-21s %d leaves, worst %.1f ps, now %.1f ps, %s" $parent_name \
+            [llength $nets] $before_score [clock_tune_score $after] [get_property $parent ref_name]]
+    }
+}
+
 puts [format "Port clock: means %s ps at %s, %d drivers sized, %d buffers added" \
     [join [lmap value [dict values $port_clock_means] {format %.1f $value}] /] [join $clock_tune_corners /] \
     $port_clock_sized $port_clock_added]

@@ -113,10 +113,19 @@ $(TOP)/5_2_route.odb: $(TOP)/keys/droute.key
 
 top-eco: $(TOP)/5_4_eco.odb
 
-$(TOP)/keys/eco.key: $(TOP)/5_2_route.odb $(TOP_INSERTION) FORCE
+# The port clock step of the ECO measures on the reference extraction of
+# the routed DEF (flow/top/reference_spef.tcl).
+$(TOP)/keys/reference.key: $(TOP)/5_2_route.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_2_route.def $(CORE)/views/bfd_core.lef flow/top/reference_spef.tcl $(TOP_FLOW)
+
+$(TOP)/5_2_route_reference.spef: $(TOP)/keys/reference.key
+	$(TOP_ENV) PNR_HOOKS= STAGE=5_2_route $(RCX_RUN) flow/top/reference_spef.tcl > $(TOP)/logs/5_2_route_reference.log
+	@grep -E "^Reference extraction:" $(TOP)/logs/5_2_route_reference.log
+
+$(TOP)/keys/eco.key: $(TOP)/5_2_route.odb $(TOP)/5_2_route_reference.spef $(TOP_INSERTION) FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
-	  $(STAMP) $@ $< $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib $(TOP_INSERTION) flow/top/eco.tcl \
-	  flow/top/clock_tune.tcl flow/top/partition_clock.tcl flow/top/port_clock.tcl $(TOP_STAGE_FLOW)
+	  $(STAMP) $@ $< $(TOP)/5_2_route_reference.spef $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib $(TOP_INSERTION) \
+	  flow/top/eco.tcl flow/top/clock_tune.tcl flow/top/partition_clock.tcl flow/top/port_clock.tcl $(TOP_STAGE_FLOW)
 
 $(TOP)/5_3_eco.odb: $(TOP)/keys/eco.key
 	$(TOP_ENV) ECO_PASS=both $(PNR_RUN) -log $(TOP)/logs/5_3_eco.log flow/top/eco.tcl > /dev/null
