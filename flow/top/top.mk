@@ -7,6 +7,7 @@
 
 .PHONY: top-floorplan top-place top-cts top-groute top-droute top-eco top-final top-gds top-timing top-gate
 .PHONY: top-drop top-pictures top-check top-layout top-equiv-final top-views top-power-sources top-power-check
+.PHONY: top-port-clock
 
 TOP_FLOW        = flow/common.tcl flow/top/settings.tcl
 TOP_VIEWS       = $(CORE)/views/bfd_core.lef $(CORE)/views/bfd_core_SS.lib
@@ -191,6 +192,24 @@ $(TOP)/gap/%.tsv: $(TOP)/keys/timing_6_final.key flow/timing_gap.tcl
 	$(TOP_ENV) STAGE=6_final MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) GAP_OUTPUT=$@ \
 	  $(PNR_RUN) -log $(TOP)/logs/gap_$*.log flow/timing_gap.tcl > /dev/null
 
+# Port registers' clock arrival on the reference extraction of the final DEF
+top-port-clock: $(TOP)/reports/6_final_port_clock.rpt
+
+$(TOP)/keys/reference_final.key: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOP)/6_final.def $(CORE)/views/bfd_core.lef flow/top/reference_spef.tcl $(TOP_FLOW)
+
+$(TOP)/6_final_reference.spef: $(TOP)/keys/reference_final.key
+	$(TOP_ENV) PNR_HOOKS= STAGE=6_final $(RCX_RUN) flow/top/reference_spef.tcl > $(TOP)/logs/6_final_reference.log
+	@grep -E "^Reference extraction:" $(TOP)/logs/6_final_reference.log
+
+$(TOP)/keys/port_clock.key: $(TOP)/6_final_reference.spef FORCE
+	@$(STAMP) $@ $< $(TOP)/6_final.odb $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/port_report.tcl \
+	  flow/top/clock_tune.tcl $(TOP_STAGE_FLOW)
+
+$(TOP)/reports/6_final_port_clock.rpt: $(TOP)/keys/port_clock.key
+	$(TOP_ENV) STAGE=6_final $(PNR_RUN) -log $(TOP)/logs/6_final_port_clock.log flow/top/port_report.tcl > /dev/null
+	@tail -n 1 $@
+
 top-gate: top-timing $(TOP)/6_final.odb
 	python3 flow/route_gate.py final bfd_top $(TOP)
 
@@ -240,7 +259,7 @@ top-check: $(TOP)/3_place.odb $(CORE)/3_place.odb
 	python3 tests/check_floorplan.py --top-def $(TOP)/3_place.def --partition-def $(CORE)/3_place.def \
 	  --partition-lef $(CORE)/views/bfd_core.lef
 
-top-layout: top-groute top-gds top-gate top-equiv-final top-drop top-power-check top-check
+top-layout: top-groute top-gds top-gate top-equiv-final top-drop top-power-check top-check top-port-clock
 
 # ============================================================================
 # Equivalence of the routed top with the RTL
