@@ -716,26 +716,28 @@ build folder.
 The top's tree now reaches each partition's clock pin earlier by the
 partition's measured mean insertion delay, so the registers of both levels
 see the clock together. The mean arrivals that sign-off measured on the
-release's layouts are listed below (runs core-signoff-11 and
-top-signoff-11). The top's figure is the mean over the registers of both
+release's layouts are listed below (runs core-signoff-12 and
+top-signoff-12). The top's figure is the mean over the registers of both
 levels, timed flat.
 
 ====================================  ========  ========  ========
 Mean clock arrival                    SS (ps)   TT (ps)   FF (ps)
 ====================================  ========  ========  ========
-``core_clk``, port to registers       543.2     397.0     312.3
-``hclk``, port to top registers       156.5     109.2     83.1
+``core_clk``, port to registers       544.0     397.5     312.7
+``hclk``, port to top registers       157.1     109.7     83.5
 ``core_clk``, partition pin to its    227.1     159.8     122.7
 registers
 ====================================  ========  ========  ========
 
-Timed flat (flat-timing-10), the partitions' registers average 1.5 ps after
-the top's own at SS and 2.0 ps after them at FF, where release 1.3 had them
-13.5 ps and 1.3 ps before. Sign-off reads the registers on port paths
-within 17.6 ps of the mean at every corner, against its bound of 30 ps. At
-SS the mean of ``core_clk`` lies 543.2 ps after the edge at its port, so an
-``rd_`` input, for example, must reach its pin within 828 ps of the edge at
-the ``core_clk`` port.
+Timed flat (flat-timing-12), the partitions' registers average 0.4 ps before
+the top's own at SS and 1.2 ps after them at FF, where release 1.3 had them
+13.5 ps and 1.3 ps before. The station, read and host port registers lie
+from 6.7 ps before to 4.2 ps after the mean at SS (``make top-port-clock``,
+top-route-18). Sign-off reads every register on a port path, the scan
+chains' ends included, within 9.6 ps of the mean at SS, 11.8 ps at TT and
+12.3 ps at FF, against its bound of 33 ps. At SS the mean of ``core_clk``
+lies 544.0 ps after the edge at its port, so an ``rd_`` input, for example,
+must reach its pin within 829 ps of the edge at the ``core_clk`` port.
 
 13.3 Sign-off state
 -------------------
@@ -747,11 +749,11 @@ The main figures of the release's layouts are listed below.
 ==========================  ==========================  ==========================
 Figure                      ``bfd_core``                ``bfd_top``
 ==========================  ==========================  ==========================
-Setup, ``func`` and         +33.2 ps at SS              +9.0 ps at SS
+Setup, ``func`` and         +33.2 ps at SS              +8.8 ps at SS
 ``mbist``
-Hold, every mode            +9.7 ps at FF               +11.7 ps at FF
-Flat timing                 setup +13.2 ps at SS, hold +11.9 ps at FF
-Power on the workload       52.1 mW, estimate           445.7 mW, estimate
+Hold, every mode            +9.7 ps at FF               +11.4 ps at FF
+Flat timing                 setup +12.6 ps at SS, hold +10.4 ps at FF
+Power on the workload       52.1 mW, estimate           446.1 mW, estimate
 Static drop                 0.43%, estimate             1.15%, estimate
 Throughput                                              19.84 Gb/s (1,393 cycles a
                                                         codeword)

@@ -899,7 +899,7 @@ with its chip enable, so in silicon the gates would save less at the macro
 and would still save the power of the gated clock net. The figures measured
 on the workload are listed below (release 1.2 from its release run, release
 1.3 from runs core-signoff-10 and top-signoff-10, release 1.4 at 667 ps from
-runs core-signoff-11 and top-signoff-11).
+runs core-signoff-12 and top-signoff-12).
 
 ==============================  ===========  ===========  ===========
 Item                            Release 1.2  Release 1.3  Release 1.4
@@ -907,8 +907,8 @@ Item                            Release 1.2  Release 1.3  Release 1.4
 One partition                   84.7 mW      49.6 mW      52.1 mW
 Its nine macros                 73.4 mW      38.6 mW      39.4 mW
 Its logic and clock             11.3 mW      10.9 mW      12.8 mW
-Top's own cells                 27.3 mW      26.5 mW      28.7 mW
-Block                           705.0 mW     423.0 mW     445.7 mW
+Top's own cells                 27.3 mW      26.5 mW      29.1 mW
+Block                           705.0 mW     423.0 mW     446.1 mW
 ==============================  ===========  ===========  ===========
 
 11 Test

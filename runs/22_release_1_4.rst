@@ -193,7 +193,9 @@ were byte for byte those of core-route-6 and top-route-14.
 * The plan asks for the station, read and host port registers within 10 ps
   of the mean. Sign-off reads them within 17.6 ps at every corner (its bound
   is 30 ps), and the flow's tuning left one unloader leaf 10.9 ps from the
-  flat mean at SS, because a buffer is too coarse a step there.
+  flat mean at SS, because a buffer is too coarse a step there. The cause was
+  found after this run, and the port registers were brought within 10 ps
+  of the mean (``runs/23_port_registers_1_4.rst``).
 * Timing repair at placement put buffers on the static ``test_mode`` net,
   and later repairs moved the macro gates' test enables behind four
   inverters. A ``set_dont_touch`` on the net before placement did not stop

@@ -85,3 +85,11 @@ flat-timing-11,b41b940,both,flat timing,13.2,0,11.9,,,,"core-route-6 and top-rou
 core-signoff-11,b41b940,bfd_core,sign-off,33.2,0,9.7,0,0,,"make signoff: every check passed but record (figures of release 1.3); 52.13 mW, MBIST 2,578 cycles, control mutants 14 of 20"
 top-signoff-11,b41b940,bfd_top,sign-off,9.0,0,11.7,0,0,,"make signoff: every check passed but record and levels (following the partition's record); 445.74 mW, 19.84 Gb/s, port skew 17.6 ps"
 release-1.4,937d178,both,release,9.0,0,9.7,0,0,,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 69 min, exit 0; SIGNOFF PASS bfd_core (29) and bfd_top (30), locked limits and records compared; every project check passes; DEFs byte-identical to core-route-6 and top-route-14; 52.13 and 445.74 mW, 19.84 Gb/s"
+top-route-15,8bf8466,bfd_top,detailed route,13.9,0,4.5,0,0,,"uncommitted trial on 8bf8466: port clock step on leaves that also clock other registers, on the flow's extraction; station, read and host port registers -10.1 to +4.0 ps at SS, 8 beyond 10 ps (one station's two leaves)"
+top-route-16,8bf8466,bfd_top,detailed route,14.5,0,0.8,0,0,,"uncommitted trial on 8bf8466: as top-route-15 with a port clock tolerance of 2 ps; port registers -6.8 to +11.4 ps at SS, 43 beyond 10 ps; not kept"
+top-route-17,8bf8466,bfd_top,detailed route,14.9,0,5.5,0,0,,"uncommitted trial on 8bf8466: as top-route-15, the ECO's port clock step on the reference extraction and the tree step's buffers sized too; port registers -10.3 to +4.3 ps at SS, 8 beyond 10 ps"
+top-route-18,86a792c,bfd_top,detailed route,13.7,0,4.7,0,0,,"port clock step with parents of port leaves sized; port registers -6.7 to +4.2 ps at SS, -12.3 to +9.5 ps at FF, none beyond 10 ps at SS (make top-port-clock); 4,268 hold buffers"
+flat-timing-12,86a792c,both,flat timing,12.6,0,10.4,,,,"core-route-6 and top-route-18, every mode at SS and FF: PASS; offset of the levels -0.4 ps at SS, +1.2 ps at FF (make flat-gap)"
+checks-9,86a792c,both,project checks,12.6,0,10.4,,,,"make checks on core-route-6 and top-route-18: every check passes; SLVT at most 10.77% (top alone), macro paths 99.0 ps, MBIST 2574 cycles on the routed netlists, chains at most 613, channels 8.868 um, utilization 64.7%"
+core-signoff-12,86a792c,bfd_core,sign-off,33.2,0,9.7,0,0,,"make signoff-bfd_core on core-route-6 in the main build: SIGNOFF PASS (29), record compared; 52.13 mW"
+top-signoff-12,86a792c,bfd_top,sign-off,8.8,0,11.4,0,0,,"make signoff-bfd_top on top-route-18: SIGNOFF PASS (30), record of top-signoff-11 compared and passed; 446.12 mW, 19.84 Gb/s, drop 1.15%, port skew 9.6 ps at SS and 12.3 ps at FF"
