@@ -752,7 +752,7 @@ Figure                      ``bfd_core``                ``bfd_top``
 Setup, ``func`` and         +33.2 ps at SS              +8.8 ps at SS
 ``mbist``
 Hold, every mode            +9.7 ps at FF               +11.4 ps at FF
-Flat timing                 setup +12.6 ps at SS, hold +10.4 ps at FF
+Flat timing, both levels    setup +12.6 ps at SS        hold +10.4 ps at FF
 Power on the workload       52.1 mW, estimate           446.1 mW, estimate
 Static drop                 0.43%, estimate             1.15%, estimate
 Throughput                                              19.84 Gb/s (1,393 cycles a

@@ -121,16 +121,16 @@ top's tree is balanced.
    * - Group (port registers)
      - Before, mean (min) ps
      - After, mean (min) ps
-   * - station 1, groups 0, 1, 2 (fw_in_)
+   * - station 1, groups 0, 1, 2 (``fw_in_``)
      - -16.3 (-24.8), -12.9 (-24.6), +5.3 (+2.3)
      - -2.7 (-4.0), +3.4 (+2.7), -0.6 (-1.5)
-   * - station 3, groups 0, 1, 2 (fw_out_)
+   * - station 3, groups 0, 1, 2 (``fw_out_``)
      - -5.1 (-11.7), +4.1 (+1.0), -5.4 (-7.0)
      - -30.9 (-31.4), -9.8 (-12.4), -20.4 (-23.3)
-   * - u_loader (rd_ inputs)
+   * - u_loader (``rd_`` inputs)
      - +7.5 (+0.1)
      - +8.2 (+0.9)
-   * - u_unloader (host_ outputs)
+   * - u_unloader (``host_`` outputs)
      - -15.7 (-19.7)
      - -10.5 (-15.4)
    * - u_regs, its core_clk registers

@@ -158,7 +158,25 @@ Wire length                         658,242 um      658,040 um
 The worst setup path of the top is the station input ``fw_in_data[254]``
 into ``u_fw_s1_g2.q[72]`` (+8.8 ps).
 
-5 What failed or went unchecked
+5 Release
+---------
+
+The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+clone of cdea36b with an empty build folder (release-1.4-2), took 94
+minutes and ended::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bfd_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS bfd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Every project check passed in it, and the DEFs and netlists of both levels
+were byte for byte those of core-route-6 and top-route-18. Its flow printed
+the port report::
+
+    Port registers: 771, at SS -6.7 to +4.2 ps, FF -12.3 to +9.5 ps; 0 beyond 10 ps at SS
+
+6 What failed or went unchecked
 -------------------------------
 
 * The port report lists and counts, and judges nothing; the 10 ps is the

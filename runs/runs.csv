@@ -93,3 +93,4 @@ flat-timing-12,86a792c,both,flat timing,12.6,0,10.4,,,,"core-route-6 and top-rou
 checks-9,86a792c,both,project checks,12.6,0,10.4,,,,"make checks on core-route-6 and top-route-18: every check passes; SLVT at most 10.77% (top alone), macro paths 99.0 ps, MBIST 2574 cycles on the routed netlists, chains at most 613, channels 8.868 um, utilization 64.7%"
 core-signoff-12,86a792c,bfd_core,sign-off,33.2,0,9.7,0,0,,"make signoff-bfd_core on core-route-6 in the main build: SIGNOFF PASS (29), record compared; 52.13 mW"
 top-signoff-12,86a792c,bfd_top,sign-off,8.8,0,11.4,0,0,,"make signoff-bfd_top on top-route-18: SIGNOFF PASS (30), record of top-signoff-11 compared and passed; 446.12 mW, 19.84 Gb/s, drop 1.15%, port skew 9.6 ps at SS and 12.3 ps at FF"
+release-1.4-2,cdea36b,both,release,8.8,0,9.7,0,0,,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 94 min, exit 0; SIGNOFF PASS bfd_core (29) and bfd_top (30), locked limits and records compared; every project check passes; DEFs and netlists byte-identical to core-route-6 and top-route-18; port registers -6.7 to +4.2 ps at SS; 52.13 and 446.12 mW, 19.84 Gb/s"
