@@ -22,7 +22,11 @@ PARTITION_CHAINS = 8
 TOP_LAYER = "M7"
 PARTITION_TOP_LAYER = "M6"
 SUPPLY_LAYERS = {"M8", "M9"}
-PARTITION_UTILIZATION_TOLERANCE = 0.06
+PARTITION_UTILIZATION_TOLERANCE = 0.01
+
+# The placed partition still takes the clock tree, repair and hold cells, so
+# it may lie up to six points below the target, never above the routed bound.
+PLACED_UTILIZATION_GROWTH = 0.06
 
 ORIENT_OF = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
@@ -445,9 +449,11 @@ def main():
         used += master["size"][0] * master["size"][1]
     target = float(part_settings["target_utilization"])
     utilization = used / core_area
-    checks.report("partition utilization", abs(utilization - target) <= PARTITION_UTILIZATION_TOLERANCE,
-                  "%.1f%% placed (cells, taps and macros over the core), target %.0f%%, %.0f points allowed before the tree and repair"
-                  % (100 * utilization, 100 * target, 100 * PARTITION_UTILIZATION_TOLERANCE))
+    low = target - PLACED_UTILIZATION_GROWTH
+    high = target + PARTITION_UTILIZATION_TOLERANCE
+    checks.report("partition utilization", low - 1e-9 <= utilization <= high + 1e-9,
+                  "%.1f%% placed (cells, taps and macros over the core), %.0f%% to %.0f%% allowed before the tree and repair"
+                  % (100 * utilization, 100 * low, 100 * high))
 
     decision = {n: c for n, c in part.components.items() if c[0].startswith("fakeregfile")}
     channel_macros = {n: c for n, c in part.components.items() if c[0].startswith("fakeram7")}

@@ -84,9 +84,10 @@ def utilization(args, macros):
     used = areas["cells"] + areas["taps"] + areas["macros"]
     share = used / core_area
     detail = ("%.1f%% of the %.2f x %.2f um core (cells %.0f, taps %.0f, macros %.0f um2; %.0f um2 of fill left out), "
-              "target %.0f%% +- %.0f points, %s" % (
+              "%.0f%% to %.0f%% allowed, %s" % (
                   100 * share, core[2] - core[0], core[3] - core[1], areas["cells"], areas["taps"], areas["macros"],
-                  areas["fill"], 100 * target, 100 * PARTITION_UTILIZATION_TOLERANCE, args.partition_def))
+                  areas["fill"], 100 * (target - PARTITION_UTILIZATION_TOLERANCE),
+                  100 * (target + PARTITION_UTILIZATION_TOLERANCE), args.partition_def))
     return abs(share - target) <= PARTITION_UTILIZATION_TOLERANCE + 1e-9, detail
 
 

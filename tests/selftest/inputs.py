@@ -244,11 +244,13 @@ def partition_rows(margin=0.54, row_height=0.27, site=0.054):
         for index in range(count)]
 
 
-def partition_def(path, macro_count=0, chain_length=3, cut_chain=None):
-    """The partition's outline and rows, some channel macros, and eight
-    chains whose flops are joined through SI and QN"""
+def partition_def(path, macro_count=0, chain_length=3, cut_chain=None, buffers=0):
+    """The partition's outline and rows, some channel macros, eight chains
+    whose flops are joined through SI and QN, and some unconnected buffers"""
     components = [("macro%d" % index, "fakeram7_128x64", 2 + (index % 5) * 17, 2 + (index // 5) * 22, "N")
                   for index in range(macro_count)]
+    components += [("buffer%d" % index, "BUFx2_ASAP7_75t_R", 90 + (index % 50) * 0.27, 2 + (index // 50) * 0.27, "N")
+                   for index in range(buffers)]
     nets = []
     for chain in range(8):
         previous = ("PIN", "scan_in[%d]" % chain)

@@ -146,8 +146,8 @@ def floorplan_widened(args, folder):
             "--partition-lef", lef]
 
 
-def utilization_run(args, folder, macros=20):
-    part = inputs.partition_def(os.path.join(folder, "partition.def"), macro_count=macros)
+def utilization_run(args, folder, macros=20, buffers=0):
+    part = inputs.partition_def(os.path.join(folder, "partition.def"), macro_count=macros, buffers=buffers)
     return [PYTHON, os.path.join(TESTS, "layout_targets.py"), "utilization", "--partition-def", part]
 
 
@@ -323,6 +323,8 @@ CASES = [
      lambda args, folder: utilization_run(args, folder), True, r"^PASS utilization"),
     ("utilization_high", "utilization", "28 channel macros in the partition core",
      lambda args, folder: utilization_run(args, folder, 28), False, r"^FAIL utilization: 9\d\.\d%"),
+    ("utilization_one_point", "utilization", "20 channel macros, 24 flops and 1,090 buffers, 65.1%",
+     lambda args, folder: utilization_run(args, folder, buffers=1090), False, r"^FAIL utilization: 65\.1%"),
     ("chains_good", "chains", "eight partition chains of 3, top chains of 3 and one of 800",
      lambda args, folder: chains_run(args, folder), True, r"^PASS chains"),
     ("chains_broken", "chains", "partition chain 5 cut, top chain 70 of 801 flops",
