@@ -325,7 +325,7 @@ core-gate: core-timing $(CORE)/6_final.odb
 
 core-picture: runs/bfd_core_layout.png
 
-runs/bfd_core_layout.png: $(CORE)/6_final.odb flow/picture.tcl
+runs/bfd_core_layout.png: $(CORE)/6_final.odb flow/picture.tcl flow/spare_marks.tcl
 	PICTURE_DEF=$(CORE)/6_final.def PICTURE_FILE=$(abspath $@) PICTURE_RESOLUTION=0.15 \
 	  $(VIEW_RUN) flow/picture.tcl > $(CORE)/logs/6_final_picture.log
 

@@ -19,4 +19,9 @@ foreach net [$block getNets] {
     }
 }
 
+# Spare clusters
+set spare_mark_gap   3.0
+set spare_mark_width 1.5
+source flow/spare_marks.tcl
+
 save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)

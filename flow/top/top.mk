@@ -243,11 +243,11 @@ top-power-check: $(TOP)/reports/power_sources.toml
 top-pictures: $(TOP)/reports/3_place.png runs/bfd_top_layout.png
 
 # The routed top as committed under runs/
-runs/bfd_top_layout.png: $(TOP)/6_final.odb flow/top/picture.tcl
+runs/bfd_top_layout.png: $(TOP)/6_final.odb flow/top/picture.tcl flow/spare_marks.tcl
 	PARTITION_LEF=$(CORE)/views/bfd_core.lef PICTURE_DEF=$(TOP)/6_final.def PICTURE_FILE=$(abspath $@) \
 	  PICTURE_RESOLUTION=0.25 $(VIEW_RUN) flow/top/picture.tcl > $(TOP)/logs/6_final_picture.log
 
-$(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/top/picture.tcl
+$(TOP)/reports/3_place.png: $(TOP)/3_place.odb flow/top/picture.tcl flow/spare_marks.tcl
 	PARTITION_LEF=$(CORE)/views/bfd_core.lef PICTURE_DEF=$(TOP)/3_place.def PICTURE_FILE=$(abspath $@) \
 	  PICTURE_RESOLUTION=0.25 $(VIEW_RUN) flow/top/picture.tcl > $(TOP)/logs/3_place_picture.log
 
