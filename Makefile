@@ -169,10 +169,10 @@ core-cts: $(CORE)/4_cts.odb
 
 LAYOUT_ENV     = LEVEL=bfd_core BUILD_DIR=$(CORE) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" PNR_HOOKS=$(PNR_HOOKS)
 CORE_SDC       = constraints/bfd_core.sdc constraints/bfd_core.func.sdc
-CTS_SCRIPTS    = flow/common.tcl flow/cts.tcl flow/settings/bfd_core.floorplan.tcl \
+CTS_SCRIPTS    = flow/common.tcl flow/cts.tcl flow/hold_repair.tcl flow/settings/bfd_core.floorplan.tcl \
                  flow/settings/bfd_core.place.tcl flow/settings/bfd_core.cts.tcl
-ROUTE_SETTINGS = flow/common.tcl flow/settings/bfd_core.floorplan.tcl flow/settings/bfd_core.cts.tcl \
-                 flow/settings/bfd_core.route.tcl
+ROUTE_SETTINGS = flow/common.tcl flow/hold_repair.tcl flow/settings/bfd_core.floorplan.tcl \
+                 flow/settings/bfd_core.cts.tcl flow/settings/bfd_core.route.tcl
 
 $(CORE)/keys/cts.key: $(CORE)/3_place.odb FORCE
 	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" $(STAMP) $@ $< $(CTS_SCRIPTS) $(CORE_SDC) $(PNR_HOOKS)

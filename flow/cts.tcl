@@ -6,6 +6,7 @@ source flow/common.tcl
 source flow/settings/$level.floorplan.tcl
 source flow/settings/$level.place.tcl
 source flow/settings/$level.cts.tcl
+source flow/hold_repair.tcl
 
 read_physical_views
 read_corner_views {SS FF}
@@ -427,7 +428,7 @@ report_clock_skew -hold
 set_dont_touch [get_nets test_mode]
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold_in_two_passes [list -setup_margin $cts_delay_setup_margin] [list -hold_margin $cts_hold_margin]
 
 # ============================================================================
 # Detailed placement

@@ -6,6 +6,7 @@ source flow/common.tcl
 source flow/settings/$level.floorplan.tcl
 source flow/settings/$level.cts.tcl
 source flow/settings/$level.route.tcl
+source flow/hold_repair.tcl
 
 read_physical_views
 read_corner_views {SS FF}
@@ -35,7 +36,7 @@ report_stage_summary 5_1_groute_first
 set_dont_touch [get_nets test_mode]
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin
-repair_timing -hold -hold_margin $groute_hold_margin
+repair_hold_in_two_passes [list -setup_margin $groute_delay_setup_margin] [list -hold_margin $groute_hold_margin]
 detailed_placement -max_displacement $groute_max_displacement
 
 # ============================================================================

@@ -48,4 +48,10 @@ set cts_setup_margin   10
 # 10 ps beyond the uncertainty here.
 set cts_hold_margin    10
 
+# Hold delay cells go only where setup keeps this much after them. Macro
+# input paths must keep 40 ps, and in core-route-6 they lost up to 28 ps
+# from the placement estimate here to the routed partition's extraction
+# (u_weak0, 181.0 to 152.9 ps).
+set cts_delay_setup_margin 70
+
 set cts_max_displacement 20

@@ -14,6 +14,12 @@ set groute_adjustment  0.18
 # Repair on global routes, with the same margins as after the tree
 set groute_setup_margin 10
 set groute_hold_margin  10
+
+# Delay cells under the same setup margin as after the tree: from the
+# repair here to the routed partition's extraction, macro input paths lost
+# up to 33 ps in core-route-6 (u_hard0, 167.0 to 133.6 ps, timed on the
+# placement estimate).
+set groute_delay_setup_margin 70
 set groute_max_displacement 20
 
 # Detailed routing starts only from a global route without overflow and
