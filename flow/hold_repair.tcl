@@ -7,13 +7,12 @@
 # nothing to the SLVT share.
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# Repair picks one cell for a whole run, the best hold delay per area, and
-# a delay cell costs about twice a buffer's setup time for the same hold
-# time. The first pass therefore allows the delay cells alone, with buffers
-# barred, under a setup margin that only paths with room can meet. The
-# second pass repairs what is left with buffers, as before. Each pass takes
-# the options given for the second (-hold_margin, -setup_margin), and the
-# first pass's own options override them.
+# A delay cell is slow at the slow corner (HB4xp67 about 140 ps into a
+# macro pin against 45 ps for BUFx2), so the first pass allows the delay
+# cells alone, with buffers barred, under a setup margin that only paths
+# with room can meet. The second pass repairs what is left with buffers, as
+# before. Each pass takes the options given for the second (-hold_margin,
+# -setup_margin), and the first pass's own options override them.
 proc repair_hold_in_two_passes {delay_options options} {
     global hold_delay_cells
     set delay_cells [get_lib_cells $hold_delay_cells]
