@@ -220,8 +220,10 @@ def def_text(design, die, rows=(), components=(), pins=(), nets=()):
              "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( %d %d ) ;" % (um(die[0]), um(die[1]))]
     lines += rows
     lines.append("COMPONENTS %d ;" % len(components))
-    for name, master, x, y, orient in components:
-        lines.append("    - %s %s + PLACED ( %d %d ) %s ;" % (name, master, um(x), um(y), orient))
+    for component in components:
+        name, master, x, y, orient = component[:5]
+        status = component[5] if len(component) > 5 else "PLACED"
+        lines.append("    - %s %s + %s ( %d %d ) %s ;" % (name, master, status, um(x), um(y), orient))
     lines.append("END COMPONENTS")
     lines.append("PINS %d ;" % len(pins))
     for name, direction, x, y in pins:
@@ -573,3 +575,189 @@ def gated_macro_def(path, flaw=None):
     pins = [("core_clk", "INPUT", 50.0, 0.0), ("test_mode", "INPUT", 52.0, 0.0)]
     return write(path, def_text("bfd_core", (PARTITION_WIDTH, PARTITION_HEIGHT), partition_rows(),
                                 components, pins, nets))
+
+
+# ============================================================================
+# Spare clusters
+# ============================================================================
+
+SPARE_LOGIC = [("inv0", "INVx2_ASAP7_75t_R", "A"), ("inv1", "INVx2_ASAP7_75t_R", "A"),
+               ("nand0", "NAND2x1_ASAP7_75t_R", "A B"), ("nand1", "NAND2x1_ASAP7_75t_R", "A B"),
+               ("nor0", "NOR2x1_ASAP7_75t_R", "A B"), ("nor1", "NOR2x1_ASAP7_75t_R", "A B"),
+               ("aoi22", "AOI22xp5_ASAP7_75t_R", "A1 A2 B1 B2"), ("oai22", "OAI22xp5_ASAP7_75t_R", "A1 A2 B1 B2"),
+               ("xor2", "XOR2xp5_ASAP7_75t_R", "A B"), ("ao22", "AO22x1_ASAP7_75t_R", "A1 A2 B1 B2"),
+               ("buf", "BUFx4f_ASAP7_75t_R", "A")]
+RESET_FLOP = "DFFASRHQNx1_ASAP7_75t_R"
+SPARE_PLANS = {
+    "bfd_core": [("spare_0_0", 30.0, 20.0, "core_clk"), ("spare_0_1", 70.0, 20.0, "core_clk")],
+    "bfd_top": [("spare_0_0", 40.0, 100.0, "core_clk"), ("spare_0_1", 80.0, 100.0, "hclk"),
+                ("spare_1_0", 40.0, 140.0, "core_clk")],
+}
+
+
+class Layout:
+    def __init__(self):
+        self.components = []
+        self.nets = {}
+
+    def add(self, name, master, x, y, status="PLACED"):
+        self.components.append((name, master, x, y, "N", status))
+
+    def connect(self, net, inst, pin):
+        self.nets.setdefault(net, []).append((inst, pin))
+
+
+def spare_cluster(layout, cluster, x, y, clock, enable, enable_low, top, flaw):
+    """One cluster in a row at its planned centre. Returns its flops in
+    chain order, each with its scan input pin."""
+    cells = [(cell, master) for cell, master, _ in SPARE_LOGIC]
+    cells += [("flop0", SCAN_FLOP), ("flop1", RESET_FLOP if top else SCAN_FLOP),
+              ("tiehi", "TIEHIx1_ASAP7_75t_R"), ("tielo", "TIELOx1_ASAP7_75t_R")]
+    if top:
+        cells.append(("flop1_scan_mux", "AO22x1_ASAP7_75t_R"))
+    for index, (cell, master) in enumerate(cells):
+        layout.add("%s_%s" % (cluster, cell), master, x - 8.0 + 1.5 * (index % 11), y + 0.27 * (index // 11), "FIXED")
+
+    low, high = cluster + "_lo", cluster + "_hi"
+    layout.connect(low, cluster + "_tielo", "L")
+    layout.connect(high, cluster + "_tiehi", "H")
+    for cell, _, pins in SPARE_LOGIC:
+        for pin in pins.split():
+            if flaw == "floating" and (cluster, cell, pin) == ("spare_0_1", "nand0", "B"):
+                continue
+            layout.connect(high if (cell, pin) == ("nand1", "B") else low, "%s_%s" % (cluster, cell), pin)
+
+    flops = []
+    for cell in ("flop0", "flop1"):
+        flop = "%s_%s" % (cluster, cell)
+        if not (flaw == "unclocked" and flop == "spare_0_1_flop1"):
+            layout.connect(clock, flop, "CLK")
+        if top and cell == "flop1":
+            mux = flop + "_scan_mux"
+            layout.connect(low, mux, "A1")
+            layout.connect(enable_low, mux, "A2")
+            layout.connect(enable, mux, "B2")
+            layout.connect(flop + "_scan_d", mux, "Y")
+            layout.connect(flop + "_scan_d", flop, "D")
+            layout.connect(high, flop, "SETN")
+            layout.connect(low if flaw == "reset_low" and cluster == "spare_0_0" else high, flop, "RESETN")
+            flops.append((flop, mux, "B1"))
+        else:
+            layout.connect(low, flop, "D")
+            layout.connect(enable, flop, "SE")
+            flops.append((flop, flop, "SI"))
+    return flops
+
+
+def spare_chain(layout, index, cells, hold_after=None, fanout=None):
+    """Stitches (flop, scan cell, scan pin) entries from scan_in to scan_out,
+    with a hold buffer after one flop and functional loads on some QN nets"""
+    previous = "scan_in_%d" % index
+    layout.connect(previous, "PIN", "scan_in[%d]" % index)
+    for flop, scan_cell, scan_pin in cells:
+        layout.connect(previous, scan_cell, scan_pin)
+        previous = flop + "_q"
+        layout.connect(previous, flop, "QN")
+        for load in (fanout or {}).get(flop, []):
+            layout.connect(previous, *load)
+        if flop == hold_after:
+            layout.add("hold_%d" % index, "BUFx2_ASAP7_75t_R", 10.0, 10.0 + index)
+            layout.connect(previous, "hold_%d" % index, "A")
+            previous = "hold_%d_y" % index
+            layout.connect(previous, "hold_%d" % index, "Y")
+    layout.add("scan_out_buf_%d" % index, "BUFx4_ASAP7_75t_R", 12.0, 10.0 + index)
+    layout.connect(previous, "scan_out_buf_%d" % index, "A")
+    layout.connect("scan_out_%d" % index, "scan_out_buf_%d" % index, "Y")
+    layout.connect("scan_out_%d" % index, "PIN", "scan_out[%d]" % index)
+
+
+def spare_layout(folder, level, flaw=None):
+    """A small routed layout of either level with its spare clusters and a
+    plan for them. Flaws: "floating" leaves spare_0_1_nand0/B open,
+    "removed" leaves spare_1_0 out, "loaded" puts a functional input on
+    spare_0_0_inv0/Y, "unclocked" leaves spare_0_1_flop1/CLK open,
+    "reset_low" ties spare_0_0_flop1/RESETN to the TIELO, "mixed_chain"
+    stitches the hclk cluster into the core_clk chain, and "no_nets" drops
+    the NETS section. Returns the DEF, plan and partition abstract."""
+    top = level == "bfd_top"
+    layout = Layout()
+    plan = SPARE_PLANS[level]
+
+    # Clock trees, a clock gate in the partition, scan enable
+    layout.add("clkbuf_root", "BUFx12f_ASAP7_75t_R", 50.0, 50.0)
+    layout.add("clkbuf_leaf_0", "BUFx12f_ASAP7_75t_R", 40.0, 30.0)
+    layout.connect("core_clk", "PIN", "core_clk")
+    layout.connect("core_clk", "clkbuf_root", "A")
+    layout.connect("clknet_root", "clkbuf_root", "Y")
+    layout.connect("clknet_root", "clkbuf_leaf_0", "A")
+    layout.connect("clknet_leaf_0", "clkbuf_leaf_0", "Y")
+    layout.add("scan_en_buffer", "BUFx4_ASAP7_75t_R", 5.0, 5.0)
+    layout.connect("scan_en", "PIN", "scan_en")
+    layout.connect("scan_en", "scan_en_buffer", "A")
+    layout.connect("scan_en_port", "scan_en_buffer", "Y")
+    clocks = {"core_clk": "clknet_leaf_0"}
+    if top:
+        layout.add("u_core0", "bfd_core", 150.0, 6.21)
+        layout.connect("clknet_root", "u_core0", "core_clk")
+        layout.add("hclkbuf_leaf_0", "BUFx12f_ASAP7_75t_R", 60.0, 90.0)
+        layout.connect("hclk", "PIN", "hclk")
+        layout.connect("hclk", "hclkbuf_leaf_0", "A")
+        layout.connect("hclknet_leaf_0", "hclkbuf_leaf_0", "Y")
+        clocks["hclk"] = "hclknet_leaf_0"
+        layout.add("scan_en_low_inv", "INVx2_ASAP7_75t_R", 6.0, 5.0)
+        layout.connect("scan_en_port", "scan_en_low_inv", "A")
+        layout.connect("scan_en_low", "scan_en_low_inv", "Y")
+    else:
+        layout.add("u_gate.u_icg", "ICGx1_ASAP7_75t_R", 60.0, 30.0)
+        layout.connect("clknet_root", "u_gate.u_icg", "CLK")
+        layout.connect("clknet_gated", "u_gate.u_icg", "GCLK")
+
+    # Functional flops and logic around the clusters
+    functional = ["func0", "func1", "func2"] + (["func_h"] if top else [])
+    layout.add("logic0", "NAND2x1_ASAP7_75t_R", 25.0, 25.0)
+    for index, flop in enumerate(functional):
+        layout.add(flop, SCAN_FLOP, 20.0 + 4 * index, 24.0)
+        layout.connect(clocks["hclk" if flop == "func_h" else "core_clk"], flop, "CLK")
+        layout.connect("logic0_y", flop, "D")
+        layout.connect("scan_en_port", flop, "SE")
+    layout.connect("logic0_y", "logic0", "Y")
+    fanout = {"func0": [("logic0", "A")], "func1": [] if flaw == "loaded" else [("logic0", "B")]}
+    if flaw == "loaded":
+        layout.connect("spare_0_0_inv0_y", "spare_0_0_inv0", "Y")
+        layout.connect("spare_0_0_inv0_y", "logic0", "B")
+
+    flops = {}
+    for cluster, x, y, clock in plan:
+        if flaw == "removed" and cluster == "spare_1_0":
+            continue
+        clock_net = "clknet_gated" if cluster == "spare_0_1" and not top else clocks[clock]
+        flops[cluster] = spare_cluster(layout, cluster, x, y, clock_net, "scan_en_port", "scan_en_low", top, flaw)
+
+    def scan(flop):
+        return (flop, flop, "SI")
+
+    if top:
+        first = [scan("func0")] + flops["spare_0_0"] + [scan("func1")] + flops.get("spare_1_0", []) + [scan("func2")]
+        second = [scan("func_h")] + flops["spare_0_1"]
+        if flaw == "mixed_chain":
+            first, second = first + flops["spare_0_1"], [scan("func_h")]
+        spare_chain(layout, 64, first, fanout=fanout)
+        spare_chain(layout, 65, second)
+        pins = [("core_clk", "INPUT", 0, 120), ("hclk", "INPUT", 0, 121), ("scan_en", "INPUT", 0, 122),
+                ("scan_in[64]", "INPUT", 0, 123), ("scan_out[64]", "OUTPUT", 0, 124),
+                ("scan_in[65]", "INPUT", 0, 125), ("scan_out[65]", "OUTPUT", 0, 126)]
+        die, rows = (DIE_WIDTH, DIE_HEIGHT), []
+    else:
+        chain = [scan("func0")] + flops["spare_0_0"] + [scan("func1")] + flops["spare_0_1"] + [scan("func2")]
+        spare_chain(layout, 0, chain, hold_after="spare_0_0_flop0", fanout=fanout)
+        pins = [("core_clk", "INPUT", 50, 0), ("scan_en", "INPUT", 52, 0),
+                ("scan_in[0]", "INPUT", 10, PARTITION_HEIGHT), ("scan_out[0]", "OUTPUT", 30, PARTITION_HEIGHT)]
+        die, rows = (PARTITION_WIDTH, PARTITION_HEIGHT), partition_rows()
+
+    text = def_text(level, die, rows, layout.components, pins, sorted(layout.nets.items()))
+    if flaw == "no_nets":
+        text = text[:text.index("NETS ")] + text[text.index("END NETS") + len("END NETS\n"):]
+    layout_path = write(os.path.join(folder, "%s.def" % level), text)
+    plan_path = write(os.path.join(folder, "%s.tsv" % level), "# spare clusters of the self-test\ncluster\tx_um\ty_um\tclock\n"
+                      + "".join("%s\t%.2f\t%.2f\t%s\n" % entry for entry in plan))
+    return layout_path, plan_path, partition_lef(os.path.join(folder, "bfd_core.lef"))

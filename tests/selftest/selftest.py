@@ -181,6 +181,12 @@ def gates_run(args, folder, flaw=None):
     return [PYTHON, os.path.join(TESTS, "macro_clock_gates.py"), "--def", layout]
 
 
+def spares_run(args, folder, level, flaw=None):
+    layout, plan, lef = inputs.spare_layout(folder, level, flaw)
+    return [PYTHON, os.path.join(TESTS, "spares/check_spares.py"), "--level", level, "--def", layout,
+            "--plan", plan, "--partition-lef", lef]
+
+
 CASES = [
     ("scan_good", "scan shift", "unbroken eight-chain netlist", scan_good, True,
      r"^PASS scan_shift bfd_core"),
@@ -359,6 +365,33 @@ CASES = [
     ("gates_inverted", "macro clock gates", "test enables on the inverse of test_mode",
      lambda args, folder: gates_run(args, folder, "inverted"), False,
      r"fail u_dec0\.u_macro/rclk: test enable of \S+ is not test_mode: 1 inverters from test_mode"),
+    ("spares_core_good", "spares", "two partition clusters, one behind a clock gate, a hold buffer in the chain",
+     lambda args, folder: spares_run(args, folder, "bfd_core"), True,
+     r"^PASS spares bfd_core: 2 clusters of 15 cells"),
+    ("spares_top_good", "spares", "three top clusters, one on hclk, reset flops behind their scan muxes",
+     lambda args, folder: spares_run(args, folder, "bfd_top"), True,
+     r"^PASS spares bfd_top: 3 clusters of 16 cells"),
+    ("spares_floating", "spares", "spare_0_1_nand0/B taken off its tie net",
+     lambda args, folder: spares_run(args, folder, "bfd_core", "floating"), False,
+     r"^  fail spare_0_1 inputs: spare_0_1_nand0/B unconnected(.*\n)*FAIL spares bfd_core"),
+    ("spares_removed", "spares", "cluster spare_1_0 planned but left out of the top",
+     lambda args, folder: spares_run(args, folder, "bfd_top", "removed"), False,
+     r"^  fail spare_1_0 cells: none of its 16 cells in the layout(.*\n)*FAIL spares bfd_top"),
+    ("spares_loaded", "spares", "spare_0_0_inv0/Y driving a functional NAND input",
+     lambda args, folder: spares_run(args, folder, "bfd_core", "loaded"), False,
+     r"^  fail spare_0_0 outputs: spare_0_0_inv0/Y on net spare_0_0_inv0_y loads logic0/B"),
+    ("spares_unclocked", "spares", "spare_0_1_flop1/CLK left open",
+     lambda args, folder: spares_run(args, folder, "bfd_core", "unclocked"), False,
+     r"^  fail spare_0_1 flops: .*spare_0_1_flop1/CLK unconnected"),
+    ("spares_reset_low", "spares", "spare_0_0_flop1/RESETN on the cluster's TIELO",
+     lambda args, folder: spares_run(args, folder, "bfd_top", "reset_low"), False,
+     r"^  fail spare_0_0 inputs: spare_0_0_flop1/RESETN on tielo, not tiehi"),
+    ("spares_mixed_chain", "spares", "the hclk cluster's flops stitched at the end of a core_clk chain",
+     lambda args, folder: spares_run(args, folder, "bfd_top", "mixed_chain"), False,
+     r"^  fail spare_0_1 flops: spare_0_1_flop0's chain neighbour func2 is clocked from core_clk"),
+    ("spares_no_nets", "spares", "partition DEF without its NETS section",
+     lambda args, folder: spares_run(args, folder, "bfd_core", "no_nets"), False,
+     r"^FAIL spares bfd_core: cannot check, DEF \S+ has no NETS section"),
 ]
 
 
