@@ -66,7 +66,7 @@ layout_lane() {
     signoff/bfd_top.toml --early build/bfd_top/3_place.def
   step floorplan_check python3 tests/check_floorplan.py
   step flow_gate python3 tests/flow_gate.py
-  step routed_layout make check-utilization check-chains check-channels
+  step routed_layout make check-utilization check-chains check-channels check-spares
 }
 
 function_lane &

@@ -12,10 +12,10 @@ CHECKS_PYTHON  = python3
 
 .PHONY: checks check-scan check-scan-core check-scan-top check-xcheck check-xcheck-top check-xcheck-core
 .PHONY: check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth check-flat-timing
-.PHONY: check-floorplan check-utilization check-chains check-channels checks-selftest
+.PHONY: check-floorplan check-utilization check-chains check-channels check-spares checks-selftest
 
 checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth \
-        check-floorplan check-utilization check-chains check-channels check-flat-timing check-disabled-core \
+        check-floorplan check-utilization check-chains check-channels check-spares check-flat-timing check-disabled-core \
         check-extra-bench check-macro-clock-gates check-reset-values check-mbist-race check-mutant-bench \
         check-port-enables
 
@@ -194,6 +194,23 @@ check-chains:
 
 check-channels:
 	$(CHECKS_PYTHON) tests/layout_targets.py channels $(ROUTED_DEFS)
+
+# ============================================================================
+# Spare clusters of the routed layouts against their plans
+# ============================================================================
+
+SPARES_CORE_PLAN ?= flow/spares/bfd_core.tsv
+SPARES_TOP_PLAN  ?= flow/spares/bfd_top.tsv
+SPARES_CORE_LEF  ?= build/bfd_core/views/bfd_core.lef
+
+# Both levels run, so one failing level does not hide the other
+check-spares:
+	status=0; \
+	$(CHECKS_PYTHON) tests/spares/check_spares.py --level bfd_core --def $(ROUTED_CORE_DEF) \
+	  --plan $(SPARES_CORE_PLAN) || status=1; \
+	$(CHECKS_PYTHON) tests/spares/check_spares.py --level bfd_top --def $(ROUTED_TOP_DEF) \
+	  --plan $(SPARES_TOP_PLAN) --partition-lef $(SPARES_CORE_LEF) || status=1; \
+	exit $$status
 
 # ============================================================================
 # Macro clock pins, each driven through its own gate
