@@ -203,13 +203,16 @@ SPARES_CORE_PLAN ?= flow/spares/bfd_core.tsv
 SPARES_TOP_PLAN  ?= flow/spares/bfd_top.tsv
 SPARES_CORE_LEF  ?= build/bfd_core/views/bfd_core.lef
 
-# Both levels run, so one failing level does not hide the other
+# Both levels run, so one failing level does not hide the other. A trial
+# build's SPARE_CLUSTERS holds the check to the plans' first clusters too.
+SPARES_ARGS = $(if $(SPARE_CLUSTERS),--clusters $(SPARE_CLUSTERS))
+
 check-spares:
 	status=0; \
 	$(CHECKS_PYTHON) tests/spares/check_spares.py --level bfd_core --def $(ROUTED_CORE_DEF) \
-	  --plan $(SPARES_CORE_PLAN) || status=1; \
+	  --plan $(SPARES_CORE_PLAN) $(SPARES_ARGS) || status=1; \
 	$(CHECKS_PYTHON) tests/spares/check_spares.py --level bfd_top --def $(ROUTED_TOP_DEF) \
-	  --plan $(SPARES_TOP_PLAN) --partition-lef $(SPARES_CORE_LEF) || status=1; \
+	  --plan $(SPARES_TOP_PLAN) --partition-lef $(SPARES_CORE_LEF) $(SPARES_ARGS) || status=1; \
 	exit $$status
 
 # ============================================================================

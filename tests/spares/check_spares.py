@@ -56,6 +56,7 @@ def arguments():
     parser.add_argument("--level", choices=sorted(CLUSTER_CELLS), required=True)
     parser.add_argument("--def", dest="layout", help="routed DEF (default build/<level>/6_final.def)")
     parser.add_argument("--plan", help="cluster plan (default flow/spares/<level>.tsv)")
+    parser.add_argument("--clusters", type=int, help="the plan's first N clusters only, as a trial build takes them")
     parser.add_argument("--partition-lef", default="build/bfd_core/views/bfd_core.lef",
                         help="partition abstract, read at the top")
     parser.add_argument("--cell-lefs", nargs="*", help="cell and macro LEFs (default: the kit's)")
@@ -383,6 +384,11 @@ def main():
     checks = Checks()
     try:
         plan = read_plan(plan_path)
+        planned = len(plan)
+        if args.clusters is not None:
+            if not 0 < args.clusters <= planned:
+                raise CheckError("%d clusters asked of a plan of %d" % (args.clusters, planned))
+            plan = dict(list(plan.items())[:args.clusters])
         lefs = args.cell_lefs or kit_lefs()
         if args.level == "bfd_top":
             lefs = lefs + [args.partition_lef]
@@ -435,8 +441,9 @@ def main():
         print("FAIL %s: %d of %d items fail (%s), %s" % (label, len(checks.failed), total,
                                                          ", ".join(checks.failed[:8]), layout_path))
         return 1
-    print("PASS %s: %d clusters of %d cells as planned, %d items, %s" % (
-        label, len(plan), len(cells), total, layout_path))
+    print("PASS %s: %d clusters of %d cells as planned%s, %d items, %s" % (
+        label, len(plan), len(cells), "" if len(plan) == planned else " (the first %d of %d)" % (len(plan), planned),
+        total, layout_path))
     return 0
 
 
