@@ -358,18 +358,22 @@ def check_flops(checks, netlist, cluster, present, clock, position):
         index, place, cells, closed = found
         if not closed:
             problems.append("%s is on chain %d, which does not reach scan_out[%d]" % (inst, index, index))
+        hops = []
         for neighbour in cells[max(place - 1, 0):place] + cells[place + 1:place + 2]:
             port, inverters, stop = netlist.root(netlist.net_of.get((neighbour, "CLK")), gates=True)
             if port != clock or inverters % 2:
                 problems.append("%s's chain neighbour %s is clocked %s" % (
                     inst, neighbour, "from " + port if port else "by nothing (%s)" % stop))
-        notes.append("%s chain %d position %d of %d" % (name, index, place, len(cells)))
+            here, there = netlist.layout.components[inst], netlist.layout.components[neighbour]
+            hops.append(abs(here[1] - there[1]) + abs(here[2] - there[2]))
+        notes.append("%s chain %d position %d of %d, %s um to its neighbours" % (
+            name, index, place, len(cells), " and ".join("%.1f" % hop for hop in hops)))
     flops = sum(1 for cell in ("flop0", "flop1") if "%s_%s" % (cluster, cell) in present)
     if flops < 2:
         problems.append("%d of 2 flops in the layout" % flops)
     checks.report("%s flops" % cluster, problems,
                   "%d flops clocked from %s, on chains of %s, QN to the chain alone (%s)" % (
-                      flops, clock, clock, ", ".join(notes)))
+                      flops, clock, clock, "; ".join(notes)))
 
 
 # ============================================================================
