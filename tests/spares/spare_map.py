@@ -187,7 +187,7 @@ def level_text(level, number, clusters, count, area):
         box = entry["box"]
         rows.append(["``%s``" % entry["name"], entry["clock"], "%.3f to %.3f" % (box[0], box[2]),
                      "%.3f to %.3f" % (box[1], box[3])] + ["%d, %d of %d" % flop for flop in entry["flops"]])
-    lines += [table(["Cluster", "Clock", "x (um)", "y (um)", "flop0 chain, place", "flop1 chain, place"], rows), ""]
+    lines += [table(["Cluster", "Clock", "x (um)", "y (um)", "flop0 chain, position", "flop1 chain, position"], rows), ""]
 
     if len(arrangements) > 1:
         lines += [paragraph("The cells of the clusters stand from west to east as listed below."), ""]
