@@ -758,6 +758,6 @@ def spare_layout(folder, level, flaw=None):
     if flaw == "no_nets":
         text = text[:text.index("NETS ")] + text[text.index("END NETS") + len("END NETS\n"):]
     layout_path = write(os.path.join(folder, "%s.def" % level), text)
-    plan_path = write(os.path.join(folder, "%s.tsv" % level), "# spare clusters of the self-test\ncluster\tx_um\ty_um\tclock\n"
-                      + "".join("%s\t%.2f\t%.2f\t%s\n" % entry for entry in plan))
+    plan_path = write(os.path.join(folder, "%s.tsv" % level), "# spare clusters of the self-test\n"
+                      "cluster\tx_um\ty_um\tclock\n" + "".join("%s\t%.2f\t%.2f\t%s\n" % entry for entry in plan))
     return layout_path, plan_path, partition_lef(os.path.join(folder, "bfd_core.lef"))

@@ -445,9 +445,9 @@ def main():
         print("FAIL %s: %d of %d items fail (%s), %s" % (label, len(checks.failed), total,
                                                          ", ".join(checks.failed[:8]), layout_path))
         return 1
+    cut = "" if len(plan) == planned else " (the first %d of %d)" % (len(plan), planned)
     print("PASS %s: %d cluster%s of %d cells as planned%s, %d items, %s" % (
-        label, len(plan), "" if len(plan) == 1 else "s", len(cells), "" if len(plan) == planned else " (the first %d of %d)" % (len(plan), planned),
-        total, layout_path))
+        label, len(plan), "" if len(plan) == 1 else "s", len(cells), cut, total, layout_path))
     return 0
 
 

@@ -187,7 +187,8 @@ def level_text(level, number, clusters, count, area):
         box = entry["box"]
         rows.append(["``%s``" % entry["name"], entry["clock"], "%.3f to %.3f" % (box[0], box[2]),
                      "%.3f to %.3f" % (box[1], box[3])] + ["%d, %d of %d" % flop for flop in entry["flops"]])
-    lines += [table(["Cluster", "Clock", "x (um)", "y (um)", "flop0 chain, position", "flop1 chain, position"], rows), ""]
+    header = ["Cluster", "Clock", "x (um)", "y (um)", "flop0 chain, position", "flop1 chain, position"]
+    lines += [table(header, rows), ""]
 
     if len(arrangements) > 1:
         lines += [paragraph("The cells of the clusters stand from west to east as listed below."), ""]
@@ -275,8 +276,8 @@ def main():
     lines += rule_text("%s.%d" % (section, len(LEVELS) + 1))
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
-    print("spare_map: %s, written to %s" % (", ".join("%s %d clusters" % (level, len(levels[level][0])) for level in LEVELS),
-                                      args.out))
+    counts = ", ".join("%s %d clusters" % (level, len(levels[level][0])) for level in LEVELS)
+    print("spare_map: %s, written to %s" % (counts, args.out))
     return 0
 
 
