@@ -758,3 +758,8 @@ Static drop                 0.43%, estimate             1.15%, estimate
 Throughput                                              19.84 Gb/s (1,393 cycles a
                                                         codeword)
 ==========================  ==========================  ==========================
+
+14 Spare cells
+==============
+
+.. include:: spare_map.rst
