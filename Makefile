@@ -221,7 +221,17 @@ $(CORE)/keys/final.key: $(CORE)/5_2_route.odb FORCE
 
 $(CORE)/6_final.odb: $(CORE)/keys/final.key
 	$(LAYOUT_ENV) $(PNR_RUN) -log $(CORE)/logs/6_final.log flow/final.tcl > /dev/null
-	@cat $(CORE)/reports/6_final_layout.rpt $(CORE)/reports/6_final_summary.rpt
+	@cat $(CORE)/reports/6_final_layout.rpt $(CORE)/reports/6_final_flow_summary.rpt
+
+# The level's final SPEF, extracted from the DEF as sign-off extracts. The
+# final reports, views, insertion, flat timing and hand-off read it.
+$(CORE)/keys/reference_final.key: $(CORE)/6_final.odb FORCE
+	@$(STAMP) $@ $(CORE)/6_final.def flow/reference_spef.tcl flow/common.tcl
+
+$(CORE)/6_final.spef: $(CORE)/keys/reference_final.key
+	$(LAYOUT_ENV) PNR_HOOKS= STAGE=6_final REFERENCE_SPEF=$@ $(RCX_RUN) flow/reference_spef.tcl \
+	  > $(CORE)/logs/6_final_reference.log 2>&1 || { tail -5 $(CORE)/logs/6_final_reference.log; exit 1; }
+	@grep -E "^Reference extraction:" $(CORE)/logs/6_final_reference.log
 
 # ============================================================================
 # bfd_core: GDS, the routed DEF merged with the kit's cell layouts
@@ -249,6 +259,10 @@ core-timing: $(foreach mode,$(MODES),$(CORE)/reports/3_place_$(mode).rpt) \
 
 $(CORE)/keys/timing_%.key: $(CORE)/%.odb FORCE
 	@$(STAMP) $@ $< flow/common.tcl flow/report.tcl constraints/bfd_core.sdc \
+	  $(foreach mode,$(MODES),constraints/bfd_core.$(mode).sdc)
+
+$(CORE)/keys/timing_6_final.key: $(CORE)/6_final.odb $(CORE)/6_final.spef FORCE
+	@$(STAMP) $@ $< $(CORE)/6_final.spef flow/common.tcl flow/report.tcl constraints/bfd_core.sdc \
 	  $(foreach mode,$(MODES),constraints/bfd_core.$(mode).sdc)
 
 $(CORE)/reports/3_place_%.rpt: $(CORE)/keys/timing_3_place.key
@@ -285,7 +299,7 @@ CORNERS = SS TT FF
 
 core-views: $(CORE)/views/bfd_core.lef $(foreach corner,$(CORNERS),$(CORE)/views/bfd_core_$(corner).lib)
 
-$(CORE)/keys/views.key: $(CORE)/6_final.odb FORCE
+$(CORE)/keys/views.key: $(CORE)/6_final.odb $(CORE)/6_final.spef FORCE
 	@$(STAMP) $@ $< $(CORE)/6_final.spef flow/common.tcl flow/views.tcl $(CORE_SDC)
 
 # One session a corner, because a session with several corners gives every
@@ -304,7 +318,7 @@ INSERTION_CORNERS = SS FF
 
 core-insertion: $(foreach corner,$(INSERTION_CORNERS),$(CORE)/views/bfd_core_$(corner)_insertion.tcl)
 
-$(CORE)/keys/insertion.key: $(CORE)/6_final.odb FORCE
+$(CORE)/keys/insertion.key: $(CORE)/6_final.odb $(CORE)/6_final.spef FORCE
 	@$(STAMP) $@ $< $(CORE)/6_final.spef flow/common.tcl flow/clock_insertion.tcl $(CORE_SDC)
 
 $(CORE)/views/bfd_core_%_insertion.tcl: $(CORE)/keys/insertion.key $(CORE)/views/bfd_core_%.lib
@@ -383,6 +397,69 @@ include flow/top/top.mk
 # GDS, abstract, Liberty of each corner, netlist, parasitics of each corner
 # and flattened constraints of each mode, for chip integration
 include flow/handoff.mk
+
+# ============================================================================
+# Correlation of the final timing with sign-off
+# ============================================================================
+
+# Worst setup and hold in func at SS and FF of each level, on the layout
+# tool's extraction, on the final SPEF in the layout tool's timer and in
+# sign-off's timer (from the DEF), against the last sign-off run of the same
+# DEF. The table fails where sign-off judged another DEF.
+CORRELATION          = $(BUILD)/correlation
+CORRELATION_SIGNOFF ?= $(BUILD)/signoff
+CORRELATION_CORNERS  = SS FF
+CORRELATION_RUNS     = flow final signoff_timer
+CORRELATION_TIMER    = env -u PNR_HOOKS openroad -no_init -no_splash -threads $(THREADS) -exit
+
+.PHONY: correlation
+correlation: $(CORRELATION)/correlation.txt
+
+$(CORE)/6_final_flow.spef: $(CORE)/6_final.odb
+	@test -f $@
+
+$(TOP)/6_final_flow.spef: $(TOP)/6_final.odb
+	@test -f $@
+
+CORRELATION_CORE_ENV = $(LAYOUT_ENV) STAGE=6_final MODE=func
+CORRELATION_TOP_ENV  = $(TOP_ENV) STAGE=6_final MODE=func
+
+$(CORRELATION)/bfd_core/flow_%.tsv: $(CORE)/6_final_flow.spef flow/correlation.tcl
+	@mkdir -p $(@D)
+	$(CORRELATION_CORE_ENV) CORNER=$* CORRELATION_SPEF=$< CORRELATION_OUTPUT=$@ \
+	  $(PNR_RUN) -log $(@:.tsv=.log) flow/correlation.tcl > /dev/null
+
+$(CORRELATION)/bfd_core/final_%.tsv: $(CORE)/6_final.spef flow/correlation.tcl
+	@mkdir -p $(@D)
+	$(CORRELATION_CORE_ENV) CORNER=$* CORRELATION_SPEF=$< CORRELATION_OUTPUT=$@ \
+	  $(PNR_RUN) -log $(@:.tsv=.log) flow/correlation.tcl > /dev/null
+
+$(CORRELATION)/bfd_core/signoff_timer_%.tsv: $(CORE)/6_final.spef flow/correlation.tcl
+	@mkdir -p $(@D)
+	$(CORRELATION_CORE_ENV) CORNER=$* CORRELATION_DEF=1 CORRELATION_SPEF=$< CORRELATION_OUTPUT=$@ \
+	  $(CORRELATION_TIMER) flow/correlation.tcl > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }
+
+$(CORRELATION)/bfd_top/flow_%.tsv: $(TOP)/6_final_flow.spef $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/correlation.tcl
+	@mkdir -p $(@D)
+	$(CORRELATION_TOP_ENV) CORNER=$* CORRELATION_SPEF=$< CORRELATION_OUTPUT=$@ \
+	  $(PNR_RUN) -log $(@:.tsv=.log) flow/correlation.tcl > /dev/null
+
+$(CORRELATION)/bfd_top/final_%.tsv: $(TOP)/6_final.spef $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/correlation.tcl
+	@mkdir -p $(@D)
+	$(CORRELATION_TOP_ENV) CORNER=$* CORRELATION_SPEF=$< CORRELATION_OUTPUT=$@ \
+	  $(PNR_RUN) -log $(@:.tsv=.log) flow/correlation.tcl > /dev/null
+
+$(CORRELATION)/bfd_top/signoff_timer_%.tsv: $(TOP)/6_final.spef $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/correlation.tcl
+	@mkdir -p $(@D)
+	$(CORRELATION_TOP_ENV) CORNER=$* CORRELATION_DEF=1 CORRELATION_SPEF=$< CORRELATION_OUTPUT=$@ \
+	  $(CORRELATION_TIMER) flow/correlation.tcl > $(@:.tsv=.log) 2>&1 || { tail -5 $(@:.tsv=.log); exit 1; }
+
+$(CORRELATION)/correlation.txt: flow/correlation.py \
+    $(foreach level,bfd_core bfd_top,$(foreach run,$(CORRELATION_RUNS),$(foreach corner,$(CORRELATION_CORNERS),$(CORRELATION)/$(level)/$(run)_$(corner).tsv)))
+	python3 flow/correlation.py --results $(CORRELATION) --signoff $(CORRELATION_SIGNOFF) --build $(BUILD) \
+	  --corners $(CORRELATION_CORNERS) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
 
 # ============================================================================
 # Sign-off: both levels from a clean checkout, the command and own checks

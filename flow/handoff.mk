@@ -28,7 +28,7 @@ HANDOFF_CORE_ENV = LEVEL=bfd_core BUILD_DIR=$(CORE)
 HANDOFF_TOP_ENV  = LEVEL=bfd_top BUILD_DIR=$(TOP) PARTITION_LEF=$(CORE)/views/bfd_core.lef \
                    $(foreach corner,$(CORNERS),PARTITION_LIB_$(corner)=$(CORE)/views/bfd_core_$(corner).lib)
 
-$(HANDOFF)/keys/bfd_core_sdc.key: $(CORE)/6_final.odb FORCE
+$(HANDOFF)/keys/bfd_core_sdc.key: $(CORE)/6_final.odb $(CORE)/6_final.spef FORCE
 	@$(STAMP) $@ $(CORE)/6_final.def $(CORE)/6_final.spef flow/common.tcl flow/handoff_sdc.tcl \
 	  constraints/bfd_core.sdc $(foreach mode,$(MODES),constraints/bfd_core.$(mode).sdc)
 
@@ -38,7 +38,7 @@ $(HANDOFF_CORE)/bfd_core.%.sdc: $(HANDOFF)/keys/bfd_core_sdc.key
 	  $(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(HANDOFF)/logs/bfd_core_$*_sdc.log 2>&1 \
 	  || { tail -5 $(HANDOFF)/logs/bfd_core_$*_sdc.log; exit 1; }
 
-$(HANDOFF)/keys/bfd_top_sdc.key: $(TOP)/6_final.odb FORCE
+$(HANDOFF)/keys/bfd_top_sdc.key: $(TOP)/6_final.odb $(TOP)/6_final.spef FORCE
 	@$(STAMP) $@ $(TOP)/6_final.def $(TOP)/6_final.spef $(CORE)/views/bfd_core.lef \
 	  $(foreach corner,$(CORNERS),$(CORE)/views/bfd_core_$(corner).lib) flow/common.tcl flow/handoff_sdc.tcl \
 	  constraints/bfd_top.sdc $(foreach mode,$(MODES),constraints/bfd_top.$(mode).sdc)
@@ -53,12 +53,12 @@ $(HANDOFF_TOP)/bfd_top.%.sdc: $(HANDOFF)/keys/bfd_top_sdc.key
 # Views with their headers, and the manifest of each level
 # ============================================================================
 
-handoff-core: core-views core-gds $(foreach mode,$(MODES),$(HANDOFF_CORE)/bfd_core.$(mode).sdc)
+handoff-core: core-views core-gds $(CORE)/6_final.spef $(foreach mode,$(MODES),$(HANDOFF_CORE)/bfd_core.$(mode).sdc)
 	python3 flow/handoff.py --level bfd_core --build $(CORE) --out $(HANDOFF_CORE) \
 	  --stage core --final-script flow/final.tcl
 	@cat $(HANDOFF_CORE)/bfd_core.manifest
 
-handoff-top: top-views top-gds $(foreach mode,$(MODES),$(HANDOFF_TOP)/bfd_top.$(mode).sdc)
+handoff-top: top-views top-gds $(TOP)/6_final.spef $(foreach mode,$(MODES),$(HANDOFF_TOP)/bfd_top.$(mode).sdc)
 	python3 flow/handoff.py --level bfd_top --build $(TOP) --out $(HANDOFF_TOP) \
 	  --stage top --final-script flow/top/final.tcl --block-gds $(CORE)/6_final.gds
 	@cat $(HANDOFF_TOP)/bfd_top.manifest

@@ -87,7 +87,7 @@ def main():
     parser.add_argument("--build", required=True, help="the level's build folder")
     parser.add_argument("--out", required=True, help="the level's hand-off folder")
     parser.add_argument("--stage", required=True, help="prefix of the level's make targets (core, top)")
-    parser.add_argument("--final-script", required=True, help="stage script that writes the netlist and SPEF")
+    parser.add_argument("--final-script", required=True, help="stage script that writes the netlist")
     parser.add_argument("--block-gds", nargs="*", default=[], help="layouts of hardened blocks merged into the GDS")
     args = parser.parse_args()
 
@@ -171,16 +171,16 @@ def main():
         sys.exit(f"handoff.py: {rules} holds {models} models, so each corner needs its own extraction")
     for corner in CORNERS:
         name = f"{level}_{corner}.spef"
-        fields = [("Made by", f"make {args.stage}-final, {args.final_script}, commit {revision}"),
-                  ("Database", str(odb)),
-                  ("Rules", f"{rules}, its only model"),
+        fields = [("Made by", f"make {args.stage}-final, flow/reference_spef.tcl, commit {revision}"),
+                  ("Database", str(build / "6_final.def")),
+                  ("Rules", f"{rules}, its only model, as sign-off extracts"),
                   ("Corner", f"{corner}, to be read with {level}_{corner}.lib")]
         notes = ["The ASAP7 kit has a single set of extraction rules, with no minimum or",
                  "maximum RC variant, so the SS, TT and FF files hold the same",
                  "extraction. Only the Liberty read with each differs."]
         write_with_header(spef, out / name,
                           comment(header_lines(name, f"{level} parasitics, {corner} corner", fields, notes), "//"))
-        made[name] = f"make {args.stage}-final, {args.final_script}, {rules.name}, from {odb}"
+        made[name] = f"make {args.stage}-final, flow/reference_spef.tcl, {rules.name}, from {build / '6_final.def'}"
 
     # ------------------------------------------------------------------------
     # Constraints, already flattened by flow/handoff_sdc.tcl

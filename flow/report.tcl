@@ -20,9 +20,17 @@ read_db $build_dir/$stage.odb
 if {$stage ne "3_place"} {
     set ::clock_tree_built 1
 }
+# The constraints pick the register that the port budgets count from by
+# its clock arrival, so a routed stage's parasitics are read before them as
+# well as after, as sign-off reads them. Read only after, the choice fell on
+# other registers and the partition's setup at SS read 1.5 ps low.
+set spef $build_dir/$stage.spef
+if {[file exists $spef]} {
+    read_spef $spef
+}
 read_mode_constraints $mode
-if {[file exists $build_dir/$stage.spef]} {
-    read_spef $build_dir/$stage.spef
+if {[file exists $spef]} {
+    read_spef $spef
 } elseif {[file exists $build_dir/$stage.guide]} {
     read_guides $build_dir/$stage.guide
     estimate_parasitics -global_routing

@@ -17,6 +17,7 @@ if {[info exists ::env(PARTITION_LEF)]} {
 }
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
+read_spef $build_dir/$stage.spef
 read_mode_constraints $mode
 read_spef $build_dir/$stage.spef
 

@@ -105,9 +105,12 @@ close $report
 save_stage 6_final
 report_design_area
 
+# The layout tool's own extraction is kept for the correlation table. The
+# level's SPEF, 6_final.spef, is extracted from the DEF as sign-off does
+# (flow/reference_spef.tcl).
 set_extraction_rules_file $platform/rcx_patterns.rules
 extract_parasitics
-write_spef $build_dir/6_final.spef
-read_spef -corner SS $build_dir/6_final.spef
-read_spef -corner FF $build_dir/6_final.spef
-report_stage_summary 6_final
+write_spef $build_dir/6_final_flow.spef
+read_spef -corner SS $build_dir/6_final_flow.spef
+read_spef -corner FF $build_dir/6_final_flow.spef
+report_stage_summary 6_final_flow

@@ -4,8 +4,8 @@
 
 # The plan asks for the station, read and host port registers within 10 ps
 # of the mean clock arrival that the port budgets count from, at SS. This
-# report times the final layout on the reference extraction of its DEF
-# (flow/top/reference_spef.tcl), which sign-off's mean follows, and lists
+# report times the final layout on the final SPEF, extracted from its DEF as
+# sign-off extracts (flow/reference_spef.tcl), and lists
 # each port register's offset from the mean of the top's registers at each
 # corner, by leaf, with the extremes. It judges nothing.
 
@@ -20,9 +20,12 @@ read_top_physical
 read_top_corners $clock_tune_corners
 read_db $build_dir/$stage.odb
 set ::clock_tree_built 1
+foreach corner $clock_tune_corners {
+    read_spef -corner $corner $build_dir/$stage.spef
+}
 read_mode_constraints func
 foreach corner $clock_tune_corners {
-    read_spef -corner $corner $build_dir/${stage}_reference.spef
+    read_spef -corner $corner $build_dir/$stage.spef
 }
 
 # Registers at the named ports, as the port clock step finds them
@@ -46,7 +49,7 @@ set means [clock_tune_register_means]
 set report_file $build_dir/reports/${stage}_port_clock.rpt
 set report [open $report_file w]
 puts $report "# Port registers' clock arrival against the mean of the top's registers,"
-puts $report "# on the reference extraction of $stage.def; offsets in ps at [join $clock_tune_corners /]"
+puts $report "# on $stage.spef, extracted from $stage.def as sign-off extracts; offsets in ps at [join $clock_tune_corners /]"
 puts $report [format "# means %s ps" [join [lmap corner $clock_tune_corners {format %.1f [dict get $means $corner]}] /]]
 puts $report "# register side leaf offsets"
 

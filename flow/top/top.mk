@@ -115,12 +115,15 @@ $(TOP)/5_2_route.odb: $(TOP)/keys/droute.key
 top-eco: $(TOP)/5_4_eco.odb
 
 # The port clock step of the ECO measures on the reference extraction of
-# the routed DEF (flow/top/reference_spef.tcl).
+# the routed DEF (flow/reference_spef.tcl). Its repairs time on the layout
+# tool's own extraction, because the nets that they insert are in no
+# separate extraction.
 $(TOP)/keys/reference.key: $(TOP)/5_2_route.odb FORCE
-	@$(STAMP) $@ $(TOP)/5_2_route.def $(CORE)/views/bfd_core.lef flow/top/reference_spef.tcl $(TOP_FLOW)
+	@$(STAMP) $@ $(TOP)/5_2_route.def $(CORE)/views/bfd_core.lef flow/reference_spef.tcl $(TOP_FLOW)
 
 $(TOP)/5_2_route_reference.spef: $(TOP)/keys/reference.key
-	$(TOP_ENV) PNR_HOOKS= STAGE=5_2_route $(RCX_RUN) flow/top/reference_spef.tcl > $(TOP)/logs/5_2_route_reference.log
+	$(TOP_ENV) PNR_HOOKS= STAGE=5_2_route REFERENCE_SPEF=$@ $(RCX_RUN) flow/reference_spef.tcl \
+	  > $(TOP)/logs/5_2_route_reference.log 2>&1 || { tail -5 $(TOP)/logs/5_2_route_reference.log; exit 1; }
 	@grep -E "^Reference extraction:" $(TOP)/logs/5_2_route_reference.log
 
 $(TOP)/keys/eco.key: $(TOP)/5_2_route.odb $(TOP)/5_2_route_reference.spef $(TOP_INSERTION) FORCE
@@ -149,7 +152,17 @@ $(TOP)/keys/final.key: $(TOP)/5_4_eco.odb FORCE
 
 $(TOP)/6_final.odb: $(TOP)/keys/final.key
 	$(TOP_ENV) $(PNR_RUN) -log $(TOP)/logs/6_final.log flow/top/final.tcl > /dev/null
-	@cat $(TOP)/reports/6_final_layout.rpt $(TOP)/reports/6_final_summary.rpt
+	@cat $(TOP)/reports/6_final_layout.rpt $(TOP)/reports/6_final_flow_summary.rpt
+
+# The level's final SPEF, extracted from the DEF as sign-off extracts. The
+# final reports, views, port report, flat timing and hand-off read it.
+$(TOP)/keys/reference_final.key: $(TOP)/6_final.odb FORCE
+	@$(STAMP) $@ $(TOP)/6_final.def $(CORE)/views/bfd_core.lef flow/reference_spef.tcl $(TOP_FLOW)
+
+$(TOP)/6_final.spef: $(TOP)/keys/reference_final.key
+	$(TOP_ENV) PNR_HOOKS= STAGE=6_final REFERENCE_SPEF=$@ $(RCX_RUN) flow/reference_spef.tcl \
+	  > $(TOP)/logs/6_final_reference.log 2>&1 || { tail -5 $(TOP)/logs/6_final_reference.log; exit 1; }
+	@grep -E "^Reference extraction:" $(TOP)/logs/6_final_reference.log
 
 # ============================================================================
 # GDS: the routed DEF with the kit's cells and the partition's layout
@@ -172,7 +185,7 @@ $(TOP)/6_final.gds: $(TOP)/keys/gds.key
 
 top-timing: $(foreach mode,$(MODES),$(TOP)/reports/6_final_$(mode).rpt $(TOP)/reports/6_final_$(mode)_FF.rpt)
 
-$(TOP)/keys/timing_6_final.key: $(TOP)/6_final.odb FORCE
+$(TOP)/keys/timing_6_final.key: $(TOP)/6_final.odb $(TOP)/6_final.spef FORCE
 	@$(STAMP) $@ $< $(TOP)/6_final.spef $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/common.tcl flow/report.tcl \
 	  constraints/bfd_top.sdc $(foreach mode,$(MODES),constraints/bfd_top.$(mode).sdc)
 
@@ -192,17 +205,10 @@ $(TOP)/gap/%.tsv: $(TOP)/keys/timing_6_final.key flow/timing_gap.tcl
 	$(TOP_ENV) STAGE=6_final MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) GAP_OUTPUT=$@ \
 	  $(PNR_RUN) -log $(TOP)/logs/gap_$*.log flow/timing_gap.tcl > /dev/null
 
-# Port registers' clock arrival on the reference extraction of the final DEF
+# Port registers' clock arrival on the final SPEF
 top-port-clock: $(TOP)/reports/6_final_port_clock.rpt
 
-$(TOP)/keys/reference_final.key: $(TOP)/6_final.odb FORCE
-	@$(STAMP) $@ $(TOP)/6_final.def $(CORE)/views/bfd_core.lef flow/top/reference_spef.tcl $(TOP_FLOW)
-
-$(TOP)/6_final_reference.spef: $(TOP)/keys/reference_final.key
-	$(TOP_ENV) PNR_HOOKS= STAGE=6_final $(RCX_RUN) flow/top/reference_spef.tcl > $(TOP)/logs/6_final_reference.log
-	@grep -E "^Reference extraction:" $(TOP)/logs/6_final_reference.log
-
-$(TOP)/keys/port_clock.key: $(TOP)/6_final_reference.spef FORCE
+$(TOP)/keys/port_clock.key: $(TOP)/6_final.spef FORCE
 	@$(STAMP) $@ $< $(TOP)/6_final.odb $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib flow/top/port_report.tcl \
 	  flow/top/clock_tune.tcl $(TOP_STAGE_FLOW)
 
@@ -282,7 +288,7 @@ $(TOP)/equiv/final.pass: $(TOP)/keys/equiv_final.key
 
 top-views: $(TOP)/views/bfd_top.lef $(foreach corner,$(CORNERS),$(TOP)/views/bfd_top_$(corner).lib)
 
-$(TOP)/keys/views.key: $(TOP)/6_final.odb FORCE
+$(TOP)/keys/views.key: $(TOP)/6_final.odb $(TOP)/6_final.spef FORCE
 	@$(STAMP) $@ $< $(TOP)/6_final.spef $(TOP_VIEWS) $(CORE)/views/bfd_core_FF.lib \
 	  flow/common.tcl flow/views.tcl $(TOP_CONSTRAINTS)
 

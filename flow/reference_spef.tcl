@@ -1,24 +1,27 @@
 # ============================================================================
-# reference_spef.tcl : parasitics of a routed top stage as sign-off extracts
+# reference_spef.tcl : parasitics of a routed DEF as sign-off extracts
 # ============================================================================
 
-# The port registers' clock is judged against the mean clock arrival that
-# sign-off computes on its own extraction of the final DEF. The layout
-# tool's extraction of the routed top of release 1.4 read that mean 20 ps
-# early, and each port leaf's offset from it from 6 ps below to 7 ps above
-# sign-off's, region by region, which is as much as the plan's 10 ps. This
-# step extracts a routed stage's DEF with OpenROAD's extractor, the kit's
-# rules and the kit's cut resistances, for the port clock step of the ECO.
+# The layout tool's extraction of release 1.4's routed top read the clock
+# tree's mean insertion 20 ps below OpenROAD's extraction of the same DEF
+# with the same rules, and sign-off extracts with OpenROAD. This step
+# extracts a routed stage's DEF as sign-off does: one pass with the kit's
+# rules and the kit's cut resistances, whose SPEF serves every corner.
+# Its output is the final SPEF of a level and the port clock step's
+# reference of the routed top.
 
 source flow/common.tcl
-source flow/top/settings.tcl
 
-set stage $::env(STAGE)
+set stage  $::env(STAGE)
+set output $::env(REFERENCE_SPEF)
 
 read_physical_views
-read_lef $::env(PARTITION_LEF)
+if {[info exists ::env(PARTITION_LEF)]} {
+    read_lef $::env(PARTITION_LEF)
+}
 read_def $build_dir/$stage.def
 
+# Cut resistances
 # The technology LEF gives the cuts no resistance: each takes the kit's via
 # value from setRC.tcl (kohm), and V9 takes V8's.
 set tech [ord::get_db_tech]
@@ -38,7 +41,9 @@ dict for {layer ohms} $cuts {
     [$tech findLayer $layer] setResistance $ohms
 }
 
+# Extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/${stage}_reference.spef
-puts "Reference extraction: [llength [[ord::get_db_block] getNets]] nets of $stage, cuts [dict keys $cuts]"
+write_spef $output.tmp
+file rename -force $output.tmp $output
+puts "Reference extraction: [llength [[ord::get_db_block] getNets]] nets of $stage, cuts [dict keys $cuts], $output"
