@@ -19,11 +19,12 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # points, and the open tool reads 9.72%, so it runs this step from the DEF.
 DROP_RUN = openroad -no_init -no_splash -threads 1 -exit
 
-# Reference extraction of the routed top for the port clock step. The
-# layout tool's extraction read the clock tree's mean insertion 20 ps below
-# the open tool's on the same DEF, rules and cut resistances, and port
-# leaves from 7 ps early to 6 ps late against it; sign-off extracts with
-# the open tool. It reads the DEF, since it can't read laypnr's database.
+# Final SPEF of each level and the reference extraction of the routed top
+# for the port clock step. The layout tool's extraction read the top's
+# clock tree mean insertion 20 ps below the open tool's on the same DEF,
+# rules and cut resistances, and port leaves from 7 ps early to 6 ps late
+# against it; sign-off extracts with the open tool, which gives its SPEF
+# byte for byte. It reads the DEF, since it can't read laypnr's database.
 RCX_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # Layout hooks sourced by the stage scripts
