@@ -6,7 +6,6 @@
 import argparse
 import hashlib
 import json
-import re
 import sys
 from pathlib import Path
 
@@ -50,15 +49,25 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def worst_path(report):
-    if not report.is_file():
-        fail(f"missing {report}")
-    text = report.read_text()
-    start = re.search(r"^Startpoint: (\S+)", text, re.M)
-    end = re.search(r"^Endpoint: (\S+)", text, re.M)
-    if not start or not end:
-        fail(f"{report}: no path")
-    return start.group(1), end.group(1)
+def worst_paths(table):
+    # Sign-off's endpoint table: slack, side, role, port, slack (ns), end, start
+    if not table.is_file():
+        fail(f"missing {table}")
+    worst = {}
+    with open(table) as stream:
+        for line in stream:
+            if not line.startswith("slack\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7:
+                fail(f"{table}: unparsed line: {line.strip()}")
+            side, slack, end, start = fields[1], float(fields[4]), fields[5], fields[6]
+            if side not in worst or slack < worst[side][0]:
+                worst[side] = (slack, start, end)
+    for side in ("max", "min"):
+        if side not in worst:
+            fail(f"{table}: no {side} endpoint")
+    return {"setup": worst["max"][1:], "hold": worst["min"][1:]}
 
 
 def read_signoff(folder, level, build, mode, corners):
@@ -77,12 +86,12 @@ def read_signoff(folder, level, build, mode, corners):
     result = {}
     for corner in corners:
         entry = {}
+        paths = worst_paths(folder / level / "timing" / mode / corner / "sta.tsv")
         for check in ("setup", "hold"):
             key = f"{check}_slack_{mode}_{corner}_ns"
             if key not in figures:
                 fail(f"{report_file} has no figure {key}")
-            start, end = worst_path(folder / level / "timing" / mode / corner / f"{check}.rpt")
-            entry[check] = (figures[key] * 1000.0, start, end)
+            entry[check] = (figures[key] * 1000.0, *paths[check])
         result[corner] = entry
     return report_file, result
 
@@ -111,7 +120,7 @@ def main():
             for check in ("setup", "hold"):
                 values = [runs[key][check][0] for key, _ in COLUMNS] + [signoff[corner][check][0]]
                 gap = runs["final"][check][0] - signoff[corner][check][0]
-                rows.append([level, corner, check] + [f"{value:+.1f}" for value in values] + [f"{gap:+.1f}"])
+                rows.append([level, corner, check] + [f"{round(value, 1) + 0.0:+.1f}" for value in values + [gap]])
                 if abs(gap) > args.limit:
                     apart.append((level, corner, check, gap, runs["final"][check], runs["signoff_timer"][check],
                                   signoff[corner][check]))
