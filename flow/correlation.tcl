@@ -35,8 +35,9 @@ foreach {side check} {max setup min hold} {
     if {$path eq ""} {
         error "correlation: no $check path in $mode at $corner"
     }
-    puts $stream [format "%s\t%.2f\t%s\t%s" $check [worst_slack -$side] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    set start [get_full_name [get_property $path startpoint]]
+    set end   [get_full_name [get_property $path endpoint]]
+    puts $stream [format "%s\t%.2f\t%s\t%s" $check [worst_slack -$side] $start $end]
 }
 close $stream
 file rename -force $output.tmp $output
