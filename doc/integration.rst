@@ -62,9 +62,9 @@ Timing, slow        ``bfd_core_SS.lib``      SS, 0.63 V, 100 C   Routed database
 Timing, typical     ``bfd_core_TT.lib``      TT, 0.70 V, 25 C    As above
 Timing, fast        ``bfd_core_FF.lib``      FF, 0.77 V, 0 C     As above
 Netlist             ``bfd_core.v``           none                Routed database, fill and taps included
-Parasitics          ``bfd_core_SS.spef``,    one extraction,     The kit's single set of extraction rules
-                    ``_TT``, ``_FF``         named for each
-                                             corner
+Parasitics          ``bfd_core_SS.spef``,    one extraction,     Routed DEF, extracted as sign-off extracts
+                    ``_TT``, ``_FF``         named for each      with the kit's single set of extraction
+                                             corner              rules
 Constraints         ``bfd_core.func.sdc``,   every               ``constraints/bfd_core.*.sdc``, flattened on the
                     ``.mbist``, ``.shift``                       routed DEF and SPEF
 ==================  =======================  ==================  =================================================
@@ -94,9 +94,9 @@ Timing, typical     ``bfd_top_TT.lib``       TT, 0.70 V, 25 C    As above
 Timing, fast        ``bfd_top_FF.lib``       FF, 0.77 V, 0 C     As above
 Netlist             ``bfd_top.v``            none                Routed database, fill and taps included, the
                                                                  partitions as instances of ``bfd_core``
-Parasitics          ``bfd_top_SS.spef``,     one extraction,     The kit's single set of extraction rules, top
-                    ``_TT``, ``_FF``         named for each      nets only
-                                             corner
+Parasitics          ``bfd_top_SS.spef``,     one extraction,     Routed DEF, extracted as sign-off extracts
+                    ``_TT``, ``_FF``         named for each      with the kit's single set of extraction
+                                             corner              rules, top nets only
 Constraints         ``bfd_top.func.sdc``,    every               ``constraints/bfd_top.*.sdc``, flattened on the
                     ``.mbist``, ``.shift``                       routed DEF and SPEF with the partition's views
 ==================  =======================  ==================  =================================================
