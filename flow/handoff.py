@@ -171,7 +171,7 @@ def main():
         sys.exit(f"handoff.py: {rules} holds {models} models, so each corner needs its own extraction")
     for corner in CORNERS:
         name = f"{level}_{corner}.spef"
-        fields = [("Made by", f"make {args.stage}-final, flow/reference_spef.tcl, commit {revision}"),
+        fields = [("Made by", f"make handoff, flow/reference_spef.tcl, commit {revision}"),
                   ("Database", str(build / "6_final.def")),
                   ("Rules", f"{rules}, its only model, as sign-off extracts"),
                   ("Corner", f"{corner}, to be read with {level}_{corner}.lib")]
@@ -180,7 +180,7 @@ def main():
                  "extraction. Only the Liberty read with each differs."]
         write_with_header(spef, out / name,
                           comment(header_lines(name, f"{level} parasitics, {corner} corner", fields, notes), "//"))
-        made[name] = f"make {args.stage}-final, flow/reference_spef.tcl, {rules.name}, from {build / '6_final.def'}"
+        made[name] = f"make handoff, flow/reference_spef.tcl, {rules.name}, from {build / '6_final.def'}"
 
     # ------------------------------------------------------------------------
     # Constraints, already flattened by flow/handoff_sdc.tcl
