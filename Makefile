@@ -48,6 +48,11 @@ export TECH_LEF CELL_LEFS MACRO_LEFS PLATFORM_DIR THREADS
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL*
 SYNTH_DONT_USE  = $(LAYOUT_DONT_USE) SDF* ICG*
 
+# A trial build takes only the first SPARE_CLUSTERS lines of each level's
+# spare plan (flow/spares/*.tsv); unset, every cluster is placed.
+SPARE_CLUSTERS ?=
+export SPARE_CLUSTERS
+
 # ============================================================================
 # Sources
 # ============================================================================
@@ -88,10 +93,10 @@ core-floorplan: $(CORE)/2_floorplan.odb
 
 FLOORPLAN_SCRIPTS = flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                     flow/pdn.tcl flow/scan_swap.tcl flow/settings/bfd_core.floorplan.tcl \
-                    flow/layout_files.py flow/macros.py flow/pins.py
+                    flow/layout_files.py flow/macros.py flow/pins.py flow/spares.tcl flow/spares/bfd_core.tsv
 
 $(CORE)/keys/floorplan.key: $(CORE)/1_synth.v FORCE
-	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
+	@STAMP_SETTINGS="$(LAYOUT_DONT_USE) $(SPARE_CLUSTERS)" \
 	  $(STAMP) $@ $< $(FLOORPLAN_SCRIPTS) constraints/bfd_core.sdc constraints/bfd_core.func.sdc $(PNR_HOOKS)
 
 $(CORE)/2_floorplan.odb: $(CORE)/keys/floorplan.key

@@ -99,5 +99,11 @@ source flow/pins.tcl
 
 source flow/scan_swap.tcl
 
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+source flow/spares.tcl
+
 save_stage 2_floorplan
 report_design_area

@@ -85,3 +85,14 @@ set macro_grid_halo    0.5
 set scan_port_enable   scan_en
 set scan_mux_cell      AO22x1_ASAP7_75t_R
 set scan_inverter_cell INVx2_ASAP7_75t_R
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Registers here reset synchronously, so both spare flops are scan flops.
+set spare_flop_masters  {SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R}
+set spare_macro_halo_x  $macro_halo_x
+set spare_macro_halo_y  $macro_halo_y
+set spare_clear_boxes   {}
+set spare_clear_regions {}

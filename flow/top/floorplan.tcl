@@ -104,5 +104,31 @@ source flow/top/pins.tcl
 source flow/top/regions.tcl
 source flow/top/pdn.tcl
 
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Clusters keep out of the spine's channel columns, which stay free for the
+# middle stations and the repeaters, and out of the bands beside each
+# partition's pin row, which placement holds at low density.
+set spare_clear_boxes {}
+foreach span $channels {
+    lassign $span left right
+    lappend spare_clear_boxes [list $left $spine_low $right $spine_top]
+}
+foreach name [concat $north_row $south_row] {
+    set box [[$block findInst $name] getBBox]
+    set x1 [microns [$box xMin]]
+    set x2 [microns [$box xMax]]
+    if {$name in $north_row} {
+        set y2 [microns [$box yMin]]
+        lappend spare_clear_boxes [list $x1 [expr {$y2 - $pin_row_band}] $x2 $y2]
+    } else {
+        set y1 [microns [$box yMax]]
+        lappend spare_clear_boxes [list $x1 $y1 $x2 [expr {$y1 + $pin_row_band}]]
+    }
+}
+source flow/spares.tcl
+
 save_stage 2_floorplan
 report_design_area

@@ -79,6 +79,10 @@ def join_pass(placement, reach):
         component = placement.layout.components[name]
         if name in placement.group_of or placement.master(name).kind != "CORE":
             continue
+
+        # Fixed cells, the spare clusters among them, stay out of every group.
+        if component.status == "FIXED":
+            continue
         if not component.placed:
             sys.exit("join.py: %s has no place in the DEF" % name)
         loads, drivers, load_count = placement.neighbours(name)

@@ -202,6 +202,17 @@ set scan_out_buffer     BUFx2_ASAP7_75t_R
 set chain_end_avoid     {*first_stage*}
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# The top's control registers reset asynchronously, so the second spare flop
+# is one of theirs, with the scan swap's mux in front.
+set spare_flop_masters  {SDFHx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_R}
+set spare_macro_halo_x  $partition_halo_x
+set spare_macro_halo_y  $partition_halo_y
+set spare_clear_regions {fw_s*}
+
+# ============================================================================
 # Placement
 # ============================================================================
 

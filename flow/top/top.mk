@@ -28,10 +28,10 @@ top-floorplan: $(TOP)/2_floorplan.odb
 
 TOP_FLOORPLAN_SCRIPTS = $(TOP_FLOW) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/regions.tcl \
                         flow/top/pdn.tcl flow/scan_swap.tcl flow/layout_files.py flow/top/partitions.py \
-                        flow/top/pins.py flow/top/regions.py
+                        flow/top/pins.py flow/top/regions.py flow/spares.tcl flow/spares/bfd_top.tsv
 
 $(TOP)/keys/floorplan.key: $(TOP)/1_synth.v FORCE
-	@STAMP_SETTINGS="$(LAYOUT_DONT_USE)" \
+	@STAMP_SETTINGS="$(LAYOUT_DONT_USE) $(SPARE_CLUSTERS)" \
 	  $(STAMP) $@ $< $(TOP_VIEWS) $(TOP_FLOORPLAN_SCRIPTS) $(TOP_CONSTRAINTS) $(PNR_HOOKS)
 
 $(TOP)/2_floorplan.odb: $(TOP)/keys/floorplan.key
