@@ -65,6 +65,19 @@ proc port_net {name} {
     return $net
 }
 
+# Spare cells are dont_touch, which bars connecting their pins, so a step
+# that moves a spare's pin to another net lifts it for that pin alone.
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    $inst setDoNotTouch $held
+}
+
 # ============================================================================
 # Stage results
 # ============================================================================

@@ -73,13 +73,13 @@ foreach order $chains {
     set position 0
     foreach entry $order {
         lassign $entry x y inst scan_input
-        $scan_input connect $previous
+        move_pin $scan_input $previous
         puts $report [format "%d %d %s" $chain $position [$inst getName]]
         set output [$inst findITerm QN]
         set previous [$output getNet]
         if {$previous eq "NULL"} {
             set previous [odb::dbNet_create $block [$inst getName]_scan_q]
-            $output connect $previous
+            move_pin $output $previous
         }
         incr position
     }

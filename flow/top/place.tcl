@@ -58,8 +58,7 @@ foreach bterm [$block getBTerms] {
     set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$safe]
     set inner [odb::dbNet_create $block ${safe}_port]
     foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
+        move_pin $iterm $inner
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $inner

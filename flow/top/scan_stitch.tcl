@@ -45,25 +45,37 @@ proc clock_root {iterm} {
 # the die. The west end zone and the edge strips of the stations take
 # chains of their own. The spine and the east end zone share theirs, each
 # chain running out along the spine, through the east end zone and back.
-set partition_left  {}
-set partition_right {}
+set partition_left   {}
+set partition_right  {}
+set partition_bottom {}
+set partition_top    {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $partition_master} continue
     set box [$inst getBBox]
-    lappend partition_left  [expr {double([$box xMin]) / $dbu}]
-    lappend partition_right [expr {double([$box xMax]) / $dbu}]
+    lappend partition_left   [expr {double([$box xMin]) / $dbu}]
+    lappend partition_right  [expr {double([$box xMax]) / $dbu}]
+    lappend partition_bottom [expr {double([$box yMin]) / $dbu}]
+    lappend partition_top    [expr {double([$box yMax]) / $dbu}]
 }
-set partition_left  [tcl::mathfunc::min {*}$partition_left]
-set partition_right [tcl::mathfunc::max {*}$partition_right]
+set partition_left   [tcl::mathfunc::min {*}$partition_left]
+set partition_right  [tcl::mathfunc::max {*}$partition_right]
+set partition_bottom [tcl::mathfunc::min {*}$partition_bottom]
+set partition_top    [tcl::mathfunc::max {*}$partition_top]
 
-proc scan_zone {inst x} {
-    global partition_left partition_right
+# A cell of no group is classed by where it stands, so a spare flop in an
+# edge strip joins that strip's chain and not a spine chain across a
+# partition row.
+proc scan_zone {inst x y} {
+    global partition_left partition_right partition_bottom partition_top
     set group [$inst getGroup]
     set group_name [expr {$group eq "NULL" ? "" : [$group getName]}]
     if {$group_name eq "west_zone" || ($group_name eq "" && $x < $partition_left)} {
         return west
     }
     if {[regexp {^fw_s[13]_} $group_name]} {
+        return edge
+    }
+    if {$group_name eq "" && $x <= $partition_right && ($y < $partition_bottom || $y > $partition_top)} {
         return edge
     }
     if {$group_name eq "east_zone" || ($group_name eq "" && $x > $partition_right)} {
@@ -88,7 +100,7 @@ foreach inst [$block getInsts] {
         error "scan_stitch.tcl: no clock port found for [$inst getName]"
     }
     lassign [inst_centre $inst] x y
-    set zone [scan_zone $inst $x]
+    set zone [scan_zone $inst $x $y]
     set key [list $clock [expr {$zone eq "east" ? "spine" : $zone}]]
     dict lappend domains $key [list $x $y $inst $scan_input $zone]
 }
@@ -207,13 +219,13 @@ foreach entry $chains {
     set position 0
     foreach cell $order {
         lassign $cell x y inst scan_input
-        $scan_input connect $previous
+        move_pin $scan_input $previous
         puts $report [format "%d %s %d %s" $chain $clock $position [$inst getName]]
         set output [$inst findITerm QN]
         set previous [$output getNet]
         if {$previous eq "NULL"} {
             set previous [odb::dbNet_create $block [$inst getName]_scan_q]
-            $output connect $previous
+            move_pin $output $previous
         }
         incr position
     }
