@@ -2,11 +2,9 @@
 # spares.tcl : spare cell clusters fixed in free row space
 # ============================================================================
 
-# Sourced by the floorplan of either level once macros, taps, grid, pins and
-# scan flops stand. The level sets spare_flop_masters (flop0 and flop1),
-# spare_clear_boxes {x1 y1 x2 y2} in um and spare_clear_regions (region
-# name patterns) for what must stay free beyond the placed cells, blockages
-# and macro halos.
+# The level's settings give spare_flop_masters, and spare_clear_boxes (um)
+# and spare_clear_regions for space that must stay free beyond the placed
+# cells, blockages and macro halos.
 
 set spare_plan  flow/spares/$level.tsv
 set spare_limit [expr {[info exists ::env(SPARE_CLUSTERS)] && $::env(SPARE_CLUSTERS) ne "" ? $::env(SPARE_CLUSTERS) : -1}]
@@ -61,9 +59,6 @@ set spare_cells [list \
     [list flop1 [lindex $spare_flop_masters 1] {}]]
 
 set scan_enable [port_net $scan_port_enable]
-set tie_high_master [$db findMaster TIEHIx1_ASAP7_75t_R]
-set tie_low_master  [$db findMaster TIELOx1_ASAP7_75t_R]
-set mux_master      [$db findMaster $scan_mux_cell]
 
 # A flop with asynchronous controls takes the scan swap's mux and shares its
 # inverted scan enable.
