@@ -65,12 +65,20 @@ def core_plan():
 # south of the spine, 3 the spine, 4 and 5 the end zones north of it, 6 north
 # edge strip. Columns count from west within a row.
 SPINE_Y = 129.06
+
+# Every 40 um from the west end zone, but the two beside the hub's west edge
+# stand 10 um further from it, clear of the spine's busiest cut and its
+# tightest gcells: at 198 and 238 um the global route overflowed there on
+# four gcell edges.
+SPINE_X = [38.0 + 40.0 * index for index in range(12)]
+SPINE_X[4] = 188.0
+SPINE_X[5] = 248.0
 STATION_CENTRES = [139.758, 258.030, 376.302]
 STATION_OFFSET = 11.5
 
 TOP_CLUSTERS = (
-    # Spine, every 40 um between the end zones, clear of the channel columns
-    [((3, index), 38.0 + 40.0 * index, SPINE_Y, "core_clk") for index in range(12)]
+    # Spine, clear of the channel columns
+    [((3, index), x, SPINE_Y, "core_clk") for index, x in enumerate(SPINE_X)]
     # West end zone: loader on core_clk to the south, register block on hclk
     # to the north, where the hclk registers stand (y 146 to 228 um)
     + [((1, 0), 12.0, 30.0, "core_clk"), ((2, 0), 12.0, 80.0, "core_clk"),
@@ -114,7 +122,7 @@ def main():
             "%d clusters %.1f um" % (count, value) for count, value in spread.items()) + ".",
     ], lines)
     write(os.path.join(args.out, "bfd_top.tsv"), [
-        "Written by flow/spares/plan.py. Spine every 40 um, the west end zone beside the loader",
+        "Written by flow/spares/plan.py. Spine about every 40 um, the west end zone beside the loader",
         "(core_clk) and the register block (hclk), the east end zone beside the unloader, and each",
         "station in the edge strips. Rows 0 to 6 from the south strip to the north strip.",
     ], top_plan())
