@@ -12,8 +12,8 @@
 set groute_adjustment  0.18
 
 # Repair on global routes, with the same margins as after the tree
-set groute_setup_margin 10
-set groute_hold_margin  10
+set groute_setup_margin 5
+set groute_hold_margin  8
 
 # Delay cells under the same setup margin as after the tree: from the
 # repair here to the routed partition's extraction, macro input paths lost

@@ -24,6 +24,11 @@ CORE_ROWS = [(10.962, 0.54, 90.072, 81.27), (10.962, 81.27, 44.604, 104.22), (90
 CORE_COLUMNS = [10.962 + (90.072 - 10.962) * (index + 0.5) / 4 for index in range(4)]
 CORE_ROWS_Y = [11.8 + 22.5 * index for index in range(4)]
 
+# Clusters kept from the ordered grid. The two-pass hold repair saved 23.9
+# um2 of cells on core-route-6's placement (4,221.5 to 4,197.6 um2), which
+# pays for 13 clusters of 1.84 um2.
+CORE_CLUSTERS = 13
+
 
 def area_points(rects, step=1.0):
     points = []
@@ -52,8 +57,8 @@ def core_plan():
         best = min(left, key=lambda key: mean_distance(points, [grid[k] for k in order + [key]]))
         order.append(best)
         left.remove(best)
-    lines = [("spare_%d_%d" % key, grid[key][0], grid[key][1], "core_clk") for key in order]
-    spread = {count: mean_distance(points, [grid[key] for key in order[:count]]) for count in (10, 12, 14, 16)}
+    lines = [("spare_%d_%d" % key, grid[key][0], grid[key][1], "core_clk") for key in order[:CORE_CLUSTERS]]
+    spread = {count: mean_distance(points, [grid[key] for key in order[:count]]) for count in sorted({10, CORE_CLUSTERS, 16})}
     return lines, spread
 
 
@@ -117,8 +122,9 @@ def main():
     write(os.path.join(args.out, "bfd_core.tsv"), [
         "Written by flow/spares/plan.py. A 4 x 4 grid over the partition's rows between the macro",
         "columns, 19.8 um by 22.5 um. Each line is the grid point that most lowers the mean",
-        "distance from the rows to the nearest cluster, so the plan can be cut from the end",
-        "and stays evenly spread. Mean distance: " + ", ".join(
+        "distance from the rows to the nearest cluster, so every cut of the grid spreads",
+        "evenly. The first %d points are kept, which the hold repair's saving pays for." % CORE_CLUSTERS,
+        "Mean distance: " + ", ".join(
             "%d clusters %.1f um" % (count, value) for count, value in spread.items()) + ".",
     ], lines)
     write(os.path.join(args.out, "bfd_top.tsv"), [
