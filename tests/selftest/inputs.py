@@ -677,11 +677,15 @@ def spare_layout(folder, level, flaw=None):
     "removed" leaves spare_1_0 out, "loaded" puts a functional input on
     spare_0_0_inv0/Y, "unclocked" leaves spare_0_1_flop1/CLK open,
     "reset_low" ties spare_0_0_flop1/RESETN to the TIELO, "mixed_chain"
-    stitches the hclk cluster into the core_clk chain, and "no_nets" drops
-    the NETS section. Returns the DEF, plan and partition abstract."""
+    stitches the hclk cluster into the core_clk chain, "strip_chain" puts
+    spare_1_0 in the south edge strip, still on the spine's chain, and
+    "no_nets" drops the NETS section. Returns the DEF, plan and partition
+    abstract."""
     top = level == "bfd_top"
     layout = Layout()
     plan = SPARE_PLANS[level]
+    if flaw == "strip_chain":
+        plan = [(cluster, x, 3.0 if cluster == "spare_1_0" else y, clock) for cluster, x, y, clock in plan]
 
     # Clock trees, a clock gate in the partition, scan enable
     layout.add("clkbuf_root", "BUFx12f_ASAP7_75t_R", 50.0, 50.0)
@@ -698,7 +702,9 @@ def spare_layout(folder, level, flaw=None):
     clocks = {"core_clk": "clknet_leaf_0"}
     if top:
         layout.add("u_core0", "bfd_core", 150.0, 6.21)
+        layout.add("u_core4", "bfd_core", 150.0, 130.0)
         layout.connect("clknet_root", "u_core0", "core_clk")
+        layout.connect("clknet_root", "u_core4", "core_clk")
         layout.add("hclkbuf_leaf_0", "BUFx12f_ASAP7_75t_R", 60.0, 90.0)
         layout.connect("hclk", "PIN", "hclk")
         layout.connect("hclk", "hclkbuf_leaf_0", "A")

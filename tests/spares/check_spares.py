@@ -318,7 +318,7 @@ def check_outputs(checks, netlist, cluster, present):
                   "%d outputs unloaded, the tie cells feeding their own cluster alone" % count)
 
 
-def check_flops(checks, netlist, cluster, present, clock, position):
+def check_flops(checks, netlist, cluster, present, clock, position, in_strip):
     problems = []
     notes = []
     for inst in present:
@@ -366,6 +366,9 @@ def check_flops(checks, netlist, cluster, present, clock, position):
                     inst, neighbour, "from " + port if port else "by nothing (%s)" % stop))
             here, there = netlist.layout.components[inst], netlist.layout.components[neighbour]
             hops.append(abs(here[1] - there[1]) + abs(here[2] - there[2]))
+            if in_strip(here) != in_strip(there):
+                problems.append("%s %s an edge strip, its chain neighbour %s %s" % (
+                    inst, "in" if in_strip(here) else "outside", neighbour, "in one" if in_strip(there) else "outside"))
         notes.append("%s chain %d position %d of %d, %s um to its neighbours" % (
             name, index, place, len(cells), " and ".join("%.1f" % hop for hop in hops)))
     flops = sum(1 for cell in ("flop0", "flop1") if "%s_%s" % (cluster, cell) in present)
@@ -425,6 +428,24 @@ def main():
         for place, cell in enumerate(cells):
             position[cell] = (index, place, cells, ends[index])
 
+    # At the top, a cell below the south row of partitions or above the north
+    # row stands in an edge strip, and a spare flop there must stay on its
+    # strip's chain.
+    partitions = [(x, y) for master, x, y, _ in layout.components.values() if master == "bfd_core"]
+    if args.level == "bfd_top":
+        if not partitions:
+            print("FAIL %s: cannot check, no partition in %s" % (label, layout_path))
+            return 1
+        height = views["bfd_core"]["size"][1]
+        south = min(y for _, y in partitions)
+        north = max(y for _, y in partitions) + height
+
+        def in_strip(component):
+            return component[2] < south or component[2] > north
+    else:
+        def in_strip(component):
+            return False
+
     cells = CLUSTER_CELLS[args.level]
     stray = sorted(name for name in set(status) | set(netlist.masters)
                    if SPARE_NAME.match(name) and (SPARE_NAME.match(name).group(1) not in plan
@@ -438,7 +459,7 @@ def main():
             continue
         check_inputs(checks, netlist, cluster, present)
         check_outputs(checks, netlist, cluster, present)
-        check_flops(checks, netlist, cluster, present, plan[cluster][2], position)
+        check_flops(checks, netlist, cluster, present, plan[cluster][2], position, in_strip)
 
     total = checks.passed + len(checks.failed)
     if checks.failed:
