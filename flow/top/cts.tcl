@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/top/settings.tcl
 source flow/top/libraries.tcl
+source flow/hold_repair.tcl
 
 read_top_physical
 read_tree_corners $clock_tune_corners $partition_tree_lead
@@ -84,8 +85,14 @@ repair_timing -setup -setup_margin $cts_setup_margin
 # whose hold check doesn't depend on the period, get their buffers. Setup
 # of those paths is left to the shift mode's own period.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold_in_two_passes [list -setup_margin $cts_delay_setup_margin] [list -hold_margin $cts_hold_margin] \
+    $hold_delay_kept_nets
 set_case_analysis 0 [get_ports scan_en]
+
+# The repair's own figure times the scan enable's paths at the functional
+# period, so the delay cells' setup is read again with the enable held.
+puts "Hold: worst setup slack through a delay cell in func [hold_delay_cell_setup_slack] ps"
+
 detailed_placement -max_displacement $detail_max_displacement
 check_placement -verbose
 

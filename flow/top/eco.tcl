@@ -53,10 +53,12 @@ foreach corner $corners {
 }
 report_stage_summary ${output}_before
 
-# Cells as they stand, so that every net that the repair touches is known
-set before [dict create]
+# Cells as they stand, so that every net that the repair touches is known.
+# The clock steps below run in this scope and set a variable named before,
+# which took every net of the top back to the router, clock tree included.
+set placed_before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # ============================================================================
@@ -82,6 +84,11 @@ if {$pass eq "both"} {
     repair_design
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin
+
+    # Hold takes buffers alone here. The ends still short lack a few ps,
+    # and the smallest delay cell adds about 21 ps at FF and 52 ps at SS,
+    # which the repair spends even where setup has no room for it: with
+    # delay cells first it took setup at SS from +0.4 to -37 ps.
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $eco_hold_margin
     set_case_analysis 0 [get_ports scan_en]
@@ -93,8 +100,8 @@ if {$pass eq "both"} {
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} continue
+    if {[lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
@@ -109,7 +116,7 @@ set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq $now} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue

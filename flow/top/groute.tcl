@@ -5,6 +5,7 @@
 source flow/common.tcl
 source flow/top/settings.tcl
 source flow/top/libraries.tcl
+source flow/hold_repair.tcl
 
 read_top_physical
 read_top_corners {SS FF}
@@ -45,8 +46,14 @@ repair_timing -setup -setup_margin $groute_setup_margin
 # margin here, hold buffers took the pass-through outputs from setup met to
 # 12 ps short after the final global route.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $groute_hold_margin -setup_margin $groute_setup_margin
+repair_hold_in_two_passes [list -setup_margin $groute_delay_setup_margin] \
+    [list -hold_margin $groute_hold_margin -setup_margin $groute_setup_margin] $hold_delay_kept_nets
 set_case_analysis 0 [get_ports scan_en]
+
+# The repair's own figure times the scan enable's paths at the functional
+# period, so the delay cells' setup is read again with the enable held.
+puts "Hold: worst setup slack through a delay cell in func [hold_delay_cell_setup_slack] ps"
+
 detailed_placement -max_displacement $detail_max_displacement
 
 # ============================================================================

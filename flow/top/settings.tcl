@@ -309,12 +309,25 @@ set repair_port_margin  15
 set cts_setup_margin    10
 set cts_hold_margin     0
 
+# Hold delay cells go only where setup keeps this much after them, as in
+# the partition.
+set cts_delay_setup_margin 70
+
+# The input ports' nets take no delay cell. On release 1.4's global route
+# the station inputs held 1.4 to 31 ps of setup at SS (median 15.9 ps) and
+# from 3.9 ps of hold at FF, and the flash data inputs 2.8 to 41 ps of setup
+# (median 20.5 ps), where HB1xp67, the smallest delay cell, adds about 52 ps
+# at SS and 21 ps at FF. Given delay cells, the station inputs took 530 and
+# left detailed routing at -2.5 ps of hold at FF, which the ECO couldn't mend.
+set hold_delay_kept_nets {fw_in_* rd_valid rd_data* rd_last host_ready}
+
 # Repair on global routes
 # Estimated from the extraction rules, hold lost at most 6.3 ps from global
 # to detailed routes, and 1.6 ps into the partitions' scan inputs (12 ps
 # before), so global routing pads hold by 6 ps.
 set groute_setup_margin 10
 set groute_hold_margin  6
+set groute_delay_setup_margin 70
 
 # Detailed routing starts only from a global route without overflow and
 # within this much of met setup timing at the slow corner.

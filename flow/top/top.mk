@@ -60,7 +60,7 @@ $(TOP)/3_place.odb: $(TOP)/keys/place.key
 
 top-cts: $(TOP)/4_cts.odb
 
-TOP_STAGE_FLOW = $(TOP_FLOW) flow/top/libraries.tcl $(TOP_CONSTRAINTS) $(PNR_HOOKS)
+TOP_STAGE_FLOW = $(TOP_FLOW) flow/top/libraries.tcl flow/hold_repair.tcl $(TOP_CONSTRAINTS) $(PNR_HOOKS)
 TOP_INSERTION  = $(CORE)/views/bfd_core_SS_insertion.tcl $(CORE)/views/bfd_core_FF_insertion.tcl
 
 $(TOP)/keys/cts.key: $(TOP)/3_place.odb $(TOP_INSERTION) FORCE
