@@ -297,11 +297,10 @@ set port_clock_inputs    {rd_valid rd_data[*] rd_last host_ready fw_in_valid fw_
 set port_clock_outputs   {rd_ready host_valid host_data[*] host_last host_status[*]
                           fw_out_valid fw_out_tag[*] fw_out_data[*]}
 
-# Port budgets in the repairs: sign-off read the station inputs 10.1 ps
-# worse than the flow did on the same routed top (extraction and the
-# reference register of the budgets), and flat timing, with both levels'
-# means aligned, read them 10 to 12 ps worse than the top's report, so the
-# repairs aim 15 ps further on every port path.
+# Port budgets in the repairs. On top-route-18 the flow's extraction read
+# the worst station input 5.1 ps above sign-off (+13.9 against +8.8 ps at
+# SS) and single registers up to 8.1 ps above it, so the repairs aim 15 ps
+# further on every port path, which keeps about 7 ps at sign-off.
 set repair_port_margin  15
 
 # Repair after the tree. Hold is repaired again on global routes and, with
@@ -321,7 +320,8 @@ set cts_delay_setup_margin 70
 # left detailed routing at -2.5 ps of hold at FF, which the ECO couldn't mend.
 set hold_delay_kept_nets {fw_in_* rd_valid rd_data* rd_last host_ready}
 
-# Repair on global routes
+# Repair on global routes. The setup margin is the ECO's, for the same
+# extraction gap.
 # Estimated from the extraction rules, hold lost at most 6.3 ps from global
 # to detailed routes, and 1.6 ps into the partitions' scan inputs (12 ps
 # before), so global routing pads hold by 6 ps.
@@ -349,15 +349,15 @@ set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 # ECO on the routed top
 # ============================================================================
 
-# The last misses, read on extracted wires, are repaired with small margins
-# so that only a few cells change and few nets are routed again. The mean
-# clock arrival that the port budgets count from moved 5 ps between the
-# repair's session of two corners and the reports of one, so setup keeps 10.
-# Flat timing takes a partition's register, the one nearest the mean of
-# both levels, as the budgets' reference. With the means aligned it read
-# the station inputs' hold at FF, which this repair sets, within 1 ps of the
-# top's report, but the pass-through outputs, which keep 28 ps here, up to
-# 19 ps worse, so hold keeps 12.
+# The last misses, read on the flow's extraction, are repaired with small
+# margins so that only a few cells change and few nets are routed again.
+# On top-route-18 that extraction read setup at SS 5.1 ps above sign-off's
+# (95% of the near-critical registers within 6.5 ps, the worst 8.1 ps), so
+# setup keeps 10. It read hold at FF at most 2.8 ps above sign-off at any
+# register, and the outputs 6 to 7 ps below it. Flat timing, which takes a
+# partition's register as the budgets' reference, read the worst hold at
+# FF 1.4 ps below sign-off (+10.0 against +11.4 ps) and the pass-through
+# outputs up to 19 ps below the top's own report, so hold keeps 12.
 set eco_setup_margin     10
 set eco_hold_margin      12
 
