@@ -334,3 +334,61 @@ covers each.
 The review also found that the spare top chains take the new flops within
 800, and that the enable flops, about 12 a partition, fit in the area that
 the returned hold buffers free.
+
+6 ECO-ready base of release 1.5
+===============================
+
+Release 1.5 places spare cells at both levels, repairs hold with the kit's
+delay cells where setup allows, and takes each level's final timing, views
+and hand-off parasitics from an extraction made as sign-off makes it. The
+change was reviewed before it was made, against the plan's section on
+release 1.5, release 1.4's run records and routed databases, the flow's
+hold repair and the top's scan stitch. The review is kept as *Design review
+of the architecture plan*, section *Review of the ECO-ready base (release
+1.5)*. Its findings are listed below with the fix that release 1.5 carries
+and the check or run that covers each.
+
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| Row | Severity | Failing case                           | Fix, or reason for none                | Covered by                   |
++=====+==========+========================================+========================================+==============================+
+| T1  | High     | With the delay cells allowed, hold     | Hold repair runs in two passes at both | ``check-macro-slack`` on the |
+|     |          | repair takes them for every end. Into  | levels: delay cells alone where setup  | routed partition (at least   |
+|     |          | a macro pin a delay cell is three      | keeps 70 ps after them, then buffers.  | 40 ps), sign-off's slack at  |
+|     |          | times as slow as a buffer at SS, so    | At the top, the input ports' nets and  | both levels on the 1.5       |
+|     |          | macro input paths and the top's        | the hold cells on them take no delay   | layouts, and the run         |
+|     |          | station paddings would lose their      | cell, and the routed ECO repairs with  | record's hold cell table     |
+|     |          | setup slack.                           | buffers alone.                         |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| T2  | Medium   | The delay cells save little area, and  | The saving was measured on a hold      | ``check-utilization`` at one |
+|     |          | 16 clusters with their scan hops could | rebuild of core-route-6 and the        | point on the routed          |
+|     |          | put the partition over 65%, which the  | partition takes the 13 clusters that   | partition, seen to fail at   |
+|     |          | floorplan check, at six points, would  | it pays for. The routed utilization    | 65.1% in the self-test       |
+|     |          | pass.                                  | check holds one point.                 | (``utilization_one_point``)  |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| T3  | Medium   | Repairs on a separate extraction miss  | Repairs stay on the flow's extraction, | The run record's correlation |
+|     |          | the nets that they insert, and the     | with margins set from the correlation  | table (``make correlation``) |
+|     |          | views, measured insertion, flat timing | table. Each final DEF is extracted     | for both levels at SS and FF |
+|     |          | and hand-off SPEF stayed on the flow's | once as sign-off extracts it, and that |                              |
+|     |          | extraction.                            | SPEF feeds the final reports, views,   |                              |
+|     |          |                                        | insertion, flat timing and hand-off.   |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| T4  | Medium   | A state bit added from a spare SDFHx1  | Each top cluster holds one DFFASRHQNx1 | ``check-spares`` on the      |
+|     |          | and a reset gate clears only at the    | behind its AO22x1 scan multiplexer,    | routed top (the self-test    |
+|     |          | next edge, so equivalence with patched | with SETN and RESETN on the cluster's  | case ``spares_reset_low``    |
+|     |          | RTL fails on the reset.                | TIEHI.                                 | fails), and the metal-only   |
+|     |          |                                        |                                        | ECO that follows             |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| T5  | Low      | The top's stitch classed a cell as     | A cell of no group that stands in an   | ``check-spares`` holds every |
+|     |          | "edge" by its station group alone, so  | edge strip is classed as edge, so a    | spare flop to its zone (the  |
+|     |          | a spare in an edge strip would join a  | strip spare joins its strip's chain.   | case ``spares_strip_chain``  |
+|     |          | spine chain about 214 um away.         |                                        | fails), ``check-chains``,    |
+|     |          |                                        |                                        | and the test architecture's  |
+|     |          |                                        |                                        | chain table                  |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+
+The measurements changed two of the review's premises. Hold repair did not
+take one cell for the whole run: on core-route-6 it mostly replaced a
+BUFx2 with an HB1xp67 and collapsed longer buffer chains, saving 29.0 um2
+of hold cells and 23.9 um2 of cells in all. At the top the margin alone
+could not keep delay cells off the station inputs, because repair pads an
+end that misses hold whatever setup is left.
