@@ -6,22 +6,38 @@ source flow/common.tcl
 source flow/top/settings.tcl
 source flow/top/libraries.tcl
 
-# Two passes. The first repairs setup and hold with both corners loaded.
+# Three passes. The first repairs setup and hold with both corners loaded.
 # With two corners the port budgets count from another reference register
 # than in a session of one, 5 ps apart, so a second pass with the slow
 # corner alone repairs setup again. It sees no fast corner, so it keeps
 # every buffer, every cell's place and the clock tree, and changes only the
 # cells of failing paths. Free to size every cell for area, it resized 1,428
-# cells for two endpoints and took the stations' hold at FF below 0.
+# cells for two endpoints and took the stations' hold at FF below 0. A third
+# pass repairs hold again with both corners loaded, after the slow corner's
+# changes: without it a station input read -0.3 ps of hold at FF on the
+# final extraction (+4.3 ps on this one). A pass with the fast corner alone
+# padded the stations past their setup at SS, which it can't see: each
+# buffer, legalized 9 um off its flop in the full strip, took about 40 ps.
 set pass $::env(ECO_PASS)
-if {$pass eq "both"} {
-    set corners {SS FF}
-    set input   5_2_route
-    set output  5_3_eco
-} else {
-    set corners {SS}
-    set input   5_3_eco
-    set output  5_4_eco
+switch $pass {
+    both {
+        set corners {SS FF}
+        set input   5_2_route
+        set output  5_3_eco
+    }
+    setup {
+        set corners {SS}
+        set input   5_3_eco
+        set output  5_4_eco
+    }
+    hold {
+        set corners {SS FF}
+        set input   5_4_eco
+        set output  5_5_eco
+    }
+    default {
+        error "eco: no pass $pass"
+    }
 }
 
 read_top_physical
@@ -92,8 +108,36 @@ if {$pass eq "both"} {
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $eco_hold_margin
     set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {$pass eq "setup"} {
     repair_timing -setup -setup_margin $eco_slow_setup_margin -skip_buffer_removal -skip_last_gasp -skip_cell_moves -few_cells
+} else {
+    # A station's inputs can lie within a buffer's delay of both checks,
+    # and the session of two corners reads their setup at SS apart from
+    # the reports of one, so the data nets of the registers that the slow
+    # pass left short of setup room are kept out of this repair.
+    set tight [open $build_dir/reports/5_4_eco_setup_tight.txt]
+    set kept {}
+    foreach name [split [string trim [read $tight]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: no net $name of the slow pass's list"
+        }
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend kept $net
+        }
+    }
+    close $tight
+    puts "ECO: [llength $kept] register data nets kept for their setup at SS"
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $eco_last_hold_margin -hold_missed_only
+    set_case_analysis 0 [get_ports scan_en]
+    foreach net $kept {
+        $net setDoNotTouch 0
+    }
 }
 
 # Only new and resized cells are legalized: the others are locked meanwhile.
@@ -150,3 +194,18 @@ foreach corner $corners {
 }
 report_stage_summary $output
 save_stage $output
+
+# Data nets of the registers within a hold buffer's delay of setup at SS,
+# for the last pass
+if {$pass eq "setup"} {
+    set tight [open $build_dir/reports/${output}_setup_tight.txt w]
+    set count 0
+    foreach pin [all_registers -data_pins] {
+        if {[get_property $pin slack_max] < $eco_last_setup_room} {
+            puts $tight [get_full_name [get_nets -of_objects $pin]]
+            incr count
+        }
+    }
+    close $tight
+    puts "ECO: $count register data pins within $eco_last_setup_room ps of setup at SS"
+}

@@ -8,7 +8,7 @@ source flow/top/libraries.tcl
 
 read_top_physical
 read_top_corners {SS FF}
-read_db $build_dir/5_4_eco.odb
+read_db $build_dir/5_5_eco.odb
 set ::clock_tree_built 1
 read_mode_constraints func
 

@@ -85,6 +85,40 @@ proc port_clock_offsets {loads} {
     list $offsets $first_slew
 }
 
+# Moves a leaf driver's input onto the net above its parent where the parent
+# stands farther than port_clock_detour from it and the parent's own driver
+# nearer. Returns the parent left behind, or nothing.
+proc port_clock_skip_detour {driver} {
+    global port_clock_detour
+    set input [get_pins -of_objects $driver -filter "direction == input"]
+    set parent [clock_tune_driver [get_nets -of_objects $input]]
+    if {$parent eq ""} {
+        return ""
+    }
+    set above [get_nets -of_objects [get_pins -of_objects $parent -filter "direction == input"]]
+    set grandparent [clock_tune_driver $above]
+    if {$grandparent eq ""} {
+        return ""
+    }
+    set here [clock_tune_location $driver]
+    set detour [port_clock_distance $here [clock_tune_location $parent]]
+    if {$detour <= $port_clock_detour || [port_clock_distance $here [clock_tune_location $grandparent]] >= $detour} {
+        return ""
+    }
+    set block [ord::get_db_block]
+    foreach iterm [[$block findInst [get_full_name $driver]] getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect [$block findNet [get_full_name $above]]
+        }
+    }
+    return $parent
+}
+
+proc port_clock_distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
 # ============================================================================
 # Port leaves
 # ============================================================================
@@ -120,24 +154,53 @@ dict for {net loads} [port_clock_leaves] {
         }
     }
 
-    # A buffer ahead of the driver, on its place, where the leaf is still
-    # early on average over the corners
+    # A leaf still off the mean may hang on a detour where the tree builder
+    # paired it with a leaf of another zone: on one top a station's leaf in
+    # the south strip took its clock from a buffer in the spine, 109 um
+    # away, whose own parent stood 4.5 um from the leaf. Its wires made it
+    # -6 ps early at SS and +12 ps late at FF on estimates, past any size,
+    # and +10 and +23 ps late after routing. The leaf then moves onto the
+    # net above its parent, and buffers on its place bring it to the mean.
     lassign [{*}$measure] offsets
+    set moved ""
+    if {$clock_tune_insert && [clock_tune_score $offsets] > $port_clock_tolerance} {
+        set moved [port_clock_skip_detour $driver]
+        if {$moved ne ""} {
+            estimate_parasitics -placement
+            set score [clock_tune_size $measure $driver]
+            lassign [{*}$measure] offsets
+        }
+    }
+
+    # Buffers ahead of the driver, on its place, while the leaf is still
+    # early on average over the corners: one, or a chain on a moved leaf
     set buffer ""
-    if {$clock_tune_insert && [tcl::mathop::+ {*}$offsets] / [llength $offsets] < -$port_clock_tolerance} {
-        set input [get_pins -of_objects $driver -filter "direction == input"]
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $input \
+    set top $driver
+    set chain 0
+    set chain_limit [expr {$moved eq "" ? 1 : $port_clock_detour_buffers}]
+    while {$clock_tune_insert && [tcl::mathop::+ {*}$offsets] / [llength $offsets] < -$port_clock_tolerance
+           && $chain < $chain_limit} {
+        set input [get_pins -of_objects $top -filter "direction == input"]
+        set added [insert_buffer -buffer_cell $cell -load_pins $input \
             -location [clock_tune_location $driver] -buffer_name port_clock -net_name port_clock]
         estimate_parasitics -placement
-        clock_tune_size $measure $buffer
-        if {[clock_tune_size $measure $driver] >= $score} {
-            remove_buffers [list $buffer]
+        clock_tune_size $measure $added
+        set with_buffer [clock_tune_size $measure $driver]
+        if {$with_buffer >= $score} {
+            remove_buffers [list $added]
             estimate_parasitics -placement
             clock_tune_size $measure $driver
-            set buffer ""
-        } else {
-            incr port_clock_added
+            break
         }
+        set score $with_buffer
+        set buffer $added
+        set top $added
+        incr port_clock_added
+        incr chain
+        lassign [{*}$measure] offsets
+    }
+    if {$moved ne ""} {
+        puts "Port clock: $net moved off its parent [get_full_name $moved], a detour of the tree"
     }
     if {$feeder ne ""} {
         set buffer $feeder

@@ -251,8 +251,11 @@ set layer_adjustments   {M2 0.3 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 # track short at the north partitions' pin row, with M7 5% used in all.
 # At 667 ps the repair buffers west of the hub left seven M2 edges one
 # track short with a reserve of 0.25 (M2 17% used in all, every edge with
-# free tracks), so M2 keeps 0.2.
-set route_layer_adjustments {M2 0.2 M3 0.25 M4 0.05 M5 0.15 M6 0.05 M7 0.05}
+# free tracks), so M2 keeps 0.2. With the spare clusters, one M4 edge at
+# x = 210 um, beside the hub, stayed a track short after the last round in
+# three layouts (at y = 122 and 133 um, the spine's M4 at 22% in all, the
+# edge with free tracks), so M4 keeps no reserve.
+set route_layer_adjustments {M2 0.2 M3 0.25 M4 0.0 M5 0.15 M6 0.05 M7 0.05}
 
 # ============================================================================
 # Clock trees
@@ -293,6 +296,14 @@ set clock_tune_max_slew       40
 # Port registers' clock on the routed top, within this much of the mean at
 # both corners
 set port_clock_tolerance 4
+
+# A port leaf whose parent buffer stands farther than this (um, along x and
+# y) is on a detour of the tree, where its grandparent stands nearer. The
+# tree's ordinary parents stood within about 45 um of their leaves. The
+# moved leaf takes up to this many buffers back to the mean.
+set port_clock_detour         60
+set port_clock_detour_buffers 3
+
 set port_clock_inputs    {rd_valid rd_data[*] rd_last host_ready fw_in_valid fw_in_tag[*] fw_in_data[*]}
 set port_clock_outputs   {rd_ready host_valid host_data[*] host_last host_status[*]
                           fw_out_valid fw_out_tag[*] fw_out_data[*]}
@@ -364,4 +375,16 @@ set eco_hold_margin      12
 # The second pass, with the slow corner alone, only closes what still
 # misses: at 10 ps it sped the stations' input paths past their hold at FF.
 set eco_slow_setup_margin 0
+
+# The third pass pads the ends that still lie within this much of hold on
+# the flow's extraction. That extraction read the worst station input 4.6
+# ps above the final one (+4.3 against -0.3 ps at FF), and registers at
+# most 2.8 ps above sign-off's on top-route-18.
+set eco_last_hold_margin 6
+
+# Registers with less setup than this at SS after the second pass take no
+# buffer in the third: a hold buffer adds 12 ps or more at SS, and the
+# session of two corners reads setup at the ports 5 ps or more apart from
+# the reports of one.
+set eco_last_setup_room 20
 set eco_max_displacement 10

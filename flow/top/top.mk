@@ -112,7 +112,7 @@ $(TOP)/5_2_route.odb: $(TOP)/keys/droute.key
 # ECO: last setup and hold repair on the extracted routes
 # ============================================================================
 
-top-eco: $(TOP)/5_4_eco.odb
+top-eco: $(TOP)/5_5_eco.odb
 
 # The port clock step of the ECO measures on the reference extraction of
 # the routed DEF (flow/reference_spef.tcl). Its repairs time on the layout
@@ -141,13 +141,18 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb
 	@cat $(TOP)/reports/5_4_eco_before_summary.rpt $(TOP)/reports/5_4_eco_summary.rpt
 	@grep -E "^(ECO|Route):" $(TOP)/logs/5_4_eco.log
 
+$(TOP)/5_5_eco.odb: $(TOP)/5_4_eco.odb
+	$(TOP_ENV) ECO_PASS=hold $(PNR_RUN) -log $(TOP)/logs/5_5_eco.log flow/top/eco.tcl > /dev/null
+	@cat $(TOP)/reports/5_5_eco_before_summary.rpt $(TOP)/reports/5_5_eco_summary.rpt
+	@grep -E "^(ECO|Route):" $(TOP)/logs/5_5_eco.log
+
 # ============================================================================
 # Fillers, final netlist, DEF and parasitics, layout checks
 # ============================================================================
 
 top-final: $(TOP)/6_final.odb
 
-$(TOP)/keys/final.key: $(TOP)/5_4_eco.odb FORCE
+$(TOP)/keys/final.key: $(TOP)/5_5_eco.odb FORCE
 	@$(STAMP) $@ $< $(TOP_VIEWS) flow/top/final.tcl $(TOP_STAGE_FLOW)
 
 $(TOP)/6_final.odb: $(TOP)/keys/final.key
