@@ -486,6 +486,29 @@ signoff-bfd_core signoff-bfd_top:
 	signoff run signoff/$(@:signoff-%=%).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff/$(@:signoff-%=%)
 
 # ============================================================================
+# Spare trial: one cluster a level through sign-off's logic checks
+# ============================================================================
+
+# Both levels are built with the first cluster of each plan, in a folder of
+# their own, the partition to its views and the top to placement. Sign-off's
+# structure, equivalence and netlist simulation checks then judge the
+# placed DEFs, so a spare cell type that a check can't take shows before
+# the layouts take every cluster.
+TRIAL        = $(BUILD)/trial
+TRIAL_CHECKS = structure,equiv,gatesim
+
+.PHONY: spare-trial
+spare-trial:
+	$(MAKE) BUILD=$(TRIAL)/build SPARE_CLUSTERS=1 core-views core-insertion top-place
+	@mkdir -p $(TRIAL)
+	for level in bfd_core bfd_top; do \
+	  sed -e 's|"build/|"$(TRIAL)/build/|' -e '/^def /s|6_final|3_place|' signoff/$$level.toml \
+	    > $(TRIAL)/$$level.toml || exit 1; \
+	  signoff run $(TRIAL)/$$level.toml --only $(TRIAL_CHECKS) -j $(SIGNOFF_JOBS) --out $(TRIAL)/signoff/$$level \
+	    || exit 1; \
+	done
+
+# ============================================================================
 # Landing checks
 # ============================================================================
 
