@@ -837,6 +837,55 @@ middle, with the S1 rotators facing the macro pins.
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9
 carry power only.
 
+9.7 Spare cells
+---------------
+
+Both levels hold clusters of spare cells for metal-only changes. A cluster
+stands in two neighbouring rows, fixed before global placement and kept out
+of every repair, and its cells are listed below. Every logic input is held
+by the cluster's TIELO and every logic output is left open. The flops take
+the clock of the logic around them from the nearest register leaf, hold D
+at the TIELO and lie on the nearest scan chain of their own clock and zone,
+so in ``func`` and ``mbist`` they capture a constant and drive only their
+chains.
+
+=====================  ===========================  ===========================
+Cell                   Partition cluster            Top cluster
+=====================  ===========================  ===========================
+INVx2                  2                            2
+NAND2x1                2                            2
+NOR2x1                 2                            2
+AOI22xp5               1                            1
+OAI22xp5               1                            1
+XOR2xp5                1                            1
+AO22x1                 1                            2 (one is the scan
+                                                    multiplexer of the reset
+                                                    flop)
+BUFx4f                 1                            1
+SDFHx1                 2                            1
+DFFASRHQNx1            0                            1, SETN and RESETN on the
+                                                    TIEHI
+TIEHIx1, TIELOx1       1 each                       1 each
+Cells                  15                           16
+Area                   1.837 um2                    1.983 um2
+=====================  ===========================  ===========================
+
+The clusters of each level are listed below. The partition's count is set
+by the area that the two-pass hold repair saves (section 12.2), so that the
+routed partition stays within one point of 64%. The integration notes give
+the spare map and the rule for a metal-only change.
+
+==========  ========  =====  ===========  =====================================
+Level       Clusters  Cells  Area (um2)   Placement
+==========  ========  =====  ===========  =====================================
+bfd_core    13        195    23.9         4 x 4 grid, 19.8 x 22.5 um, between
+                                          the macro columns, 13 points of it
+bfd_top     24        384    47.6         12 along the spine, 40 um apart; 4
+                                          in the west end zone (2 on
+                                          ``hclk``); 2 in the east end zone;
+                                          one beside each of the 6 stations
+==========  ========  =====  ===========  =====================================
+
 10 Power
 ========
 
@@ -936,7 +985,10 @@ The RTL ties all ``scan_out`` pins to 0, and the flow stitches the chains.
 Flops with an asynchronous reset take their reset from the port in
 ``shift``, as ``test_mode`` bypasses the synchronizers. The flops of the
 core enables (section 7.2) are stitched like every other flop, each into a
-top chain of its own clock.
+top chain of its own clock. The spare flops (section 9.7) are stitched by
+location too: a partition's 26 into its eight chains, and the top's 48 each
+into a chain of its own clock and zone, those of the edge strips into the
+strips' chain.
 
 11.2 MBIST
 ----------
