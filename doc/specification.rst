@@ -1143,6 +1143,20 @@ estimate did not count. The top's other cells grow by 1,425 in layout, 889
 of them scan multiplexers in front of flops with an asynchronous reset and
 the rest from cones of logic that timing repair rebuilt.
 
+From release 1.5 hold repair runs in two passes at both levels: the kit's
+delay cells (HB1xp67 to HB4xp67, regular Vt) first, where setup keeps 70 ps
+after them, then buffers. The top's input port nets take buffers alone, and
+its routed ECO repairs with buffers only. The hold cells of release 1.5
+(run release-1.5) are listed below against those of release 1.4.
+
+==========  ===========================  ===========================================
+Level       Release 1.4                  Release 1.5
+==========  ===========================  ===========================================
+bfd_core    1,336 buffers, 107.6 um2     207 buffers and 1,354 delay cells, 99.9 um2
+bfd_top     4,281 buffers, 335.5 um2     3,341 buffers and 1,385 delay cells, 361.3
+                                         um2
+==========  ===========================  ===========================================
+
 12.3 Period and macro paths
 ---------------------------
 

@@ -111,19 +111,26 @@ tool must follow.
 -----------------
 
 The chain lengths below are those of the stitching reports
-(``reports/scan_chains.txt`` of each level) of the layout built from commit
-1a00597. Every chain is within the limit of 800 flops.
+(``reports/scan_chains.txt`` of each level) of the layouts of release-1.5,
+spare flops included. Every chain is within the limit of 800 flops.
 
 ==========================  ======  =============  =======
 Chains                      Count   Flops a chain  Flops
 ==========================  ======  =============  =======
-Partition (each copy)       8       552 to 555     4,437
-Spine and east end zone     8       601 to 612     4,885
-West end zone, core_clk     5       605            3,025
-Edge strips                 1       544            544
-West end zone, hclk         2       357, 358       715
-Design                      80      357 to 612     44,665
+Partition (each copy)       8       578 to 585     4,673
+Spine and east end zone     8       610 to 616     4,922
+West end zone, core_clk     5       605, 606       3,029
+Edge strips                 1       556            556
+West end zone, hclk         2       364            728
+Design                      80      364 to 616     46,619
 ==========================  ======  =============  =======
+
+The spare flops (the specification's section on spare cells) are stitched
+by location with the others: a partition's 26 into its eight chains, and
+the top's 48 each into a chain of its own clock and zone. The 24 of the
+spine's clusters fall in one band of the spine and take chain 68, the 12
+of the edge strips take the strips' chain 77, and the four of the register
+block's clusters take ``hclk`` chain 78.
 
 2.5 Chains of the core enables
 ------------------------------
