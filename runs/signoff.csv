@@ -18,7 +18,7 @@ bfd_top,bench_mbist_cycles,2578
 bfd_top,cell_area_um2,7593.7
 bfd_top,core_area_um2,132973
 bfd_top,die_area_um2,133252
-bfd_top,excepted_endpoints,2728
+bfd_top,excepted_endpoints,2730
 bfd_top,exceptions,9
 bfd_top,hold_slack_ns,0.011384
 bfd_top,max_delays_ns,12.003
@@ -28,7 +28,7 @@ bfd_top,setup_slack_ns,0.008794
 bfd_top,synth_cells,30866
 bfd_top,throughput_gbps,19.8379
 bfd_top,timed_endpoints,60068
-bfd_top,wire_length_um,658040
+bfd_top,wire_length_um,686997
 bfd_top-eco,bench_codeword_cycles,1393
 bfd_top-eco,bench_mbist_cycles,2577
 bfd_top-eco,cell_area_um2,7784.66
