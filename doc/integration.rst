@@ -763,3 +763,62 @@ Throughput                                              19.84 Gb/s (1,393 cycles
 ==============
 
 .. include:: spare_map.rst
+
+15 Release 1.5
+==============
+
+15.1 Changes for the chip
+-------------------------
+
+Release 1.5 keeps the RTL, outlines, pin sides, pins, macros, grid and
+period of release 1.4, so it drops into the same footprint. Both levels
+hold spare cells for metal-only changes (section 14). The hand-off SPEF of
+each level is its routed DEF extracted as sign-off extracts it, so the
+parasitics that chip integration reads are those that signed the block
+off. The partition's timing views and its measured clock insertion, which
+the top's tree is aligned on, come from the same extraction.
+
+15.2 Clock arrivals
+-------------------
+
+The mean arrivals that sign-off measured on the layouts of release 1.5 are
+listed below (run release-1.5). The top's figure is the mean over the
+registers of both levels, timed flat.
+
+====================================  ========  ========  ========
+Mean clock arrival                    SS (ps)   TT (ps)   FF (ps)
+====================================  ========  ========  ========
+``core_clk``, port to registers       532.8     381.4     294.8
+``hclk``, port to top registers       164.9     121.5     96.4
+``core_clk``, partition pin to its    220.2     154.1     117.6
+registers
+====================================  ========  ========  ========
+
+The station, read and host port registers lie from 9.1 ps before to 5.1
+ps after the mean at SS (``make top-port-clock``, top-route-25), and
+sign-off reads every register on a port path, the scan chains' ends
+included, within 13.1 ps of the mean, against its bound of 33 ps. At SS
+the mean of ``core_clk`` lies 532.8 ps after the edge at its port, so an
+``rd_`` input, for example, must reach its pin within 818 ps of the edge at
+the ``core_clk`` port (829 ps in release 1.4).
+
+15.3 Sign-off state
+-------------------
+
+Both levels pass the project's sign-off at 667 ps with the locked limits,
+and the project's flat timing passes every mode at SS and FF. The main
+figures of the release's layouts are listed below (run release-1.5).
+
+==========================  ==========================  ==========================
+Figure                      ``bfd_core``                ``bfd_top``
+==========================  ==========================  ==========================
+Setup, ``func`` and         +25.2 ps at SS              +11.8 ps at SS
+``mbist``
+Hold, every mode            +8.3 ps at FF               +0.4 ps at FF
+Flat timing, both levels    setup +5.4 ps at SS         hold +3.2 ps at FF
+Power on the workload       51.7 mW, estimate           441.8 mW, estimate
+Static drop                 0.42%, estimate             1.14%, estimate
+Spare cells                 13 clusters, 195 cells      24 clusters, 384 cells
+Throughput                                              19.84 Gb/s (1,393 cycles a
+                                                        codeword)
+==========================  ==========================  ==========================

@@ -94,3 +94,16 @@ checks-9,86a792c,both,project checks,12.6,0,10.4,,,,"make checks on core-route-6
 core-signoff-12,86a792c,bfd_core,sign-off,33.2,0,9.7,0,0,,"make signoff-bfd_core on core-route-6 in the main build: SIGNOFF PASS (29), record compared; 52.13 mW"
 top-signoff-12,86a792c,bfd_top,sign-off,8.8,0,11.4,0,0,,"make signoff-bfd_top on top-route-18: SIGNOFF PASS (30), record of top-signoff-11 compared and passed; 446.12 mW, 19.84 Gb/s, drop 1.15%, port skew 9.6 ps at SS and 12.3 ps at FF"
 release-1.4-2,cdea36b,both,release,8.8,0,9.7,0,0,,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 94 min, exit 0; SIGNOFF PASS bfd_core (29) and bfd_top (30), locked limits and records compared; every project check passes; DEFs and netlists byte-identical to core-route-6 and top-route-18; port registers -6.7 to +4.2 ps at SS; 52.13 and 446.12 mW, 19.84 Gb/s"
+hold-1,ad33071,bfd_core,detailed route,21.7,0,10.1,0,0,4197.6,"core-route-6's placement with the two-pass hold repair, nothing else changed: hold cells 1,336 (107.60 um2) to 1,223 (78.64 um2; 130 buffers and 1,093 delay cells); cells 4,221.5 to 4,197.6 um2; utilization 64.5%; worst macro path 61.9 ps"
+spare-trial-1,b8a3ad9,both,placement,,,,,,,"make spare-trial: one spare cluster a level, placed; sign-off's structure (6 of 6, 7 of 7), equiv (6 of 6 each) and gatesim (24 of 24 each) pass at bfd_core and bfd_top"
+core-route-7,746d01f,bfd_core,detailed route,25.1,0,8.4,0,0,4233,"13 spare clusters (195 cells, 23.9 um2), two-pass hold repair, setup margin 5 and hold margin 8 ps; hold cells 1,561 (99.92 um2: 207 buffers, 1,354 delay cells); utilization 64.8%; chains 578 to 585; final extraction, func at SS and FF"
+top-route-19,faf0fd0,bfd_top,detailed route,7.7,0,-12.0,0,0,,"24 spare clusters, two-pass hold, final extraction: hold at FF -12.0 ps at u_fw_s1_g0 inputs, whose leaf hung on a buffer in the spine 109 um away"
+top-route-20,d4388f1,bfd_top,global route,-7.7,,,1,,,"uncommitted trial: a port leaf on a detour moves onto the net above its parent; one M4 edge a track over at x = 210, y = 122 um"
+top-route-21,d4388f1,bfd_top,global route,-0.9,,,1,,,"uncommitted trial: pin row bands of 12 um; one M4 edge a track over at x = 210, y = 133 um"
+top-route-22,d4388f1,bfd_top,global route,-0.9,,,1,,,"uncommitted trial: every round of congestion removal asked; the router ended at round 18 with the same edge over"
+top-route-23,d4388f1,bfd_top,detailed route,11.6,0,-0.3,0,0,,"uncommitted trial: bands of 8 um, no M4 reserve; routed clean; hold at FF -0.3 ps at u_fw_s1_g2.q[40] on the final extraction"
+top-slack-1,d4388f1,bfd_top,sign-off,11.8,0,-0.6,,,,"signoff --only slack on top-route-23: FAIL, hold/func/FF -0.000617 ns at fw_in_data[222] to u_fw_s1_g2.q[40]"
+top-route-24,d4388f1,bfd_top,detailed route,-10.8,,0.5,0,0,,"uncommitted trial: a third ECO pass with the fast corner alone (with and without the setup-room list): hold +6.0 ps in the pass, setup at SS -10.8 ps at u_fw_s1_g0 inputs"
+top-route-25,b3dbf04,bfd_top,detailed route,11.6,0,0.7,0,0,,"third ECO pass with both corners; every mode met at SS and FF on the final extraction; hold cells 4,726 (361.34 um2: 3,341 buffers, 1,385 delay cells); port registers -9.1 to +5.1 ps at SS; chains 364 to 616"
+release-1.5,746d01f,both,release,11.8,0,0.4,0,0,,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 77 min, exit 2; SIGNOFF PASS bfd_core (29), records compared; bfd_top 29 passed, FAIL record alone (excepted_endpoints 2730 against 2728, wire_length_um 686,997 against 658,040); every project check passes; flat timing +5.4/+3.2 ps; 51.68 and 441.83 mW"
+record-1,746d01f,bfd_top,sign-off,,,,,,,"signoff --only routing,exceptions --record on the layouts of release-1.5: wire_length_um 686,997 and excepted_endpoints 2,730 written to runs/signoff.csv"
