@@ -253,8 +253,16 @@ The spare clusters and the new layout moved the top's wire length 4.4% and
 its excepted endpoints by two. Both figures were recorded again on the same
 layouts with ``signoff run signoff/bfd_top.toml --only routing,exceptions
 --record`` (e30a5d2). Every other recorded figure is still release 1.4's
-and lies within 2% of release 1.5's. The release is the run of the commit
-that carries the new record.
+and lies within 2% of release 1.5's.
+
+The release run release-1.5-2 built a clean clone of d577239, which carries
+the new record, with an empty build folder and ran
+``make signoff SIGNOFF_FLAGS=--release`` (75 min). It ended SIGNOFF PASS at
+``bfd_core`` (29 passed) and ``bfd_top`` (30 passed) with the locked limits
+and the records compared, and every project check passed. Both levels'
+DEFs and netlists were byte for byte those of release-1.5. A first attempt
+of the same commit stopped in the partition's views when the build disk
+filled, and was started again on an empty build folder.
 
 Short excerpts of release-1.5's reports::
 

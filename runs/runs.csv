@@ -107,3 +107,5 @@ top-route-24,d4388f1,bfd_top,detailed route,-10.8,,0.5,0,0,,"uncommitted trial: 
 top-route-25,b3dbf04,bfd_top,detailed route,11.6,0,0.7,0,0,,"third ECO pass with both corners; every mode met at SS and FF on the final extraction; hold cells 4,726 (361.34 um2: 3,341 buffers, 1,385 delay cells); port registers -9.1 to +5.1 ps at SS; chains 364 to 616"
 release-1.5,746d01f,both,release,11.8,0,0.4,0,0,,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 77 min, exit 2; SIGNOFF PASS bfd_core (29), records compared; bfd_top 29 passed, FAIL record alone (excepted_endpoints 2730 against 2728, wire_length_um 686,997 against 658,040); every project check passes; flat timing +5.4/+3.2 ps; 51.68 and 441.83 mW"
 record-1,746d01f,bfd_top,sign-off,,,,,,,"signoff --only routing,exceptions --record on the layouts of release-1.5: wire_length_um 686,997 and excepted_endpoints 2,730 written to runs/signoff.csv"
+release-1.5-2,d577239,both,release,11.8,0,0.4,0,0,,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 75 min, exit 0; SIGNOFF PASS bfd_core (29) and bfd_top (30), locked limits and records compared; every project check passes, the spare layout check among them; 51.68 and 441.83 mW, 19.84 Gb/s; a first attempt stopped when the build disk filled"
+ci-15,d577239,both,CI,,,,,,,".ci/run on a clean clone with an empty HOME: 19 passed, 0 failed"
