@@ -224,8 +224,21 @@ Clock         Functional        Scan shift  Reaches
               MHz                           crossings in the west end zone
 ============  ================  ==========  ===================================================
 
-The two clocks are asynchronous, and the block makes no assumption about
-their phase or ratio. The block's own constraints use 20 ps of setup
+The two clocks are asynchronous, and the function holds at any phase and
+ratio between them. The figures that the interface document gives in
+``hclk`` cycles (sections 5.2, 8.1, 8.2, 9.2 and 9.3) hold with ``core_clk``
+at 667 ps and ``hclk`` at 1,336 to 1,428 ps. Other ratios keep the function
+but not those figures.
+
+``hclk`` may stop between AHB-Lite transfers, once the data phase of the
+last one has ended, for any length of time with ``hresetn`` high. While it
+is stopped, the shadow copy that each decode needs waits for it, so a frame
+that has been accepted does not start its decode, and later beats wait with
+``rd_ready`` low. A decode or unload already started and an MBIST run go on.
+``core_clk`` must run whenever ``core_rst_n`` is high. Stopping it outside
+reset is outside this specification.
+
+The block's own constraints use 20 ps of setup
 uncertainty, 8 ps of hold uncertainty and a 5% OCV derate. The clock gates
 inside the partitions are the kit's ICG behind the wrapper ``clock_gate``.
 From release 1.3 each macro clock pin also has a gate of its own, with a

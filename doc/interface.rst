@@ -278,8 +278,10 @@ Bits     Field               Value
 =======  ==================  ====================================================
 
 A result is delivered when its last beat transfers on ``host_``, and all
-results count, framing errors included. RESULT has the fields listed below.
-Both registers change when a result is delivered.
+results count, framing errors included. Both registers show a result from
+the fourth ``core_clk`` edge after the edge at which its last beat transfers,
+and a core access taken by the core domain from then on reads it. RESULT has
+the fields listed below.
 
 =======  ==============  ========================================================
 Bits     Field           Value
@@ -304,7 +306,8 @@ Bits     Field       Value
 [1]      running     A run is in progress
 [2]      any_fail    OR of the 72 fail bits, valid with done
 [31:16]  cycles      ``core_clk`` cycles of the last run from its accepted start
-                     to done, saturating at 65,535
+                     to done, saturating at 65,535. During a run, the cycles
+                     counted so far
 =======  ==========  ============================================================
 
 MBIST_FAIL0 holds fail bits 31 to 0, MBIST_FAIL1 bits 63 to 32 and
@@ -421,7 +424,11 @@ Core  Address  Reset value
 
 CORE_WEIGHT(i) holds the boundary report that core ``i`` made last, listed
 below. A recount after a state broadcast and a framing error leave it
-unchanged.
+unchanged. At the end of a decode each core's register holds its own last
+report, which for a core out of step with the slowest enabled core can lie
+one boundary past the boundary at which the decode ended, or before it. The
+weight of a report made after a state broadcast that the core took in the
+middle of an iteration is free.
 
 =======  ======  ==================================================
 Bits     Field   Value
@@ -579,10 +586,10 @@ register. Reads of different registers are not taken at one instant.
 9.1 Minimum length
 ------------------
 
-Each reset must be held low for at least 8 ``hclk`` cycles (11.43 ns) with
-both clocks running, alone or together. The specification derives this
-figure in its section on resets. A shorter pulse is outside this
-specification.
+Each reset must be held low for at least 8 ``hclk`` cycles and at least 16
+``core_clk`` cycles, with both clocks running, alone or together. The
+specification derives this figure in its section on resets. A shorter pulse
+is outside this specification.
 
 9.2 Core reset alone
 --------------------

@@ -54,8 +54,8 @@ load_ff   = 5
 # Every partition port is registered at its edge. The top keeps its spine
 # register's clock to QN (60 ps at SS), two repeated 100 um M4 segments of
 # the spine (160 ps) and a 5% late derate (11 ps), rounded up to 250 ps. The
-# partition then has 444 ps from its pin to its edge register after 20 ps of
-# uncertainty. An output gives the top the same 250 ps for its wire and the
+# partition then has 397 ps from its pin to its edge register after 20 ps of
+# uncertainty at 667 ps. An output gives the top the same 250 ps for its wire and the
 # receiving register's setup.
 [[timing.port]]
 name      = "*"
