@@ -16,7 +16,8 @@ CHECKS_PYTHON  = python3
 
 checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth \
         check-floorplan check-utilization check-chains check-channels check-spares check-flat-timing check-disabled-core \
-        check-extra-bench check-macro-clock-gates check-reset-values check-mbist-race check-mutant-bench \
+        check-extra-bench check-macro-clock-gates check-reset-values check-mbist-race check-codewords \
+        check-mutant-bench \
         check-port-enables
 
 # ============================================================================
@@ -275,6 +276,19 @@ MBIST_RACE_RTL_DIR ?=
 check-mbist-race:
 	$(CHECKS_PYTHON) tests/mbist_race/mbist_race.py --build $(CHECKS_BUILD)/mbist_race \
 	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' $(if $(MBIST_RACE_RTL_DIR),--rtl-dir $(MBIST_RACE_RTL_DIR))
+
+# ============================================================================
+# Decoded results against their codewords, revisiting strides
+# ============================================================================
+
+.PHONY: check-codewords
+
+# The top's RTL (rtl/ or CODEWORDS_RTL_DIR) at the design's core period
+CODEWORDS_RTL_DIR ?=
+
+check-codewords:
+	$(CHECKS_PYTHON) tests/codewords/codewords.py --build $(CHECKS_BUILD)/codewords \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' $(if $(CODEWORDS_RTL_DIR),--rtl-dir $(CODEWORDS_RTL_DIR))
 
 # ============================================================================
 # Surviving mutants caught by the RTL's assertions
