@@ -17,7 +17,7 @@ CHECKS_PYTHON  = python3
 checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate check-mbist-gate-synth \
         check-floorplan check-utilization check-chains check-channels check-spares check-flat-timing check-disabled-core \
         check-extra-bench check-macro-clock-gates check-reset-values check-mbist-race check-codewords \
-        check-mutant-bench \
+        check-framing-wait check-mutant-bench \
         check-port-enables
 
 # ============================================================================
@@ -289,6 +289,19 @@ CODEWORDS_RTL_DIR ?=
 check-codewords:
 	$(CHECKS_PYTHON) tests/codewords/codewords.py --build $(CHECKS_BUILD)/codewords \
 	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' $(if $(CODEWORDS_RTL_DIR),--rtl-dir $(CODEWORDS_RTL_DIR))
+
+# ============================================================================
+# Framing-error frames behind results held on host_
+# ============================================================================
+
+.PHONY: check-framing-wait
+
+# The top's RTL (rtl/ or FRAMING_WAIT_RTL_DIR) at the design's core period
+FRAMING_WAIT_RTL_DIR ?=
+
+check-framing-wait:
+	$(CHECKS_PYTHON) tests/framing_wait/framing_wait.py --build $(CHECKS_BUILD)/framing_wait \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' $(if $(FRAMING_WAIT_RTL_DIR),--rtl-dir $(FRAMING_WAIT_RTL_DIR))
 
 # ============================================================================
 # Surviving mutants caught by the RTL's assertions
