@@ -46,6 +46,8 @@ function_lane() {
   step extra_bench make check-extra-bench
   step reset_values make check-reset-values
   step mbist_race make check-mbist-race
+  step codewords make check-codewords
+  step framing_wait make check-framing-wait
   step mutant_bench make check-mutant-bench
   step port_enables make check-port-enables
   step checks_selftest make checks-selftest
