@@ -123,6 +123,21 @@ def race_run(args, folder, flaw=None):
             "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
 
 
+def codewords_run(args, folder, flip=False):
+    rtl_dir = inputs.rtl_copy(os.path.join(folder, "src"))
+    command = [PYTHON, os.path.join(TESTS, "codewords/codewords.py"), "--rtl-dir", rtl_dir,
+               "--groups", "reset_strides", "reset_strides_broadcast",
+               "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+    return command + (["--flip-codeword"] if flip else [])
+
+
+def framing_run(args, folder, flip=None):
+    rtl_dir = inputs.rtl_copy(os.path.join(folder, "src"))
+    command = [PYTHON, os.path.join(TESTS, "framing_wait/framing_wait.py"), "--rtl-dir", rtl_dir,
+               "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+    return command + (["--flip-expected", str(flip)] if flip is not None else [])
+
+
 def mutant_run(args, folder, flaw=None, uncaught=False):
     rtl_dir = inputs.rtl_copy(os.path.join(folder, "src"), flaw)
     command = [PYTHON, os.path.join(TESTS, "mutant_bench/mutant_bench.py"), "--rtl-dir", rtl_dir,
@@ -310,6 +325,19 @@ CASES = [
     ("race_idle", "MBIST race", "RTL that grants an MBIST start without the loader's idle state",
      lambda args, folder: race_run(args, folder, "idle"), False,
      r"MBIST start granted with a frame open(.*\n)*FAIL mbist_race: "),
+    ("codewords_good", "codewords", "RTL in a folder of its own, the groups of the reset strides",
+     lambda args, folder: codewords_run(args, folder), True,
+     r"^PASS codewords: 8 results of 8 frames in 2 groups, 8 successes, 0 unlike the codeword, 0 unlike the model"),
+    ("codewords_flipped", "codewords", "bit 0 of word 0 of every expected codeword inverted",
+     lambda args, folder: codewords_run(args, folder, flip=True), False,
+     r"success \(status [0-9a-f]{4}\) with 1 word unlike the codeword, first word 0 bits 0$(.*\n)*"
+     r"FAIL codewords: 8 results .* 8 unlike the codeword, 0 unlike the model"),
+    ("framing_good", "framing wait", "RTL in a folder of its own",
+     lambda args, folder: framing_run(args, folder), True, r"^PASS framing_wait: 5 results in order A to E"),
+    ("framing_flipped", "framing wait", "bit 7 of word 0 of C's expected result inverted",
+     lambda args, folder: framing_run(args, folder, flip=7), False,
+     r"result 2 \(frame C\) beat 0: expected last 0 status 4080 data [0-9a-f]{16}, got last 0 status 4080(.*\n)*"
+     r"FAIL framing_wait: "),
     ("mutant_good", "mutant bench", "RTL in a folder of its own, the listed mutants",
      lambda args, folder: mutant_run(args, folder), True, r"^PASS mutant_bench: 3 of 3 mutants caught"),
     ("mutant_no_check", "mutant bench", "RTL without the single-port wrapper's gate enable assertion",
