@@ -48,6 +48,8 @@ function_lane() {
   step mbist_race make check-mbist-race
   step mutant_bench make check-mutant-bench
   step port_enables make check-port-enables
+  step ahb_reset make check-ahb-reset
+  step reset_crossing make check-reset-crossing
   step checks_selftest make checks-selftest
 }
 

@@ -290,6 +290,30 @@ check-mutant-bench:
 	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' $(if $(MUTANT_BENCH_RTL_DIR),--rtl-dir $(MUTANT_BENCH_RTL_DIR))
 
 # ============================================================================
+# Transfers at the first edge after hresetn, and fabric reset crossings
+# ============================================================================
+
+.PHONY: check-ahb-reset check-reset-crossing
+
+checks: check-ahb-reset check-reset-crossing
+
+# The top's RTL (rtl/ or AHB_RESET_RTL_DIR) behind a bus multiplexer, then
+# again with the slave's reset sources released one hclk edge apart
+AHB_RESET_RTL_DIR ?=
+
+check-ahb-reset:
+	$(CHECKS_PYTHON) tests/ahb_reset/ahb_reset.py --build $(CHECKS_BUILD)/ahb_reset \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' $(if $(AHB_RESET_RTL_DIR),--rtl-dir $(AHB_RESET_RTL_DIR))
+
+# The top's RTL (rtl/ or RESET_CROSSING_RTL_DIR) flattened by the open
+# synthesis tool, after the check's own two cases
+RESET_CROSSING_RTL_DIR ?=
+
+check-reset-crossing:
+	$(CHECKS_PYTHON) tests/reset_crossing/reset_crossing.py --build $(CHECKS_BUILD)/reset_crossing \
+	  $(if $(RESET_CROSSING_RTL_DIR),--rtl-dir $(RESET_CROSSING_RTL_DIR))
+
+# ============================================================================
 # Registered macro port enables against release 1.3
 # ============================================================================
 
