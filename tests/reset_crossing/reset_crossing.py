@@ -91,8 +91,11 @@ def elaborate(files, top, defines, directory):
                         "opt_clean",
                         "write_json %s" % output])
     run(script, os.path.join(directory, "elaborate.log"))
+
+    # The flattened top takes about 300 MB, so it is read once and removed.
     with open(output) as handle:
         design = json.load(handle)
+    os.remove(output)
     if top not in design.get("modules", {}):
         raise CheckError("the elaborated netlist holds no module %s" % top)
     return design
