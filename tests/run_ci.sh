@@ -50,6 +50,8 @@ function_lane() {
   step framing_wait make check-framing-wait
   step mutant_bench make check-mutant-bench
   step port_enables make check-port-enables
+  step ahb_reset make check-ahb-reset
+  step reset_crossing make check-reset-crossing
   step checks_selftest make checks-selftest
 }
 
