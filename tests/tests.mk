@@ -18,7 +18,7 @@ checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate ch
         check-floorplan check-utilization check-chains check-channels check-spares check-flat-timing check-disabled-core \
         check-extra-bench check-macro-clock-gates check-reset-values check-mbist-race check-codewords \
         check-framing-wait check-mutant-bench \
-        check-port-enables
+        check-port-enables check-ahb-reset check-reset-crossing
 
 # ============================================================================
 # Scan shift through every chain
@@ -321,8 +321,6 @@ check-mutant-bench:
 # ============================================================================
 
 .PHONY: check-ahb-reset check-reset-crossing
-
-checks: check-ahb-reset check-reset-crossing
 
 # The top's RTL (rtl/ or AHB_RESET_RTL_DIR) behind a bus multiplexer, then
 # again with the slave's reset sources released one hclk edge apart
