@@ -69,7 +69,9 @@ def write_table(path, registers, internals, sources):
              "  localparam string       INTERNAL_NAME  [INTERNALS] = %s;" % sv_list(
                  '"%s"' % internal.path for internal in internals),
              "  localparam logic [31:0] INTERNAL_RESET [INTERNALS] = %s;" % sv_list(
-                 "32'h%08X" % internal.reset for internal in internals),
+                 "32'h%08X" % (internal.reset or 0) for internal in internals),
+             "  localparam bit          INTERNAL_KEPT  [INTERNALS] = %s;" % sv_list(
+                 "1'b%d" % (internal.reset is None) for internal in internals),
              "  localparam int          INTERNAL_BITS  [INTERNALS] = %s;" % sv_list(
                  "%d" % internal.bits for internal in internals),
              "  localparam bit          INTERNAL_CORE  [INTERNALS] = %s;" % sv_list(

@@ -19,10 +19,11 @@ module reset_values_tb;
   localparam int REPORT_LIMIT  = 40;
 
   // Core registers are judged by the core reset after rounds 2 and 3, and
-  // the slave's copy of the last CORE_ENABLE write by the fabric reset after
-  // rounds 1 and 3. Each pair of patterns therefore moves every bit of them
-  // away from its reset value once. The decode of each round enables one
-  // core, so the hub's enables and its single-core flag move too.
+  // fabric registers by the fabric reset after rounds 1 and 3. Each pair of
+  // patterns therefore moves every bit of them away from its reset value
+  // once. The decode of each round enables one core, so the hub's enables
+  // and its single-core flag move too. The slave's copy of the last
+  // CORE_ENABLE write has no reset and must be kept through every reset.
   localparam logic [31:0] FABRIC_PATTERN [1:3] = '{32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hA5A5_A5A5};
   localparam logic [31:0] CORE_PATTERN   [1:3] = '{32'h5A5A_5A5A, 32'h5A5A_5A5A, 32'hA5A5_A5A5};
   localparam int          DECODE_CORE    [1:3] = '{2, 2, 5};
@@ -155,11 +156,12 @@ module reset_values_tb;
   // Ports held during each reset
   // ==========================================================================
 
-  // The interface holds ahb_hreadyout low through hresetn, and rd_ready and
-  // host_valid low through core_rst_n. A register whose reset was removed
-  // keeps its value here even where it settles before the first read.
+  // The interface holds ahb_hreadyout high through hresetn (AHB-Lite 7.1.2),
+  // and rd_ready and host_valid low through core_rst_n. A register whose
+  // reset was removed keeps its value here even where it settles before the
+  // first read.
   always @(negedge hclk)
-    if (hresetn === 1'b0 && ahb_hreadyout !== 1'b0)
+    if (hresetn === 1'b0 && ahb_hreadyout !== 1'b1)
       problem($sformatf("ahb_hreadyout %b while hresetn is low at %0.3f ns", ahb_hreadyout, $realtime));
 
   always @(negedge core_clk)
@@ -292,6 +294,7 @@ module reset_values_tb;
   logic [31:0] prior          [REGISTERS];
   logic [31:0] written         [REGISTERS];
   logic [31:0] internal_prior [INTERNALS];
+  bit          state_taken = 1'b0;
 
   function automatic bit reset_by(input bit core_domain, input bit fabric, input bit core);
     return core_domain ? core : fabric;
@@ -356,11 +359,12 @@ module reset_values_tb;
       internal_prior[index] = internal_value[index];
       if ($isunknown(internal_prior[index]))
         problem($sformatf("%s is %h before %s", INTERNAL_NAME[index], internal_prior[index], round));
-      else if (disturbed && reset_by(INTERNAL_CORE[index], fabric, core) &&
+      else if (disturbed && !INTERNAL_KEPT[index] && reset_by(INTERNAL_CORE[index], fabric, core) &&
                internal_prior[index] == INTERNAL_RESET[index])
         problem($sformatf("%s holds its reset value %0h before %s, so that reset is not tested",
                           INTERNAL_NAME[index], internal_prior[index], round));
     end
+    state_taken = 1'b1;
   endtask
 
   // ==========================================================================
@@ -391,8 +395,10 @@ module reset_values_tb;
   endtask
 
   // A register is expected at its table value where this reset covers its
-  // domain, and otherwise at the value that it held before. State registers
-  // are sampled first, before any access can change them.
+  // domain, and otherwise at the value that it held before. A state register
+  // without reset is expected at its value before every reset, and is not
+  // judged after power-up. State registers are sampled first, before any
+  // access can change them.
   task automatic check_round(input string round, input bit fabric, input bit core, input bit sweep);
     logic [31:0] data;
     logic [31:0] expected;
@@ -401,14 +407,15 @@ module reset_values_tb;
     int          refused;
 
     for (int index = 0; index < INTERNALS; index++) begin
-      expected = reset_by(INTERNAL_CORE[index], fabric, core) ? INTERNAL_RESET[index] : internal_prior[index];
+      logic reset_applies;
+      reset_applies = reset_by(INTERNAL_CORE[index], fabric, core) && !INTERNAL_KEPT[index];
+      expected = reset_applies ? INTERNAL_RESET[index] : internal_prior[index];
       if (internal_bits[index] != 16'(INTERNAL_BITS[index]))
         problem($sformatf("%s has %0d bits, the table gives %0d", INTERNAL_NAME[index], internal_bits[index],
                           INTERNAL_BITS[index]));
-      if (internal_value[index] !== expected)
+      if ((reset_applies || state_taken) && internal_value[index] !== expected)
         problem($sformatf("after %s %s is %0h, expected %0h (%s)", round, INTERNAL_NAME[index],
-                          internal_value[index], expected,
-                          reset_by(INTERNAL_CORE[index], fabric, core) ? "reset value" : "kept"));
+                          internal_value[index], expected, reset_applies ? "reset value" : "kept"));
     end
 
     for (int index = 0; index < REGISTERS; index++) begin

@@ -341,6 +341,9 @@ def register_map(path):
 # ============================================================================
 
 class Internal:
+    """A state register of the specification. A reset of None marks a
+    register without reset, which every reset must leave as it was."""
+
     def __init__(self, path, bits, domain, reset):
         self.path = path
         self.bits = bits
@@ -362,13 +365,19 @@ def internal_registers(path):
         where = table.where(line)
         match = PATH.match(name)
         reset_match = re.match(r"^(fabric|core), (.+)$", reset)
-        if match is None or not re.match(r"^\d+$", bits) or clock not in CLOCK_DOMAINS or reset_match is None:
+        if match is None or not re.match(r"^\d+$", bits) or clock not in CLOCK_DOMAINS or \
+                (reset_match is None and reset != "none"):
             raise TableError("%s: unparsed row '%s'" % (where, " ".join((name, bits, clock, reset))))
+        if int(bits) > 32:
+            raise TableError("%s: %s has %s bits, more than a 32-bit probe holds" % (where, match.group(1), bits))
+        if reset_match is None:
+            registers.append(Internal(match.group(1), int(bits), CLOCK_DOMAINS[clock], None))
+            continue
         if CLOCK_DOMAINS[clock] != reset_match.group(1):
             raise TableError("%s: %s on %s is reset with the %s domain" % (where, match.group(1), clock,
                                                                          reset_match.group(1)))
         value = number(reset_match.group(2), where)
-        if int(bits) > 32 or value >> int(bits):
+        if value >> int(bits):
             raise TableError("%s: reset value %s does not fit %s bits" % (where, reset_match.group(2), bits))
         registers.append(Internal(match.group(1), int(bits), reset_match.group(1), value))
 
