@@ -542,8 +542,8 @@ The core enables take the registers listed below, 9 flops on ``hclk`` and
 ======================================  ====  ============  ================
 Register                                Bits  Clock         Reset
 ======================================  ====  ============  ================
-``u_regs.u_slave.access_write_q``       1     ``hclk``      fabric, 0
-``u_regs.u_slave.access_write_data_q``  8     ``hclk``      fabric, 0
+``u_regs.u_slave.access_write_q``       1     ``hclk``      none
+``u_regs.u_slave.access_write_data_q``  8     ``hclk``      none
 ``u_regs.u_agent.core_enable_q``        8     ``core_clk``  core, ``0xFF``
 ``u_hub.enable_q``                      8     ``core_clk``  core, ``0xFF``
 ``u_hub.single_q``                      1     ``core_clk``  core, 0

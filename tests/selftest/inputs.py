@@ -451,8 +451,11 @@ def rtl_copy(directory, flaw=None):
         "hub_enable_kept": [("bfd_hub.sv", "      enable_q <= '1;\n", ""),
                             ("bfd_hub.sv", "  logic [NUM_CORES-1:0] enable_q;",
                              "  logic [NUM_CORES-1:0] enable_q = '1;")],
-        "slave_ready_kept": [("bfd_regs_slave.sv", "      ready_q <= 1'b0;\n", ""),
-                             ("bfd_regs_slave.sv", "  logic   ready_q;", "  logic   ready_q = 1'b0;")],
+        "slave_ready_kept": [("bfd_regs_slave.sv", "      ready_q <= 1'b1;\n", ""),
+                             ("bfd_regs_slave.sv", "  logic   ready_q;", "  logic   ready_q = 1'b1;")],
+        "slave_data_reset": ("bfd_regs_slave.sv", "    if (!fabric_reset) begin\n      if (take",
+                             "    if (fabric_reset) begin\n      access_write_data_q <= '0;\n    end else begin\n"
+                             "      if (take"),
         "slave_phase_kept": [("bfd_regs_slave.sv", "      phase_q <= PHASE_IDLE;\n", ""),
                              ("bfd_regs_slave.sv", "  phase_t phase_q;", "  phase_t phase_q = PHASE_IDLE;")],
         "take": ("bfd_loader.sv", "reopen & cores_released & ~mbist_take & ~mbist_start",
