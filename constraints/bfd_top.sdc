@@ -181,8 +181,12 @@ set_output_delay {*}$outside_fabric -min 0           $ahb_out
 # hclk: fabric reset
 # ----------------------------------------------------------------------------
 
-set_input_delay {*}$outside_fabric -max $other_budget [get_ports hresetn]
-set_input_delay {*}$outside_fabric -min 0             [get_ports hresetn]
+# The system releases hresetn on an hclk edge, as AHB-Lite requires, and the
+# register block takes that release directly. It is therefore an AHB input
+# with the AHB budget, and keeps setup and hold (recovery and removal at
+# HREADYOUT and HRESP) into the hclk registers.
+set_input_delay {*}$outside_fabric -max $ahb_budget [get_ports hresetn]
+set_input_delay {*}$outside_fabric -min 0           [get_ports hresetn]
 
 # ----------------------------------------------------------------------------
 # hclk: top chains 78 and 79
@@ -197,13 +201,18 @@ set_output_delay {*}$outside_fabric -min 0             [get_ports {scan_out[78] 
 # Reset ports
 # ============================================================================
 
-# Both resets assert asynchronously and are released through a synchronizer
-# in each domain, and they are held for at least eight hclk cycles. Their
-# assertion is therefore bounded to one hclk period (of the mode: in shift,
-# test_mode takes every reset straight from its port), through the reset
-# synchronizers and the logic behind them, and has no hold check.
-set_max_delay $fabric_period -ignore_clock_latency -from [get_ports {core_rst_n hresetn}] ;# asynchronous assertion, one hclk period
-set_false_path -hold -from [get_ports {core_rst_n hresetn}]                     ;# board resets, no phase relation
+# The core reset asserts asynchronously and is released through a
+# synchronizer in each domain, and it is held for at least eight hclk
+# cycles. Its assertion is therefore bounded to one hclk period (of the
+# mode: in shift, test_mode takes it straight from its port), through the
+# reset synchronizers and the logic behind them, and has no hold check.
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports core_rst_n] ;# asynchronous assertion, one hclk period
+set_false_path -hold -from [get_ports core_rst_n]                               ;# board reset, no phase relation
+
+# In core_clk, hresetn reaches only the first stage of
+# u_regs.u_fabric_alive_sync. That path is bounded like the core reset.
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks core_clk] ;# asynchronous to core_clk, one hclk period
+set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]                               ;# asynchronous to core_clk, no phase relation
 
 # ============================================================================
 # Crossings between hclk and core_clk

@@ -47,9 +47,22 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[crossing]]
 scheme = "reset"
-from   = ["core_rst_n", "hresetn"]
+from   = ["core_rst_n"]
 modes  = ["func", "mbist"]
-reason = "board resets, asserted asynchronously and released by a synchronizer in each domain"
+reason = "core reset, asserted asynchronously and released by a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["hresetn"]
+to     = ["u_regs.u_fabric_alive_sync.first_stage", "u_regs.u_fabric_assert_sync.first_stage"]
+modes  = ["func", "mbist"]
+reason = "fabric reset into two-flop synchronizers: on core_clk the view of the core halves of the handshakes, on hclk the assertion that reaches every hclk register but HREADYOUT and HRESP"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+modes  = ["func", "mbist"]
+reason = "AHB-Lite bus reset, released on an hclk edge by the system and timed as an hclk input with the AHB budget (setup and hold into the register block, recovery and removal at HREADYOUT and HRESP); the other hclk registers reset synchronously while both hresetn and its copy from u_fabric_assert_sync are low, so its assertion reaches them on hclk edges only, and only the HREADYOUT and HRESP flops take it asynchronously"
 
 [[crossing]]
 scheme = "other"
@@ -70,17 +83,17 @@ reason = "request and acknowledge levels of the register access and shadow copy 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_slave.access_write_q", "u_regs.u_slave.access_write_data_q"]
-reason = "write flag and CORE_ENABLE bits of an access, loaded by the slave no later than the edge that raises the request and held while it is high, used by the agent only in the cycle that takes the request out of its two-stage synchronizer"
+reason = "write flag and CORE_ENABLE bits of an access, loaded by the slave no later than the edge that raises the request and held while it is high, with no reset, used by the agent only in the cycle that takes the request out of its two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_slave.access_index_q"]
-reason = "word index, held by the slave while its request is high, used by the agent only in the cycle that takes the synchronized request (also the MBIST start decode)"
+reason = "word index, held by the slave while its request is high, with no reset, used by the agent only in the cycle that takes the synchronized request (also the MBIST start decode)"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_agent.access_error_q", "u_regs.u_agent.access_data_q"]
-reason = "error flag and read word, loaded on the edge that raises the acknowledge and held until the next request, read by the slave only after that acknowledge has passed its synchronizer"
+reason = "error flag and read word, loaded on the edge that raises the acknowledge and held until the next request, with no reset, read by the slave only after that acknowledge has passed its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
