@@ -257,12 +257,20 @@ after the ``core_clk`` port at SS, so their registers see the clock 21 to
 4.2 Resets
 ----------
 
-``core_rst_n`` and ``hresetn`` are active low. Each is asserted
-asynchronously and released by a reset synchronizer in its own domain, so
-the chip can drive them from any clock. The core reset reaches each
-partition through the synchronizer, one spine register and the partition's
-edge register. The end zones take a registered copy of the release and
-leave reset one ``core_clk`` cycle after the hub.
+``core_rst_n`` and ``hresetn`` are active low and may be asserted at any
+time. The core reset is released by a reset synchronizer in each domain,
+so the chip can release it from any clock. It reaches each partition
+through the synchronizer, one spine register and the partition's edge
+register. The end zones take a registered copy of the release and leave
+reset one ``core_clk`` cycle after the hub.
+
+``hresetn`` is the AHB-Lite bus reset. The chip must release it after a
+rising edge of ``hclk``, within the AHB budget of section 5, as AMBA 3
+AHB-Lite (section 7.1.2) requires of the system. The register block takes
+that release without a synchronizer, so it takes an address phase at the
+next ``hclk`` edge, and it holds ``ahb_hreadyout`` high while ``hresetn``
+is low. A release of ``hresetn`` that misses that budget is outside the
+specification.
 
 Each reset must be held low for at least 8 ``hclk`` cycles (11.43 ns, 16
 ``core_clk`` cycles), alone or together, with both clocks running. The
@@ -277,7 +285,7 @@ Reset             Item to clear                                        Time
 ``core_rst_n``    End-zone copy of the release                         1 ``core_clk``
 ``core_rst_n``    Register block's view of the core domain             4 ``hclk``
 ``core_rst_n``    ERROR response of a waiting core access              2 ``hclk``
-``hresetn``       Fabric reset synchronizer                            2 ``hclk``
+``hresetn``       Assertion synchronizer of the ``hclk`` registers     2 ``hclk``
 ``hresetn``       Handshake reset of the core halves                   2 ``core_clk``
 Either            Handshake flags and their synchronizers, both sides  2 of each clock
 ================  ===================================================  ===============
@@ -316,17 +324,18 @@ Ports                                           Clock       Edge   Budget (ps)  
 Flash read, ``rd_*``                            core_clk    West   285          362
 Host output, ``host_*``                         core_clk    East   320          327
 Pass-through, ``fw_in_*`` and ``fw_out_*``      core_clk    S, N   360          287
-AHB-Lite, ``ahb_*``                             hclk        West   640          676
+AHB-Lite, ``ahb_*``, and ``hresetn``            hclk        West   640          676
 ``test_mode``, ``scan_en``                      core_clk    West   360          287
 Chains 0 to 77, ``scan_in`` and ``scan_out``    core_clk    N,S,W  360          287
 Chains 78 and 79                                hclk        West   360          956
-``core_rst_n``, ``hresetn``                     none        West   bound        section 8
+``core_rst_n``                                  none        West   bound        section 8
 ==============================================  ==========  =====  ===========  ===========
 
-The two resets are asynchronous, and sign-off times them by the bound of
-one ``hclk`` period in section 8 alone. The scan inputs are timed for setup
-in ``shift`` only, because ``scan_en`` holds them off every register in the
-other modes.
+The core reset is asynchronous, and sign-off times it by the bound of one
+``hclk`` period in section 8 alone. ``hresetn`` is timed as an AHB input,
+and by the same bound where it enters ``core_clk``. The scan inputs are
+timed for setup in ``shift`` only, because ``scan_en`` holds them off every
+register in the other modes.
 
 In ``shift`` every port has a budget of 3 ns against the 10 ns clocks.
 Every input is timed as driven by a ``BUFx4_ASAP7_75t_R`` and every output
@@ -533,8 +542,8 @@ and ``set_false_path -hold``                   request, index, shadow           
 and ``set_false_path -hold``                   acknowledge, error, read data
                                                and shadow request registers
                                                into ``hclk``
-``set_max_delay`` of one ``hclk`` period       From ``core_rst_n`` and           Reset assertion is asynchronous, and
-(1,336 ps, 10 ns in ``shift``),                ``hresetn``                       release passes a synchronizer. The reset
+``set_max_delay`` of one ``hclk`` period       From ``core_rst_n``, and from     Reset assertion is asynchronous, and
+(1,336 ps, 10 ns in ``shift``),                ``hresetn`` into ``core_clk``     release passes a synchronizer. The reset
 ``-ignore_clock_latency``, and                                                   is held for 8 ``hclk`` cycles, so one
 ``set_false_path -hold``                                                         period bounds its spread.
 ``set_false_path -setup`` in ``func`` and      From ``scan_in``                  With ``scan_en`` low no scan input

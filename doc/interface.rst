@@ -19,7 +19,7 @@ Port                       Dir  Width  Clock       Edge   Budget   Use
 ``core_clk``               in   1                  West            Core clock, 667 ps
 ``hclk``                   in   1                  West            Fabric clock, 1,428 ps
 ``core_rst_n``             in   1      async       West   360 ps   Core domain reset, active low
-``hresetn``                in   1      async       West   360 ps   Fabric domain reset, active low
+``hresetn``                in   1      hclk        West   640 ps   Fabric domain reset, active low
 ``rd_valid``               in   1      core_clk    West   285 ps   Read beat valid
 ``rd_ready``               out  1      core_clk    West   285 ps   Read beat accepted
 ``rd_data``                in   128    core_clk    West   285 ps   [63:0] lower read, [127:64] upper
@@ -168,8 +168,14 @@ The register block is an AHB-Lite slave on ``hclk`` with a 32-bit data bus
 and a 12-bit address. An address phase is taken at a rising edge of
 ``hclk`` where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high
 (NONSEQ or SEQ). IDLE and BUSY transfers get OKAY with no wait and no
-effect. The write data is taken in the data phase. The testbench, as the
-only master, ties ``ahb_hready`` to ``ahb_hreadyout``.
+effect. The write data is taken in the data phase. ``ahb_hready`` may be
+the slave's own ``ahb_hreadyout``, as the testbench ties it, or the output
+of a bus multiplexer.
+
+``hresetn`` is the bus reset. It may be asserted at any time, and must be
+released after a rising edge of ``hclk`` within the budget of section 1,
+as AMBA 3 AHB-Lite (section 7.1.2) requires of the system. The slave takes
+an address phase from the next ``hclk`` edge on.
 
 Only word transfers are accepted (``ahb_hsize`` = 2 with ``ahb_haddr[1:0]``
 = 0). Any other size or alignment and an unmapped address get an ERROR
@@ -188,14 +194,23 @@ The other registers are core registers, held in the ``core_clk`` domain and
 reset by ``core_rst_n``. A core access is a read of a core register, a
 write of CORE_ENABLE or an MBIST start (a write of MBIST_CTRL with bit 0
 set). It holds ``ahb_hreadyout`` low while a handshake passes through the
-crossing and back, and completes within 16 ``hclk`` cycles. It gets ERROR
-where the core domain is in reset when the access is made, or enters reset
-before the access completes. A read returns a value that the register held
-in one ``core_clk`` cycle during the access.
+crossing and back, and completes within 16 ``hclk`` cycles. A read returns
+a value that the register held in one ``core_clk`` cycle during the access.
 
-``ahb_hreadyout`` is low while the register block is in reset and until its
-reset has been released, so a transfer offered in that time waits and then
-completes.
+A core access gets ERROR where the core domain is in reset when the access
+is made, or enters reset before the access completes, unless its answer
+has already reached the register block, which sees ``core_rst_n`` through
+synchronizers. Such an access completes with OKAY, and only where
+``core_rst_n`` falls less than two ``hclk`` cycles before the edge that
+ends it (measured at ``core_clk`` 667 ps with ``hclk`` at 1,336 and 1,428
+ps). A read answered so returns a value from before the reset, and a
+CORE_ENABLE write or an MBIST start answered so is undone by the reset
+(section 9.2).
+
+While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low,
+as AMBA 3 AHB-Lite (section 7.1.2) requires. Every register of the block
+leaves reset on the first ``hclk`` edge after ``hresetn`` rises, so a
+transfer whose address phase is taken at that edge completes normally.
 
 6 Test ports
 ============
@@ -443,8 +458,12 @@ because its CONFIG beats are formed only from the shadow.
 The shadow is copied in one ``hclk`` cycle after the last beat of a good
 frame is accepted and within 16 ``hclk`` cycles of it. Every write that
 completed before the copy is used by that frame's decode, and every later
-write by a later decode. The outcome of a write near decode start is listed
-below, and is the same for all cores.
+write by a later decode. A fabric reset that finds the copy pending or in
+flight makes the core side repeat it after the reset. The repeated copy
+takes the fabric registers as it finds them, which hold the writes
+completed after the reset (section 9.3). The outcome of a write near decode
+start, with no fabric reset in between, is listed below, and is the same
+for all cores.
 
 ===================================================  =====================
 Write completes                                      Used by
@@ -599,7 +618,10 @@ Port           During ``core_rst_n`` and after it
 ``host_``      ``host_valid`` is low. A result in progress is cut off, and the
                rest of it is not sent.
 ``ahb_``       Fabric registers keep their values and answer normally. A core
-               access gets ERROR, also one that was waiting when the reset began.
+               access gets ERROR, also one that was waiting when the reset
+               began. One whose answer was already back gets OKAY instead
+               where it ends less than two ``hclk`` cycles after
+               ``core_rst_n`` falls (section 5.2).
 ``fw_``        Keeps forwarding with a latency of three cycles.
 MBIST          A run stops. Afterwards MBIST_STATUS and the fail bits read 0.
 CORE_ENABLE    Returns to ``0x0000_00FF``, so the next decode uses all eight
@@ -622,18 +644,20 @@ never hangs.
 While ``hresetn`` is low, the register block and the fabric halves of the
 crossings return to their reset state, and the configuration registers take
 their reset values. A transfer in progress is abandoned, and
-``ahb_hreadyout`` stays low. The core domain goes on as listed below.
+``ahb_hreadyout`` is high. The core domain goes on as listed below.
 
 =====================  ===========================================================
 Activity               During ``hresetn`` and after it
 =====================  ===========================================================
 Decode and unload      Go on undisturbed with the configuration already copied.
 Frame loading          Goes on. A shadow copy that was pending or in flight is
-                       repeated after the reset, and that decode then uses the
-                       reset values of the fabric registers.
+                       repeated after the reset. That decode then uses the
+                       fabric registers as the repeated copy finds them (their
+                       reset values, or a write completed after the reset),
+                       order free.
 MBIST                  A run goes on, and its results are kept.
-MBIST start in flight  Takes effect before the reset or not at all, and never
-                       starts after the reset ends.
+MBIST start in flight  Takes effect before the reset reaches the core domain or
+                       not at all, and never starts after the reset ends.
 Core registers         Keep their values (STATUS, RESULT, MBIST, CORE_WEIGHT).
 CORE_ENABLE            Keeps its value, so the cores that it disables stay out
                        of every later decode. A write in flight takes effect
@@ -643,17 +667,17 @@ CORE_ENABLE            Keeps its value, so the cores that it disables stay out
 ``fw_``                Keeps forwarding.
 =====================  ===========================================================
 
-A transfer offered in the first cycle after ``hresetn`` rises waits with
-``ahb_hreadyout`` low until the register block is out of reset, within 4
-``hclk`` cycles, and then completes normally.
+A transfer whose address phase is taken at the first ``hclk`` edge after
+``hresetn`` rises completes normally, with no wait state for a fabric
+register. The release must come on an ``hclk`` edge (section 5.1).
 
 9.4 Both resets
 ---------------
 
 When both resets are low together, everything but the pass-through stations
 returns to its reset state, whatever the state before. The stations keep
-forwarding. After both rise, a transfer waits as in section 9.3. A fabric
-register access then completes normally, and a core register access follows
+forwarding. After both rise, a transfer is taken as in section 9.3. A fabric
+register access completes normally, and a core register access follows
 the rule of section 9.2, counted from the rise of ``core_rst_n``. A ``rd_``
 beat waits as in section 9.2.
 
@@ -661,10 +685,11 @@ beat waits as in section 9.2.
 ----------------------
 
 A reset in any cycle of a transfer between the clocks ends that transfer on
-both sides. A core access gets ERROR under ``core_rst_n`` or is abandoned
-under ``hresetn``. An MBIST start or a write of CORE_ENABLE takes effect
-once or not at all. A shadow request is repeated. No toggle left over from
-before a reset is taken as a new request after it.
+both sides. A core access gets ERROR under ``core_rst_n`` (apart from the
+answered access of section 5.2) or is abandoned under ``hresetn``. An
+MBIST start or a write of CORE_ENABLE takes effect once or not at all. A
+shadow request is repeated. No toggle left over from before a reset is
+taken as a new request after it.
 
 10 Partition ports
 ==================

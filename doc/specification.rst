@@ -551,7 +551,8 @@ Register                                Bits  Clock         Reset
 
 The slave's write flag and write data cross into ``core_clk`` as data
 qualified by the access request, and are constrained like the request
-(section 8.1).
+(section 8.1). They have no reset, so a fabric reset cannot change them
+while the agent can still take the request.
 
 The agent decides an MBIST start from registers only, in two steps, so the
 ``rd_`` pins never reach the grant. The cycle that takes the start holds
@@ -675,18 +676,43 @@ register and is not in the shadow. The hub takes it at decode start
 8.4 Resets
 ----------
 
-``core_rst_n`` and ``hresetn`` are active low. Each is asserted
-asynchronously and released synchronously by a reset synchronizer in its
-domain. The core reset reaches each partition as the synchronous input
-``rst_n`` through one spine register and the partition's edge register.
-The end zones lie up to 370 um from the core reset synchronizer, too far for
-its release to reach them within a cycle. Each zone therefore takes a
-registered copy of the release (``bfd_zone_reset``), so the loader, the
-result status and the core side of the register block in the west, and the
-unloader in the east, leave reset one ``core_clk`` cycle after the hub.
-Assertion stays asynchronous everywhere. Both halves of each crossing handshake are reset by either reset, each
-synchronized into the other domain, so a reset of one side never leaves a
-toggle that the other side takes as a request.
+``core_rst_n`` and ``hresetn`` are active low and asserted asynchronously.
+The core reset is released by a reset synchronizer in each domain. It
+reaches each partition as the synchronous input ``rst_n`` through one
+spine register and the partition's edge register. The end zones lie up to
+370 um from the core reset synchronizer, too far for its release to reach
+them within a cycle. Each zone therefore takes a registered copy of the
+release (``bfd_zone_reset``), so the loader, the result status and the core
+side of the register block in the west, and the unloader in the east,
+leave reset one ``core_clk`` cycle after the hub. Its assertion stays
+asynchronous everywhere in the core domain.
+
+``hresetn`` is the AHB-Lite bus reset, which the system releases after an
+``hclk`` edge (AMBA 3 AHB-Lite, section 7.1.2). The register block takes
+that release without a synchronizer, so every ``hclk`` register leaves
+reset on the next edge and takes an address phase there. Only the flops of
+``ahb_hreadyout`` and ``ahb_hresp`` take ``hresetn`` asynchronously, which
+holds the slave ready with an OKAY response through the reset. Every other
+``hclk`` register resets synchronously while ``hresetn`` and its copy
+through a two-flop synchronizer (``u_fabric_assert_sync``) are both low, so
+the assertion changes no register between ``hclk`` edges.
+
+Both halves of each crossing handshake are reset by either reset, and each
+half sees the reset of the other domain on its own clock edges only. The
+core halves are cleared while a two-flop synchronizer of ``hresetn`` on
+``core_clk`` (``u_fabric_alive_sync``) reads low, and the agent takes no
+access then. The ``hclk`` halves are cleared while ``core_alive``, the core
+reset through its synchronizer and a second two-flop synchronizer, reads
+low, the same signal that turns a waiting access into an ERROR. A reset of
+one side therefore never leaves a toggle that the other side takes as a
+request. The data that cross under a handshake (the access index, write
+flag and write data, the error flag and read word, and the configuration
+shadow) have no reset. No register outside the fabric reset samples one
+that the fabric reset clears between edges of its own clock. Apart from
+its own reset synchronizer, the acknowledge synchronizer of the access is
+the only ``hclk`` register that the core reset clears between ``hclk``
+edges. It does so that every access whose acknowledge has not reached the
+slave gets ERROR, and the slave reads it through one register of its own.
 
 Each reset must be held low for at least 8 ``hclk`` cycles (11.43 ns, 16
 ``core_clk`` cycles) with both clocks running. The same figure holds for
@@ -708,7 +734,7 @@ Reset             Item to clear                                        Time
 ``core_rst_n``    End-zone copy of the release                         1 ``core_clk``
 ``core_rst_n``    Register block's view of the core domain             4 ``hclk``
 ``core_rst_n``    ERROR response of a waiting core access              2 ``hclk``
-``hresetn``       Fabric reset synchronizer                            2 ``hclk``
+``hresetn``       Assertion synchronizer of the ``hclk`` registers     2 ``hclk``
 ``hresetn``       Handshake reset of the core halves                   2 ``core_clk``
 Either            Handshake flags and their synchronizers, both sides  2 of each clock
 ================  ===================================================  ===============
