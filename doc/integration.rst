@@ -285,8 +285,8 @@ next ``hclk`` edge, and it holds ``ahb_hreadyout`` high while ``hresetn``
 is low. A release of ``hresetn`` that misses that budget is outside the
 specification.
 
-Each reset must be held low for at least 8 ``hclk`` cycles (11.43 ns, 16
-``core_clk`` cycles), alone or together, with both clocks running. The
+Each reset must be held low for at least 8 ``hclk`` cycles and at least 16
+``core_clk`` cycles, alone or together, with both clocks running. The
 longest item that a reset must clear sets this figure, as listed below. The
 specification derives it in its section on resets.
 

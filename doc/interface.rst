@@ -607,8 +607,9 @@ register. Reads of different registers are not taken at one instant.
 
 Each reset must be held low for at least 8 ``hclk`` cycles and at least 16
 ``core_clk`` cycles, with both clocks running, alone or together. The
-specification derives this figure in its section on resets. A shorter pulse
-is outside this specification.
+specification derives this figure in its section on resets. Once released,
+``hresetn`` must stay high for at least 2 ``hclk`` cycles before it is
+asserted again. A shorter pulse is outside this specification.
 
 9.2 Core reset alone
 --------------------

@@ -714,8 +714,8 @@ the only ``hclk`` register that the core reset clears between ``hclk``
 edges. It does so that every access whose acknowledge has not reached the
 slave gets ERROR, and the slave reads it through one register of its own.
 
-Each reset must be held low for at least 8 ``hclk`` cycles (11.43 ns, 16
-``core_clk`` cycles) with both clocks running. The same figure holds for
+Each reset must be held low for at least 8 ``hclk`` cycles and at least 16
+``core_clk`` cycles with both clocks running. The same figure holds for
 both resets, alone or together. A reset must be seen by each synchronizer
 that carries it into the other domain, and must clear the pipelines and
 handshakes behind it. The table below lists these items and the time each
