@@ -94,14 +94,34 @@ cleared by each ``rd_last`` and by ``core_rst_n``.
 * from the transfer of a good frame's last beat until its decode has ended,
   which includes the wait for the shadow copy and for the unload of the
   previous result,
-* after a frame with a framing error, until all earlier results have been
-  delivered,
+* from the transfer of the last beat of a frame with a framing error until
+  the results of all frames before it have been delivered,
 * in the cycle after the edge on which the core domain takes an MBIST start,
   and from a granted start until MBIST is done.
 
-``rd_ready`` falls on the edge that transfers a beat with ``rd_last``,
-whatever the frame's length, so no beat is transferred in the cycle after
-the last beat of a frame.
+``rd_ready`` is high in every other cycle. It falls on the edge that
+transfers a beat with ``rd_last``, whatever the frame's length, so no beat
+is transferred in the cycle after the last beat of a frame.
+
+The number of ``core_clk`` edges after the end of each case by which
+``rd_ready`` has risen is listed below. Where cases overlap, it rises after
+the last of them has ended.
+
+=================================================  ===============================
+End of the case                                    Edges until ``rd_ready`` high
+=================================================  ===============================
+``core_rst_n`` rises                               Within 16 (section 9.2)
+``ctl_stop`` of the decode reaches the             0, the same edge
+partitions (section 10.1)
+Last beat of the last earlier result transfers     5
+on ``host_``
+Last beat of a framing-error frame transfers,      2
+with no earlier result owed
+A refused MBIST start is taken                     1
+MBIST done rises in the core domain, where         1, so ``rd_ready`` is high
+MBIST_STATUS reads it                              before a read that returns
+                                                   done completes
+=================================================  ===============================
 
 The load of one frame overlaps the unload of the previous result.
 

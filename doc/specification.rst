@@ -326,6 +326,35 @@ overwrite words that the unload has not yet read. The hub therefore sends
 last word. When ``host_`` keeps up, the load (288 beats and 24 more) takes
 longer than the unload (256 words), and the wait costs nothing.
 
+4.4 Framing errors and results owed
+-----------------------------------
+
+A frame whose last beat is not its 288th takes the loader to LOAD_ERROR on
+the edge after that beat reaches the input registers. The frame is not
+decoded, and its result is a single status beat that must leave after the
+results of all earlier frames. The result status block (``u_status``)
+therefore counts the results owed. A frame is counted from the edge that
+takes its first beat out of the loader's input registers, which is the
+first edge that can take the loader to LOAD_ERROR, so the count holds the
+frame in every cycle that the loader spends in that state, even for a frame
+of one beat. A result leaves the count four edges after the host takes its
+last beat, when the delivery has returned from the unloader through the
+east, middle and west spine registers. At most three results are owed at
+once. STATUS idle is clear while any result is owed, and already in the
+cycle in which a frame's first beat waits in the input registers.
+
+The loader leaves LOAD_ERROR when the count is 1, which is then the frame's
+own result. On that edge it raises ``rd_ready`` and sends the framing-error
+job through the hub to the unloader. The unloader holds the status of each
+result in a job queue of two entries. A decode starts only after the
+unloader holds the previous winner's last word, which it requests only with
+that winner's job at the head of the queue, so a decoded job finds at most
+one job before it, the previous winner's or one framing-error job. A
+framing-error job finds the queue empty, because every earlier result has
+been delivered. The unloader asserts that no job arrives at a full queue.
+The delays that these paths give ``rd_ready`` are listed in the interface
+document, section Ready.
+
 5 Core pipeline
 ===============
 
@@ -1241,28 +1270,30 @@ on the synthesized netlist of each level.
 ---------------
 
 The ceiling that 19.5 Gb/s gives is 18,432 / (19.5 Gb/s x 667 ps) =
-1,417 cycles a codeword (1,518 at 17 Gb/s and 714 ps before release 1.4). The budget of a three-iteration decode with a broadcast
-interval of 2, in a sustained stream with ``host_ready`` high, is listed
-below.
+1,417 cycles a codeword (1,518 at 17 Gb/s and 714 ps before release 1.4).
+The steps of a three-iteration decode with a broadcast interval of 2, in a
+sustained stream with ``host_ready`` high, are listed below. The cycles
+were counted at the loader and hub in a simulation of the RTL with the
+reset configuration, each step ending on the edge that starts the next.
 
-==============================================  ========
-Step                                            Cycles
-==============================================  ========
-Load, 288 ``rd_`` beats                         288
-Syndrome finish, 16 SYND and 8 CONFIG beats     about 28
-Iterations, 3 x 288                             864
-Boundary 1 pause                                8
-Boundary 2 with selection and 160-beat copy     about 190
-Boundary 3 and end decision                     about 14
-Restart of ``rd_ready`` after the end           about 4
-Total                                           about 1,396
-==============================================  ========
+==================================================  ======
+Step                                                Cycles
+==================================================  ======
+Load, 288 ``rd_`` beats after ``rd_ready`` rises       288
+SYND and CONFIG beats to ``ctl_start``                  31
+Iteration 1 and boundary 1                             301
+Iteration 2 and boundary 2                             295
+Selection and 160-beat copy to ``ctl_resume``          174
+Iteration 3 and boundary 3 with the end decision       301
+``ctl_stop`` and restart of ``rd_ready``                 3
+Total                                                1,393
+==================================================  ======
 
-The unload of 256 words overlaps the next load and costs nothing while
-``host_`` keeps up. The estimate of about 1,400 cycles is 19.7 Gb/s at 667 ps. The workload
-run of the testbench measured 1,393 cycles a codeword, 18.5 Gb/s at 1.4
-GHz (run bench-rtl-4), and the same 1,393 cycles at 667 ps in release 1.4,
-19.84 Gb/s (run bench-1.4-1).
+The iterations take 864 of these cycles. The unload of 256 words overlaps
+the next load and costs nothing while ``host_`` keeps up. The total of
+1,393 cycles is 19.84 Gb/s at 667 ps. The workload run of the testbench
+measured the same 1,393 cycles a codeword, 18.5 Gb/s at 1.4 GHz (run
+bench-rtl-4) and 19.84 Gb/s at 667 ps in release 1.4 (run bench-1.4-1).
 
 12.6 Partition size
 -------------------
