@@ -263,8 +263,10 @@ def status_word(frame_error, winner, iterations, weight):
 class Ensemble:
     """Eight cores in lockstep, vectorized across cores on 64-bit words.
 
-    The window sets how many steps a syndrome or decision update takes to
-    become visible: 4 is the hardware rule, 1 makes every earlier step visible.
+    The window sets how many steps an update takes to become visible: 4 is
+    the hardware rule, 1 makes every earlier step visible. A step sees the
+    decision words and syndrome rows of one moment, but its flips always
+    land on the current word and row, so no flip is lost whatever the stride.
     """
 
     def __init__(self, code, hard, weak, config, window=FLIP_LOOP_STEPS):
@@ -288,8 +290,7 @@ class Ensemble:
         return np.bitwise_count(self.syndrome).reshape(NUM_CORES, -1).sum(axis=1).astype(np.int64)
 
     def apply(self, update):
-        columns, decision, rows, flips = update
-        self.decision[self.lanes, columns] = decision
+        _, _, rows, flips = update
         self.syndrome[self.lanes[:, None], self.groups[None, :], rows] ^= flips
 
     def iterate(self, iteration):
@@ -322,19 +323,21 @@ class Ensemble:
                 zero,
             ])
 
+            # Decision word as seen, without the flips still in flight
+            decision = self.decision[self.lanes, columns]
+            for earlier_columns, earlier_flips, _, _ in pending:
+                decision = decision ^ np.where(earlier_columns == columns, earlier_flips, zero)
+
             # Channel term and flips
             hard = self.hard[columns]
-            if iteration == 0:
-                decision = hard
-            else:
-                decision = self.decision[self.lanes, columns]
             differ = decision ^ hard
             weak = self.weak[columns]
             flips = ((~differ & at_least[need_agree, self.lanes])
                      | (differ & weak & at_least[need_weak, self.lanes])
                      | (differ & ~weak & at_least[need_strong, self.lanes]))
 
-            pending.append((columns, decision ^ flips, rows, rotl(flips[:, None], shifts)))
+            self.decision[self.lanes, columns] ^= flips
+            pending.append((columns, flips, rows, rotl(flips[:, None], shifts)))
         while pending:
             self.apply(pending.popleft())
         self.weights = self.count_weights()

@@ -144,13 +144,15 @@ def scalar_core(code, hard, weak, core, iterations):
         pending = []
         for step in range(BLOCK_COLUMNS):
             if len(pending) == 4:
-                column, word, updates = pending.pop(0)
-                decision[column] = word
+                _, _, updates = pending.pop(0)
                 for group, row, value in updates:
                     syndrome[group][row] ^= value
             column = int(order[step])
             seen = [rotr(syndrome[g][code.rows[g, column]], int(code.shifts[g, column])) for g in range(4)]
-            current = hard[column] if iteration == 0 else decision[column]
+            current = decision[column]
+            for earlier, earlier_flips, _ in pending:
+                if earlier == column:
+                    current ^= earlier_flips
             flips = 0
             for bit in range(64):
                 unsat = sum((word >> bit) & 1 for word in seen)
@@ -163,9 +165,9 @@ def scalar_core(code, hard, weak, core, iterations):
                 if unsat + channel >= threshold:
                     flips |= 1 << bit
             updates = [(g, int(code.rows[g, column]), rotl(flips, int(code.shifts[g, column]))) for g in range(4)]
-            pending.append((column, current ^ flips, updates))
-        for column, word, updates in pending:
-            decision[column] = word
+            decision[column] ^= flips
+            pending.append((column, flips, updates))
+        for _, _, updates in pending:
             for group, row, value in updates:
                 syndrome[group][row] ^= value
     return decision, syndrome
@@ -183,10 +185,12 @@ def test_ensemble_matches_bitwise_rule(code):
     for index, core in enumerate(config.cores):
         core.thresholds = ((4, 3, 3, 2), (3, 3, 2, 2), (4, 2, 2, 1), (4, 4, 3, 3))[index % 4]
         core.w_strong, core.w_weak = 2 + index % 3, 1 + index % 2
+    for index, stride in ((2, 144), (5, 0), (6, 96), (7, 9)):
+        config.cores[index].stride = stride
     ensemble = model.Ensemble(code, hard, weak, config)
     for iteration in range(3):
         ensemble.iterate(iteration)
-    for index in (0, 2, 5, 7):
+    for index in (0, 2, 5, 6, 7):
         decision, syndrome = scalar_core(code, hard, weak, config.cores[index], 3)
         assert ensemble.decision[index].tolist() == decision
         assert ensemble.syndrome[index].tolist() == syndrome
@@ -203,6 +207,68 @@ def test_four_step_window_changes_the_outcome(code):
     assert not windowed.success
     assert int(windowed.words[second]) >> bit_b & 1
     assert windowed.status != immediate.status
+
+
+# Strides that visit some column more than once in an iteration, down to
+# strides that come back to a column within the four-step window
+REVISITING_STRIDES = (2, 3, 8, 9, 0, 72, 96, 144, 192, 216)
+
+
+def test_decisions_keep_to_the_syndrome_for_every_stride(code):
+    """After every iteration the syndrome of each core is that of its decision words.
+
+    The noise is heavy and the thresholds low, so that a core flips often
+    and comes back to flipped bits within the window.
+    """
+    rng = np.random.default_rng(53)
+    codeword = code.encode(random_words(rng, USER_COLUMNS))
+    hard, weak = codeword.copy(), np.zeros(BLOCK_COLUMNS, dtype=U64)
+    for bit in rng.choice(BLOCK_COLUMNS * CIRCULANT, size=4000, replace=False)[:2000]:
+        weak[bit // 64] ^= U64(1 << int(bit % 64))
+    for bit in rng.choice(BLOCK_COLUMNS * CIRCULANT, size=600, replace=False):
+        hard[bit // 64] ^= U64(1 << int(bit % 64))
+    groups = (((2, 3, 8, 9, 72, 216, 1, 5), ((3, 3, 2, 2), (4, 3, 3, 2))),
+              ((0, 144, 96, 192), ((2, 2, 2, 2), (2, 2, 2, 2))))
+    for strides, thresholds in groups:
+        config = model.Config(max_iter=3, bcast_interval=0)
+        for index, core in enumerate(config.cores):
+            core.start = 31 * index
+            core.stride = strides[index % len(strides)]
+            core.thresholds = thresholds[index % 2]
+            core.w_strong, core.w_weak = 2 + index // 4, 1
+        ensemble = model.Ensemble(code, hard, weak, config)
+        for iteration in range(3):
+            ensemble.iterate(iteration)
+            for core in range(NUM_CORES):
+                assert np.array_equal(ensemble.syndrome[core], code.syndrome(ensemble.decision[core])), \
+                    f"core {core}, stride {config.cores[core].stride}, iteration {iteration}"
+
+
+@pytest.mark.parametrize("stride", REVISITING_STRIDES)
+def test_success_unloads_the_encoded_codeword(code, stride):
+    """Codewords with one to three flipped bits, some flagged weak, in columns that core 0 visits."""
+    rng = np.random.default_rng([59, stride])
+    config = model.Config(max_iter=4, bcast_interval=0)
+    for index, core in enumerate(config.cores):
+        core.start = 36 * index
+        core.stride = stride
+        core.thresholds = ((4, 4, 3, 3), (5, 4, 4, 4), (4, 3, 3, 3), (3, 3, 3, 3))[index % 4]
+        core.w_strong, core.w_weak = 2 + index % 3, 1
+    visited = np.unique(model.schedule(config.cores[0]))
+    successes = 0
+    for frame in range(6):
+        codeword = code.encode(random_words(rng, USER_COLUMNS))
+        hard, weak = codeword.copy(), np.zeros(BLOCK_COLUMNS, dtype=U64)
+        for error in range(1 + frame % 3):
+            column, bit = int(rng.choice(visited)), int(rng.integers(CIRCULANT))
+            hard[column] ^= U64(1 << bit)
+            if (frame + error) % 2:
+                weak[column] ^= U64(1 << bit)
+        result = model.decode(code, hard, weak, config)
+        if result.success:
+            successes += 1
+            assert np.array_equal(result.words, codeword[:USER_COLUMNS]), f"frame {frame}"
+    assert successes > 0 or stride in (96, 144, 192)
 
 
 def test_threshold_at_or_below_w_weak_flips_a_corrected_bit_back(code):
