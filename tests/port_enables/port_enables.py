@@ -37,6 +37,7 @@ INSTANCE = """
     .boundary        (boundary),
     .stop            (stop_q),
     .first_iteration (first_iteration),
+    .sparse          (sparse),
     .s0_valid        (u_sched.s0_valid),
     .s0_bank         (u_sched.s0_bank),
     .s2_valid        (u_sched.s2_valid),

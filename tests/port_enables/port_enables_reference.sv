@@ -6,7 +6,9 @@
 // formed every macro port enable in the cycle of its access, from the state
 // registers of that cycle. Release 1.4 forms it a cycle ahead and registers
 // it in the wrapper. This module forms the 1.3 enable from the state of each
-// cycle and compares it with the registered one.
+// cycle and compares it with the registered one. The decision read follows
+// the present decision rule, which also reads in iteration 0 where the
+// stride revisits columns.
 module port_enables_reference
   import bfd_pkg::*;
 (
@@ -19,6 +21,7 @@ module port_enables_reference
   input  logic       boundary,
   input  logic       stop,
   input  logic       first_iteration,
+  input  logic       sparse,
   input  logic       s0_valid,
   input  logic [2:0] s0_bank,
   input  logic       s2_valid,
@@ -124,7 +127,7 @@ module port_enables_reference
   always_comb begin
     for (int bank = 0; bank < 3; bank++) begin
       if (running) begin
-        expect_dec_ren[bank]    = s0_valid && !first_iteration && s0_bank[bank];
+        expect_dec_ren[bank]    = s0_valid && (!first_iteration || sparse) && s0_bank[bank];
         expect_dec_wen[bank]    = s3_valid && s3_bank[bank];
         expect_channel_ce[bank] = s0_valid && s0_bank[bank];
         expect_channel_we[bank] = 1'b0;
