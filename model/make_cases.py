@@ -100,7 +100,9 @@ BCAST_CORES = [(11,    7,   (5, 4, 4, 3),  3,       1),
 # Cores other than 4 flip every bit that they visit (threshold 0) and visit a
 # third of the columns three times, so they end with a nonzero weight. Core 4,
 # whose even stride visits only the even columns, wins an error-free frame
-# and unloads the columns that its schedule skips.
+# and unloads the columns that its schedule skips. In the last frame it
+# corrects a bit of an even user column at its first visit and must keep
+# the correction at its second visit in the same iteration.
 SPARSE_CORES = [(0,     3,   (0, 0, 0, 0),  2,       1),
                 (37,    3,   (0, 0, 0, 0),  2,       1),
                 (74,    3,   (0, 0, 0, 0),  2,       1),
@@ -283,7 +285,13 @@ def case_sparse(code, rng):
 
     def accept(draw, cfg):
         return draw.result.success and draw.result.winner == 4
+
+    def corrected(draw, cfg):
+        return accept(draw, cfg) and bool(np.any(draw.hard[:USER_COLUMNS] != draw.codeword[:USER_COLUMNS]))
     frames = [draw_frame(code, rng, config, (0, 0, 100), accept) for _ in range(2)]
+    frames.append(draw_frame(code, rng, config, (1, 0, 100), corrected))
+    if not np.array_equal(frames[-1].result.words, frames[-1].codeword[:USER_COLUMNS]):
+        raise RuntimeError("the sparse case's corrected frame does not unload its codeword")
     return {"config": config, "frames": [frame_beats(f.hard, f.weak) for f in frames]}
 
 
