@@ -166,35 +166,39 @@ The iteration index ``it`` counts iterations since the start of the decode
 and is not reset by a broadcast. The threshold of iteration ``it`` is ``T =
 thr[min(it, 3)]``.
 
-For step ``i`` on column ``c`` the core computes, for each group ``g``,
-``u_g = rotr(S_g[r_g(c)], s_g(c))``. The decision word ``dec`` is the hard
-word of ``c`` in iteration 0 and the word of the decision memory in later
-iterations. For each bit ``j``:
+Each column has a decision word, which is its hard word when a decode
+starts. For step ``i`` on column ``c`` the core computes, for each group
+``g``, ``u_g = rotr(S_g[r_g(c)], s_g(c))``, and takes the decision word
+``dec`` of ``c`` as section 3.3 gives it. For each bit ``j``:
 
 * ``unsat = u_0[j] + u_1[j] + u_2[j] + u_3[j]`` (0 to 4),
 * ``chan = 0`` where ``dec[j]`` equals ``hard[j]``, else ``w_weak`` where
   ``weak[j]`` is set and ``w_strong`` where it is clear,
 * ``flip[j] = 1`` where ``unsat + chan >= T``.
 
-The core writes ``dec ^ flip`` to the decision memory in each step,
-iteration 0 included, and each bank ``g`` applies ``S_g[r_g(c)] ^=
-rotl(flip, s_g(c))``.
+Every step, iteration 0 included, applies its flips to the decision word
+and to the syndrome. The decision word of ``c`` becomes its newest value XOR
+``flip``, and each bank ``g`` applies ``S_g[r_g(c)] ^= rotl(flip,
+s_g(c))``. The syndrome is therefore always the
+syndrome of the decision words, and a weight of 0 means that the decision
+words form a codeword.
 
 3.3 Update timing
 -----------------
 
 The flip loop is four cycles long, and the rule is stated in steps. Within
 an iteration one step enters S0 per cycle with no stall. Step ``i`` sees the
-syndrome updates of steps 0 to ``i - 4`` and none of steps ``i - 3``, ``i -
-2`` and ``i - 1``. No update is ever lost, because each bank applies its
-update as a read-modify-write of the current row at S4.
+updates of steps 0 to ``i - 4`` and none of steps ``i - 3``, ``i - 2`` and
+``i - 1``, in its syndrome rows and in its decision word alike, so that
+``unsat`` and ``chan`` describe one state.
 
-The same rule holds for the decision memory. It is read in S0 and takes
-the new word at the end of S3, and a read in the cycle of a write to the
-same word returns the old word. Step ``i`` therefore reads the decision words
-written by steps up to ``i - 4``. The rule matters only for a stride whose
-greatest common divisor with 288 is 72 or more (0, 72, 96, 144, 192 and 216
-after the reduction), which revisits a column within four steps.
+No update is ever lost. Each bank applies its update as a read-modify-write
+of the current row at S4, and each step builds its new decision word on the
+newest word of its column, which also holds the flips of steps ``i - 3`` to
+``i - 1``. Only a stride whose greatest common divisor with 288 is 96 or
+more (0, 96, 144 and 192 after the reduction) comes back to a column within
+three steps, where the word seen and the newest word differ. A stride of 72 or 216 comes back
+after exactly four steps, and its step sees the word of the last visit.
 
 A core pauses at each iteration boundary, and all updates of an iteration,
 syndrome and decision alike, are seen by the next iteration.
@@ -316,15 +320,17 @@ unload with ``host_ready`` high runs at one word per cycle.
 
 The unload of one codeword overlaps the load of the next. The load writes
 only the hard and weak macros and the syndrome banks, while the unload reads
-only the winner's decision macros through their read port. Iteration 0
-takes its decisions from the hard word and needs no decision memory content.
+only the winner's decision macros through their read port. A core whose
+stride visits every column takes its decision words in iteration 0 from the
+hard words and needs no decision memory content (section 5).
 
 The first decision write of the next decode must wait for the unload,
-because iteration 0 writes the decision memory in each step and would
-overwrite words that the unload has not yet read. The hub therefore sends
-``ctl_start`` only after the unloader has received the previous winner's
-last word. When ``host_`` keeps up, the load (288 beats and 24 more) takes
-longer than the unload (256 words), and the wait costs nothing.
+because the copy pass and iteration 0 write the decision memory in each
+step and would overwrite words that the unload has not yet read. The hub
+therefore sends ``ctl_start`` only after the unloader has received the
+previous winner's last word. When ``host_`` keeps up, the load (288 beats
+and 24 more) takes longer than the unload (256 words), and the wait costs
+nothing.
 
 5 Core pipeline
 ===============
@@ -366,6 +372,34 @@ Partition ports, in and out                 1 each, from the RTL
 Boundary report to ``ctl_resume``           not yet measured
 ==========================================  ============================
 
+A step reads the decision memory at the end of S0, and the three steps
+ahead of it write at the end of their S3, one to three cycles later. A read
+that meets a write on one word returns the old word, so the memory gives
+the word of section 3.3. The core takes the word that a step sees as listed
+below.
+
+==============================================  ==============================
+Step                                            Word seen
+==============================================  ==============================
+Iteration 0 of a stride that visits every       Hard word, because the memory
+column once                                     still holds the previous
+                                                decode's words
+Copy pass, and the first three steps of         Hard word, because a copy
+iteration 0 after it                            write is still in flight
+Any other step                                  Word read from the memory
+==============================================  ==============================
+
+The new decision word is the word seen XOR the flips, except where the
+stride comes back to the column after one, two or three steps (0, 144, 96
+and 192) and that last visit belongs to the same iteration. The new word is
+then built on the word of that visit. While the core runs, the write data
+register of each macro bank loads only for a write to its bank and keeps
+the last word written there. The columns of one such period lie in
+different banks, so the register of the step's own bank holds the word of
+the last visit. The selects come from registers set in S1 from the stride
+and from the valid and copy tags of the steps in flight, so S2 adds one
+multiplexer beside the flip decision, ahead of the XOR with the flips.
+
 6 Memories
 ==========
 
@@ -378,10 +412,12 @@ tested by MBIST. The memories of one core are listed below.
 Instance         Macro (wrapper)        Count  Contents and use
 ===============  =====================  =====  ==================================
 ``u_dec0..2``    fakeregfile_128x64     3      Decision words, read at S0 in
-                 (``ram_2p_128x64``)           iterations 1 and later, in a
-                                               state send and in an unload,
-                                               written at the end of S3 and
-                                               by DEC beats
+                 (``ram_2p_128x64``)           iterations 1 and later (from
+                                               iteration 0 on where the
+                                               stride revisits columns), in
+                                               a state send and in an
+                                               unload, written at the end of
+                                               S3 and by DEC beats
 ``u_hard0..2``   fakeram7_128x64        3      Hard words, written by LOAD
                  (``ram_1p_128x64``)           beats, read in each step
 ``u_weak0..2``   fakeram7_128x64        3      Weak flags, written by LOAD
@@ -444,8 +480,8 @@ Enable, bank ``B``     Running                                     Not running
 =====================  ==========================================  ==========================================
 ``u_decB`` read        The column issued in this cycle lies in     The next send index is a decision beat
                        bank ``B``, and the next iteration count    (below 144) with a word in bank ``B``, or
-                       is 1 or more                                the next unload index lies in bank ``B``
-                                                                   with a credit left
+                       is 1 or more or the stride revisits         the next unload index lies in bank ``B``
+                       columns                                     with a credit left
 ``u_decB`` write       The step in S2 lies in bank ``B``           A DEC beat for bank ``B`` at the ``bc_``
                                                                    pins, and the core is not the sender in
                                                                    the next cycle
@@ -459,11 +495,12 @@ Every address and data pin of a macro is likewise driven by a register
 through the collar multiplexer alone. The core registers each bank's read
 address, write address and decision write data, and one address for the
 hard and weak macros of the bank, from the same next-cycle state. The
-decision word (the current word XOR the flips) is formed in S2 and taken
-into these registers at the end of S2, so it reaches the write port in S3
-as before. The LOAD and DEC beats are decoded from the ``bc_`` pins, so the
-pins feed these registers as well as the partition's edge registers. The
-hard and weak macros take their write data from the edge register
+new decision word (section 5) is formed in S2 and taken into the write data
+register of its bank at the end of S2, so it reaches the write port in S3
+as before. While the core runs, the other two banks' write data registers
+keep their words. The LOAD and DEC beats are decoded from the ``bc_`` pins,
+so the pins feed these registers as well as the partition's edge registers.
+The hard and weak macros take their write data from the edge register
 ``bc_data_q``. The register file's write mask is tied high.
 
 The kit ships no usable models for either macro, and the project writes its
