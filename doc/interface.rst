@@ -552,12 +552,11 @@ from the last beat to decode start, is the exception, as it is for the
 configuration (section 9.3). The shadow copy is then repeated after the
 reset, and decode start waits for it. A fabric reset after the copy has
 been taken leaves this decode's configuration as programmed, and a
-CORE_ENABLE write after it follows the rule above. With
-resets of the minimum length, a probe in the testbench's ``reset_fabric``
-run saw decode start up to 48 ``core_clk`` cycles after the last beat. A
-write whose address phase is taken after such a reset can therefore still
-be used by this decode at edge 14 or later. Its outcome is this decode or
-the next, order free.
+CORE_ENABLE write after it follows the rule above. A repeated copy moves
+decode start later than 30 ``core_clk`` cycles after the last beat, so a
+write whose address phase is taken after such a reset can still be used by
+this decode at edge 14 or later. Its outcome is this decode or the next,
+order free.
 
 No decode uses some bits of the old value and some of the new, because the
 hub takes all eight bits in one cycle. A framing error takes no value.
