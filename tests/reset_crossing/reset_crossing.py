@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import copy
 import json
 import os
 import re
@@ -63,7 +64,9 @@ def arguments():
     parser.add_argument("--top", default="bfd_top")
     parser.add_argument("--files", nargs="+", help="sources in place of the design's RTL (with --top)")
     parser.add_argument("--define", action="append", default=[], help="macro for the sources (repeatable)")
-    parser.add_argument("--fabric-reset", default="hresetn", help="input port of the fabric reset")
+    parser.add_argument("--fabric-reset", default="hresetn", help="input port of the fabric reset, active low")
+    parser.add_argument("--release-clock", default="hclk",
+                        help="clock on whose edges the system releases that reset, or 'none' (default hclk)")
     parser.add_argument("--tie", action="append", default=["test_mode=0", "scan_en=0"],
                         help="input port held at a value, PORT=0 or PORT=1 (functional mode by default)")
     parser.add_argument("--build", default="build/checks/reset_crossing")
@@ -224,8 +227,16 @@ class Netlist:
             return 1 - ((values[0] | values[1]) & (values[2] | values[3]))
         raise CheckError("no rule for gate type %s" % kind)
 
-    def propagate_constants(self):
-        pending = collections.deque(self.constant)
+    def masked(self, ties):
+        """A view of the netlist with further bits held at a value."""
+        view = copy.copy(self)
+        view.constant = dict(self.constant)
+        view.constant.update(ties)
+        view.propagate_constants(ties)
+        return view
+
+    def propagate_constants(self, start=None):
+        pending = collections.deque(self.constant if start is None else start)
         while pending:
             bit = pending.popleft()
             for name, _, _ in self.readers.get(bit, []):
@@ -262,8 +273,9 @@ class Netlist:
 class Register:
     """One bit of a register, memory port or black-box input that samples on a clock."""
 
-    def __init__(self, name, cell, kind, clock, async_bits, sync_bits, entry=False, output=None):
+    def __init__(self, name, cell, kind, clock, async_bits, sync_bits, entry=False, output=None, module=None):
         self.name = name
+        self.module = module
         self.output = output
         self.cell = cell
         self.kind = kind
@@ -304,7 +316,8 @@ def registers(netlist):
                 sync_bits = [bit for pin in pins["sync"] for bit in pick(pin)]
                 label = register_name(netlist, name, cell, index, width)
                 entry = module == SYNC_WRAPPER and label.split("[")[0].endswith("." + SYNC_FIRST_STAGE)
-                register = Register(label, name, kind, clock, async_bits, sync_bits, entry, connections["Q"][index])
+                register = Register(label, name, kind, clock, async_bits, sync_bits, entry, connections["Q"][index],
+                                    module)
                 found.append(register)
                 output_of[connections["Q"][index]] = register
         elif kind in ("$memwr", "$memwr_v2"):
@@ -467,12 +480,55 @@ def path_names(netlist, parent, bit):
     return list(reversed(names))
 
 
-def check(netlist, fabric_reset):
+def assertion_masks(netlist, found, fabric_bits, release_clock, clock_of):
+    """The second stages of the synchronizers that carry the reset into the
+    release clock, each with the value that it keeps for the first edges
+    after the reset falls. Only a first stage whose input depends on the reset
+    and is a constant while the reset is high counts."""
+    if release_clock is None:
+        return {}
+    before = netlist.masked({bit: 1 for bit in fabric_bits})
+    fabric = set(fabric_bits)
+    second_stages = collections.defaultdict(list)
+    for register in found:
+        if register.module == SYNC_WRAPPER and not register.entry:
+            for bit in register.sync_bits:
+                second_stages[bit].append(register)
+
+    masks = {}
+    for register in found:
+        if not register.entry or clock_of(register) != [release_clock]:
+            continue
+        ends, _ = backward(netlist, register.sync_bits, lambda bit: bit in netlist.inputs)
+        if not fabric & set(ends):
+            continue
+        value = before.value(register.sync_bits[0])
+        if value is None:
+            continue
+        for stage in second_stages.get(register.output, []):
+            masks[stage.output] = (stage, value)
+    return masks
+
+
+def check(netlist, fabric_reset, release_clock=None):
+    """Pairs of a register outside the reset and what it samples. A register
+    on the release clock may see the reset's port only where the port's fall
+    stays masked while that clock's synchronizers of the port still hold
+    their value from before it. Every other register may see the port only
+    through a synchronizer's first stage."""
     found, output_of = registers(netlist)
     resets = ResetSources(netlist, output_of)
     fabric_bits = [bit for bit, port in netlist.inputs.items() if port.split("[")[0] == fabric_reset]
     if not fabric_bits:
         raise CheckError("the top has no input port %s" % fabric_reset)
+
+    clocks = {}
+
+    def clock_of(register):
+        key = tuple(bit for bit in register.clock if not isinstance(bit, str))
+        if key not in clocks:
+            clocks[key] = clock_ports(netlist, register)
+        return clocks[key]
 
     sources = []
     samplers = {}
@@ -490,19 +546,42 @@ def check(netlist, fabric_reset):
                 if not isinstance(bit, str):
                     samplers.setdefault(bit, []).append(register)
 
-    origins = [(register, register.output) for register in sources]
-    origins += [(None, bit) for bit in fabric_bits]
+    masks = assertion_masks(netlist, found, fabric_bits, release_clock, clock_of)
+    masked = netlist.masked({bit: value for bit, (_, value) in masks.items()})
 
     pairs = collections.OrderedDict()
-    for source, start in origins:
-        parent = forward(netlist, start)
+
+    def collect(source, start, view, judged, note):
+        parent = forward(view, start)
         for bit in parent:
             for sampler in samplers.get(bit, []):
+                if not judged(sampler):
+                    continue
                 source_name = source.name if source else netlist.inputs[start]
                 key = (sampler.name, source_name)
                 if key not in pairs:
-                    pairs[key] = (sampler, source, path_names(netlist, parent, bit))
-    return found, sources, samplers, entries, pairs
+                    pairs[key] = (sampler, source, path_names(netlist, parent, bit), note)
+        return parent
+
+    def on_release_clock(register):
+        return release_clock is not None and clock_of(register) == [release_clock]
+
+    for source in sources:
+        collect(source, source.output, netlist, lambda sampler: True, None)
+
+    # The port itself: its rise is an edge of the release clock, so only its
+    # fall counts there, while the masks still hold.
+    unmasked = set()
+    for bit in fabric_bits:
+        parent = collect(None, bit, netlist, lambda sampler: not on_release_clock(sampler), None)
+        unmasked |= {sampler.name for reached in parent for sampler in samplers.get(reached, [])
+                     if on_release_clock(sampler)}
+        note = "while %s" % " and ".join("%s is %d" % (stage.name, value)
+                                         for stage, value in masks.values()) if masks else None
+        collect(None, bit, masked, on_release_clock, note)
+    still = {name for (name, _), (_, source, _, _) in pairs.items() if source is None}
+    masked_only = {register_base(name) for name in unmasked - still}
+    return found, sources, samplers, entries, pairs, masks, masked_only
 
 
 def register_base(name):
@@ -513,9 +592,10 @@ def register_base(name):
 def report(netlist, found, sources, samplers, entries, pairs, fabric_reset):
     """Lines for each violating pair of registers, bits folded."""
     grouped = collections.OrderedDict()
-    for (sampler_name, source_name), (sampler, source, path) in pairs.items():
+    for (sampler_name, source_name), (sampler, source, path, note) in pairs.items():
         key = (register_base(sampler_name), register_base(source_name))
-        entry = grouped.setdefault(key, {"sampler": sampler, "source": source, "path": path, "bits": set()})
+        entry = grouped.setdefault(key, {"sampler": sampler, "source": source, "path": path, "note": note,
+                                         "bits": set()})
         entry["bits"].add(sampler_name)
 
     lines = []
@@ -526,6 +606,8 @@ def report(netlist, found, sources, samplers, entries, pairs, fabric_reset):
         clocks = ", ".join(clock_ports(netlist, sampler)) or "no clock"
         if source is None:
             reset_path = fabric_reset + " used as data"
+            if entry["note"]:
+                reset_path += ", its fall not masked " + entry["note"]
         else:
             reset_path = " > ".join(source.reset_ports[fabric_reset])
         via = " through " + " > ".join(entry["path"][1:-1][-3:]) if len(entry["path"]) > 2 else ""
@@ -535,11 +617,11 @@ def report(netlist, found, sources, samplers, entries, pairs, fabric_reset):
     return lines, len(grouped)
 
 
-def run_check(files, top, defines, fabric_reset, ties, directory):
+def run_check(files, top, defines, fabric_reset, ties, directory, release_clock=None):
     started = time.perf_counter()
     design = elaborate(files, top, defines, directory)
     netlist = Netlist(design, top, ties)
-    found, sources, samplers, entries, pairs = check(netlist, fabric_reset)
+    found, sources, samplers, entries, pairs, masks, masked_only = check(netlist, fabric_reset, release_clock)
     lines, count = report(netlist, found, sources, samplers, entries, pairs, fabric_reset)
     sampler_registers = {register_base(register.name) for owners in samplers.values() for register in owners}
     figures = {
@@ -548,28 +630,47 @@ def run_check(files, top, defines, fabric_reset, ties, directory):
         "samplers": len(sampler_registers),
         "entries": entries,
         "registers": len(found),
+        "masks": sorted("%s=%d" % (stage.name, value) for stage, value in masks.values()),
+        "masked": sorted(masked_only),
         "seconds": time.perf_counter() - started,
     }
     return lines, figures
 
 
-def selftest(directory, fabric_reset, ties):
-    """The check on a small input with one bad and one clean path, and on the
-    same input without the bad path."""
+SELFTEST_CASES = [
+    # define             register that must be listed alone, and what it samples
+    ("BAD_PATH",         "bad_sample_q", "flag_q"),
+    ("UNMASKED_PATH",    "unmasked_q", "hresetn"),
+    ("CORE_MASKED_PATH", "core_masked_q", "hresetn"),
+]
+
+
+def selftest(directory, fabric_reset, ties, release_clock):
+    """The check on a small input with one flawed path at a time, each of
+    which must be listed alone, and on the same input with none."""
     files = [SELFTEST, os.path.join(REPO, "rtl", "sync_2ff.sv")]
     top = "reset_crossing_selftest"
     problems = []
-    bad_lines, bad = run_check(files, top, ["BAD_PATH"], fabric_reset, ties, os.path.join(directory, "bad"))
-    clean_lines, clean = run_check(files, top, [], fabric_reset, ties, os.path.join(directory, "clean"))
-    if bad["pairs"] != 1 or not any(line.strip().startswith("bad_sample_q ") and " samples flag_q;" in line
-                                    for line in bad_lines):
-        problems.append("the bad input gave %d pairs, not bad_sample_q from flag_q alone" % bad["pairs"])
+    counts = []
+    for define, register, source in SELFTEST_CASES:
+        lines, figures = run_check(files, top, [define], fabric_reset, ties, os.path.join(directory, define.lower()),
+                                   release_clock)
+        counts.append(figures["pairs"])
+        if figures["pairs"] != 1 or not any(line.strip().startswith(register + " ") and
+                                            " samples %s;" % source in line for line in lines):
+            problems.append("the input with %s gave %d pairs, not %s from %s alone" % (
+                define, figures["pairs"], register, source))
+
+    _, clean = run_check(files, top, [], fabric_reset, ties, os.path.join(directory, "clean"), release_clock)
     if clean["pairs"] != 0:
         problems.append("the clean input gave %d pairs" % clean["pairs"])
-    if clean["sources"] < 1 or clean["samplers"] < 2 or clean["entries"] < 1:
+    if clean["sources"] < 1 or clean["samplers"] < 3 or clean["entries"] < 3:
         problems.append("the clean input showed %d sources, %d samplers and %d synchronizer entries" % (
             clean["sources"], clean["samplers"], clean["entries"]))
-    return problems, bad, clean
+    if clean["masks"] != ["u_assert_sync.q=1"] or clean["masked"] != ["masked_q"]:
+        problems.append("the clean input masked the fall with %s for %s, not u_assert_sync.q=1 for masked_q" % (
+            ", ".join(clean["masks"]) or "nothing", ", ".join(clean["masked"]) or "no register"))
+    return problems, counts, clean
 
 
 def main():
@@ -577,19 +678,23 @@ def main():
     os.chdir(REPO)
     directory = os.path.abspath(args.build)
     os.makedirs(directory, exist_ok=True)
+    release_clock = None if args.release_clock == "none" else args.release_clock
     try:
         if not args.no_selftest:
-            problems, bad, clean = selftest(os.path.join(directory, "selftest"), args.fabric_reset, args.tie)
+            problems, counts, clean = selftest(os.path.join(directory, "selftest"), args.fabric_reset, args.tie,
+                                               release_clock)
             if problems:
                 print("FAIL reset_crossing: self-test, %s" % "; ".join(problems))
                 return 1
-            print("  self-test: bad input %d pair, clean input %d pairs" % (bad["pairs"], clean["pairs"]))
+            print("  self-test: flawed inputs %s pair each, clean input %d pairs" % (
+                ", ".join(str(count) for count in counts), clean["pairs"]))
         if args.files:
             files, subject = args.files, "%s in %s" % (args.top, " ".join(args.files))
         else:
             files = rtl_files(args.rtl_dir)
             subject = "RTL of %s%s" % (args.top, " in %s" % args.rtl_dir if args.rtl_dir else "")
-        lines, figures = run_check(files, args.top, args.define, args.fabric_reset, args.tie, directory)
+        lines, figures = run_check(files, args.top, args.define, args.fabric_reset, args.tie, directory,
+                                   release_clock)
         if not figures["sources"] or not figures["samplers"]:
             raise CheckError("nothing to check: %d registers cleared by %s, %d outside it" % (
                 figures["sources"], args.fabric_reset, figures["samplers"]))
@@ -599,15 +704,22 @@ def main():
 
     for line in lines:
         print(line)
+    if release_clock is None:
+        release = "no release clock"
+    elif figures["masks"]:
+        release = "%d registers on %s reached only by the masked fall of %s (%s)" % (
+            len(figures["masked"]), release_clock, args.fabric_reset, ", ".join(figures["masks"]))
+    else:
+        release = "no synchronizer of %s on %s to mask its fall" % (args.fabric_reset, release_clock)
     summary = "%d register bits and sampled ports, %d registers cleared by %s asynchronously, %d registers and " \
-              "ports outside it, %d synchronizer first stages set aside, %.0f s" % (
+              "ports outside it, %d synchronizer first stages set aside, %s, %.0f s" % (
                   figures["registers"], figures["sources"], args.fabric_reset, figures["samplers"], figures["entries"],
-                  figures["seconds"])
+                  release, figures["seconds"])
     if figures["pairs"]:
-        print("FAIL reset_crossing: %d pairs of a register outside the fabric reset and a register that %s clears "
-              "asynchronously on %s (%s)" % (figures["pairs"], args.fabric_reset, subject, summary))
+        print("FAIL reset_crossing: %d pairs of a register outside the fabric reset and %s or a register that it "
+              "clears asynchronously on %s (%s)" % (figures["pairs"], args.fabric_reset, subject, summary))
         return 1
-    print("PASS reset_crossing: no register outside the fabric reset samples an asynchronous clear of %s on %s (%s)"
+    print("PASS reset_crossing: no register outside the fabric reset samples an asynchronous change of %s on %s (%s)"
           % (args.fabric_reset, subject, summary))
     return 0
 

@@ -1,5 +1,5 @@
 // ============================================================================
-// selftest.sv : one asynchronous fabric clear sampled, one clean crossing
+// selftest.sv : fabric reset crossings, clean and flawed
 // ============================================================================
 
 module reset_crossing_selftest (
@@ -13,7 +13,10 @@ module reset_crossing_selftest (
   input  logic data_in,
   output logic flag_synced,
   output logic clean_sample_q,
-  output logic bad_sample_q
+  output logic bad_sample_q,
+  output logic masked_q,
+  output logic unmasked_q,
+  output logic core_masked_q
 );
 
   // ==========================================================================
@@ -81,6 +84,64 @@ module reset_crossing_selftest (
   end
 `else
   assign bad_sample_q = 1'b0;
+`endif
+
+  // ==========================================================================
+  // Fabric registers reset on hclk edges
+  // ==========================================================================
+
+  logic fabric_released;
+  logic fabric_reset;
+
+  sync_2ff u_assert_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (hresetn),
+    .q     (fabric_released)
+  );
+
+  assign fabric_reset = ~hresetn & ~fabric_released;
+
+  always_ff @(posedge hclk) begin
+    if (fabric_reset) begin
+      masked_q <= 1'b0;
+    end else begin
+      masked_q <= data_in;
+    end
+  end
+
+`ifdef UNMASKED_PATH
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      unmasked_q <= 1'b0;
+    end else begin
+      unmasked_q <= data_in;
+    end
+  end
+`else
+  assign unmasked_q = 1'b0;
+`endif
+
+  // The same form on core_clk, where hresetn is not released on an edge
+`ifdef CORE_MASKED_PATH
+  logic core_fabric_released;
+
+  sync_2ff u_core_assert_sync (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (hresetn),
+    .q     (core_fabric_released)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (~hresetn & ~core_fabric_released) begin
+      core_masked_q <= 1'b0;
+    end else begin
+      core_masked_q <= data_in;
+    end
+  end
+`else
+  assign core_masked_q = 1'b0;
 `endif
 
 endmodule
