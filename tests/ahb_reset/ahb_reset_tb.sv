@@ -13,6 +13,7 @@ module ahb_reset_tb;
   localparam int SETTLE          = 24;
   localparam int REPORT_LIMIT    = 3;
   localparam int WATCHDOG_CYCLES = 100000;
+  localparam int VIEW_LIMIT      = 16;
 
   localparam real PHASES [5] = '{0.05, 0.3, 0.5, 0.7, 0.95};
 
@@ -35,8 +36,10 @@ module ahb_reset_tb;
 
   logic core_clk   = 1'b0;
   logic hclk       = 1'b0;
-  logic core_rst_n = 1'bx;
-  logic hresetn    = 1'bx;
+  // Both resets start high for a moment, so that their power-up fall is an
+  // edge in a two-state simulator as well.
+  logic core_rst_n = 1'b1;
+  logic hresetn    = 1'b1;
   real  period_ns;
   real  hclk_ns;
 
@@ -140,8 +143,10 @@ module ahb_reset_tb;
     .scan_out      (scan_out)
   );
 
-  // Reset sources that the skew runs hold low one edge longer
+  // Synchronized views of the resets that the skew runs hold late, and the
+  // fabric reset's hold on the register block
   ahb_reset_skew skew ();
+  ahb_reset_block block ();
 
   // ==========================================================================
   // Problems
@@ -153,6 +158,7 @@ module ahb_reset_tb;
     WRONG_DATA,
     LATE,
     HANG,
+    HELD,
     SETUP,
     KINDS
   } problem_t;
@@ -163,11 +169,13 @@ module ahb_reset_tb;
     "wrong read data",
     "response after more than 16 wait states",
     "hang",
+    "register bits of the fabric reset not released at the first edge",
     "harness"
   };
 
   int    problems    = 0;
   int    judged      = 0;
+  int    longest     = 0;
   int    reset_edges = 0;
   int    kind_count [KINDS];
   int    runs_failed = 0;
@@ -191,6 +199,29 @@ module ahb_reset_tb;
       if (ahb_hreadyout !== 1'b1)
         problem(HREADYOUT_IN_RESET, $sformatf("ahb_hreadyout %b while hresetn is low", ahb_hreadyout));
     end
+
+  // Every register bit that the fabric reset clears must be held at the last
+  // edge before hresetn rises and free at the first edge after it.
+  int   releases   = 0;
+  logic last_level = 1'bx;
+  int   last_held  = -1;
+
+  always @(posedge hclk) begin
+    logic level;
+    int   held;
+    level = hresetn;
+    held  = block.held(level, block.stages());
+    if (last_level === 1'b0 && level === 1'b1) begin
+      releases++;
+      if (last_held != block.total())
+        problem(HELD, $sformatf("%0d of %0d register bits held at the last edge before hresetn rose", last_held,
+                                block.total()));
+      if (held != 0)
+        problem(HELD, $sformatf("%0d register bits still held at the first edge after hresetn rose", held));
+    end
+    last_level = level;
+    last_held  = held;
+  end
 
   // ==========================================================================
   // Pipelined master
@@ -242,6 +273,8 @@ module ahb_reset_tb;
   task automatic judge(input transfer_t transfer, input int waits, input logic error, input logic [31:0] data);
     string what;
     judged++;
+    if (waits > longest)
+      longest = waits;
     what = $sformatf("%s (%s %03h)", transfer.label, transfer.write ? "write" : "read", transfer.address);
     if (waits > WAIT_LIMIT)
       problem(LATE, $sformatf("%s ended after %0d wait states", what, waits));
@@ -340,61 +373,76 @@ module ahb_reset_tb;
     "DECODE write", "CORE_SCHED(0) read", "STATUS read", "CORE_ENABLE write", "DECODE write after a default slave read"
   };
 
-  int  runs        = 0;
-  bit  skew_runs   = 1'b0;
-  int  late_source = -1;
-  int  enable_value;
+  localparam int EVENT_FABRIC_RELEASE   = 0;
+  localparam int EVENT_FABRIC_ASSERTION = 1;
+  localparam int EVENT_CORE_RELEASE     = 2;
 
-  // The late source is forced low with the reset, and let go one edge after
-  // every other listed source has left reset.
-  task automatic hold_late_source();
-    int edges;
+  int runs       = 0;
+  bit skew_runs  = 1'b0;
+  int skew_view  = -1;
+  int skew_late  = 0;
+  int views_held = 0;
+  int enable_value;
+
+  // A view is held at its old value from the reset's change until its
+  // synchronizer's first stage has the new value, and then for `late` more
+  // edges of its clock than the second stage would take. It is then forced
+  // to the new value for one edge, so that it changes on an edge whether the
+  // simulator keeps a released value or not, and let go.
+  task automatic hold_view(input int index, input int late);
+    logic old_level;
+    int   edges;
+    old_level = skew.level(index);
+    skew.hold(index, old_level);
     edges = 0;
-    while (1) begin
-      bit others_high;
-      others_high = 1'b1;
-      for (int index = 0; index < skew.count(); index++)
-        if (index != late_source && skew.level(index) !== 1'b1)
-          others_high = 1'b0;
-      if (others_high)
-        break;
-      @(posedge hclk);
-      if (++edges > 2 * RESET_CYCLES) begin
-        problem(SETUP, "the other reset sources did not leave reset");
-        break;
+    while (skew.stage(index) === old_level) begin
+      skew.wait_edge(index);
+      #(hclk_ns / 20.0);
+      if (++edges > VIEW_LIMIT) begin
+        problem(SETUP, $sformatf("the first stage behind %s kept %b", skew.name(index), old_level));
+        skew.free(index);
+        return;
       end
     end
-    @(posedge hclk);
+    repeat (1 + late)
+      skew.wait_edge(index);
     #(hclk_ns / 20.0);
-    if (skew.level(late_source) !== 1'b0)
-      problem(SETUP, $sformatf("%s is not held low", skew.name(late_source)));
-    skew.free(late_source);
+    skew.hold(index, ~old_level);
+    skew.wait_edge(index);
     #(hclk_ns / 20.0);
-    if (skew.level(late_source) !== 1'b1)
-      problem(SETUP, $sformatf("%s is still low when let go", skew.name(late_source)));
+    skew.free(index);
+    if (skew.level(index) !== ~old_level)
+      problem(SETUP, $sformatf("%s is %b when let go, %b expected", skew.name(index), skew.level(index), ~old_level));
+    skew.wait_edge(index);
+    #(hclk_ns / 20.0);
+    if (skew.level(index) !== ~old_level)
+      problem(SETUP, $sformatf("%s is %b an edge after it was let go", skew.name(index), skew.level(index)));
+    views_held++;
   endtask
 
-  task automatic reset_pulse(input resets_t resets, input real phase, input int late);
+  task automatic view_event(input int reset_event);
+    if (skew_view >= 0 && skew.event_of(skew_view) == reset_event)
+      fork
+        hold_view(skew_view, skew_late);
+      join_none
+  endtask
+
+  task automatic reset_pulse(input resets_t resets, input real phase);
     @(posedge hclk);
     #(phase * hclk_ns);
     hresetn = 1'b0;
-    if (late >= 0)
-      skew.hold(late);
+    view_event(EVENT_FABRIC_ASSERTION);
     if (resets != FABRIC_ALONE)
       core_rst_n = 1'b0;
-    if (resets == CORE_FIRST) begin
-      #(RESET_CYCLES * hclk_ns);
+    #(RESET_CYCLES * hclk_ns);
+    if (resets != FABRIC_ALONE) begin
       core_rst_n = 1'b1;
-      #(CORE_LEAD * hclk_ns);
-    end else begin
-      #(RESET_CYCLES * hclk_ns);
-      core_rst_n = 1'b1;
+      view_event(EVENT_CORE_RELEASE);
     end
+    if (resets == CORE_FIRST)
+      #(CORE_LEAD * hclk_ns);
     hresetn = 1'b1;
-    if (late >= 0)
-      fork
-        hold_late_source();
-      join_none
+    view_event(EVENT_FABRIC_RELEASE);
   endtask
 
   // Fabric registers get values unlike their reset values first, so a read
@@ -414,7 +462,8 @@ module ahb_reset_tb;
     runs++;
     run_failed = 1'b0;
     run_name = $sformatf("%s, %s, release at %0.2f of hclk%s", SEQUENCE_TEXT[sequence_kind], RESETS_TEXT[resets],
-                         phase, late_source >= 0 ? $sformatf(", %s late", skew.name(late_source)) : "");
+                         phase, skew_view >= 0 ? $sformatf(", %s %0d %s edges late", skew.name(skew_view), skew_late,
+                                                           skew.clock(skew_view)) : "");
     enable_value = (enable_value + 8'h35) & 8'hff;
     if (enable_value == 0 || enable_value == 8'hff)
       enable_value = 8'h5a;
@@ -454,7 +503,7 @@ module ahb_reset_tb;
     endcase
 
     prepare();
-    reset_pulse(resets, phase, late_source);
+    reset_pulse(resets, phase);
     run_transfers(first);
     repeat (SETTLE) @(posedge hclk);
     #(hclk_ns / 10.0);
@@ -466,7 +515,8 @@ module ahb_reset_tb;
 
     // A hung slave waits for the next fabric reset, and so does the bus.
     if (hung) begin
-      reset_pulse(FABRIC_ALONE, 0.5, -1);
+      skew_view = -1;
+      reset_pulse(FABRIC_ALONE, 0.5);
       repeat (SETTLE) @(posedge hclk);
       hung = 1'b0;
     end
@@ -482,8 +532,8 @@ module ahb_reset_tb;
     #0.001;
     core_rst_n = 1'b0;
     hresetn    = 1'b0;
-    if (skew_runs && skew.count() < 2)
-      $fatal(1, "the skew runs need at least two listed reset sources, %0d given", skew.count());
+    if (skew_runs && skew.runs() < 1)
+      $fatal(1, "the skew runs need at least one listed view");
 
     repeat (RESET_CYCLES * 2) @(posedge hclk);
     #(hclk_ns / 3.0);
@@ -492,12 +542,14 @@ module ahb_reset_tb;
     repeat (RESET_CYCLES * 2) @(posedge hclk);
 
     if (skew_runs) begin
-      for (int source = 0; source < skew.count(); source++) begin
-        late_source = source;
+      for (int skew_run = 0; skew_run < skew.runs(); skew_run++)
         for (int sequence_kind = 0; sequence_kind < SEQUENCES; sequence_kind++)
-          foreach (PHASES[index])
-            run(FABRIC_ALONE, sequence_t'(sequence_kind), PHASES[index]);
-      end
+          foreach (PHASES[index]) begin
+            skew_view = skew.run_view(skew_run);
+            skew_late = skew.run_late(skew_run);
+            run(resets_t'(skew.run_resets(skew_run)), sequence_t'(sequence_kind), PHASES[index]);
+          end
+      skew_view = -1;
     end else begin
       for (int resets = 0; resets < 3; resets++)
         for (int sequence_kind = 0; sequence_kind < SEQUENCES; sequence_kind++)
@@ -505,9 +557,12 @@ module ahb_reset_tb;
             run(resets_t'(resets), sequence_t'(sequence_kind), PHASES[index]);
     end
 
+    if (skew_runs && views_held != runs)
+      problem(SETUP, $sformatf("%0d views held late in %0d runs", views_held, runs));
     if (problems == 0) begin
-      $display("AHB_RESET PASS %0d runs%s, %0d transfers judged, ahb_hreadyout high at %0d edges in reset", runs,
-               skew_runs ? " with skewed reset sources" : "", judged, reset_edges);
+      $display("AHB_RESET PASS %0d runs%s, %0d transfers judged with at most %0d wait states, ahb_hreadyout high at %0d edges in reset, %s",
+               runs, skew_runs ? $sformatf(" with %0d views held late", views_held) : "", judged, longest, reset_edges,
+               $sformatf("%0d bits released at the first edge after each of %0d releases", block.total(), releases));
     end else begin
       string summary;
       summary = "";
