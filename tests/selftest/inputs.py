@@ -430,7 +430,13 @@ def rtl_copy(directory, flaw=None):
     reset: "decode_value" resets DECODE to 0x24, and "decode_kept",
     "hub_enable_kept", "slave_ready_kept" and "slave_phase_kept" take the
     reset branch of a register away and give it its reset value once at time
-    zero, as a two-state simulation or a power-up value would."""
+    zero, as a two-state simulation or a power-up value would.
+
+    The fabric reset flaws: "agent_ack_early" lets the agent acknowledge a
+    request while fabric_alive is still low, "request_late" clears the
+    slave's request flop for one more hclk edge through a register of its
+    own, and "config_unmasked" resets the configuration registers with
+    hresetn alone, without its synchronizer."""
     shutil.rmtree(directory, ignore_errors=True)
     os.makedirs(os.path.join(directory, "rtl"))
     for path in glob.glob("rtl/*.sv"):
@@ -462,6 +468,17 @@ def rtl_copy(directory, flaw=None):
                  "reopen & cores_released & ~mbist_start"),
         "idle": ("bfd_top.sv", "assign mbist_allowed = status_idle & loader_idle;", "assign mbist_allowed = status_idle;"),
         "gate_check": ("ram_1p_128x64.sv", "      assert (clk_enable_q == macro_ce);\n", ""),
+        "agent_ack_early": ("bfd_regs_agent.sv", "    end else if (!fabric_alive) begin\n      access_ack_q    <= 1'b0;",
+                            "    end else if (!fabric_alive) begin\n      access_ack_q    <= access_req_sync;"),
+        "request_late": [("bfd_regs_slave.sv", "    if (fabric_reset || !core_alive) begin\n      access_req_q <= 1'b0;",
+                          "    if (fabric_reset || request_held_q || !core_alive) begin\n      access_req_q <= 1'b0;"),
+                         ("bfd_regs_slave.sv", "  // Either reset clears the request, on hclk edges only\n",
+                          "  logic request_held_q;\n\n  always_ff @(posedge hclk) begin\n"
+                          "    request_held_q <= fabric_reset;\n  end\n\n")],
+        "config_unmasked": ("bfd_regs.sv", "    .hclk              (hclk),\n    .fabric_reset      (fabric_reset),\n"
+                            "    .core_alive        (core_alive),",
+                            "    .hclk              (hclk),\n    .fabric_reset      (~hresetn),\n"
+                            "    .core_alive        (core_alive),"),
         "extra_read": ("bfd_core_transfer.sv",
                        "assign send_decision_next = send_active_next && (send_index_next < 8'd144);",
                        "assign send_decision_next = send_active_next;"),

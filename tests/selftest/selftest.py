@@ -153,6 +153,18 @@ def port_enables_run(args, folder, flaw=None):
             "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
 
 
+def ahb_reset_run(args, folder, flaw=None):
+    rtl_dir = inputs.rtl_copy(os.path.join(folder, "src"), flaw)
+    return [PYTHON, os.path.join(TESTS, "ahb_reset/ahb_reset.py"), "--rtl-dir", rtl_dir,
+            "--build", folder, "--sim", args.sim, "--threads", str(args.threads)]
+
+
+def reset_crossing_run(args, folder, flaw=None):
+    rtl_dir = inputs.rtl_copy(os.path.join(folder, "src"), flaw)
+    return [PYTHON, os.path.join(TESTS, "reset_crossing/reset_crossing.py"), "--rtl-dir", rtl_dir,
+            "--build", folder]
+
+
 def floorplan_widened(args, folder):
     top = inputs.top_def(os.path.join(folder, "top.def"), widen=5.0)
     part = inputs.partition_def(os.path.join(folder, "partition.def"))
@@ -354,6 +366,21 @@ CASES = [
     ("enables_extra_read", "port enables", "decision macros also read in the syndrome beats of a state send",
      lambda args, folder: port_enables_run(args, folder, "extra_read"), False,
      r"^  FAIL test=bcast: bench pass, \d+ cycles compared, [1-9]\d* differences"),
+    ("ahb_reset_good", "AHB reset", "RTL in a folder of its own",
+     lambda args, folder: ahb_reset_run(args, folder), True,
+     r"^PASS ahb_reset: runs 75 runs, .*; skew 275 runs with 275 views held late"),
+    ("ahb_ack_early", "AHB reset", "agent acknowledging a request while fabric_alive is low",
+     lambda args, folder: ahb_reset_run(args, folder, "agent_ack_early"), False,
+     r"^  runs: PASS (.*\n)*  skew: FAIL \d+ of 275 runs, \d+ wrong read data"),
+    ("ahb_request_late", "AHB reset", "slave's request flop cleared one hclk edge longer",
+     lambda args, folder: ahb_reset_run(args, folder, "request_late"), False,
+     r"^  runs: FAIL \d+ of 75 runs, \d+ hang"),
+    ("crossing_good", "reset crossing", "RTL in a folder of its own",
+     lambda args, folder: reset_crossing_run(args, folder), True,
+     r"^PASS reset_crossing: .* 12 registers on hclk reached only by the masked fall of hresetn"),
+    ("crossing_unmasked", "reset crossing", "configuration registers reset by hresetn alone",
+     lambda args, folder: reset_crossing_run(args, folder, "config_unmasked"), False,
+     r"^  u_regs\.u_config\.decode_q \(hclk, .*its fall not masked(.*\n)*FAIL reset_crossing: 4 pairs"),
     ("floorplan_widened", "placed floorplan", "channel east of u_core0 and u_core4 widened to 14.06 um",
      floorplan_widened, False, r"^  fail channel widths: .*14\.060"),
     ("utilization_good", "utilization", "20 channel macros and 24 flops, about 64%",
