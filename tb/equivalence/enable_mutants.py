@@ -27,12 +27,13 @@ ENABLE_RESET = [("      enable_q <= '1;\n      single_q <= 1'b0;\n",
 DONE_UNMASKED = [("  assign all_done     = &(sts_done | ~enable_q);",
                   "  assign all_done     = &sts_done;")]
 
-WRITE_FLAG_RESET = [("      access_write_q <= 1'b0;\n", "      access_write_q <= 1'b1;\n")]
+# The slave's write flag and write data have no reset since the register
+# block's reset was mended, so their reset-value mutants and proofs are gone.
+# The register-block miter keeps an unchanged copy, which must prove, and
+# write data taken in the address phase, from the previous transfer, which
+# must fail.
+UNCHANGED = []
 
-WRITE_DATA_RESET = [("      access_write_data_q <= '0;\n", "      access_write_data_q <= '1;\n")]
-
-# Write data taken in the address phase, from the previous transfer; the
-# proof must fail.
 WRITE_DATA_EARLY = [("      if (capture_write) begin\n",
                      "      if (take && phase_q == PHASE_IDLE) begin\n")]
 
@@ -48,10 +49,7 @@ PROOFS = [
     ("enable_reset",        HUB,   ENABLE_RESET,     "hub",  [],            "PASS"),
     ("enable_reset_q",      HUB,   ENABLE_RESET,     "hub",  ["REGISTER"],  "FAIL"),
     ("done_unmasked",       HUB,   DONE_UNMASKED,    "hub",  [],            "FAIL"),
-    ("write_flag_reset",    SLAVE, WRITE_FLAG_RESET, "regs", [],            "PASS"),
-    ("write_flag_reset_q",  SLAVE, WRITE_FLAG_RESET, "regs", ["REGISTER"],  "FAIL"),
-    ("write_data_reset",    SLAVE, WRITE_DATA_RESET, "regs", [],            "PASS"),
-    ("write_data_reset_q",  SLAVE, WRITE_DATA_RESET, "regs", ["REGISTER"],  "FAIL"),
+    ("regs_unchanged",      SLAVE, UNCHANGED,        "regs", [],            "PASS"),
     ("write_data_early",    SLAVE, WRITE_DATA_EARLY, "regs", [],            "FAIL"),
 ]
 
@@ -78,10 +76,10 @@ HUB_OUTPUTS = [
     ("decode_end", 1), ("core_weight", 128),
 ]
 
-# The reset synchronizers and the core-alive synchronizer see only the
-# miter's inputs, so both sides share them. The core reset reaches the
-# register block as in the top, through its synchronizer and the west zone's
-# register. Functional mode only, so test_mode is held low.
+# The resets reach both sides as in bfd_regs, through synchronizers that see
+# only the miter's inputs and are shared. The core reset reaches the agent
+# through its synchronizer and the west zone's register, as in the top.
+# Functional mode only, so test_mode is held low.
 REGS_INPUTS = [
     ("hresetn", 1), ("core_rst_n", 1),
     ("ahb_hsel", 1), ("ahb_haddr", 12), ("ahb_htrans", 2), ("ahb_hwrite", 1), ("ahb_hsize", 3),
@@ -139,7 +137,7 @@ def hub_miter():
     return "\n".join(lines)
 
 
-def regs_miter(register):
+def regs_miter():
     lines = ["module miter (", "  input logic hclk,", "  input logic core_clk,"]
     lines += declare(REGS_INPUTS, "input")
     lines[-1] = lines[-1].rstrip(",")
@@ -150,14 +148,11 @@ def regs_miter(register):
               " .rst_n_out (core_reset_sync_n));",
               "  bfd_zone_reset u_west_rst (.clk (core_clk), .rst_n (core_reset_sync_n), .test_mode,"
               " .rst_n_out (core_rst_sync_n));", "",
-              "  logic fabric_reset_n;", "  logic fabric_handshake_reset_n;", "  logic core_handshake_reset_n;",
+              "  logic fabric_released;", "  logic fabric_reset;", "  logic fabric_alive;",
               "  logic core_reset_in_fabric_n;", "  logic core_alive;", "",
-              "  bfd_reset_sync u_fabric_reset_sync (.clk (hclk), .rst_n_in (hresetn), .test_mode,"
-              " .rst_n_out (fabric_reset_n));",
-              "  bfd_reset_sync u_fabric_handshake_reset_sync (.clk (hclk), .rst_n_in (hresetn & core_rst_n),"
-              " .test_mode, .rst_n_out (fabric_handshake_reset_n));",
-              "  bfd_reset_sync u_core_handshake_reset_sync (.clk (core_clk),"
-              " .rst_n_in (hresetn & core_rst_sync_n), .test_mode, .rst_n_out (core_handshake_reset_n));",
+              "  sync_2ff u_fabric_assert_sync (.clk (hclk), .rst_n (1'b1), .d (hresetn), .q (fabric_released));",
+              "  assign fabric_reset = ~hresetn & ~fabric_released;",
+              "  sync_2ff u_fabric_alive_sync (.clk (core_clk), .rst_n (1'b1), .d (hresetn), .q (fabric_alive));",
               "  bfd_reset_sync u_core_reset_sync (.clk (hclk), .rst_n_in (core_rst_n), .test_mode,"
               " .rst_n_out (core_reset_in_fabric_n));",
               "  sync_2ff u_core_alive_sync (.clk (hclk), .rst_n (1'b1), .d (core_reset_in_fabric_n),"
@@ -166,7 +161,7 @@ def regs_miter(register):
         lines += wires(SLAVE_OUTPUTS + AGENT_OUTPUTS, side)
     for side, module in (("original", "bfd_regs_slave"), ("mutant", "bfd_regs_slave_mutant")):
         lines += ["", f"  {module} u_slave_{side} (",
-                  "    .hclk, .reset_n (fabric_reset_n), .handshake_reset_n (fabric_handshake_reset_n), .core_alive,",
+                  "    .hclk, .hresetn, .fabric_reset, .core_reset_n (core_reset_in_fabric_n), .core_alive,",
                   "    .ahb_hsel, .ahb_haddr, .ahb_htrans, .ahb_hwrite, .ahb_hsize, .ahb_hwdata, .ahb_hready,",
                   "    .config_read_data,",
                   f"    .access_ack (access_ack_q_{side}), .access_error (access_error_q_{side}),",
@@ -175,7 +170,7 @@ def regs_miter(register):
         lines[-1] = lines[-1].rstrip(",")
         lines += ["  );", "",
                   f"  bfd_regs_agent u_agent_{side} (",
-                  "    .core_clk, .core_reset_n (core_rst_sync_n), .handshake_reset_n (core_handshake_reset_n),",
+                  "    .core_clk, .core_reset_n (core_rst_sync_n), .fabric_alive,",
                   f"    .access_req (access_req_q_{side}), .access_index (access_index_q_{side}),",
                   f"    .access_write (access_write_q_{side}), .access_write_data (access_write_data_q_{side}),",
                   "    .mbist_allowed, .st_idle, .st_mbist_running, .st_mbist_done, .st_frame_error_seen,",
@@ -187,8 +182,6 @@ def regs_miter(register):
     lines += ["", "  always_comb begin"]
     lines += [f"    assert ({name}_original == {name}_mutant);"
               for name, _ in SLAVE_OUTPUTS + AGENT_OUTPUTS if name not in REGS_INTERNAL]
-    if register:
-        lines += [f"    assert ({register}_original == {register}_mutant);"]
     lines += ["  end", "", "endmodule", ""]
     return "\n".join(lines)
 
@@ -229,10 +222,7 @@ def write_job(folder, rtl, name, module, changes, miter, defines):
         (folder / "miter.sv").write_text(hub_miter())
         sources = [rtl / path for path in HUB_RTL]
     else:
-        register = None
-        if "REGISTER" in defines:
-            register = "access_write_q" if changes is WRITE_FLAG_RESET else "access_write_data_q"
-        (folder / "miter.sv").write_text(regs_miter(register))
+        (folder / "miter.sv").write_text(regs_miter())
         (folder / "cells.sv").write_text(CELLS)
         sources = [folder / "cells.sv"] + [rtl / path for path in REGS_RTL]
     sources += [folder / "mutant.sv", folder / "miter.sv"]
