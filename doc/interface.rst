@@ -223,9 +223,8 @@ has already reached the register block, which sees ``core_rst_n`` through
 synchronizers. Such an access completes with OKAY, and only where
 ``core_rst_n`` falls less than two ``hclk`` cycles before the edge that
 ends it (measured at ``core_clk`` 667 ps with ``hclk`` at 1,336 and 1,428
-ps). A read answered so returns a value from before the reset, and a
-CORE_ENABLE write or an MBIST start answered so is undone by the reset
-(section 9.2).
+ps). The data of a read answered so is free, and a CORE_ENABLE write or
+an MBIST start answered so is undone by the reset (section 9.2).
 
 While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low,
 as AMBA 3 AHB-Lite (section 7.1.2) requires. Every register of the block

@@ -1495,6 +1495,21 @@ The loader also asserts that ``rd_ready`` is low after the edge that takes
 a last beat or an MBIST start, and that no granted start follows a taken
 beat. These assertions run in every simulation of the RTL.
 
+Four project checks hold the rules of release 1.6. ``check-codewords``
+decodes codewords of the code with one to three bits inverted, at strides
+that revisit columns (0, 2, 3, 8, 9, 72, 96, 144 and 290) as well as the
+reset strides, with and without broadcasts, and holds every successful
+result to the codeword that was encoded as well as to the model.
+``check-framing-wait`` offers one-beat frames behind results that the host
+holds back, and checks ``host_status`` on every beat and ``rd_ready`` in
+every framing-error wait. The unloader also asserts that no job arrives
+while its queue is full. ``check-ahb-reset`` drives the slave through a
+bus multiplexer and takes fabric and core accesses at the first ``hclk``
+edge after ``hresetn`` rises, released at several phases, alone and with
+the core reset. ``check-reset-crossing`` reads the elaborated top and
+fails where a register outside the fabric reset samples a register that
+the fabric reset changes between the edges of that register's clock.
+
 Some runs also plant faults in the macro models, each given by a plusarg
 ``+faultN=INSTANCE,WORD,BIT,KIND`` (``stuck0``, ``stuck1`` or ``bridge`` of
 bits b and b+1). An optional window gives the fault's first and last cycle,
@@ -1641,6 +1656,42 @@ Macro input pins   Every address, data and      The macro input paths lose
                                                 enable) ran through the beat
                                                 decode, the transfer state
                                                 and the running select.
+=================  ===========================  ==============================
+
+Release 1.6 changes the frozen RTL at both levels to mend four faults on
+legal input, each shown by a check that fails on release 1.5 (section 13).
+The changes are listed below with their reasons.
+
+=================  ===========================  ==============================
+Item               Change                       Reason
+=================  ===========================  ==============================
+Decision word      A step writes its flips      A stride that revisits a
+                   onto the newest word of its  column within an iteration
+                   column, and iteration 0 of   or within the flip loop
+                   a revisiting stride reads    dropped an earlier flip from
+                   the decision memory          the decision memory while
+                   (sections 3.2 and 3.3)       the syndrome kept it, so a
+                                                weight of 0 was reported for
+                                                data that is not a codeword.
+Fabric release     Every ``hclk`` register but  With ``ahb_hready`` from a
+                   the HREADYOUT and HRESP      bus multiplexer, an address
+                   flops resets synchronously   phase taken at the first
+                   and leaves reset on the      edge after the release was
+                   first edge after             lost, or hung the bus, while
+                   ``hresetn`` rises (section   the slave waited on its
+                   8.4)                         synchronizers.
+Fabric assertion   The core halves of the       An asynchronous fabric clear
+                   handshakes see the fabric    reached registers that only
+                   reset through a              the core reset clears, so an
+                   synchronizer on              MBIST start could accept
+                   ``core_clk``, and the data   beats into tested macros and
+                   that cross have no reset     a CORE_ENABLE write could
+                   (section 8.4)                load a value never written.
+Results owed       A frame is counted from the  After a one-beat frame,
+                   loader's first-beat signal   ``rd_ready`` reopened while
+                   (section 4.4)                an earlier result waited,
+                                                and a third job overwrote a
+                                                queued status.
 =================  ===========================  ==============================
 
 15 Release 1.2
