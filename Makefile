@@ -73,14 +73,14 @@ CORE = $(BUILD)/bfd_core
 core-synth: $(CORE)/1_synth.v
 
 $(CORE)/keys/synth.key: FORCE
-	@STAMP_SETTINGS="$(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(LIBS_SS)" \
+	@STAMP_SETTINGS="$(CORE_SYNTH_EFFORT) $(SYNTH_DONT_USE) $(LIBS_SS)" \
 	  $(STAMP) $@ $(CORE_RTL) constraints/bfd_core.sdc constraints/bfd_core.func.sdc tools/synth.tcl
 
 $(CORE)/1_synth.v: $(CORE)/keys/synth.key
 	@mkdir -p $(CORE)/logs $(CORE)/synth_stages
 	SYNTH_TOP=bfd_core SYNTH_FILES="$(CORE_RTL)" SYNTH_BLACKBOXES="" \
 	  SYNTH_SDC=constraints/bfd_core.func.sdc SYNTH_LIBS="$(LIBS_SS)" \
-	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  DONT_USE_CELLS="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(CORE_SYNTH_EFFORT) \
 	  SYNTH_STAGES=$(CORE)/synth_stages SYNTH_NETLIST=$@ \
 	  $(SYNTH_RUN) > $(CORE)/logs/1_synth.log 2>&1 || { tail -30 $(CORE)/logs/1_synth.log; exit 1; }
 	@grep -E "FLOW-040|Chip area|cells" $(CORE)/logs/1_synth.log | tail -5
