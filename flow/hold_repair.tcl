@@ -75,18 +75,19 @@ proc hold_delay_cell_setup_slack {} {
     format %.1f [sta::time_sta_ui [$path slack]]
 }
 
-# Nets matching the patterns, with the hold cells that earlier stages
-# chained onto them and their nets. The cells are kept too, as the repair
-# otherwise sized three of their buffers into HB1xp67. Objects already
-# dont_touch are left out, so that the first pass gives back only what it
-# took.
+# Nets matching the patterns, with the buffers that earlier stages chained
+# onto them (port, repair and hold buffers) and their nets. A port net that
+# setup repair had buffered otherwise lost its protection behind the new
+# buffer, and took an HB4xp67 at the top's host_ready. The buffers are kept
+# too, as the repair otherwise sized three of them into HB1xp67. Objects
+# already dont_touch are left out, so that the first pass gives back only
+# what it took.
 proc hold_kept_objects {patterns} {
     if {![llength $patterns]} {
         return {{} {}}
     }
     set queue {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isDoNotTouch]} continue
         foreach pattern $patterns {
             if {[string match $pattern [$net getName]]} {
                 lappend queue $net
@@ -95,17 +96,24 @@ proc hold_kept_objects {patterns} {
         }
     }
 
-    set kept [dict create]
+    set seen  [dict create]
+    set kept  [dict create]
     set cells [dict create]
     while {[llength $queue]} {
         set net [lindex $queue end]
         set queue [lrange $queue 0 end-1]
-        if {[dict exists $kept [$net getName]] || [$net isDoNotTouch]} continue
-        dict set kept [$net getName] $net
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {![$net isDoNotTouch]} {
+            dict set kept [$net getName] $net
+        }
         foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {![regexp {^hold\d+$} [$inst getName]] || [$inst isDoNotTouch]} continue
-            dict set cells [$inst getName] $inst
+            if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+            if {![$inst isDoNotTouch]} {
+                dict set cells [$inst getName] $inst
+            }
             foreach other [$inst getITerms] {
                 set next [$other getNet]
                 if {$next ne "NULL" && [$next getSigType] eq "SIGNAL"} {
