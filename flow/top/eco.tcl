@@ -69,6 +69,17 @@ foreach corner $corners {
 }
 report_stage_summary ${output}_before
 
+# The hold pass repairs on its input's extraction made as sign-off makes it.
+# On the layout tool's own extraction a station input read +6.7 ps of hold
+# at FF, so the pass left it, where the final extraction read -0.3 ps. The
+# hold buffers that the pass inserts are timed on estimates until the end.
+if {$pass eq "hold"} {
+    foreach corner $corners {
+        read_spef -corner $corner $build_dir/${input}_reference.spef
+    }
+    report_stage_summary ${output}_reference
+}
+
 # Cells as they stand, so that every net that the repair touches is known.
 # The clock steps below run in this scope and set a variable named before,
 # which took every net of the top back to the router, clock tree included.

@@ -141,9 +141,19 @@ $(TOP)/5_4_eco.odb: $(TOP)/5_3_eco.odb
 	@cat $(TOP)/reports/5_4_eco_before_summary.rpt $(TOP)/reports/5_4_eco_summary.rpt
 	@grep -E "^(ECO|Route):" $(TOP)/logs/5_4_eco.log
 
-$(TOP)/5_5_eco.odb: $(TOP)/5_4_eco.odb
+# The hold pass times its input on the same kind of extraction.
+$(TOP)/keys/reference_eco.key: $(TOP)/5_4_eco.odb FORCE
+	@$(STAMP) $@ $(TOP)/5_4_eco.def $(CORE)/views/bfd_core.lef flow/reference_spef.tcl $(TOP_FLOW)
+
+$(TOP)/5_4_eco_reference.spef: $(TOP)/keys/reference_eco.key
+	$(TOP_ENV) PNR_HOOKS= STAGE=5_4_eco REFERENCE_SPEF=$@ $(RCX_RUN) flow/reference_spef.tcl \
+	  > $(TOP)/logs/5_4_eco_reference.log 2>&1 || { tail -5 $(TOP)/logs/5_4_eco_reference.log; exit 1; }
+	@grep -E "^Reference extraction:" $(TOP)/logs/5_4_eco_reference.log
+
+$(TOP)/5_5_eco.odb: $(TOP)/5_4_eco.odb $(TOP)/5_4_eco_reference.spef
 	$(TOP_ENV) ECO_PASS=hold $(PNR_RUN) -log $(TOP)/logs/5_5_eco.log flow/top/eco.tcl > /dev/null
-	@cat $(TOP)/reports/5_5_eco_before_summary.rpt $(TOP)/reports/5_5_eco_summary.rpt
+	@cat $(TOP)/reports/5_5_eco_before_summary.rpt $(TOP)/reports/5_5_eco_reference_summary.rpt \
+	  $(TOP)/reports/5_5_eco_summary.rpt
 	@grep -E "^(ECO|Route):" $(TOP)/logs/5_5_eco.log
 
 # ============================================================================
