@@ -54,11 +54,12 @@ with the run that covers each.
 |     |          |                                          | about 840 wires.                         |                          |
 +-----+----------+------------------------------------------+------------------------------------------+--------------------------+
 | R4  | High     | 17 Gb/s allows at most 1,518 cycles per  | The unload of a codeword overlaps the    | Bench run ``workload``   |
-|     |          | codeword. A serial decode of about 1,450 | load of the next, since iteration 0      | with ``FIGURE            |
-|     |          | cycles with one 160-beat broadcast and   | reads its decisions from the hard word.  | codeword_cycles``, held  |
-|     |          | its selection takes about 1,620 cycles   | The workload uses a broadcast interval   | by the throughput goal   |
-|     |          | (15.9 Gb/s), and with two broadcasts     | of 2, and the budget comes to about      | of the limits            |
-|     |          | about 1,796 (14.4 Gb/s).                 | 1,400 cycles.                            |                          |
+|     |          | codeword. A serial decode of about 1,450 | load of the next, since iteration 0 of a | with ``FIGURE            |
+|     |          | cycles with one 160-beat broadcast and   | stride that visits every column reads    | codeword_cycles``, held  |
+|     |          | its selection takes about 1,620 cycles   | its decisions from the hard word. The    | by the throughput goal   |
+|     |          | (15.9 Gb/s), and with two broadcasts     | workload uses a broadcast interval of 2, | of the limits            |
+|     |          | about 1,796 (14.4 Gb/s).                 | and the budget comes to about 1,400      |                          |
+|     |          |                                          | cycles.                                  |                          |
 +-----+----------+------------------------------------------+------------------------------------------+--------------------------+
 | R5  | Medium   | The west edge needs ``rd_`` (131),       | End zones of 18 um give the west pins    | Pin placement script and |
 |     |          | ``ahb_`` (86), clocks, resets, test pins | the full die height. Partition chains    | the floorplan check of   |
@@ -392,3 +393,54 @@ BUFx2 with an HB1xp67 and collapsed longer buffer chains, saving 29.0 um2
 of hold cells and 23.9 um2 of cells in all. At the top the margin alone
 could not keep delay cells off the station inputs, because repair pads an
 end that misses hold whatever setup is left.
+
+7 Fault repairs of release 1.6
+==============================
+
+Release 1.6 mends four faults of release 1.5 that legal input shows. Each
+is listed below with its failing case, the fix that release 1.6 carries
+and the check that covers it. The fix of U2 changes the plan's rule that
+each reset is released by a reset synchronizer in its own domain, since
+``hresetn`` must now be released on an ``hclk`` edge. No review of the
+repairs was made before they were built.
+
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| Row | Severity | Failing case                           | Fix, or reason for none                | Covered by                   |
++=====+==========+========================================+========================================+==============================+
+| U1  | High     | With stride 2 and start 36 x i, a      | A step writes its flips onto the       | check-codewords (successes   |
+|     |          | codeword with one bit of an even user  | newest word of its column, which for a | against the encoded codeword |
+|     |          | column inverted: the second visit of   | stride that comes back within the flip | at strides 0, 2, 3, 8, 9,    |
+|     |          | the column in iteration 0 took the     | loop is still in its bank's write data | 72, 96, 144 and 290), model  |
+|     |          | hard word again and wrote the error    | register, and iteration 0 of a stride  | tests, bench case sparse     |
+|     |          | back, while the syndrome kept the      | that revisits columns reads the        |                              |
+|     |          | flip, so the result reported success   | decision memory that its copy pass     |                              |
+|     |          | with weight 0 and one word wrong.      | filled. The flip loop stays four       |                              |
+|     |          | Strides whose column comes back within | cycles.                                |                              |
+|     |          | the flip loop (0, 96, 144, 192) lost   |                                        |                              |
+|     |          | flips the same way.                    |                                        |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| U2  | High     | With ahb_hready from a bus             | hresetn is released on an hclk edge,   | Locked benches' fabric reset |
+|     |          | multiplexer, an address phase taken at | as AHB-Lite requires of the system,    | check, check-ahb-reset       |
+|     |          | the first hclk edge after hresetn rose | and every hclk register leaves reset   | (first-edge accesses at five |
+|     |          | found the slave still in reset behind  | at that edge. HREADYOUT and HRESP take | phases, synchronizer outputs |
+|     |          | its synchronizers: a DECODE write was  | hresetn asynchronously and are high    | held late)                   |
+|     |          | lost with OKAY, a read returned 0, and | and low in reset, and every other hclk |                              |
+|     |          | with the two synchronizers one edge    | register resets synchronously once a   |                              |
+|     |          | apart a STATUS read hung the bus.      | two-flop synchronizer has seen the     |                              |
+|     |          | HREADYOUT was low in reset.            | assertion.                             |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| U3  | High     | A one-beat frame behind a result held  | A frame is counted from the loader's   | check-framing-wait           |
+|     |          | on the host port: the loader tested    | first-beat signal, so the loader's     | (host_status on every beat,  |
+|     |          | the results owed before the count held | test always includes it. The unloader  | rd_ready in every            |
+|     |          | the frame, so rd_ready reopened, and a | asserts that no job arrives while its  | framing-error wait)          |
+|     |          | third queued job overwrote the status  | queue is full.                         |                              |
+|     |          | of the held result.                    |                                        |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| U4  | Medium   | hresetn falling near a core_clk edge   | The core halves see the fabric reset   | check-reset-crossing (no     |
+|     |          | cleared the core halves of the         | through a two-flop synchronizer on     | register outside the fabric  |
+|     |          | handshakes between edges: an MBIST     | core_clk, assertion and release alike, | reset samples a register     |
+|     |          | start reached the sequencer but not    | and the data that cross have no reset. | that it changes between      |
+|     |          | the loader's rd_ready, so beats were   |                                        | edges)                       |
+|     |          | taken into macros under test, and a    |                                        |                              |
+|     |          | CORE_ENABLE write could load 0.        |                                        |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
