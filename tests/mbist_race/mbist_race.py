@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# mbist_race.py : MBIST starts swept across a frame's first beat
+# mbist_race.py : MBIST starts around first beats and owed results
 # ============================================================================
 
 import argparse
@@ -22,8 +22,9 @@ FRAME_BEATS = 288
 
 
 def arguments():
-    parser = argparse.ArgumentParser(description="Sweeps an MBIST start across the first beat of a frame on the "
-                                                 "top's RTL and checks the grant, rd_ready and the results.")
+    parser = argparse.ArgumentParser(description="Sweeps an MBIST start across the first beat of a frame, then "
+                                                 "writes starts while a result is owed, on the top's RTL, and checks "
+                                                 "the grant, rd_ready, MBIST_STATUS and the results.")
     parser.add_argument("--rtl-dir", help="folder of the top's RTL files (default: the design's own paths)")
     parser.add_argument("--case", default="tests/cases/basic", help="case that decodes with the reset configuration")
     parser.add_argument("--build", default="build/checks/mbist_race")

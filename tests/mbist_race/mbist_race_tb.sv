@@ -1,5 +1,5 @@
 // ============================================================================
-// mbist_race_tb.sv : MBIST starts swept across a frame's first beat
+// mbist_race_tb.sv : MBIST starts around first beats and owed results
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -7,6 +7,8 @@
 module mbist_race_tb;
 
   localparam int  OFFSETS            = 16;
+  localparam int  DECODE_WAIT        = 300;
+  localparam int  UNLOAD_WAIT        = 64;
   localparam int  DECODE_START_LIMIT = 31;
   localparam int  TRIAL_CYCLES       = 40000;
   localparam int  REPORT_LIMIT       = 20;
@@ -18,6 +20,8 @@ module mbist_race_tb;
 
   localparam logic [11:0] REG_MBIST_CTRL   = 12'h010;
   localparam logic [11:0] REG_MBIST_STATUS = 12'h014;
+
+  typedef enum int {OWED_LAST_BEAT, OWED_DECODE, OWED_UNLOAD_HELD, OWED_UNLOAD} owed_point_t;
 
   // ==========================================================================
   // Clocks and design
@@ -43,6 +47,7 @@ module mbist_race_tb;
   logic [127:0] rd_data    = '0;
   logic         rd_last    = 1'b0;
   logic         rd_ready;
+  logic         host_ready = 1'b1;
   logic         host_valid;
   logic [63:0]  host_data;
   logic         host_last;
@@ -74,7 +79,7 @@ module mbist_race_tb;
     .host_data     (host_data),
     .host_last     (host_last),
     .host_status   (host_status),
-    .host_ready    (1'b1),
+    .host_ready    (host_ready),
     .fw_in_valid   (1'b0),
     .fw_in_tag     ('0),
     .fw_in_data    ('0),
@@ -156,23 +161,27 @@ module mbist_race_tb;
   // Signals are read at each rising edge before it updates them, so each
   // value is the one of the cycle that the edge ends. The start's two steps
   // are watched on the register block's own outputs.
-  longint cycle          = 0;
-  longint take_edge      = -1;
-  longint grant_edge     = -1;
-  longint offer_edge     = -1;
-  longint first_edge     = -1;
-  longint last_edge      = -1;
-  int     takes          = 0;
-  int     grants         = 0;
-  int     frames_open    = 0;
-  int     results_seen   = 0;
-  int     host_beat      = 0;
-  int     decode_starts  = 0;
-  int     decode_min     = 1 << 30;
-  int     decode_max     = 0;
-  bit     close_expected = 1'b0;
-  bit     take_before    = 1'b0;
-  bit     accept_before  = 1'b0;
+  longint cycle            = 0;
+  longint take_edge        = -1;
+  longint grant_edge       = -1;
+  longint offer_edge       = -1;
+  longint first_edge       = -1;
+  longint last_edge        = -1;
+  int     takes            = 0;
+  int     grants           = 0;
+  int     frames_open      = 0;
+  int     results_seen     = 0;
+  int     host_beat        = 0;
+  int     decode_starts    = 0;
+  int     decode_min       = 1 << 30;
+  int     decode_max       = 0;
+  bit     close_expected   = 1'b0;
+  bit     take_before      = 1'b0;
+  bit     take_loader_idle = 1'b0;
+  bit     reopen_watch     = 1'b0;
+  longint decode_edge      = -1;
+  longint host_first_edge  = -1;
+  bit     accept_before    = 1'b0;
   int     result_frame [$];
 
   always @(posedge core_clk) begin
@@ -192,6 +201,8 @@ module mbist_race_tb;
       problem("rd_ready is high in the cycle after the edge that took a last beat");
     if (take_before && rd_ready !== 1'b0)
       problem("rd_ready is high in the cycle after the edge that took an MBIST start");
+    if (reopen_watch && cycle == take_edge + 2 && grant_edge != take_edge + 1 && rd_ready !== 1'b1)
+      problem("rd_ready is still low in the second cycle after a refused MBIST start");
     if (accept && dut.mbist_busy !== 1'b0)
       problem("a beat is taken while MBIST is starting or running");
     if (grant_now && (accept || accept_before || frames_open > 0))
@@ -199,7 +210,8 @@ module mbist_race_tb;
                         accept, accept_before, frames_open));
 
     if (take_now) begin
-      take_edge = cycle;
+      take_edge        = cycle;
+      take_loader_idle = (dut.loader_idle === 1'b1);
       takes++;
     end
     if (grant_now) begin
@@ -225,6 +237,7 @@ module mbist_race_tb;
     if (dut.u_hub.frame_loaded === 1'b1) begin
       int distance;
       distance = int'(cycle - last_edge);
+      decode_edge = cycle;
       decode_starts++;
       decode_min = (distance < decode_min) ? distance : decode_min;
       decode_max = (distance > decode_max) ? distance : decode_max;
@@ -232,8 +245,11 @@ module mbist_race_tb;
         problem($sformatf("decode start %0d cycles after the last beat, more than %0d", distance, DECODE_START_LIMIT));
     end
 
-    if (host_valid === 1'b1)
+    if (host_valid === 1'b1 && host_ready === 1'b1) begin
+      if (host_beat == 0)
+        host_first_edge = cycle;
       check_host();
+    end
 
     close_expected = accept && (rd_last === 1'b1);
     take_before    = take_now;
@@ -378,6 +394,93 @@ module mbist_race_tb;
              first_edge - take_edge);
   endtask
 
+  // Each of these starts is written while one frame's result is owed: after
+  // its last beat, in its decode, and in its unload with host_ready low and
+  // then high. In the unload the loader is idle again, so only the owed
+  // result can refuse the start, and rd_ready must reopen after one cycle.
+  int owed_trials      = OWED_UNLOAD + 1;
+  int owed_refused     = 0;
+  int owed_loader_idle = 0;
+
+  function automatic string owed_name(input owed_point_t point);
+    case (point)
+      OWED_LAST_BEAT:   return "owed after the last beat";
+      OWED_DECODE:      return "owed in the decode";
+      OWED_UNLOAD_HELD: return "owed in the unload with host_ready low";
+      default:          return "owed in the unload";
+    endcase
+  endfunction
+
+  task automatic owed_trial(input owed_point_t point, input int frame);
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [31:0] data;
+    logic        error;
+    logic        status_error;
+    int          takes_before;
+    int          grants_before;
+    string       what;
+    what = owed_name(point);
+    wait_quiet(what);
+    access(1'b0, REG_MBIST_STATUS, '0, status_before, status_error);
+    takes_before    = takes;
+    grants_before   = grants;
+    last_edge       = -1;
+    decode_edge     = -1;
+    host_first_edge = -1;
+
+    if (point == OWED_UNLOAD_HELD)
+      host_ready = 1'b0;
+    @(negedge core_clk);
+    send_beat  = 0;
+    send_frame = frame;
+
+    case (point)
+      OWED_LAST_BEAT:   wait (last_edge >= 0);
+      OWED_DECODE:      begin
+        wait (decode_edge >= 0);
+        repeat (DECODE_WAIT) @(negedge core_clk);
+      end
+      OWED_UNLOAD_HELD: begin
+        wait (host_valid === 1'b1);
+        repeat (UNLOAD_WAIT) @(negedge core_clk);
+      end
+      OWED_UNLOAD:      begin
+        wait (host_first_edge >= 0);
+        repeat (UNLOAD_WAIT) @(negedge core_clk);
+      end
+    endcase
+
+    reopen_watch = (point == OWED_UNLOAD_HELD) || (point == OWED_UNLOAD);
+    access(1'b1, REG_MBIST_CTRL, 32'h1, data, error);
+    repeat (4) @(negedge core_clk);
+    reopen_watch = 1'b0;
+    host_ready   = 1'b1;
+    wait_quiet(what);
+
+    if (takes != takes_before + 1)
+      problem($sformatf("%s: %0d starts taken by the core domain, not one", what, takes - takes_before));
+    if (!error)
+      problem($sformatf("%s: OKAY response to a start with a result owed", what));
+    if (grants != grants_before)
+      problem($sformatf("%s: %0d grants with a result owed", what, grants - grants_before));
+    if ((point == OWED_UNLOAD_HELD || point == OWED_UNLOAD) && !take_loader_idle)
+      problem($sformatf("%s: the loader was not idle at the take, so the start tests nothing beyond it", what));
+    access(1'b0, REG_MBIST_STATUS, '0, status_after, status_error);
+    if (status_error)
+      problem($sformatf("%s: MBIST_STATUS read got ERROR", what));
+    if (status_after !== status_before)
+      problem($sformatf("%s: MBIST_STATUS %08h after the refused start, %08h before it", what, status_after,
+                        status_before));
+
+    if (error && grants == grants_before)
+      owed_refused++;
+    if (take_loader_idle)
+      owed_loader_idle++;
+    $display("MBIST_RACE %s: %s, loader %s at the take", what, error ? "ERROR" : "OKAY",
+             take_loader_idle ? "idle" : "busy");
+  endtask
+
   task automatic finish();
     if (granted_held == 0)
       problem("no frame was offered in the cycle that the taken start held rd_ready low");
@@ -388,11 +491,12 @@ module mbist_race_tb;
     if (decode_starts == 0)
       problem("no decode start seen");
     if (problems == 0)
-      $display("MBIST_RACE PASS %0d starts: %0d granted (%0d with the frame held), %0d refused (%0d with the first beat in the take cycle, %0d before it), decode start %0d to %0d cycles after the last beat",
-               granted + refused, granted, granted_held, refused, refused_same, refused_early, decode_min, decode_max);
+      $display("MBIST_RACE PASS %0d starts: %0d granted (%0d with the frame held), %0d refused (%0d with the first beat in the take cycle, %0d before it), %0d of %0d with a result owed refused (%0d with the loader idle), decode start %0d to %0d cycles after the last beat",
+               granted + refused, granted, granted_held, refused, refused_same, refused_early, owed_refused,
+               owed_trials, owed_loader_idle, decode_min, decode_max);
     else
-      $display("MBIST_RACE FAIL %0d problems in %0d starts (%0d granted, %0d refused)", problems,
-               granted + refused, granted, refused);
+      $display("MBIST_RACE FAIL %0d problems in %0d starts (%0d granted, %0d refused) and %0d of %0d with a result owed refused",
+               problems, granted + refused, granted, refused, owed_refused, owed_trials);
     $finish;
   endtask
 
@@ -404,6 +508,8 @@ module mbist_race_tb;
     repeat (16) @(posedge hclk);
     for (int offset = 0; offset < OFFSETS; offset++)
       trial(offset);
+    for (int point = 0; point < owed_trials; point++)
+      owed_trial(owed_point_t'(point), point % frame_total);
     finish();
   end
 
