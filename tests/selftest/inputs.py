@@ -420,11 +420,12 @@ def rtl_copy(directory, flaw=None):
     start a decode only on every core's done bit. The flaw "ready" resets the
     loader's rd_ready to an unknown value, and "gate" gives the write clock
     gate of every register file an unknown enable. The flaw "take" leaves
-    rd_ready open in the cycle after an MBIST start is taken, and "idle"
-    grants a start without the loader's own idle state. The flaw
-    "gate_check" takes the single-port wrapper's assertion on its gate
-    enable register out, and "extra_read" also reads the decision macros in
-    the syndrome beats of a state send.
+    rd_ready open in the cycle after an MBIST start is taken, "owed" grants
+    a start on the loader's idle state alone, without STATUS idle, and
+    "reopen_late" holds rd_ready low for a second cycle after a start is
+    taken. The flaw "gate_check" takes the single-port wrapper's assertion
+    on its gate enable register out, and "extra_read" also reads the
+    decision macros in the syndrome beats of a state send.
 
     The reset flaws give a register a known value other than X after its
     reset: "decode_value" resets DECODE to 0x24, and "decode_kept",
@@ -466,7 +467,12 @@ def rtl_copy(directory, flaw=None):
                              ("bfd_regs_slave.sv", "  phase_t phase_q;", "  phase_t phase_q = PHASE_IDLE;")],
         "take": ("bfd_loader.sv", "reopen & cores_released & ~mbist_take & ~mbist_start",
                  "reopen & cores_released & ~mbist_start"),
-        "idle": ("bfd_top.sv", "assign mbist_allowed = status_idle & loader_idle;", "assign mbist_allowed = status_idle;"),
+        "owed": ("bfd_top.sv", "assign mbist_allowed = status_idle & loader_idle;", "assign mbist_allowed = loader_idle;"),
+        "reopen_late": ("bfd_loader.sv",
+                        "  assign ready_hold = reopen & cores_released & ~mbist_take & ~mbist_start & ~mbist_busy;",
+                        "  logic take_late;\n\n  always_ff @(posedge clk) begin\n    take_late <= mbist_take;\n  end\n\n"
+                        "  assign ready_hold = reopen & cores_released & ~mbist_take & ~take_late & ~mbist_start"
+                        " & ~mbist_busy;"),
         "gate_check": ("ram_1p_128x64.sv", "      assert (clk_enable_q == macro_ce);\n", ""),
         "agent_ack_early": ("bfd_regs_agent.sv", "    end else if (!fabric_alive) begin\n      access_ack_q    <= 1'b0;",
                             "    end else if (!fabric_alive) begin\n      access_ack_q    <= access_req_sync;"),
