@@ -178,8 +178,10 @@ module mbist_race_tb;
   bit     close_expected   = 1'b0;
   bit     take_before      = 1'b0;
   bit     take_loader_idle = 1'b0;
+  bit     take_host_valid  = 1'b0;
   bit     reopen_watch     = 1'b0;
   longint decode_edge      = -1;
+  longint decode_end_edge  = -1;
   longint host_first_edge  = -1;
   bit     accept_before    = 1'b0;
   int     result_frame [$];
@@ -212,6 +214,7 @@ module mbist_race_tb;
     if (take_now) begin
       take_edge        = cycle;
       take_loader_idle = (dut.loader_idle === 1'b1);
+      take_host_valid  = (host_valid === 1'b1);
       takes++;
     end
     if (grant_now) begin
@@ -244,6 +247,9 @@ module mbist_race_tb;
       if (distance > DECODE_START_LIMIT)
         problem($sformatf("decode start %0d cycles after the last beat, more than %0d", distance, DECODE_START_LIMIT));
     end
+
+    if (dut.u_hub.decode_end === 1'b1)
+      decode_end_edge = cycle;
 
     if (host_valid === 1'b1 && host_ready === 1'b1) begin
       if (host_beat == 0)
@@ -427,6 +433,7 @@ module mbist_race_tb;
     grants_before   = grants;
     last_edge       = -1;
     decode_edge     = -1;
+    decode_end_edge = -1;
     host_first_edge = -1;
 
     if (point == OWED_UNLOAD_HELD)
@@ -464,8 +471,12 @@ module mbist_race_tb;
       problem($sformatf("%s: OKAY response to a start with a result owed", what));
     if (grants != grants_before)
       problem($sformatf("%s: %0d grants with a result owed", what, grants - grants_before));
-    if ((point == OWED_UNLOAD_HELD || point == OWED_UNLOAD) && !take_loader_idle)
-      problem($sformatf("%s: the loader was not idle at the take, so the start tests nothing beyond it", what));
+    if ((point == OWED_UNLOAD_HELD || point == OWED_UNLOAD) && !(take_loader_idle && take_host_valid))
+      problem($sformatf("%s: the take found the loader busy or no result offered, so it tests nothing beyond the loader",
+                        what));
+    if (point == OWED_DECODE && !(take_edge > decode_edge && decode_end_edge > take_edge))
+      problem($sformatf("%s: the take at edge %0d lies outside the decode from edge %0d to %0d", what, take_edge,
+                        decode_edge, decode_end_edge));
     access(1'b0, REG_MBIST_STATUS, '0, status_after, status_error);
     if (status_error)
       problem($sformatf("%s: MBIST_STATUS read got ERROR", what));
@@ -477,8 +488,9 @@ module mbist_race_tb;
       owed_refused++;
     if (take_loader_idle)
       owed_loader_idle++;
-    $display("MBIST_RACE %s: %s, loader %s at the take", what, error ? "ERROR" : "OKAY",
-             take_loader_idle ? "idle" : "busy");
+    $display("MBIST_RACE %s: %s, loader %s and %0s at the take, decode from edge %0d to %0d, take at %0d", what,
+             error ? "ERROR" : "OKAY", take_loader_idle ? "idle" : "busy",
+             take_host_valid ? "a result offered" : "no result offered", decode_edge, decode_end_edge, take_edge);
   endtask
 
   task automatic finish();
