@@ -53,10 +53,10 @@ resets synchronously and has none.
   shifts. From release 1.3 this includes the gate in front of each macro
   clock pin (``macro_clock_gate``), so every macro sees the shift clock
   whatever the enables that are being shifted hold.
-* It bypasses every reset synchronizer (``bfd_reset_sync``), so
-  ``core_rst_n`` and ``hresetn`` reach the flops straight from their ports.
-  The tester holds both high during shift, and the asynchronous flops then
-  shift like any other.
+* It bypasses every reset synchronizer of the core reset
+  (``bfd_reset_sync``), so ``core_rst_n`` reaches the flops straight from
+  its port, as ``hresetn`` does in every mode. The tester holds both high
+  during shift, and the asynchronous flops then shift like any other.
 * It holds the MBIST sequencer and every collar controller idle, so no
   collar takes over a macro while patterns shift.
 
@@ -111,18 +111,18 @@ tool must follow.
 -----------------
 
 The chain lengths below are those of the stitching reports
-(``reports/scan_chains.txt`` of each level) of the layouts of release-1.5,
+(``reports/scan_chains.txt`` of each level) of the layouts of release-1.6,
 spare flops included. Every chain is within the limit of 800 flops.
 
 ==========================  ======  =============  =======
 Chains                      Count   Flops a chain  Flops
 ==========================  ======  =============  =======
-Partition (each copy)       8       578 to 585     4,673
+Partition (each copy)       8       581 to 586     4,683
 Spine and east end zone     8       610 to 616     4,922
-West end zone, core_clk     5       605, 606       3,029
+West end zone, core_clk     5       604, 606       3,028
 Edge strips                 1       556            556
-West end zone, hclk         2       364            728
-Design                      80      364 to 616     46,619
+West end zone, hclk         2       363            726
+Design                      80      363 to 616     46,696
 ==========================  ======  =============  =======
 
 The spare flops (the specification's section on spare cells) are stitched
