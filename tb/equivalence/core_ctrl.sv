@@ -17,8 +17,8 @@ module miter (
 );
 
   // Every output of the module, side by side
-  logic [57:0] original;
-  logic [57:0] mutant;
+  logic [61:0] original;
+  logic [61:0] mutant;
 
   bfd_core_ctrl u_original (
     .clk, .rst_n, .config_valid, .config_data, .ctl_start, .ctl_stop, .ctl_resume, .ctl_send,
@@ -41,7 +41,9 @@ module miter (
     .send_start           (original[51]),
     .boundary             (original[52]),
     .boundary_iter        (original[56:53]),
-    .done                 (original[57])
+    .done                 (original[57]),
+    .sparse               (original[58]),
+    .short_period         (original[61:59])
   );
 
   bfd_core_ctrl_mutant u_mutant (
@@ -65,7 +67,9 @@ module miter (
     .send_start           (mutant[51]),
     .boundary             (mutant[52]),
     .boundary_iter        (mutant[56:53]),
-    .done                 (mutant[57])
+    .done                 (mutant[57]),
+    .sparse               (mutant[58]),
+    .short_period         (mutant[61:59])
   );
 
   always_comb
