@@ -844,3 +844,74 @@ Spare cells                 13 clusters, 195 cells      24 clusters, 384 cells
 Throughput                                              19.84 Gb/s (1,393 cycles a
                                                         codeword)
 ==========================  ==========================  ==========================
+
+16 Release 1.6
+==============
+
+16.1 Changes for the chip
+-------------------------
+
+Release 1.6 keeps the outlines, pin sides, pins, macros, grid and period of
+release 1.5, so it drops into the same footprint. Its changes at the pins
+are listed below.
+
+==================  ==========================================================
+Item                Change
+==================  ==========================================================
+``hresetn``         Released on a rising edge of ``hclk``, within the AHB
+                    budget of 640 ps, as AMBA 3 AHB-Lite requires of the
+                    system (section 4.2). It may still be asserted at any
+                    time. It is timed as an ``hclk`` input.
+``ahb_hreadyout``   High, with ``ahb_hresp`` low, while ``hresetn`` is low.
+``ahb_hready``      May come from a bus multiplexer. A transfer taken at the
+                    first ``hclk`` edge after ``hresetn`` rises completes
+                    normally.
+Reset length        At least 8 ``hclk`` cycles and at least 16 ``core_clk``
+                    cycles, and ``hresetn`` high for at least 2 ``hclk``
+                    cycles between two assertions.
+==================  ==========================================================
+
+16.2 Clock arrivals
+-------------------
+
+The mean arrivals that sign-off measured on the layouts of release 1.6 are
+listed below (runs core-signoff-13 and top-signoff-13).
+
+====================================  ========  ========  ========
+Mean clock arrival                    SS (ps)   TT (ps)   FF (ps)
+====================================  ========  ========  ========
+``core_clk``, port to registers       560.1     409.8     323.6
+``hclk``, port to top registers       166.1     121.3     95.7
+``core_clk``, partition pin to its    239.7     169.1     129.7
+registers
+====================================  ========  ========  ========
+
+Sign-off reads every register on a port path of the top, the scan chains'
+ends included, within 21.8 ps of the mean at SS, against its bound of 33
+ps. The station, read and host port registers lie from 21.8 ps before to
+7.3 ps after the mean at SS (top-route-31). At SS the mean of ``core_clk``
+lies 560.1 ps after the edge at its port, so an ``rd_`` input, for
+example, must reach its pin within 845 ps of the edge at the ``core_clk``
+port.
+
+16.3 Sign-off state
+-------------------
+
+Both levels pass the project's sign-off at 667 ps with the locked limits,
+and the project's flat timing passes every mode at SS and FF. The main
+figures of the release's layouts are listed below (runs core-signoff-13,
+top-signoff-13 and checks-10).
+
+==========================  ==========================  ==========================
+Figure                      ``bfd_core``                ``bfd_top``
+==========================  ==========================  ==========================
+Setup, ``func`` and         +28.1 ps at SS              +13.6 ps at SS
+``mbist``
+Hold, every mode            +9.5 ps at FF               +1.3 ps at FF
+Flat timing, both levels    setup +15.7 ps at SS        hold +2.4 ps at FF
+Power on the workload       51.3 mW, estimate           438.4 mW, estimate
+Static drop                 0.39%, estimate             1.14%, estimate
+Spare cells                 13 clusters, 195 cells      24 clusters, 384 cells
+Throughput                                              19.84 Gb/s (1,393 cycles a
+                                                        codeword)
+==========================  ==========================  ==========================

@@ -109,3 +109,17 @@ release-1.5,746d01f,both,release,11.8,0,0.4,0,0,,"clean clone, empty build: make
 record-1,746d01f,bfd_top,sign-off,,,,,,,"signoff --only routing,exceptions --record on the layouts of release-1.5: wire_length_um 686,997 and excepted_endpoints 2,730 written to runs/signoff.csv"
 release-1.5-2,d577239,both,release,11.8,0,0.4,0,0,,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 75 min, exit 0; SIGNOFF PASS bfd_core (29) and bfd_top (30), locked limits and records compared; every project check passes, the spare layout check among them; 51.68 and 441.83 mW, 19.84 Gb/s; a first attempt stopped when the build disk filled"
 ci-15,d577239,both,CI,,,,,,,".ci/run on a clean clone with an empty HOME: 19 passed, 0 failed"
+top-route-26,19b67ad,bfd_top,detailed route,8.5,0,,0,0,,"the slave's and crossings' repairs alone on release 1.5's partition, six threads: routed, every mode met at SS and FF in the flow"
+core-route-8,1304d60,bfd_core,detailed route,17.2,0,8.5,0,0,4289,"all four repairs, synthesis at medium effort: routed utilization 65.3%, over the one point around 64%"
+top-route-27,1304d60,bfd_top,global route,-103.5,-13116.8,1.9,0,,,"route gate FAIL: an HB4xp67 of the delay-cell pass on host_ready's path behind a setup repair buffer"
+core-route-9,6c457e5,bfd_core,detailed route,26.7,0,9.7,0,0,4319,"trial, not committed: write data registers held by clock gates: 65.6%, 72 um2 of rebuilt cones, more hold cells and clock buffers"
+core-route-10,6c457e5,bfd_core,global route,-46.6,-1730.3,9.0,0,,,"trial, not committed: placement keeps none of its own repairs: -93.8 ps after the tree, placed area only 9 um2 less"
+core-route-11,6c457e5,bfd_core,detailed route,17.1,0,8.8,0,0,4289,"trial, not committed: area recovery above 70 ps of setup slack found nothing to recover: 65.3%"
+top-route-28,6c457e5,bfd_top,global route,-134.7,-15096.1,,0,,,"input port nets kept from delay cells through every buffer (uncommitted then): delay cells behind the first inverter, route gate FAIL"
+top-route-29,6c457e5,bfd_top,global route,-20.6,-996.3,-0.5,0,,,"the same flow on release 1.5's partition RTL: station inputs padded for hold, route gate FAIL"
+core-route-12,95ed226,bfd_core,detailed route,20.4,0,11.1,0,0,4229,"partition synthesized at high effort: routed utilization 64.8%, 38.6 um2 less synthesized area"
+top-route-30,95ed226,bfd_top,detailed route,13.5,0,-0.3,0,0,,"partition core-route-12 and the kept nets through buffers: global route +4.4 ps; final hold -0.3 ps at FF at a station input, final route gate FAIL"
+top-route-31,d467e44,bfd_top,detailed route,13.5,0,1.5,0,0,,"the ECO's hold pass on a reference extraction of 5_4_eco: every mode met at SS and FF; port registers -21.8 to +7.3 ps at SS; hold cells 4,915 (378.83 um2)"
+core-signoff-13,d467e44,bfd_core,sign-off,28.1,0,9.5,0,0,4228.6,"signoff run --record on core-route-12: SIGNOFF PASS (28), 51.27 mW, drop 0.39%, record written"
+top-signoff-13,d467e44,bfd_top,sign-off,13.6,0,1.3,0,0,7679.0,"signoff run --record on top-route-31: SIGNOFF PASS (29), 438.37 mW, drop 1.14%, port skew 21.8 ps at SS, record written"
+checks-10,dfb57aa,both,checks,15.7,0,2.4,,,,"make checks on core-route-12 and top-route-31: 27 of 27 pass; flat timing +15.7/+2.4 ps; macro slack 75.9 ps; SLVT 11.70%; MBIST 2,574 cycles on the routed netlists"
