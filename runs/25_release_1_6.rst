@@ -214,6 +214,12 @@ RELEASE_TEXT
 6 What failed or went unchecked
 -------------------------------
 
+* The CI's flow gate failed on a clean clone of 14c5d24 (22 steps passed, 1
+  failed): the placed top reads -42.23 ps of setup with ideal clocks, on
+  the scan output path from ``u_feed0.ctrl_q[7]``, which the stitch put at
+  the end of chain 69, to its west-edge pin. The tree stage repairs it, and
+  sign-off reads the top's output setup at +89.0 ps. The figure stands in
+  ``signoff/pending`` under ``bfd_top_place_setup``.
 * The port registers of the top lie from 21.8 ps before to 7.3 ps after
   the register mean at SS, 195 of 771 of them more than 10 ps from it
   (stations 1 and 3 of groups 1 and 2, and the unloader's host registers),
