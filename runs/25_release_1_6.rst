@@ -209,7 +209,23 @@ not have held. Short excerpts of the reports::
     PASS utilization: 64.8% of the 108.32 x 103.68 um core, 63% to 65% allowed
     PASS reset_crossing: no register outside the fabric reset samples an asynchronous change of hresetn
 
-RELEASE_TEXT
+The release run release-1.6 built a clean clone of 6089f0a, which carries
+the new record, with an empty build folder and ran
+``make signoff SIGNOFF_FLAGS=--release`` (108 min, beside a CI run). It
+ended SIGNOFF PASS at ``bfd_core`` (29 passed) and ``bfd_top`` (30 passed)
+with the locked limits and the records compared, and every project check
+passed. Both levels' synthesized and final netlists and DEFs were byte for
+byte those of core-route-12 and top-route-31::
+
+    PASS  record       16 of 16 items passed          (bfd_core)
+    SIGNOFF PASS bfd_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed          (bfd_top)
+    SIGNOFF PASS bfd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``.ci/run`` on a clean clone of 14c5d24 with an empty HOME passed 22 steps
+and failed the flow gate on the placed top's setup (section 6). On a clean
+clone of f74ecc2, which lists that figure, it passed 23 of 23 steps in 28
+minutes (ci-16).
 
 6 What failed or went unchecked
 -------------------------------

@@ -123,3 +123,5 @@ top-route-31,d467e44,bfd_top,detailed route,13.5,0,1.5,0,0,,"the ECO's hold pass
 core-signoff-13,d467e44,bfd_core,sign-off,28.1,0,9.5,0,0,4228.6,"signoff run --record on core-route-12: SIGNOFF PASS (28), 51.27 mW, drop 0.39%, record written"
 top-signoff-13,d467e44,bfd_top,sign-off,13.6,0,1.3,0,0,7679.0,"signoff run --record on top-route-31: SIGNOFF PASS (29), 438.37 mW, drop 1.14%, port skew 21.8 ps at SS, record written"
 checks-10,dfb57aa,both,checks,15.7,0,2.4,,,,"make checks on core-route-12 and top-route-31: 27 of 27 pass; flat timing +15.7/+2.4 ps; macro slack 75.9 ps; SLVT 11.70%; MBIST 2,574 cycles on the routed netlists"
+release-1.6,6089f0a,both,release,13.6,0,1.3,0,0,,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 108 min beside a CI run, exit 0; SIGNOFF PASS bfd_core (29) and bfd_top (30), locked limits and records compared; every project check passes; DEFs and netlists byte-identical to core-route-12 and top-route-31; 51.27 and 438.37 mW"
+ci-16,f74ecc2,both,CI,,,,,,,".ci/run on a clean clone with an empty HOME: 23 passed, 0 failed (28 min); on 14c5d24 the flow gate failed on the placed top's setup, now listed in signoff/pending"
