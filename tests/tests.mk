@@ -331,7 +331,7 @@ check-ahb-reset:
 	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' $(if $(AHB_RESET_RTL_DIR),--rtl-dir $(AHB_RESET_RTL_DIR))
 
 # The top's RTL (rtl/ or RESET_CROSSING_RTL_DIR) flattened by the open
-# synthesis tool, after the check's own two cases
+# synthesis tool, after the check's own four cases
 RESET_CROSSING_RTL_DIR ?=
 
 check-reset-crossing:
