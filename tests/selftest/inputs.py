@@ -437,7 +437,9 @@ def rtl_copy(directory, flaw=None):
     request while fabric_alive is still low, "request_late" clears the
     slave's request flop for one more hclk edge through a register of its
     own, and "config_unmasked" resets the configuration registers with
-    hresetn alone, without its synchronizer."""
+    hresetn alone, without its synchronizer. The core reset flaw
+    "take_unarmed" takes a request again on the agent's acknowledge and
+    pending flags, as in release 1.6, in place of its armed flag."""
     shutil.rmtree(directory, ignore_errors=True)
     os.makedirs(os.path.join(directory, "rtl"))
     for path in glob.glob("rtl/*.sv"):
@@ -474,13 +476,17 @@ def rtl_copy(directory, flaw=None):
                         "  assign ready_hold = reopen & cores_released & ~mbist_take & ~take_late & ~mbist_start"
                         " & ~mbist_busy;"),
         "gate_check": ("ram_1p_128x64.sv", "      assert (clk_enable_q == macro_ce);\n", ""),
-        "agent_ack_early": ("bfd_regs_agent.sv", "    end else if (!fabric_alive) begin\n      access_ack_q    <= 1'b0;",
-                            "    end else if (!fabric_alive) begin\n      access_ack_q    <= access_req_sync;"),
+        "agent_ack_early": ("bfd_regs_agent.sv",
+                            "      access_ack_q     <= 1'b0;\n    end else begin\n      start_pending_q  <= mbist_take;",
+                            "      access_ack_q     <= access_req_sync;\n    end else begin\n"
+                            "      start_pending_q  <= mbist_take;"),
         "request_late": [("bfd_regs_slave.sv", "    if (fabric_reset || !core_alive) begin\n      access_req_q <= 1'b0;",
                           "    if (fabric_reset || request_held_q || !core_alive) begin\n      access_req_q <= 1'b0;"),
                          ("bfd_regs_slave.sv", "  // Either reset clears the request, on hclk edges only\n",
                           "  logic request_held_q;\n\n  always_ff @(posedge hclk) begin\n"
                           "    request_held_q <= fabric_reset;\n  end\n\n")],
+        "take_unarmed": ("bfd_regs_agent.sv", "assign access_take = fabric_alive & access_req_sync & armed_q;",
+                         "assign access_take = fabric_alive & access_req_sync & ~access_ack_q & ~start_pending_q;"),
         "config_unmasked": ("bfd_regs.sv", "    .hclk              (hclk),\n    .fabric_reset      (fabric_reset),\n"
                             "    .core_alive        (core_alive),",
                             "    .hclk              (hclk),\n    .fabric_reset      (~hresetn),\n"
