@@ -52,6 +52,7 @@ function_lane() {
   step port_enables make check-port-enables
   step ahb_reset make check-ahb-reset
   step reset_crossing make check-reset-crossing
+  step core_reset_answer make check-core-reset-answer
   step checks_selftest make checks-selftest
 }
 

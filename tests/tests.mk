@@ -18,7 +18,7 @@ checks: check-scan check-xcheck check-slvt check-macro-slack check-mbist-gate ch
         check-floorplan check-utilization check-chains check-channels check-spares check-flat-timing check-disabled-core \
         check-extra-bench check-macro-clock-gates check-reset-values check-mbist-race check-codewords \
         check-framing-wait check-mutant-bench \
-        check-port-enables check-ahb-reset check-reset-crossing
+        check-port-enables check-ahb-reset check-reset-crossing check-core-reset-answer
 
 # ============================================================================
 # Scan shift through every chain
@@ -337,6 +337,20 @@ RESET_CROSSING_RTL_DIR ?=
 check-reset-crossing:
 	$(CHECKS_PYTHON) tests/reset_crossing/reset_crossing.py --build $(CHECKS_BUILD)/reset_crossing \
 	  $(if $(RESET_CROSSING_RTL_DIR),--rtl-dir $(RESET_CROSSING_RTL_DIR))
+
+# ============================================================================
+# Core accesses against a core reset that reaches each flop at its own instant
+# ============================================================================
+
+.PHONY: check-core-reset-answer
+
+# The register block's RTL (rtl/ or CORE_RESET_ANSWER_RTL_DIR), its core reset
+# flops listed by the open synthesis tool, with hclk at 1,336 and 1,428 ps
+CORE_RESET_ANSWER_RTL_DIR ?=
+
+check-core-reset-answer:
+	$(CHECKS_PYTHON) tests/core_reset_answer/core_reset_answer.py --build $(CHECKS_BUILD)/core_reset_answer \
+	  --threads $(CHECKS_THREADS) --sim '$(SIM_RUN)' $(if $(CORE_RESET_ANSWER_RTL_DIR),--rtl-dir $(CORE_RESET_ANSWER_RTL_DIR))
 
 # ============================================================================
 # Registered macro port enables against release 1.3

@@ -165,6 +165,12 @@ def reset_crossing_run(args, folder, flaw=None):
             "--build", folder]
 
 
+def core_reset_answer_run(args, folder, flaw=None, sim=None):
+    rtl_dir = inputs.rtl_copy(os.path.join(folder, "src"), flaw)
+    return [PYTHON, os.path.join(TESTS, "core_reset_answer/core_reset_answer.py"), "--rtl-dir", rtl_dir,
+            "--build", folder, "--sim", sim or args.sim, "--threads", str(args.threads)]
+
+
 def floorplan_widened(args, folder):
     top = inputs.top_def(os.path.join(folder, "top.def"), widen=5.0)
     part = inputs.partition_def(os.path.join(folder, "partition.def"))
@@ -385,6 +391,15 @@ CASES = [
     ("crossing_unmasked", "reset crossing", "configuration registers reset by hresetn alone",
      lambda args, folder: reset_crossing_run(args, folder, "config_unmasked"), False,
      r"^  u_regs\.u_config\.decode_q \(hclk, .*its fall not masked(.*\n)*FAIL reset_crossing: 4 pairs"),
+    ("answer_good", "core reset answer", "RTL in a folder of its own",
+     lambda args, folder: core_reset_answer_run(args, folder), True,
+     r"^PASS core_reset_answer: hclk 1336 ps \d+ runs 0 failed, .*; hclk 1428 ps \d+ runs 0 failed"),
+    ("answer_take_unarmed", "core reset answer", "agent taking a request on its acknowledge and pending flags",
+     lambda args, folder: core_reset_answer_run(args, folder, "take_unarmed"), False,
+     r"^    \d+ status exact runs: OKAY with 00003001, which STATUS never held(.*\n)*FAIL core_reset_answer: "),
+    ("answer_silent", "core reset answer", "a simulator command that prints nothing",
+     lambda args, folder: core_reset_answer_run(args, folder, sim="true {files} {top}"), False,
+     r"problem: no verdict(.*\n)*FAIL core_reset_answer: "),
     ("floorplan_widened", "placed floorplan", "channel east of u_core0 and u_core4 widened to 14.06 um",
      floorplan_widened, False, r"^  fail channel widths: .*14\.060"),
     ("utilization_good", "utilization", "20 channel macros and 24 flops, about 64%",
