@@ -39,7 +39,7 @@ FABRIC_RESET_REGISTERS = [
 # does not hold fails the run.
 #   view                      synchronizer                   event             late edges     resets
 SKEWS = [
-    ("u_regs.fabric_alive",    "u_regs.u_fabric_alive_sync",  "fabric release",   (1, 2, 3, 6),  ("hresetn alone",)),
+    ("u_regs.fabric_alive",    "u_regs.u_fabric_alive_sync",  "fabric release",   (1, 2, 3, 6, 12), ("hresetn alone",)),
     ("u_regs.fabric_released", "u_regs.u_fabric_assert_sync", "fabric assertion", (1, 2, 4),     ("hresetn alone",)),
     ("u_regs.core_alive",      "u_regs.u_core_alive_sync",    "core release",     (1, 2),        ("both resets together",
                                                                                                    "core_rst_n released first")),

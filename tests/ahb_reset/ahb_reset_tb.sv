@@ -270,7 +270,8 @@ module ahb_reset_tb;
     master_hwrite  = 1'b0;
   endtask
 
-  task automatic judge(input transfer_t transfer, input int waits, input logic error, input logic [31:0] data);
+  task automatic judge(input transfer_t transfer, input int waits, input logic error, input logic [31:0] data,
+                       input logic [7:0] enables);
     string what;
     judged++;
     if (waits > longest)
@@ -291,6 +292,9 @@ module ahb_reset_tb;
       problem(WRONG_RESPONSE, $sformatf("%s got OKAY, ERROR expected", what));
     else if (!transfer.write && data !== transfer.data)
       problem(WRONG_DATA, $sformatf("%s returned %08h, %08h expected", what, data, transfer.data));
+    else if (transfer.write && transfer.address == REG_CORE_ENABLE && enables !== transfer.data[7:0])
+      problem(WRONG_DATA, $sformatf("%s ended OKAY with the enables at %02h, not yet %02h", what, enables,
+                                    transfer.data[7:0]));
   endtask
 
   // The first address phase is driven at once, so the bus offers it at the
@@ -305,13 +309,15 @@ module ahb_reset_tb;
       logic        ready;
       logic        error;
       logic [31:0] data;
+      logic [7:0]  enables;
       @(posedge hclk);
-      ready = bus_hready;
-      error = bus_hresp;
-      data  = bus_hrdata;
+      ready   = bus_hready;
+      error   = bus_hresp;
+      data    = bus_hrdata;
+      enables = dut.u_regs.core_enable;
       if (current >= 0) begin
         if (ready === 1'b1) begin
-          judge(transfers[current], waits, error, data);
+          judge(transfers[current], waits, error, data, enables);
         end else if (++waits >= HANG_LIMIT) begin
           problem(HANG, $sformatf("%s waited %0d hclk cycles with ahb_hreadyout %b", transfers[current].label,
                                   waits, ahb_hreadyout));
