@@ -7,7 +7,7 @@
 
 .PHONY: top-floorplan top-place top-cts top-groute top-droute top-eco top-final top-gds top-timing top-gate
 .PHONY: top-drop top-pictures top-check top-layout top-equiv-final top-views top-power-sources top-power-check
-.PHONY: top-port-clock
+.PHONY: top-port-clock top-reset-arrival
 
 TOP_FLOW        = flow/common.tcl flow/top/settings.tcl
 TOP_VIEWS       = $(CORE)/views/bfd_core.lef $(CORE)/views/bfd_core_SS.lib
@@ -231,6 +231,23 @@ $(TOP)/reports/6_final_port_clock.rpt: $(TOP)/keys/port_clock.key
 	$(TOP_ENV) STAGE=6_final $(PNR_RUN) -log $(TOP)/logs/6_final_port_clock.log flow/top/port_report.tcl > /dev/null
 	@tail -n 1 $@
 
+# Spread of the core reset's clear against the agent's acknowledge delay of
+# two core_clk cycles
+RESET_ARRIVAL_LIMIT = 1334
+
+top-reset-arrival: $(TOP)/reports/6_final_reset_arrival_SS.rpt $(TOP)/reports/6_final_reset_arrival_FF.rpt
+
+$(TOP)/keys/reset_arrival.key: $(TOP)/6_final.odb $(TOP)/6_final.spef FORCE
+	@$(STAMP) $@ $< $(TOP)/6_final.spef $(TOP_VIEWS) flow/common.tcl flow/reset_arrival.tcl \
+	  constraints/bfd_top.sdc constraints/bfd_top.func.sdc
+
+$(TOP)/reports/6_final_reset_arrival_%.rpt: $(TOP)/keys/reset_arrival.key
+	$(TOP_ENV) CORNER=$* REPORT=$@.tmp SPREAD_LIMIT=$(RESET_ARRIVAL_LIMIT) \
+	  $(PNR_RUN) -log $(TOP)/logs/6_final_reset_arrival_$*.log flow/reset_arrival.tcl > /dev/null \
+	  || { tail -3 $(TOP)/logs/6_final_reset_arrival_$*.log; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@tail -n 1 $@
+
 top-gate: top-timing $(TOP)/6_final.odb
 	python3 flow/route_gate.py final bfd_top $(TOP)
 
@@ -280,7 +297,8 @@ top-check: $(TOP)/3_place.odb $(CORE)/3_place.odb
 	python3 tests/check_floorplan.py --top-def $(TOP)/3_place.def --partition-def $(CORE)/3_place.def \
 	  --partition-lef $(CORE)/views/bfd_core.lef
 
-top-layout: top-groute top-gds top-gate top-equiv-final top-drop top-power-check top-check top-port-clock
+top-layout: top-groute top-gds top-gate top-equiv-final top-drop top-power-check top-check top-port-clock \
+            top-reset-arrival
 
 # ============================================================================
 # Equivalence of the routed top with the RTL
