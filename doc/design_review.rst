@@ -444,3 +444,25 @@ repairs was made before they were built.
 |     |          | taken into macros under test, and a    |                                        |                              |
 |     |          | CORE_ENABLE write could load 0.        |                                        |                              |
 +-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+
+8 Fault repair of release 1.7
+=============================
+
+Release 1.7 mends one more fault of the register block, found after
+release 1.6 in the crossing of the core reset. It is listed below like the
+rows of section 7. No review of the repair was made before it was built.
+
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+
+| Row | Severity | Failing case                           | Fix, or reason for none                | Covered by                   |
++=====+==========+========================================+========================================+==============================+
+| U5  | Medium   | core_rst_n falling in the last hclk    | The agent takes a request through a    | check-core-reset-answer      |
+|     |          | cycle of a core access: its clear      | flag that the take and the core reset  | (each register cleared at    |
+|     |          | reached the agent's acknowledge flop   | clear and only a low request sets, so  | its own instant around every |
+|     |          | before the request synchronizer, so    | a skewed clear can end a take but      | core_clk edge of a STATUS    |
+|     |          | the agent took the request again and   | never start one. The acknowledge rises | read and a refused MBIST     |
+|     |          | reloaded its answer while the slave    | two edges after the load, so an answer | start), top-reset-arrival    |
+|     |          | read it. A STATUS read completed OKAY  | taken from a partly cleared core       | (spread of the clear against |
+|     |          | with 0x0000_3001, which STATUS never   | domain is never acknowledged.          | those two edges)             |
+|     |          | held, and a refused MBIST start        |                                        |                              |
+|     |          | completed OKAY.                        |                                        |                              |
++-----+----------+----------------------------------------+----------------------------------------+------------------------------+

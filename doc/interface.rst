@@ -220,11 +220,14 @@ a value that the register held in one ``core_clk`` cycle during the access.
 A core access gets ERROR where the core domain is in reset when the access
 is made, or enters reset before the access completes, unless its answer
 has already reached the register block, which sees ``core_rst_n`` through
-synchronizers. Such an access completes with OKAY, and only where
-``core_rst_n`` falls less than two ``hclk`` cycles before the edge that
-ends it (measured at ``core_clk`` 667 ps with ``hclk`` at 1,336 and 1,428
-ps). The data of a read answered so is free, and a CORE_ENABLE write or
-an MBIST start answered so is undone by the reset (section 9.2).
+synchronizers. Such an access completes with the answer that the core
+domain gave before the reset, which never changes once given. A read gets
+OKAY with a value that the register held, a refused MBIST start gets
+ERROR, and a CORE_ENABLE write or an accepted MBIST start gets OKAY and is
+undone by the reset (section 9.2). This happens only where ``core_rst_n``
+falls less than two ``hclk`` cycles before the edge that ends the access
+(measured at ``core_clk`` 667 ps with ``hclk`` at 1,336 and 1,428 ps).
+Every ERROR response of a core access takes the two cycles of section 5.1.
 
 While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low,
 as AMBA 3 AHB-Lite (section 7.1.2) requires. Every register of the block
@@ -645,9 +648,9 @@ Port           During ``core_rst_n`` and after it
                rest of it is not sent.
 ``ahb_``       Fabric registers keep their values and answer normally. A core
                access gets ERROR, also one that was waiting when the reset
-               began. One whose answer was already back gets OKAY instead
-               where it ends less than two ``hclk`` cycles after
-               ``core_rst_n`` falls (section 5.2).
+               began. One whose answer was already back completes with that
+               answer instead where it ends less than two ``hclk`` cycles
+               after ``core_rst_n`` falls (section 5.2).
 ``fw_``        Keeps forwarding with a latency of three cycles.
 MBIST          A run stops. Afterwards MBIST_STATUS and the fail bits read 0.
 CORE_ENABLE    Returns to ``0x0000_00FF``, so the next decode uses all eight

@@ -624,10 +624,28 @@ The agent decides an MBIST start from registers only, in two steps, so the
 ``rd_`` pins never reach the grant. The cycle that takes the start holds
 ``rd_ready`` low from its edge. In the next cycle the start is granted when
 STATUS shows idle and the loader's input registers and beat count hold no
-beat of a frame, and is refused otherwise. The acknowledge waits for that
-cycle and rises with the error flag, so the flag is still loaded on the
-edge that raises the acknowledge. The interface document gives the outcomes
-in its section on MBIST and decoding.
+beat of a frame, and is refused otherwise, and the error flag is loaded at
+the end of that cycle. The interface document gives the outcomes in its
+section on MBIST and decoding.
+
+The agent loads its answer, the read word or the error flag, into
+registers without reset and raises the acknowledge two ``core_clk`` edges
+later. The access is taken while the synchronized request, a flag that the
+take clears and a low request sets again, and the fabric reset's view
+``fabric_alive`` are all high. The core reset clears the first two, so a
+core reset that reaches the handshake flops at slightly different instants
+can stop a take but never starts one, and the answer is not loaded again
+before the request falls. An answer that has reached the register block
+therefore never changes while the slave reads it.
+
+The two edges between load and acknowledge keep an answer taken from a
+partly cleared core domain from being acknowledged. The clear of the core
+reset reaches the agent's handshake flops less than two cycles after it
+reaches any other ``core_clk`` register of the top (section 8.4), so where
+it has reached a source of the answer before the loading edge, it clears
+the agent before the acknowledging edge. The
+acknowledge synchronizer on ``hclk``, which the core reset also clears, is
+a second guard, because an acknowledge must pass both of its stages.
 
 7.3 Broadcast hub
 -----------------
@@ -752,6 +770,16 @@ release (``bfd_zone_reset``), so the loader, the result status and the core
 side of the register block in the west, and the unloader in the east,
 leave reset one ``core_clk`` cycle after the hub. Its assertion stays
 asynchronous everywhere in the core domain.
+
+Sign-off times the release of each clear pin, not the assertion. The
+project's script (``make top-reset-arrival``) therefore walks each clear
+pin of a ``core_clk`` register of the top back through the reset flops to
+the core reset synchronizer, counting each reset flop's clear as its clock
+to output, and takes the arrival against the register's own clock edge. The
+agent's handshake flops must see the clear less than two ``core_clk``
+cycles (1,334 ps) after the earliest other register, with their slow paths
+against its fast ones. On the layout of release 1.7 (run top-route-32) the
+spread is 668 ps at SS and 361 ps at FF.
 
 ``hresetn`` is the AHB-Lite bus reset, which the system releases after an
 ``hclk`` edge (AMBA 3 AHB-Lite, section 7.1.2). The register block takes
@@ -1510,6 +1538,12 @@ the core reset. ``check-reset-crossing`` reads the elaborated top and
 fails where a register outside the fabric reset samples a register that
 the fabric reset changes between the edges of that register's clock.
 
+``check-core-reset-answer`` runs the register block alone and lets the
+core reset reach each of its registers and of the status registers at its
+own instant, around every ``core_clk`` edge of a STATUS read and of a
+refused MBIST start. Every access must complete with a value that STATUS
+held or with an ERROR of two cycles, and a refused start never with OKAY.
+
 Some runs also plant faults in the macro models, each given by a plusarg
 ``+faultN=INSTANCE,WORD,BIT,KIND`` (``stuck0``, ``stuck1`` or ``bridge`` of
 bits b and b+1). An optional window gives the fault's first and last cycle,
@@ -1692,6 +1726,25 @@ Results owed       A frame is counted from the  After a one-beat frame,
                    (section 4.4)                an earlier result waited,
                                                 and a third job overwrote a
                                                 queued status.
+=================  ===========================  ==============================
+
+Release 1.7 changes the register block's agent to mend one more fault,
+shown by ``check-core-reset-answer`` on release 1.6 (section 13). The change
+is listed below with its reason.
+
+=================  ===========================  ==============================
+Item               Change                       Reason
+=================  ===========================  ==============================
+Core access        The agent takes a request    The core reset cleared the
+answer             through a flag that only a   acknowledge before the
+                   low request sets again, and  request synchronizer, so the
+                   acknowledges two edges       agent took the request again
+                   after the load (section      and reloaded its answer
+                   7.2)                         while the slave read it. A
+                                                read completed OKAY with a
+                                                value that STATUS never
+                                                held, and a refused MBIST
+                                                start with OKAY.
 =================  ===========================  ==============================
 
 15 Release 1.2

@@ -111,18 +111,18 @@ tool must follow.
 -----------------
 
 The chain lengths below are those of the stitching reports
-(``reports/scan_chains.txt`` of each level) of the layouts of release-1.6,
-spare flops included. Every chain is within the limit of 800 flops.
+(``reports/scan_chains.txt`` of each level) of the layouts of release 1.7
+(core-route-12, top-route-32), spare flops included. Every chain is within the limit of 800 flops.
 
 ==========================  ======  =============  =======
 Chains                      Count   Flops a chain  Flops
 ==========================  ======  =============  =======
 Partition (each copy)       8       581 to 586     4,683
 Spine and east end zone     8       610 to 616     4,922
-West end zone, core_clk     5       604, 606       3,028
+West end zone, core_clk     5       603, 607       3,031
 Edge strips                 1       556            556
 West end zone, hclk         2       363            726
-Design                      80      363 to 616     46,696
+Design                      80      363 to 616     46,699
 ==========================  ======  =============  =======
 
 The spare flops (the specification's section on spare cells) are stitched

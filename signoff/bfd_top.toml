@@ -93,7 +93,7 @@ reason = "word index, held by the slave while its request is high, with no reset
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.u_agent.access_error_q", "u_regs.u_agent.access_data_q"]
-reason = "error flag and read word, loaded on the edge that raises the acknowledge and held until the next request, with no reset, read by the slave only after that acknowledge has passed its synchronizer"
+reason = "error flag and read word, loaded two core_clk edges before the acknowledge rises and not loaded again until the request has fallen, with no reset, so a core reset leaves them as they are, read by the slave only after that acknowledge has passed its synchronizer"
 
 [[crossing]]
 scheme = "qualified"
