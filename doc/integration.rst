@@ -915,3 +915,73 @@ Spare cells                 13 clusters, 195 cells      24 clusters, 384 cells
 Throughput                                              19.84 Gb/s (1,393 cycles a
                                                         codeword)
 ==========================  ==========================  ==========================
+
+17 Release 1.7
+==============
+
+17.1 Changes for the chip
+-------------------------
+
+Release 1.7 keeps the outlines, pin sides, pins, macros, grid, period and
+partition of release 1.6, and lays out the top again from its mended RTL,
+so it drops into the same footprint. Nothing changes at the pins but the
+answer of a core access under the core reset, listed below.
+
+==================  ==========================================================
+Item                Change
+==================  ==========================================================
+Core access         One whose answer has reached the register block when
+                    ``core_rst_n`` falls completes with that answer, never
+                    with one changed by the reset: a read with a value that
+                    the register held, a refused MBIST start with ERROR.
+                    Every ERROR takes two cycles (interface, section 5.2).
+Access latency      The agent acknowledges two ``core_clk`` edges after it
+                    loads the answer, so a core access takes up to about one
+                    ``hclk`` cycle longer. The longest seen by the project's
+                    checks is 12 wait states, within the interface's 16.
+==================  ==========================================================
+
+17.2 Clock arrivals
+-------------------
+
+The mean arrivals that sign-off measured on the layouts of release 1.7 are
+listed below (runs core-signoff-14 and top-signoff-14).
+
+====================================  ========  ========  ========
+Mean clock arrival                    SS (ps)   TT (ps)   FF (ps)
+====================================  ========  ========  ========
+``core_clk``, port to registers       568.3     411.0     320.2
+``hclk``, port to top registers       167.0     122.4     96.8
+``core_clk``, partition pin to its    239.7     169.1     129.7
+registers
+====================================  ========  ========  ========
+
+Sign-off reads every register on a port path of the top, the scan chains'
+ends included, within 10.8 ps of the mean at SS, against its bound of 33
+ps. The station, read and host port registers lie from 10.7 ps before to
+7.2 ps after the mean at SS (top-route-32). At SS the mean of ``core_clk``
+lies 568.3 ps after the edge at its port, so an ``rd_`` input, for
+example, must reach its pin within 853 ps of the edge at the ``core_clk``
+port.
+
+17.3 Sign-off state
+-------------------
+
+Both levels pass the project's sign-off at 667 ps with the locked limits,
+and the project's flat timing passes every mode at SS and FF. The main
+figures of the release's layouts are listed below (runs core-signoff-14,
+top-signoff-14 and checks-11).
+
+==========================  ==========================  ==========================
+Figure                      ``bfd_core``                ``bfd_top``
+==========================  ==========================  ==========================
+Setup, ``func`` and         +28.1 ps at SS              +26.2 ps at SS
+``mbist``
+Hold, every mode            +9.5 ps at FF               +0.7 ps at FF
+Flat timing, both levels    setup +11.0 ps at SS        hold +2.2 ps at FF
+Power on the workload       51.3 mW, estimate           438.5 mW, estimate
+Static drop                 0.39%, estimate             1.14%, estimate
+Spare cells                 13 clusters, 195 cells      24 clusters, 384 cells
+Throughput                                              19.84 Gb/s (1,393 cycles a
+                                                        codeword)
+==========================  ==========================  ==========================

@@ -125,3 +125,9 @@ top-signoff-13,d467e44,bfd_top,sign-off,13.6,0,1.3,0,0,7679.0,"signoff run --rec
 checks-10,dfb57aa,both,checks,15.7,0,2.4,,,,"make checks on core-route-12 and top-route-31: 27 of 27 pass; flat timing +15.7/+2.4 ps; macro slack 75.9 ps; SLVT 11.70%; MBIST 2,574 cycles on the routed netlists"
 release-1.6,6089f0a,both,release,13.6,0,1.3,0,0,,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 108 min beside a CI run, exit 0; SIGNOFF PASS bfd_core (29) and bfd_top (30), locked limits and records compared; every project check passes; DEFs and netlists byte-identical to core-route-12 and top-route-31; 51.27 and 438.37 mW"
 ci-16,f74ecc2,both,CI,,,,,,,".ci/run on a clean clone with an empty HOME: 23 passed, 0 failed (28 min); on 14c5d24 the flow gate failed on the placed top's setup, now listed in signoff/pending"
+top-route-32,e850908,bfd_top,detailed route,16.1,0,1.9,0,0,,"the agent's armed take and two-edge acknowledge, partition core-route-12: global route -1.6 ps at SS, every mode met after the ECO passes; port registers -10.7 to +7.2 ps at SS (35 of 771 beyond 10 ps); placed setup +30.44 ps with ideal clocks; reset clear spread 668 ps at SS, 361 ps at FF (make top-reset-arrival)"
+top-signoff-14,9fab0a7,bfd_top,sign-off,26.2,0,0.7,0,0,7678.0,"signoff run --record on top-route-32: 28 passed, levels FAIL on the partition's report older than rtl/bfd_regs_agent.sv, PASS after core-signoff-14; 438.47 mW, drop 1.14%, port skew 10.8 ps at SS, hold at fw_in_tag[11], record written"
+core-signoff-14,9fab0a7,bfd_core,sign-off,28.1,0,9.5,0,0,4228.6,"signoff run --record on core-route-12 after the register block's change: SIGNOFF PASS (28), 51.25 mW, drop 0.39%, record written"
+checks-11,05daf25,both,checks,11.0,0,2.2,,,,"make checks on core-route-12 and top-route-32: 28 of 28 pass; flat timing +11.0/+2.2 ps; macro slack 75.9 ps; SLVT 11.70%; MBIST 2,574 cycles on the routed netlists; check-core-reset-answer 6,889 and 7,364 runs; checks-selftest 65 broken and 28 unbroken inputs as expected"
+gap-2,9fab0a7,both,gap,,,,,,,"core-route-12 and top-route-32 in func and mbist at SS and FF (make core-gap top-gap flat-gap, flow/gap_table.py): partition registers -5.4 ps from the top's at SS, +4.2 ps at FF"
+correlation-1,9fab0a7,both,correlation,,,,,,,"make correlation on core-route-12 and top-route-32 against core-signoff-14 and top-signoff-14: sign-off's timer on the final extraction within 0.1 ps of sign-off at every entry; the layout tool's timer reads the top's setup 10.1 ps (SS) and 6.8 ps (FF) low on scan output paths from a partition's view, hold at FF 1.3 ps high"

@@ -8,27 +8,27 @@ bfd_core,excepted_endpoints,0
 bfd_core,exceptions,3
 bfd_core,hold_slack_ns,0.009535
 bfd_core,period_ns,0.667
-bfd_core,power_mw,51.2745
+bfd_core,power_mw,51.2532
 bfd_core,setup_slack_ns,0.028094
 bfd_core,synth_cells,25244
 bfd_core,timed_endpoints,30639
 bfd_core,wire_length_um,244269
 bfd_top,bench_codeword_cycles,1393
 bfd_top,bench_mbist_cycles,2578
-bfd_top,cell_area_um2,7678.98
+bfd_top,cell_area_um2,7678.05
 bfd_top,core_area_um2,132973
 bfd_top,die_area_um2,133252
-bfd_top,excepted_endpoints,1984
+bfd_top,excepted_endpoints,1990
 bfd_top,exceptions,11
-bfd_top,hold_slack_ns,0.001335
+bfd_top,hold_slack_ns,0.000671
 bfd_top,max_delays_ns,12.003
 bfd_top,period_ns,0.667
-bfd_top,power_mw,438.375
-bfd_top,setup_slack_ns,0.013628
-bfd_top,synth_cells,30909
+bfd_top,power_mw,438.47
+bfd_top,setup_slack_ns,0.026203
+bfd_top,synth_cells,30903
 bfd_top,throughput_gbps,19.8379
-bfd_top,timed_endpoints,60140
-bfd_top,wire_length_um,664224
+bfd_top,timed_endpoints,60158
+bfd_top,wire_length_um,694537
 bfd_top-eco,bench_codeword_cycles,1393
 bfd_top-eco,bench_mbist_cycles,2577
 bfd_top-eco,cell_area_um2,7784.66
