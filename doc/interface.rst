@@ -224,9 +224,10 @@ synchronizers. Such an access completes with the answer that the core
 domain gave before the reset, which never changes once given. A read gets
 OKAY with a value that the register held, a refused MBIST start gets
 ERROR, and a CORE_ENABLE write or an accepted MBIST start gets OKAY and is
-undone by the reset (section 9.2). This happens only where ``core_rst_n``
-falls less than two ``hclk`` cycles before the edge that ends the access
-(measured at ``core_clk`` 667 ps with ``hclk`` at 1,336 and 1,428 ps).
+undone by the reset (section 9.2). This happens only where the access
+ends less than two ``hclk`` cycles after ``core_rst_n`` has reached every
+register of the register block (measured at ``core_clk`` 668 ps with
+``hclk`` at 1,336 and 1,428 ps).
 Every ERROR response of a core access takes the two cycles of section 5.1.
 
 While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low,
@@ -650,7 +651,8 @@ Port           During ``core_rst_n`` and after it
                access gets ERROR, also one that was waiting when the reset
                began. One whose answer was already back completes with that
                answer instead where it ends less than two ``hclk`` cycles
-               after ``core_rst_n`` falls (section 5.2).
+               after ``core_rst_n`` reaches the register block (section
+               5.2).
 ``fw_``        Keeps forwarding with a latency of three cycles.
 MBIST          A run stops. Afterwards MBIST_STATUS and the fail bits read 0.
 CORE_ENABLE    Returns to ``0x0000_00FF``, so the next decode uses all eight
