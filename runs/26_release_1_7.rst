@@ -35,15 +35,15 @@ to its reset value at its own instant within a window, and sweeps that
 window over a STATUS read and a refused start. Its verdicts are listed
 below.
 
-=========================  ==================================================  ======================================
-Check                      Release 1.6's RTL                                   Release 1.7
-=========================  ==================================================  ======================================
+===========================  ==================================================  ====================================
+Check                        Release 1.6's RTL                                   Release 1.7
+===========================  ==================================================  ====================================
 ``check-core-reset-answer``  FAIL: 7 of 6,219 runs (hclk 1,336 ps) and 11 of     PASS: 6,889 and 7,364 runs, at most
-                           6,649 (1,428 ps), OKAY reads of ``0x0000_3001``,    10 wait states; also with a window
-                           ``0x0000_0101``, ``0x0000_1401`` and                of 720 ps
-                           ``0x0000_1501``, refused starts with OKAY
-Locked benches             PASS: 16 of 16 items                                PASS: 16 of 16 items
-=========================  ==================================================  ======================================
+                             6,649 (1,428 ps), OKAY reads of ``0x0000_3001``,    10 wait states, also with a window
+                             ``0x0000_0101``, ``0x0000_1401`` and                of 720 ps
+                             ``0x0000_1501``, refused starts with OKAY
+Locked benches               PASS: 16 of 16 items                                PASS: 16 of 16 items
+===========================  ==================================================  ====================================
 
 The take is now ``fabric_alive & access_req_sync & armed_q``. ``armed_q`` is
 cleared by the take and by the core reset, and set again only by a low
@@ -61,7 +61,7 @@ check that rejected it.
 Form                                          Result
 ============================================  ============================================================
 Armed flag set by a low request, cleared by   Locked bench FAIL in ``reset_core`` and ``enable_reset``:
-a high one and while ``fabric_alive`` is      accesses caught by the core reset ended OKAY 4.1 to 4.8
+a high one and while ``fabric_alive`` is      accesses caught by the core reset ended OKAY 3.1 to 4.1
 low; acknowledge synchronizer on ``hclk``     ``hclk`` cycles after it, beyond the bench's bound of 3
 without the core reset
 The same with the synchronizer as before      ``check-ahb-reset`` FAIL: 2 of 75 and 34 of 275 runs hung,
@@ -144,7 +144,7 @@ every entry, and the layout tool's timer reads the top's setup 10.1 ps
 ----------
 
 The top of top-route-32 was signed off with ``signoff run --record``
-(top-signoff-14, 54 min). Every check passed but ``levels``, which found
+(top-signoff-14, 43 min). Every check passed but ``levels``, which found
 the partition's sign-off report older than the register block's RTL,
 because the partition's configuration reads the whole RTL folder. The
 partition, whose layout is core-route-12, was signed off again with
