@@ -161,6 +161,23 @@ of the reports::
     PASS core_reset_answer: hclk 1336 ps 6889 runs 0 failed; hclk 1428 ps 7364 runs 0 failed
     reset arrival SS: 502 clear pins on core_clk, ... spread 668.2 ps
 
+The release run release-1.7 built a clean clone of 5e13ae0, which carries
+the new records, with an empty build folder and ran
+``make signoff SIGNOFF_FLAGS=--release`` (84 min, beside a CI run). It
+ended SIGNOFF PASS at ``bfd_core`` (29 passed) and ``bfd_top`` (30 passed)
+with the locked limits and the records compared, and every project check
+passed. Both levels' synthesized and final netlists and DEFs were byte for
+byte those of core-route-12 and top-route-32::
+
+    PASS  record       16 of 16 items passed          (bfd_core)
+    SIGNOFF PASS bfd_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  levels       1 of 1 items passed            (bfd_top)
+    PASS  record       18 of 18 items passed          (bfd_top)
+    SIGNOFF PASS bfd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``.ci/run`` on a clean clone of 5e13ae0 with an empty HOME passed 24 of 24
+steps in 22 minutes (ci-17).
+
 5 What failed or went unchecked
 -------------------------------
 

@@ -131,3 +131,5 @@ core-signoff-14,9fab0a7,bfd_core,sign-off,28.1,0,9.5,0,0,4228.6,"signoff run --r
 checks-11,05daf25,both,checks,11.0,0,2.2,,,,"make checks on core-route-12 and top-route-32: 28 of 28 pass; flat timing +11.0/+2.2 ps; macro slack 75.9 ps; SLVT 11.70%; MBIST 2,574 cycles on the routed netlists; check-core-reset-answer 6,889 and 7,364 runs; checks-selftest 65 broken and 28 unbroken inputs as expected"
 gap-2,9fab0a7,both,gap,,,,,,,"core-route-12 and top-route-32 in func and mbist at SS and FF (make core-gap top-gap flat-gap, flow/gap_table.py): partition registers -5.4 ps from the top's at SS, +4.2 ps at FF"
 correlation-1,9fab0a7,both,correlation,,,,,,,"make correlation on core-route-12 and top-route-32 against core-signoff-14 and top-signoff-14: sign-off's timer on the final extraction within 0.1 ps of sign-off at every entry; the layout tool's timer reads the top's setup 10.1 ps (SS) and 6.8 ps (FF) low on scan output paths from a partition's view, hold at FF 1.3 ps high"
+release-1.7,5e13ae0,both,release,26.2,0,0.7,0,0,,"clean clone, empty build: make signoff SIGNOFF_FLAGS=--release, 84 min beside a CI run, exit 0; SIGNOFF PASS bfd_core (29) and bfd_top (30), locked limits and records compared; every project check passed; netlists and DEFs byte-identical to core-route-12 and top-route-32; 51.25 and 438.3 mW"
+ci-17,5e13ae0,both,CI,,,,,,,".ci/run on a clean clone with an empty HOME: 24 passed, 0 failed (22 min)"
